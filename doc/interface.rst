@@ -2,9 +2,9 @@
 .. interface.rst : ports, buses and registers of Lecco-PRX
 .. ===========================================================================
 
-=============================
+=====================================
 Lecco-PRX port and register interface
-=============================
+=====================================
 
 1 Overview
 ==========
@@ -28,15 +28,15 @@ The table lists every port. Directions are seen from the block.
 ================  ===  =====  ========  ===============================================
 Port              Dir  Width  Clock     Function
 ================  ===  =====  ========  ===============================================
-rx_clk            in   1      .         line clock from the framer, 77.76 MHz
-rx_rst_n          in   1      .         line-side reset, active low, asynchronous
+rx_clk            in   1      none      line clock from the framer, 77.76 MHz
+rx_rst_n          in   1      none      line-side reset, active low, asynchronous
 rx_data           in   32     rx_clk    payload word
 rx_pval           in   1      rx_clk    rx_data holds a payload word
 rx_par            in   1      rx_clk    odd parity over rx_data
-core_clk          in   1      .         core clock, 136.08 MHz
-core_rst_n        in   1      .         core reset, active low, asynchronous
-hclk              in   1      .         AHB-Lite clock, 50 MHz
-hresetn           in   1      .         AHB-Lite reset, active low
+core_clk          in   1      none      core clock, 136.08 MHz
+core_rst_n        in   1      none      core reset, active low, asynchronous
+hclk              in   1      none      AHB-Lite clock, 50 MHz
+hresetn           in   1      none      AHB-Lite reset, active low
 pkt_valid         out  1      core_clk  packet word valid
 pkt_data          out  32     core_clk  packet word
 pkt_be            out  4      core_clk  byte enables, bit 3 for pkt_data[31:24]
@@ -59,8 +59,8 @@ hready            in   1      hclk      previous transfer complete
 hreadyout         out  1      hclk      this slave completes the transfer
 hrdata            out  32     hclk      read data
 hresp             out  1      hclk      0 OKAY, 1 ERROR
-scan_clk          in   1      .         scan shift clock, 25 MHz
-test_mode         in   1      .         1 selects scan_clk in every domain
+scan_clk          in   1      none      scan shift clock, 25 MHz
+test_mode         in   1      none      1 selects scan_clk in every domain
 scan_en           in   1      scan_clk  1 shifts the scan chains
 scan_in           in   8      scan_clk  scan chain inputs
 scan_out          out  8      scan_clk  scan chain outputs
@@ -138,16 +138,16 @@ A frame is admitted when its 8th byte (byte 7) is received. An admitted frame
 gets the next sequence number (section 5.3) and a key slot if one is free
 (section 6.4). The table lists how a frame can end.
 
-==============================  ==========  =========================  ==============
-End of frame                    Admitted    East ports                 Counter
-==============================  ==========  =========================  ==============
-flag, 1 to 7 bytes              no          nothing                    RUNTS
-abort sequence, under 8 bytes   no          nothing                    ABORTS
-abort sequence, 8 bytes or more yes         payload, then cancel       ABORTS
-line-side reset (section 9.1)   as above    as for an abort            ABORTS
-byte count reaches MRU          yes         payload, then cancel       MRU_CUTS
-flag, 8 bytes or more           yes         payload, commit or cancel  see section 8
-==============================  ==========  =========================  ==============
+=================================  ==========  =========================  ===============
+End of frame                       Admitted    East ports                 Counter
+=================================  ==========  =========================  ===============
+flag, 1 to 7 bytes                 no          nothing                    RUNTS
+abort sequence, under 8 bytes      no          nothing                    ABORTS
+abort sequence, 8 bytes or more    yes         payload, then cancel       ABORTS
+line-side reset (section 9.1)      as above    as for an abort            ABORTS
+byte count reaches MRU             yes         payload, then cancel       MRU_CUTS
+flag, 8 bytes or more              yes         payload, commit or cancel  section 7.3
+=================================  ==========  =========================  ===============
 
 An abort sequence counts once in ABORTS even when it ends an empty frame.
 When a frame's byte count reaches the MRU register's value, that byte is the
@@ -237,6 +237,10 @@ closing flag, the count starts one rx_clk period before the edge that captures
 the flag. The count is the number of core_clk rising edges after that rx_clk
 edge, up to and including the edge that launches cmt_valid.
 
+The cancel of a frame ended by an abort sequence or an MRU cut leaves within
+the same 17 cycles, counted from the rx_clk edge that captures the 0x7E of the
+abort sequence or the frame's MRU-th byte.
+
 6 Key bus
 =========
 
@@ -286,27 +290,36 @@ HDR_WINDOW_BYTES bytes (the header window, 48 bytes in this release).
   byte 2 is 0 (an uncompressed protocol field). The protocol is bytes 2 and 3
   in either case. A non-standard header sets flags 3 and 2, and nothing after
   the protocol is parsed.
-- Protocol 0x0281 or 0x0283 is MPLS. Label entry 0 is bytes 4 to 7 and entry 1
-  is bytes 8 to 11, each holding a 20-bit label, 3 bits of class of service,
-  the bottom-of-stack bit and an 8-bit TTL, as in the reference thesis
-  (section 2.2.3). An entry is complete when all its bytes are in the
-  payload. The label count is 1 when entry 0 is complete with its
-  bottom-of-stack bit set, 2 when entry 1 is complete with it set, and 3 when
-  both are complete and neither has it set. Otherwise it is the number of
-  complete entries and the partial flag is set. Incomplete entries are zero.
-  A count of 3 also sets the partial flag.
-- A frame carries an IPv4 header when its protocol is 0x0021 with a standard
-  header (header at byte 4), or when it is MPLS with a label count of 1 or 2,
-  the payload holds the byte after the bottom entry, and that byte's upper
-  four bits are 4 (header at byte 8 or 12). Any other MPLS payload, such as
-  IPv6 or a pseudowire control word, is committed on the other conditions of
-  section 4.5 alone, with its labels in the key.
-- For a frame with an IPv4 header the key takes the destination (header bytes
-  16 to 19), source (12 to 15), protocol (9), DSCP (byte 1, bits [7:2]) and
-  TTL (8), and flags 6, 5 and 4 from IHL, TTL and total length (bytes 2 and 3).
+- Protocol 0x0281 or 0x0283 is MPLS. Label entry i is bytes 4 + 4i to
+  7 + 4i, each holding a 20-bit label, 3 bits of class of service, the
+  bottom-of-stack bit and an 8-bit TTL, as in the reference thesis
+  (section 2.2.3). An entry is complete when all its bytes are in the payload
+  and in the header window. The stack is read from entry 0 up to the first
+  complete entry with its bottom-of-stack bit set, which gives the stack
+  depth. The key holds entries 0 and 1 when they are complete, and zero
+  otherwise. The label count is the depth when it is 1 or 2, and 3 for a
+  deeper stack. A depth above two sets the partial flag. When no bottom entry
+  is found among the complete entries, the label count is the number of
+  complete entries (at most 3) and the partial flag is set.
+- The IPv4 header of an MPLS frame starts at the byte after the bottom entry,
+  when that byte is in the payload and in the window and its upper four bits
+  are 4. Under protocol 0x0021 with a standard PPP header it starts at byte 4.
+  In either case the key takes the destination (header bytes 16 to 19), source
+  (12 to 15), protocol (9), DSCP (byte 1, bits [7:2]) and TTL (8), sets flag 7,
+  and sets flags 6, 5 and 4 from IHL, TTL and total length (bytes 2 and 3).
+  The window therefore sets how deep a label stack can be while the key still
+  holds its IPv4 fields: (HDR_WINDOW_BYTES - 24) / 4 entries, six for a window
+  of 48 bytes.
 - A key field with a byte beyond the payload or beyond the header window is
-  zero and sets the partial flag. The IPv4 header checks are not limited by
-  the window.
+  zero and sets the partial flag.
+- A frame carries an IPv4 header, for the commit rule of section 4.5, when its
+  protocol is 0x0021 with a standard PPP header, or when it is MPLS with a
+  stack depth of 1 or 2 and the byte after the bottom entry is in the payload
+  with its upper four bits at 4. The IPv4 header checks are not limited by the
+  window. Any other MPLS payload (IPv6, a pseudowire control word, or any
+  payload under a deeper stack) is committed on the other conditions of
+  section 4.5 alone, and a deeper stack's key goes to the slow path through
+  its partial flag.
 
 Other protocols (LCP or IPv6 directly over PPP, for example) give a key that
 holds the sequence number and protocol, with all flags zero.
@@ -349,9 +362,13 @@ A beat transfers on a core_clk edge where key_valid and key_ready are both 1.
 Once key_valid is 1, key_data and key_last hold until the beat transfers.
 key_last is 1 on the third beat of every key. Keys leave in sequence order,
 one for each committed frame, and never for a cancelled frame. A key's first
-beat is offered no earlier than the cycle after its frame's cmt_valid. With
-key_ready held at 1 and keys waiting, the first beats of consecutive keys are
-at most three cycles apart. key_data and key_last are zero when key_valid is
+beat is offered no earlier than the cycle after its frame's cmt_valid.
+
+With key_ready held at 1, the first beats of two consecutive keys are at most
+three cycles apart when the second key's frame had its commit before the first
+key's first beat and no cancelled frame lies between the two. Each cancelled
+frame between them may add one cycle. The testbench figure key_interval is the
+largest gap under the first condition. key_data and key_last are zero when key_valid is
 0.
 
 7 Registers
@@ -371,7 +388,7 @@ takes place when hsel, hready and htrans[1] are 1 in an address phase.
 - An ERROR response takes two cycles, the first with hreadyout at 0, both
   with hresp at 1.
 - Writes and reads of the configuration and status registers complete without
-  wait states. A counter read inserts wait states while the value is fetched
+  wait states, except in the first cycles after hresetn (section 9.3). A counter read inserts wait states while the value is fetched
   from core_clk, at most 12 hclk cycles.
 - hrdata is zero outside the last cycle of a read's data phase.
 - IDLE and BUSY transfers get a zero-wait OKAY response.
@@ -389,7 +406,7 @@ Offset  Name              Type  Reset value        Contents
 0x004   CONTROL           RW    0x00000001         [0] DESCRAMBLE
 0x008   MRU               RW    0x00000640         [13:0] maximum receive unit in frame bytes (1,600)
 0x00C   MTU               RW    0x000005DC         [15:0] IPv4 total length limit (1,500)
-0x010   STATUS            RO    .                  [0] CONFIG_LOADED, [1] CORE_ACTIVE
+0x010   STATUS            RO    see below          [0] CONFIG_LOADED, [1] CORE_ACTIVE
 0x020   FRAMES_COMMITTED  RO    0                  counter
 0x024   FRAMES_CANCELLED  RO    0                  counter
 0x028   CRC_ERRORS        RO    0                  counter
@@ -403,9 +420,11 @@ Offset  Name              Type  Reset value        Contents
 0x048   KEYS_SENT         RO    0                  counter
 ======  ================  ====  =================  ==============================================
 
-MRU values from 16 to 16,383 are supported. STATUS.CONFIG_LOADED is 1 when
+MRU values from 16 to 16,383 are supported, and smaller values must not be
+written. STATUS.CONFIG_LOADED is 1 when
 the core holds the values that CONTROL, MRU and MTU read back, and
-STATUS.CORE_ACTIVE is 1 when the core is out of reset.
+STATUS.CORE_ACTIVE is 1 when the core is out of reset. Both read 0 while the
+core is in reset.
 
 7.3 Counters
 ------------
@@ -443,6 +462,11 @@ progress when new MRU or MTU values arrive may be judged with either the old
 or the new value. Every frame whose first byte is received after the load
 uses the new values. A new DESCRAMBLE value applies from a word boundary.
 
+After either hresetn or core_rst_n ends, the whole configuration is sent
+again. The core then holds the values that the registers read back at most
+15 hclk cycles plus 4 core_clk cycles after the later of the two resets'
+release, and frames that start after that use them.
+
 8 Outcome where requests meet
 =============================
 
@@ -466,7 +490,8 @@ frame admitted while 256 slots are taken            cancelled and counted in QUE
 ========
 
 Each functional domain has its own reset input, asserted asynchronously and
-released through two flip-flops of its own clock. No port accepts a transfer
+released through two flip-flops of its own clock (the AHB address phase
+aside, section 9.3). No port accepts a transfer
 while the logic behind it is in reset. This section states what each reset
 does alone. A reset of two domains does both.
 
@@ -475,8 +500,8 @@ does alone. A reset of two domains does both.
 
 The capture stage and both sides of the FIFO are reset, and no rx word is
 taken until the reset has ended. The core sees the reset two to three core_clk
-cycles after its assertion. It then ends an open frame as an abort (section
-4.4) and hunts for a flag. Sequence numbers, counters and the key queue are
+cycles after its assertion. It then ends an open frame that holds at least one
+byte as an abort (section 4.4) and hunts for a flag. Sequence numbers, counters and the key queue are
 kept.
 
 9.2 core_rst_n alone
@@ -485,7 +510,12 @@ kept.
 The whole datapath, both sides of the FIFO, the key queue, the sequence
 number, the counters and the core's copy of the configuration are reset. The
 rx side drops every word until the reset has ended in both domains. pkt_valid,
-cmt_valid and key_valid stay at 0 and key_ready is ignored. An AHB read of a
+cmt_valid and key_valid stay at 0 and key_ready is ignored. A reset in the
+middle of a frame or a key cuts it off: the packet bus gets no pkt_eop and no
+commit or cancel for that frame, and the key bus no further beats. A counter
+read whose data phase is under way when the reset is asserted ends either with
+the value fetched before the reset or with an ERROR response, and never
+waits for the reset to end. An AHB read of a
 counter gets an ERROR response, and STATUS.CORE_ACTIVE reads 0. When the
 reset ends, the hclk side sends the whole configuration again, so the core
 returns to the values that the registers read back.
