@@ -456,16 +456,15 @@ example), but in exactly one of FRAMES_COMMITTED and FRAMES_CANCELLED.
 
 CONTROL, MRU and MTU live in the hclk domain and are copied to core_clk as a
 whole by a four-phase handshake. A write starts a transfer, and the core uses
-the new values at most 12 hclk cycles plus 4 core_clk cycles after the write's
-data phase. STATUS.CONFIG_LOADED reads 0 from the write until then. A frame in
+the new values at most 270 ns after the write's data phase. STATUS.CONFIG_LOADED reads 0 from the write until then. A frame in
 progress when new MRU or MTU values arrive may be judged with either the old
 or the new value. Every frame whose first byte is received after the load
 uses the new values. A new DESCRAMBLE value applies from a word boundary.
 
 After either hresetn or core_rst_n ends, the whole configuration is sent
 again. The core then holds the values that the registers read back at most
-15 hclk cycles plus 4 core_clk cycles after the later of the two resets'
-release, and frames that start after that use them.
+330 ns after the later of the two resets' release, and frames that start
+after that use them.
 
 8 Outcome where requests meet
 =============================
@@ -493,7 +492,9 @@ Each functional domain has its own reset input, asserted asynchronously and
 released through two flip-flops of its own clock (the AHB address phase
 aside, section 9.3). No port accepts a transfer
 while the logic behind it is in reset. This section states what each reset
-does alone. A reset of two domains does both.
+does alone. A reset of two domains does both. Each reset input must stay
+asserted for at least 80 ns (four hclk periods), so that the other domains'
+synchronizers see it.
 
 9.1 rx_rst_n alone
 ------------------

@@ -1,0 +1,208 @@
+// ============================================================================
+// lecco_ahb_slave.sv : AHB-Lite slave and configuration registers
+// ============================================================================
+
+module lecco_ahb_slave (
+  input  logic        hclk,
+  input  logic        hresetn,
+  input  logic        hresetn_sync,
+  input  logic        host_core_active,
+
+  // AHB-Lite
+  input  logic        hsel,
+  input  logic [11:0] haddr,
+  input  logic [1:0]  htrans,
+  input  logic        hwrite,
+  input  logic [2:0]  hsize,
+  input  logic [31:0] hwdata,
+  input  logic        hready,
+  output logic        hreadyout,
+  output logic [31:0] hrdata,
+  output logic        hresp,
+
+  // Configuration registers
+  output logic        reg_descramble,
+  output logic [13:0] reg_mru,
+  output logic [15:0] reg_mtu,
+  output logic        config_written,
+  input  logic        config_loaded,
+
+  // Counter fetch
+  output logic        count_start,
+  output logic [3:0]  count_index,
+  input  logic        count_done,
+  input  logic [31:0] count_data
+);
+
+  localparam logic [31:0] BLOCK_ID = 32'h4C505258;
+
+  // Word offsets
+  localparam logic [9:0] OFFSET_ID      = 10'h000;
+  localparam logic [9:0] OFFSET_CONTROL = 10'h001;
+  localparam logic [9:0] OFFSET_MRU     = 10'h002;
+  localparam logic [9:0] OFFSET_MTU     = 10'h003;
+  localparam logic [9:0] OFFSET_STATUS  = 10'h004;
+  localparam logic [9:0] OFFSET_COUNT0  = 10'h008;
+  localparam logic [9:0] OFFSET_COUNT10 = 10'h012;
+
+  localparam logic [1:0] STATE_IDLE   = 2'd0;
+  localparam logic [1:0] STATE_COUNT  = 2'd1;
+  localparam logic [1:0] STATE_ERROR2 = 2'd2;
+
+  // ==========================================================================
+  // Address phase
+  // ==========================================================================
+
+  logic [9:0] offset;
+  logic       accept;
+  logic       is_counter;
+  logic       is_config;
+  logic       mapped;
+  logic       bad;
+
+  assign offset     = haddr[11:2];
+  assign accept     = hsel & hready & htrans[1];
+  assign is_counter = offset >= OFFSET_COUNT0 && offset <= OFFSET_COUNT10;
+  assign is_config  = offset == OFFSET_CONTROL || offset == OFFSET_MRU || offset == OFFSET_MTU;
+  assign mapped     = offset <= OFFSET_STATUS || is_counter;
+  assign bad        = hsize != 3'b010 || haddr[1:0] != 2'b00 || !mapped || (hwrite && !is_config);
+
+  // These flops take the raw reset, whose release is synchronous to hclk,
+  // so a transfer in the first cycle after reset is not lost.
+  logic       data_phase;
+  logic       data_write;
+  logic       data_bad;
+  logic       data_counter;
+  logic [4:0] data_offset;
+
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      data_phase <= 1'b0;
+    end else if (hready) begin
+      data_phase <= accept;
+    end
+  end
+
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      data_write   <= 1'b0;
+      data_bad     <= 1'b0;
+      data_counter <= 1'b0;
+      data_offset  <= '0;
+    end else if (hready & accept) begin
+      data_write   <= hwrite;
+      data_bad     <= bad;
+      data_counter <= is_counter & ~hwrite;
+      data_offset  <= offset[4:0];
+    end
+  end
+
+  // ==========================================================================
+  // Data phase
+  // ==========================================================================
+
+  logic       slave_ready;
+  logic [1:0] state;
+  logic       respond;
+  logic       error_start;
+  logic       write_done;
+  logic       read_done;
+
+  // Wait states until the synchronized reset has ended
+  always_ff @(posedge hclk or negedge hresetn_sync) begin
+    if (!hresetn_sync) begin
+      slave_ready <= 1'b0;
+    end else begin
+      slave_ready <= 1'b1;
+    end
+  end
+
+  assign respond     = data_phase & slave_ready;
+  assign error_start = respond & ((state == STATE_IDLE & (data_bad | (data_counter & ~host_core_active)))
+                                | (state == STATE_COUNT & ~count_done & ~host_core_active));
+  assign count_start = respond & state == STATE_IDLE & ~data_bad & data_counter & host_core_active;
+  assign write_done  = respond & state == STATE_IDLE & ~data_bad & data_write;
+  assign read_done   = respond & ~data_bad & ~data_write
+                     & ((state == STATE_IDLE & ~data_counter) | (state == STATE_COUNT & count_done));
+
+  always_ff @(posedge hclk or negedge hresetn_sync) begin
+    if (!hresetn_sync) begin
+      state <= STATE_IDLE;
+    end else if (error_start) begin
+      state <= STATE_ERROR2;
+    end else if (count_start) begin
+      state <= STATE_COUNT;
+    end else if (hreadyout) begin
+      state <= STATE_IDLE;
+    end
+  end
+
+  always_comb begin
+    if (!data_phase) begin
+      hreadyout = 1'b1;
+    end else if (!slave_ready) begin
+      hreadyout = 1'b0;
+    end else if (state == STATE_ERROR2) begin
+      hreadyout = 1'b1;
+    end else if (error_start || count_start) begin
+      hreadyout = 1'b0;
+    end else if (state == STATE_COUNT) begin
+      hreadyout = count_done;
+    end else begin
+      hreadyout = 1'b1;
+    end
+  end
+
+  assign hresp = respond & (error_start | state == STATE_ERROR2);
+
+  assign count_index = data_offset[3:0] - OFFSET_COUNT0[3:0];
+
+  // ==========================================================================
+  // Registers
+  // ==========================================================================
+
+  always_ff @(posedge hclk or negedge hresetn_sync) begin
+    if (!hresetn_sync) begin
+      reg_descramble <= 1'b1;
+    end else if (write_done && data_offset == OFFSET_CONTROL[4:0]) begin
+      reg_descramble <= hwdata[0];
+    end
+  end
+
+  always_ff @(posedge hclk or negedge hresetn_sync) begin
+    if (!hresetn_sync) begin
+      reg_mru <= 14'd1600;
+    end else if (write_done && data_offset == OFFSET_MRU[4:0]) begin
+      reg_mru <= hwdata[13:0];
+    end
+  end
+
+  always_ff @(posedge hclk or negedge hresetn_sync) begin
+    if (!hresetn_sync) begin
+      reg_mtu <= 16'd1500;
+    end else if (write_done && data_offset == OFFSET_MTU[4:0]) begin
+      reg_mtu <= hwdata[15:0];
+    end
+  end
+
+  assign config_written = write_done;
+
+  // Read data, zero outside the last cycle of a read
+  always_comb begin
+    hrdata = '0;
+    if (read_done) begin
+      if (state == STATE_COUNT) begin
+        hrdata = count_data;
+      end else begin
+        case (data_offset)
+          OFFSET_ID[4:0]:      hrdata = BLOCK_ID;
+          OFFSET_CONTROL[4:0]: hrdata = {31'd0, reg_descramble};
+          OFFSET_MRU[4:0]:     hrdata = {18'd0, reg_mru};
+          OFFSET_MTU[4:0]:     hrdata = {16'd0, reg_mtu};
+          default:             hrdata = {30'd0, host_core_active, config_loaded};
+        endcase
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,64 @@
+// ============================================================================
+// lecco_counters.sv : 32-bit error and traffic counters
+// ============================================================================
+
+module lecco_counters (
+  input  logic        core_clk,
+  input  logic        core_rst_n_sync,
+
+  // Events
+  input  logic        ev_commit,
+  input  logic        ev_cancel,
+  input  logic        ev_crc_error,
+  input  logic        ev_ipv4_error,
+  input  logic [1:0]  ev_abort,
+  input  logic [1:0]  ev_runt,
+  input  logic        ev_mru_cut,
+  input  logic        ev_parity_error,
+  input  logic        ev_fifo_overflow,
+  input  logic        ev_queue_full,
+  input  logic        ev_key_sent,
+
+  // Read port, index 0 is FRAMES_COMMITTED at 0x020
+  input  logic [3:0]  counter_select,
+  output logic [31:0] counter_value
+);
+
+  localparam int COUNTERS = 11;
+
+  logic [1:0]  increment [COUNTERS];
+  logic [31:0] count     [COUNTERS];
+
+  // Register map order
+  assign increment[0]  = {1'b0, ev_commit};
+  assign increment[1]  = {1'b0, ev_cancel};
+  assign increment[2]  = {1'b0, ev_crc_error};
+  assign increment[3]  = {1'b0, ev_ipv4_error};
+  assign increment[4]  = ev_abort;
+  assign increment[5]  = ev_runt;
+  assign increment[6]  = {1'b0, ev_mru_cut};
+  assign increment[7]  = {1'b0, ev_parity_error};
+  assign increment[8]  = {1'b0, ev_fifo_overflow};
+  assign increment[9]  = {1'b0, ev_queue_full};
+  assign increment[10] = {1'b0, ev_key_sent};
+
+  for (genvar i = 0; i < COUNTERS; i++) begin : g_counter
+    always_ff @(posedge core_clk or negedge core_rst_n_sync) begin
+      if (!core_rst_n_sync) begin
+        count[i] <= '0;
+      end else if (increment[i] != 2'd0) begin
+        count[i] <= count[i] + {30'd0, increment[i]};
+      end
+    end
+  end
+
+  always_comb begin
+    counter_value = '0;
+    for (int i = 0; i < COUNTERS; i++) begin
+      if (counter_select == i[3:0]) begin
+        counter_value = count[i];
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,482 @@
+// ============================================================================
+// lecco_prx.sv : OC-48c POS receive and header classification
+// ============================================================================
+
+module lecco_prx #(
+  parameter int HDR_WINDOW_BYTES = 48
+) (
+  // Line, west
+  input  logic        rx_clk,
+  input  logic        rx_rst_n,
+  input  logic [31:0] rx_data,
+  input  logic        rx_pval,
+  input  logic        rx_par,
+
+  // Clocks and resets, north
+  input  logic        core_clk,
+  input  logic        core_rst_n,
+  input  logic        hclk,
+  input  logic        hresetn,
+
+  // Packet bus, east
+  output logic        pkt_valid,
+  output logic [31:0] pkt_data,
+  output logic [3:0]  pkt_be,
+  output logic        pkt_sop,
+  output logic        pkt_eop,
+
+  // Commit bus, east
+  output logic        cmt_valid,
+  output logic        cmt_commit,
+  output logic [15:0] cmt_seq,
+
+  // Key bus, east
+  output logic        key_valid,
+  input  logic        key_ready,
+  output logic [63:0] key_data,
+  output logic        key_last,
+
+  // AHB-Lite, north
+  input  logic        hsel,
+  input  logic [11:0] haddr,
+  input  logic [1:0]  htrans,
+  input  logic        hwrite,
+  input  logic [2:0]  hsize,
+  input  logic [31:0] hwdata,
+  input  logic        hready,
+  output logic        hreadyout,
+  output logic [31:0] hrdata,
+  output logic        hresp,
+
+  // Test, north
+  input  logic        scan_clk,
+  input  logic        test_mode,
+  input  logic        scan_en,
+  input  logic [7:0]  scan_in,
+  output logic [7:0]  scan_out
+);
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  logic rx_clk_root;
+  logic core_clk_root;
+  logic hclk_root;
+
+  lecco_clock_mux u_rx_clock_mux (
+    .clk_func  (rx_clk),
+    .clk_scan  (scan_clk),
+    .test_mode (test_mode),
+    .clk_out   (rx_clk_root)
+  );
+
+  lecco_clock_mux u_core_clock_mux (
+    .clk_func  (core_clk),
+    .clk_scan  (scan_clk),
+    .test_mode (test_mode),
+    .clk_out   (core_clk_root)
+  );
+
+  lecco_clock_mux u_host_clock_mux (
+    .clk_func  (hclk),
+    .clk_scan  (scan_clk),
+    .test_mode (test_mode),
+    .clk_out   (hclk_root)
+  );
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  logic rx_rst_n_sync;
+  logic core_rst_n_sync;
+  logic hresetn_sync;
+
+  lecco_reset_sync u_rx_reset_sync (
+    .clk        (rx_clk_root),
+    .rst_n_raw  (rx_rst_n),
+    .test_mode  (test_mode),
+    .rst_n_sync (rx_rst_n_sync)
+  );
+
+  lecco_reset_sync u_core_reset_sync (
+    .clk        (core_clk_root),
+    .rst_n_raw  (core_rst_n),
+    .test_mode  (test_mode),
+    .rst_n_sync (core_rst_n_sync)
+  );
+
+  lecco_reset_sync u_host_reset_sync (
+    .clk        (hclk_root),
+    .rst_n_raw  (hresetn),
+    .test_mode  (test_mode),
+    .rst_n_sync (hresetn_sync)
+  );
+
+  // Another domain's reset is caught asynchronously, passed through two more
+  // flops and then used only as a synchronous clear.
+  logic rx_core_rst_n;
+  logic rx_core_active;
+  logic core_line_rst_n;
+  logic core_line_active;
+  logic host_core_rst_n;
+  logic host_core_active;
+  logic core_host_rst_n;
+  logic core_host_active;
+
+  lecco_reset_sync u_rx_core_reset_sync (
+    .clk        (rx_clk_root),
+    .rst_n_raw  (core_rst_n),
+    .test_mode  (test_mode),
+    .rst_n_sync (rx_core_rst_n)
+  );
+
+  lecco_sync_bit u_rx_core_sync (
+    .clk   (rx_clk_root),
+    .rst_n (rx_rst_n_sync),
+    .d     (rx_core_rst_n),
+    .q     (rx_core_active)
+  );
+
+  lecco_reset_sync u_core_line_reset_sync (
+    .clk        (core_clk_root),
+    .rst_n_raw  (rx_rst_n),
+    .test_mode  (test_mode),
+    .rst_n_sync (core_line_rst_n)
+  );
+
+  lecco_sync_bit u_core_line_sync (
+    .clk   (core_clk_root),
+    .rst_n (core_rst_n_sync),
+    .d     (core_line_rst_n),
+    .q     (core_line_active)
+  );
+
+  lecco_reset_sync u_host_core_reset_sync (
+    .clk        (hclk_root),
+    .rst_n_raw  (core_rst_n),
+    .test_mode  (test_mode),
+    .rst_n_sync (host_core_rst_n)
+  );
+
+  lecco_sync_bit u_host_core_sync (
+    .clk   (hclk_root),
+    .rst_n (hresetn_sync),
+    .d     (host_core_rst_n),
+    .q     (host_core_active)
+  );
+
+  lecco_reset_sync u_core_host_reset_sync (
+    .clk        (core_clk_root),
+    .rst_n_raw  (hresetn),
+    .test_mode  (test_mode),
+    .rst_n_sync (core_host_rst_n)
+  );
+
+  lecco_sync_bit u_core_host_sync (
+    .clk   (core_clk_root),
+    .rst_n (core_rst_n_sync),
+    .d     (core_host_rst_n),
+    .q     (core_host_active)
+  );
+
+  // ==========================================================================
+  // Line side and FIFO
+  // ==========================================================================
+
+  logic        cap_valid;
+  logic [31:0] cap_data;
+  logic        cap_parity_error;
+  logic        fifo_valid;
+  logic [31:0] fifo_data;
+  logic        fifo_parity_error;
+  logic        fifo_overflow;
+
+  lecco_rx_capture u_rx_capture (
+    .rx_clk           (rx_clk_root),
+    .rx_rst_n_sync    (rx_rst_n_sync),
+    .rx_data          (rx_data),
+    .rx_pval          (rx_pval),
+    .rx_par           (rx_par),
+    .cap_valid        (cap_valid),
+    .cap_data         (cap_data),
+    .cap_parity_error (cap_parity_error)
+  );
+
+  lecco_rx_fifo u_rx_fifo (
+    .rx_clk            (rx_clk_root),
+    .rx_rst_n_sync     (rx_rst_n_sync),
+    .rx_core_active    (rx_core_active),
+    .cap_valid         (cap_valid),
+    .cap_data          (cap_data),
+    .cap_parity_error  (cap_parity_error),
+    .core_clk          (core_clk_root),
+    .core_rst_n_sync   (core_rst_n_sync),
+    .core_line_active  (core_line_active),
+    .fifo_valid        (fifo_valid),
+    .fifo_data         (fifo_data),
+    .fifo_parity_error (fifo_parity_error),
+    .fifo_overflow     (fifo_overflow)
+  );
+
+  // ==========================================================================
+  // Frame path
+  // ==========================================================================
+
+  logic        cfg_descramble;
+  logic [13:0] cfg_mru;
+  logic [15:0] cfg_mtu;
+
+  logic        desc_valid;
+  logic [31:0] desc_data;
+  logic        desc_parity_error;
+  logic        desc_overflow;
+
+  logic        dl_valid;
+  logic [31:0] dl_data;
+  logic [3:0]  dl_data_en;
+  logic [3:0]  dl_flag;
+  logic [3:0]  dl_abort;
+  logic        dl_error;
+  logic        dl_line_reset;
+
+  logic        cw_valid;
+  logic [31:0] cw_data;
+  logic [3:0]  cw_keep;
+  logic [3:0]  cw_sof;
+  logic [3:0]  cw_eof;
+  logic [1:0]  cw_end_kind;
+  logic        cw_drop;
+  logic        cw_admit;
+  logic [3:0]  cw_error;
+
+  logic        ev_commit;
+  logic        ev_cancel;
+  logic        ev_crc_error;
+  logic        ev_ipv4_error;
+  logic [1:0]  ev_abort;
+  logic [1:0]  ev_runt;
+  logic        ev_mru_cut;
+  logic        ev_parity_error;
+  logic        ev_fifo_overflow;
+  logic        ev_queue_full;
+  logic        ev_key_sent;
+
+  lecco_descrambler u_descrambler (
+    .core_clk          (core_clk_root),
+    .core_rst_n_sync   (core_rst_n_sync),
+    .core_line_active  (core_line_active),
+    .cfg_descramble    (cfg_descramble),
+    .fifo_valid        (fifo_valid),
+    .fifo_data         (fifo_data),
+    .fifo_parity_error (fifo_parity_error),
+    .fifo_overflow     (fifo_overflow),
+    .desc_valid        (desc_valid),
+    .desc_data         (desc_data),
+    .desc_parity_error (desc_parity_error),
+    .desc_overflow     (desc_overflow)
+  );
+
+  lecco_delineator u_delineator (
+    .core_clk          (core_clk_root),
+    .core_rst_n_sync   (core_rst_n_sync),
+    .core_line_active  (core_line_active),
+    .desc_valid        (desc_valid),
+    .desc_data         (desc_data),
+    .desc_parity_error (desc_parity_error),
+    .desc_overflow     (desc_overflow),
+    .dl_valid          (dl_valid),
+    .dl_data           (dl_data),
+    .dl_data_en        (dl_data_en),
+    .dl_flag           (dl_flag),
+    .dl_abort          (dl_abort),
+    .dl_error          (dl_error),
+    .dl_line_reset     (dl_line_reset),
+    .ev_parity_error   (ev_parity_error),
+    .ev_fifo_overflow  (ev_fifo_overflow)
+  );
+
+  lecco_destuffer u_destuffer (
+    .core_clk        (core_clk_root),
+    .core_rst_n_sync (core_rst_n_sync),
+    .cfg_mru         (cfg_mru),
+    .dl_valid        (dl_valid),
+    .dl_data         (dl_data),
+    .dl_data_en      (dl_data_en),
+    .dl_flag         (dl_flag),
+    .dl_abort        (dl_abort),
+    .dl_error        (dl_error),
+    .dl_line_reset   (dl_line_reset),
+    .cw_valid        (cw_valid),
+    .cw_data         (cw_data),
+    .cw_keep         (cw_keep),
+    .cw_sof          (cw_sof),
+    .cw_eof          (cw_eof),
+    .cw_end_kind     (cw_end_kind),
+    .cw_drop         (cw_drop),
+    .cw_admit        (cw_admit),
+    .cw_error        (cw_error),
+    .ev_runt         (ev_runt),
+    .ev_abort        (ev_abort),
+    .ev_mru_cut      (ev_mru_cut)
+  );
+
+  // ==========================================================================
+  // Checks, keys and outputs
+  // ==========================================================================
+
+  logic         crc_end;
+  logic         crc_good;
+  logic         v4_end;
+  logic         v4_good;
+  logic         slot_free;
+  logic         adm_valid;
+  logic [15:0]  adm_seq;
+  logic         adm_slotted;
+  logic         vrd_valid;
+  logic         vrd_pass;
+  logic         key_wr_valid;
+  logic [191:0] key_wr_data;
+
+  // The destuffer starts every frame at lane 0 of a new word
+  lecco_crc_check u_crc_check (
+    .core_clk        (core_clk_root),
+    .core_rst_n_sync (core_rst_n_sync),
+    .cw_valid        (cw_valid),
+    .cw_data         (cw_data),
+    .cw_keep         (cw_keep),
+    .cw_start        (cw_sof[3]),
+    .cw_eof          (cw_eof),
+    .crc_end         (crc_end),
+    .crc_good        (crc_good)
+  );
+
+  lecco_ipv4_check u_ipv4_check (
+    .core_clk        (core_clk_root),
+    .core_rst_n_sync (core_rst_n_sync),
+    .cw_valid        (cw_valid),
+    .cw_data         (cw_data),
+    .cw_keep         (cw_keep),
+    .cw_sof          (cw_sof),
+    .cw_eof          (cw_eof),
+    .cw_drop         (cw_drop),
+    .v4_end          (v4_end),
+    .v4_good         (v4_good)
+  );
+
+  lecco_header_align #(
+    .HDR_WINDOW_BYTES (HDR_WINDOW_BYTES)
+  ) u_header_align (
+    .core_clk        (core_clk_root),
+    .core_rst_n_sync (core_rst_n_sync),
+    .cfg_mtu         (cfg_mtu),
+    .cw_valid        (cw_valid),
+    .cw_data         (cw_data),
+    .cw_keep         (cw_keep),
+    .cw_sof          (cw_sof),
+    .cw_eof          (cw_eof),
+    .cw_drop         (cw_drop),
+    .cw_admit        (cw_admit),
+    .adm_valid       (adm_valid),
+    .adm_seq         (adm_seq),
+    .adm_slotted     (adm_slotted),
+    .key_wr_valid    (key_wr_valid),
+    .key_wr_data     (key_wr_data)
+  );
+
+  lecco_packet_out u_packet_out (
+    .core_clk        (core_clk_root),
+    .core_rst_n_sync (core_rst_n_sync),
+    .cw_valid        (cw_valid),
+    .cw_data         (cw_data),
+    .cw_keep         (cw_keep),
+    .cw_start        (cw_sof[3]),
+    .cw_eof          (cw_eof),
+    .cw_end_kind     (cw_end_kind),
+    .cw_admit        (cw_admit),
+    .cw_error        (cw_error),
+    .crc_end         (crc_end),
+    .crc_good        (crc_good),
+    .v4_end          (v4_end),
+    .v4_good         (v4_good),
+    .slot_free       (slot_free),
+    .adm_valid       (adm_valid),
+    .adm_seq         (adm_seq),
+    .adm_slotted     (adm_slotted),
+    .vrd_valid       (vrd_valid),
+    .vrd_pass        (vrd_pass),
+    .pkt_valid       (pkt_valid),
+    .pkt_data        (pkt_data),
+    .pkt_be          (pkt_be),
+    .pkt_sop         (pkt_sop),
+    .pkt_eop         (pkt_eop),
+    .cmt_valid       (cmt_valid),
+    .cmt_commit      (cmt_commit),
+    .cmt_seq         (cmt_seq),
+    .ev_commit       (ev_commit),
+    .ev_cancel       (ev_cancel),
+    .ev_crc_error    (ev_crc_error),
+    .ev_ipv4_error   (ev_ipv4_error),
+    .ev_queue_full   (ev_queue_full)
+  );
+
+  lecco_key_stage u_key_stage (
+    .core_clk        (core_clk_root),
+    .core_rst_n_sync (core_rst_n_sync),
+    .adm_valid       (adm_valid),
+    .adm_slotted     (adm_slotted),
+    .key_wr_valid    (key_wr_valid),
+    .key_wr_data     (key_wr_data),
+    .vrd_valid       (vrd_valid),
+    .vrd_pass        (vrd_pass),
+    .slot_free       (slot_free),
+    .key_valid       (key_valid),
+    .key_ready       (key_ready),
+    .key_data        (key_data),
+    .key_last        (key_last),
+    .ev_key_sent     (ev_key_sent)
+  );
+
+  // ==========================================================================
+  // Registers
+  // ==========================================================================
+
+  lecco_registers u_registers (
+    .hclk             (hclk_root),
+    .hresetn          (hresetn),
+    .hresetn_sync     (hresetn_sync),
+    .host_core_active (host_core_active),
+    .hsel             (hsel),
+    .haddr            (haddr),
+    .htrans           (htrans),
+    .hwrite           (hwrite),
+    .hsize            (hsize),
+    .hwdata           (hwdata),
+    .hready           (hready),
+    .hreadyout        (hreadyout),
+    .hrdata           (hrdata),
+    .hresp            (hresp),
+    .core_clk         (core_clk_root),
+    .core_rst_n_sync  (core_rst_n_sync),
+    .core_host_active (core_host_active),
+    .cfg_descramble   (cfg_descramble),
+    .cfg_mru          (cfg_mru),
+    .cfg_mtu          (cfg_mtu),
+    .ev_commit        (ev_commit),
+    .ev_cancel        (ev_cancel),
+    .ev_crc_error     (ev_crc_error),
+    .ev_ipv4_error    (ev_ipv4_error),
+    .ev_abort         (ev_abort),
+    .ev_runt          (ev_runt),
+    .ev_mru_cut       (ev_mru_cut),
+    .ev_parity_error  (ev_parity_error),
+    .ev_fifo_overflow (ev_fifo_overflow),
+    .ev_queue_full    (ev_queue_full),
+    .ev_key_sent      (ev_key_sent)
+  );
+
+  // Chains are stitched after placement
+  assign scan_out = '0;
+
+endmodule

@@ -1,0 +1,134 @@
+// ============================================================================
+// lecco_rx_fifo.sv : eight-entry Gray-pointer FIFO, rx_clk to core_clk
+// ============================================================================
+
+module lecco_rx_fifo (
+  // Write side
+  input  logic        rx_clk,
+  input  logic        rx_rst_n_sync,
+  input  logic        rx_core_active,
+  input  logic        cap_valid,
+  input  logic [31:0] cap_data,
+  input  logic        cap_parity_error,
+
+  // Read side
+  input  logic        core_clk,
+  input  logic        core_rst_n_sync,
+  input  logic        core_line_active,
+  output logic        fifo_valid,
+  output logic [31:0] fifo_data,
+  output logic        fifo_parity_error,
+  output logic        fifo_overflow
+);
+
+  localparam int DEPTH = 8;
+
+  // Entry: data, parity error, overflow mark
+  logic [33:0] entry [DEPTH];
+
+  logic [3:0] wr_bin;
+  logic [3:0] wr_gray;
+  logic [3:0] rd_gray_rx;
+  logic       dropped;
+  logic       full;
+  logic       write;
+  logic [3:0] wr_bin_next;
+
+  logic [3:0] rd_bin;
+  logic [3:0] rd_gray;
+  logic [3:0] wr_gray_core;
+  logic       empty;
+  logic       read;
+  logic [3:0] rd_bin_next;
+
+  // ==========================================================================
+  // Write side
+  // ==========================================================================
+
+  lecco_sync_bus #(.WIDTH(4)) u_rd_gray_sync (
+    .clk   (rx_clk),
+    .rst_n (rx_rst_n_sync),
+    .d     (rd_gray),
+    .q     (rd_gray_rx)
+  );
+
+  assign full        = wr_gray == {~rd_gray_rx[3:2], rd_gray_rx[1:0]};
+  assign write       = cap_valid & ~full & rx_core_active;
+  assign wr_bin_next = wr_bin + 4'd1;
+
+  // Pointers, cleared while the core is in reset
+  always_ff @(posedge rx_clk or negedge rx_rst_n_sync) begin
+    if (!rx_rst_n_sync) begin
+      wr_bin  <= '0;
+      wr_gray <= '0;
+      dropped <= 1'b0;
+    end else if (!rx_core_active) begin
+      wr_bin  <= '0;
+      wr_gray <= '0;
+      dropped <= 1'b0;
+    end else if (write) begin
+      wr_bin  <= wr_bin_next;
+      wr_gray <= wr_bin_next ^ (wr_bin_next >> 1);
+      dropped <= 1'b0;
+    end else if (cap_valid) begin
+      dropped <= 1'b1;
+    end
+  end
+
+  // Storage
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    always_ff @(posedge rx_clk or negedge rx_rst_n_sync) begin
+      if (!rx_rst_n_sync) begin
+        entry[i] <= '0;
+      end else if (write && wr_bin[2:0] == i[2:0]) begin
+        entry[i] <= {cap_data, cap_parity_error, dropped};
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Read side
+  // ==========================================================================
+
+  lecco_sync_bus #(.WIDTH(4)) u_wr_gray_sync (
+    .clk   (core_clk),
+    .rst_n (core_rst_n_sync),
+    .d     (wr_gray),
+    .q     (wr_gray_core)
+  );
+
+  assign empty       = rd_gray == wr_gray_core;
+  assign read        = ~empty & core_line_active;
+  assign rd_bin_next = rd_bin + 4'd1;
+
+  // Pointers, cleared while the line side is in reset
+  always_ff @(posedge core_clk or negedge core_rst_n_sync) begin
+    if (!core_rst_n_sync) begin
+      rd_bin     <= '0;
+      rd_gray    <= '0;
+      fifo_valid <= 1'b0;
+    end else if (!core_line_active) begin
+      rd_bin     <= '0;
+      rd_gray    <= '0;
+      fifo_valid <= 1'b0;
+    end else begin
+      fifo_valid <= read;
+      if (read) begin
+        rd_bin  <= rd_bin_next;
+        rd_gray <= rd_bin_next ^ (rd_bin_next >> 1);
+      end
+    end
+  end
+
+  // Read data register
+  always_ff @(posedge core_clk or negedge core_rst_n_sync) begin
+    if (!core_rst_n_sync) begin
+      fifo_data         <= '0;
+      fifo_parity_error <= 1'b0;
+      fifo_overflow     <= 1'b0;
+    end else if (read) begin
+      {fifo_data, fifo_parity_error, fifo_overflow} <= entry[rd_bin[2:0]];
+    end
+  end
+
+endmodule
