@@ -357,10 +357,8 @@ module lecco_prx #(
     .core_rst_n_sync (core_rst_n_sync),
     .cw_valid        (cw_valid),
     .cw_data         (cw_data),
-    .cw_keep         (cw_keep),
     .cw_sof          (cw_sof),
     .cw_eof          (cw_eof),
-    .cw_drop         (cw_drop),
     .v4_end          (v4_end),
     .v4_good         (v4_good)
   );
@@ -373,7 +371,6 @@ module lecco_prx #(
     .cfg_mtu         (cfg_mtu),
     .cw_valid        (cw_valid),
     .cw_data         (cw_data),
-    .cw_keep         (cw_keep),
     .cw_sof          (cw_sof),
     .cw_eof          (cw_eof),
     .cw_drop         (cw_drop),

@@ -1,0 +1,296 @@
+// ============================================================================
+// lecco_key_stage.sv : key queue, verdicts and in-order key reader
+// ============================================================================
+
+module lecco_key_stage (
+  input  logic         core_clk,
+  input  logic         core_rst_n_sync,
+
+  input  logic         adm_valid,
+  input  logic         adm_slotted,
+  output logic         slot_free,
+
+  input  logic         key_wr_valid,
+  input  logic [191:0] key_wr_data,
+  input  logic         vrd_valid,
+  input  logic         vrd_pass,
+
+  output logic         key_valid,
+  input  logic         key_ready,
+  output logic [63:0]  key_data,
+  output logic         key_last,
+
+  output logic         ev_key_sent
+);
+
+  // ==========================================================================
+  // Write pointers
+  // ==========================================================================
+
+  logic [8:0] key_pointer;
+  logic [8:0] verdict_pointer;
+
+  always_ff @(posedge core_clk or negedge core_rst_n_sync) begin
+    if (!core_rst_n_sync) begin
+      key_pointer <= '0;
+    end else if (key_wr_valid) begin
+      key_pointer <= key_pointer + 9'd1;
+    end
+  end
+
+  always_ff @(posedge core_clk or negedge core_rst_n_sync) begin
+    if (!core_rst_n_sync) begin
+      verdict_pointer <= '0;
+    end else if (vrd_valid) begin
+      verdict_pointer <= verdict_pointer + 9'd1;
+    end
+  end
+
+  // ==========================================================================
+  // Reader control
+  // ==========================================================================
+
+  // A slot is read once both write pointers have passed it. The pointers move
+  // on the edge that writes, so the read comes at least one edge after both
+  // writes and never addresses a slot that port A is writing.
+  //
+  // The macro output holds a read until the next read of its port, so it
+  // serves as the first of two buffers: the macro output and the read flops.
+  // The read flops feed the beats while the next slot waits at the output.
+  // key_ready reaches only the key bus registers and a skid register next to
+  // the east ports. The reader sees it one cycle later, through skid_valid,
+  // because the read flops lie along macro rows that span the die.
+
+  logic [8:0]   read_pointer;
+  logic         output_full;
+  logic         held_full;
+  logic         held_pass;
+  logic [191:0] held_key;
+  logic [1:0]   beat;
+
+  logic         skid_valid;
+  logic         beat_last;
+  logic         send;
+  logic         skip;
+  logic         held_done;
+  logic         move;
+  logic         issue;
+
+  assign beat_last = beat == 2'd2;
+  assign send      = held_full && held_pass && !skid_valid;
+  assign skip      = held_full && !held_pass;
+  assign held_done = skip || (send && beat_last);
+  assign move      = output_full && (!held_full || held_done);
+  assign issue     = (!output_full || move)
+                     && key_pointer != read_pointer
+                     && verdict_pointer != read_pointer;
+
+  always_ff @(posedge core_clk or negedge core_rst_n_sync) begin
+    if (!core_rst_n_sync) begin
+      read_pointer <= '0;
+    end else if (issue) begin
+      read_pointer <= read_pointer + 9'd1;
+    end
+  end
+
+  always_ff @(posedge core_clk or negedge core_rst_n_sync) begin
+    if (!core_rst_n_sync) begin
+      output_full <= 1'b0;
+      held_full   <= 1'b0;
+    end else begin
+      output_full <= issue || (output_full && !move);
+      held_full   <= move || (held_full && !held_done);
+    end
+  end
+
+  always_ff @(posedge core_clk or negedge core_rst_n_sync) begin
+    if (!core_rst_n_sync) begin
+      beat <= '0;
+    end else if (send) begin
+      beat <= beat_last ? 2'd0 : beat + 2'd1;
+    end
+  end
+
+  // ==========================================================================
+  // Macros
+  // ==========================================================================
+
+  logic [191:0] key_dout;
+  logic         verdict_dout;
+  logic [14:0]  verdict_spare_unused;
+
+  lecco_sram_2p #(
+    .WIDTH (32)
+  ) u_key_ram0 (
+    .core_clk   (core_clk),
+    .write_en   (key_wr_valid),
+    .write_addr (key_pointer[7:0]),
+    .write_data (key_wr_data[191:160]),
+    .read_en    (issue),
+    .read_addr  (read_pointer[7:0]),
+    .read_data  (key_dout[191:160])
+  );
+
+  lecco_sram_2p #(
+    .WIDTH (32)
+  ) u_key_ram1 (
+    .core_clk   (core_clk),
+    .write_en   (key_wr_valid),
+    .write_addr (key_pointer[7:0]),
+    .write_data (key_wr_data[159:128]),
+    .read_en    (issue),
+    .read_addr  (read_pointer[7:0]),
+    .read_data  (key_dout[159:128])
+  );
+
+  lecco_sram_2p #(
+    .WIDTH (32)
+  ) u_key_ram2 (
+    .core_clk   (core_clk),
+    .write_en   (key_wr_valid),
+    .write_addr (key_pointer[7:0]),
+    .write_data (key_wr_data[127:96]),
+    .read_en    (issue),
+    .read_addr  (read_pointer[7:0]),
+    .read_data  (key_dout[127:96])
+  );
+
+  lecco_sram_2p #(
+    .WIDTH (32)
+  ) u_key_ram3 (
+    .core_clk   (core_clk),
+    .write_en   (key_wr_valid),
+    .write_addr (key_pointer[7:0]),
+    .write_data (key_wr_data[95:64]),
+    .read_en    (issue),
+    .read_addr  (read_pointer[7:0]),
+    .read_data  (key_dout[95:64])
+  );
+
+  lecco_sram_2p #(
+    .WIDTH (32)
+  ) u_key_ram4 (
+    .core_clk   (core_clk),
+    .write_en   (key_wr_valid),
+    .write_addr (key_pointer[7:0]),
+    .write_data (key_wr_data[63:32]),
+    .read_en    (issue),
+    .read_addr  (read_pointer[7:0]),
+    .read_data  (key_dout[63:32])
+  );
+
+  lecco_sram_2p #(
+    .WIDTH (32)
+  ) u_key_ram5 (
+    .core_clk   (core_clk),
+    .write_en   (key_wr_valid),
+    .write_addr (key_pointer[7:0]),
+    .write_data (key_wr_data[31:0]),
+    .read_en    (issue),
+    .read_addr  (read_pointer[7:0]),
+    .read_data  (key_dout[31:0])
+  );
+
+  lecco_sram_2p #(
+    .WIDTH (16)
+  ) u_verdict_ram (
+    .core_clk   (core_clk),
+    .write_en   (vrd_valid),
+    .write_addr (verdict_pointer[7:0]),
+    .write_data ({15'd0, vrd_pass}),
+    .read_en    (issue),
+    .read_addr  (read_pointer[7:0]),
+    .read_data  ({verdict_spare_unused, verdict_dout})
+  );
+
+  // read flops, loaded straight from the macro outputs
+  always_ff @(posedge core_clk or negedge core_rst_n_sync) begin
+    if (!core_rst_n_sync) begin
+      held_key  <= '0;
+      held_pass <= 1'b0;
+    end else if (move) begin
+      held_key  <= key_dout;
+      held_pass <= verdict_dout;
+    end
+  end
+
+  // ==========================================================================
+  // Key bus
+  // ==========================================================================
+
+  logic [63:0] beat_data;
+
+  always_comb begin
+    case (beat)
+      2'd0:    beat_data = held_key[191:128];
+      2'd1:    beat_data = held_key[127:64];
+      default: beat_data = held_key[63:0];
+    endcase
+  end
+
+  logic        out_free;
+  logic [63:0] skid_data;
+  logic        skid_last;
+
+  assign out_free = !key_valid || key_ready;
+
+  always_ff @(posedge core_clk or negedge core_rst_n_sync) begin
+    if (!core_rst_n_sync) begin
+      key_valid <= 1'b0;
+      key_last  <= 1'b0;
+      key_data  <= '0;
+    end else if (out_free) begin
+      key_valid <= skid_valid || send;
+      key_last  <= skid_valid ? skid_last : send && beat_last;
+      key_data  <= skid_valid ? skid_data : (send ? beat_data : '0);
+    end
+  end
+
+  always_ff @(posedge core_clk or negedge core_rst_n_sync) begin
+    if (!core_rst_n_sync) begin
+      skid_valid <= 1'b0;
+    end else begin
+      skid_valid <= !out_free && (skid_valid || send);
+    end
+  end
+
+  always_ff @(posedge core_clk or negedge core_rst_n_sync) begin
+    if (!core_rst_n_sync) begin
+      skid_last <= 1'b0;
+      skid_data <= '0;
+    end else if (send && !out_free) begin
+      skid_last <= beat_last;
+      skid_data <= beat_data;
+    end
+  end
+
+  // ==========================================================================
+  // Slot count
+  // ==========================================================================
+
+  logic [8:0] taken;
+  logic [8:0] taken_next;
+
+  // A sent key frees its slot one cycle after its last beat, from the
+  // registered event. A skip can free another slot in the same cycle.
+  assign taken_next = taken + 9'(adm_valid && adm_slotted) - 9'(skip) - 9'(ev_key_sent);
+
+  always_ff @(posedge core_clk or negedge core_rst_n_sync) begin
+    if (!core_rst_n_sync) begin
+      taken     <= '0;
+      slot_free <= 1'b1;
+    end else begin
+      taken     <= taken_next;
+      slot_free <= !taken_next[8];
+    end
+  end
+
+  always_ff @(posedge core_clk or negedge core_rst_n_sync) begin
+    if (!core_rst_n_sync) begin
+      ev_key_sent <= 1'b0;
+    end else begin
+      ev_key_sent <= key_valid && key_ready && key_last;
+    end
+  end
+
+endmodule
