@@ -1,0 +1,175 @@
+# ------------------------------------------------------------------------------
+# Makefile : lecco_prx from RTL to GDS and sign-off
+# ------------------------------------------------------------------------------
+
+SHELL           := /bin/bash
+.SHELLFLAGS     := -o pipefail -c
+TOP             := lecco_prx
+DESIGN_JSON     ?= design.json
+HDR_WINDOW_BYTES ?= 48
+SRAM_MASTERS    := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist
+
+BUILD           := build
+SYNTH_DIR       ?= $(BUILD)/synth
+PNR_DIR         ?= $(BUILD)/pnr
+EQ_DIR          ?= $(BUILD)/equiv
+NETLIST         := $(SYNTH_DIR)/$(TOP).v
+FUNC_SDC        := constraints/$(TOP).func.sdc
+SHIFT_SDC       := constraints/$(TOP).shift.sdc
+FLOW_SDC        := constraints/$(TOP).flow.sdc
+SDC_FILES       := $(wildcard constraints/*.sdc)
+SIGNOFF_CONFIG  := signoff/$(TOP).toml
+
+empty           :=
+comma           := ,
+space           := $(empty) $(empty)
+
+RTL_FILES := $(shell python3 -c 'import glob, json, sys; \
+	files = json.load(open("$(DESIGN_JSON)"))["files"]; \
+	print(" ".join(dict.fromkeys(f for pattern in files for f in sorted(glob.glob(pattern)))))')
+
+include tools/tools.mk
+
+.PHONY: all synth floorplan place cts route eco finish views pictures equiv early check-floorplan \
+        ci-flow signoff bench model clean-flow FORCE
+
+all: finish
+
+# ------------------------------------------------------------------------------
+# Content stamps
+# ------------------------------------------------------------------------------
+
+# A stage reruns when the content of its inputs changes, not their dates: the
+# stamp holds a digest of the inputs and is rewritten only when it differs.
+# $(call stamp,FILE,INPUT FILES,SETTINGS TEXT)
+define stamp
+@mkdir -p $(dir $(1))
+@{ echo '$(3)'; sha256sum $(2); } | sha256sum > $(1).new
+@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+FLOW_COMMON := flow/setup.tcl flow/settings.tcl $(SDC_FILES)
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+synth: $(NETLIST)
+
+$(SYNTH_DIR)/inputs.sha256: FORCE
+	$(call stamp,$@,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk,$(HDR_WINDOW_BYTES) $(TOP))
+
+$(NETLIST): $(SYNTH_DIR)/inputs.sha256
+	@mkdir -p $(SYNTH_DIR)
+	@echo "synthesis: HDR_WINDOW_BYTES=$(HDR_WINDOW_BYTES)"
+	@$(call run_synthesis,$(SYNTH_DIR),$(FUNC_SDC))
+
+# ------------------------------------------------------------------------------
+# Layout stages
+# ------------------------------------------------------------------------------
+
+# $(call layout_stage,STAGE,PREVIOUS OUTPUT,SCRIPTS)
+define layout_stage
+$(PNR_DIR)/$(1).sha256: $(2) FORCE
+	$$(call stamp,$$@,$(2) $(3) $(FLOW_COMMON) tools/tools.mk,$(TOP))
+
+$(PNR_DIR)/$(1).def: $(PNR_DIR)/$(1).sha256
+	@mkdir -p $(PNR_DIR)
+	@echo "layout: $(1)"
+	@$$(call run_layout,$(1))
+endef
+
+$(eval $(call layout_stage,floorplan,$(NETLIST),flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl))
+$(eval $(call layout_stage,place,$(PNR_DIR)/floorplan.def,flow/place.tcl flow/scan.tcl))
+$(eval $(call layout_stage,cts,$(PNR_DIR)/place.def,flow/cts.tcl))
+$(eval $(call layout_stage,route,$(PNR_DIR)/cts.def,flow/route.tcl))
+$(eval $(call layout_stage,eco,$(PNR_DIR)/route.def,flow/eco.tcl))
+$(eval $(call layout_stage,finish,$(PNR_DIR)/eco.def,flow/finish.tcl))
+
+floorplan: $(PNR_DIR)/floorplan.def
+place:     $(PNR_DIR)/place.def
+cts:       $(PNR_DIR)/cts.def
+route:     $(PNR_DIR)/route.def
+eco:       $(PNR_DIR)/eco.def
+finish:    $(PNR_DIR)/$(TOP).gds
+
+# ------------------------------------------------------------------------------
+# GDS
+# ------------------------------------------------------------------------------
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+PDK_SRAM     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+CELL_LEFS    := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+                $(foreach macro,$(SRAM_MASTERS),$(PDK_SRAM)/lef/$(macro).lef)
+CELL_GDS     := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach macro,$(SRAM_MASTERS),$(PDK_SRAM)/gds/$(macro).gds)
+
+$(PNR_DIR)/$(TOP).gds: $(PNR_DIR)/finish.def flow/merge_gds.py
+	klayout -zz -r flow/merge_gds.py -rd def_file=$(PNR_DIR)/finish.def -rd out=$@ \
+		-rd tech=$(PLATFORM_DIR)/sg13g2.lyt -rd lefs="$(CELL_LEFS)" -rd gds="$(CELL_GDS)"
+
+# ------------------------------------------------------------------------------
+# Pictures
+# ------------------------------------------------------------------------------
+
+# Drawn by OpenROAD, which the router has no command for.
+$(PNR_DIR)/%.png: $(PNR_DIR)/%.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PNR_DIR=$(PNR_DIR) STAGE=$* openroad -no_splash -exit flow/picture.tcl \
+		> $(PNR_DIR)/$*.picture.log 2>&1 || { tail -20 $(PNR_DIR)/$*.picture.log; exit 1; }
+
+pictures: $(PNR_DIR)/place.png $(PNR_DIR)/global_route.png $(PNR_DIR)/finish.png
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+VIEWS_DIR := $(BUILD)/views
+
+CORNERS   := slow fast
+
+# The timing views are written from an SDC without driving cells, which
+# would count the port driver into every arc.
+views: $(PNR_DIR)/$(TOP).gds
+	@mkdir -p $(VIEWS_DIR)
+	grep -v set_driving_cell constraints/$(TOP).environment.sdc > $(VIEWS_DIR)/view_environment.sdc
+	sed 's|lecco_prx.environment.sdc|view_environment.sdc|' $(FUNC_SDC) > $(VIEWS_DIR)/view_func.sdc
+	$(foreach corner,$(CORNERS),$(call run_script,flow/views.tcl,$(PNR_DIR)/views_$(corner).log,CORNER=$(corner) VIEW_SDC=$(VIEWS_DIR)/view_func.sdc)
+	)
+	cp $(PNR_DIR)/$(TOP).gds $(PNR_DIR)/$(TOP).lef $(PNR_DIR)/finish.v $(PNR_DIR)/$(TOP).spef $(VIEWS_DIR)/
+	cp $(PNR_DIR)/$(TOP)_*.lib $(VIEWS_DIR)/
+	cp $(FUNC_SDC) $(SHIFT_SDC) constraints/$(TOP).environment.sdc $(VIEWS_DIR)/
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+
+check-floorplan: $(PNR_DIR)/place.def
+	@$(call run_script,scripts/check_floorplan.tcl,$(PNR_DIR)/check_floorplan.log)
+	@grep -h "^PASS\|^FAIL\|^CHECK" $(PNR_DIR)/check_floorplan.log
+
+equiv: $(PNR_DIR)/place.def
+	@mkdir -p $(EQ_DIR)
+	@$(call run_equivalence,$(EQ_DIR),$(PNR_DIR)/place.v,$(SYNTH_DIR)/hints)
+
+early: $(PNR_DIR)/place.def
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(PNR_DIR)/place.def --out $(BUILD)/signoff_early
+
+ci-flow:
+	$(MAKE) place
+	$(MAKE) check-floorplan
+	$(MAKE) equiv
+	$(MAKE) early
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff_bench
+
+model:
+	$(MAKE) -C model
+
+signoff:
+	$(MAKE) finish views check-floorplan
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff_full
+
+clean-flow:
+	rm -rf $(SYNTH_DIR) $(PNR_DIR) $(EQ_DIR)
+
+FORCE:

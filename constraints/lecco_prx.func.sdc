@@ -1,0 +1,137 @@
+# ------------------------------------------------------------------------------
+# lecco_prx.func.sdc : functional mode constraints
+# ------------------------------------------------------------------------------
+
+set sdc_dir [file dirname [info script]]
+source /opt/signoff/sdc.tcl
+
+# ------------------------------------------------------------------------------
+# Clocks
+# ------------------------------------------------------------------------------
+
+set rx_period   12.860
+set core_period  7.348
+set hclk_period 20.000
+
+create_clock -name rx_clk   -period $rx_period   [get_ports rx_clk]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+create_clock -name hclk     -period $hclk_period [get_ports hclk]
+
+set_clock_uncertainty -setup 0.40 [get_clocks rx_clk]
+set_clock_uncertainty -setup 0.22 [get_clocks core_clk]
+set_clock_uncertainty -setup 0.60 [get_clocks hclk]
+set_clock_uncertainty -hold  0.05 [get_clocks {rx_clk core_clk hclk}]
+
+# ------------------------------------------------------------------------------
+# Mode pins
+# ------------------------------------------------------------------------------
+
+# Functional mode: the root clock muxes select the functional clocks and the
+# scan enable holds every scan flop and clock gate in normal operation.
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# ------------------------------------------------------------------------------
+# Port environment
+# ------------------------------------------------------------------------------
+
+source [file join $sdc_dir lecco_prx.environment.sdc]
+
+# ------------------------------------------------------------------------------
+# Line interface (west, rx_clk)
+# ------------------------------------------------------------------------------
+
+# The framer's window is specified at our pins against the forwarded rx_clk,
+# so these delays take no reference pin and the capture insertion counts.
+set line_inputs [get_ports {rx_data[*] rx_pval rx_par}]
+set_input_delay -clock rx_clk -max 7.0 $line_inputs
+set_input_delay -clock rx_clk -min 2.4 $line_inputs
+
+# ------------------------------------------------------------------------------
+# Packet, commit and key interfaces (east, core_clk)
+# ------------------------------------------------------------------------------
+
+set core_port_clock [at_mean_arrival core_clk]
+set east_inputs  [get_ports key_ready]
+set east_outputs [get_ports {pkt_* cmt_* key_valid key_data[*] key_last}]
+set_input_delay  {*}$core_port_clock -max 2.9 $east_inputs
+set_input_delay  {*}$core_port_clock -min 0.0 $east_inputs
+set_output_delay {*}$core_port_clock -max 2.9 $east_outputs
+set_output_delay {*}$core_port_clock -min 0.0 $east_outputs
+
+# ------------------------------------------------------------------------------
+# AHB-Lite slave (north, hclk)
+# ------------------------------------------------------------------------------
+
+set hclk_port_clock [at_mean_arrival hclk]
+set ahb_inputs  [get_ports {hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready}]
+set ahb_outputs [get_ports {hreadyout hrdata[*] hresp}]
+set_input_delay  {*}$hclk_port_clock -max 10.0 $ahb_inputs
+set_input_delay  {*}$hclk_port_clock -min  0.0 $ahb_inputs
+set_output_delay {*}$hclk_port_clock -max 10.0 $ahb_outputs
+set_output_delay {*}$hclk_port_clock -min  0.0 $ahb_outputs
+
+# ------------------------------------------------------------------------------
+# Scan ports
+# ------------------------------------------------------------------------------
+
+# In functional mode the scan inputs are shut off by scan_en and each scan
+# output shows the last flop of its chain to nobody. A 1 ns budget against
+# the chain's own clock keeps the ports timed without an exception (chain 0
+# rx_clk, chain 1 hclk, the rest core_clk, as the chains are stitched).
+set chain_clocks {
+    rx_clk   {0}
+    hclk     {1}
+    core_clk {2 3 4 5 6 7}
+}
+dict for {clock chains} $chain_clocks {
+    set chain_clock [at_mean_arrival $clock]
+    foreach chain $chains {
+        set_input_delay  {*}$chain_clock -max 1.0 [get_ports "scan_in\[$chain\]"]
+        set_input_delay  {*}$chain_clock -min 0.0 [get_ports "scan_in\[$chain\]"]
+        set_output_delay {*}$chain_clock -max 1.0 [get_ports "scan_out\[$chain\]"]
+        set_output_delay {*}$chain_clock -min 0.0 [get_ports "scan_out\[$chain\]"]
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Reset inputs
+# ------------------------------------------------------------------------------
+
+# Each reset is asserted asynchronously and released through a two-flop
+# synchronizer of every domain that it resets, so only a bound on its wire
+# delay is kept, one period of the fastest domain that it reaches.
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rx_rst_n core_rst_n hresetn}]
+# Hold is meaningless on an asynchronous assertion; release is synchronized.
+set_false_path -hold -from [get_ports {rx_rst_n core_rst_n hresetn}]
+
+# ------------------------------------------------------------------------------
+# Clock domain crossings
+# ------------------------------------------------------------------------------
+
+# rx_clk to core_clk: FIFO words held in rx flops and read under the
+# synchronized Gray write pointer, the Gray pointer itself, and reset
+# synchronizer inputs. Bound to one core_clk period so that a word is stable
+# before its pointer arrives.
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks rx_clk] -to [get_clocks core_clk]
+# The synchronizers and the pointer protocol remove any hold relation.
+set_false_path -hold -from [get_clocks rx_clk] -to [get_clocks core_clk]
+
+# core_clk to rx_clk: the Gray read pointer and reset synchronizer inputs.
+# One core_clk period keeps the pointer bits within one Gray step.
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks rx_clk]
+# Synchronized pointer bits have no hold relation to rx_clk.
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks rx_clk]
+
+# hclk to core_clk: quasi-static configuration under a four-phase request
+# and acknowledge, and reset synchronizer inputs. One core_clk period keeps
+# the data settled before the synchronized request is seen.
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks core_clk]
+# The handshake holds the configuration still while core_clk samples it.
+set_false_path -hold -from [get_clocks hclk] -to [get_clocks core_clk]
+
+# core_clk to hclk: counter value in a holding register under a request and
+# acknowledge, the acknowledge itself, and reset synchronizer inputs.
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks hclk]
+# The holding register is stable for the whole handshake.
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]

@@ -1,0 +1,51 @@
+# ------------------------------------------------------------------------------
+# cts.tcl : clock trees, port budgets behind the tree, timing repair
+# ------------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] setup.tcl]
+
+read_db $build_dir/place.odb
+read_constraints
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
+# Clock trees
+# ------------------------------------------------------------------------------
+
+# The kit limits fanout to 8, on clocks too. The skew bound keeps the tree
+# builder from trading skew for slack, and it also holds the SRAM clock pins,
+# which hang on the register tree, near the register leaves.
+clock_tree_synthesis \
+    -buf_list $cts_buffers \
+    -root_buf $cts_root_buffer \
+    -sink_clustering_size $cts_cluster_size \
+    -max_skew $cts_max_skew \
+    -apply_ndr none
+
+report_cts -out_file $build_dir/cts.rpt
+
+# ------------------------------------------------------------------------------
+# Repair behind the tree
+# ------------------------------------------------------------------------------
+
+# Port budgets count from the mean arrival at the port registers, which only
+# the built tree gives, so the constraints are read again first.
+read_constraints 1
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+with_output_to_variable clock_report {
+    report_clock_latency -corner slow -digits 3
+    report_clock_skew -setup -corner slow -digits 3
+    report_clock_skew -hold -corner fast -digits 3
+}
+set handle [open $build_dir/cts.clock.rpt w]
+puts $handle $clock_report
+close $handle
+
+report_stage cts
+save_stage cts

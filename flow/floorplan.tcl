@@ -1,0 +1,271 @@
+# ------------------------------------------------------------------------------
+# floorplan.tcl : outline, macros, regions, pins, scan swap and grid
+# ------------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/scan.tcl
+
+read_verilog $::env(NETLIST)
+link_design $top
+read_constraints
+
+# ------------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------------
+
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [[block] getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+
+# Core from the expected routed area, then a 2:1 die around it. The margin is
+# rounded to whole sites and rows so that the cells sit on the track grid.
+set routed_area [expr {$cell_area * $scan_growth * $repair_growth}]
+set core_need   [expr {($routed_area + $macro_area) / $target_util}]
+foreach library [[ord::get_db] getLibs] {
+    set site [$library findSite $site_name]
+    if {$site ne "NULL"} break
+}
+set site_width  [microns [$site getWidth]]
+set row_height  [microns [$site getHeight]]
+set margin_x    [expr {ceil($core_margin / $site_width) * $site_width}]
+set margin_y    [expr {ceil($core_margin / $row_height) * $row_height}]
+
+# Die width W from (W - 2 mx) (W / aspect - 2 my) = core area
+set a $die_aspect
+set b [expr {-($margin_x * 2 + $margin_y * 2 * $a)}]
+set c [expr {4 * $margin_x * $margin_y * $a - $core_need * $a}]
+set die_width_estimate [expr {(-$b + sqrt($b * $b - 4 * $c)) / 2}]
+
+set core_width  [expr {round(($die_width_estimate - 2 * $margin_x) / $site_width) * $site_width}]
+set core_height [expr {round(($die_width_estimate / $a - 2 * $margin_y) / $row_height) * $row_height}]
+set die_width   [expr {$core_width + 2 * $margin_x}]
+set die_height  [expr {$core_height + 2 * $margin_y}]
+
+puts [format "floorplan: cells %.0f um2, routed estimate %.0f um2, macros %.0f um2" $cell_area $routed_area $macro_area]
+puts [format "floorplan: core %.2f x %.2f um, die %.2f x %.2f um" $core_width $core_height $die_width $die_height]
+
+initialize_floorplan -site $site_name \
+    -die_area  [list 0 0 $die_width $die_height] \
+    -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+
+# The kit's pitches miss the cell grid. Tracks at 0.48 um across and 0.42 um
+# up on every signal layer keep the pins of every row on track.
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+set_routing_layers -signal $min_layer-$max_layer
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+set core [[block] getCoreArea]
+set core_lx [microns [$core xMin]]
+set core_ly [microns [$core yMin]]
+set core_ux [microns [$core xMax]]
+set core_uy [microns [$core yMax]]
+
+# x is taken to the next site to the east.
+proc place_sram {inst x y orient} {
+    set snapped_x [expr {$::core_lx + ceil(($x - $::core_lx) / $::site_width - 1e-6) * $::site_width}]
+    $inst setOrient $orient
+    $inst setLocation [dbu $snapped_x] [dbu $y]
+    $inst setPlacementStatus FIRM
+    puts [format "floorplan: %-40s %-4s at %9.3f %9.3f" [$inst getName] $orient $snapped_x $y]
+}
+
+set key_rams     [instances_of $key_master]
+set verdict_rams [instances_of $verdict_master]
+if {[llength $key_rams] != 6 || [llength $verdict_rams] != 1} {
+    error "floorplan: expected six $key_master and one $verdict_master, found [llength $key_rams] and [llength $verdict_rams]"
+}
+set key_width  [microns [[[lindex $key_rams 0] getMaster] getWidth]]
+set key_height [microns [[[lindex $key_rams 0] getMaster] getHeight]]
+set gap        [expr {2 * $macro_halo}]
+set north_y    [expr {$core_uy - $key_height}]
+set band_ly    [expr {$core_ly + $key_height}]
+set band_uy    $north_y
+
+# Each row takes as many 256x32 macros as fit, at most three. Those left
+# over stand in the band beside the verdict SRAM.
+proc row_fit {first_step} {
+    set x [expr {$::core_lx + $::key_width + $first_step}]
+    set count 1
+    while {$count < 3 && $x + $::key_width <= $::core_ux} {
+        incr count
+        set x [expr {$x + $::key_width + $::gap}]
+    }
+    return $count
+}
+set south_count [row_fit $gap]
+set north_count [row_fit $north_channel]
+set south     [lrange $key_rams 0 [expr {$south_count - 1}]]
+set north     [lrange $key_rams 3 [expr {3 + $north_count - 1}]]
+set leftover  [concat [lrange $key_rams $south_count 2] [lrange $key_rams [expr {3 + $north_count}] 5]]
+puts [format "floorplan: core width %.1f um, south row %d, north row %d, band %d key SRAMs" \
+    $core_width $south_count $north_count [llength $leftover]]
+
+# South row: end to end on the south edge, mirrored so that the pins face north.
+set x $core_lx
+foreach inst $south {
+    place_sram $inst $x $core_ly MX
+    set x [expr {$x + $key_width + $gap}]
+}
+
+# North row: pins face south. The channel between the west and middle macros
+# carries the north ports down to the band. A third macro stands flush east.
+set channel_lx [expr {$core_lx + $key_width}]
+set channel_ux [expr {$channel_lx + $north_channel}]
+place_sram [lindex $north 0] $core_lx $north_y R0
+place_sram [lindex $north 1] $channel_ux $north_y R0
+if {$north_count == 3} {
+    place_sram [lindex $north 2] [expr {$core_lx + floor(($core_ux - $key_width - $core_lx) / $site_width) * $site_width}] $north_y R0
+}
+set channel_ux [microns [[[lindex $north 1] getBBox] xMin]]
+
+# Band column east of centre: the verdict SRAM with any key SRAMs left over,
+# stacked with pin channels between them and clear of the east ports' logic.
+set column [linsert $leftover [expr {[llength $leftover] / 2}] {*}$verdict_rams]
+set column_width 0.0
+set column_height [expr {-$band_gap}]
+foreach inst $column {
+    set column_width  [expr {max($column_width, [microns [[$inst getMaster] getWidth]])}]
+    set column_height [expr {$column_height + [microns [[$inst getMaster] getHeight]] + $band_gap}]
+}
+if {$column_height > $band_uy - $band_ly - 2 * $band_gap} {
+    error [format "floorplan: band column of %.1f um does not fit the %.1f um band" $column_height [expr {$band_uy - $band_ly}]]
+}
+set column_centre [expr {min($core_lx + $verdict_east * $core_width, $core_ux - $band_east_clearance - $column_width / 2)}]
+set y [expr {($band_ly + $band_uy + $column_height) / 2}]
+foreach inst $column {
+    set height [microns [[$inst getMaster] getHeight]]
+    set y [expr {$y - $height}]
+    set row_y [expr {$core_ly + round(($y - $core_ly) / $row_height) * $row_height}]
+    place_sram $inst [expr {$column_centre - [microns [[$inst getMaster] getWidth]] / 2}] $row_y R0
+    set y [expr {$y - $band_gap}]
+}
+set column_lx [expr {$column_centre - $column_width / 2}]
+
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Soft blockage over the channel so that the port wires and clock trunks find
+# room, with the register block placed below its mouth.
+set blockage [odb::dbBlockage_create [block] [dbu $channel_lx] [dbu $north_y] [dbu $channel_ux] [dbu $core_uy]]
+$blockage setSoft
+
+# ------------------------------------------------------------------------------
+# Regions
+# ------------------------------------------------------------------------------
+
+proc cells_matching {pattern} {
+    set found {}
+    foreach inst [[block] getInsts] {
+        if {![[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} { lappend found $inst }
+    }
+    return $found
+}
+
+proc make_region {name type members lx ly ux uy} {
+    if {![llength $members]} {
+        error "floorplan: region $name has no cells"
+    }
+    set region [odb::dbRegion_create [block] $name]
+    $region setRegionType $type
+    odb::dbBox_create $region [dbu $lx] [dbu $ly] [dbu $ux] [dbu $uy]
+    set group [odb::dbGroup_create $region $name]
+    foreach inst $members { $group addInst $inst }
+    puts [format "floorplan: region %-14s %-9s %5d cells in %.0f %.0f %.0f %.0f" $name $type [llength $members] $lx $ly $ux $uy]
+}
+
+proc members_area {members} {
+    set area 0.0
+    foreach inst $members {
+        set area [expr {$area + [microns [[$inst getMaster] getWidth]] * [microns [[$inst getMaster] getHeight]]}]
+    }
+    return $area
+}
+
+set band_mid [expr {($band_ly + $band_uy) / 2}]
+
+# Capture fence at the rx pins. Scan flops and the parity tree must fit.
+set capture [cells_matching u_rx_capture.*]
+set capture_height [expr {max(120.0, 3.0 * [members_area $capture] * $scan_growth / $capture_reach)}]
+make_region capture_fence EXCLUSIVE $capture \
+    $core_lx [expr {$band_mid - $capture_height / 2}] \
+    [expr {$core_lx + $capture_reach}] [expr {$band_mid + $capture_height / 2}]
+
+# FIFO beside the fence, in reach of both clock trees.
+set fifo [cells_matching u_rx_fifo.*]
+set fifo_width [expr {max(60.0, 2.0 * [members_area $fifo] * $scan_growth / $capture_height)}]
+make_region fifo_region INCLUSIVE $fifo \
+    [expr {$core_lx + $capture_reach}] [expr {$band_mid - $capture_height / 2}] \
+    [expr {$core_lx + $capture_reach + $fifo_width}] [expr {$band_mid + $capture_height / 2}]
+
+# Header aligner as one compact block in the middle third, where its wide
+# offset selects are kept short. Sized for 55% density after growth.
+set aligner [cells_matching u_header_align.*]
+set aligner_height [expr {($band_uy - $band_ly) - 4 * $macro_halo}]
+set aligner_width  [expr {[members_area $aligner] * $scan_growth * $repair_growth / 0.55 / $aligner_height}]
+set aligner_x [expr {min($core_lx + 0.5 * $core_width - $aligner_width / 2, $column_lx - 2 * $gap - $aligner_width)}]
+make_region aligner_region INCLUSIVE $aligner \
+    $aligner_x [expr {$band_mid - $aligner_height / 2}] \
+    [expr {$aligner_x + $aligner_width}] [expr {$band_mid + $aligner_height / 2}]
+
+# ------------------------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------------------------
+
+# West: the line group, with rx_clk in its middle.
+proc bits {name high low} {
+    set names {}
+    for {set bit $high} {$bit >= $low} {incr bit -1} { lappend names "$name\[$bit\]" }
+    return $names
+}
+set west [concat rx_rst_n [bits rx_data 31 16] rx_clk [bits rx_data 15 0] rx_pval rx_par]
+set west_span [expr {[llength $west] * 2.0}]
+set_io_pin_constraint -pin_names $west -group -order \
+    -region left:[expr {$band_mid - $west_span}]-[expr {$band_mid + $west_span}]
+
+# East: packet, commit and key groups in order, centred on the band.
+set east [concat pkt_valid pkt_sop pkt_eop [bits pkt_be 3 0] [bits pkt_data 31 0] cmt_valid cmt_commit [bits cmt_seq 15 0] \
+    key_valid key_ready key_last [bits key_data 63 0]]
+set east_span [expr {[llength $east] * 1.5}]
+set_io_pin_constraint -pin_names $east -group -order \
+    -region right:[expr {$band_mid - $east_span}]-[expr {$band_mid + $east_span}]
+
+# North: everything else, through the channel.
+set placed [concat $west $east]
+foreach name $placed {
+    if {[[block] findBTerm $name] eq "NULL"} { error "floorplan: no port $name" }
+}
+set north {}
+foreach bterm [[block] getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    if {[$bterm getName] ni $placed} { lappend north [$bterm getName] }
+}
+set_io_pin_constraint -pin_names $north -region top:[expr {$channel_lx + 4}]-[expr {$channel_ux - 4}]
+
+place_pins -hor_layers $pin_hor_layers -ver_layers $pin_ver_layers \
+    -min_distance $pin_spacing -min_distance_in_tracks -exclude bottom:*
+
+# ------------------------------------------------------------------------------
+# Scan swap and power grid
+# ------------------------------------------------------------------------------
+
+# Flops are swapped before the grid is built, the order in which a scan swap
+# is known to work on this kit.
+swap_scan_flops
+
+source $flow_dir/pdn.tcl
+
+save_stage floorplan

@@ -1,0 +1,44 @@
+# ------------------------------------------------------------------------------
+# route.tcl : global route, congestion review, detailed route, antennas
+# ------------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] setup.tcl]
+
+read_db $build_dir/cts.odb
+read_constraints 1
+
+# ------------------------------------------------------------------------------
+# Global route
+# ------------------------------------------------------------------------------
+
+# Metal2 is crowded by cell pins and the north ports, so it gives up most
+# capacity, which also roughly halves the detailed route.
+dict for {layer adjustment} $layer_adjust {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+set_routing_layers -signal $min_layer-$max_layer -clock $min_layer-$max_layer
+
+global_route -congestion_report_file $build_dir/congestion.rpt -allow_congestion
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -start_incremental
+global_route -end_incremental -congestion_report_file $build_dir/congestion.rpt
+
+repair_antennas $antenna_diode -ratio_margin 30
+detailed_placement
+check_placement
+
+report_stage global_route
+save_stage global_route
+
+# ------------------------------------------------------------------------------
+# Detailed route
+# ------------------------------------------------------------------------------
+
+detailed_route -output_drc $build_dir/route_drc.rpt -verbose 1
+check_antennas -report_file $build_dir/antenna.rpt
+
+save_stage route

@@ -1,0 +1,101 @@
+# ------------------------------------------------------------------------------
+# settings.tcl : layout settings of lecco_prx, by stage
+# ------------------------------------------------------------------------------
+
+# ------------------------------------------------------------------------------
+# Libraries
+# ------------------------------------------------------------------------------
+
+set pdk_dir       $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform_dir  $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set tech_lef      $platform_dir/lef/sg13g2_tech.lef
+set cell_lef      $platform_dir/lef/sg13g2_stdcell.lef
+set sram_masters  {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist}
+set key_master    RM_IHPSG13_2P_256x32_c2_bm_bist
+set verdict_master RM_IHPSG13_2P_256x16_c2_bm_bist
+set corners {
+    slow  {sg13g2_stdcell_slow_1p08V_125C  slow_1p08V_125C}
+    fast  {sg13g2_stdcell_fast_1p32V_m40C  fast_1p32V_m55C}
+}
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dlhq* sg13g2_dllr*}
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+# Routed standard-cell area over synthesized area: scan (+12%), then clock
+# tree, hold buffers and repair (+17.5%).
+set scan_growth     1.12
+set repair_growth   1.175
+set target_util     0.52
+set die_aspect      2.0
+set core_margin     20.0
+set site_name       CoreSite
+
+set macro_halo      10.0
+set north_channel   120.0
+set verdict_east    0.70
+set band_gap        40.0
+set band_east_clearance 150.0
+set capture_reach   50.0
+set align_group_box {0.40 0.22 0.60 0.78}
+
+# ------------------------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------------------------
+
+set pin_hor_layers  {Metal3}
+set pin_ver_layers  {Metal2 Metal4}
+set pin_spacing     2
+
+# ------------------------------------------------------------------------------
+# Power grid
+# ------------------------------------------------------------------------------
+
+set rail_width      0.44
+set tm1_width       4.0
+set tm1_pitch       75.6
+set tm1_offset      13.6
+set sram_m5_width   2.2
+set sram_m5_pitch   20.0
+set sram_grid_halo  1.0
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+# Scan ports of each domain's chains
+set scan_chains {
+    rx_clk   {0}
+    hclk     {1}
+    core_clk {2 3 4 5 6 7}
+}
+set scan_band  40.0
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+set place_density   0.60
+
+# ------------------------------------------------------------------------------
+# Clock tree and repair
+# ------------------------------------------------------------------------------
+
+set cts_buffers      {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_root_buffer  sg13g2_buf_16
+set cts_cluster_size 8
+set cts_max_skew     0.15
+set setup_margin     0.05
+set hold_margin      0.10
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+set min_layer       Metal2
+set max_layer       Metal5
+set layer_adjust    {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_diode   sg13g2_antennanp
+set fill_cells      {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set eco_hold_margin 0.03
