@@ -296,8 +296,8 @@ HDR_WINDOW_BYTES bytes (the header window, 48 bytes in this release).
   (section 2.2.3). An entry is complete when all its bytes are in the payload
   and in the header window. The stack is read from entry 0 up to the first
   complete entry with its bottom-of-stack bit set, which gives the stack
-  depth. The key holds entries 0 and 1 when they are complete, and zero
-  otherwise. The label count is the depth when it is 1 or 2, and 3 for a
+  depth. The key holds entry 0 when it is complete, and entry 1 when it is
+  complete and entry 0 is not the bottom entry. Other entries are zero. The label count is the depth when it is 1 or 2, and 3 for a
   deeper stack. A depth above two sets the partial flag. When no bottom entry
   is found among the complete entries, the label count is the number of
   complete entries (at most 3) and the partial flag is set.

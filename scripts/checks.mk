@@ -1,0 +1,117 @@
+# ------------------------------------------------------------------------------
+# checks.mk : the project's own checks and their failing runs
+# ------------------------------------------------------------------------------
+
+include tools/checks.mk
+
+.PHONY: checks check-lane-skew check-clock-tree check-utilization check-scan \
+        check-xstate check-xstate-netlist check-xstate-rtl check-own-fail
+
+CHECKS_DIR     ?= $(BUILD)/checks
+CHECK_STAGE    ?= finish
+CHECK_DB       ?= $(PNR_DIR)/$(CHECK_STAGE).odb
+CHECK_SPEF     ?= $(if $(filter finish,$(CHECK_STAGE)),$(PNR_DIR)/$(TOP).spef)
+CHECK_EDITS    ?=
+
+SCAN_NETLIST   ?= $(PNR_DIR)/finish.v
+SCAN_REFERENCE ?= $(SCAN_NETLIST)
+SCAN_REPORT    ?= $(PNR_DIR)/place.log
+XCHECK_NETLIST ?= $(NETLIST)
+
+CELL_MODELS = $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/, \
+                 sg13g2_stdcell/verilog/sg13g2_udp.v \
+                 sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+                 sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v) \
+               $(foreach macro,$(SRAM_MASTERS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/$(macro).v)
+
+checks: check-lane-skew check-clock-tree check-utilization check-scan check-xstate
+
+# ------------------------------------------------------------------------------
+# Layout checks
+# ------------------------------------------------------------------------------
+
+# The results also go to SCRIPT.rpt beside the log, and lane_skew.rpt is part
+# of the hand-off.
+# $(call layout_check,SCRIPT,FIRST LINE OF THE RESULTS)
+define layout_check
+@mkdir -p $(CHECKS_DIR)
+@$(call run_check_script,scripts/$(1).tcl,$(CHECKS_DIR)/$(1).log,CHECK_DB=$(CHECK_DB) CHECK_SPEF=$(CHECK_SPEF) CHECK_EDITS=$(CHECK_EDITS))
+@sed -n '/^$(2)/,$$p' $(CHECKS_DIR)/$(1).log | tee $(CHECKS_DIR)/$(1).rpt
+endef
+
+check-lane-skew:
+	$(call layout_check,lane_skew,lane )
+
+check-clock-tree:
+	$(call layout_check,clock_tree,clock )
+
+check-utilization:
+	$(call layout_check,utilization,standard cells)
+
+# ------------------------------------------------------------------------------
+# Scan shift simulation
+# ------------------------------------------------------------------------------
+
+# Chain lengths come from the stitching report beside the placed database,
+# else from a trace of the reference netlist.
+check-scan:
+	@mkdir -p $(CHECKS_DIR)/scan
+	@test -f $(SCAN_NETLIST) || { echo "FAIL scan: $(SCAN_NETLIST) is missing"; exit 1; }
+	@python3 scripts/scan_chains.py --netlist $(SCAN_REFERENCE) --out $(CHECKS_DIR)/scan/chains.f \
+		$(if $(wildcard $(SCAN_REPORT)),--report $(SCAN_REPORT))
+	@$(call run_simulation,scan_flush_tb,$(CELL_MODELS),$(SCAN_NETLIST) tests/scan/scan_flush_tb.sv,$(CHECKS_DIR)/scan,$(CHECKS_DIR)/scan/chains.f)
+	@grep -q "^SCAN FLUSH PASS" $(CHECKS_DIR)/scan/sim.log
+
+# ------------------------------------------------------------------------------
+# Four-state reset simulation
+# ------------------------------------------------------------------------------
+
+check-xstate: check-xstate-netlist check-xstate-rtl
+
+check-xstate-netlist:
+	@test -f $(XCHECK_NETLIST) || { echo "FAIL xstate: $(XCHECK_NETLIST) is missing"; exit 1; }
+	@$(call run_simulation,xcheck_tb,$(CELL_MODELS),$(XCHECK_NETLIST) tests/xcheck/xcheck_tb.sv,$(CHECKS_DIR)/xcheck_netlist)
+	@grep -q "^XCHECK PASS" $(CHECKS_DIR)/xcheck_netlist/sim.log
+
+check-xstate-rtl:
+	@$(call run_simulation,xcheck_tb,$(CELL_MODELS),$(RTL_FILES) tests/xcheck/xcheck_tb.sv,$(CHECKS_DIR)/xcheck_rtl)
+	@grep -q "^XCHECK PASS" $(CHECKS_DIR)/xcheck_rtl/sim.log
+
+# ------------------------------------------------------------------------------
+# Failing runs
+# ------------------------------------------------------------------------------
+
+FAIL_DIR = $(CHECKS_DIR)/fail
+
+# Passes when COMMAND fails and its output holds MESSAGE.
+# $(call expect_failure,NAME,MESSAGE,COMMAND)
+define expect_failure
+( if $(3) > $(FAIL_DIR)/$(1).out 2>&1; then \
+	echo "FAIL $(1): passed on its bad input"; exit 1; fi; \
+  if ! grep -qF "$(2)" $(FAIL_DIR)/$(1).out; then \
+	echo "FAIL $(1): failed without '$(2)', see $(FAIL_DIR)/$(1).out"; exit 1; fi; \
+  echo "PASS $(1): failed on its bad input with '$(2)'" )
+endef
+
+RECURSE = $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory CHECKS_DIR=$(FAIL_DIR)
+
+# Every check runs on its bad input even when an earlier one misbehaves. The
+# moved capture flop is timed with placement estimates, because the extracted
+# parasitics describe its old place.
+check-own-fail:
+	@mkdir -p $(FAIL_DIR); \
+	failed=0; \
+	$(call expect_failure,lane_skew,FAIL lane_skew_slow, \
+		$(RECURSE) check-lane-skew CHECK_SPEF= CHECK_EDITS=tests/cases/lane_skew_faults.tcl) || failed=1; \
+	$(call expect_failure,clock_tree,FAIL core_clk_skew_slow, \
+		$(RECURSE) check-clock-tree CHECK_EDITS=tests/cases/clock_tree_faults.tcl) || failed=1; \
+	$(call expect_failure,utilization,FAIL core_utilization, \
+		$(RECURSE) check-utilization CHECK_EDITS=tests/cases/utilization_faults.tcl) || failed=1; \
+	$(call expect_failure,scan,wrong bits at scan_out, \
+		python3 tests/cases/scan_fault.py $(SCAN_NETLIST) $(FAIL_DIR)/scan_fault.v && \
+		$(RECURSE) check-scan SCAN_NETLIST=$(FAIL_DIR)/scan_fault.v SCAN_REFERENCE=$(SCAN_NETLIST)) || failed=1; \
+	$(call expect_failure,xstate,unknown control outputs, \
+		python3 tests/cases/xcheck_fault.py $(XCHECK_NETLIST) $(FAIL_DIR)/xcheck_fault.v && \
+		$(RECURSE) check-xstate-netlist XCHECK_NETLIST=$(FAIL_DIR)/xcheck_fault.v) || failed=1; \
+	if [ $$failed -ne 0 ]; then echo "BAD INPUTS FAIL"; exit 1; fi; \
+	echo "BAD INPUTS PASS"
