@@ -1,0 +1,273 @@
+=====================
+1 Key queue ordering
+=====================
+
+The key queue holds one 192-bit key record and one 16-bit verdict for every
+frame that gets a slot. It has 256 slots in the six key SRAMs and the verdict
+SRAM of the key stage. Port A of each macro is written by its own writer and
+port B is read by the reader, all on core_clk. Keys leave on the key bus in
+frame order, and a failed frame's slot is skipped without a key.
+
+The ordering rules below were checked in two Murphi models before the key
+stage RTL was written. The models are in ``model/`` and run with ``make model``.
+
+1.1 Admission
+=============
+
+A frame is admitted when its 8th byte leaves the destuffer. Runts are never
+admitted. At admission the frame takes the next 16-bit sequence number and,
+when the occupancy is below 256, the slot given by the allocation counter
+modulo 256. Otherwise it gets no slot and is cancelled and counted as a full
+queue.
+
+The slot comes from the allocation counter and never from the sequence
+number, because frames without a slot also take a sequence number. The
+occupancy is the registered difference of the allocation and release
+counters. A release on the same edge as an admission is not seen by that
+admission, so a frame arriving on the edge that frees the last slot is
+cancelled.
+
+The admission tags the frame with its slot (or with "no slot"), and the tag
+travels with the frame to both writers. Each writer addresses port A with its
+own pointer, and the RTL asserts that this pointer equals the tag.
+
+1.2 Key and verdict writes
+==========================
+
+Every slotted frame causes exactly one key write and exactly one verdict
+write, each in frame order. The writes are made as follows:
+
+* The key is written at the later of two events: admission, and the arrival
+  of the last header byte the key needs. A frame whose needed fields lie in
+  its first 8 bytes (a PPP header with a protocol that carries no further
+  key fields) therefore writes its key at admission.
+* When the frame ends before its fields are complete (truncated, aborted or
+  cut at the MRU), the key is written at the frame end with the partial-key
+  flag set.
+* The verdict is written at the frame end, for failed frames too.
+* A frame without admission (a runt) or without a slot writes neither,
+  even when its fields were complete before it ended.
+
+The two pointers are 9 bits wide (slot number plus lap bit) and are reset
+by core_rst_n. Either write of a frame can come first. Short frames usually
+write the verdict first and long frames the key first.
+
+1.3 Reader pipeline
+===================
+
+The reader holds one slot in each of three stages: the port B request, the
+read-data flops and the key output register. The registers below are reset
+by core_rst_n. The SRAM contents are not, and nothing in them is used until
+it has been written after the reset.
+
+.. table:: Reader registers
+
+   =================  =======  =============================================
+   Register           Bits     Content
+   =================  =======  =============================================
+   allocated          9        admission counter
+   released           9        release counter
+   key_wptr           9        key writer pointer
+   verdict_wptr       9        verdict writer pointer
+   read_ptr           9        next slot to request on port B
+   fetch_valid        1        port B request made on the previous edge
+   data_valid         1        read-data flops hold a slot
+   read-data flops    192+16   key and verdict from the macro pins
+   out_valid          1        output register holds a key
+   output register    192      key being sent
+   beat               2        beat of the key on key_data (0 to 2)
+   =================  =======  =============================================
+
+The read-data flops take the macro outputs on the edge after a request and
+hold otherwise. They are clock-gated by fetch_valid, so no logic is placed
+between the macro pins and the flops. Each edge does the following, with
+every term taken from registers except key_ready:
+
+.. table:: Reader terms on each core_clk edge
+
+   ============  ===================================================================
+   Term          Definition
+   ============  ===================================================================
+   beat_taken    out_valid and key_ready
+   last_taken    beat_taken and beat = 2
+   skip          data_valid and the verdict in the data flops fails
+   load          data_valid, verdict passes, and (not out_valid or last_taken)
+   data_free     not data_valid, or the verdict fails, or not out_valid
+   issue         key_wptr /= read_ptr and verdict_wptr /= read_ptr and
+                 not fetch_valid and data_free
+   ============  ===================================================================
+
+On issue, port B of all seven macros reads slot read_ptr and read_ptr is
+incremented. fetch_valid takes issue. The read-data flops load when
+fetch_valid is set, and data_valid is cleared by skip or load unless
+fetch_valid refills it. The output register loads on load, with beat = 0,
+and beat counts accepted beats. The release counter is incremented once for
+last_taken and once for skip, so it can move by two on one edge.
+
+The pointer comparison uses the registered write pointers, so a slot is read
+no earlier than the edge after its later write, and port A and port B never
+address one slot on the same edge. issue does not depend on key_ready, which
+keeps the key_ready input out of the SRAM request path. key_ready only
+enables the output register and the beat counter.
+
+Releases are counted, not addressed. A failed slot behind a key stalled on
+key_ready is released at once, so the queue keeps admitting while the key
+waits. The stalled key's own SRAM slot can then be written for a later frame
+before its last beat leaves, which is safe only because the output register
+holds the whole 192-bit key. The beats must never be read from the SRAM
+again.
+
+The timing with key_ready held high and the slots already written is shown
+below. Edge n is the first request.
+
+.. table:: Reader timing with key_ready high
+
+   ======  =====================  ================  =====================
+   Edge    Port B request         Read-data flops   Key bus (accepted)
+   ======  =====================  ================  =====================
+   n       slot s                 empty             idle
+   n+1                            slot s            idle
+   n+2     slot s+1               (load s)          idle
+   n+3                            slot s+1          s, beat 0
+   n+4                            slot s+1          s, beat 1
+   n+5                            (load s+1)        s, beat 2
+   n+6     slot s+2               empty             s+1, beat 0
+   n+7                            slot s+2          s+1, beat 1
+   n+8                            (load s+2)        s+1, beat 2
+   ======  =====================  ================  =====================
+
+Consecutive good slots give a new key every 3 cycles. A slot is first
+requested on the edge after its later write, so with an empty queue the
+first beat is accepted 4 edges after that write. Each failed slot between
+two keys is skipped in one cycle but needs its own request, so the first
+failed slot adds 1 cycle to the key interval and every further one adds 2.
+A failed frame is at least 8 bytes plus a flag long (more than 4 core
+cycles at the line rate), so the reader keeps up with the line.
+FIGURE key_interval must therefore be measured between keys of consecutive
+slots.
+
+1.4 Models
+==========
+
+Both models are written for Rumur 2025.02.02 (Debian package ``rumur``).
+Each verifier is compiled with ``cc -O2 -mcx16`` and runs on 2 threads with
+a 300 s limit, so a run that times out fails. ``make model`` takes about
+105 s in all. An unexpected event in any state is an error. The start
+states cover every old SRAM content, and core reset can occur in any state,
+clearing pointers and reader state but not the SRAMs. Idle fields are
+undefined.
+
+The message model contains the line and admission point, the two writers
+with their event channels, the reader and the lookup engine. The pipeline
+model runs one rule per core_clk edge with nondeterministic admission,
+writes, verdicts and key_ready.
+
+.. table:: Model sizes and results
+
+   ========================  ============================================  ===========  ========
+   Model                     Size                                          States       Run time
+   ========================  ============================================  ===========  ========
+   key_queue_messages.m      2 slots, 9-bit pointers as 2 bits, 3 events   6,094,032    82 s
+                             in flight a writer, frame identities mod 3
+   key_reader_pipeline.m     3 slots, 9-bit pointers as 3 bits, key        83,836       4 s
+                             identity by allocation number
+   ========================  ============================================  ===========  ========
+
+The frame classes of the message model are: runt, runt with its fields
+complete, fields complete before byte 8, short (key at the frame end), long
+(key before the frame end) and aborted after 12 bytes, each passing or
+failing where that applies.
+
+Both models check the following properties:
+
+* Keys leave in frame order, and every slotted frame leaves exactly once,
+  as a key or as a skip.
+* No key of a failed frame is sent and no passing frame is skipped.
+* The key sent for a slot is the one written for that slot's frame since the
+  reset, and no slot is read before both of its writes.
+* Occupancy never exceeds the slot count and never counts a slot twice.
+* From every state, once resets stop, every slotted frame can leave (the
+  lookup engine accepts keys in some later state).
+
+The pipeline model also checks that port A and port B never address one
+slot on the same edge and that the read-data flops are never overwritten
+before use.
+
+1.5 Limits of the models
+========================
+
+The models leave out the following:
+
+* The message model uses frame identities modulo 3, so a key written three
+  frames away from its own slot would not be told apart by value. The
+  per-slot written flags still catch every read before a write. Runs with
+  identities modulo 4 or 4 events in flight did not finish within the 300 s
+  limit.
+* Sequence numbers are not modelled, because they do not steer the queue.
+  The key's identity stands in for its 192 bits.
+* The full-queue case is checked at 2 and 3 slots, not 256.
+* The pipeline model does not measure the key interval. It is derived in
+  section 1.3 and measured by the testbench.
+* Commits and cancels on the packet bus, the MRU cut and the header window
+  size are outside both models.
+
+1.6 Counterexamples and testbench cases
+=======================================
+
+The faults below were found by the models or kept as deliberately broken
+variants. ``make model`` also runs the broken variants and passes only when
+each of them stops with a counterexample (C3 and C4).
+
+.. table:: Counterexamples
+
+   ====  ===========================================================  ==================================
+   No.   Sequence of events                                           Rule that follows
+   ====  ===========================================================  ==================================
+   C1    A good key waits in the output register with key_ready low,  Releases are counted, and a skip
+         and the failed slot behind it is skipped and released        may release before the stalled
+         first. A first version of the pipeline model, which          key (section 1.3).
+         required releases in slot order, stopped here.
+   C2    As C1, then further failed frames are admitted and skipped   The output register holds the
+         until the allocation counter wraps to the stalled key's      whole key, which is never read
+         slot, which is written for a new frame while its key is      from the SRAM again.
+         still in the output register.
+   C3    Broken key writer. A runt whose header fields are complete   The key writer writes only for
+         ends, and the key writer writes a partial key for it. The    frames admitted with a slot.
+         next admitted frame gets slot 0, but its key goes to slot
+         1, so the reader sends the runt's fields for it.
+   C4    Broken reader that compares the write pointers after this    The reader compares registered
+         edge's writes. A frame is admitted into an empty queue and   pointers.
+         both its writes land on one edge, on which the reader also
+         requests the same slot.
+   ====  ===========================================================  ==================================
+
+The testbench should add the cases below. Each is listed with the
+counterexample or rule it reproduces.
+
+.. table:: Testbench cases for the key queue
+
+   =============================  ===========================================================  =======
+   Case                           Stimulus and expected result                                 From
+   =============================  ===========================================================  =======
+   key_stall_failed_behind        Hold key_ready low during beat 0, 1 and then 2 of a good     C1
+                                  key and send failed frames (bad CRC) behind it. The
+                                  stalled key leaves intact, no failed key is sent and the
+                                  queue does not count a full queue.
+   key_stall_slot_reuse           As above with at least 300 failed frames, so the stalled     C2
+                                  key's slot is written again before key_ready rises.
+   runt_fields_then_good          A runt of 6 bytes with a complete PPP header, then a good    C3
+                                  frame. The next key carries the good frame's sequence
+                                  number and fields.
+   aborted_then_good              A frame aborted after 12 bytes, then a good frame, and the   C3
+                                  same with an MPLS frame truncated inside its label stack.
+                                  The partial key is not sent and the next key is correct.
+   single_frame_empty_queue       Back-to-back single minimum frames into an empty queue,      C4
+                                  with the port A and port B same-slot assertion enabled.
+   random_sram_after_reset        Random SRAM start, then core_rst_n in mid-traffic. No key    1.3
+                                  leaves before the first frame after reset is written.
+   queue_full_boundary            A lookup-engine pause beyond 20 us, with key_ready rising    1.1
+                                  so that a release and an admission fall on one edge.
+   alternating_failed_interval    Good and failed frames alternating with key_ready high.      1.3
+                                  The interval between keys of consecutive slots is 3
+                                  cycles.
+   =============================  ===========================================================  =======
