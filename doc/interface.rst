@@ -284,7 +284,7 @@ Bits    Flag
 ------------------
 
 The key is read from the frame's payload, and only from its first
-HDR_WINDOW_BYTES bytes (the header window, 48 bytes in this release).
+HDR_WINDOW_BYTES bytes (the header window, 64 bytes in this release).
 
 - The PPP header is standard when bytes 0 and 1 are 0xFF 0x03 and bit 0 of
   byte 2 is 0 (an uncompressed protocol field). The protocol is bytes 2 and 3
@@ -297,8 +297,8 @@ HDR_WINDOW_BYTES bytes (the header window, 48 bytes in this release).
   and in the header window. The stack is read from entry 0 up to the first
   complete entry with its bottom-of-stack bit set, which gives the stack
   depth. The key holds entry 0 when it is complete, and entry 1 when it is
-  complete and entry 0 is not the bottom entry. Other entries are zero. The label count is the depth when it is 1 or 2, and 3 for a
-  deeper stack. A depth above two sets the partial flag. When no bottom entry
+  complete and entry 0 is not the bottom entry. Other entries are zero. The
+  label count is the depth when it is 1 or 2, and 3 for a deeper stack. A depth above two sets the partial flag. When no bottom entry
   is found among the complete entries, the label count is the number of
   complete entries (at most 3) and the partial flag is set.
 - The IPv4 header of an MPLS frame starts at the byte after the bottom entry,
@@ -308,18 +308,17 @@ HDR_WINDOW_BYTES bytes (the header window, 48 bytes in this release).
   (12 to 15), protocol (9), DSCP (byte 1, bits [7:2]) and TTL (8), sets flag 7,
   and sets flags 6, 5 and 4 from IHL, TTL and total length (bytes 2 and 3).
   The window therefore sets how deep a label stack can be while the key still
-  holds its IPv4 fields: (HDR_WINDOW_BYTES - 24) / 4 entries, six for a window
-  of 48 bytes.
+  holds its IPv4 fields: (HDR_WINDOW_BYTES - 24) / 4 entries, ten for the
+  64-byte window of this release.
 - A key field with a byte beyond the payload or beyond the header window is
   zero and sets the partial flag.
 - A frame carries an IPv4 header, for the commit rule of section 4.5, when its
-  protocol is 0x0021 with a standard PPP header, or when it is MPLS with a
-  stack depth of 1 or 2 and the byte after the bottom entry is in the payload
-  with its upper four bits at 4. The IPv4 header checks are not limited by the
-  window. Any other MPLS payload (IPv6, a pseudowire control word, or any
-  payload under a deeper stack) is committed on the other conditions of
-  section 4.5 alone, and a deeper stack's key goes to the slow path through
-  its partial flag.
+  protocol is 0x0021 with a standard PPP header, or when it is MPLS, the bottom
+  entry of its stack lies in the payload at any depth, and the byte after it
+  is in the payload with its upper four bits at 4. The IPv4 header checks are
+  limited neither by the window nor by the stack depth. Any other MPLS payload
+  (IPv6 or a pseudowire control word, for example) is committed on the other
+  conditions of section 4.5 alone, with its labels in the key.
 
 Other protocols (LCP or IPv6 directly over PPP, for example) give a key that
 holds the sequence number and protocol, with all flags zero.
