@@ -5,6 +5,7 @@
     "rtl/lecco_reset_sync.sv",
     "rtl/lecco_sync_bit.sv",
     "rtl/lecco_sync_bus.sv",
+    "rtl/lecco_clock_gate.sv",
     "rtl/lecco_rx_capture.sv",
     "rtl/lecco_rx_fifo.sv",
     "rtl/lecco_descrambler.sv",
@@ -78,7 +79,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload +seed=1"
+      "+test=workload +seed=1",
+      "+test=headers +seed=2",
+      "+test=errors +seed=3",
+      "+test=gaps +seed=4",
+      "+test=pause +seed=5",
+      "+test=resets +seed=6",
+      "+test=registers +seed=7",
+      "+test=headers +seed=12",
+      "+test=errors +seed=13",
+      "+test=gaps +seed=14",
+      "+test=resets +seed=16",
+      "+test=registers +seed=17"
     ]
   },
   "spec": "doc/interface.rst",
