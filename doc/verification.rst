@@ -35,7 +35,7 @@ given to the compiler, and it includes the rest from ``tb/``.
 ==============================  ==============================================
 File                            Contents
 ==============================  ==============================================
-tb/lecco_prx_tb.sv              top module: clocks, resets, line driver, monitors, helpers
+tb/lecco_prx_tb.sv              top module: clocks, resets, line driver, monitors, bus tasks
 tb/lecco_tb_tests.svh           test sequences, one task per run
 tb/lecco_tb_pkg.sv              package with constants, CRC and checksum functions
 tb/lecco_random.svh             seeded random source
