@@ -7,6 +7,7 @@ module lecco_ahb_slave (
   input  logic        hresetn,
   input  logic        hresetn_sync,
   input  logic        host_core_active,
+  input  logic        scan_en,
 
   // AHB-Lite
   input  logic        hsel,
@@ -74,6 +75,7 @@ module lecco_ahb_slave (
   logic       data_bad;
   logic       data_counter;
   logic [4:0] data_offset;
+  logic       address_clk;
 
   always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
@@ -83,13 +85,21 @@ module lecco_ahb_slave (
     end
   end
 
-  always_ff @(posedge hclk or negedge hresetn) begin
+  lecco_clock_gate u_gate_address (
+    .clk       (hclk),
+    .rst_n     (hresetn),
+    .enable    (hready & accept),
+    .scan_en   (scan_en),
+    .gated_clk (address_clk)
+  );
+
+  always_ff @(posedge address_clk or negedge hresetn) begin
     if (!hresetn) begin
       data_write   <= 1'b0;
       data_bad     <= 1'b0;
       data_counter <= 1'b0;
       data_offset  <= '0;
-    end else if (hready & accept) begin
+    end else begin
       data_write   <= hwrite;
       data_bad     <= bad;
       data_counter <= is_counter & ~hwrite;
@@ -118,12 +128,14 @@ module lecco_ahb_slave (
   end
 
   assign respond     = data_phase & slave_ready;
+  // A core reset seen during a counter fetch ends it with ERROR, even in
+  // the cycle that the fetched value would complete.
   assign error_start = respond & ((state == STATE_IDLE & (data_bad | (data_counter & ~host_core_active)))
-                                | (state == STATE_COUNT & ~count_done & ~host_core_active));
+                                | (state == STATE_COUNT & ~host_core_active));
   assign count_start = respond & state == STATE_IDLE & ~data_bad & data_counter & host_core_active;
   assign write_done  = respond & state == STATE_IDLE & ~data_bad & data_write;
   assign read_done   = respond & ~data_bad & ~data_write
-                     & ((state == STATE_IDLE & ~data_counter) | (state == STATE_COUNT & count_done));
+                     & ((state == STATE_IDLE & ~data_counter) | (state == STATE_COUNT & count_done & host_core_active));
 
   always_ff @(posedge hclk or negedge hresetn_sync) begin
     if (!hresetn_sync) begin
@@ -169,18 +181,37 @@ module lecco_ahb_slave (
     end
   end
 
-  always_ff @(posedge hclk or negedge hresetn_sync) begin
+  logic mru_clk;
+  logic mtu_clk;
+
+  lecco_clock_gate u_gate_mru (
+    .clk       (hclk),
+    .rst_n     (hresetn_sync),
+    .enable    (write_done && data_offset == OFFSET_MRU[4:0]),
+    .scan_en   (scan_en),
+    .gated_clk (mru_clk)
+  );
+
+  always_ff @(posedge mru_clk or negedge hresetn_sync) begin
     if (!hresetn_sync) begin
       reg_mru <= 14'd1600;
-    end else if (write_done && data_offset == OFFSET_MRU[4:0]) begin
+    end else begin
       reg_mru <= hwdata[13:0];
     end
   end
 
-  always_ff @(posedge hclk or negedge hresetn_sync) begin
+  lecco_clock_gate u_gate_mtu (
+    .clk       (hclk),
+    .rst_n     (hresetn_sync),
+    .enable    (write_done && data_offset == OFFSET_MTU[4:0]),
+    .scan_en   (scan_en),
+    .gated_clk (mtu_clk)
+  );
+
+  always_ff @(posedge mtu_clk or negedge hresetn_sync) begin
     if (!hresetn_sync) begin
       reg_mtu <= 16'd1500;
-    end else if (write_done && data_offset == OFFSET_MTU[4:0]) begin
+    end else begin
       reg_mtu <= hwdata[15:0];
     end
   end

@@ -7,6 +7,7 @@ module lecco_config_sync (
   input  logic        hclk,
   input  logic        hresetn_sync,
   input  logic        host_core_active,
+  input  logic        scan_en,
   input  logic        reg_descramble,
   input  logic [13:0] reg_mru,
   input  logic [15:0] reg_mtu,
@@ -33,6 +34,10 @@ module lecco_config_sync (
   logic [30:0] staging;
   logic        pending;
   logic [1:0]  stable_count;
+  logic        snapshot_clk;
+  logic        handshake_clk;
+  logic        staging_clk;
+  logic        apply_clk;
 
   // ==========================================================================
   // hclk side
@@ -62,10 +67,18 @@ module lecco_config_sync (
   end
 
   // Held still while the request is up
-  always_ff @(posedge hclk or negedge hresetn_sync) begin
+  lecco_clock_gate u_gate_snapshot (
+    .clk       (hclk),
+    .rst_n     (hresetn_sync),
+    .enable    (start),
+    .scan_en   (scan_en),
+    .gated_clk (snapshot_clk)
+  );
+
+  always_ff @(posedge snapshot_clk or negedge hresetn_sync) begin
     if (!hresetn_sync) begin
       snapshot <= {1'b1, 14'd1600, 16'd1500};
-    end else if (start) begin
+    end else begin
       snapshot <= {reg_descramble, reg_mru, reg_mtu};
     end
   end
@@ -86,7 +99,15 @@ module lecco_config_sync (
   // The snapshot is taken on the request and applied only after the
   // request has stayed up three more cycles: an hclk reset changes the
   // snapshot at once but reaches request_core two to three cycles later.
-  always_ff @(posedge core_clk or negedge core_rst_n_sync) begin
+  lecco_clock_gate u_gate_handshake (
+    .clk       (core_clk),
+    .rst_n     (core_rst_n_sync),
+    .enable    (!core_host_active || !request_core || !acknowledge || pending),
+    .scan_en   (scan_en),
+    .gated_clk (handshake_clk)
+  );
+
+  always_ff @(posedge handshake_clk or negedge core_rst_n_sync) begin
     if (!core_rst_n_sync) begin
       acknowledge  <= 1'b0;
       pending      <= 1'b0;
@@ -99,26 +120,42 @@ module lecco_config_sync (
       acknowledge  <= 1'b1;
       pending      <= 1'b1;
       stable_count <= '0;
-    end else if (pending) begin
+    end else begin
       pending      <= stable_count != 2'd2;
       stable_count <= stable_count + 2'd1;
     end
   end
 
-  always_ff @(posedge core_clk or negedge core_rst_n_sync) begin
+  lecco_clock_gate u_gate_staging (
+    .clk       (core_clk),
+    .rst_n     (core_rst_n_sync),
+    .enable    (request_core & ~acknowledge),
+    .scan_en   (scan_en),
+    .gated_clk (staging_clk)
+  );
+
+  always_ff @(posedge staging_clk or negedge core_rst_n_sync) begin
     if (!core_rst_n_sync) begin
       staging <= {1'b1, 14'd1600, 16'd1500};
-    end else if (request_core & ~acknowledge) begin
+    end else begin
       staging <= snapshot;
     end
   end
 
-  always_ff @(posedge core_clk or negedge core_rst_n_sync) begin
+  lecco_clock_gate u_gate_apply (
+    .clk       (core_clk),
+    .rst_n     (core_rst_n_sync),
+    .enable    (core_host_active && request_core && pending && stable_count == 2'd2),
+    .scan_en   (scan_en),
+    .gated_clk (apply_clk)
+  );
+
+  always_ff @(posedge apply_clk or negedge core_rst_n_sync) begin
     if (!core_rst_n_sync) begin
       cfg_descramble <= 1'b1;
       cfg_mru        <= 14'd1600;
       cfg_mtu        <= 16'd1500;
-    end else if (core_host_active && request_core && pending && stable_count == 2'd2) begin
+    end else begin
       {cfg_descramble, cfg_mru, cfg_mtu} <= staging;
     end
   end

@@ -7,6 +7,7 @@ module lecco_counter_read (
   input  logic        hclk,
   input  logic        hresetn_sync,
   input  logic        host_core_active,
+  input  logic        scan_en,
   input  logic        count_start,
   input  logic [3:0]  count_index,
   output logic        count_done,
@@ -24,11 +25,15 @@ module lecco_counter_read (
   logic        request;
   logic        acknowledge_host;
   logic        capture;
+  logic [1:0]  settle;
   logic [3:0]  index;
+  logic        index_clk;
+  logic        capture_clk;
 
   logic        request_core;
   logic        acknowledge;
   logic [31:0] holding;
+  logic        holding_clk;
 
   // ==========================================================================
   // hclk side
@@ -44,36 +49,59 @@ module lecco_counter_read (
   // A new request waits for the previous acknowledge to fall
   assign capture = request & acknowledge_host;
 
+  // A core reset clears the holding register at any time, so a capture
+  // near its assertion can take a mixed value. The read completes two
+  // cycles after the capture, once such a reset has reached
+  // host_core_active, and the slave then answers ERROR instead.
   always_ff @(posedge hclk or negedge hresetn_sync) begin
     if (!hresetn_sync) begin
       waiting    <= 1'b0;
       request    <= 1'b0;
+      settle     <= '0;
       count_done <= 1'b0;
     end else if (!host_core_active) begin
       waiting    <= 1'b0;
       request    <= 1'b0;
+      settle     <= '0;
       count_done <= 1'b0;
     end else begin
       waiting    <= (waiting | count_start) & acknowledge_host & ~request;
       request    <= ((waiting | count_start) & ~acknowledge_host) | (request & ~acknowledge_host);
-      count_done <= capture;
+      settle     <= {settle[0], capture};
+      count_done <= settle[1];
     end
   end
 
   // Held still while the request is up
-  always_ff @(posedge hclk or negedge hresetn_sync) begin
+  lecco_clock_gate u_gate_index (
+    .clk       (hclk),
+    .rst_n     (hresetn_sync),
+    .enable    (count_start),
+    .scan_en   (scan_en),
+    .gated_clk (index_clk)
+  );
+
+  always_ff @(posedge index_clk or negedge hresetn_sync) begin
     if (!hresetn_sync) begin
       index <= '0;
-    end else if (count_start) begin
+    end else begin
       index <= count_index;
     end
   end
 
   // Holding register is stable from acknowledge until the request falls
-  always_ff @(posedge hclk or negedge hresetn_sync) begin
+  lecco_clock_gate u_gate_capture (
+    .clk       (hclk),
+    .rst_n     (hresetn_sync),
+    .enable    (capture),
+    .scan_en   (scan_en),
+    .gated_clk (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk or negedge hresetn_sync) begin
     if (!hresetn_sync) begin
       count_data <= '0;
-    end else if (capture) begin
+    end else begin
       count_data <= holding;
     end
   end
@@ -101,10 +129,18 @@ module lecco_counter_read (
     end
   end
 
-  always_ff @(posedge core_clk or negedge core_rst_n_sync) begin
+  lecco_clock_gate u_gate_holding (
+    .clk       (core_clk),
+    .rst_n     (core_rst_n_sync),
+    .enable    (request_core & ~acknowledge),
+    .scan_en   (scan_en),
+    .gated_clk (holding_clk)
+  );
+
+  always_ff @(posedge holding_clk or negedge core_rst_n_sync) begin
     if (!core_rst_n_sync) begin
       holding <= '0;
-    end else if (request_core & ~acknowledge) begin
+    end else begin
       holding <= counter_value;
     end
   end

@@ -5,6 +5,7 @@
 module lecco_counters (
   input  logic        core_clk,
   input  logic        core_rst_n_sync,
+  input  logic        scan_en,
 
   // Events
   input  logic        ev_commit,
@@ -43,10 +44,20 @@ module lecco_counters (
   assign increment[10] = {1'b0, ev_key_sent};
 
   for (genvar i = 0; i < COUNTERS; i++) begin : g_counter
-    always_ff @(posedge core_clk or negedge core_rst_n_sync) begin
+    logic count_clk;
+
+    lecco_clock_gate u_gate_count (
+      .clk       (core_clk),
+      .rst_n     (core_rst_n_sync),
+      .enable    (increment[i] != 2'd0),
+      .scan_en   (scan_en),
+      .gated_clk (count_clk)
+    );
+
+    always_ff @(posedge count_clk or negedge core_rst_n_sync) begin
       if (!core_rst_n_sync) begin
         count[i] <= '0;
-      end else if (increment[i] != 2'd0) begin
+      end else begin
         count[i] <= count[i] + {30'd0, increment[i]};
       end
     end

@@ -5,6 +5,7 @@
 module lecco_crc_check (
   input  logic        core_clk,
   input  logic        core_rst_n_sync,
+  input  logic        scan_en,
   input  logic        cw_valid,
   input  logic [31:0] cw_data,
   input  logic [3:0]  cw_keep,
@@ -35,6 +36,7 @@ module lecco_crc_check (
   logic [31:0] crc_start;
   logic [31:0] crc_next;
   logic        last;
+  logic        word_clk;
 
   assign crc_start = cw_start ? PRESET : crc;
 
@@ -48,10 +50,18 @@ module lecco_crc_check (
   end
 
   // Update loop
-  always_ff @(posedge core_clk or negedge core_rst_n_sync) begin
+  lecco_clock_gate u_gate_word (
+    .clk       (core_clk),
+    .rst_n     (core_rst_n_sync),
+    .enable    (cw_valid),
+    .scan_en   (scan_en),
+    .gated_clk (word_clk)
+  );
+
+  always_ff @(posedge word_clk or negedge core_rst_n_sync) begin
     if (!core_rst_n_sync) begin
       crc <= PRESET;
-    end else if (cw_valid) begin
+    end else begin
       crc <= crc_next;
     end
   end

@@ -6,6 +6,7 @@ module lecco_delineator (
   input  logic        core_clk,
   input  logic        core_rst_n_sync,
   input  logic        core_line_active,
+  input  logic        scan_en,
   input  logic        desc_valid,
   input  logic [31:0] desc_data,
   input  logic        desc_parity_error,
@@ -27,6 +28,7 @@ module lecco_delineator (
   logic       hunt;
   logic       escape_pending;
   logic       take;
+  logic       take_clk;
 
   logic [7:0]  lane_byte [4];
   logic [3:0]  is_flag;
@@ -95,14 +97,22 @@ module lecco_delineator (
     end
   end
 
-  always_ff @(posedge core_clk or negedge core_rst_n_sync) begin
+  lecco_clock_gate u_gate_take (
+    .clk       (core_clk),
+    .rst_n     (core_rst_n_sync),
+    .enable    (take),
+    .scan_en   (scan_en),
+    .gated_clk (take_clk)
+  );
+
+  always_ff @(posedge take_clk or negedge core_rst_n_sync) begin
     if (!core_rst_n_sync) begin
       dl_data    <= '0;
       dl_data_en <= '0;
       dl_flag    <= '0;
       dl_abort   <= '0;
       dl_error   <= 1'b0;
-    end else if (take) begin
+    end else begin
       dl_data    <= unescaped;
       dl_data_en <= data_en;
       dl_flag    <= is_flag;

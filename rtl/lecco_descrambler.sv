@@ -6,6 +6,7 @@ module lecco_descrambler (
   input  logic        core_clk,
   input  logic        core_rst_n_sync,
   input  logic        core_line_active,
+  input  logic        scan_en,
   input  logic        cfg_descramble,
   input  logic        fifo_valid,
   input  logic [31:0] fifo_data,
@@ -21,6 +22,7 @@ module lecco_descrambler (
   logic [42:0] history;
   logic [31:0] key;
   logic        take;
+  logic        take_clk;
 
   // The clear drops the word read as the line reset arrives, because the
   // write pointer's reset can reach the read side before the clear does.
@@ -37,13 +39,21 @@ module lecco_descrambler (
     end
   end
 
-  always_ff @(posedge core_clk or negedge core_rst_n_sync) begin
+  lecco_clock_gate u_gate_take (
+    .clk       (core_clk),
+    .rst_n     (core_rst_n_sync),
+    .enable    (take),
+    .scan_en   (scan_en),
+    .gated_clk (take_clk)
+  );
+
+  always_ff @(posedge take_clk or negedge core_rst_n_sync) begin
     if (!core_rst_n_sync) begin
       history           <= '0;
       desc_data         <= '0;
       desc_parity_error <= 1'b0;
       desc_overflow     <= 1'b0;
-    end else if (take) begin
+    end else begin
       history           <= {history[10:0], fifo_data};
       desc_data         <= fifo_data ^ key;
       desc_parity_error <= fifo_parity_error;

@@ -5,6 +5,7 @@
 module lecco_destuffer (
   input  logic        core_clk,
   input  logic        core_rst_n_sync,
+  input  logic        scan_en,
   input  logic [13:0] cfg_mru,
 
   // Delineated bytes
@@ -167,6 +168,7 @@ module lecco_destuffer (
   logic        runt;
   logic [1:0]  end_kind;
   logic        update;
+  logic        update_clk;
   logic        first_bytes;
 
   cw_word_t    produced [2];
@@ -266,7 +268,15 @@ module lecco_destuffer (
   end
 
   // Open frame state
-  always_ff @(posedge core_clk or negedge core_rst_n_sync) begin
+  lecco_clock_gate u_gate_update (
+    .clk       (core_clk),
+    .rst_n     (core_rst_n_sync),
+    .enable    (update),
+    .scan_en   (scan_en),
+    .gated_clk (update_clk)
+  );
+
+  always_ff @(posedge update_clk or negedge core_rst_n_sync) begin
     if (!core_rst_n_sync) begin
       held       <= '0;
       held_error <= '0;
@@ -274,43 +284,41 @@ module lecco_destuffer (
       words_sent <= '0;
       discard    <= 1'b0;
       bytes_left <= '0;
-    end else if (update) begin
-      if (sa_line_reset) begin
-        held       <= '0;
-        held_error <= '0;
-        held_count <= '0;
-        words_sent <= '0;
-        discard    <= 1'b0;
-      end else if (sa_boundary) begin
-        held       <= sa_tail;
-        held_error <= lanes({1'b0, sa_tail_count}) & {4{sa_error}};
-        held_count <= sa_tail_count;
-        words_sent <= '0;
-        discard    <= 1'b0;
-        bytes_left <= cfg_mru - {11'd0, sa_tail_count};
-      end else if (cut) begin
-        held       <= '0;
-        held_error <= '0;
-        held_count <= '0;
-        words_sent <= '0;
-        discard    <= 1'b1;
-      end else if (!discard) begin
-        if (total > 4'd4) begin
-          held       <= joined[31:0];
-          held_error <= joined_error[3:0];
-          held_count <= total[2:0] - 3'd4;
-          words_sent <= (words_sent == 2'd2) ? 2'd2 : words_sent + 2'd1;
-        end else begin
-          held       <= joined[63:32];
-          held_error <= joined_error[7:4];
-          held_count <= total[2:0];
-        end
-        // The MRU is read at the first byte of each frame
-        if (first_bytes) begin
-          bytes_left <= cfg_mru - {11'd0, take_count};
-        end else begin
-          bytes_left <= bytes_left - {11'd0, take_count};
-        end
+    end else if (sa_line_reset) begin
+      held       <= '0;
+      held_error <= '0;
+      held_count <= '0;
+      words_sent <= '0;
+      discard    <= 1'b0;
+    end else if (sa_boundary) begin
+      held       <= sa_tail;
+      held_error <= lanes({1'b0, sa_tail_count}) & {4{sa_error}};
+      held_count <= sa_tail_count;
+      words_sent <= '0;
+      discard    <= 1'b0;
+      bytes_left <= cfg_mru - {11'd0, sa_tail_count};
+    end else if (cut) begin
+      held       <= '0;
+      held_error <= '0;
+      held_count <= '0;
+      words_sent <= '0;
+      discard    <= 1'b1;
+    end else if (!discard) begin
+      if (total > 4'd4) begin
+        held       <= joined[31:0];
+        held_error <= joined_error[3:0];
+        held_count <= total[2:0] - 3'd4;
+        words_sent <= (words_sent == 2'd2) ? 2'd2 : words_sent + 2'd1;
+      end else begin
+        held       <= joined[63:32];
+        held_error <= joined_error[7:4];
+        held_count <= total[2:0];
+      end
+      // The MRU is read at the first byte of each frame
+      if (first_bytes) begin
+        bytes_left <= cfg_mru - {11'd0, take_count};
+      end else begin
+        bytes_left <= bytes_left - {11'd0, take_count};
       end
     end
   end

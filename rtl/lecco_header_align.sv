@@ -7,6 +7,7 @@ module lecco_header_align #(
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n_sync,
+  input  logic         scan_en,
 
   input  logic         cw_valid,
   input  logic [31:0]  cw_data,
@@ -119,6 +120,7 @@ module lecco_header_align #(
     ) u_lane (
       .core_clk        (core_clk),
       .core_rst_n_sync (core_rst_n_sync),
+      .scan_en         (scan_en),
       .start           (start),
       .take            (take),
       .start_lane      (sof_lane),
@@ -156,6 +158,7 @@ module lecco_header_align #(
   ) u_extract (
     .core_clk        (core_clk),
     .core_rst_n_sync (core_rst_n_sync),
+    .scan_en         (scan_en),
     .end_valid       (end_valid),
     .end_lane        (last_lane),
     .end_head        (window[last_lane][63:0]),

@@ -9,6 +9,7 @@ module lecco_header_lane #(
 ) (
   input  logic                  core_clk,
   input  logic                  core_rst_n_sync,
+  input  logic                  scan_en,
 
   input  logic                  start,
   input  logic                  take,
@@ -45,20 +46,40 @@ module lecco_header_lane #(
     end
   end
 
-  always_ff @(posedge core_clk or negedge core_rst_n_sync) begin
+  logic count_clk;
+
+  lecco_clock_gate u_gate_count (
+    .clk       (core_clk),
+    .rst_n     (core_rst_n_sync),
+    .enable    (take && word_index != COUNT_MAX),
+    .scan_en   (scan_en),
+    .gated_clk (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge core_rst_n_sync) begin
     if (!core_rst_n_sync) begin
       word_count <= '0;
-    end else if (take && word_index != COUNT_MAX) begin
+    end else begin
       word_count <= word_index + 1'b1;
     end
   end
 
   // window words at their arrival lanes
   for (genvar w = 0; w < WORDS; w++) begin : g_word
-    always_ff @(posedge core_clk or negedge core_rst_n_sync) begin
+    logic word_clk;
+
+    lecco_clock_gate u_gate_word (
+      .clk       (core_clk),
+      .rst_n     (core_rst_n_sync),
+      .enable    (take && word_index == COUNT_BITS'(w)),
+      .scan_en   (scan_en),
+      .gated_clk (word_clk)
+    );
+
+    always_ff @(posedge word_clk or negedge core_rst_n_sync) begin
       if (!core_rst_n_sync) begin
         window[w*32 +: 32] <= '0;
-      end else if (take && word_index == COUNT_BITS'(w)) begin
+      end else begin
         window[w*32 +: 32] <= cw_data;
       end
     end
@@ -86,14 +107,30 @@ module lecco_header_lane #(
   assign stack_lane  = first_now + 2'd2;
   assign bottom_here = take && entry_valid && cw_data[24 - 8*stack_lane];
 
+  logic entry_clk;
+
   always_ff @(posedge core_clk or negedge core_rst_n_sync) begin
     if (!core_rst_n_sync) begin
       found <= 1'b0;
-      entry <= '0;
     end else if (start) begin
       found <= 1'b0;
-    end else if (bottom_here && !found) begin
+    end else if (bottom_here) begin
       found <= 1'b1;
+    end
+  end
+
+  lecco_clock_gate u_gate_entry (
+    .clk       (core_clk),
+    .rst_n     (core_rst_n_sync),
+    .enable    (bottom_here && !found && !start),
+    .scan_en   (scan_en),
+    .gated_clk (entry_clk)
+  );
+
+  always_ff @(posedge entry_clk or negedge core_rst_n_sync) begin
+    if (!core_rst_n_sync) begin
+      entry <= '0;
+    end else begin
       entry <= ENTRY_BITS'(entry_here);
     end
   end
@@ -102,11 +139,21 @@ module lecco_header_lane #(
   assign bottom_entry = found ? entry : ENTRY_BITS'(entry_here);
 
   // admission
-  always_ff @(posedge core_clk or negedge core_rst_n_sync) begin
+  logic admit_clk;
+
+  lecco_clock_gate u_gate_admit (
+    .clk       (core_clk),
+    .rst_n     (core_rst_n_sync),
+    .enable    (adm_load),
+    .scan_en   (scan_en),
+    .gated_clk (admit_clk)
+  );
+
+  always_ff @(posedge admit_clk or negedge core_rst_n_sync) begin
     if (!core_rst_n_sync) begin
       seq     <= '0;
       slotted <= 1'b0;
-    end else if (adm_load) begin
+    end else begin
       seq     <= adm_seq;
       slotted <= adm_slotted;
     end

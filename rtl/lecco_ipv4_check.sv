@@ -5,6 +5,7 @@
 module lecco_ipv4_check (
   input  logic        core_clk,
   input  logic        core_rst_n_sync,
+  input  logic        scan_en,
 
   input  logic        cw_valid,
   input  logic [31:0] cw_data,
@@ -47,11 +48,20 @@ module lecco_ipv4_check (
   end
 
   logic [31:0] held_data;
+  logic        word_clk;
 
-  always_ff @(posedge core_clk or negedge core_rst_n_sync) begin
+  lecco_clock_gate u_gate_word (
+    .clk       (core_clk),
+    .rst_n     (core_rst_n_sync),
+    .enable    (cw_valid),
+    .scan_en   (scan_en),
+    .gated_clk (word_clk)
+  );
+
+  always_ff @(posedge word_clk or negedge core_rst_n_sync) begin
     if (!core_rst_n_sync) begin
       held_data <= '0;
-    end else if (cw_valid) begin
+    end else begin
       held_data <= cw_data;
     end
   end
@@ -68,7 +78,8 @@ module lecco_ipv4_check (
 
     lecco_ipv4_lane u_lane (
       .core_clk      (core_clk),
-      .core_rst_n_sync    (core_rst_n_sync),
+      .core_rst_n_sync (core_rst_n_sync),
+      .scan_en       (scan_en),
       .start         (start),
       .take          (take),
       .start_lane    (sof_lane),

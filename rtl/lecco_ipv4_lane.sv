@@ -5,6 +5,7 @@
 module lecco_ipv4_lane (
   input  logic        core_clk,
   input  logic        core_rst_n_sync,
+  input  logic        scan_en,
 
   input  logic        start,
   input  logic        take,
@@ -40,10 +41,20 @@ module lecco_ipv4_lane (
     end
   end
 
-  always_ff @(posedge core_clk or negedge core_rst_n_sync) begin
+  logic count_clk;
+
+  lecco_clock_gate u_gate_count (
+    .clk       (core_clk),
+    .rst_n     (core_rst_n_sync),
+    .enable    (take && index_now != 5'd31),
+    .scan_en   (scan_en),
+    .gated_clk (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge core_rst_n_sync) begin
     if (!core_rst_n_sync) begin
       word_count <= '0;
-    end else if (take && index_now != 5'd31) begin
+    end else begin
       word_count <= index_now + 5'd1;
     end
   end
@@ -88,11 +99,28 @@ module lecco_ipv4_lane (
   assign protocol_high_now = here[2] ? live[2] : protocol_high;
   assign standard_now      = address_now && control_now && !protocol_high_now[0];
 
+  logic protocol_clk;
+
+  lecco_clock_gate u_gate_protocol (
+    .clk       (core_clk),
+    .rst_n     (core_rst_n_sync),
+    .enable    (here[2]),
+    .scan_en   (scan_en),
+    .gated_clk (protocol_clk)
+  );
+
+  always_ff @(posedge protocol_clk or negedge core_rst_n_sync) begin
+    if (!core_rst_n_sync) begin
+      protocol_high <= '0;
+    end else begin
+      protocol_high <= live[2];
+    end
+  end
+
   always_ff @(posedge core_clk or negedge core_rst_n_sync) begin
     if (!core_rst_n_sync) begin
       address_ok    <= 1'b0;
       control_ok    <= 1'b0;
-      protocol_high <= '0;
       ipv4_type     <= 1'b0;
       mpls_type     <= 1'b0;
       bottom0       <= 1'b0;
@@ -102,7 +130,6 @@ module lecco_ipv4_lane (
     end else begin
       address_ok    <= address_now;
       control_ok    <= control_now;
-      protocol_high <= protocol_high_now;
       if (here[3]) begin
         ipv4_type <= standard_now && {protocol_high_now, live[3]} == 16'h0021;
         mpls_type <= standard_now && ({protocol_high_now, live[3]} | 16'h0002) == 16'h0283;
@@ -140,6 +167,8 @@ module lecco_ipv4_lane (
   logic        held_take;
   logic [4:0]  held_index;
   logic [7:0]  version_ihl;
+  logic [7:0]  length_high;
+  logic [7:0]  length_low;
   logic [15:0] total_length;
   logic [6:0]  header_end;
   logic [20:0] sum;
@@ -181,24 +210,61 @@ module lecco_ipv4_lane (
   assign byte3_here = held_take && header_known && held_index == 5'(header_word) + 5'(first != 2'd0);
   assign byte0      = lane_byte(held_data, first);
 
-  always_ff @(posedge core_clk or negedge core_rst_n_sync) begin
+  logic byte0_clk;
+  logic byte2_clk;
+  logic byte3_clk;
+
+  lecco_clock_gate u_gate_byte0 (
+    .clk       (core_clk),
+    .rst_n     (core_rst_n_sync),
+    .enable    (byte0_here),
+    .scan_en   (scan_en),
+    .gated_clk (byte0_clk)
+  );
+
+  lecco_clock_gate u_gate_byte2 (
+    .clk       (core_clk),
+    .rst_n     (core_rst_n_sync),
+    .enable    (byte2_here),
+    .scan_en   (scan_en),
+    .gated_clk (byte2_clk)
+  );
+
+  lecco_clock_gate u_gate_byte3 (
+    .clk       (core_clk),
+    .rst_n     (core_rst_n_sync),
+    .enable    (byte3_here),
+    .scan_en   (scan_en),
+    .gated_clk (byte3_clk)
+  );
+
+  always_ff @(posedge byte0_clk or negedge core_rst_n_sync) begin
     if (!core_rst_n_sync) begin
-      version_ihl  <= '0;
-      header_end   <= '0;
-      total_length <= '0;
+      version_ihl <= '0;
+      header_end  <= '0;
     end else begin
-      if (byte0_here) begin
-        version_ihl <= byte0;
-        header_end  <= 7'(header_first) + {1'b0, byte0[3:0], 2'b00};
-      end
-      if (byte2_here) begin
-        total_length[15:8] <= lane_byte(held_data, byte2_lane);
-      end
-      if (byte3_here) begin
-        total_length[7:0] <= lane_byte(held_data, byte3_lane);
-      end
+      version_ihl <= byte0;
+      header_end  <= 7'(header_first) + {1'b0, byte0[3:0], 2'b00};
     end
   end
+
+  always_ff @(posedge byte2_clk or negedge core_rst_n_sync) begin
+    if (!core_rst_n_sync) begin
+      length_high <= '0;
+    end else begin
+      length_high <= lane_byte(held_data, byte2_lane);
+    end
+  end
+
+  always_ff @(posedge byte3_clk or negedge core_rst_n_sync) begin
+    if (!core_rst_n_sync) begin
+      length_low <= '0;
+    end else begin
+      length_low <= lane_byte(held_data, byte3_lane);
+    end
+  end
+
+  assign total_length = {length_high, length_low};
 
   // Header bytes are summed as they stand in the word halves. An odd first
   // position only swaps the bytes of every term, which leaves a sum of
@@ -209,12 +275,22 @@ module lecco_ipv4_lane (
   assign half_high = {in_header[0] ? held_data[31:24] : 8'h00, in_header[1] ? held_data[23:16] : 8'h00};
   assign half_low  = {in_header[2] ? held_data[15:8]  : 8'h00, in_header[3] ? held_data[7:0]   : 8'h00};
 
-  always_ff @(posedge core_clk or negedge core_rst_n_sync) begin
+  logic sum_clk;
+
+  lecco_clock_gate u_gate_sum (
+    .clk       (core_clk),
+    .rst_n     (core_rst_n_sync),
+    .enable    (start || held_take),
+    .scan_en   (scan_en),
+    .gated_clk (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk or negedge core_rst_n_sync) begin
     if (!core_rst_n_sync) begin
       sum <= '0;
     end else if (start) begin
       sum <= '0;
-    end else if (held_take) begin
+    end else begin
       sum <= sum + 21'(half_high) + 21'(half_low);
     end
   end
@@ -233,10 +309,20 @@ module lecco_ipv4_lane (
     end
   end
 
-  always_ff @(posedge core_clk or negedge core_rst_n_sync) begin
+  logic ending_clk;
+
+  lecco_clock_gate u_gate_ending (
+    .clk       (core_clk),
+    .rst_n     (core_rst_n_sync),
+    .enable    (ending),
+    .scan_en   (scan_en),
+    .gated_clk (ending_clk)
+  );
+
+  always_ff @(posedge ending_clk or negedge core_rst_n_sync) begin
     if (!core_rst_n_sync) begin
       payload <= '0;
-    end else if (ending) begin
+    end else begin
       payload <= {word_count, end_lane} - 7'(first) - 7'd3;
     end
   end

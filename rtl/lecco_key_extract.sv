@@ -11,6 +11,7 @@ module lecco_key_extract #(
 ) (
   input  logic                  core_clk,
   input  logic                  core_rst_n_sync,
+  input  logic                  scan_en,
 
   input  logic                  end_valid,
   input  logic                  end_lane,
@@ -97,6 +98,7 @@ module lecco_key_extract #(
   logic [HEADER_BITS-1:0] off_header;
   logic                   off_nonstandard;
   logic                   off_partial;
+  logic                   end_clk;
 
   always_ff @(posedge core_clk or negedge core_rst_n_sync) begin
     if (!core_rst_n_sync) begin
@@ -106,7 +108,15 @@ module lecco_key_extract #(
     end
   end
 
-  always_ff @(posedge core_clk or negedge core_rst_n_sync) begin
+  lecco_clock_gate u_gate_end (
+    .clk       (core_clk),
+    .rst_n     (core_rst_n_sync),
+    .enable    (end_valid),
+    .scan_en   (scan_en),
+    .gated_clk (end_clk)
+  );
+
+  always_ff @(posedge end_clk or negedge core_rst_n_sync) begin
     if (!core_rst_n_sync) begin
       off_lane        <= 1'b0;
       off_first       <= '0;
@@ -120,7 +130,7 @@ module lecco_key_extract #(
       off_header      <= '0;
       off_nonstandard <= 1'b0;
       off_partial     <= 1'b0;
-    end else if (end_valid) begin
+    end else begin
       off_lane        <= end_lane;
       off_first       <= end_first;
       off_payload     <= end_payload;
@@ -186,6 +196,7 @@ module lecco_key_extract #(
   logic         cut_mpls_ipv4;
   logic         cut_partial;
   logic [6:0]   cut_has;
+  logic         offset_clk;
 
   always_ff @(posedge core_clk or negedge core_rst_n_sync) begin
     if (!core_rst_n_sync) begin
@@ -195,7 +206,15 @@ module lecco_key_extract #(
     end
   end
 
-  always_ff @(posedge core_clk or negedge core_rst_n_sync) begin
+  lecco_clock_gate u_gate_offset (
+    .clk       (core_clk),
+    .rst_n     (core_rst_n_sync),
+    .enable    (off_valid),
+    .scan_en   (scan_en),
+    .gated_clk (offset_clk)
+  );
+
+  always_ff @(posedge offset_clk or negedge core_rst_n_sync) begin
     if (!core_rst_n_sync) begin
       cut_lane      <= 1'b0;
       cut_shift     <= '0;
@@ -204,7 +223,7 @@ module lecco_key_extract #(
       cut_mpls_ipv4 <= 1'b0;
       cut_partial   <= 1'b0;
       cut_has       <= '0;
-    end else if (off_valid) begin
+    end else begin
       cut_lane      <= off_lane;
       cut_shift     <= header_base[1:0];
       cut_words     <= header_words;
@@ -226,12 +245,12 @@ module lecco_key_extract #(
   logic [1:0]  record_count;
   logic        record_nonstandard;
 
-  always_ff @(posedge core_clk or negedge core_rst_n_sync) begin
+  always_ff @(posedge offset_clk or negedge core_rst_n_sync) begin
     if (!core_rst_n_sync) begin
       record_head        <= '0;
       record_count       <= '0;
       record_nonstandard <= 1'b0;
-    end else if (off_valid) begin
+    end else begin
       record_head[79:64] <= off_protocol;
       record_head[63:32] <= off_keep0 ? {label_bytes[0], label_bytes[1], label_bytes[2], label_bytes[3]} : '0;
       record_head[31:0]  <= off_keep1 ? {label_bytes[4], label_bytes[5], label_bytes[6], label_bytes[7]} : '0;
@@ -283,6 +302,7 @@ module lecco_key_extract #(
   logic        record_ttl_low;
   logic        record_over_mtu;
   logic        record_partial;
+  logic        cut_clk;
 
   always_ff @(posedge core_clk or negedge core_rst_n_sync) begin
     if (!core_rst_n_sync) begin
@@ -292,7 +312,15 @@ module lecco_key_extract #(
     end
   end
 
-  always_ff @(posedge core_clk or negedge core_rst_n_sync) begin
+  lecco_clock_gate u_gate_cut (
+    .clk       (core_clk),
+    .rst_n     (core_rst_n_sync),
+    .enable    (cut_valid),
+    .scan_en   (scan_en),
+    .gated_clk (cut_clk)
+  );
+
+  always_ff @(posedge cut_clk or negedge core_rst_n_sync) begin
     if (!core_rst_n_sync) begin
       record_seq         <= '0;
       record_destination <= '0;
@@ -305,7 +333,7 @@ module lecco_key_extract #(
       record_ttl_low     <= 1'b0;
       record_over_mtu    <= 1'b0;
       record_partial     <= 1'b0;
-    end else if (cut_valid) begin
+    end else begin
       record_seq         <= frame_seq;
       record_destination <= has[6] ? {header[16], header[17], header[18], header[19]} : '0;
       record_source      <= has[5] ? {header[12], header[13], header[14], header[15]} : '0;

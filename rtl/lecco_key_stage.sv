@@ -5,6 +5,7 @@
 module lecco_key_stage (
   input  logic         core_clk,
   input  logic         core_rst_n_sync,
+  input  logic         scan_en,
 
   input  logic         adm_valid,
   input  logic         adm_slotted,
@@ -29,19 +30,37 @@ module lecco_key_stage (
 
   logic [8:0] key_pointer;
   logic [8:0] verdict_pointer;
+  logic       key_write_clk;
+  logic       verdict_write_clk;
 
-  always_ff @(posedge core_clk or negedge core_rst_n_sync) begin
+  lecco_clock_gate u_gate_key_write (
+    .clk       (core_clk),
+    .rst_n     (core_rst_n_sync),
+    .enable    (key_wr_valid),
+    .scan_en   (scan_en),
+    .gated_clk (key_write_clk)
+  );
+
+  always_ff @(posedge key_write_clk or negedge core_rst_n_sync) begin
     if (!core_rst_n_sync) begin
       key_pointer <= '0;
-    end else if (key_wr_valid) begin
+    end else begin
       key_pointer <= key_pointer + 9'd1;
     end
   end
 
-  always_ff @(posedge core_clk or negedge core_rst_n_sync) begin
+  lecco_clock_gate u_gate_verdict_write (
+    .clk       (core_clk),
+    .rst_n     (core_rst_n_sync),
+    .enable    (vrd_valid),
+    .scan_en   (scan_en),
+    .gated_clk (verdict_write_clk)
+  );
+
+  always_ff @(posedge verdict_write_clk or negedge core_rst_n_sync) begin
     if (!core_rst_n_sync) begin
       verdict_pointer <= '0;
-    end else if (vrd_valid) begin
+    end else begin
       verdict_pointer <= verdict_pointer + 9'd1;
     end
   end
@@ -75,6 +94,8 @@ module lecco_key_stage (
   logic         held_done;
   logic         move;
   logic         issue;
+  logic         issue_clk;
+  logic         move_clk;
 
   assign beat_last = beat == 2'd2;
   assign send      = held_full && held_pass && !skid_valid;
@@ -85,10 +106,18 @@ module lecco_key_stage (
                      && key_pointer != read_pointer
                      && verdict_pointer != read_pointer;
 
-  always_ff @(posedge core_clk or negedge core_rst_n_sync) begin
+  lecco_clock_gate u_gate_issue (
+    .clk       (core_clk),
+    .rst_n     (core_rst_n_sync),
+    .enable    (issue),
+    .scan_en   (scan_en),
+    .gated_clk (issue_clk)
+  );
+
+  always_ff @(posedge issue_clk or negedge core_rst_n_sync) begin
     if (!core_rst_n_sync) begin
       read_pointer <= '0;
-    end else if (issue) begin
+    end else begin
       read_pointer <= read_pointer + 9'd1;
     end
   end
@@ -204,11 +233,19 @@ module lecco_key_stage (
   );
 
   // read flops, loaded straight from the macro outputs
-  always_ff @(posedge core_clk or negedge core_rst_n_sync) begin
+  lecco_clock_gate u_gate_move (
+    .clk       (core_clk),
+    .rst_n     (core_rst_n_sync),
+    .enable    (move),
+    .scan_en   (scan_en),
+    .gated_clk (move_clk)
+  );
+
+  always_ff @(posedge move_clk or negedge core_rst_n_sync) begin
     if (!core_rst_n_sync) begin
       held_key  <= '0;
       held_pass <= 1'b0;
-    end else if (move) begin
+    end else begin
       held_key  <= key_dout;
       held_pass <= verdict_dout;
     end
@@ -231,15 +268,27 @@ module lecco_key_stage (
   logic        out_free;
   logic [63:0] skid_data;
   logic        skid_last;
+  logic        bus_clk;
+  logic        skid_clk;
 
   assign out_free = !key_valid || key_ready;
 
-  always_ff @(posedge core_clk or negedge core_rst_n_sync) begin
+  // key_ready is a port input, so this enable settles only after the
+  // input delay. The gate stays next to the east ports with the bus flops.
+  lecco_clock_gate u_gate_bus (
+    .clk       (core_clk),
+    .rst_n     (core_rst_n_sync),
+    .enable    (out_free),
+    .scan_en   (scan_en),
+    .gated_clk (bus_clk)
+  );
+
+  always_ff @(posedge bus_clk or negedge core_rst_n_sync) begin
     if (!core_rst_n_sync) begin
       key_valid <= 1'b0;
       key_last  <= 1'b0;
       key_data  <= '0;
-    end else if (out_free) begin
+    end else begin
       key_valid <= skid_valid || send;
       key_last  <= skid_valid ? skid_last : send && beat_last;
       key_data  <= skid_valid ? skid_data : (send ? beat_data : '0);
@@ -254,11 +303,19 @@ module lecco_key_stage (
     end
   end
 
-  always_ff @(posedge core_clk or negedge core_rst_n_sync) begin
+  lecco_clock_gate u_gate_skid (
+    .clk       (core_clk),
+    .rst_n     (core_rst_n_sync),
+    .enable    (send && !out_free),
+    .scan_en   (scan_en),
+    .gated_clk (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk or negedge core_rst_n_sync) begin
     if (!core_rst_n_sync) begin
       skid_last <= 1'b0;
       skid_data <= '0;
-    end else if (send && !out_free) begin
+    end else begin
       skid_last <= beat_last;
       skid_data <= beat_data;
     end

@@ -5,6 +5,7 @@
 module lecco_packet_out (
   input  logic        core_clk,
   input  logic        core_rst_n_sync,
+  input  logic        scan_en,
 
   // Compacted stream
   input  logic        cw_valid,
@@ -68,6 +69,10 @@ module lecco_packet_out (
   logic        last_word;
   logic        send;
   logic        closing;
+  logic        word_clk;
+  logic        held_clk;
+  logic        admit_clk;
+  logic        end_clk;
 
   assign word_error = |(cw_error & cw_keep);
   assign last_word  = |cw_eof;
@@ -76,30 +81,46 @@ module lecco_packet_out (
   assign send    = cw_valid & held_valid & ~cw_start & (admitted | cw_admit);
   assign closing = cw_valid & last_word & (admitted | cw_admit);
 
-  always_ff @(posedge core_clk or negedge core_rst_n_sync) begin
+  lecco_clock_gate u_gate_word (
+    .clk       (core_clk),
+    .rst_n     (core_rst_n_sync),
+    .enable    (cw_valid),
+    .scan_en   (scan_en),
+    .gated_clk (word_clk)
+  );
+
+  always_ff @(posedge word_clk or negedge core_rst_n_sync) begin
     if (!core_rst_n_sync) begin
       held_valid <= 1'b0;
       held_first <= 1'b0;
-    end else if (cw_valid) begin
+    end else begin
       held_valid <= ~last_word;
       held_first <= cw_start;
     end
   end
 
-  always_ff @(posedge core_clk or negedge core_rst_n_sync) begin
+  lecco_clock_gate u_gate_held (
+    .clk       (core_clk),
+    .rst_n     (core_rst_n_sync),
+    .enable    (cw_valid & ~last_word),
+    .scan_en   (scan_en),
+    .gated_clk (held_clk)
+  );
+
+  always_ff @(posedge held_clk or negedge core_rst_n_sync) begin
     if (!core_rst_n_sync) begin
       held_data <= '0;
-    end else if (cw_valid & ~last_word) begin
+    end else begin
       held_data <= cw_data;
     end
   end
 
   // Frame attributes
-  always_ff @(posedge core_clk or negedge core_rst_n_sync) begin
+  always_ff @(posedge word_clk or negedge core_rst_n_sync) begin
     if (!core_rst_n_sync) begin
       admitted    <= 1'b0;
       frame_error <= 1'b0;
-    end else if (cw_valid) begin
+    end else begin
       admitted    <= ~last_word & (cw_admit | (admitted & ~cw_start));
       frame_error <= ~last_word & (word_error | (frame_error & ~cw_start));
     end
@@ -109,12 +130,20 @@ module lecco_packet_out (
   // Admission
   // ==========================================================================
 
-  always_ff @(posedge core_clk or negedge core_rst_n_sync) begin
+  lecco_clock_gate u_gate_admit (
+    .clk       (core_clk),
+    .rst_n     (core_rst_n_sync),
+    .enable    (cw_valid & cw_admit),
+    .scan_en   (scan_en),
+    .gated_clk (admit_clk)
+  );
+
+  always_ff @(posedge admit_clk or negedge core_rst_n_sync) begin
     if (!core_rst_n_sync) begin
       next_seq      <= '0;
       frame_seq     <= '0;
       frame_slotted <= 1'b0;
-    end else if (cw_valid & cw_admit) begin
+    end else begin
       next_seq      <= next_seq + 16'd1;
       frame_seq     <= next_seq;
       frame_slotted <= slot_free;
@@ -183,13 +212,21 @@ module lecco_packet_out (
     end
   end
 
-  always_ff @(posedge core_clk or negedge core_rst_n_sync) begin
+  lecco_clock_gate u_gate_end (
+    .clk       (core_clk),
+    .rst_n     (core_rst_n_sync),
+    .enable    (closing),
+    .scan_en   (scan_en),
+    .gated_clk (end_clk)
+  );
+
+  always_ff @(posedge end_clk or negedge core_rst_n_sync) begin
     if (!core_rst_n_sync) begin
       end_seq         <= '0;
       end_slotted     <= 1'b0;
       end_flag_closed <= 1'b0;
       end_error       <= 1'b0;
-    end else if (closing) begin
+    end else begin
       end_seq         <= cw_admit ? next_seq : frame_seq;
       end_slotted     <= cw_admit ? slot_free : frame_slotted;
       end_flag_closed <= cw_end_kind == END_FLAG;

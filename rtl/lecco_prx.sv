@@ -3,7 +3,7 @@
 // ============================================================================
 
 module lecco_prx #(
-  parameter int HDR_WINDOW_BYTES = 48
+  parameter int HDR_WINDOW_BYTES = 64
 ) (
   // Line, west
   input  logic        rx_clk,
@@ -208,6 +208,7 @@ module lecco_prx #(
     .rx_clk            (rx_clk_root),
     .rx_rst_n_sync     (rx_rst_n_sync),
     .rx_core_active    (rx_core_active),
+    .scan_en           (scan_en),
     .cap_valid         (cap_valid),
     .cap_data          (cap_data),
     .cap_parity_error  (cap_parity_error),
@@ -267,6 +268,7 @@ module lecco_prx #(
     .core_clk          (core_clk_root),
     .core_rst_n_sync   (core_rst_n_sync),
     .core_line_active  (core_line_active),
+    .scan_en           (scan_en),
     .cfg_descramble    (cfg_descramble),
     .fifo_valid        (fifo_valid),
     .fifo_data         (fifo_data),
@@ -282,6 +284,7 @@ module lecco_prx #(
     .core_clk          (core_clk_root),
     .core_rst_n_sync   (core_rst_n_sync),
     .core_line_active  (core_line_active),
+    .scan_en           (scan_en),
     .desc_valid        (desc_valid),
     .desc_data         (desc_data),
     .desc_parity_error (desc_parity_error),
@@ -300,6 +303,7 @@ module lecco_prx #(
   lecco_destuffer u_destuffer (
     .core_clk        (core_clk_root),
     .core_rst_n_sync (core_rst_n_sync),
+    .scan_en         (scan_en),
     .cfg_mru         (cfg_mru),
     .dl_valid        (dl_valid),
     .dl_data         (dl_data),
@@ -343,6 +347,7 @@ module lecco_prx #(
   lecco_crc_check u_crc_check (
     .core_clk        (core_clk_root),
     .core_rst_n_sync (core_rst_n_sync),
+    .scan_en         (scan_en),
     .cw_valid        (cw_valid),
     .cw_data         (cw_data),
     .cw_keep         (cw_keep),
@@ -355,6 +360,7 @@ module lecco_prx #(
   lecco_ipv4_check u_ipv4_check (
     .core_clk        (core_clk_root),
     .core_rst_n_sync (core_rst_n_sync),
+    .scan_en         (scan_en),
     .cw_valid        (cw_valid),
     .cw_data         (cw_data),
     .cw_sof          (cw_sof),
@@ -368,6 +374,7 @@ module lecco_prx #(
   ) u_header_align (
     .core_clk        (core_clk_root),
     .core_rst_n_sync (core_rst_n_sync),
+    .scan_en         (scan_en),
     .cfg_mtu         (cfg_mtu),
     .cw_valid        (cw_valid),
     .cw_data         (cw_data),
@@ -385,6 +392,7 @@ module lecco_prx #(
   lecco_packet_out u_packet_out (
     .core_clk        (core_clk_root),
     .core_rst_n_sync (core_rst_n_sync),
+    .scan_en         (scan_en),
     .cw_valid        (cw_valid),
     .cw_data         (cw_data),
     .cw_keep         (cw_keep),
@@ -421,6 +429,7 @@ module lecco_prx #(
   lecco_key_stage u_key_stage (
     .core_clk        (core_clk_root),
     .core_rst_n_sync (core_rst_n_sync),
+    .scan_en         (scan_en),
     .adm_valid       (adm_valid),
     .adm_slotted     (adm_slotted),
     .key_wr_valid    (key_wr_valid),
@@ -444,6 +453,7 @@ module lecco_prx #(
     .hresetn          (hresetn),
     .hresetn_sync     (hresetn_sync),
     .host_core_active (host_core_active),
+    .scan_en          (scan_en),
     .hsel             (hsel),
     .haddr            (haddr),
     .htrans           (htrans),

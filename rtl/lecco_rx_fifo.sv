@@ -7,6 +7,7 @@ module lecco_rx_fifo (
   input  logic        rx_clk,
   input  logic        rx_rst_n_sync,
   input  logic        rx_core_active,
+  input  logic        scan_en,
   input  logic        cap_valid,
   input  logic [31:0] cap_data,
   input  logic        cap_parity_error,
@@ -33,6 +34,8 @@ module lecco_rx_fifo (
   logic       full;
   logic       write;
   logic [3:0] wr_bin_next;
+  logic       wr_step;
+  logic       wr_clk;
 
   logic [3:0] rd_bin;
   logic [3:0] rd_gray;
@@ -40,6 +43,9 @@ module lecco_rx_fifo (
   logic       empty;
   logic       read;
   logic [3:0] rd_bin_next;
+  logic       rd_step;
+  logic       rd_clk;
+  logic       read_clk;
 
   // ==========================================================================
   // Write side
@@ -57,18 +63,33 @@ module lecco_rx_fifo (
   assign wr_bin_next = wr_bin + 4'd1;
 
   // Pointers, cleared while the core is in reset
-  always_ff @(posedge rx_clk or negedge rx_rst_n_sync) begin
+  assign wr_step = write | ~rx_core_active;
+
+  lecco_clock_gate u_gate_write (
+    .clk       (rx_clk),
+    .rst_n     (rx_rst_n_sync),
+    .enable    (wr_step),
+    .scan_en   (scan_en),
+    .gated_clk (wr_clk)
+  );
+
+  always_ff @(posedge wr_clk or negedge rx_rst_n_sync) begin
     if (!rx_rst_n_sync) begin
       wr_bin  <= '0;
       wr_gray <= '0;
-      dropped <= 1'b0;
     end else if (!rx_core_active) begin
       wr_bin  <= '0;
       wr_gray <= '0;
-      dropped <= 1'b0;
-    end else if (write) begin
+    end else begin
       wr_bin  <= wr_bin_next;
       wr_gray <= wr_bin_next ^ (wr_bin_next >> 1);
+    end
+  end
+
+  always_ff @(posedge rx_clk or negedge rx_rst_n_sync) begin
+    if (!rx_rst_n_sync) begin
+      dropped <= 1'b0;
+    end else if (!rx_core_active || write) begin
       dropped <= 1'b0;
     end else if (cap_valid) begin
       dropped <= 1'b1;
@@ -77,10 +98,20 @@ module lecco_rx_fifo (
 
   // Storage
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
-    always_ff @(posedge rx_clk or negedge rx_rst_n_sync) begin
+    logic entry_clk;
+
+    lecco_clock_gate u_gate_entry (
+      .clk       (rx_clk),
+      .rst_n     (rx_rst_n_sync),
+      .enable    (write && wr_bin[2:0] == i[2:0]),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rx_rst_n_sync) begin
       if (!rx_rst_n_sync) begin
         entry[i] <= '0;
-      end else if (write && wr_bin[2:0] == i[2:0]) begin
+      end else begin
         entry[i] <= {cap_data, cap_parity_error, dropped};
       end
     end
@@ -102,31 +133,52 @@ module lecco_rx_fifo (
   assign rd_bin_next = rd_bin + 4'd1;
 
   // Pointers, cleared while the line side is in reset
+  assign rd_step = read | ~core_line_active;
+
+  lecco_clock_gate u_gate_read_pointer (
+    .clk       (core_clk),
+    .rst_n     (core_rst_n_sync),
+    .enable    (rd_step),
+    .scan_en   (scan_en),
+    .gated_clk (rd_clk)
+  );
+
+  always_ff @(posedge rd_clk or negedge core_rst_n_sync) begin
+    if (!core_rst_n_sync) begin
+      rd_bin  <= '0;
+      rd_gray <= '0;
+    end else if (!core_line_active) begin
+      rd_bin  <= '0;
+      rd_gray <= '0;
+    end else begin
+      rd_bin  <= rd_bin_next;
+      rd_gray <= rd_bin_next ^ (rd_bin_next >> 1);
+    end
+  end
+
   always_ff @(posedge core_clk or negedge core_rst_n_sync) begin
     if (!core_rst_n_sync) begin
-      rd_bin     <= '0;
-      rd_gray    <= '0;
-      fifo_valid <= 1'b0;
-    end else if (!core_line_active) begin
-      rd_bin     <= '0;
-      rd_gray    <= '0;
       fifo_valid <= 1'b0;
     end else begin
       fifo_valid <= read;
-      if (read) begin
-        rd_bin  <= rd_bin_next;
-        rd_gray <= rd_bin_next ^ (rd_bin_next >> 1);
-      end
     end
   end
 
   // Read data register
-  always_ff @(posedge core_clk or negedge core_rst_n_sync) begin
+  lecco_clock_gate u_gate_read_data (
+    .clk       (core_clk),
+    .rst_n     (core_rst_n_sync),
+    .enable    (read),
+    .scan_en   (scan_en),
+    .gated_clk (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge core_rst_n_sync) begin
     if (!core_rst_n_sync) begin
       fifo_data         <= '0;
       fifo_parity_error <= 1'b0;
       fifo_overflow     <= 1'b0;
-    end else if (read) begin
+    end else begin
       {fifo_data, fifo_parity_error, fifo_overflow} <= entry[rd_bin[2:0]];
     end
   end
