@@ -15,7 +15,10 @@ R10 come from that review. Findings S1 to S4 come from a second review, which
 worked reset, runt and header cases through the plan, and each of them was a
 real fault of the plan. Every finding was rated serious and the plan was
 changed for each. The table gives the failing case, the fix and the run that
-covers it. A cover marked planned does not exist yet.
+covers it. The testbench runs, the Murphi models (make model), the project's
+own checks and the floorplan check exist. A cover marked planned does not
+exist yet, and the sign-off checks come with the full run (make signoff, see
+runs/).
 
 .. list-table::
    :header-rows: 1
@@ -35,7 +38,7 @@ covers it. A cover marked planned does not exist yet.
      - At a closing flag, an abort or an MRU cut the destuffer sends the
        partial word at once with its byte count.
      - test=gaps with idle flags and rx_pval gaps after frame ends, FIGURE
-       cmt_latency at most 17 in every run (planned)
+       cmt_latency at most 17 in every run
    * - R2
      - With the queue empty the reader reads the head slot's verdict on port B
        while port A writes it on the same edge. The macros have no conflict
@@ -45,20 +48,21 @@ covers it. A cover marked planned does not exist yet.
      - Key and verdict writers keep 9-bit write pointers in flops, reset by
        core_rst_n. A slot is read only after both pointers have passed it,
        one cycle after the later write.
-     - Murphi reader model with a same-address cycle and random SRAM start,
-       test=pause with single frames at an empty queue, sign-off gatesim from
-       random starts, an assertion that ports A and B never address one slot
-       in a cycle (all planned)
+     - Murphi reader model with a same-address cycle and random SRAM start
+       (make model), test=pause with single frames at an empty queue,
+       sign-off gate-level simulation from random starts (make signoff, see
+       runs/), an assertion that ports A and B never address one slot in a
+       cycle (planned)
    * - R3
      - A minimum IPv4 frame (28 bytes) closes the header window at the frame
        end. Aligner, IPv4 checker and commit register then give 17.5 to 18.5
        cycles, over the bound of 17.
      - serious
-     - The IPv4 checker sums the compacted stream from the IPv4 offset and is
-       ready one cycle after the header's last word. The latency table
-       states both paths.
+     - The IPv4 checker sums the compacted stream from the IPv4 offset, and
+       its verdict comes two cycles after the frame's last word, with the
+       CRC verdict.
      - test=gaps with back-to-back minimum IPv4 frames and the flag in the
-       next word, FIGURE cmt_latency (planned)
+       next word, FIGURE cmt_latency
    * - R4
      - FF 03 02 81, one label with its bottom-of-stack bit set, then an IPv6
        header. The IPv4 checks fail on version 6 and a frame with a good CRC
@@ -67,14 +71,14 @@ covers it. A cover marked planned does not exist yet.
      - An MPLS payload is IPv4 only when the nibble after the bottom entry is
        4. Any other payload commits on its CRC with its labels in the key.
      - test=headers with IPv6 and pseudowire payloads under one and two
-       labels (planned)
+       labels
    * - R5
      - A 0x0021 frame with IHL 15 spans bytes 4 to 63, beyond a 48-byte
        window, so a checker fed from the window cancels a good frame.
      - serious
      - The streaming checker of R3 does not read the window. A deeper header
        still gets a partial key.
-     - test=headers with IHL 15 under zero, one and two labels (planned)
+     - test=headers with IHL 15 under zero, one and two labels
    * - R6
      - Both FIFO pointers stand at 13 and core_rst_n clears only the read
        pointer. The core then sees 13 words in an 8-entry FIFO and commits a
@@ -83,7 +87,7 @@ covers it. A cover marked planned does not exist yet.
      - Either domain's reset resets both FIFO sides, the foreign one through
        a reset synchronizer of the receiving domain.
      - test=resets with each reset alone in mid-traffic and a line word in
-       the first cycle after each reset ends (planned)
+       the first cycle after each reset ends
    * - R7
      - One write sets MRU to 9,600. hresetn alone clears the request toggle,
        the core sees a toggle and loads 1,600. After two writes the same
@@ -93,15 +97,16 @@ covers it. A cover marked planned does not exist yet.
        domain's reset. After any hclk or core reset the hclk side sends the
        whole configuration again.
      - test=resets with hresetn alone and core_rst_n alone after one and two
-       writes, then a readback and a frame at the programmed MRU (planned)
+       writes, then a readback and a frame at the programmed MRU
    * - R8
      - Register leaves at 2.2 to 2.5 ns with SRAM clock pins 0.5 ns earlier
        give 0.8 ns of core_clk skew, over the limit of 0.7 ns.
      - serious
      - SRAM clock pins are balanced with the register leaves, and one or two
        delay cells are budgeted on each of about 350 SRAM inputs.
-     - own clock-tree script over registers and SRAM clock pins (planned),
-       sign-off hold at both corners
+     - own clock-tree script over registers and SRAM clock pins (make
+       check-clock-tree), sign-off hold at both corners (make signoff, see
+       runs/)
    * - R9
      - A core sized from 0.6 mm2 of synthesized cells (2.375 mm2) ends at
        60% utilization once scan, trees and repair bring the cells to
@@ -109,8 +114,8 @@ covers it. A cover marked planned does not exist yet.
      - serious
      - The core is sized from the expected routed area, 1.32 times the
        synthesized area, and the factors are checked on the first routed run.
-     - own utilization script on the routed design, die area goal at RTL
-       freeze (planned)
+     - own utilization script on the routed design (make
+       check-utilization), die area goal at RTL freeze (planned)
    * - R10
      - 109 north ports at two-track spacing fill 87% of Metal2 and Metal4 in
        a 60 um channel, before their nets and the clock trunks.
@@ -119,7 +124,7 @@ covers it. A cover marked planned does not exist yet.
        with the register block below its mouth, or the fallback row
        arrangement.
      - global-route report of the placed design with no overflow in the
-       channel, scripts/check_floorplan in CI (planned)
+       channel (runs/), floorplan check (make check-floorplan) in CI
    * - S1
      - rx_rst_n alone falls just before a core_clk edge and clears some core
        flops of an open frame asynchronously while others take the edge, so
@@ -127,8 +132,8 @@ covers it. A cover marked planned does not exist yet.
      - serious
      - A foreign reset is caught asynchronously in a flop of the receiving
        domain, passed through two flops and used as a synchronous clear.
-     - test=resets with rx_rst_n alone in mid-frame (planned), sign-off
-       crossings
+     - test=resets with rx_rst_n alone in mid-frame, sign-off crossings
+       (make signoff, see runs/)
    * - S2
      - A 7-byte runt writes a key and no verdict, and an IPv4 frame aborted
        after 12 bytes writes a verdict and no key, so keys and verdicts fall
@@ -137,8 +142,8 @@ covers it. A cover marked planned does not exist yet.
      - Admission at the 8th byte. Every slotted frame writes exactly one key,
        at the frame end if fields are missing, and one verdict. A runt writes
        neither.
-     - Murphi message model with runts and aborted frames, test=errors with
-       7-byte runts and frames aborted after 12 bytes (planned)
+     - Murphi message model with runts and aborted frames (make model),
+       test=errors with 7-byte runts and frames aborted after 12 bytes
    * - S3
      - The first AHB access after hresetn is accepted in its address phase
        while the slave is still in its synchronized reset, and is lost.
@@ -147,7 +152,6 @@ covers it. A cover marked planned does not exist yet.
        synchronous to hclk. hreadyout is held low in the data phase until the
        synchronized reset has ended.
      - test=resets with an access in the first hclk cycle after hresetn
-       (planned)
    * - S4
      - An IHL 6 header in a frame with 20 header bytes before the FCS passes
        when the identification field is chosen so that the sum over the FCS
@@ -155,4 +159,111 @@ covers it. A cover marked planned does not exist yet.
      - serious
      - The whole header must lie in the payload, its last byte at least four
        bytes before the frame's last byte.
-     - test=headers, directed case of IHL 6 over the FCS (planned)
+     - test=headers, directed case of IHL 6 over the FCS
+
+2 Review of the changed plan
+============================
+
+The design work changed the architecture: the compacted stream, the packet
+output, the header aligner, the key stage reader, the clock gates, the reset
+crossings and the floorplan. The changed plan was reviewed in the same way,
+by working cases through it, with nothing run. The table gives its ten
+findings with their outcome and cover. A cover marked planned does not exist
+yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 31 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Cover
+   * - F1
+     - The SRAM read-data flops are removed, so the verdict decode and the
+       read enables hang off the macro output, behind its 5.7 ns clock to
+       output.
+     - serious
+     - Does not hold. The read data go straight into the held-key flops, and
+       every term of the reader comes from registers (specification section
+       5.6). No change.
+     - sign-off slack on the SRAM read path (make signoff, see runs/)
+   * - F2
+     - A frame whose length is a multiple of four ends in a full word. If
+       that word leaves before the closing flag arrives, no word is left to
+       carry pkt_eop.
+     - serious
+     - The destuffer keeps the most recent byte of the open frame until the
+       next delineated byte, so the end mark goes on the full word when the
+       flag arrives.
+     - test=errors and test=workload with every frame length from 8 bytes
+   * - F3
+     - hresetn is timed with the 10 ns AHB input delay, so a set_max_delay of
+       one core_clk period into the core's catch flop can never be met.
+     - moderate
+     - The bound of hresetn into core_clk is 17.348 ns, the input delay plus
+       one core_clk period, with its reason written in the functional
+       constraints.
+     - sign-off (sdc, exceptions, slack), make signoff, see runs/
+   * - F4
+     - A reset of one domain clears crossing data while the other side
+       samples it: hresetn during a configuration transfer, or a core reset
+       during a counter read.
+     - moderate
+     - The first is handled, because the core applies the configuration
+       snapshot only after the request has stayed up three more cycles. The
+       second was a real fault and is fixed. The read completes two hclk
+       cycles after the capture, and a core reset seen by then gives ERROR.
+     - test=resets, with hresetn during a configuration transfer and a core
+       reset during a counter read, and a directed simulation of 300 random
+       core resets during counter reads, built and run outside the
+       repository
+   * - F5
+     - The band macros do not fit side by side east of centre and close the
+       band to the data flowing east.
+     - moderate
+     - The two 256x32 SRAMs left over from the rows and the 256x16 stand as
+       a column east of centre (specification section 7.2).
+     - floorplan check (make check-floorplan), global-route congestion map in
+       runs/
+   * - F6
+     - Without dropping frames of one to four bytes, a flag in every second
+       byte at the full word rate overflows the destuffer's two-word output
+       queue.
+     - moderate
+     - The destuffer drops frames of one to four bytes before its output
+       and counts them.
+     - test=errors with a flag in every second byte at the full word rate
+       (planned)
+   * - F7
+     - With the largest accepted window (64 bytes) the placed count is
+       25,155 cells, 19% below the estimate of about 31,000.
+     - moderate
+     - No logic is added to reach a size. The difference, and the locked
+       limit of 62,000 cells, are open items (specification section 12).
+     - cell counts in runs/
+   * - F8
+     - The commit budget counted in cycles (14.5 of 17) hides the count in
+       edges. The CRC path takes 13.5 + d cycles, which is 15 core_clk edges
+       at half the rx_clk phases, so the margin is 2 edges and not 2.5
+       cycles.
+     - minor
+     - The budget is stated in edges (specification section 4).
+     - test=gaps with the last FCS byte in each rx_clk phase (planned)
+   * - F9
+     - An IPv4 header under three or more labels is keyed but never checked,
+       so a frame with a bad header checksum under a deep stack is committed.
+     - minor
+     - The commit rule checks every IPv4 header whose bottom label entry lies
+       in the payload, at any depth (interface section 6.2).
+     - test=headers with bad checksums under 3, 6 and 12 labels. The run
+       still fails, because the RTL checks headers under one or two labels
+       only.
+   * - F10
+     - The documents contradicted the changes, for example a packet output
+       that realigns frames, inferred clock gates and three macros to a row.
+     - minor
+     - The specification, the key queue ordering, the integration notes and
+       this table were updated.
+     - none

@@ -10,14 +10,16 @@ Lecco-PRX is the OC-48c Packet-over-SONET receive and header-classification
 block of an edge-router line chip, in IHP SG13G2 with core_clk at 136.08 MHz.
 It turns the payload words of an external SONET framer into PPP frames, sends
 them east with a commit or cancel each, and sends a lookup key for every good
-frame. The design specification describes the block and its plan, and the
-port and register interface specifies everything visible at its ports. The
-other documents cover the key queue's ordering rules, verification, the
-review of the plan and integration into the chip.
+frame. The design specification describes the block as built, with its
+floorplan and clocking, and the port and register interface specifies
+everything visible at its ports. The other documents cover the key queue's
+ordering rules, verification, the project's own checks, the reviews of the
+plan and of its later changes, and integration into the chip.
 
 - Design specification (specification.rst)
 - Port and register interface (interface.rst)
 - Key queue ordering (key_queue.rst)
 - Verification plan (verification.rst)
+- Own checks (checks.rst)
 - Design review (design_review.rst)
 - Integration notes (integration.rst)

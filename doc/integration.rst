@@ -31,6 +31,7 @@ Ports                                  Clock     Input (ns)         Output (ns) 
 rx_data, rx_pval, rx_par               rx_clk    max 7.0, min 2.4   none               rx_clk at the block pin
 key_ready in, pkt_*, cmt_*, key_* out  core_clk  max 2.9, min 0.0   max 2.9, min 0.0   mean core_clk arrival at the port registers
 AHB-Lite inputs and outputs            hclk      max 10.0, min 0.0  max 10.0, min 0.0  mean hclk arrival at the port registers
+hresetn                                hclk      max 10.0, min 0.0  none               mean hclk arrival at the port registers
 =====================================  ========  =================  =================  ===========================================
 
 The rx window is defined at the block's pins. Data is valid from 7.0 ns after
@@ -39,6 +40,12 @@ between rx_clk and the rx data on the way from its pads comes out of the
 framer's window, not the block's. The rx_clk pin is in the middle of the rx
 pin group, and the chip should route the 34 rx lanes and rx_clk as one
 matched bus.
+
+Inside the block, data arrival minus rx_clk arrival at the 34 capture flops
+spreads by at most 0.6 ns. The per-lane skew report (section 7) gives, for
+each lane at the slow and the fast corner, the data arrival at the capture
+flop, the rx_clk arrival at its clock pin and their difference, with the
+spread. The first routed trial gave a spread of 0.033 ns.
 
 In shift mode the scan ports, and the functional ports that the tester holds,
 have 10 ns of input and output delay on scan_clk. That budget is the block's
@@ -54,23 +61,38 @@ most 2.7 ns of insertion on rx_clk and on core_clk. The timing model gives
 each clock pin's latency, and the chip balances its core_clk and hclk trees
 to the block's clock pins with that latency.
 
+Clock gating is part of the block's netlist. The RTL instantiates 104
+integrated clock gates (the kit's sg13g2_slgcp_1 behind the wrapper
+lecco_clock_gate) in front of about 3,280 flops, because synthesis cannot
+infer gates behind the root clock muxes. Their enables are timed inside the
+block, and their test enables are driven by scan_en, so the chip adds no
+gating of its own for the block.
+
 4 Resets
 ========
 
 The block has three active-low reset inputs, one for each functional domain.
-rx_rst_n and core_rst_n can be asserted and released at any time, because
-the block synchronizes both. hresetn can be asserted at any time but must be
-released synchronously to hclk, as AHB-Lite requires, because the AHB
-address-phase flops are reset by it directly. Each domain leaves reset on its
-own clock edges, so the clocks of every domain that a reset reaches must run
-when the reset ends. What each reset alone does is given in section 9 of the
-port and register interface.
+Each must stay asserted for at least 80 ns, so that the synchronizers of the
+other domains see it. rx_rst_n and core_rst_n can be asserted and released at
+any time, because the block synchronizes both. hresetn can be asserted at any
+time but must be released synchronously to hclk, as AHB-Lite requires,
+because the AHB address-phase and data-phase flops take the raw hresetn. It
+is therefore timed as an hclk input with the AHB budget (section 2), and the
+chip must release it from a flop on hclk. In the other domains it is caught by
+synchronizers. After hresetn the slave holds hreadyout low in the data phase
+of the first access until its synchronized reset has ended, which took two
+wait states in the testbench runs. Each domain leaves reset on its own clock
+edges, so the clocks of every domain that a reset reaches must run when the
+reset ends. What each reset alone does is given in section 9 of the port and
+register interface.
 
 A core reset ends a frame on the packet bus without pkt_eop or a commit, can
 stop a key after its first or second beat, and restarts the sequence numbers
 at 0. The buffer manager and the lookup engine must therefore drop any open
 frame and partial key when core_rst_n is asserted, which is simplest when
-they share that reset.
+they share that reset. A counter read in progress when core_rst_n is
+asserted ends with an ERROR response unless its value was fetched before the
+reset.
 
 After any reset of hclk or core_clk the block sends its configuration to the
 core again. Software that has just written CONTROL, MRU or MTU, or that has
@@ -109,8 +131,9 @@ The block's supply pins are its vertical TopMetal1 straps (VDD and VSS).
 The chip's horizontal TopMetal2 straps cross them and connect to them through
 TopVia2 at each crossing. The strap pitch and width are set by the block's
 power-grid script and are given in the LEF abstract. Inside the block the
-grid uses Metal1 rails and Metal5 straps, and signals use Metal1 to Metal5,
-so over the block the chip may use TopMetal2 only.
+Metal1 rails join the TopMetal1 straps by stacked vias, and Metal5 straps lie
+only over the SRAMs. Signals use Metal1 to Metal5, so over the block the chip
+may use TopMetal2 only.
 
 The block holds its static IR drop within 3% of the supply on each rail,
 measured from its TopMetal1 pins. The chip's own drop down to those pins adds
@@ -121,22 +144,27 @@ sign-off on the workload run.
 7 Hand-off views
 ================
 
-The views in the table are built by make views from the signed-off database.
-If the block has not signed off, they come from the best routed database,
-and the README says so.
+The views in the table are built by make views from the signed-off database,
+except the per-lane skew report, which make check-lane-skew writes. If the
+block has not signed off, they come from the best routed database, and the
+README says so.
 
-========================  ==============================================================
+========================  ==================================================================
 View                      Content
-========================  ==============================================================
+========================  ==================================================================
 GDS                       full layout of lecco_prx, merged with the kit's cells and SRAMs
 LEF                       abstract with pins, TopMetal1 supply straps and obstructions
-Liberty, slow corner      timing model at 1.08 V, 125 C
+Liberty, slow corner      timing model at 1.08 V, 125 C, from the functional constraints
 Liberty, fast corner      timing model at 1.32 V, -40 C (SRAMs characterized at -55 C)
-netlist                   routed Verilog netlist with scan chains
-SPEF                      parasitics of the routed block, maximum and minimum RC
-SDC                       constraints for func and shift
-per-lane skew report      data minus clock arrival at each of the 34 capture flops
-========================  ==============================================================
+netlist                   routed Verilog netlist with scan chains, without supply pins
+SPEF                      parasitics of the routed block from the kit's extraction rules
+SDC                       constraints for func and shift, and the port environment
+per-lane skew report      lane_skew.rpt, data minus clock arrival at each capture flop
+========================  ==================================================================
+
+Each timing model is written for one corner at a time, from the functional
+constraints without the driving cells, so that no port driver is counted
+into its arcs.
 
 8 Key queue and lookup-engine pauses
 ====================================
@@ -152,10 +180,13 @@ low, and key_ready may be held low for any time.
 9 Commit latency
 ================
 
-A frame closed by a flag is committed or cancelled within 17 core_clk cycles
-(124.9 ns) of the rx_clk edge that captures its last FCS byte, counted as
-section 5.4 of the port and register interface defines it. The design needs
-14.5 cycles. The buffer manager's tail window must cover the full 17 cycles,
-and it must accept the next frame's packet words before the previous frame's
-commit or cancel. Cancels of frames ended by an abort, an MRU cut or a
-line-side reset have no specified bound.
+A frame closed by a flag is committed or cancelled within 17 core_clk edges
+of the rx_clk edge that captures its last FCS byte, counted as section 5.4 of
+the port and register interface defines it. The cancel of a frame ended by
+an abort sequence or an MRU cut has the same bound. The design's budget is
+15 edges in the worst case (section 4 of the design specification), and the
+testbench runs measured at most 14. The buffer manager's tail window must
+cover the full 17 edges, and it must accept the next frame's packet words
+before the previous frame's commit or cancel. pkt_eop leaves two cycles
+before cmt_valid. The cancel of a frame ended by a line-side reset has no
+specified bound.

@@ -36,7 +36,7 @@ rx_par            in   1      rx_clk    odd parity over rx_data
 core_clk          in   1      none      core clock, 136.08 MHz
 core_rst_n        in   1      none      core reset, active low, asynchronous
 hclk              in   1      none      AHB-Lite clock, 50 MHz
-hresetn           in   1      none      AHB-Lite reset, active low
+hresetn           in   1      hclk      AHB-Lite reset, active low, released on hclk
 pkt_valid         out  1      core_clk  packet word valid
 pkt_data          out  32     core_clk  packet word
 pkt_be            out  4      core_clk  byte enables, bit 3 for pkt_data[31:24]
@@ -286,36 +286,36 @@ Bits    Flag
 The key is read from the frame's payload, and only from its first
 HDR_WINDOW_BYTES bytes (the header window, 64 bytes in this release).
 
-- The PPP header is standard when bytes 0 and 1 are 0xFF 0x03 and bit 0 of
-  byte 2 is 0 (an uncompressed protocol field). The protocol is bytes 2 and 3
-  in either case. A non-standard header sets flags 3 and 2, and nothing after
-  the protocol is parsed.
-- Protocol 0x0281 or 0x0283 is MPLS. Label entry i is bytes 4 + 4i to
-  7 + 4i, each holding a 20-bit label, 3 bits of class of service, the
-  bottom-of-stack bit and an 8-bit TTL, as in the reference thesis
-  (section 2.2.3). An entry is complete when all its bytes are in the payload
-  and in the header window. The stack is read from entry 0 up to the first
-  complete entry with its bottom-of-stack bit set, which gives the stack
-  depth. The key holds entry 0 when it is complete, and entry 1 when it is
-  complete and entry 0 is not the bottom entry. Other entries are zero. The
-  label count is the depth when it is 1 or 2, and 3 for a deeper stack. A depth above two sets the partial flag. When no bottom entry
-  is found among the complete entries, the label count is the number of
-  complete entries (at most 3) and the partial flag is set.
+- The PPP header is standard when bytes 0 and 1 are 0xFF 0x03 and bit 0 of byte
+  2 is 0 (an uncompressed protocol field). The protocol is bytes 2 and 3 in
+  either case. A non-standard header sets flags 3 and 2, and nothing after the
+  protocol is parsed.
+- Protocol 0x0281 or 0x0283 is MPLS. Label entry i is bytes 4 + 4i to 7 + 4i,
+  each holding a 20-bit label, 3 bits of class of service, the bottom-of-stack
+  bit and an 8-bit TTL, as in the reference thesis (section 2.2.3). An entry is
+  complete when all its bytes are in the payload and in the header window. The
+  stack is read from entry 0 up to the first complete entry with its
+  bottom-of-stack bit set, which gives the stack depth. The key holds entry 0
+  when it is complete, and entry 1 when it is complete and entry 0 is not the
+  bottom entry. Other entries are zero. The label count is the depth when it is
+  1 or 2, and 3 for a deeper stack. A depth above two sets the partial flag.
+  When no bottom entry is found among the complete entries, the label count is
+  the number of complete entries (at most 3) and the partial flag is set.
 - The IPv4 header of an MPLS frame starts at the byte after the bottom entry,
   when that byte is in the payload and in the window and its upper four bits
   are 4. Under protocol 0x0021 with a standard PPP header it starts at byte 4.
   In either case the key takes the destination (header bytes 16 to 19), source
   (12 to 15), protocol (9), DSCP (byte 1, bits [7:2]) and TTL (8), sets flag 7,
-  and sets flags 6, 5 and 4 from IHL, TTL and total length (bytes 2 and 3).
-  The window therefore sets how deep a label stack can be while the key still
-  holds its IPv4 fields: (HDR_WINDOW_BYTES - 24) / 4 entries, ten for the
-  64-byte window of this release.
+  and sets flags 6, 5 and 4 from IHL, TTL and total length (bytes 2 and 3). The
+  window therefore sets how deep a label stack can be while the key still holds
+  its IPv4 fields: (HDR_WINDOW_BYTES - 24) / 4 entries, ten for the 64-byte
+  window of this release.
 - A key field with a byte beyond the payload or beyond the header window is
   zero and sets the partial flag.
 - A frame carries an IPv4 header, for the commit rule of section 4.5, when its
   protocol is 0x0021 with a standard PPP header, or when it is MPLS, the bottom
-  entry of its stack lies in the payload at any depth, and the byte after it
-  is in the payload with its upper four bits at 4. The IPv4 header checks are
+  entry of its stack lies in the payload at any depth, and the byte after it is
+  in the payload with its upper four bits at 4. The IPv4 header checks are
   limited neither by the window nor by the stack depth. Any other MPLS payload
   (IPv6 or a pseudowire control word, for example) is committed on the other
   conditions of section 4.5 alone, with its labels in the key.
@@ -345,14 +345,16 @@ and 5 for the slow path.
 6.4 Key queue
 -------------
 
-A slot is taken by each frame admitted while fewer than 256 slots are taken,
-and is freed once its key has been sent (its last beat accepted) or its
-frame has been cancelled and skipped. A frame admitted while all 256 slots
-are taken gets no slot, is cancelled and counts once in QUEUE_FULL. Which
-frames find the queue full depends on the lookup engine's pauses and on a few
-cycles of internal latency, so near the boundary either outcome can occur.
-With frames of 28 bytes and one flag at the full line rate a pause of 20 us
-fills about 214 slots.
+A slot is taken by each frame admitted while fewer than 256 slots are taken.
+Slots are freed in frame order: a committed frame's slot once its key has been
+sent (its last beat accepted), a cancelled frame's slot when the key stage
+reaches it after every earlier key has been sent. So cancelled frames behind a
+key that waits on key_ready keep their slots until that key has gone. A frame
+admitted while all 256 slots are taken gets no slot, is cancelled and counts
+once in QUEUE_FULL. Which frames find the queue full depends on the lookup
+engine's pauses and on a few cycles of internal latency, so near the boundary
+either outcome can occur. With frames of 28 bytes and one flag at the full line
+rate a pause of 20 us fills about 214 slots.
 
 6.5 Key bus timing
 ------------------
@@ -367,8 +369,8 @@ With key_ready held at 1, the first beats of two consecutive keys are at most
 three cycles apart when the second key's frame had its commit before the first
 key's first beat and no cancelled frame lies between the two. Each cancelled
 frame between them may add one cycle. The testbench figure key_interval is the
-largest gap under the first condition. key_data and key_last are zero when key_valid is
-0.
+largest gap under the first condition. key_data and key_last are zero when
+key_valid is 0.
 
 7 Registers
 ===========
@@ -379,16 +381,17 @@ largest gap under the first condition. key_data and key_last are zero when key_v
 The register block is an AHB-Lite slave with 12 address bits. A transfer
 takes place when hsel, hready and htrans[1] are 1 in an address phase.
 
-- Only word transfers (hsize = 010) at word-aligned addresses are served.
-  Any other size or alignment gets an ERROR response.
+- Only word transfers (hsize = 010) at word-aligned addresses are served. Any
+  other size or alignment gets an ERROR response.
 - An address that the register map does not hold, a write to a read-only
   register, and a counter read while the core is in reset get an ERROR
   response. Such a transfer changes nothing.
-- An ERROR response takes two cycles, the first with hreadyout at 0, both
-  with hresp at 1.
+- An ERROR response takes two cycles, the first with hreadyout at 0, both with
+  hresp at 1.
 - Writes and reads of the configuration and status registers complete without
-  wait states, except in the first cycles after hresetn (section 9.3). A counter read inserts wait states while the value is fetched
-  from core_clk, at most 12 hclk cycles.
+  wait states, except in the first cycles after hresetn (section 9.3). A
+  counter read inserts wait states while the value is fetched from core_clk, at
+  most 12 hclk cycles.
 - hrdata is zero outside the last cycle of a read's data phase.
 - IDLE and BUSY transfers get a zero-wait OKAY response.
 
@@ -455,10 +458,11 @@ example), but in exactly one of FRAMES_COMMITTED and FRAMES_CANCELLED.
 
 CONTROL, MRU and MTU live in the hclk domain and are copied to core_clk as a
 whole by a four-phase handshake. A write starts a transfer, and the core uses
-the new values at most 270 ns after the write's data phase. STATUS.CONFIG_LOADED reads 0 from the write until then. A frame in
-progress when new MRU or MTU values arrive may be judged with either the old
-or the new value. Every frame whose first byte is received after the load
-uses the new values. A new DESCRAMBLE value applies from a word boundary.
+the new values at most 270 ns after the write's data phase.
+STATUS.CONFIG_LOADED reads 0 from the write until then. A frame in progress
+when new MRU or MTU values arrive may be judged with either the old or the new
+value. Every frame whose first byte is received after the load uses the new
+values. A new DESCRAMBLE value applies from a word boundary.
 
 After either hresetn or core_rst_n ends, the whole configuration is sent
 again. The core then holds the values that the registers read back at most
@@ -498,11 +502,11 @@ synchronizers see it.
 9.1 rx_rst_n alone
 ------------------
 
-The capture stage and both sides of the FIFO are reset, and no rx word is
-taken until the reset has ended. The core sees the reset two to three core_clk
-cycles after its assertion. It then ends an open frame that holds at least one
-byte as an abort (section 4.4) and hunts for a flag. Sequence numbers, counters and the key queue are
-kept.
+The capture stage and both sides of the FIFO are reset, and no rx word is taken
+until the reset has ended. The core sees the reset two to three core_clk cycles
+after its assertion. It then ends an open frame that holds at least one byte as
+an abort (section 4.4) and hunts for a flag. Sequence numbers, counters and the
+key queue are kept.
 
 9.2 core_rst_n alone
 --------------------

@@ -35,12 +35,13 @@ own pointer, and the RTL asserts that this pointer equals the tag.
 ==========================
 
 Every slotted frame causes exactly one key write and exactly one verdict
-write, each in frame order. The writes are made as follows:
+write, each in frame order. The models allow the writes at the following
+times:
 
-* The key is written at the later of two events: admission, and the arrival
-  of the last header byte the key needs. A frame whose needed fields lie in
-  its first 8 bytes (a PPP header with a protocol that carries no further
-  key fields) therefore writes its key at admission.
+* The key can be written as early as the later of two events: admission,
+  and the arrival of the last header byte the key needs. A frame whose
+  needed fields lie in its first 8 bytes (a PPP header with a protocol that
+  carries no further key fields) can therefore write its key at admission.
 * When the frame ends before its fields are complete (truncated, aborted or
   cut at the MRU), the key is written at the frame end with the partial-key
   flag set.
@@ -49,16 +50,22 @@ write, each in frame order. The writes are made as follows:
   even when its fields were complete before it ended.
 
 The two pointers are 9 bits wide (slot number plus lap bit) and are reset
-by core_rst_n. Either write of a frame can come first. Short frames usually
-write the verdict first and long frames the key first.
+by core_rst_n. In the models either write of a frame can come first.
+
+The RTL writes every key at the frame end. The header aligner writes the key
+record three cycles after the frame's last compacted word, because payload
+and FCS bytes can be told apart only once the frame length is known. That is
+the commit cycle, in which the verdict is written too, so both writes of a
+frame fall on one edge. The models cover that order, and C4 below is the
+fault it can cause.
 
 1.3 Reader pipeline
 ===================
 
-The reader holds one slot in each of three stages: the port B request, the
-read-data flops and the key output register. The registers below are reset
-by core_rst_n. The SRAM contents are not, and nothing in them is used until
-it has been written after the reset.
+The reader of the pipeline model holds one slot in each of three stages:
+the port B request, the read-data flops and the key output register. The
+registers below are reset by core_rst_n. The SRAM contents are not, and
+nothing in them is used until it has been written after the reset.
 
 .. table:: Reader registers
 
@@ -146,6 +153,40 @@ cycles at the line rate), so the reader keeps up with the line.
 FIGURE key_interval must therefore be measured between keys of consecutive
 slots.
 
+The RTL's reader differs from the modelled one. It has two buffers: the
+macro's read output, which holds a read until the next read of port B, and
+a held-key register (192 bits and the pass bit), loaded straight from the
+macro outputs when the slot moves on. The next read is issued when the
+macro output is free or its slot moves on that edge, and only once both
+write pointers have passed the slot to be read. The beats are taken from the
+held-key register into the key bus registers, and key_ready reaches the
+reader one cycle late through a 64-bit skid register at the east ports.
+Every term of the reader comes from registers. The timing that follows from
+this structure is given below.
+
+.. table:: RTL reader timing
+
+   ==================================================  =================================================
+   Case                                                Timing
+   ==================================================  =================================================
+   first beat of a key, queue empty                    accepted on the fourth edge after the later write
+   consecutive keys, key_ready high                    a key starts every three cycles
+   cancelled slots between two keys, key_ready high    one more cycle for each
+   sent key                                            slot released one cycle after its last beat
+   skipped slot                                        slot released in the cycle in which it is skipped
+   failed slot behind a key held on key_ready          skipped only after that key leaves the held-key
+                                                       register
+   ==================================================  =================================================
+
+The last row departs from the rule that follows C1 (section 1.6). In the
+RTL a failed slot does not pass a key that waits on key_ready, so C2 cannot
+occur there, but a long stall with failed frames behind the key holds slots
+that the modelled reader would have released.
+
+The pipeline model describes a reader whose read-data flops are loaded on
+the cycle after the read. The RTL's use of the held macro output as the
+first buffer is not covered by that model.
+
 1.4 Models
 ==========
 
@@ -210,6 +251,10 @@ The models leave out the following:
   section 1.3 and measured by the testbench.
 * Commits and cancels on the packet bus, the MRU cut and the header window
   size are outside both models.
+* The RTL's reader, which holds a read at the macro output and loads the
+  held-key register from it (section 1.3), is not modelled. Neither model
+  covers a slot that waits at the macro output, nor the holding of a failed
+  slot behind a key that waits on key_ready.
 
 1.6 Counterexamples and testbench cases
 =======================================
