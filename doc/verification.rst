@@ -21,13 +21,20 @@ random phase from the run's seed, on a grid that keeps rising edges of
 different clocks from ever meeting, so every crossing is exercised at a
 different phase in each run.
 
-=========  =========  ===================================================
+=========  =========  ==============================================================
 Clock      Period     Source
-=========  =========  ===================================================
+=========  =========  ==============================================================
 core_clk   7.348 ns   ``+period_ns``, 7.348 ns when absent
-rx_clk     12.860 ns  fixed
+rx_clk     12.860 ns  ``+rx_period_ns``, 12.860 ns when absent, 12.896 ns in the gaps run
 hclk       20.000 ns  fixed
-=========  =========  ===================================================
+=========  =========  ==============================================================
+
+At the nominal periods rx_clk is exactly 1.75 core_clk periods, so the
+rx_clk edges fall at only four fixed offsets within the core_clk period for a
+whole run. The gaps run therefore sets rx_clk 0.28% slow (12.896 ns, a
+multiple of the 4 ps grid). The offset then drifts by 36 ps every rx_clk
+cycle and sweeps the whole core_clk period about every 2.6 us. The slower
+line stays within the framer's rate of four words in seven core_clk cycles.
 
 The files of the testbench are listed below. Only ``tb/lecco_prx_tb.sv`` is
 given to the compiler, and it includes the rest from ``tb/``.
@@ -60,11 +67,14 @@ rate chosen by the run, never 0x5E), separated by flags and scrambled with
 x^43+1. Parity errors are set on chosen bytes or on random words.
 
 The lookup engine side drives key_ready high, low, or high with random low
-stretches of 1 to 60 cycles. The AHB-Lite master runs pipelined NONSEQ and
-SEQ transfers, IDLE and BUSY transfers, unselected transfers, transfers of
-other sizes and alignments, and an address phase withdrawn while hready is
-held low by another slave. hwdata carries random values outside the data
-phase of a write.
+stretches of 1 to 60 cycles. Two further modes serve the key queue cases.
+One holds key_ready low from a chosen beat (0, 1 or 2) of the next key, and
+the other raises it for three cycles in every 9 to 16, so that single keys
+leave at random phases against the admissions. The AHB-Lite master runs
+pipelined NONSEQ and SEQ transfers, IDLE and BUSY transfers, unselected
+transfers, transfers of other sizes and alignments, and an address phase
+withdrawn while hready is held low by another slave. hwdata carries random
+values outside the data phase of a write.
 
 3 Reference model and checks
 ============================
@@ -85,13 +95,14 @@ packet bus idle (5.1)                           pkt_data, pkt_be, pkt_sop, pkt_e
 payload before its bytes (5.1)                  no byte leaves before the line carried it and the four after it
 commit bus (4.5, 5.2)                           one cmt_valid for each admitted frame, in sequence order, after its pkt_eop, with the model's outcome
 sequence numbers (5.3)                          cmt_seq and key sequence field against the model's numbering from each core reset
-commit latency (5.4)                            every frame closed by a flag, an abort or an MRU cut, counted in core_clk edges, at most 17
+commit latency (5.4)                            every frame closed by a flag, an abort or an MRU cut, counted in core_clk edges, at most 17, also kept for each quarter of the core_clk period in which the starting rx_clk edge falls
 key record (6.1, 6.2)                           all three beats of every key against the model, key_last on the third beat only
 key order and count (6.5)                       keys in sequence order, one for each commit, none for a cancel, first beat after the commit cycle
 key bus stability (6.5)                         key_data and key_last hold while key_ready is 0, key_valid does not fall before its beat
 key bus idle (6.5)                              key_data and key_last zero while key_valid is 0
 key interval (6.5)                              first beats at most 3 cycles apart, plus one for each cancelled frame between, while key_ready is high and the second frame was committed before the first beat
 key slots (6.4)                                 frames admitted into a full queue cancelled and counted
+failed slots behind a stalled key (6.4)         QUEUE_FULL does not move while failed frames pass a key held on key_ready (doc/key_queue.rst, 1.3)
 register values (7.2)                           reset values, masks, read-only registers, unmapped addresses
 ERROR response (7.1)                            two cycles, hreadyout 0 then 1, hresp 1 in both, no change behind it
 wait states (7.1, 9.3)                          none for configuration, status, IDLE and BUSY, at most 12 for counters, at most 3 after hresetn
@@ -117,8 +128,9 @@ allowed outcome and nothing else. The cases are the following.
   the read starts and its count 100 ns after the read ends. Reads on a quiet
   line are therefore exact.
 - At a line-side reset, words captured in the last 120 ns before it may be
-  lost in the FIFO. The run sends zero bytes there, and the aborted frame's
-  payload may end anywhere in them.
+  lost in the FIFO. Inside a frame the run sends zero bytes there, and the
+  aborted frame's payload may end anywhere in them. Between frames it sends
+  words of flags, which leave the same state whether they are lost or not.
 
 4 Runs
 ======
@@ -138,26 +150,39 @@ Run                         Drives                                              
                             stacks of 0 to 3 labels, IPv6 and pseudowire            power workload    workload_ns, cmt_latency,
                             payloads, other protocols, escapes, 2% FCS errors,                        key_interval
                             random key_ready, counter reads during traffic
-+test=headers +seed=2       IHL 5 to 15 under 0, 1 and 2 labels, IPv6 and           R4, R5, S4        cmt_latency, key_interval
-                            pseudowire under 1 and 2 labels, stacks of 3 and 4,
++test=headers +seed=2       IHL 5 to 15 under 0, 1 and 2 labels, IPv6 and           R4, R5, S4,       cmt_latency, key_interval
+                            pseudowire under 1 and 2 labels, IPv4 under stacks of   6.2 window and
+                            3 to 17 (7 to 11 three times), IPv6 under 7 to 11,      deep checks
+                            checksum errors under 3, 6, 12, 16 and 20 labels,
                             stacks cut short, non-standard PPP headers, TTL 0 to
                             2, total length around the MTU, checksum, version,
                             IHL and length errors, truncated headers, MTU 100
-+test=errors +seed=3        escapes across word edges, runts of 1 to 7 bytes,       S2                cmt_latency, key_interval
-                            aborts after 0 to 40 bytes, double aborts, MRU - 1,
-                            MRU and past it with an abort among discarded bytes,
-                            FCS errors, parity errors in frames, flags and
-                            escapes, aborts split over a word edge, FIFO
-                            overflow from rx_clk at 4.0 to 5.0 ns inside
++test=errors +seed=3        escapes across word edges, runts of 1 to 7 bytes,       S2, runt and      cmt_latency, key_interval
+                            aborts after 0 to 40 bytes, double aborts, runt and     abort storms
+                            abort storms at the full word rate, runts and aborted
+                            frames with complete key fields before a good frame,
+                            MRU - 1, MRU and past it with an abort among
+                            discarded bytes, FCS errors, parity errors in frames,
+                            flags and escapes, aborts split over a word edge,
+                            FIFO overflow from rx_clk at 4.0 to 5.0 ns inside
                             unscrambled frames, random mix
-+test=gaps +seed=4          idle flags for 3 to 6 us after partial last words,      R1, R3            cmt_latency, key_interval
-                            36-word rx_pval gaps before and after the closing
-                            flag, 300 minimum IPv4 frames back to back with each
-                            flag in the next word, 35% random rx_pval gaps
-+test=pause +seed=5         single frames and pairs at an empty queue, a 31 us      R2                cmt_latency, key_interval
-                            lookup-engine pause at minimum frames (queue full),
-                            drain at full key rate, a second pause
++test=gaps +seed=4          rx_clk 0.28% slow in the whole run, idle flags for 3    R1, R3, 5.4 in    cmt_latency, cmt_latency_phase0
+                            to 6 us after partial last words, 36-word rx_pval       every phase       to 3
+                            gaps before and after the closing flag, 240 frames
+                            with the last FCS byte in each lane and the flag in
+                            the same or next word, with and without gaps, 300
+                            minimum IPv4 frames back to back with each flag in
+                            the next word, 35% random rx_pval gaps
++test=pause +seed=5         single frames and pairs of 8 to 28 bytes at an empty    R2, key queue     cmt_latency, key_interval,
+                            queue, keys held on beat 0, 1 or 2 with 24 or 300       cases             key_interval_skip
+                            failed frames behind them, good and failed frames
+                            alternating, a 31 us lookup-engine pause at minimum
+                            frames (queue full), single releases at random
+                            phases against admissions, drain at full key rate, a
+                            second pause
 +test=resets +seed=6        rx_rst_n inside a frame just before a core_clk edge,    R6, R7, S1, S3    cmt_latency, key_interval
+                            rx_rst_n between frames on an unscrambled line,
+                            core_rst_n with old keys and verdicts in the SRAMs,
                             core_rst_n with keys waiting and a counter read in
                             its wait states, hresetn during a configuration
                             transfer, writes in the first cycle after each
@@ -181,32 +206,94 @@ measured. Its last line is ``BENCH PASS`` when no check failed.
 ``FIGURE key_interval`` is the largest gap between keys of consecutive
 frames. The largest gap with cancelled frames between the two keys is
 printed as ``FIGURE key_interval_skip``, and is judged against three cycles
-plus one for each cancelled frame.
+plus one for each cancelled frame. ``FIGURE cmt_latency_phase0`` to
+``cmt_latency_phase3`` give the largest commit latency for each quarter of
+the core_clk period, counted from the core_clk edge before the rx_clk edge
+that starts the count.
+
+The cases that the key queue models ask for (doc/key_queue.rst, section 1.6)
+are placed as follows.
+
+=============================  ======  =======================================================
+Case                           Run     Stimulus
+=============================  ======  =======================================================
+key_stall_failed_behind        pause   key_ready falls on beat 0, 1 and 2 of a good key, 24
+                                       frames with a bad FCS follow, QUEUE_FULL read before
+                                       and after
+key_stall_slot_reuse           pause   as above with 300 failed frames behind a key held on
+                                       beat 0
+runt_fields_then_good          errors  6-byte runts with an LCP, IPv6 or IPv4 PPP header and
+                                       7-byte MPLS runts, each before a good frame into an
+                                       empty queue
+aborted_then_good              errors  IPv4 frames aborted after 12 bytes and MPLS frames
+                                       aborted inside their label stack, each before a good
+                                       frame into an empty queue
+single_frame_empty_queue       pause   frames of 8 to 16 bytes alone and in pairs at an empty
+                                       queue, 54 times
+random_sram_after_reset        resets  40 frames (40% failed) left in the SRAMs with key_ready
+                                       low, core_rst_n, then 60 frames into the used slots
+queue_full_boundary            pause   after the 31 us pause, key_ready raised for three
+                                       cycles in every 9 to 16 while minimum frames arrive
+alternating_failed_interval    pause   one good frame and one or two failed frames in turn,
+                                       keys sent from a backlog and at the line rate
+=============================  ======  =======================================================
+
+The sign-off build of the testbench does not enable assertions, so the
+same-slot assertion of the key stage is not evaluated there, and the single
+frame case is judged by the key checks alone. The SRAMs start from the
+simulator's random initial values, which the testbench does not choose.
 
 5 Results
 =========
 
-All twelve runs pass on the first complete RTL. Together they take about
-10 s of processor time (the workload run 3.8 s), and the build about 40 s.
-The figures are given below.
+Nine of the twelve runs pass on the current RTL. The headers runs (seeds 2
+and 12) and the pause run fail on two RTL faults, and stand in tb/pending
+until the RTL is corrected. Together the runs take 10 to 11 s of simulation (the
+workload run 2.5 s), and the build about 2 minutes. The faults are listed in
+the next table. The runs on the synthesized and the final netlist were not
+repeated for the new cases.
+
+=============================  =========================================================  ================================================
+Run, time                      Transaction                                                Specification
+=============================  =========================================================  ================================================
+headers seed 2, 9775.6 ns      frame seq 42, IPv4 under three labels with a wrong         interface.rst 4.5 and 6.2: the header under a
+                               checksum, committed. Every bad header under 3, 4, 6, 12,   stack of any depth is checked, so the frame
+                               16 and 20 labels is committed, and IPV4_ERRORS reads 45    must be cancelled and counted
+                               where 55 are due. Keys under every depth are correct.
+pause seed 5, 48575.4 ns       a good key held on beat 0 with 300 frames with a bad FCS   doc/key_queue.rst 1.3 and C1: a failed slot
+                               behind it. QUEUE_FULL rises from 0 to 45 (300 - 255), so   behind a stalled key is released at once. The
+                               no failed slot is released while the key waits. With 24    slot reuse case (C2) cannot be reached until
+                               frames behind it the key leaves intact.                    this holds.
+=============================  =========================================================  ================================================
+
+The figures are given below. The commit latency is the largest over every
+frame of every run, and each quarter of the core_clk period was reached by
+at least 68 frames in every run.
 
 =====================  ======  =======  ===========================================
 Figure                 Limit   Value    Run
 =====================  ======  =======  ===========================================
 cmt_latency            17      14       every run
+cmt_latency_phase0     17      13       every run
+cmt_latency_phase1     17      14       gaps (rx_clk slow), registers seed 17
+cmt_latency_phase2     17      14       every run
+cmt_latency_phase3     17      14       every run
 key_interval           3       3        every run with a key backlog
-key_interval_skip      3 + n   5        errors, seed 13 (two cancelled frames)
+key_interval_skip      3 + n   5        pause (two cancelled frames)
 frames_per_us          none    1.461    workload (frames of 8 to 1,599 bytes)
 bytes_per_us           none    279.6    workload (packet bus payload bytes)
 =====================  ======  =======  ===========================================
 
-Line coverage of the RTL by the runs is 99.2% and branch coverage 98.9%.
-Every run also passes on the synthesized and the final netlist, from three
-random start states and from all ones (156 s for the 24 items).
-The mutant check has not been judged yet. With no mutant on, every run
-fails on the RTL as Yosys reads it, where pkt_data byte lanes 1 and 2 stay
-zero, so some RTL construct is read differently by Yosys and by Verilator.
-The item stands in tb/pending until the RTL reads the same in both.
+Coverage cannot be judged while runs fail. With the two faulty
+expectations set to the RTL's behaviour, the runs reach 99.6% of the RTL's
+lines and 99.2% of its branches. The points left are one start-of-frame lane
+in the header aligner and in the IPv4 checker, and the test_mode arm of the
+reset synchronizer.
+
+The mutant check cannot be judged yet either. With no mutant on, the
+workload run still fails on the RTL as Yosys reads it (payload byte 1 of the
+first frame is 00 at 665.8 ns), where it passes in Verilator. The item stands
+in tb/pending until the RTL reads the same in both.
 
 6 Not covered
 =============
@@ -218,12 +305,17 @@ The testbench does not cover the following.
   burst, and requires the frame to be cancelled.
 - R8, R9 and R10, which are layout budgets checked by the flow's own
   scripts, and the port A and port B address assertion of R2, which belongs
-  inside the key stage.
+  inside the key stage and is not enabled in the sign-off build.
 - Test mode. test_mode and scan_en are held at 0, and scan_out is not read.
-- Sequence number wrap at 65,536 frames and counter wrap, which no run is
-  long enough to reach.
-- A header window other than 48 bytes. The model takes HDR_WINDOW_BYTES
-  as 48, the value of this release.
+- Sequence number wrap from 65,535 to 0. It needs 65,536 admitted frames of
+  at least 9 line bytes, 1.9 ms of line time. A trial run of 65,600 minimum
+  frames passed in 5.6 s of simulation, about half the time of all twelve
+  runs, so it is left out of the runs. Counter wrap is out of reach.
+- A header window other than 64 bytes. The model takes HDR_WINDOW_BYTES
+  as 64, the value of this release.
 - A DESCRAMBLE change while words arrive. The runs change it only with
   rx_pval low, because the word at which it takes effect is not specified.
-- An rx_rst_n assertion between frames, when no frame holds a byte.
+- An rx_rst_n assertion between frames on a scrambled line. The resets run
+  applies it on an unscrambled line, where the lost words are flags.
+- rx_clk faster than the nominal rate. A faster line would exceed the
+  framer's four words in seven core_clk cycles.
