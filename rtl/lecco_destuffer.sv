@@ -50,17 +50,36 @@ module lecco_destuffer (
     logic [3:0]  error;
   } cw_word_t;
 
-  // Packs the bytes of mask into the lowest lanes, lane 0 first
+  // Packs the bytes of mask into the lowest lanes, lane 0 first. The masks
+  // are listed in full, because a part-select write at a variable offset is
+  // not read alike by every tool.
   function automatic logic [31:0] compact(input logic [3:0] mask, input logic [31:0] data);
-    int position;
-    compact  = '0;
-    position = 0;
-    for (int lane = 0; lane < 4; lane++) begin
-      if (mask[3-lane]) begin
-        compact[8*(3-position) +: 8] = data[8*(3-lane) +: 8];
-        position = position + 1;
-      end
-    end
+    logic [7:0] byte0;
+    logic [7:0] byte1;
+    logic [7:0] byte2;
+    logic [7:0] byte3;
+    byte0 = data[31:24];
+    byte1 = data[23:16];
+    byte2 = data[15:8];
+    byte3 = data[7:0];
+    case (mask)
+      4'b0001: compact = {byte3, 24'd0};
+      4'b0010: compact = {byte2, 24'd0};
+      4'b0011: compact = {byte2, byte3, 16'd0};
+      4'b0100: compact = {byte1, 24'd0};
+      4'b0101: compact = {byte1, byte3, 16'd0};
+      4'b0110: compact = {byte1, byte2, 16'd0};
+      4'b0111: compact = {byte1, byte2, byte3, 8'd0};
+      4'b1000: compact = {byte0, 24'd0};
+      4'b1001: compact = {byte0, byte3, 16'd0};
+      4'b1010: compact = {byte0, byte2, 16'd0};
+      4'b1011: compact = {byte0, byte2, byte3, 8'd0};
+      4'b1100: compact = {byte0, byte1, 16'd0};
+      4'b1101: compact = {byte0, byte1, byte3, 8'd0};
+      4'b1110: compact = {byte0, byte1, byte2, 8'd0};
+      4'b1111: compact = data;
+      default: compact = 32'd0;
+    endcase
   endfunction
 
   function automatic logic [2:0] count_ones(input logic [3:0] mask);

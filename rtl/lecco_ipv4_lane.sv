@@ -25,10 +25,15 @@ module lecco_ipv4_lane (
   // because the word that completes the label stack can also hold the
   // header's first byte.
 
-  logic [1:0] first;
-  logic [4:0] word_count;
-  logic [1:0] first_now;
-  logic [4:0] index_now;
+  // Word index within a frame of up to 16,383 bytes (the largest MRU), which
+  // never wraps
+  localparam int INDEX_BITS = 13;
+  localparam int BYTE_BITS  = INDEX_BITS + 2;
+
+  logic [1:0]            first;
+  logic [INDEX_BITS-1:0] word_count;
+  logic [1:0]            first_now;
+  logic [INDEX_BITS-1:0] index_now;
 
   assign first_now = start ? start_lane : first;
   assign index_now = start ? '0 : word_count;
@@ -46,7 +51,7 @@ module lecco_ipv4_lane (
   lecco_clock_gate u_gate_count (
     .clk       (core_clk),
     .rst_n     (core_rst_n_sync),
-    .enable    (take && index_now != 5'd31),
+    .enable    (take),
     .scan_en   (scan_en),
     .gated_clk (count_clk)
   );
@@ -55,25 +60,30 @@ module lecco_ipv4_lane (
     if (!core_rst_n_sync) begin
       word_count <= '0;
     end else begin
-      word_count <= index_now + 5'd1;
+      word_count <= index_now + 1'b1;
     end
   end
 
   // ==========================================================================
-  // PPP and label bytes
+  // PPP bytes
   // ==========================================================================
 
   function automatic logic [7:0] lane_byte(input logic [31:0] word, input logic [1:0] lane);
-    return word[31 - 8*lane -: 8];
+    case (lane)
+      2'd0:    lane_byte = word[31:24];
+      2'd1:    lane_byte = word[23:16];
+      2'd2:    lane_byte = word[15:8];
+      default: lane_byte = word[7:0];
+    endcase
   endfunction
 
-  logic [7:0] live     [13];
-  logic       here     [13];
+  logic [7:0] live     [4];
+  logic       here     [4];
 
-  for (genvar k = 0; k < 13; k++) begin : g_live
-    logic [3:0] position;
-    assign position = 4'(first_now) + 4'(k);
-    assign here[k]  = take && index_now == 5'(position[3:2]);
+  for (genvar k = 0; k < 4; k++) begin : g_live
+    logic [2:0] position;
+    assign position = 3'(first_now) + 3'(k);
+    assign here[k]  = take && index_now == INDEX_BITS'(position[2]);
     assign live[k]  = lane_byte(cw_data, position[1:0]);
   end
 
@@ -86,14 +96,9 @@ module lecco_ipv4_lane (
   logic       standard_now;
   logic       ipv4_type;
   logic       mpls_type;
-  logic       bottom0;
-  logic       bottom1;
-  logic       version8;
-  logic       version12;
 
   // Captured bytes are not cleared when a frame starts. Each is rewritten
-  // before the held word that could use it, and the verdict reads bytes 8
-  // and 12 only when the payload holds them.
+  // before the held word that could use it.
   assign address_now       = here[0] ? live[0] == 8'hFF : address_ok;
   assign control_now       = here[1] ? live[1] == 8'h03 : control_ok;
   assign protocol_high_now = here[2] ? live[2] : protocol_high;
@@ -119,33 +124,71 @@ module lecco_ipv4_lane (
 
   always_ff @(posedge core_clk or negedge core_rst_n_sync) begin
     if (!core_rst_n_sync) begin
-      address_ok    <= 1'b0;
-      control_ok    <= 1'b0;
-      ipv4_type     <= 1'b0;
-      mpls_type     <= 1'b0;
-      bottom0       <= 1'b0;
-      version8      <= 1'b0;
-      bottom1       <= 1'b0;
-      version12     <= 1'b0;
+      address_ok <= 1'b0;
+      control_ok <= 1'b0;
+      ipv4_type  <= 1'b0;
+      mpls_type  <= 1'b0;
     end else begin
-      address_ok    <= address_now;
-      control_ok    <= control_now;
+      address_ok <= address_now;
+      control_ok <= control_now;
       if (here[3]) begin
         ipv4_type <= standard_now && {protocol_high_now, live[3]} == 16'h0021;
         mpls_type <= standard_now && ({protocol_high_now, live[3]} | 16'h0002) == 16'h0283;
       end
-      if (here[6]) begin
-        bottom0 <= live[6][0];
-      end
-      if (here[8]) begin
-        version8 <= live[8][7:4] == 4'h4;
-      end
-      if (here[10]) begin
-        bottom1 <= live[10][0];
-      end
-      if (here[12]) begin
-        version12 <= live[12][7:4] == 4'h4;
-      end
+    end
+  end
+
+  // ==========================================================================
+  // Label stack
+  // ==========================================================================
+
+  // Entry i holds its bottom-of-stack bit in byte 6 + 4i, so every word from
+  // the one with byte 6 on has that bit in one lane. The header then starts
+  // in lane first of the same word (first 2 or 3) or of the next word.
+  logic [1:0]            stack_lane;
+  logic                  stack_bit;
+  logic                  stack_word;
+  logic                  bottom_now;
+  logic                  found;
+  logic [INDEX_BITS-1:0] stack_header_word;
+  logic                  bottom_clk;
+
+  assign stack_lane = first_now + 2'd2;
+  assign stack_word = index_now > INDEX_BITS'(first_now[1]);
+  assign bottom_now = take && stack_word && !found && stack_bit;
+
+  always_comb begin
+    case (stack_lane)
+      2'd0:    stack_bit = cw_data[24];
+      2'd1:    stack_bit = cw_data[16];
+      2'd2:    stack_bit = cw_data[8];
+      default: stack_bit = cw_data[0];
+    endcase
+  end
+
+  always_ff @(posedge core_clk or negedge core_rst_n_sync) begin
+    if (!core_rst_n_sync) begin
+      found <= 1'b0;
+    end else if (start) begin
+      found <= 1'b0;
+    end else if (bottom_now) begin
+      found <= 1'b1;
+    end
+  end
+
+  lecco_clock_gate u_gate_bottom (
+    .clk       (core_clk),
+    .rst_n     (core_rst_n_sync),
+    .enable    (bottom_now),
+    .scan_en   (scan_en),
+    .gated_clk (bottom_clk)
+  );
+
+  always_ff @(posedge bottom_clk or negedge core_rst_n_sync) begin
+    if (!core_rst_n_sync) begin
+      stack_header_word <= '0;
+    end else begin
+      stack_header_word <= index_now + INDEX_BITS'(!first_now[1]);
     end
   end
 
@@ -153,25 +196,25 @@ module lecco_ipv4_lane (
   // Header sum
   // ==========================================================================
 
-  // header offset 4, 8 or 12 as a word count, and its first position
-  logic        header_known;
-  logic [1:0]  header_word;
-  logic [3:0]  header_offset;
-  logic [5:0]  header_first;
+  // header's first word, and its first byte counted from the frame's byte 0
+  logic                  header_known;
+  logic [INDEX_BITS-1:0] header_word;
+  logic [BYTE_BITS-1:0]  header_offset;
 
-  assign header_known  = ipv4_type || (mpls_type && (bottom0 || bottom1));
-  assign header_word   = ipv4_type ? 2'd1 : (bottom0 ? 2'd2 : 2'd3);
+  assign header_known  = ipv4_type || (mpls_type && found);
+  assign header_word   = ipv4_type ? INDEX_BITS'(1) : stack_header_word;
   assign header_offset = {header_word, 2'b00};
-  assign header_first  = {2'b00, header_word, first};
 
-  logic        held_take;
-  logic [4:0]  held_index;
-  logic [7:0]  version_ihl;
-  logic [7:0]  length_high;
-  logic [7:0]  length_low;
-  logic [15:0] total_length;
-  logic [6:0]  header_end;
-  logic [20:0] sum;
+  logic                  held_take;
+  logic [INDEX_BITS-1:0] held_index;
+  logic [7:0]            version_ihl;
+  logic [7:0]            length_high;
+  logic [7:0]            length_low;
+  logic [15:0]           total_length;
+  logic [6:0]            header_limit;
+  logic [BYTE_BITS-1:0]  header_stop;
+  logic [4:0]            header_words;
+  logic [20:0]           sum;
 
   always_ff @(posedge core_clk or negedge core_rst_n_sync) begin
     if (!core_rst_n_sync) begin
@@ -183,16 +226,21 @@ module lecco_ipv4_lane (
     end
   end
 
+  // header_words counts the header's words already taken, from 0 before its
+  // first word. It stops at 16, past the longest header in any lane.
   logic       first_word;
+  logic [3:0] first_lanes;
   logic [3:0] in_header;
 
-  assign first_word = held_index == {3'b000, header_word};
+  assign first_word  = held_index == header_word;
+  assign first_lanes = 4'b1111 >> first;
 
   for (genvar i = 0; i < 4; i++) begin : g_mask
     logic [6:0] position;
-    assign position     = {held_index, 2'(i)};
-    assign in_header[i] = held_take && header_known && 7'(header_first) <= position
-                          && (first_word || position < header_end);
+    assign position     = {header_words, 2'(i)};
+    assign in_header[i] = held_take && header_known
+                          && (first_word ? first_lanes[3-i]
+                                         : header_words != 5'd0 && position < header_limit);
   end
 
   // held-word lanes of header bytes 0, 2 and 3
@@ -206,8 +254,8 @@ module lecco_ipv4_lane (
   assign byte2_lane = first + 2'd2;
   assign byte3_lane = first + 2'd3;
   assign byte0_here = held_take && header_known && first_word;
-  assign byte2_here = held_take && header_known && held_index == 5'(header_word) + 5'(first > 2'd1);
-  assign byte3_here = held_take && header_known && held_index == 5'(header_word) + 5'(first != 2'd0);
+  assign byte2_here = held_take && header_known && (first[1] ? header_words == 5'd1 : first_word);
+  assign byte3_here = held_take && header_known && (first != 2'd0 ? header_words == 5'd1 : first_word);
   assign byte0      = lane_byte(held_data, first);
 
   logic byte0_clk;
@@ -240,11 +288,13 @@ module lecco_ipv4_lane (
 
   always_ff @(posedge byte0_clk or negedge core_rst_n_sync) begin
     if (!core_rst_n_sync) begin
-      version_ihl <= '0;
-      header_end  <= '0;
+      version_ihl  <= '0;
+      header_limit <= '0;
+      header_stop  <= '0;
     end else begin
-      version_ihl <= byte0;
-      header_end  <= 7'(header_first) + {1'b0, byte0[3:0], 2'b00};
+      version_ihl  <= byte0;
+      header_limit <= 7'(first) + {1'b0, byte0[3:0], 2'b00};
+      header_stop  <= header_offset + BYTE_BITS'({byte0[3:0], 2'b00});
     end
   end
 
@@ -287,11 +337,18 @@ module lecco_ipv4_lane (
 
   always_ff @(posedge sum_clk or negedge core_rst_n_sync) begin
     if (!core_rst_n_sync) begin
-      sum <= '0;
+      sum          <= '0;
+      header_words <= '0;
     end else if (start) begin
-      sum <= '0;
+      sum          <= '0;
+      header_words <= '0;
     end else begin
       sum <= sum + 21'(half_high) + 21'(half_low);
+      if (byte0_here) begin
+        header_words <= 5'd1;
+      end else if (header_words != 5'd0 && !header_words[4]) begin
+        header_words <= header_words + 5'd1;
+      end
     end
   end
 
@@ -299,7 +356,7 @@ module lecco_ipv4_lane (
   // Verdict
   // ==========================================================================
 
-  logic [6:0] payload;
+  logic [BYTE_BITS-1:0] payload;
 
   always_ff @(posedge core_clk or negedge core_rst_n_sync) begin
     if (!core_rst_n_sync) begin
@@ -323,26 +380,27 @@ module lecco_ipv4_lane (
     if (!core_rst_n_sync) begin
       payload <= '0;
     end else begin
-      payload <= {word_count, end_lane} - 7'(first) - 7'd3;
+      payload <= {index_now, end_lane} - BYTE_BITS'(first_now) - BYTE_BITS'(3);
     end
   end
 
   // A header's last byte is at least four bytes before the frame's last byte,
-  // so its sum is complete when the frame's end word is seen.
+  // so its sum and fields are complete when the frame's end word is seen. A
+  // header whose first byte is in the end word lies outside the payload, and
+  // fails or is absent whatever its captured bytes hold.
   logic       ipv4;
   logic [5:0] header_bytes;
   logic       checks_pass;
 
   assign ipv4 = ipv4_type
-                || (mpls_type && bottom0 && payload >= 7'd9 && version8)
-                || (mpls_type && !bottom0 && bottom1 && payload >= 7'd13 && version12);
+                || (mpls_type && found && header_offset < payload && version_ihl[7:4] == 4'h4);
 
   assign header_bytes = {version_ihl[3:0], 2'b00};
 
   assign checks_pass = version_ihl[7:4] == 4'h4
                        && version_ihl[3:0] >= 4'd5
                        && total_length >= 16'(header_bytes)
-                       && 7'(header_offset) + 7'(header_bytes) <= payload
+                       && header_stop <= payload
                        && sum[15:0] == {11'h7FF, ~sum[20:16]};
 
   assign verdict_good = !ipv4 || checks_pass;
