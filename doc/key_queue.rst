@@ -181,7 +181,8 @@ this structure is given below.
 The last row departs from the rule that follows C1 (section 1.6). In the
 RTL a failed slot does not pass a key that waits on key_ready, so C2 cannot
 occur there, but a long stall with failed frames behind the key holds slots
-that the modelled reader would have released.
+that the modelled reader would have released. Slots are therefore freed in
+frame order, as the port and register interface states (section 6.4).
 
 The pipeline model describes a reader whose read-data flops are loaded on
 the cycle after the read. The RTL's use of the held macro output as the

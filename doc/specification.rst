@@ -178,9 +178,9 @@ checks in section 6.3. The rules below are the design's own.
   byte comes at least four bytes before the frame's last byte, to avoid
   summing FCS bytes as header.
 - The commit rule checks every IPv4 header whose bottom label entry lies in
-  the payload, at any stack depth (interface section 6.2). The RTL of this
-  release finds the header under one or two labels only, and the testbench
-  run test=headers fails on deeper stacks (section 12).
+  the payload, at any stack depth (interface section 6.2). Each lane scans
+  the stack word by word for the bottom entry, since every label entry is
+  four bytes and every frame starts at lane 0.
 
 4 Commit latency
 ================
@@ -697,11 +697,5 @@ The items below are known and not yet resolved.
 
 - The locked sign-off limits set a cell count of 62,000, twice the
   specification's estimate of about 31,000. The limits are kept as locked.
-- The IPv4 checker of this release finds the header under one or two labels
-  only, so a bad header under a deeper stack is committed. The testbench run
-  test=headers fails on it.
-- A failed slot behind a key held on key_ready keeps its slot until that key
-  has left the held-key register (section 5.6). The testbench run test=pause
-  expects it to be released at once and fails.
 - The figures of the flow with the 64-byte window, and of the sign-off run,
   are not yet recorded in runs/.
