@@ -28,6 +28,8 @@ foreach macro {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist} 
 
 # Scan flops are left for the scan swap after the floorplan, the plain clock
 # gate has no test enable, and dfrbp_2 and sighold are barred by the kit.
+# Clock gates come from the RTL's wrappers only, since none can be inferred
+# behind the root clock muxes.
 set_dont_use {sg13g2_sdf* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dlhq* sg13g2_dllr*}
 
 # ------------------------------------------------------------------------------
@@ -42,9 +44,6 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 set_reset_inputs {rx_rst_n core_rst_n hresetn}
-
-# Every register bank with an enable gets a test-enabled clock gate.
-set_clock_gating -cells sg13g2_slgcp_1
 
 read_sdc -read_dir /opt/signoff $sdc
 
