@@ -6,13 +6,14 @@ SHELL           := /bin/bash
 .SHELLFLAGS     := -o pipefail -c
 TOP             := lecco_prx
 DESIGN_JSON     ?= design.json
-HDR_WINDOW_BYTES ?= 48
+HDR_WINDOW_BYTES ?= 64
 SRAM_MASTERS    := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist
 
 BUILD           := build
 SYNTH_DIR       ?= $(BUILD)/synth
 PNR_DIR         ?= $(BUILD)/pnr
 EQ_DIR          ?= $(BUILD)/equiv
+VIEWS_DIR       ?= $(BUILD)/views
 NETLIST         := $(SYNTH_DIR)/$(TOP).v
 FUNC_SDC        := constraints/$(TOP).func.sdc
 SHIFT_SDC       := constraints/$(TOP).shift.sdc
@@ -30,7 +31,7 @@ RTL_FILES := $(shell python3 -c 'import glob, json, sys; \
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place cts route eco finish views pictures equiv early check-floorplan \
+.PHONY: all synth floorplan place cts route eco finish views pictures picture equiv early check-floorplan \
         ci-flow signoff bench model clean-flow FORCE
 
 all: finish
@@ -111,32 +112,51 @@ $(PNR_DIR)/$(TOP).gds: $(PNR_DIR)/finish.def flow/merge_gds.py
 # Pictures
 # ------------------------------------------------------------------------------
 
-# Drawn by OpenROAD, which the router has no command for.
-$(PNR_DIR)/%.png: $(PNR_DIR)/%.def flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen PNR_DIR=$(PNR_DIR) STAGE=$* openroad -no_splash -exit flow/picture.tcl \
-		> $(PNR_DIR)/$*.picture.log 2>&1 || { tail -20 $(PNR_DIR)/$*.picture.log; exit 1; }
+# Drawn by OpenROAD, which the router has no command for. The global-route
+# picture carries the congestion map.
+# $(call draw,STAGE,PICTURE,MICRONS PER PIXEL)
+define draw
+QT_QPA_PLATFORM=offscreen PNR_DIR=$(PNR_DIR) STAGE=$(1) PICTURE=$(2) RESOLUTION=$(3) \
+	openroad -no_splash -exit flow/picture.tcl > $(basename $(2)).picture.log 2>&1 \
+	&& test -s $(2) || { tail -20 $(basename $(2)).picture.log; exit 1; }
+endef
+
+$(PNR_DIR)/%.png: $(PNR_DIR)/%.def flow/picture.tcl flow/settings.tcl
+	$(call draw,$*,$@,1.0)
 
 pictures: $(PNR_DIR)/place.png $(PNR_DIR)/global_route.png $(PNR_DIR)/finish.png
+
+# Small picture of the routed block for the README
+picture: $(VIEWS_DIR)/$(TOP).png
+
+$(VIEWS_DIR)/$(TOP).png: $(PNR_DIR)/finish.def flow/picture.tcl flow/settings.tcl
+	@mkdir -p $(VIEWS_DIR)
+	$(call draw,finish,$@,5.0)
+	@echo "picture: $$(stat -c %s $@) bytes"
 
 # ------------------------------------------------------------------------------
 # Hand-off views
 # ------------------------------------------------------------------------------
 
-VIEWS_DIR := $(BUILD)/views
-
 CORNERS   := slow fast
+VIEW_SDC  := $(VIEWS_DIR)/view_func.sdc
+
+views: $(PNR_DIR)/$(TOP).gds $(foreach corner,$(CORNERS),$(PNR_DIR)/$(TOP)_$(corner).lib)
+	cp $(PNR_DIR)/$(TOP).gds $(PNR_DIR)/$(TOP).lef $(PNR_DIR)/finish.v $(PNR_DIR)/$(TOP).spef $(VIEWS_DIR)/
+	cp $(foreach corner,$(CORNERS),$(PNR_DIR)/$(TOP)_$(corner).lib) $(VIEWS_DIR)/
+	cp $(FUNC_SDC) $(SHIFT_SDC) constraints/$(TOP).environment.sdc $(VIEWS_DIR)/
 
 # The timing views are written from an SDC without driving cells, which
 # would count the port driver into every arc.
-views: $(PNR_DIR)/$(TOP).gds
+$(VIEW_SDC): $(FUNC_SDC) constraints/$(TOP).environment.sdc
 	@mkdir -p $(VIEWS_DIR)
 	grep -v set_driving_cell constraints/$(TOP).environment.sdc > $(VIEWS_DIR)/view_environment.sdc
-	sed 's|lecco_prx.environment.sdc|view_environment.sdc|' $(FUNC_SDC) > $(VIEWS_DIR)/view_func.sdc
-	$(foreach corner,$(CORNERS),$(call run_script,flow/views.tcl,$(PNR_DIR)/views_$(corner).log,CORNER=$(corner) VIEW_SDC=$(VIEWS_DIR)/view_func.sdc)
-	)
-	cp $(PNR_DIR)/$(TOP).gds $(PNR_DIR)/$(TOP).lef $(PNR_DIR)/finish.v $(PNR_DIR)/$(TOP).spef $(VIEWS_DIR)/
-	cp $(PNR_DIR)/$(TOP)_*.lib $(VIEWS_DIR)/
-	cp $(FUNC_SDC) $(SHIFT_SDC) constraints/$(TOP).environment.sdc $(VIEWS_DIR)/
+	sed 's|$(TOP).environment.sdc|view_environment.sdc|' $(FUNC_SDC) > $@
+
+# One corner a session, so that no corner's figures leak into another's view.
+$(PNR_DIR)/$(TOP)_%.lib: $(PNR_DIR)/finish.def flow/views.tcl $(VIEW_SDC)
+	@echo "views: $*"
+	@$(call run_script,flow/views.tcl,$(PNR_DIR)/views_$*.log,CORNER=$* VIEW_SDC=$(VIEW_SDC))
 
 # ------------------------------------------------------------------------------
 # Checks

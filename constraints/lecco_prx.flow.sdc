@@ -5,14 +5,33 @@
 source [file join [file dirname [info script]] lecco_prx.func.sdc]
 
 # ------------------------------------------------------------------------------
-# Scan enable
+# Mode pins
 # ------------------------------------------------------------------------------
 
-# The layout times functional and shift paths together: the scan enable is
-# left free, so the scan data pins get setup and hold repair on the
-# functional trees, which shift mode also uses behind the root muxes.
+# The layout times functional and shift paths together. The scan enable is
+# left free, so the scan data pins get setup and hold repair, and test_mode
+# is left free, so scan_clk reaches every register through the root muxes.
 unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
 
 set scan_enable_clock [at_mean_arrival core_clk]
 set_input_delay {*}$scan_enable_clock -max 2.9 [get_ports scan_en]
 set_input_delay {*}$scan_enable_clock -min 0.0 [get_ports scan_en]
+
+# ------------------------------------------------------------------------------
+# Scan clock
+# ------------------------------------------------------------------------------
+
+# In shift mode scan_clk times the paths between domains that the functional
+# exceptions leave without hold, and the scan outputs of chains whose tree is
+# early. The root muxes pass one clock or the other, never both.
+create_clock -name scan_clk -period 40.000 [get_ports scan_clk]
+set_clock_uncertainty -setup 0.50 [get_clocks scan_clk]
+set_clock_uncertainty -hold  0.05 [get_clocks scan_clk]
+set_clock_groups -physically_exclusive -group [get_clocks scan_clk] -group [get_clocks {rx_clk core_clk hclk}]
+
+set scan_port_clock [at_mean_arrival scan_clk]
+set_input_delay  {*}$scan_port_clock -add_delay -max 10.0 [get_ports {scan_in[*]}]
+set_input_delay  {*}$scan_port_clock -add_delay -min  0.0 [get_ports {scan_in[*]}]
+set_output_delay {*}$scan_port_clock -add_delay -max 10.0 [get_ports {scan_out[*]}]
+set_output_delay {*}$scan_port_clock -add_delay -min  0.0 [get_ports {scan_out[*]}]

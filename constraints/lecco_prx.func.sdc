@@ -79,6 +79,8 @@ set_output_delay {*}$hclk_port_clock -min  0.0 $ahb_outputs
 # output shows the last flop of its chain to nobody. A 1 ns budget against
 # the chain's own clock keeps the ports timed without an exception (chain 0
 # rx_clk, chain 1 hclk, the rest core_clk, as the chains are stitched).
+# -add_delay leaves the scan_clk budgets that the layout puts on the same
+# ports in place when the constraints are read again behind the tree.
 set chain_clocks {
     rx_clk   {0}
     hclk     {1}
@@ -87,10 +89,10 @@ set chain_clocks {
 dict for {clock chains} $chain_clocks {
     set chain_clock [at_mean_arrival $clock]
     foreach chain $chains {
-        set_input_delay  {*}$chain_clock -max 1.0 [get_ports "scan_in\[$chain\]"]
-        set_input_delay  {*}$chain_clock -min 0.0 [get_ports "scan_in\[$chain\]"]
-        set_output_delay {*}$chain_clock -max 1.0 [get_ports "scan_out\[$chain\]"]
-        set_output_delay {*}$chain_clock -min 0.0 [get_ports "scan_out\[$chain\]"]
+        set_input_delay  {*}$chain_clock -add_delay -max 1.0 [get_ports "scan_in\[$chain\]"]
+        set_input_delay  {*}$chain_clock -add_delay -min 0.0 [get_ports "scan_in\[$chain\]"]
+        set_output_delay {*}$chain_clock -add_delay -max 1.0 [get_ports "scan_out\[$chain\]"]
+        set_output_delay {*}$chain_clock -add_delay -min 0.0 [get_ports "scan_out\[$chain\]"]
     }
 }
 
@@ -98,12 +100,21 @@ dict for {clock chains} $chain_clocks {
 # Reset inputs
 # ------------------------------------------------------------------------------
 
-# Each reset is asserted asynchronously and released through a two-flop
-# synchronizer of every domain that it resets, so only a bound on its wire
-# delay is kept, one period of the fastest domain that it reaches.
-set_max_delay $core_period -ignore_clock_latency -from [get_ports {rx_rst_n core_rst_n hresetn}]
-# Hold is meaningless on an asynchronous assertion; release is synchronized.
-set_false_path -hold -from [get_ports {rx_rst_n core_rst_n hresetn}]
+# hresetn is released synchronously to hclk, as AHB-Lite requires, and the
+# slave's address- and data-phase flops take it directly. It is therefore an
+# hclk input with the AHB budget, so recovery and removal are checked there.
+set_input_delay {*}$hclk_port_clock -max 10.0 [get_ports hresetn]
+set_input_delay {*}$hclk_port_clock -min  0.0 [get_ports hresetn]
+
+# rx_rst_n and core_rst_n are asserted asynchronously and released through a
+# two-flop synchronizer of every domain that they reset, as is hresetn in
+# core_clk. Only a bound on the wire delay is kept, one core_clk period. The
+# bound of hresetn adds its 10 ns input delay, which its arrival counts.
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rx_rst_n core_rst_n}]
+set_max_delay [expr {10.0 + $core_period}] -ignore_clock_latency -from [get_ports hresetn] -to [get_clocks core_clk]
+# Hold is meaningless on an asynchronous assertion, and release is synchronized.
+set_false_path -hold -from [get_ports {rx_rst_n core_rst_n}]
+set_false_path -hold -from [get_ports hresetn] -to [get_clocks core_clk]
 
 # ------------------------------------------------------------------------------
 # Clock domain crossings

@@ -14,7 +14,8 @@ estimate_parasitics -placement
 
 # The kit limits fanout to 8, on clocks too. The skew bound keeps the tree
 # builder from trading skew for slack, and it also holds the SRAM clock pins,
-# which hang on the register tree, near the register leaves.
+# which hang on the register tree, near the register leaves. Branches behind
+# the clock gates are balanced against the free ones.
 clock_tree_synthesis \
     -buf_list $cts_buffers \
     -root_buf $cts_root_buffer \
@@ -32,7 +33,7 @@ report_cts -out_file $build_dir/cts.rpt
 # the built tree gives, so the constraints are read again first.
 read_constraints 1
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -6,8 +6,11 @@ source [file join [file dirname [info script]] setup.tcl]
 
 read_db $build_dir/route.odb
 read_constraints 1
-set_extraction_rules_file $platform_dir/IHP_rcx_patterns.rules
-extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+
+# The timer sees an extraction only once it is read back as SPEF. Timed
+# without it, the first routed run showed SRAM input hold 0.7 ns short that
+# the extracted wires do not have.
+read_spef $build_dir/route.spef
 report_stage route
 
 # ------------------------------------------------------------------------------
@@ -17,12 +20,15 @@ report_stage route
 # Repairs on the routed design change only the nets that they touch, whose
 # wires are routed again incrementally.
 global_route -start_incremental
+repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
 repair_timing -setup -setup_margin 0.0
 repair_timing -hold -hold_margin $eco_hold_margin
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $build_dir/eco_drc.rpt -verbose 1
 
-extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
-report_stage eco
 save_stage eco
+extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+write_spef $build_dir/eco.spef
+read_spef $build_dir/eco.spef
+report_stage eco

@@ -28,4 +28,5 @@ write_abstract_lef -bloat_occupied_layers $build_dir/$top.lef
 
 extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
 write_spef $build_dir/$top.spef
+read_spef $build_dir/$top.spef
 report_stage finish

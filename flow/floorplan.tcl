@@ -133,28 +133,38 @@ if {$north_count == 3} {
 }
 set channel_ux [microns [[[lindex $north 1] getBBox] xMin]]
 
-# Band column east of centre: the verdict SRAM with any key SRAMs left over,
-# stacked with pin channels between them and clear of the east ports' logic.
-set column [linsert $leftover [expr {[llength $leftover] / 2}] {*}$verdict_rams]
-set column_width 0.0
-set column_height [expr {-$band_gap}]
-foreach inst $column {
-    set column_width  [expr {max($column_width, [microns [[$inst getMaster] getWidth]])}]
-    set column_height [expr {$column_height + [microns [[$inst getMaster] getHeight]] + $band_gap}]
+# Band macros east of centre. A key SRAM left over from a row faces the east
+# macro of that row across one shared pin channel, so that the middle of the
+# band stays open for the data flowing east. The verdict SRAM stands beside
+# the southern one with its pins north, into that open middle.
+proc row_y {y} {
+    expr {$::core_ly + round(($y - $::core_ly) / $::row_height) * $::row_height}
 }
-if {$column_height > $band_uy - $band_ly - 2 * $band_gap} {
-    error [format "floorplan: band column of %.1f um does not fit the %.1f um band" $column_height [expr {$band_uy - $band_ly}]]
+set south_leftover [lrange $key_rams $south_count 2]
+set north_leftover [lrange $key_rams [expr {3 + $north_count}] 5]
+if {[llength $south_leftover] > 1 || [llength $north_leftover] > 1} {
+    error "floorplan: more than one key SRAM left over from a row"
 }
-set column_centre [expr {min($core_lx + $verdict_east * $core_width, $core_ux - $band_east_clearance - $column_width / 2)}]
-set y [expr {($band_ly + $band_uy + $column_height) / 2}]
-foreach inst $column {
-    set height [microns [[$inst getMaster] getHeight]]
-    set y [expr {$y - $height}]
-    set row_y [expr {$core_ly + round(($y - $core_ly) / $row_height) * $row_height}]
-    place_sram $inst [expr {$column_centre - [microns [[$inst getMaster] getWidth]] / 2}] $row_y R0
-    set y [expr {$y - $band_gap}]
+set south_strip_y [row_y [expr {$band_ly + $pin_channel}]]
+set north_strip_y [row_y [expr {$north_y - $pin_channel - $key_height}]]
+
+# The verdict SRAM keeps clear of the east ports' logic, and the southern key
+# SRAM moves west of its row partner where the two do not fit beside it.
+set verdict_width [microns [[[lindex $verdict_rams 0] getMaster] getWidth]]
+set verdict_x [expr {$core_lx + $verdict_east * $core_width - $verdict_width / 2}]
+foreach inst $south_leftover {
+    set verdict_x [expr {$core_ux - $band_east_clearance - $verdict_width - $site_width}]
+    set x [expr {min([microns [[[lindex $south end] getBBox] xMin]], $verdict_x - $gap - $key_width)}]
+    if {$x + $key_width / 2 <= $core_lx + $core_width / 2} {
+        error "floorplan: the band key SRAM and the verdict SRAM do not fit east of centre"
+    }
+    place_sram $inst $x $south_strip_y R0
+    set verdict_x [expr {[microns [[$inst getBBox] xMax]] + $gap}]
 }
-set column_lx [expr {$column_centre - $column_width / 2}]
+foreach inst $north_leftover {
+    place_sram $inst [microns [[[lindex $north end] getBBox] xMin]] $north_strip_y MX
+}
+place_sram [lindex $verdict_rams 0] $verdict_x $south_strip_y MX
 
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
@@ -162,6 +172,15 @@ cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 # room, with the register block placed below its mouth.
 set blockage [odb::dbBlockage_create [block] [dbu $channel_lx] [dbu $north_y] [dbu $channel_ux] [dbu $core_uy]]
 $blockage setSoft
+
+# ------------------------------------------------------------------------------
+# Scan swap
+# ------------------------------------------------------------------------------
+
+# Each flop is made anew as its scan twin, which drops it from any group, so
+# the swap comes before the regions. It also comes before the grid, the order
+# in which a scan swap is known to work on this kit.
+swap_scan_flops
 
 # ------------------------------------------------------------------------------
 # Regions
@@ -197,29 +216,26 @@ proc members_area {members} {
 
 set band_mid [expr {($band_ly + $band_uy) / 2}]
 
-# Capture fence at the rx pins. Scan flops and the parity tree must fit.
-set capture [cells_matching u_rx_capture.*]
-set capture_height [expr {max(120.0, 3.0 * [members_area $capture] * $scan_growth / $capture_reach)}]
+# Capture fence at the rx pins. It also holds the rx_clk root mux, so that the
+# rx_clk tree starts at the pin. Scan flops and the parity tree must fit.
+set capture [concat [cells_matching u_rx_capture.*] [[block] findInst $rx_root_mux]]
+set capture_height [expr {max(120.0, 3.0 * [members_area $capture] / $capture_reach)}]
 make_region capture_fence EXCLUSIVE $capture \
     $core_lx [expr {$band_mid - $capture_height / 2}] \
     [expr {$core_lx + $capture_reach}] [expr {$band_mid + $capture_height / 2}]
 
 # FIFO beside the fence, in reach of both clock trees.
 set fifo [cells_matching u_rx_fifo.*]
-set fifo_width [expr {max(60.0, 2.0 * [members_area $fifo] * $scan_growth / $capture_height)}]
+set fifo_width [expr {max(60.0, 2.0 * [members_area $fifo] / $capture_height)}]
 make_region fifo_region INCLUSIVE $fifo \
     [expr {$core_lx + $capture_reach}] [expr {$band_mid - $capture_height / 2}] \
     [expr {$core_lx + $capture_reach + $fifo_width}] [expr {$band_mid + $capture_height / 2}]
 
-# Header aligner as one compact block in the middle third, where its wide
-# offset selects are kept short. Sized for 55% density after growth.
-set aligner [cells_matching u_header_align.*]
-set aligner_height [expr {($band_uy - $band_ly) - 4 * $macro_halo}]
-set aligner_width  [expr {[members_area $aligner] * $scan_growth * $repair_growth / 0.55 / $aligner_height}]
-set aligner_x [expr {min($core_lx + 0.5 * $core_width - $aligner_width / 2, $column_lx - 2 * $gap - $aligner_width)}]
-make_region aligner_region INCLUSIVE $aligner \
-    $aligner_x [expr {$band_mid - $aligner_height / 2}] \
-    [expr {$aligner_x + $aligner_width}] [expr {$band_mid + $aligner_height / 2}]
+# The aligner has no region. Its combinational cells lose their module names
+# in flat synthesis, so a region takes only its window and record flops, and
+# bound there they packed the block past what the clock tree and the scan
+# enable tree could use (core_clk skew 1.2 ns). The placer keeps the offset
+# selects compact in the open middle of the band by itself.
 
 # ------------------------------------------------------------------------------
 # Pins
@@ -259,12 +275,8 @@ place_pins -hor_layers $pin_hor_layers -ver_layers $pin_ver_layers \
     -min_distance $pin_spacing -min_distance_in_tracks -exclude bottom:*
 
 # ------------------------------------------------------------------------------
-# Scan swap and power grid
+# Power grid
 # ------------------------------------------------------------------------------
-
-# Flops are swapped before the grid is built, the order in which a scan swap
-# is known to work on this kit.
-swap_scan_flops
 
 source $flow_dir/pdn.tcl
 

@@ -20,7 +20,7 @@ set_routing_layers -signal $min_layer-$max_layer -clock $min_layer-$max_layer
 
 global_route -congestion_report_file $build_dir/congestion.rpt -allow_congestion
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
@@ -42,3 +42,5 @@ detailed_route -output_drc $build_dir/route_drc.rpt -verbose 1
 check_antennas -report_file $build_dir/antenna.rpt
 
 save_stage route
+extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+write_spef $build_dir/route.spef

@@ -74,7 +74,7 @@ proc swap_scan_flops {} {
         incr swapped
     }
 
-    # Clock gates that synthesis added carry a tied test enable.
+    # The RTL's clock gates carry scan_en already. Any other gets it here.
     set gates 0
     foreach inst [[block] getInsts] {
         if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue

@@ -35,10 +35,11 @@ set site_name       CoreSite
 set macro_halo      10.0
 set north_channel   120.0
 set verdict_east    0.70
-set band_gap        40.0
+set pin_channel     80.0
+set band_corridor   200.0
 set band_east_clearance 150.0
 set capture_reach   50.0
-set align_group_box {0.40 0.22 0.60 0.78}
+set rx_root_mux     u_rx_clock_mux.u_mux
 
 # ------------------------------------------------------------------------------
 # Pins
@@ -88,6 +89,10 @@ set cts_cluster_size 8
 set cts_max_skew     0.15
 set setup_margin     0.05
 set hold_margin      0.10
+
+# Slew and capacitance repair aims this many percent inside the limits,
+# which extraction of the routed wires then eats into.
+set electrical_margin 15
 
 # ------------------------------------------------------------------------------
 # Routing

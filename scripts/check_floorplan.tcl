@@ -135,6 +135,49 @@ if {[llength $north_sorted] >= 2} {
 }
 verdict [expr {$channel >= $north_channel}] north_channel [format "%.1f um, at least %.0f" $channel $north_channel]
 
+# Band macros: each one's pin edge faces the pin edge of another macro across
+# a channel, or open band, never a macro's back within a pin channel. Some
+# stretch of the band stays free of macros from the west edge to the east.
+proc pin_edge {inst} {
+    set box [$inst getBBox]
+    expr {[$inst getOrient] in {MX R180} ? [microns [$box yMax]] : [microns [$box yMin]]}
+}
+
+set facing_faults {}
+foreach inst $macros {
+    if {[lsearch $south $inst] >= 0 || [lsearch $north $inst] >= 0} continue
+    set box [$inst getBBox]
+    set up [expr {[$inst getOrient] in {MX R180}}]
+    set edge [pin_edge $inst]
+    foreach other $macros {
+        if {$other eq $inst} continue
+        set obox [$other getBBox]
+        if {[$obox xMax] <= [$box xMin] || [$box xMax] <= [$obox xMin]} continue
+        set near [expr {$up ? [microns [$obox yMin]] - $edge : $edge - [microns [$obox yMax]]}]
+        if {$near < 0 || $near > $pin_channel + 2 * $macro_halo} continue
+        set other_up [expr {[$other getOrient] in {MX R180}}]
+        if {$other_up == $up} { lappend facing_faults "[$inst getName]:[$other getName]" }
+    }
+}
+verdict [expr {![llength $facing_faults]}] macro_band_pins \
+    "[llength $facing_faults] band macros whose pins face a macro's back [lrange $facing_faults 0 2]"
+
+set blocked {}
+foreach inst $macros {
+    set box [$inst getBBox]
+    lappend blocked [list [microns [$box yMin]] [microns [$box yMax]]]
+}
+set corridor 0.0
+set free_from $core_yMin
+foreach span [lsort -real -index 0 $blocked] {
+    lassign $span low high
+    set corridor [expr {max($corridor, $low - $free_from)}]
+    set free_from [expr {max($free_from, $high)}]
+}
+set corridor [expr {max($corridor, $core_yMax - $free_from)}]
+verdict [expr {$corridor >= $band_corridor}] band_corridor \
+    [format "%.1f um of the band free of macros from west to east, at least %.0f" $corridor $band_corridor]
+
 # ------------------------------------------------------------------------------
 # Keep-outs
 # ------------------------------------------------------------------------------

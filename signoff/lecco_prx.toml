@@ -36,6 +36,12 @@ modes     = ["func"]
 input_ns  = [0.0, 1.0]
 output_ns = [0.0, 1.0]
 
+# Functional mode: hresetn is released on hclk, with the AHB budget.
+[[timing.port]]
+name     = ["hresetn"]
+modes    = ["func"]
+input_ns = [0.0, 10.0]
+
 # Shift mode: the tester's budget on scan_clk, functional ports held or ignored.
 [[timing.port]]
 name      = ["scan_in*", "scan_out*", "rx_data*", "rx_pval", "rx_par", "pkt_*", "cmt_*", "key_*",
@@ -43,6 +49,19 @@ name      = ["scan_in*", "scan_out*", "rx_data*", "rx_pval", "rx_par", "pkt_*", 
 modes     = ["shift"]
 input_ns  = [0.0, 10.0]
 output_ns = [0.0, 10.0]
+
+# ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+
+# A transfer starts on htrans[1] alone, and no writable field is wider than
+# 16 bits, so these AHB inputs are read by nothing.
+[[allow]]
+what   = "unread_input"
+names  = ["htrans[0]",
+          "hwdata[16]", "hwdata[17]", "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]",
+          "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "the slave treats NONSEQ and SEQ alike and BUSY like IDLE, and every writable field lies in hwdata[15:0]"
 
 # ------------------------------------------------------------------------------
 # Macros
@@ -67,8 +86,15 @@ reason = "in shift mode test_mode bypasses every reset synchronizer, and the res
 [[crossing]]
 scheme = "reset"
 modes  = ["func"]
-from   = ["rx_rst_n", "core_rst_n", "hresetn"]
+from   = ["rx_rst_n", "core_rst_n"]
 reason = "outside pins, asserted asynchronously and released through a two-flop synchronizer in each domain that they reset"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["hresetn"]
+to     = ["u_core_host_reset_sync.stage1", "u_core_host_reset_sync.stage2"]
+reason = "hresetn is an hclk input released on hclk, as AHB-Lite requires, and core_clk catches it in a reset synchronizer of its own"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -5,13 +5,9 @@
 # CHECK_EDITS=tests/cases/floorplan_faults.tcl make check-floorplan must fail.
 
 # West north SRAM turned by 90 degrees
-foreach inst [[block] getInsts] {
-    if {[[$inst getMaster] getName] eq "RM_IHPSG13_2P_256x32_c2_bm_bist" && [$inst getOrient] eq "R0"} {
-        $inst setPlacementStatus PLACED
-        $inst setOrient R90
-        break
-    }
-}
+set north_ram [[block] findInst u_key_stage.u_key_ram3.g_macro.u_macro]
+$north_ram setPlacementStatus PLACED
+$north_ram setOrient R90
 
 # One key port moved to the south edge
 set bpin [lindex [[[block] findBTerm key_last] getBPins] 0]
@@ -26,3 +22,14 @@ set out_net [[[block] findBTerm {scan_out[2]}] getNet]
 foreach iterm [$out_net getITerms] {
     if {[$iterm isOutputSignal]} { $iterm disconnect; break }
 }
+
+# Southern band SRAM turned in place to face north, and the verdict SRAM
+# moved over it into the middle of the band, its back to those pins
+set band_ram [[block] findInst u_key_stage.u_key_ram2.g_macro.u_macro]
+set verdict_ram [[block] findInst u_key_stage.u_verdict_ram.g_macro.u_macro]
+set band_y [[$band_ram getBBox] yMin]
+foreach inst [list $band_ram $verdict_ram] { $inst setPlacementStatus PLACED }
+$band_ram setOrient MX
+lassign [$band_ram getLocation] x y
+$band_ram setLocation $x [expr {$y + $band_y - [[$band_ram getBBox] yMin]}]
+$verdict_ram setLocation $x [expr {[[$band_ram getBBox] yMax] + 40000}]
