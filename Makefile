@@ -30,8 +30,9 @@ RTL_FILES := $(shell python3 -c 'import glob, json, sys; \
 	print(" ".join(dict.fromkeys(f for pattern in files for f in sorted(glob.glob(pattern)))))')
 
 include tools/tools.mk
+include scripts/checks.mk
 
-.PHONY: all synth floorplan place cts route eco finish views pictures picture equiv early check-floorplan \
+.PHONY: all synth floorplan place cts route eco finish views pictures picture equiv early check-floorplan ci ci-functional \
         ci-flow signoff bench model clean-flow FORCE
 
 all: finish
@@ -182,11 +183,32 @@ ci-flow:
 bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff_bench
 
+# What every landing runs: the specification's lock, the design and its
+# testbench with mutants, then the flow through global placement with its
+# checks, the equivalence proof and the early sign-off of the placed design,
+# and the scan flush and four-state reset simulations of that netlist.
+CI_STEPS := ci-functional place check-floorplan equiv early \
+            check-scan@SCAN_NETLIST=$(PNR_DIR)/place.v check-xstate
+
+ci:
+	@passed=0; \
+	for step in $(CI_STEPS); do \
+	    echo "== $$step"; \
+	    if $(MAKE) --no-print-directory $${step/@/ }; then passed=$$((passed + 1)); \
+	    else echo "CI: $$passed passed, 1 failed"; exit 1; fi; \
+	done; \
+	echo "CI: $$passed passed, 0 failed"
+
+ci-functional:
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,mutants --out $(BUILD)/signoff_ci
+
 model:
 	$(MAKE) -C model
 
 signoff:
-	$(MAKE) finish views check-floorplan
+	$(MAKE) finish views picture check-floorplan
+	$(MAKE) checks
+	cp $(CHECKS_DIR)/lane_skew.rpt $(VIEWS_DIR)/
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff_full
 
 clean-flow:
