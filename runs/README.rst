@@ -1,0 +1,30 @@
+.. ===========================================================================
+.. README.rst : Lecco-PRX run table
+.. ===========================================================================
+
+=====================
+Lecco-PRX run records
+=====================
+
+1 Run table
+===========
+
+Each run that decided something has a record beside this file. The table
+gives the stage each reached and its main figures. Timing is at the slow
+corner (1.08 V, 125 C) with 5% OCV, hold at the fast corner. Areas are
+standard-cell area without fill. Cell counts are placed cells unless marked.
+
+===  ==============================  ==============  ==========  ==========  ==========  ==============  =====  ==========  ======  =======
+Run  Record                          Stage reached   core WNS    core TNS    hold WNS    GR overflow     DRC    cell area   util.   cells
+                                                     (ns)        (ns)        (ns)        (edges)                (um2)       (%)
+===  ==============================  ==============  ==========  ==========  ==========  ==============  =====  ==========  ======  =======
+001  001-window-sweep.rst            placement       -0.143      -0.893      -0.604 (1)  not run         n/a    307,434 s   51.5    23,034
+002  002-first-routed-trial.rst      GDS             met         0           -0.675 (2)  not recorded    0      not rec.    52.1    not rec.
+003  003-aligner-region.rst          placement       -3.775      -332        not run     not run         n/a    not rec.    n/a     n/a
+004  004-first-signoff.rst           sign-off        +0.500      0           +0.048      54 (3)          0      417,588     53.2    21,047
+===  ==============================  ==============  ==========  ==========  ==========  ==============  =====  ==========  ======  =======
+
+(1) before the clock tree, ideal clocks. (2) timed without wire parasitics,
+see run 004. (3) after incremental global routing in the ECO, all with free
+tracks; the router's own global route reported none. "s" marks synthesized
+area.
