@@ -9,8 +9,8 @@ Run 004: first whole sign-off
 1 Result
 ========
 
-The 64-byte design with the clock-gate wrappers (the RTL working tree between
-commits a8015ca and a3bd42f, before the IPv4 depth and compaction fixes) was
+The 64-byte design with the clock-gate wrappers (the RTL working tree, whose
+sources the report's input digests show to be those of commit a3bd42f) was
 built from synthesis to GDS and run through the whole sign-off command in
 both modes at the slow, typical and fast corners. The verdict was SIGNOFF
 FAIL with 24 checks passing. Every timing, layout, DRC and LVS check passed.

@@ -22,9 +22,11 @@ Run  Record                          Stage reached   core WNS    core TNS    hol
 002  002-first-routed-trial.rst      GDS             met         0           -0.675 (2)  not recorded    0      not rec.    52.1    not rec.
 003  003-aligner-region.rst          placement       -3.775      -332        not run     not run         n/a    not rec.    n/a     n/a
 004  004-first-signoff.rst           sign-off        +0.500      0           +0.048      54 (3)          0      417,588     53.2    21,047
+005  005-layout-rebuild.rst          sign-off (4)    +0.500      0           +0.048      54 (3)          0      417,588     53.2    21,047
 ===  ==============================  ==============  ==========  ==========  ==========  ==============  =====  ==========  ======  =======
 
 (1) before the clock tree, ideal clocks. (2) timed without wire parasitics,
 see run 004. (3) after incremental global routing in the ECO, all with free
-tracks; the router's own global route reported none. "s" marks synthesized
-area.
+tracks; the router's own global route reported none. (4) timing, layout,
+decks and logic groups only, on a layout equal to run 004's. "s" marks
+synthesized area.
