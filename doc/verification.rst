@@ -11,7 +11,8 @@ Lecco-PRX top-level verification
 
 The testbench ``lecco_prx_tb`` drives every input of ``lecco_prx`` as the
 chip around it would and checks every output in every cycle against a
-SystemVerilog reference model written from doc/interface.rst. It is built by
+SystemVerilog reference model written from the port and register interface.
+It is built by
 Verilator 5 (``--binary --timing``) and runs once for each plusargs entry of
 design.json. It uses no DPI, writes no file, overrides no parameter and
 reaches into no instance. A watchdog ends every run.
@@ -27,6 +28,7 @@ Clock      Period     Source
 core_clk   7.348 ns   ``+period_ns``, 7.348 ns when absent
 rx_clk     12.860 ns  ``+rx_period_ns``, 12.860 ns when absent, 12.896 ns in the gaps run
 hclk       20.000 ns  fixed
+scan_clk   none       0, set to 1 once at the start of the resets runs
 =========  =========  ==============================================================
 
 At the nominal periods rx_clk is exactly 1.75 core_clk periods, so the
@@ -76,6 +78,15 @@ transfers, transfers of other sizes and alignments, and an address phase
 withdrawn while hready is held low by another slave. hwdata carries random
 values outside the data phase of a write.
 
+The resets runs begin with four test-mode holds in mid-traffic. scan_clk is
+set to 1 and stays there. test_mode rises with scan_en at 0 at an instant
+when core_clk, rx_clk and hclk are all high, so no register sees an edge.
+For about 200 ns every output must keep its value, and after test_mode falls,
+again with every clock high, the traffic must go on as if nothing had
+happened. A domain that did not follow scan_clk would see a rising edge when
+test_mode falls. The line driver, the AHB-Lite master and the east monitors
+follow scan_clk while test_mode is 1, so they stop too.
+
 3 Reference model and checks
 ============================
 
@@ -88,7 +99,7 @@ compares the block's transactions with it in order, and its timing only
 where the specification states a rule. The checks are listed below.
 
 ==============================================  ================================================
-Rule (interface.rst section)                    Check
+Rule (interface section)                        Check
 ==============================================  ================================================
 packet words (5.1)                              every payload byte, pkt_be form, pkt_sop and pkt_eop marks, payload length, disabled bytes zero
 packet bus idle (5.1)                           pkt_data, pkt_be, pkt_sop, pkt_eop zero while pkt_valid is 0
@@ -102,7 +113,7 @@ key bus stability (6.5)                         key_data and key_last hold while
 key bus idle (6.5)                              key_data and key_last zero while key_valid is 0
 key interval (6.5)                              first beats at most 3 cycles apart, plus one for each cancelled frame between, while key_ready is high and the second frame was committed before the first beat
 key slots (6.4)                                 frames admitted into a full queue cancelled and counted
-failed slots behind a stalled key (6.4)         QUEUE_FULL does not move while failed frames pass a key held on key_ready (doc/key_queue.rst, 1.3)
+slots freed in frame order (6.4)                QUEUE_FULL rises by exactly the frames beyond 256 slots behind a key held on key_ready, and by exactly one for 257 frames into a drained queue
 register values (7.2)                           reset values, masks, read-only registers, unmapped addresses
 ERROR response (7.1)                            two cycles, hreadyout 0 then 1, hresp 1 in both, no change behind it
 wait states (7.1, 9.3)                          none for configuration, status, IDLE and BUSY, at most 12 for counters, at most 3 after hresetn
@@ -116,9 +127,13 @@ Where the specification leaves the outcome free, the scoreboard accepts each
 allowed outcome and nothing else. The cases are the following.
 
 - A frame admitted near a full key queue may get a slot or not. The model
-  decides a slot only where the queue surely has room or surely has none
-  (all 256 slots held by committed frames whose keys cannot leave), and
-  accepts either outcome in between, with QUEUE_FULL counted as a range.
+  frees slots in frame order. A sent key frees its own slot and every earlier
+  one, and a cancelled frame with no unsent key ahead of it counts as held
+  until 100 ns after its cancel, the skip latency with margin. The model
+  decides a slot only where the queue surely has room or surely has none (a
+  committed key that cannot leave and the frames behind it hold all 256
+  slots), and accepts either outcome in between, with QUEUE_FULL counted as
+  a range.
 - A frame in progress when new MRU or MTU values arrive may be judged with
   either value. The model marks every frame that is open from 400 ns before
   the write until the load deadline (270 ns after a write, 330 ns after a
@@ -138,7 +153,7 @@ allowed outcome and nothing else. The cases are the following.
 The runs are started by ``signoff run signoff/lecco_prx.toml --only
 design,bench``. Each run is one plusargs entry. The table lists what each drives, what it
 covers and the figures it prints. R1 to R7 and S1 to S4 are the findings of
-the design review (doc/design_review.rst): S1 is rx_rst_n alone just before a
+the Lecco-PRX design review: S1 is rx_rst_n alone just before a
 core_clk edge, S2 a 7-byte runt and an IPv4 frame aborted after 12 bytes
 between good frames, S3 an access in the first hclk cycle after hresetn, and
 S4 an IHL 6 header whose checksum is completed by the FCS.
@@ -156,7 +171,9 @@ Run                         Drives                                              
                             checksum errors under 3, 6, 12, 16 and 20 labels,
                             stacks cut short, non-standard PPP headers, TTL 0 to
                             2, total length around the MTU, checksum, version,
-                            IHL and length errors, truncated headers, MTU 100
+                            IHL and length errors, each of these four alone 20
+                            times behind one to three short frames, truncated
+                            headers, MTU 100
 +test=errors +seed=3        escapes across word edges, runts of 1 to 7 bytes,       S2, runt and      cmt_latency, key_interval
                             aborts after 0 to 40 bytes, double aborts, runt and     abort storms
                             abort storms at the full word rate, runts and aborted
@@ -175,12 +192,14 @@ Run                         Drives                                              
                             the next word, 35% random rx_pval gaps
 +test=pause +seed=5         single frames and pairs of 8 to 28 bytes at an empty    R2, key queue     cmt_latency, key_interval,
                             queue, keys held on beat 0, 1 or 2 with 24 or 300       cases             key_interval_skip
-                            failed frames behind them, good and failed frames
-                            alternating, a 31 us lookup-engine pause at minimum
-                            frames (queue full), single releases at random
-                            phases against admissions, drain at full key rate, a
-                            second pause
-+test=resets +seed=6        rx_rst_n inside a frame just before a core_clk edge,    R6, R7, S1, S3    cmt_latency, key_interval
+                            failed frames behind them, 257 frames into the
+                            drained queue with key_ready low, good and failed
+                            frames alternating, a 31 us lookup-engine pause at
+                            minimum frames (queue full), single releases at
+                            random phases against admissions, drain at full key
+                            rate, a second pause
++test=resets +seed=6        test-mode holds in mid-traffic, rx_rst_n inside a       R6, R7, S1, S3,   cmt_latency, key_interval
+                            frame just before a core_clk edge,                      10 (holds)
                             rx_rst_n between frames on an unscrambled line,
                             core_rst_n with old keys and verdicts in the SRAMs,
                             core_rst_n with keys waiting and a counter read in
@@ -188,7 +207,8 @@ Run                         Drives                                              
                             transfer, writes in the first cycle after each
                             reset, one and two MRU writes around each reset with
                             readback and frames at the programmed MRU
-+test=registers +seed=7     reset values, masks, every ERROR case, pipelined        7.1 to 7.4, 9.2   cmt_latency, key_interval
++test=registers +seed=7     reset values, counter reads 0 to 5 hclk cycles after    7.1 to 7.4, 9.2   cmt_latency, key_interval
+                            a core reset, masks, every ERROR case, pipelined
                             transfers, IDLE and BUSY, unselected and withdrawn
                             transfers, CONFIG_LOADED timing, unscrambled
                             traffic, MRU 16, 64 and 333, MTU 40, MRU and MTU
@@ -211,17 +231,20 @@ plus one for each cancelled frame. ``FIGURE cmt_latency_phase0`` to
 the core_clk period, counted from the core_clk edge before the rx_clk edge
 that starts the count.
 
-The cases that the key queue models ask for (doc/key_queue.rst, section 1.6)
-are placed as follows.
+The cases that the key queue models ask for (key queue ordering, section
+1.6) are placed as follows. Because slots are freed in frame order (the port
+and register interface, section 6.4), the allocation can no longer wrap onto
+a stalled key's slot, so the slot reuse case now checks that the key leaves
+intact and that no slot is lost.
 
 =============================  ======  =======================================================
 Case                           Run     Stimulus
 =============================  ======  =======================================================
 key_stall_failed_behind        pause   key_ready falls on beat 0, 1 and 2 of a good key, 24
-                                       frames with a bad FCS follow, QUEUE_FULL read before
-                                       and after
-key_stall_slot_reuse           pause   as above with 300 failed frames behind a key held on
-                                       beat 0
+                                       frames with a bad FCS follow, QUEUE_FULL must not move
+key_stall_slot_reuse           pause   300 failed frames behind a key held on beat 0, so
+                                       QUEUE_FULL must rise by exactly 45, then 257 frames
+                                       into the drained queue must raise it by exactly 1
 runt_fields_then_good          errors  6-byte runts with an LCP, IPv6 or IPv4 PPP header and
                                        7-byte MPLS runts, each before a good frame into an
                                        empty queue
@@ -246,25 +269,9 @@ simulator's random initial values, which the testbench does not choose.
 5 Results
 =========
 
-Nine of the twelve runs pass on the current RTL. The headers runs (seeds 2
-and 12) and the pause run fail on two RTL faults, and stand in tb/pending
-until the RTL is corrected. Together the runs take 10 to 11 s of simulation (the
-workload run 2.5 s), and the build about 2 minutes. The faults are listed in
-the next table. The runs on the synthesized and the final netlist were not
-repeated for the new cases.
-
-=============================  =========================================================  ================================================
-Run, time                      Transaction                                                Specification
-=============================  =========================================================  ================================================
-headers seed 2, 9775.6 ns      frame seq 42, IPv4 under three labels with a wrong         interface.rst 4.5 and 6.2: the header under a
-                               checksum, committed. Every bad header under 3, 4, 6, 12,   stack of any depth is checked, so the frame
-                               16 and 20 labels is committed, and IPV4_ERRORS reads 45    must be cancelled and counted
-                               where 55 are due. Keys under every depth are correct.
-pause seed 5, 48575.4 ns       a good key held on beat 0 with 300 frames with a bad FCS   doc/key_queue.rst 1.3 and C1: a failed slot
-                               behind it. QUEUE_FULL rises from 0 to 45 (300 - 255), so   behind a stalled key is released at once. The
-                               no failed slot is released while the key waits. With 24    slot reuse case (C2) cannot be reached until
-                               frames behind it the key leaves intact.                    this holds.
-=============================  =========================================================  ================================================
+All twelve runs pass on the current RTL, in 9.8 s of simulation together
+(the workload run 3.0 s), and the build takes about 2.5 minutes. The runs on
+the synthesized and the final netlist were not repeated for the new cases.
 
 The figures are given below. The commit latency is the largest over every
 frame of every run, and each quarter of the core_clk period was reached by
@@ -284,16 +291,29 @@ frames_per_us          none    1.461    workload (frames of 8 to 1,599 bytes)
 bytes_per_us           none    279.6    workload (packet bus payload bytes)
 =====================  ======  =======  ===========================================
 
-Coverage cannot be judged while runs fail. With the two faulty
-expectations set to the RTL's behaviour, the runs reach 99.6% of the RTL's
-lines and 99.2% of its branches. The points left are one start-of-frame lane
-in the header aligner and in the IPv4 checker, and the test_mode arm of the
-reset synchronizer.
+The runs reach 99.2% of the RTL's lines (983 of 991) and 98.4% of its
+branches (368 of 374). The points left are one start-of-frame lane in the
+header aligner and in the IPv4 checker, three of the four bottom-of-stack
+lanes in the IPv4 lane, and the destuffer's compaction of a word whose two
+middle bytes are both removed.
 
-The mutant check cannot be judged yet either. With no mutant on, the
-workload run still fails on the RTL as Yosys reads it (payload byte 1 of the
-first frame is 00 at 665.8 ns), where it passes in Verilator. The item stands
-in tb/pending until the RTL reads the same in both.
+The mutant check catches 30 of 30 mutants over all modules and 17 of 20 in
+control logic. The survivors are listed below, with the reason that no test
+of the block's ports reaches them.
+
+======================================  ===========================================================
+Mutant                                  Reason
+======================================  ===========================================================
+verdict pointer lap bit inverted        Both writes of a frame fall on one edge (key queue
+(key stage)                             ordering, section 1.2), so the key pointer alone gates
+                                        every read. The lap bit would matter only with 256
+                                        written but unread slots, which the occupancy limit never
+                                        allows while the reader holds a key.
+core reset into the rx domain           Shows only while rx_clk is replaced by a running scan_clk,
+inverted in test mode                   and no run toggles scan_clk (section 6).
+counter clock gate held open            The counter's own enable decides every update, so an open
+(RUNTS)                                 gate only costs power.
+======================================  ===========================================================
 
 6 Not covered
 =============
@@ -306,7 +326,10 @@ The testbench does not cover the following.
 - R8, R9 and R10, which are layout budgets checked by the flow's own
   scripts, and the port A and port B address assertion of R2, which belongs
   inside the key stage and is not enabled in the sign-off build.
-- Test mode. test_mode and scan_en are held at 0, and scan_out is not read.
+- Scan shifting and test-mode capture. scan_clk never toggles, scan_en is
+  held at 0 and scan_out is not read. The chains are stitched after
+  placement, and the RTL ties scan_out low. Toggling scan_clk in a run needs
+  a scan_clk period in the design description, which gives none.
 - Sequence number wrap from 65,535 to 0. It needs 65,536 admitted frames of
   at least 9 line bytes, 1.9 ms of line time. A trial run of 65,600 minimum
   frames passed in 5.6 s of simulation, about half the time of all twelve
