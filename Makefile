@@ -32,6 +32,9 @@ RTL_FILES := $(shell python3 -c 'import glob, json, sys; \
 include tools/tools.mk
 include scripts/checks.mk
 
+# --record writes the run's figures to runs/signoff.csv
+SIGNOFF_FLAGS ?=
+
 .PHONY: all synth floorplan place cts route eco finish views pictures picture equiv early check-floorplan ci ci-functional \
         ci-flow signoff bench model clean-flow FORCE
 
@@ -184,7 +187,7 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff_bench
 
 # What every landing runs: the specification's lock, the design and its
-# testbench with mutants, then the flow through global placement with its
+# testbench with coverage and mutants, then the flow through global placement with its
 # checks, the equivalence proof and the early sign-off of the placed design,
 # and the scan flush and four-state reset simulations of that netlist.
 CI_STEPS := ci-functional place check-floorplan equiv early \
@@ -200,7 +203,7 @@ ci:
 	echo "CI: $$passed passed, 0 failed"
 
 ci-functional:
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,mutants --out $(BUILD)/signoff_ci
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci
 
 model:
 	$(MAKE) -C model
@@ -209,7 +212,7 @@ signoff:
 	$(MAKE) finish views picture check-floorplan
 	$(MAKE) checks
 	cp $(CHECKS_DIR)/lane_skew.rpt $(VIEWS_DIR)/
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff_full
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff_full
 
 clean-flow:
 	rm -rf $(SYNTH_DIR) $(PNR_DIR) $(EQ_DIR)
