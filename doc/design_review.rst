@@ -16,9 +16,8 @@ worked reset, runt and header cases through the plan, and each of them was a
 real fault of the plan. Every finding was rated serious and the plan was
 changed for each. The table gives the failing case, the fix and the run that
 covers it. The testbench runs, the Murphi models (make model), the project's
-own checks and the floorplan check exist. A cover marked planned does not
-exist yet, and the sign-off checks come with the full run (make signoff, see
-runs/).
+own checks and the floorplan check exist, and the sign-off checks come from
+the whole run (make signoff, see runs/).
 
 .. list-table::
    :header-rows: 1
@@ -51,8 +50,9 @@ runs/).
      - Murphi reader model with a same-address cycle and random SRAM start
        (make model), test=pause with single frames at an empty queue,
        sign-off gate-level simulation from random starts (make signoff, see
-       runs/), an assertion that ports A and B never address one slot in a
-       cycle (planned)
+       runs/). Ports A and B never addressing one slot on an edge was asserted
+       in the key stage's unit test during design; no assertion stands in
+       the RTL.
    * - R3
      - A minimum IPv4 frame (28 bytes) closes the header window at the frame
        end. Aligner, IPv4 checker and commit register then give 17.5 to 18.5
@@ -115,7 +115,8 @@ runs/).
      - The core is sized from the expected routed area, 1.32 times the
        synthesized area, and the factors are checked on the first routed run.
      - own utilization script on the routed design (make
-       check-utilization), die area goal at RTL freeze (planned)
+       check-utilization), die area goal of the locked limits from RTL
+       freeze
    * - R10
      - 109 north ports at two-track spacing fill 87% of Metal2 and Metal4 in
        a 60 um channel, before their nets and the clock trunks.
@@ -168,8 +169,7 @@ The design work changed the architecture: the compacted stream, the packet
 output, the header aligner, the key stage reader, the clock gates, the reset
 crossings and the floorplan. The changed plan was reviewed in the same way,
 by working cases through it, with nothing run. The table gives its ten
-findings with their outcome and cover. A cover marked planned does not exist
-yet.
+findings with their outcome and cover.
 
 .. list-table::
    :header-rows: 1
@@ -235,10 +235,9 @@ yet.
      - The destuffer drops frames of one to four bytes before its output
        and counts them.
      - test=errors with a flag in every second byte at the full word rate
-       (planned)
    * - F7
      - With the largest accepted window (64 bytes) the placed count is
-       25,155 cells, 19% below the estimate of about 31,000.
+       21,047 cells (run 005), 32% below the estimate of about 31,000.
      - moderate
      - No logic is added to reach a size. The difference, and the locked
        limit of 62,000 cells, are open items (specification section 12).
@@ -250,7 +249,8 @@ yet.
        cycles.
      - minor
      - The budget is stated in edges (specification section 4).
-     - test=gaps with the last FCS byte in each rx_clk phase (planned)
+     - test=gaps with the last FCS byte in each rx_clk phase, rx_clk 0.28%
+       slow
    * - F9
      - An IPv4 header under three or more labels is keyed but never checked,
        so a frame with a bad header checksum under a deep stack is committed.

@@ -606,7 +606,8 @@ the test enable of every clock gate.
 The header window (HDR_WINDOW_BYTES) sets most of the area. The plan set it
 at 48 bytes and accepted 40 to 64, the value to be chosen after trial
 synthesis as the one whose placed cell count comes nearest 31,000. The next
-table gives the placed cell counts of the trial synthesis.
+table gives the placed cell counts of the trial synthesis (run 001), made
+before the clock-gate wrappers entered the RTL.
 
 ==================  ===================
 Window (bytes)      Placed cells
@@ -618,8 +619,9 @@ Window (bytes)      Placed cells
 ==================  ===================
 
 Every count is below the estimate of about 31,000, and 64 bytes comes
-nearest, so it is the RTL's default. The placed count at 64 bytes is 19%
-below the estimate. No logic is added to reach a size. The locked sign-off
+nearest, so it is the RTL's default. The clock-gate wrappers later removed
+the enable multiplexers of every gated bank, and the design as signed off has
+21,047 placed cells at 64 bytes (run 005), 32% below the estimate. No logic is added to reach a size. The locked sign-off
 limits set a cell count of 62,000, twice the specification's estimate. The
 limits stay as locked, and the difference is an open item (section 12).
 
@@ -697,5 +699,3 @@ The items below are known and not yet resolved.
 
 - The locked sign-off limits set a cell count of 62,000, twice the
   specification's estimate of about 31,000. The limits are kept as locked.
-- The figures of the flow with the 64-byte window, and of the sign-off run,
-  are not yet recorded in runs/.
