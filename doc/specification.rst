@@ -46,6 +46,10 @@ three beats, so it can send 45.36 million keys a second. The shortest frame
 that is admitted takes 9 line bytes with its flag, so at most 34.56 million
 frames a second arrive.
 
+The RTL is frozen from commit a3bd42f, the last commit that changed rtl/.
+From then on an RTL change needs a reason from a report, a review or a
+failing test, named in its commit message.
+
 2 Clocks and modes
 ==================
 
