@@ -28,7 +28,7 @@ Clock      Period     Source
 core_clk   7.348 ns   ``+period_ns``, 7.348 ns when absent
 rx_clk     12.860 ns  ``+rx_period_ns``, 12.860 ns when absent, 12.896 ns in the gaps run
 hclk       20.000 ns  fixed
-scan_clk   none       0, set to 1 once at the start of the resets runs
+scan_clk   40.000 ns  fixed, running only in test mode in the resets runs, else still
 =========  =========  ==============================================================
 
 At the nominal periods rx_clk is exactly 1.75 core_clk periods, so the
@@ -86,6 +86,18 @@ again with every clock high, the traffic must go on as if nothing had
 happened. A domain that did not follow scan_clk would see a rising edge when
 test_mode falls. The line driver, the AHB-Lite master and the east monitors
 follow scan_clk while test_mode is 1, so they stop too.
+
+After the holds, test_mode rises in the same way and scan_clk then runs at
+40 ns with scan_en at 0, so every domain works on scan_clk. The run then
+sends 24 frames, which are checked as in functional mode. Because the line
+and the core now share one clock, the line driver sends words in four of
+every seven scan_clk cycles, the framer's rate, to avoid FIFO overflow. On
+the quiet line that follows, all eleven counters and STATUS are read over
+the bus, which is also clocked by scan_clk. scan_clk then stops high,
+test_mode falls with every clock high, and 30 more frames must pass in
+functional mode. A reset synchronizer that did not pass its reset input
+correctly in test mode would hold a domain in reset, and the frames would be
+lost.
 
 3 Reference model and checks
 ============================
@@ -198,8 +210,9 @@ Run                         Drives                                              
                             minimum frames (queue full), single releases at
                             random phases against admissions, drain at full key
                             rate, a second pause
-+test=resets +seed=6        test-mode holds in mid-traffic, rx_rst_n inside a       R6, R7, S1, S3,   cmt_latency, key_interval
-                            frame just before a core_clk edge,                      10 (holds)
++test=resets +seed=6        test-mode holds in mid-traffic, traffic and bus reads   R6, R7, S1, S3,   cmt_latency, key_interval
+                            on a 40 ns scan_clk in test mode and after it,          10 (holds and
+                            rx_rst_n inside a frame just before a core_clk edge,    scan_clk)
                             rx_rst_n between frames on an unscrambled line,
                             core_rst_n with old keys and verdicts in the SRAMs,
                             core_rst_n with keys waiting and a counter read in
@@ -269,8 +282,8 @@ simulator's random initial values, which the testbench does not choose.
 5 Results
 =========
 
-All twelve runs pass on the current RTL, in 9.8 s of simulation together
-(the workload run 3.0 s), and the build takes about 2.5 minutes. The runs on
+All twelve runs pass on the current RTL, in 9.7 s of simulation together
+(the workload run 2.3 s), and the build takes about 2.5 minutes. The runs on
 the synthesized and the final netlist were not repeated for the new cases.
 
 The figures are given below. The commit latency is the largest over every
@@ -297,9 +310,11 @@ header aligner and in the IPv4 checker, three of the four bottom-of-stack
 lanes in the IPv4 lane, and the destuffer's compaction of a word whose two
 middle bytes are both removed.
 
-The mutant check catches 30 of 30 mutants over all modules and 17 of 20 in
-control logic. The survivors are listed below, with the reason that no test
-of the block's ports reaches them.
+The mutant check catches 30 of 30 mutants over all modules and 18 of 20 in
+control logic. The core reset into the rx domain, inverted in test mode, is
+caught in the resets run (seed 6), where all 24 frames sent on scan_clk are
+lost. The two survivors are listed below, with the reason that no test of
+the block's ports reaches them.
 
 ======================================  ===========================================================
 Mutant                                  Reason
@@ -309,8 +324,6 @@ verdict pointer lap bit inverted        Both writes of a frame fall on one edge 
                                         every read. The lap bit would matter only with 256
                                         written but unread slots, which the occupancy limit never
                                         allows while the reader holds a key.
-core reset into the rx domain           Shows only while rx_clk is replaced by a running scan_clk,
-inverted in test mode                   and no run toggles scan_clk (section 6).
 counter clock gate held open            The counter's own enable decides every update, so an open
 (RUNTS)                                 gate only costs power.
 ======================================  ===========================================================
@@ -326,10 +339,10 @@ The testbench does not cover the following.
 - R8, R9 and R10, which are layout budgets checked by the flow's own
   scripts, and the port A and port B address assertion of R2, which belongs
   inside the key stage and is not enabled in the sign-off build.
-- Scan shifting and test-mode capture. scan_clk never toggles, scan_en is
-  held at 0 and scan_out is not read. The chains are stitched after
-  placement, and the RTL ties scan_out low. Toggling scan_clk in a run needs
-  a scan_clk period in the design description, which gives none.
+- Scan shifting. scan_en is held at 0 and scan_out is not read, because the
+  chains are stitched after placement and the RTL ties scan_out low. The
+  resets runs clock the functional logic with scan_clk in test mode, but
+  apply no core or line reset while test_mode is 1.
 - Sequence number wrap from 65,535 to 0. It needs 65,536 admitted frames of
   at least 9 line bytes, 1.9 ms of line time. A trial run of 65,600 minimum
   frames passed in 5.6 s of simulation, about half the time of all twelve
