@@ -9,7 +9,9 @@ Lecco-PRX run records
 1 Run table
 ===========
 
-Each run that decided something has a record beside this file. The table
+Each run that decided something has a record beside this file, and
+signoff.csv holds the figures that the last recorded sign-off run (006)
+wrote. The table
 gives the stage each reached and its main figures. Timing is at the slow
 corner (1.08 V, 125 C) with 5% OCV, hold at the fast corner. Areas are
 standard-cell area without fill. Cell counts are placed cells unless marked.
@@ -23,6 +25,7 @@ Run  Record                          Stage reached   core WNS    core TNS    hol
 003  003-aligner-region.rst          placement       -3.775      -332        not run     not run         n/a    not rec.    n/a     n/a
 004  004-first-signoff.rst           sign-off        +0.500      0           +0.048      54 (3)          0      417,588     53.2    21,047
 005  005-layout-rebuild.rst          sign-off (4)    +0.500      0           +0.048      54 (3)          0      417,588     53.2    21,047
+006  006-signoff-pass.rst            SIGNOFF PASS    +0.500      0           +0.048      54 (3)          0      417,588     53.2    21,047
 ===  ==============================  ==============  ==========  ==========  ==========  ==============  =====  ==========  ======  =======
 
 (1) before the clock tree, ideal clocks. (2) timed without wire parasitics,

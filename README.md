@@ -11,7 +11,7 @@ the configuration and error counters sit behind AHB-Lite. The block is one
 flat level, `lecco_prx`, with 21,047 placed cells and seven SRAM macros on a
 2,053 x 1,028 um die.
 
-![Routed layout of lecco_prx](runs/006-layout.png)
+![Routed layout of lecco_prx](runs/005-layout.png)
 
 ## Targets and results
 
