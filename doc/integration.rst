@@ -167,7 +167,7 @@ constraints without the driving cells, so that no port driver is counted
 into its arcs.
 
 The functional and shift SDC files take the port budgets from the mean clock
-arrival at the port registers through a helper procedure of the sign-off
+arrival at the port registers through a procedure of the sign-off
 environment (at_mean_arrival), which they source. At the chip level that
 file must be present, or the budgets must be written with the clock
 latencies that the block's timing views give.

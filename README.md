@@ -72,7 +72,7 @@ Open:
   keeps about 0.9 ns of margin.
 - IR drop was computed with ideal supplies on the TopMetal1 straps, without a
   model of the chip's TopMetal2 grid. DRC ran without the density rules.
-- The hand-off SDC sources the sign-off command's helper for the port
+- The hand-off SDC sources the sign-off command's Tcl procedures for the port
   budgets, so chip integration needs that file or the budgets written out
   (doc/integration.rst).
 
