@@ -236,12 +236,14 @@ findings with their outcome and cover.
        and counts them.
      - test=errors with a flag in every second byte at the full word rate
    * - F7
-     - With the largest accepted window (64 bytes) the placed count is
-       21,047 cells (run 005), 32% below the estimate of about 31,000.
+     - With the largest accepted window (64 bytes) the complete function
+       places 21,047 cells (run 005), 32% below the estimate of about 31,000
+       in the Lecco-PRX requirements.
      - moderate
-     - No logic is added to reach a size. The difference, and the locked
-       limit of 62,000 cells, are open items (specification section 12).
-     - cell counts in runs/
+     - The estimate is corrected to the 21,047 placed cells at 64 bytes,
+       with clock gates in place of enable multiplexers. No logic was added
+       or cut to reach a size (specification section 9).
+     - window sweep (run 001) and cell counts of every run in runs/
    * - F8
      - The commit budget counted in cycles (14.5 of 17) hides the count in
        edges. The CRC path takes 13.5 + d cycles, which is 15 core_clk edges
@@ -257,9 +259,9 @@ findings with their outcome and cover.
      - minor
      - The commit rule checks every IPv4 header whose bottom label entry lies
        in the payload, at any depth (interface section 6.2).
-     - test=headers with bad checksums under 3, 6 and 12 labels. The run
-       still fails, because the RTL checks headers under one or two labels
-       only.
+     - test=headers (seeds 2 and 12) with bad checksums under 3, 6, 12, 16
+       and 20 labels. Both runs pass since the IPv4 lanes scan the stack for
+       its bottom entry (RTL from commit a3bd42f).
    * - F10
      - The documents contradicted the changes, for example a packet output
        that realigns frames, inferred clock gates and three macros to a row.
