@@ -47,12 +47,13 @@ the whole run (make signoff, see runs/).
      - Key and verdict writers keep 9-bit write pointers in flops, reset by
        core_rst_n. A slot is read only after both pointers have passed it,
        one cycle after the later write.
-     - Murphi reader model with a same-address cycle and random SRAM start
-       (make model), test=pause with single frames at an empty queue,
-       sign-off gate-level simulation from random starts (make signoff, see
-       runs/). Ports A and B never addressing one slot on an edge was asserted
-       in the key stage's unit test during design; no assertion stands in
-       the RTL.
+     - Assertions in the key stage, checked in every testbench run: ports
+       A and B never address one slot of a macro on one edge, and no slot is
+       read before both write pointers have passed it. Every run meets the
+       same-slot cycle at an empty queue (test=pause 511 times). The planted
+       fault key_read_early (signoff/lecco_prx.toml) reads one cycle early
+       and fails test=pause on the assertion. Murphi reader models (make
+       model) and sign-off gate-level simulation from random starts.
    * - R3
      - A minimum IPv4 frame (28 bytes) closes the header window at the frame
        end. Aligner, IPv4 checker and commit register then give 17.5 to 18.5

@@ -350,4 +350,55 @@ module lecco_key_stage (
     end
   end
 
+  // ==========================================================================
+  // Assertions
+  // ==========================================================================
+
+`ifndef SYNTHESIS
+
+  // The macros have no conflict handling, so port B must never read the slot
+  // that port A writes on the same edge.
+  property slot_apart(write_en, write_addr, read_en, read_addr);
+    @(posedge core_clk) disable iff (core_rst_n_sync !== 1'b1)
+      !(write_en && read_en && write_addr == read_addr);
+  endproperty
+
+  // Sampled pointers count only the writes of earlier edges, so a slot that
+  // lies behind both was written at least one cycle before its read.
+  property read_behind(logic [8:0] write_pointer);
+    @(posedge core_clk) disable iff (core_rst_n_sync !== 1'b1)
+      issue |-> 9'(write_pointer - read_pointer) inside {[9'd1 : 9'd256]};
+  endproperty
+
+  property counts_writes(logic write_en, logic [8:0] write_pointer);
+    @(posedge core_clk) disable iff (core_rst_n_sync !== 1'b1)
+      1'b1 |=> write_pointer == 9'($past(write_pointer) + 9'($past(write_en)));
+  endproperty
+
+  // same slot on ports A and B
+  key_ram0_apart:    assert property (slot_apart(u_key_ram0.write_en, u_key_ram0.write_addr,
+                                                 u_key_ram0.read_en, u_key_ram0.read_addr));
+  key_ram1_apart:    assert property (slot_apart(u_key_ram1.write_en, u_key_ram1.write_addr,
+                                                 u_key_ram1.read_en, u_key_ram1.read_addr));
+  key_ram2_apart:    assert property (slot_apart(u_key_ram2.write_en, u_key_ram2.write_addr,
+                                                 u_key_ram2.read_en, u_key_ram2.read_addr));
+  key_ram3_apart:    assert property (slot_apart(u_key_ram3.write_en, u_key_ram3.write_addr,
+                                                 u_key_ram3.read_en, u_key_ram3.read_addr));
+  key_ram4_apart:    assert property (slot_apart(u_key_ram4.write_en, u_key_ram4.write_addr,
+                                                 u_key_ram4.read_en, u_key_ram4.read_addr));
+  key_ram5_apart:    assert property (slot_apart(u_key_ram5.write_en, u_key_ram5.write_addr,
+                                                 u_key_ram5.read_en, u_key_ram5.read_addr));
+  verdict_ram_apart: assert property (slot_apart(u_verdict_ram.write_en, u_verdict_ram.write_addr,
+                                                 u_verdict_ram.read_en, u_verdict_ram.read_addr));
+
+  // reads behind both writers
+  key_read_behind:     assert property (read_behind(key_pointer));
+  verdict_read_behind: assert property (read_behind(verdict_pointer));
+
+  // write pointers follow port A
+  key_pointer_count:     assert property (counts_writes(key_wr_valid, key_pointer));
+  verdict_pointer_count: assert property (counts_writes(vrd_valid, verdict_pointer));
+
+`endif
+
 endmodule

@@ -136,3 +136,11 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and the chains stitched after placement; the RTL ties scan_out low"
+
+# ------------------------------------------------------------------------------
+# Planted faults
+# ------------------------------------------------------------------------------
+
+[[fault]]
+patch = "tests/cases/faults/key_read_early.patch"
+fails = "bench:run/test=pause,seed=5"
