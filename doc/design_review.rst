@@ -216,10 +216,9 @@ findings with their outcome and cover.
        snapshot only after the request has stayed up three more cycles. The
        second was a real fault and is fixed. The read completes two hclk
        cycles after the capture, and a core reset seen by then gives ERROR.
-     - test=resets, with hresetn during a configuration transfer and a core
-       reset during a counter read, and a directed simulation of 300 random
-       core resets during counter reads, built and run outside the
-       repository
+     - test=resets (seeds 6 and 16), with hresetn during a configuration
+       transfer and 300 core resets at random points of counter reads, each
+       read ending OKAY with the exact count or ERROR
    * - F5
      - The band macros do not fit side by side east of centre and close the
        band to the data flowing east.

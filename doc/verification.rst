@@ -219,7 +219,10 @@ Run                         Drives                                              
                             its wait states, hresetn during a configuration
                             transfer, writes in the first cycle after each
                             reset, one and two MRU writes around each reset with
-                            readback and frames at the programmed MRU
+                            readback and frames at the programmed MRU, 150
+                            core_rst_n assertions during counter reads, spread
+                            over the address phase, the fetch before and after
+                            the capture and the completing edge
 +test=registers +seed=7     reset values, counter reads 0 to 5 hclk cycles after    7.1 to 7.4, 9.2   cmt_latency, key_interval
                             a core reset, masks, every ERROR case, pipelined
                             transfers, IDLE and BUSY, unselected and withdrawn
@@ -282,8 +285,14 @@ simulator's random initial values, which the testbench does not choose.
 5 Results
 =========
 
-All twelve runs pass on the current RTL, in 9.7 s of simulation together
-(the workload run 2.3 s), and the build takes about 2.5 minutes. The runs on
+All twelve runs pass on the current RTL, in 10.1 s of simulation together
+(the workload run 2.3 s, each resets run about 1.5 s), and the build takes
+about 2.5 minutes. Each resets run reports its core resets during counter
+reads, for example seed 6: ``150 core resets in counter reads (38 in the
+address phase, 38 before capture, 37 from capture to completion, 37 at
+completion), 69 OKAY, 81 ERROR``. A read that ends OKAY must carry the exact
+count, so a copy of the RTL with the read completing one cycle after the
+capture fails both resets runs, which the old runs passed. The runs on
 the synthesized and the final netlist were not repeated for the new cases.
 
 The figures are given below. The commit latency is the largest over every
