@@ -346,10 +346,15 @@ and 5 for the slow path.
 -------------
 
 A slot is taken by each frame admitted while fewer than 256 slots are taken.
-Slots are freed in frame order: a committed frame's slot once its key has been
-sent (its last beat accepted), a cancelled frame's slot when the key stage
-reaches it after every earlier key has been sent. So cancelled frames behind a
-key that waits on key_ready keep their slots until that key has gone. A frame
+A committed frame's slot is freed once its key has been sent (its last beat
+accepted). A cancelled frame's slot is freed when the key stage reaches it,
+which is after every earlier key's first beat has been accepted: the second
+and third beats then wait in the key bus registers, and the key stage goes on
+to the frames behind. So cancelled frames behind a key whose first beat waits
+on key_ready keep their slots until that beat transfers, while cancelled
+frames behind a key whose second or third beat waits are freed in the
+meantime, ahead of that key's own slot. Committed frames' slots are freed in
+frame order. A frame
 admitted while all 256 slots are taken gets no slot, is cancelled and counts
 once in QUEUE_FULL. Which frames find the queue full depends on the lookup
 engine's pauses and on a few cycles of internal latency, so near the boundary

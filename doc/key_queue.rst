@@ -9,7 +9,8 @@ port B is read by the reader, all on core_clk. Keys leave on the key bus in
 frame order, and a failed frame's slot is skipped without a key.
 
 The ordering rules below were checked in two Murphi models before the key
-stage RTL was written. The models are in ``model/`` and run with ``make model``.
+stage RTL was written, and a third model checks the reader as built. The
+models are in ``model/`` and run with ``make model``.
 
 1.1 Admission
 =============
@@ -178,49 +179,58 @@ this structure is given below.
                                                        register
    ==================================================  =================================================
 
-The last row departs from the rule that follows C1 (section 1.6). In the
-RTL a failed slot does not pass a key that waits on key_ready, so C2 cannot
-occur there, but a long stall with failed frames behind the key holds slots
-that the modelled reader would have released. Slots are therefore freed in
-frame order, as the port and register interface states (section 6.4).
+The last row departs from the rule that follows C1 (section 1.7). In the
+RTL a failed slot waits while any beat of the key ahead of it is still in
+the held-key register, so a stall early in a key holds slots that the
+modelled reader would have released. Once the last beat has gone to the key
+bus or skid registers, the failed slot is skipped and freed while that key
+still waits on key_ready, and C2 can occur (section 1.5). Slots are
+therefore not always freed in frame order, although section 6.4 of the
+port and register interface states so.
 
 The pipeline model describes a reader whose read-data flops are loaded on
-the cycle after the read. The RTL's use of the held macro output as the
-first buffer is not covered by that model.
+the cycle after the read. The RTL reader, with the held macro output as its
+first buffer, is checked in a model of its own (section 1.5).
 
 1.4 Models
 ==========
 
-Both models are written for Rumur 2025.02.02 (Debian package ``rumur``).
+The models are written for Rumur 2025.02.02 (Debian package ``rumur``).
 Each verifier is compiled with ``cc -O2 -mcx16`` and runs on 2 threads with
 a 300 s limit, so a run that times out fails. ``make model`` takes about
-105 s in all. An unexpected event in any state is an error. The start
+90 s in all. An unexpected event in any state is an error. The start
 states cover every old SRAM content, and core reset can occur in any state,
 clearing pointers and reader state but not the SRAMs. Idle fields are
 undefined.
 
 The message model contains the line and admission point, the two writers
 with their event channels, the reader and the lookup engine. The pipeline
-model runs one rule per core_clk edge with nondeterministic admission,
-writes, verdicts and key_ready.
+model and the RTL reader model run one rule per core_clk edge with
+nondeterministic admission, writes, verdicts and key_ready.
+
+The table below gives the size and result of each model in the last run of
+``make model``. A run that finds no error reports its states and the rules
+fired.
 
 .. table:: Model sizes and results
 
-   ========================  ============================================  ===========  ========
-   Model                     Size                                          States       Run time
-   ========================  ============================================  ===========  ========
-   key_queue_messages.m      2 slots, 9-bit pointers as 2 bits, 3 events   6,094,032    82 s
+   ========================  ============================================  ===========  ============  ========
+   Model                     Size                                          States       Rules fired   Run time
+   ========================  ============================================  ===========  ============  ========
+   key_queue_messages.m      2 slots, 9-bit pointers as 2 bits, 3 events   6,094,032    26,488,704    61 s
                              in flight a writer, frame identities mod 3
-   key_reader_pipeline.m     3 slots, 9-bit pointers as 3 bits, key        83,836       4 s
+   key_reader_pipeline.m     3 slots, 9-bit pointers as 3 bits, key        83,836       645,812       2 s
                              identity by allocation number
-   ========================  ============================================  ===========  ========
+   key_reader_rtl.m          3 slots, 9-bit pointers as 3 bits, key        138,216      1,089,008     5 s
+                             identity by allocation number, 3 beats
+   ========================  ============================================  ===========  ============  ========
 
 The frame classes of the message model are: runt, runt with its fields
 complete, fields complete before byte 8, short (key at the frame end), long
 (key before the frame end) and aborted after 12 bytes, each passing or
 failing where that applies.
 
-Both models check the following properties:
+All three models check the following properties:
 
 * Keys leave in frame order, and every slotted frame leaves exactly once,
   as a key or as a skip.
@@ -235,7 +245,95 @@ The pipeline model also checks that port A and port B never address one
 slot on the same edge and that the read-data flops are never overwritten
 before use.
 
-1.5 Limits of the models
+1.5 RTL reader model
+====================
+
+The RTL reader model (``key_reader_rtl.m``) follows the registers of
+lecco_key_stage one for one, with one rule per core_clk edge. The pointers,
+output_full, held_full, the held-key register, beat, the key bus and skid
+registers, ev_key_sent and the slot count are modelled, and so are the key
+and verdict arrays with their port B outputs. The reader terms below are
+taken from the RTL.
+
+.. table:: RTL reader terms on each core_clk edge
+
+   ==========  ================================================================
+   Term        Definition
+   ==========  ================================================================
+   send        held_full and held_pass and not skid_valid
+   skip        held_full and not held_pass
+   held_done   skip, or send with beat = 2
+   move        output_full and (not held_full or held_done)
+   issue       (not output_full or move) and key_pointer /= read_pointer and
+               verdict_pointer /= read_pointer
+   out_free    not key_valid or key_ready
+   ==========  ================================================================
+
+On issue, port B reads slot read_pointer, and from the next edge on the
+macro outputs show that slot's key and verdict until the next issue.
+output_full marks a slot waiting there. On move the held-key register loads
+the macro outputs, so on an edge with both move and issue it takes the old
+slot while port B reads the next one. The key bus registers load on
+out_free, from the skid register while skid_valid is set and otherwise from
+the held-key register on send. A beat sent while out_free is clear goes to
+the skid register. The slot count adds adm_slotted and subtracts skip and
+ev_key_sent.
+
+Each edge chooses an admission, a key write, a verdict write with its pass
+bit, and key_ready while key_valid is set. Keys and verdicts are written in
+frame order on any edge after their frame's admission, apart or on one edge.
+The RTL writes both in the commit cycle, which is one of these cases. The
+macro outputs are undefined whenever output_full is clear, so any use of
+them stops the run.
+
+Admissions are at least two edges apart. The destuffer admits a frame on its
+second compacted word, so it never admits on two consecutive edges. The
+model needs this rule, because adm_slotted is registered in the packet
+output and reaches the slot count one edge after slot_free was sampled
+(C6 in section 1.7).
+
+The model runs with 3 slots. That is the smallest queue that can be full
+with a frame of its own at the macro output, in the held-key register and
+on the key bus, and with 2 slots that case is not reached. A key record is
+the allocation number of its frame (0 to 5), and key_data is that number
+with the beat number.
+
+Beyond the properties of section 1.4 the model checks the following:
+
+* Port A and port B never address one key slot or one verdict slot on the
+  same edge. Such an edge is an error state, and the run shows that it
+  cannot be reached.
+* No admission takes a slot whose previous frame has not been read.
+* No read is issued while the macro output holds a slot that has not moved
+  on.
+* Slots enter the held-key register in frame order.
+* Every accepted beat carries the key written for its frame, beats come in
+  the order 0, 1, 2, and key_last is set on beat 2 only.
+* The slot count equals the frames admitted and not yet released.
+* No state is a deadlock.
+
+Each of the covers below must be reached, or the run fails. The table gives
+the number of times each was hit.
+
+.. table:: RTL reader model covers
+
+   ========================================================  ======
+   Cover                                                     Hits
+   ========================================================  ======
+   queue full with its own frame in every reader stage       984
+   failed slot at the macro output behind a stalled key      392
+   skip and sent key released on one edge                    416
+   two keys between the held-key register and the engine     1,016
+   failed slot skipped while the key ahead is not yet taken  2,032
+   slot written again while its key is on the key bus        5,484
+   ========================================================  ======
+
+The last two covers depart from section 6.4 of the port and register
+interface (section 1.3). In the last one, C2 for the RTL, the key's slot is
+written for a later frame while its last beats wait in the key bus and skid
+registers, which hold them.
+
+1.6 Limits of the models
 ========================
 
 The models leave out the following:
@@ -247,22 +345,37 @@ The models leave out the following:
   limit.
 * Sequence numbers are not modelled, because they do not steer the queue.
   The key's identity stands in for its 192 bits.
-* The full-queue case is checked at 2 and 3 slots, not 256.
-* The pipeline model does not measure the key interval. It is derived in
+* The full-queue case is checked at 2 and 3 slots, not 256. A run of the
+  RTL reader model with 4 slots found no error in 6,201,392 states
+  (53,941,024 rules fired) but took 322 s, over the limit.
+* In the reader models a key is known by its allocation number modulo 6, so
+  a key two laps old would read as right. The per-frame written flags still
+  catch every read before a write.
+* Neither reader model measures the key interval. It is derived in
   section 1.3 and measured by the testbench.
 * Commits and cancels on the packet bus, the MRU cut and the header window
-  size are outside both models.
-* The RTL's reader, which holds a read at the macro output and loads the
-  held-key register from it (section 1.3), is not modelled. Neither model
-  covers a slot that waits at the macro output, nor the holding of a failed
-  slot behind a key that waits on key_ready.
+  size are outside all three models.
+* The RTL reader model takes the macro read as ideal. The held-key register
+  samples the old outputs on the edge of a new read, and clock to output,
+  hold and the clock balance (design specification, sections 5.3 to 5.5)
+  are left to timing analysis.
+* What the macros do when both ports address one slot is not modelled,
+  because that edge is an error state.
+* Clock gates are modelled as enables, and scan is left out. Core reset
+  falls between two edges.
+* The admission spacing of section 1.5 is assumed from the destuffer and
+  not checked in the key stage.
+* The liveness property asks only that some choice of inputs drains the
+  queue. A key_ready that stays low forever is not an error.
 
-1.6 Counterexamples and testbench cases
+1.7 Counterexamples and testbench cases
 =======================================
 
 The faults below were found by the models or kept as deliberately broken
 variants. ``make model`` also runs the broken variants and passes only when
-each of them stops with a counterexample (C3 and C4).
+each of them stops with a counterexample (C3, C4 in both reader models, and
+C5). C6 was found with the admission rule taken out of the RTL reader model
+and is not kept as a variant.
 
 .. table:: Counterexamples
 
@@ -285,6 +398,17 @@ each of them stops with a counterexample (C3 and C4).
          edge's writes. A frame is admitted into an empty queue and   pointers.
          both its writes land on one edge, on which the reader also
          requests the same slot.
+   C5    Broken RTL reader that issues a read while the macro output  A read is issued only while the
+         holds a slot that has not moved on. Frame 0 passes and is    macro output is free or its slot
+         sent with key_ready low, so beat 0 waits on the key bus and  moves on.
+         beat 1 in the skid register. Frame 1 fails and is read to
+         the macro output. Once frame 2 is written, slot 2 is read
+         over frame 1, which is lost.
+   C6    RTL reader model with admissions on consecutive edges. Four  Admissions are at least two edges
+         frames are admitted on four edges in a row into an empty     apart (section 1.5).
+         queue of 3 slots. slot_free lags each admission by one
+         edge, so the fourth frame gets slot 0 while frame 0 is
+         still unread.
    ====  ===========================================================  ==================================
 
 The testbench should add the cases below. Each is listed with the
@@ -299,8 +423,9 @@ counterexample or rule it reproduces.
                                   key and send failed frames (bad CRC) behind it. The
                                   stalled key leaves intact, no failed key is sent and the
                                   queue does not count a full queue.
-   key_stall_slot_reuse           As above with at least 300 failed frames, so the stalled     C2
-                                  key's slot is written again before key_ready rises.
+   key_stall_slot_reuse           As above with key_ready low while beat 1 or 2 is offered     C2
+                                  and at least 300 failed frames, so the stalled key's slot
+                                  is written again before key_ready rises.
    runt_fields_then_good          A runt of 6 bytes with a complete PPP header, then a good    C3
                                   frame. The next key carries the good frame's sequence
                                   number and fields.
@@ -309,6 +434,12 @@ counterexample or rule it reproduces.
                                   The partial key is not sent and the next key is correct.
    single_frame_empty_queue       Back-to-back single minimum frames into an empty queue,      C4
                                   with the port A and port B same-slot assertion enabled.
+   key_stall_failed_at_output     A good frame, a failed frame and a good frame, with          C5
+                                  key_ready low for 10 cycles from beat 1 of the first key.
+                                  The failed frame waits at the macro output, and the
+                                  second key follows the first intact.
+   admission_spacing              An assertion in every test that adm_valid is never set on    C6
+                                  two consecutive edges.
    random_sram_after_reset        Random SRAM start, then core_rst_n in mid-traffic. No key    1.3
                                   leaves before the first frame after reset is written.
    queue_full_boundary            A lookup-engine pause beyond 20 us, with key_ready rising    1.1

@@ -354,10 +354,11 @@ cancelled slots between two keys, key_ready high         one more cycle for each
 =======================================================  ==============================================
 
 The ordering rules were checked in two Murphi models before the key stage
-RTL was written (Key queue ordering, key_queue.rst). The pipeline model
-describes a reader whose read-data flops are loaded on the cycle after the
-read. The RTL's use of the held macro output as the first buffer is not
-covered by that model.
+RTL was written, and a third model follows the reader as built, with the
+held macro output as its first buffer, the same-slot cycle and a random SRAM
+start (Key queue ordering, section 1.5). It found that cancelled frames
+behind a key whose second or third beat waits are freed ahead of that key's
+slot, which the port and register interface now states (section 6.4).
 
 6 Crossings and resets
 ======================

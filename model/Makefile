@@ -14,8 +14,9 @@ CC         := cc
 CFLAGS     := -O2 -mcx16
 LDLIBS     := -lpthread
 
-MODELS     := key_queue_messages key_reader_pipeline
-FAULTS     := key_queue_messages_runt_key key_reader_pipeline_early_read
+MODELS     := key_queue_messages key_reader_pipeline key_reader_rtl
+FAULTS     := key_queue_messages_runt_key key_reader_pipeline_early_read \
+              key_reader_rtl_early_read key_reader_rtl_held_output
 
 .PHONY: all faults rumur clean
 .SECONDARY:
@@ -43,6 +44,16 @@ $(BUILD_DIR)/key_reader_pipeline_early_read.m: $(MODEL_DIR)/key_reader_pipeline.
 	@mkdir -p $(BUILD_DIR)
 	sed 's/^\( *EARLY_READ *:\) false;/\1 true;/' $< > $@
 	grep -q 'EARLY_READ *: true;' $@
+
+$(BUILD_DIR)/key_reader_rtl_early_read.m: $(MODEL_DIR)/key_reader_rtl.m
+	@mkdir -p $(BUILD_DIR)
+	sed 's/^\( *EARLY_READ *:\) false;/\1 true;/' $< > $@
+	grep -q 'EARLY_READ *: true;' $@
+
+$(BUILD_DIR)/key_reader_rtl_held_output.m: $(MODEL_DIR)/key_reader_rtl.m
+	@mkdir -p $(BUILD_DIR)
+	sed 's/^\( *IGNORE_HELD_OUTPUT *:\) false;/\1 true;/' $< > $@
+	grep -q 'IGNORE_HELD_OUTPUT *: true;' $@
 
 # Verifier build
 $(BUILD_DIR)/%.c: $(BUILD_DIR)/%.m | rumur
