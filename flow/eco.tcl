@@ -19,12 +19,13 @@ report_stage route
 
 # Repairs on the routed design change only the nets that they touch, whose
 # wires are routed again incrementally.
+file delete -force $build_dir/eco.congestion.rpt
 global_route -start_incremental
 repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
 repair_timing -setup -setup_margin 0.0
 repair_timing -hold -hold_margin $eco_hold_margin
 detailed_placement
-global_route -end_incremental
+global_route -end_incremental -congestion_report_file $build_dir/eco.congestion.rpt
 detailed_route -output_drc $build_dir/eco_drc.rpt -verbose 1
 
 save_stage eco

@@ -27,7 +27,7 @@ foreach inst [[block] getInsts] {
 
 # Core from the expected routed area, then a 2:1 die around it. The margin is
 # rounded to whole sites and rows so that the cells sit on the track grid.
-set routed_area [expr {$cell_area * $scan_growth * $repair_growth}]
+set routed_area [expr {$cell_area * $routed_growth}]
 set core_need   [expr {($routed_area + $macro_area) / $target_util}]
 foreach library [[ord::get_db] getLibs] {
     set site [$library findSite $site_name]
@@ -154,17 +154,39 @@ set verdict_width [microns [[[lindex $verdict_rams 0] getMaster] getWidth]]
 set verdict_x [expr {$core_lx + $verdict_east * $core_width - $verdict_width / 2}]
 foreach inst $south_leftover {
     set verdict_x [expr {$core_ux - $band_east_clearance - $verdict_width - $site_width}]
-    set x [expr {min([microns [[[lindex $south end] getBBox] xMin]], $verdict_x - $gap - $key_width)}]
+    set x [expr {min([microns [[[lindex $south end] getBBox] xMin]], $verdict_x - $band_slot - $key_width)}]
     if {$x + $key_width / 2 <= $core_lx + $core_width / 2} {
         error "floorplan: the band key SRAM and the verdict SRAM do not fit east of centre"
     }
     place_sram $inst $x $south_strip_y R0
-    set verdict_x [expr {[microns [[$inst getBBox] xMax]] + $gap}]
+    set verdict_x [expr {[microns [[$inst getBBox] xMax]] + $band_slot}]
+}
+
+# Nets from a band SRAM's pin channel turn into the band round the SRAM's
+# west end. Cells there are thinned out to leave them vertical tracks.
+proc thin_west_end {inst ly uy} {
+    set ux [expr {[microns [[$inst getBBox] xMin]] - $::macro_halo}]
+    create_blockage -region [list [expr {$ux - $::corner_keepout}] $ly $ux $uy] -max_density $::corner_density
 }
 foreach inst $north_leftover {
-    place_sram $inst [microns [[[lindex $north end] getBBox] xMin]] $north_strip_y MX
+    place_sram $inst [expr {[microns [[[lindex $north end] getBBox] xMin]] + $north_band_offset}] $north_strip_y MX
+    set box [$inst getBBox]
+    thin_west_end $inst [expr {[microns [$box yMin]] - $corner_keepout}] [microns [$box yMax]]
+}
+foreach inst $south_leftover {
+    set box [$inst getBBox]
+    thin_west_end $inst [microns [$box yMin]] [expr {[microns [$box yMax]] + $corner_keepout}]
 }
 place_sram [lindex $verdict_rams 0] $verdict_x $south_strip_y MX
+
+# The slot between the southern band SRAMs carries the east end of their pin
+# channel into the band, so it is kept for wires alone.
+foreach inst $south_leftover {
+    set slot_lx [microns [[$inst getBBox] xMax]]
+    set slot_ux [microns [[[lindex $verdict_rams 0] getBBox] xMin]]
+    set slot_uy [expr {max([microns [[$inst getBBox] yMax]], [microns [[[lindex $verdict_rams 0] getBBox] yMax]])}]
+    odb::dbBlockage_create [block] [dbu $slot_lx] [dbu $south_strip_y] [dbu $slot_ux] [dbu $slot_uy]
+}
 
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 

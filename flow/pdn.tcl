@@ -22,11 +22,14 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # The TopMetal1 straps are the block's supply pins, where the chip's
 # TopMetal2 straps land. The rails run the same way as Metal5, so they join
 # the TopMetal1 straps by stacked vias, and Metal5 is kept for the SRAMs.
+# A stack as wide as the strap closes about nine vertical tracks on Metal2 and
+# Metal4 under every strap, so the stacks are kept to a few columns of cuts,
+# which still carry many times the current of one row.
 define_pdn_grid -name core_grid -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core_grid -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe -grid core_grid -layer TopMetal1 -width $tm1_width -pitch $tm1_pitch -offset $tm1_offset \
     -extend_to_boundary
-add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1} -max_columns $rail_via_columns
 
 # ------------------------------------------------------------------------------
 # SRAM grids

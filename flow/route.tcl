@@ -18,7 +18,10 @@ dict for {layer adjustment} $layer_adjust {
 }
 set_routing_layers -signal $min_layer-$max_layer -clock $min_layer-$max_layer
 
-global_route -congestion_report_file $build_dir/congestion.rpt -allow_congestion
+# The router writes a congestion report only where an edge overflows, so an
+# old report must not survive a clean route.
+file delete -force $build_dir/global_route.congestion.rpt $build_dir/congestion.rpt
+global_route -congestion_report_file $build_dir/global_route.congestion.rpt -allow_congestion
 estimate_parasitics -global_routing
 repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
 repair_timing -setup -setup_margin $setup_margin

@@ -23,10 +23,11 @@ set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dlhq* sg1
 # Floorplan
 # ------------------------------------------------------------------------------
 
-# Routed standard-cell area over synthesized area: scan (+12%), then clock
-# tree, hold buffers and repair (+17.5%).
-set scan_growth     1.12
-set repair_growth   1.175
+# Routed standard-cell area over synthesized and over placed area, as
+# measured on the frozen design (run 006: 417,588 um2 routed, 386,817 um2
+# placed, 298,033 um2 synthesized).
+set routed_growth   1.401
+set placed_growth   1.080
 set target_util     0.52
 set die_aspect      2.0
 set core_margin     20.0
@@ -38,6 +39,10 @@ set verdict_east    0.70
 set pin_channel     80.0
 set band_corridor   200.0
 set band_east_clearance 150.0
+set band_slot       60.0
+set north_band_offset 40.0
+set corner_keepout  40.0
+set corner_density  50
 set capture_reach   50.0
 set rx_root_mux     u_rx_clock_mux.u_mux
 
@@ -57,6 +62,7 @@ set rail_width      0.44
 set tm1_width       4.0
 set tm1_pitch       75.6
 set tm1_offset      13.6
+set rail_via_columns 2
 set sram_m5_width   2.2
 set sram_m5_pitch   20.0
 set sram_grid_halo  1.0
@@ -77,7 +83,9 @@ set scan_band  40.0
 # Placement
 # ------------------------------------------------------------------------------
 
-set place_density   0.60
+# At 0.6 the middle of the band packed to the target while the west third of
+# the core stayed nearly empty, and the pin channels' exits overflowed.
+set place_density   0.50
 
 # ------------------------------------------------------------------------------
 # Clock tree and repair

@@ -59,12 +59,12 @@ foreach inst [[block] getInsts] {
 }
 set core_area [expr {($core_xMax - $core_xMin) * ($core_yMax - $core_yMin)}]
 set placed_util [expr {($cell_area + $macro_area) / $core_area}]
-set routed_util [expr {($cell_area * $repair_growth + $macro_area) / $core_area}]
+set routed_util [expr {($cell_area * $placed_growth + $macro_area) / $core_area}]
 verdict [expr {$placed_util <= $target_util}] utilization_now \
     [format "%.1f%% of the core, at most %.0f%%" [expr {100 * $placed_util}] [expr {100 * $target_util}]]
-verdict [expr {abs($routed_util - $target_util) <= 0.04}] utilization_routed \
-    [format "%.1f%% expected after tree and repair (x%.3f), target %.0f%% +-4" \
-        [expr {100 * $routed_util}] $repair_growth [expr {100 * $target_util}]]
+verdict [expr {abs($routed_util - $target_util) <= 0.01}] utilization_routed \
+    [format "%.1f%% expected after tree and repair (x%.3f), target %.0f%% +-1" \
+        [expr {100 * $routed_util}] $placed_growth [expr {100 * $target_util}]]
 
 # ------------------------------------------------------------------------------
 # Macros
@@ -191,6 +191,31 @@ foreach blockage [[block] getBlockages] {
     }
 }
 verdict $soft_channel channel_blockage "soft placement blockage over the north channel"
+
+# The slot between the two southern band macros is kept for wires alone.
+set band_south [lsort -real -index 0 [lmap inst [concat $key_rams $verdict_rams] {
+    set box [$inst getBBox]
+    if {[microns [$box yMin]] < $core_yMin + $key_height + $macro_halo} continue
+    if {[microns [$box yMax]] > ($core_yMin + $core_yMax) / 2} continue
+    list [microns [$box xMin]] [microns [$box xMax]] [microns [$box yMin]]
+}]]
+set slot_width 0.0
+set slot_blocked 0
+if {[llength $band_south] == 2} {
+    lassign [lindex $band_south 0] - slot_lx slot_ly
+    set slot_ux [lindex $band_south 1 0]
+    set slot_width [expr {$slot_ux - $slot_lx}]
+    foreach blockage [[block] getBlockages] {
+        set box [$blockage getBBox]
+        if {![$blockage isSoft] && [$blockage getMaxDensity] == 0
+            && [microns [$box xMin]] <= $slot_lx + 0.5 && [microns [$box xMax]] >= $slot_ux - 0.5
+            && [microns [$box yMin]] <= $slot_ly + 0.5} {
+            set slot_blocked 1
+        }
+    }
+}
+verdict [expr {$slot_width >= $band_slot - 0.5 && $slot_blocked}] band_slot \
+    [format "%.1f um between the southern band macros, at least %.0f, placement blocked: %d" $slot_width $band_slot $slot_blocked]
 
 set halo_dbu [dbu [expr {$macro_halo - 0.01}]]
 set rows_near 0

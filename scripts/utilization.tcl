@@ -4,8 +4,8 @@
 
 source [file join [file dirname [info script]] check_setup.tcl]
 
-set utilization_low  50.0
-set utilization_high 54.0
+set utilization_low  51.5
+set utilization_high 52.5
 set aspect_tolerance 0.01
 set decap_pattern    sg13g2_decap_*
 set failures 0

@@ -33,3 +33,8 @@ $band_ram setOrient MX
 lassign [$band_ram getLocation] x y
 $band_ram setLocation $x [expr {$y + $band_y - [[$band_ram getBBox] yMin]}]
 $verdict_ram setLocation $x [expr {[[$band_ram getBBox] yMax] + 40000}]
+
+# Slot between the southern band SRAMs opened to cells
+foreach blockage [[block] getBlockages] {
+    if {![$blockage isSoft] && [$blockage getMaxDensity] == 0} { odb::dbBlockage_destroy $blockage }
+}

@@ -10,5 +10,5 @@ set width [expr {[$die xMax] - [$die xMin]}]
 [block] setDieArea [odb::Rect [$die xMin] [$die yMin] [expr {[$die xMax] + $width / 10}] [$die yMax]]
 
 set core [[block] getCoreArea]
-set top [expr {[$core yMin] + ([$core yMax] - [$core yMin]) * 4 / 5}]
+set top [expr {[$core yMin] + ([$core yMax] - [$core yMin]) * 49 / 50}]
 [block] setCoreArea [odb::Rect [$core xMin] [$core yMin] [$core xMax] $top]
