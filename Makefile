@@ -121,21 +121,35 @@ $(PNR_DIR)/$(TOP).gds: $(PNR_DIR)/finish.def flow/merge_gds.py
 # $(call draw,STAGE,PICTURE,MICRONS PER PIXEL)
 define draw
 QT_QPA_PLATFORM=offscreen PNR_DIR=$(PNR_DIR) STAGE=$(1) PICTURE=$(2) RESOLUTION=$(3) \
-	openroad -no_splash -exit flow/picture.tcl > $(basename $(2)).picture.log 2>&1 \
+	openroad -threads $(THREADS) -no_splash -exit flow/picture.tcl > $(basename $(2)).picture.log 2>&1 \
 	&& test -s $(2) || { tail -20 $(basename $(2)).picture.log; exit 1; }
 endef
 
 $(PNR_DIR)/%.png: $(PNR_DIR)/%.def flow/picture.tcl flow/settings.tcl
 	$(call draw,$*,$@,1.0)
 
+# About 1,500 pixels across, small enough to go with a run record
+$(PNR_DIR)/global_route.png: $(PNR_DIR)/global_route.def $(wildcard $(PNR_DIR)/congestion.rpt) flow/picture.tcl flow/settings.tcl
+	$(call draw,global_route,$@,1.4)
+	@echo "picture: $$(stat -c %s $@) bytes"
+
 pictures: $(PNR_DIR)/place.png $(PNR_DIR)/global_route.png $(PNR_DIR)/finish.png
 
-# Small picture of the routed block for the README
-picture: $(VIEWS_DIR)/$(TOP).png
+# Small picture of the routed block for the README, and the cells by unit
+picture: $(VIEWS_DIR)/$(TOP).png $(VIEWS_DIR)/$(TOP)_units.png
+unit-picture: $(VIEWS_DIR)/$(TOP)_units.png
+.PHONY: unit-picture
 
 $(VIEWS_DIR)/$(TOP).png: $(PNR_DIR)/finish.def flow/picture.tcl flow/settings.tcl
 	@mkdir -p $(VIEWS_DIR)
 	$(call draw,finish,$@,5.0)
+	@echo "picture: $$(stat -c %s $@) bytes"
+
+$(VIEWS_DIR)/$(TOP)_units.png: $(PNR_DIR)/finish.def flow/unit_picture.py
+	@mkdir -p $(VIEWS_DIR)
+	@rm -f $@
+	klayout -zz -r flow/unit_picture.py -rd def_file=$< -rd lefs="$(CELL_LEFS)" -rd out=$@ -rd width=2000 \
+		> $(basename $@).picture.log 2>&1 && test -s $@ || { tail -20 $(basename $@).picture.log; exit 1; }
 	@echo "picture: $$(stat -c %s $@) bytes"
 
 # ------------------------------------------------------------------------------
