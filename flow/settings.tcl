@@ -112,3 +112,4 @@ set layer_adjust    {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set antenna_diode   sg13g2_antennanp
 set fill_cells      {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set eco_hold_margin 0.03
+set line_input_cell sg13g2_dlygate4sd1_1
