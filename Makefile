@@ -156,25 +156,119 @@ $(VIEWS_DIR)/$(TOP)_units.png: $(PNR_DIR)/finish.def flow/unit_picture.py
 # Hand-off views
 # ------------------------------------------------------------------------------
 
-CORNERS   := slow fast
-VIEW_SDC  := $(VIEWS_DIR)/view_func.sdc
+.PHONY: handoff-views check-views check-handoff-sdc handoff-sdc-references
 
-views: $(PNR_DIR)/$(TOP).gds $(foreach corner,$(CORNERS),$(PNR_DIR)/$(TOP)_$(corner).lib)
-	cp $(PNR_DIR)/$(TOP).gds $(PNR_DIR)/$(TOP).lef $(PNR_DIR)/finish.v $(PNR_DIR)/$(TOP).spef $(VIEWS_DIR)/
-	cp $(foreach corner,$(CORNERS),$(PNR_DIR)/$(TOP)_$(corner).lib) $(VIEWS_DIR)/
-	cp $(FUNC_SDC) $(SHIFT_SDC) constraints/$(TOP).environment.sdc $(VIEWS_DIR)/
+CORNERS      := slow fast
+MODES        := func shift
+HANDOFF_DIR  := constraints/handoff
+VIEWS_WORK   := $(PNR_DIR)/views
+VIEW_SDC     := $(VIEWS_WORK)/view_func.sdc
+VIEW_SPEF    := $(foreach corner,$(CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).spef)
+VIEW_LIBS    := $(foreach corner,$(CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib)
+VIEW_FILES   := $(addprefix $(VIEWS_DIR)/$(TOP),.gds .lef .v $(foreach mode,$(MODES),.$(mode).sdc) .lane_skew.rpt) \
+                $(VIEW_SPEF) $(VIEW_LIBS)
+VIEW_ENV      = VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK=$(VIEWS_WORK)
 
-# The timing views are written from an SDC without driving cells, which
-# would count the port driver into every arc.
-$(VIEW_SDC): $(FUNC_SDC) constraints/$(TOP).environment.sdc
+views: $(VIEW_FILES)
+
+$(VIEWS_DIR)/$(TOP).gds: $(PNR_DIR)/$(TOP).gds
 	@mkdir -p $(VIEWS_DIR)
-	grep -v set_driving_cell constraints/$(TOP).environment.sdc > $(VIEWS_DIR)/view_environment.sdc
-	sed 's|$(TOP).environment.sdc|view_environment.sdc|' $(FUNC_SDC) > $@
+	cp $< $@
+
+$(VIEWS_DIR)/$(TOP).v: $(PNR_DIR)/finish.v
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+$(VIEWS_DIR)/$(TOP).%.sdc: $(HANDOFF_DIR)/$(TOP).%.sdc
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+$(VIEWS_DIR)/$(TOP).lef $(VIEW_SPEF) &: $(PNR_DIR)/finish.def flow/extract.tcl
+	@mkdir -p $(VIEWS_DIR) $(VIEWS_WORK)
+	@echo "views: abstract and parasitics"
+	@$(call run_script,flow/extract.tcl,$(VIEWS_WORK)/extract.log,$(VIEW_ENV))
+
+$(VIEW_SDC): $(HANDOFF_DIR)/$(TOP).func.sdc
+	@mkdir -p $(VIEWS_WORK)
+	grep -v set_driving_cell $< > $@
 
 # One corner a session, so that no corner's figures leak into another's view.
-$(PNR_DIR)/$(TOP)_%.lib: $(PNR_DIR)/finish.def flow/views.tcl $(VIEW_SDC)
-	@echo "views: $*"
-	@$(call run_script,flow/views.tcl,$(PNR_DIR)/views_$*.log,CORNER=$* VIEW_SDC=$(VIEW_SDC))
+$(VIEWS_DIR)/$(TOP)_%.lib: $(VIEWS_DIR)/$(TOP)_%.spef $(VIEW_SDC) flow/views.tcl
+	@echo "views: $* corner"
+	@$(call run_script,flow/views.tcl,$(VIEWS_WORK)/views_$*.log,$(VIEW_ENV) CORNER=$* VIEW_SDC=$(VIEW_SDC))
+
+# The lane table of the skew check, timed with the parasitics of each corner.
+# A spread over the limit fails the views too.
+$(VIEWS_DIR)/$(TOP).lane_skew.rpt: $(PNR_DIR)/finish.def $(VIEW_SPEF) scripts/lane_skew.tcl scripts/check_setup.tcl
+	@echo "views: lane skew"
+	@$(call run_script,scripts/lane_skew.tcl,$(VIEWS_WORK)/lane_skew.log,CHECK_DB=$(PNR_DIR)/finish.odb \
+		CHECK_SPEF_SLOW=$(VIEWS_DIR)/$(TOP)_slow.spef CHECK_SPEF_FAST=$(VIEWS_DIR)/$(TOP)_fast.spef LANE_SKEW_REPORT=$@)
+	@grep -h "^PASS\|^FAIL" $@
+
+# Committed copies of the abstract and the timing models
+handoff-views: $(VIEWS_DIR)/$(TOP).lef $(VIEW_LIBS)
+	cp $^ views/
+
+# ------------------------------------------------------------------------------
+# Hand-off view checks
+# ------------------------------------------------------------------------------
+
+VIEW_CHECK_DIR     = $(CHECKS_DIR)/views
+HANDOFF_CHECK_SDC ?= $(HANDOFF_DIR)
+
+# $(call time_view,RESULTS,ENVIRONMENT): one timing session of the block or
+# of its model, whose slacks go to RESULTS.
+define time_view
+@mkdir -p $(dir $(1))
+@$(call run_script,scripts/view_timing.tcl,$(basename $(1)).log,$(VIEW_ENV) CHECK_DB=$(PNR_DIR)/finish.odb \
+	VIEW_RESULTS=$(1) $(2))
+endef
+
+head_of   = $(firstword $(subst _, ,$(1)))
+corner_of = $(lastword $(subst _, ,$(1)))
+
+# Each timing model against the routed block timed in full at its corner,
+# with the constraints that the models are written from (bare) and with the
+# hand-off constraints and their driving cells (driven). Both count the
+# budgets from the clock ports, because the model has no register to refer to.
+VIEW_CHECK_SDC = $(if $(filter bare,$(call head_of,$(1))),$(VIEW_SDC),$(HANDOFF_DIR)/$(TOP).func.sdc)
+VIEW_CHECKS   := $(foreach environment,bare driven,$(foreach corner,$(CORNERS),$(environment)_$(corner)))
+
+$(VIEW_CHECK_DIR)/block_%.tsv: $(PNR_DIR)/finish.def $(VIEW_SPEF) $(VIEW_SDC) $(HANDOFF_DIR)/$(TOP).func.sdc \
+                               scripts/view_timing.tcl
+	$(call time_view,$@,VIEW_CORNER=$(call corner_of,$*) VIEW_SDC=$(call VIEW_CHECK_SDC,$*) VIEW_PLAIN=1)
+
+$(VIEW_CHECK_DIR)/model_%.tsv: $(VIEW_LIBS) $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEW_SDC) \
+                               $(HANDOFF_DIR)/$(TOP).func.sdc scripts/view_timing.tcl
+	$(call time_view,$@,VIEW_CORNER=$(call corner_of,$*) VIEW_SDC=$(call VIEW_CHECK_SDC,$*) VIEW_PLAIN=1 \
+		VIEW_MODEL=$(VIEWS_DIR)/$(TOP)_$(call corner_of,$*).lib)
+
+# The resets' set_max_delay -ignore_clock_latency can't be carried by the
+# model, whose arcs hold the clock insertion, so their setup side is shown but
+# not judged.
+check-views: $(foreach check,$(VIEW_CHECKS),$(VIEW_CHECK_DIR)/block_$(check).tsv $(VIEW_CHECK_DIR)/model_$(check).tsv)
+	@python3 scripts/compare_views.py models $(VIEW_CHECK_DIR) --checks $(VIEW_CHECKS) \
+		--bounded rx_rst_n core_rst_n hresetn | tee $(VIEW_CHECK_DIR)/models.rpt
+
+# The hand-off constraints against the project's, for each mode and corner
+$(VIEW_CHECK_DIR)/project_%.tsv: $(PNR_DIR)/finish.def $(VIEW_SPEF) $(SDC_FILES) scripts/view_timing.tcl
+	$(call time_view,$@,VIEW_CORNER=$(call corner_of,$*) VIEW_SDC=constraints/$(TOP).$(call head_of,$*).sdc)
+
+$(VIEW_CHECK_DIR)/handoff_%.tsv: $(PNR_DIR)/finish.def $(VIEW_SPEF) $(wildcard $(HANDOFF_CHECK_SDC)/*.sdc) scripts/view_timing.tcl
+	$(call time_view,$@,VIEW_CORNER=$(call corner_of,$*) VIEW_SDC=$(HANDOFF_CHECK_SDC)/$(TOP).$(call head_of,$*).sdc)
+
+HANDOFF_SESSIONS := $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(foreach sdc,project handoff, \
+                        $(VIEW_CHECK_DIR)/$(sdc)_$(mode)_$(corner).tsv)))
+
+check-handoff-sdc: $(HANDOFF_SESSIONS)
+	@python3 scripts/compare_views.py constraints $(VIEW_CHECK_DIR) --corners $(CORNERS) --modes $(MODES) \
+		--handoff $(HANDOFF_CHECK_SDC) | tee $(VIEW_CHECK_DIR)/constraints.rpt
+
+# After a new layout, names the registers nearest the mean in the hand-off
+# SDC where check-handoff-sdc finds the old ones off. Check again afterwards.
+handoff-sdc-references: $(HANDOFF_SESSIONS)
+	@python3 scripts/compare_views.py constraints $(VIEW_CHECK_DIR) --corners $(CORNERS) --modes $(MODES) \
+		--handoff $(HANDOFF_CHECK_SDC) --update | sed -n '/^Reference register/,$$p'
 
 # ------------------------------------------------------------------------------
 # Checks
@@ -224,8 +318,7 @@ model:
 
 signoff:
 	$(MAKE) finish views picture check-floorplan
-	$(MAKE) checks
-	cp $(CHECKS_DIR)/lane_skew.rpt $(VIEWS_DIR)/
+	$(MAKE) checks check-views check-handoff-sdc
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff_full
 
 clean-flow:

@@ -138,6 +138,23 @@ stage  = "layout"
 reason = "scan flops are swapped in and the chains stitched after placement; the RTL ties scan_out low"
 
 # ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+# Committed by make handoff-views from the final layout
+[[rebuilt]]
+committed = "views/lecco_prx.lef"
+built     = "build/views/lecco_prx.lef"
+
+[[rebuilt]]
+committed = "views/lecco_prx_slow.lib"
+built     = "build/views/lecco_prx_slow.lib"
+
+[[rebuilt]]
+committed = "views/lecco_prx_fast.lib"
+built     = "build/views/lecco_prx_fast.lib"
+
+# ------------------------------------------------------------------------------
 # Planted faults
 # ------------------------------------------------------------------------------
 
