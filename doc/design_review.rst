@@ -269,3 +269,74 @@ findings with their outcome and cover.
      - The specification, the key queue ordering, the integration notes and
        this table were updated.
      - none
+
+3 Review of the signed-off block
+================================
+
+The block as signed off at commit 3d866a3 (run 006) was read as a physical
+design engineer would read it before hand-off. The table gives the six
+findings, what was done and the cover of each. P1 to P3 concern the
+verification, P4 and P5 the layout and its documents, and P6 the size.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 31 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Cover
+   * - P1
+     - R2's cover rests on an assertion that stood only in a unit test.
+       A reader that reads one cycle early passes every check that runs on
+       the design.
+     - moderate
+     - Assertions in the key stage: no same-slot read and write on one edge
+       of any macro, no read before both write pointers have passed the
+       slot, and each pointer moves once per write.
+     - every testbench run; planted fault key_read_early (signoff faults)
+       fails the pause run on the assertions
+   * - P2
+     - F4's cover, 300 random core resets during counter reads, was built
+       and run outside the repository.
+     - moderate
+     - The resets runs (seeds 6 and 16) drop core_rst_n 150 times each at
+       random points of counter reads.
+     - test=resets; a copy of the RTL with the read completing one cycle
+       after the capture fails both runs
+   * - P3
+     - The Murphi pipeline model does not cover the reader as built, which
+       uses the SRAM's held read output as its first buffer.
+     - moderate
+     - A third model follows the RTL reader cycle by cycle, with the
+       same-slot cycle and random SRAM start (138,216 states, 6 s). It
+       found that a cancelled frame's slot is freed ahead of the key in
+       front of it once that key's first beat has gone, which the interface
+       now states (section 6.4), and that the reader needs admissions two
+       edges apart.
+     - make model; test=pause cases from counterexamples C5 and C6
+   * - P4
+     - F9's entry says the deep-stack run still fails, which commit a3bd42f
+       changed.
+     - minor
+     - The entry states what the header runs show.
+     - test=headers (seeds 2 and 12)
+   * - P5
+     - The README picture shows the routed wires as one mass, so the
+       floorplan cannot be judged from it, and the global route ends with
+       overflow at the band's pinch points.
+     - moderate
+     - make picture draws the placed cells by unit with macros, blockages
+       and pins. The outline was resized from the measured growth and the
+       band's overflow cleared (run 007).
+     - runs/007-outline-and-band.rst with the congestion maps before and
+       after; floorplan check (band_slot)
+   * - P6
+     - The pending row called the locked cell setting a misstatement of the
+       requirements.
+     - minor
+     - The estimate of about 31,000 placed cells is corrected to the 21,047
+       that the complete function places at 64 bytes (specification section
+       9). The row is dropped. No logic was added or cut.
+     - sign-off size check; window sweep (run 001)
