@@ -412,39 +412,40 @@ and is not kept as a variant.
    ====  ===========================================================  ==================================
 
 The testbench should add the cases below. Each is listed with the
-counterexample or rule it reproduces.
+counterexample or rule it reproduces and the testbench run that holds it.
 
 .. table:: Testbench cases for the key queue
 
-   =============================  ===========================================================  =======
-   Case                           Stimulus and expected result                                 From
-   =============================  ===========================================================  =======
-   key_stall_failed_behind        Hold key_ready low during beat 0, 1 and then 2 of a good     C1
+   =============================  ===========================================================  =======  =========
+   Case                           Stimulus and expected result                                 From     Run
+   =============================  ===========================================================  =======  =========
+   key_stall_failed_behind        Hold key_ready low during beat 0, 1 and then 2 of a good     C1       pause
                                   key and send failed frames (bad CRC) behind it. The
                                   stalled key leaves intact, no failed key is sent and the
                                   queue does not count a full queue.
-   key_stall_slot_reuse           As above with key_ready low while beat 1 or 2 is offered     C2
+   key_stall_beat1_slot_reuse     As above with key_ready low while beat 1 or 2 is offered     C2       pause
                                   and at least 300 failed frames, so the stalled key's slot
                                   is written again before key_ready rises.
-   runt_fields_then_good          A runt of 6 bytes with a complete PPP header, then a good    C3
+   runt_fields_then_good          A runt of 6 bytes with a complete PPP header, then a good    C3       errors
                                   frame. The next key carries the good frame's sequence
                                   number and fields.
-   aborted_then_good              A frame aborted after 12 bytes, then a good frame, and the   C3
+   aborted_then_good              A frame aborted after 12 bytes, then a good frame, and the   C3       errors
                                   same with an MPLS frame truncated inside its label stack.
                                   The partial key is not sent and the next key is correct.
-   single_frame_empty_queue       Back-to-back single minimum frames into an empty queue,      C4
+   single_frame_empty_queue       Back-to-back single minimum frames into an empty queue,      C4       pause
                                   with the port A and port B same-slot assertion enabled.
-   key_stall_failed_at_output     A good frame, a failed frame and a good frame, with          C5
-                                  key_ready low for 10 cycles from beat 1 of the first key.
+   key_stall_failed_at_output     A good frame, a failed frame and a good frame, with          C5       pause
+                                  key_ready low for 10 cycles from beat 0 of the first key.
                                   The failed frame waits at the macro output, and the
                                   second key follows the first intact.
-   admission_spacing              An assertion in every test that adm_valid is never set on    C6
-                                  two consecutive edges.
-   random_sram_after_reset        Random SRAM start, then core_rst_n in mid-traffic. No key    1.3
+   admissions_apart               An assertion in the key stage that adm_valid is never set    C6       every run
+                                  on two consecutive edges, and admission_spacing in the
+                                  testbench on the first packet words.
+   random_sram_after_reset        Random SRAM start, then core_rst_n in mid-traffic. No key    1.3      resets
                                   leaves before the first frame after reset is written.
-   queue_full_boundary            A lookup-engine pause beyond 20 us, with key_ready rising    1.1
+   queue_full_boundary            A lookup-engine pause beyond 20 us, with key_ready rising    1.1      pause
                                   so that a release and an admission fall on one edge.
-   alternating_failed_interval    Good and failed frames alternating with key_ready high.      1.3
+   alternating_failed_interval    Good and failed frames alternating with key_ready high.      1.3      pause
                                   The interval between keys of consecutive slots is 3
                                   cycles.
-   =============================  ===========================================================  =======
+   =============================  ===========================================================  =======  =========

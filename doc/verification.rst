@@ -70,9 +70,10 @@ x^43+1. Parity errors are set on chosen bytes or on random words.
 
 The lookup engine side drives key_ready high, low, or high with random low
 stretches of 1 to 60 cycles. Two further modes serve the key queue cases.
-One holds key_ready low from a chosen beat (0, 1 or 2) of the next key, and
-the other raises it for three cycles in every 9 to 16, so that single keys
-leave at random phases against the admissions. The AHB-Lite master runs
+One holds key_ready low from a chosen beat (0, 1 or 2) of the next key,
+either until the test raises it or for a set number of cycles, and the other
+raises it for three cycles in every 9 to 16, so that single keys leave at
+random phases against the admissions. The AHB-Lite master runs
 pipelined NONSEQ and SEQ transfers, IDLE and BUSY transfers, unselected
 transfers, transfers of other sizes and alignments, and an address phase
 withdrawn while hready is held low by another slave. hwdata carries random
@@ -125,7 +126,8 @@ key bus stability (6.5)                         key_data and key_last hold while
 key bus idle (6.5)                              key_data and key_last zero while key_valid is 0
 key interval (6.5)                              first beats at most 3 cycles apart, plus one for each cancelled frame between, while key_ready is high and the second frame was committed before the first beat
 key slots (6.4)                                 frames admitted into a full queue cancelled and counted
-slots freed in frame order (6.4)                QUEUE_FULL rises by exactly the frames beyond 256 slots behind a key held on key_ready, and by exactly one for 257 frames into a drained queue
+slots freed (6.4)                               QUEUE_FULL rises by exactly the frames beyond 256 slots behind a key held on beat 0, not at all behind a key held on beat 1 or 2, and by exactly one for 257 frames into a drained queue
+admission spacing (key queue ordering, 1.5)     first packet words of two frames never on consecutive core_clk edges, by an assertion in every run
 register values (7.2)                           reset values, masks, read-only registers, unmapped addresses
 ERROR response (7.1)                            two cycles, hreadyout 0 then 1, hresp 1 in both, no change behind it
 wait states (7.1, 9.3)                          none for configuration, status, IDLE and BUSY, at most 12 for counters, at most 3 after hresetn
@@ -138,14 +140,14 @@ counters (7.3)                                  every counter read at the end of
 Where the specification leaves the outcome free, the scoreboard accepts each
 allowed outcome and nothing else. The cases are the following.
 
-- A frame admitted near a full key queue may get a slot or not. The model
-  frees slots in frame order. A sent key frees its own slot and every earlier
-  one, and a cancelled frame with no unsent key ahead of it counts as held
-  until 100 ns after its cancel, the skip latency with margin. The model
-  decides a slot only where the queue surely has room or surely has none (a
-  committed key that cannot leave and the frames behind it hold all 256
-  slots), and accepts either outcome in between, with QUEUE_FULL counted as
-  a range.
+- A frame admitted near a full key queue may get a slot or not. A sent key
+  frees its own slot and every earlier one. A cancelled frame counts as held
+  until 100 ns (the skip latency with margin) after its cancel or after the
+  first beat of the last key ahead of it was taken, whichever is later. The
+  model decides a slot only where the queue surely has room or surely has
+  none (a committed key whose first beat cannot leave and the frames behind
+  it hold all 256 slots), and accepts either outcome in between, with
+  QUEUE_FULL counted as a range.
 - A frame in progress when new MRU or MTU values arrive may be judged with
   either value. The model marks every frame that is open from 400 ns before
   the write until the load deadline (270 ns after a write, 330 ns after a
@@ -203,8 +205,10 @@ Run                         Drives                                              
                             minimum IPv4 frames back to back with each flag in
                             the next word, 35% random rx_pval gaps
 +test=pause +seed=5         single frames and pairs of 8 to 28 bytes at an empty    R2, key queue     cmt_latency, key_interval,
-                            queue, keys held on beat 0, 1 or 2 with 24 or 300       cases             key_interval_skip
-                            failed frames behind them, 257 frames into the
+                            queue, keys held on beat 0, 1 or 2 with 24 failed       cases             key_interval_skip
+                            frames behind them, on beat 0, 1 and 2 with 300, a
+                            good, a failed and a good frame with key_ready low
+                            for 10 cycles from beat 0 or 1, 257 frames into the
                             drained queue with key_ready low, good and failed
                             frames alternating, a 31 us lookup-engine pause at
                             minimum frames (queue full), single releases at
@@ -248,63 +252,94 @@ the core_clk period, counted from the core_clk edge before the rx_clk edge
 that starts the count.
 
 The cases that the key queue models ask for (key queue ordering, section
-1.6) are placed as follows. Because slots are freed in frame order (the port
-and register interface, section 6.4), the allocation can no longer wrap onto
-a stalled key's slot, so the slot reuse case now checks that the key leaves
-intact and that no slot is lost.
+1.7) are placed as follows. A key held on beat 0 keeps the cancelled frames
+behind it, so they fill the queue. A key held on beat 1 or 2 has left the
+reader's held-key register, so the cancelled frames behind it are freed while
+it waits and the allocation wraps onto its slot (C2, port and register
+interface, section 6.4). That case runs as key_stall_beat1_slot_reuse, and
+key_stall_slot_reuse keeps the round held on beat 0.
 
-=============================  ======  =======================================================
-Case                           Run     Stimulus
-=============================  ======  =======================================================
-key_stall_failed_behind        pause   key_ready falls on beat 0, 1 and 2 of a good key, 24
-                                       frames with a bad FCS follow, QUEUE_FULL must not move
-key_stall_slot_reuse           pause   300 failed frames behind a key held on beat 0, so
-                                       QUEUE_FULL must rise by exactly 45, then 257 frames
-                                       into the drained queue must raise it by exactly 1
-runt_fields_then_good          errors  6-byte runts with an LCP, IPv6 or IPv4 PPP header and
-                                       7-byte MPLS runts, each before a good frame into an
-                                       empty queue
-aborted_then_good              errors  IPv4 frames aborted after 12 bytes and MPLS frames
-                                       aborted inside their label stack, each before a good
-                                       frame into an empty queue
-single_frame_empty_queue       pause   frames of 8 to 16 bytes alone and in pairs at an empty
-                                       queue, 54 times
-random_sram_after_reset        resets  40 frames (40% failed) left in the SRAMs with key_ready
-                                       low, core_rst_n, then 60 frames into the used slots
-queue_full_boundary            pause   after the 31 us pause, key_ready raised for three
-                                       cycles in every 9 to 16 while minimum frames arrive
-alternating_failed_interval    pause   one good frame and one or two failed frames in turn,
-                                       keys sent from a backlog and at the line rate
-=============================  ======  =======================================================
+==============================  =========  =======================================================
+Case                            Run        Stimulus
+==============================  =========  =======================================================
+key_stall_failed_behind         pause      key_ready falls on beat 0, 1 and 2 of a good key, 24
+                                           frames with a bad FCS follow, QUEUE_FULL must not move
+key_stall_slot_reuse            pause      300 failed frames behind a key held on beat 0, so
+                                           QUEUE_FULL must rise by exactly 45, then 257 frames
+                                           into the drained queue must raise it by exactly 1
+key_stall_beat1_slot_reuse      pause      300 failed frames behind a key held on beat 1, then on
+                                           beat 2, QUEUE_FULL must not move, and the key must
+                                           leave intact when key_ready rises
+runt_fields_then_good           errors     6-byte runts with an LCP, IPv6 or IPv4 PPP header and
+                                           7-byte MPLS runts, each before a good frame into an
+                                           empty queue
+aborted_then_good               errors     IPv4 frames aborted after 12 bytes and MPLS frames
+                                           aborted inside their label stack, each before a good
+                                           frame into an empty queue
+single_frame_empty_queue        pause      frames of 8 to 16 bytes alone and in pairs at an empty
+                                           queue, 54 times
+key_stall_failed_at_output      pause      a good, a failed and a good frame of 8 to 12 bytes back
+                                           to back, key_ready low for 10 cycles from beat 0 or 1
+                                           of the first key, 10 times each, then the 257-frame
+                                           check of key_stall_slot_reuse
+admission_spacing               every run  assertion that the first packet words of two frames
+                                           never come on consecutive core_clk edges
+random_sram_after_reset         resets     40 frames (40% failed) left in the SRAMs with key_ready
+                                           low, core_rst_n, then 60 frames into the used slots
+queue_full_boundary             pause      after the 31 us pause, key_ready raised for three
+                                           cycles in every 9 to 16 while minimum frames arrive
+alternating_failed_interval     pause      one good frame and one or two failed frames in turn,
+                                           keys sent from a backlog and at the line rate
+==============================  =========  =======================================================
 
-The sign-off build of the testbench does not enable assertions, so the
-same-slot assertion of the key stage is not evaluated there, and the single
-frame case is judged by the key checks alone. The SRAMs start from the
-simulator's random initial values, which the testbench does not choose.
+In key_stall_failed_at_output the failed frame waits at the macro output
+only while the first key is held from beat 0 (beat 0 on the key bus, beat 1
+in the skid register, beat 2 in the held-key register). Held from beat 1,
+the key leaves the held-key register one cycle after its first beat, before
+the failed frame reaches the macro output, so that half of the case does not
+reach C5. A reader that drops a failed slot from the macro output loses one
+slot in each round held from beat 0, which the 257-frame check that follows
+counts.
+
+The testbench does not reach inside the block, which must also run as a
+netlist, so admission_spacing is checked at the packet bus. The key stage's
+adm_valid and the frame's first packet word (pkt_sop) are registered on the
+same core_clk edge, from the frame's second compacted word. A trial build
+that compared the two on every edge found them equal in all twelve runs. A
+fault that repeats adm_valid alone does not reach pkt_sop, so the key stage
+asserts the spacing of adm_valid itself (admissions_apart), in every run. A
+copy of the RTL whose adm_valid stays set for consecutive words fails every
+run on that assertion.
+
+The sign-off build of the testbench compiles the assertions of the RTL, so
+the key stage's same-slot assertions are evaluated in every run. The SRAMs
+start from the simulator's random initial values, which the testbench does
+not choose.
 
 5 Results
 =========
 
-All twelve runs pass on the current RTL, in 10.1 s of simulation together
-(the workload run 2.3 s, each resets run about 1.5 s), and the build takes
-about 2.5 minutes. Each resets run reports its core resets during counter
-reads, for example seed 6: ``150 core resets in counter reads (38 in the
-address phase, 38 before capture, 37 from capture to completion, 37 at
-completion), 69 OKAY, 81 ERROR``. A read that ends OKAY must carry the exact
-count, so a copy of the RTL with the read completing one cycle after the
-capture fails both resets runs, which the old runs passed. The runs on
-the synthesized and the final netlist were not repeated for the new cases.
+All twelve runs pass on the current RTL, in 7.8 s of simulation together
+on a quiet machine (the workload run 1.8 s, each resets run about 1.2 s, the
+pause run 0.4 s), and the build takes about 45 s. Each resets run reports
+its core resets during counter reads, for example seed 6: ``150 core resets
+in counter reads (38 in the address phase, 38 before capture, 37 from
+capture to completion, 37 at completion), 69 OKAY, 81 ERROR``. A read that
+ends OKAY must carry the exact count, so a copy of the RTL with the read
+completing one cycle after the capture fails both resets runs, which the old
+runs passed. The runs on the synthesized and the final netlist were not
+repeated for the new cases.
 
 The figures are given below. The commit latency is the largest over every
 frame of every run, and each quarter of the core_clk period was reached by
-at least 68 frames in every run.
+at least 67 frames in every run.
 
 =====================  ======  =======  ===========================================
 Figure                 Limit   Value    Run
 =====================  ======  =======  ===========================================
 cmt_latency            17      14       every run
 cmt_latency_phase0     17      13       every run
-cmt_latency_phase1     17      14       gaps (rx_clk slow), registers seed 17
+cmt_latency_phase1     17      14       gaps (rx_clk slow), pause
 cmt_latency_phase2     17      14       every run
 cmt_latency_phase3     17      14       every run
 key_interval           3       3        every run with a key backlog
@@ -346,8 +381,9 @@ The testbench does not cover the following.
   payload and any count of marks from one to the number of words in the
   burst, and requires the frame to be cancelled.
 - R8, R9 and R10, which are layout budgets checked by the flow's own
-  scripts, and the port A and port B address assertion of R2, which belongs
-  inside the key stage and is not enabled in the sign-off build.
+  scripts.
+- The key stage's admission strobe itself. The testbench checks the first
+  packet words, which share its edge in the RTL.
 - Scan shifting. scan_en is held at 0 and scan_out is not read, because the
   chains are stitched after placement and the RTL ties scan_out low. The
   resets runs clock the functional logic with scan_clk in test mode, but

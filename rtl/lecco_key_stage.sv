@@ -399,6 +399,11 @@ module lecco_key_stage (
   key_pointer_count:     assert property (counts_writes(key_wr_valid, key_pointer));
   verdict_pointer_count: assert property (counts_writes(vrd_valid, verdict_pointer));
 
+  // slot_free lags an admission by one edge, so two admissions in a row
+  // could both take the last free slot
+  admissions_apart: assert property (@(posedge core_clk) disable iff (core_rst_n_sync !== 1'b1)
+                                     adm_valid |=> !adm_valid);
+
 `endif
 
 endmodule
