@@ -10,26 +10,33 @@ Lecco-PRX own checks
 ========
 
 Lecco-PRX is signed off by the installed sign-off command, configured in
-signoff/lecco_prx.toml. Five targets of the design specification are not
-measured by that command, and the project checks them with its own scripts.
-The table lists them with their limits and make targets.
+signoff/lecco_prx.toml. Several targets of the design specification are not
+measured by that command, and the project checks them with its own scripts,
+together with the floorplan and the hand-off views. The table lists the
+checks with their limits and make targets.
 
-==========================================  ===============================  =====================
-Target                                      Limit                            Make target
-==========================================  ===============================  =====================
-per-lane skew of the 34 rx lanes            spread at most 0.6 ns            ``check-lane-skew``
-rx_clk insertion delay and skew             2.7 ns and 0.5 ns                ``check-clock-tree``
-core_clk insertion delay and skew           2.7 ns and 0.7 ns                ``check-clock-tree``
-utilization and outline                     50.0 to 54.0 %, 2:1 within 1 %   ``check-utilization``
-every scan chain shifts                     exact chain length               ``check-scan``
-no control output unknown after reset       0 or 1 in every cycle            ``check-xstate``
-==========================================  ===============================  =====================
+==========================================  ======================================  ======================
+Target                                      Limit                                   Make target
+==========================================  ======================================  ======================
+per-lane skew of the 34 rx lanes            spread at most 0.6 ns                   ``check-lane-skew``
+rx_clk insertion delay and skew             2.7 ns and 0.5 ns                       ``check-clock-tree``
+core_clk insertion delay and skew           2.7 ns and 0.7 ns                       ``check-clock-tree``
+utilization and outline                     51.5 to 52.5 %, 2:1 within 1 %          ``check-utilization``
+every scan chain shifts                     exact chain length                      ``check-scan``
+no control output unknown after reset       0 or 1 in every cycle                   ``check-xstate``
+floorplan, keep-outs, pins and chains       every item of section 7                 ``check-floorplan``
+timing models of the hand-off views         every judged port within 0.020 ns       ``check-views``
+hand-off SDC                                every clock and port within 0.001 ns    ``check-handoff-sdc``
+==========================================  ======================================  ======================
 
-``make checks`` runs all of them, and ``make check-own-fail`` runs each one on
-a deliberately bad input (section 8). A check passes only when it prints its
-closing PASS line and exits with status 0. A missing database, netlist, SPEF,
-report or section, a name that the timer cannot find, a crash and a time-out
-all end in FAIL.
+``make checks`` runs the checks of the first six rows, CI runs the
+floorplan check on the placed design, and ``make signoff`` runs all of them
+before the sign-off command. ``make check-own-fail`` runs each of the checks
+in ``make checks`` on a deliberately bad input, and the others were seen to
+fail on the bad inputs of section 10. A check passes only when it prints its
+closing PASS line and exits with status 0. A missing database, netlist,
+SPEF, report or section, a name that the timer cannot find, a crash and a
+time-out all end in FAIL.
 
 2 Per-lane skew
 ===============
@@ -49,10 +56,15 @@ that bound the capture window. The script prints one row per lane and the
 spread of D - L (largest minus smallest) at each corner, which must be at
 most 0.6 ns.
 
-The SPEF of the routed design is read for both corners. Before routing, or
-when CHECK_SPEF is empty, the wires are estimated from placement. The check
+``make check-lane-skew`` reads the SPEF of the routed design for both
+corners. Before routing, or when CHECK_SPEF is empty, the wires are
+estimated from placement. ``make views`` runs the same script with the
+parasitics of the hand-off views, one SPEF for each corner (CHECK_SPEF_SLOW
+and CHECK_SPEF_FAST), and writes its lane table at both corners as the
+hand-off report, so a spread over the limit fails the views too. The check
 leaves out the framer's own skew and the package, which the 7.0 ns and
-2.4 ns window already covers.
+2.4 ns window already covers. In run 008 the spread is 0.051 ns at the slow
+corner and 0.026 ns at the fast corner.
 
 3 Clock trees
 =============
@@ -69,7 +81,8 @@ variation derates. Insertion must be at most 2.7 ns on both clocks, and skew
 at most 0.5 ns on rx_clk and 0.7 ns on core_clk, at both corners. A clock
 without sinks fails, and so does an SRAM clock pin that core_clk does not
 reach. Clock gate latches are not sinks. hclk and scan_clk have no targets
-and are not checked.
+and are not checked. In run 008 the slow corner gives 1.541 ns insertion and
+0.211 ns skew on rx_clk, and 1.949 ns and 0.480 ns on core_clk.
 
 4 Utilization and outline
 =========================
@@ -77,8 +90,11 @@ and are not checked.
 The script scripts/utilization.tcl reads the routed database and fails on a
 database without routed signal nets. Utilization is the standard-cell area,
 without fill, decap or tap cells, plus the macro area, over the core area.
-The specification plans 52%, and the check passes from 50.0% to 54.0%. The
-die must be a 2:1 rectangle, long east to west, within 1% of the ratio.
+The specification plans 52%, and the check passes from 51.5% to 52.5%.
+The window is half a point either way, because the outline is sized from
+the growth that the same netlist showed in run 006. The die must be a 2:1
+rectangle, long east to west, within 1% of the ratio. Run 008 gives 51.99%
+of a 2,037.60 x 994.14 um core.
 
 5 Scan shift simulation
 =======================
@@ -126,33 +142,106 @@ hclk      hreadyout, hresp
 Data outputs (pkt_data, pkt_be, cmt_seq, key_data, hrdata) are not checked,
 and no traffic is sent.
 
-7 Running the checks
+7 Floorplan check
+=================
+
+The script scripts/check_floorplan.tcl reads the placed database and prints
+one PASS or FAIL line for each item in the table, then CHECK FLOORPLAN PASS,
+or FAIL with the number of failed items. It runs in CI after global
+placement, so a floorplan change is judged before the design is routed.
+
+=================================  ============================================================================
+Items                              Requirement
+=================================  ============================================================================
+outline, core_margin               2:1 die within 1%, every margin at least 20 um
+utilization_now                    placed cells and macros at most 52% of the core
+utilization_routed                 placed cell area times 1.080 plus macros within 1 point of 52%
+macro_count to macro_overlap       six 256x32 and one 256x16 SRAM, none turned by 90 degrees, each inside the
+                                   core, on the site grid, fixed and apart from the others
+macro_south_row to macro_band      as many 256x32 SRAMs as fit flush with each long edge with their pins
+                                   towards the band, the rest in the band east of centre
+north_channel, channel_blockage    at least 120 um between the north row macros, under a soft placement
+                                   blockage
+macro_band_pins                    no band macro's pins face another macro's back across a pin channel
+band_corridor                      at least 200 um of the band free of macros from west to east
+band_slot                          at least 60 um between the southern band SRAM and the verdict SRAM,
+                                   under a placement blockage that admits no cells
+macro_halo                         no row within 10 um of a macro
+capture_fence                      an exclusive region within 50 um of the west edge
+pin_sides to pin_layers            line pins west, packet, commit and key groups east in that order, all
+                                   others north within the channel, rx_clk within two pins of the middle
+                                   of the west group, pins on Metal2 to Metal5
+signal_layers, supply_layers       signals on Metal2 to Metal5, grid on TopMetal1 and not on TopMetal2
+scan_chain_0 to 7, scan_coverage   each chain unbranched, in one clock domain, reaching its scan_out and not
+                                   ending on a synchronizer's first stage, and no flop outside the chains
+=================================  ============================================================================
+
+On the placed design of run 008 every item passes, with a band corridor of
+286.4 um and a slot of 60.4 um under its blockage.
+
+8 Hand-off view checks
+======================
+
+8.1 Timing models
+-----------------
+
+``make check-views`` times the routed block in full at each corner with the
+parasitics of the hand-off views, and times the Liberty model of the same
+corner in a wrapper with the same constraints, once with the constraints
+that the models are written from and once with the hand-off SDC and its
+driving cells. Both count the port budgets from the clock ports, because
+the model has no register to refer to. For every port the setup and hold
+slack of an input, and the slack of an output against its output delays,
+must agree with the block within 0.020 ns. The setup side of rx_rst_n,
+core_rst_n and hresetn is shown but not judged, because the block bounds it
+with set_max_delay -ignore_clock_latency while the model's arcs count from
+its clock pins. A port that is timed in one session only fails. The report
+is models.rpt in build/checks/views/.
+
+8.2 Hand-off constraints
+------------------------
+
+``make check-handoff-sdc`` times the routed block in both modes at both
+corners, once with the project's constraints and once with the plain
+hand-off SDC. The worst setup and hold slack of the paths captured by each
+clock, and the slack of every port, must agree within 0.001 ns. The
+reference register that the hand-off SDC names for each clock must also lie
+within 1 ps of the register that the project's procedure picks at each
+corner. The report is constraints.rpt in build/checks/views/. On the layout
+of run 008 the largest difference is 0.0005 ns and the largest reference
+offset 0.52 ps.
+
+9 Running the checks
 ====================
 
 The layout checks run in the router's Tcl on the databases of the flow, and
 the simulations in the simulator named in tools/checks.mk. The make
 variables in the table select their inputs.
 
-==================  =================================  ==============================================
-Variable            Default                            Use
-==================  =================================  ==============================================
-``CHECK_STAGE``     ``finish``                         stage whose database the layout checks read
-``CHECK_DB``        ``build/pnr/<stage>.odb``          database or DEF read by the layout checks
-``CHECK_SPEF``      ``build/pnr/lecco_prx.spef``       parasitics at the finish stage, else estimated
-``CHECK_EDITS``     empty                              Tcl edits applied to the database before a check
-``SCAN_NETLIST``    ``build/pnr/finish.v``             netlist of the scan shift simulation
-``SCAN_REPORT``     ``build/pnr/place.log``            chain lengths written by the scan stitching
-``XCHECK_NETLIST``  ``build/synth/lecco_prx.v``        netlist of the four-state simulation
-==================  =================================  ==============================================
+=====================  =================================  =======================================================
+Variable               Default                            Use
+=====================  =================================  =======================================================
+``CHECK_STAGE``        ``finish``                         stage whose database the layout checks read
+``CHECK_DB``           ``build/pnr/<stage>.odb``          database or DEF read by the layout checks
+``CHECK_SPEF``         ``build/pnr/lecco_prx.spef``       parasitics at the finish stage, else estimated
+``CHECK_EDITS``        empty                              Tcl edits applied to the database before a check
+``SCAN_NETLIST``       ``build/pnr/finish.v``             netlist of the scan shift simulation
+``SCAN_REPORT``        ``build/pnr/place.log``            chain lengths written by the scan stitching
+``XCHECK_NETLIST``     ``build/synth/lecco_prx.v``        netlist of the four-state simulation
+``HANDOFF_CHECK_SDC``  ``constraints/handoff``            folder of the hand-off SDC that check-handoff-sdc reads
+=====================  =================================  =======================================================
 
 Before the clock tree is built the clock-tree and lane-skew figures have no
 meaning, and the utilization check refuses an unrouted database. Logs are
 written to build/checks/, and each layout check also writes its table and
 verdicts to a report there (lane_skew.rpt, clock_tree.rpt and
-utilization.rpt). The per-lane skew report is part of the hand-off.
+utilization.rpt). The floorplan check reads build/pnr/place.odb, or
+CHECK_DB when it is set in the environment, and logs to
+build/pnr/check_floorplan.log. The hand-off view checks write their timing
+sessions and reports to build/checks/views/.
 
-8 Failing runs
-==============
+10 Failing runs
+===============
 
 Every check is seen to fail on a bad input that the project keeps in
 tests/cases/. The table lists the bad inputs and the line that each run must
@@ -167,10 +256,39 @@ per-lane skew          lane_skew_faults.tcl moves the rx_data[4]    ``FAIL lane_
                        width, timed with placement estimates
 clock trees            clock_tree_faults.tcl puts four delay cells  ``FAIL core_clk_skew_slow``
                        in front of one key-stage register
-utilization            utilization_faults.tcl widens the die by     ``FAIL core_utilization``
-                       10% and cuts the core to its lower 80%
+utilization            utilization_faults.tcl stretches the die     ``FAIL core_utilization``
+                       east by 10% and cuts the core to 98% of its
+                       height, which gives 52.85%
 scan shift             scan_fault.py ties the scan input of the     ``wrong bits at scan_out``
                        20th flop from the end of chain 3 low
 four-state reset       xcheck_fault.py takes the reset off the      ``unknown control outputs``
                        cmt_valid flop and feeds it its own output
 =====================  ===========================================  ===============================
+
+The floorplan check and the hand-off view checks are not part of ``make
+check-own-fail``. Each was seen to fail on the bad inputs in the next table.
+Only the floorplan check's bad input is kept in tests/cases/, and it is
+applied with CHECK_EDITS.
+
+=================  ==============================================  ============================================
+Check              Bad input                                       Result
+=================  ==============================================  ============================================
+floorplan          floorplan_faults.tcl turns a north SRAM by 90   ``CHECK FLOORPLAN FAIL (17)``, with
+                   degrees, moves key_last to the south edge,      ``FAIL band_slot`` among them
+                   cuts the last flop of chain 2 from its port,
+                   turns the southern band SRAM to face the
+                   verdict SRAM's back and removes the slot's
+                   placement blockage
+floorplan          the last of those edits alone                   ``FAIL band_slot 60.4 um ... placement
+                                                                   blocked: 0``, the only failure
+models             the slow-corner model copied over the fast      ``FAIL models``, 973 port slacks at the
+                   one                                             fast corner off by more than 0.020 ns
+hand-off SDC       one AHB input budget of 9.5 ns instead of 10    ``FAIL constraints``, the AHB input ports
+                                                                   about 0.5 ns apart
+hand-off SDC       hclk setup uncertainty of 0.61 ns instead of    ``FAIL constraints``, hclk setup 9.6 ps
+                   0.60                                            apart at the slow corner
+hand-off SDC       the hold false path from hclk to core_clk       ``FAIL constraints``, core_clk hold 0.38 ns
+                   removed                                         lower at the slow corner
+hand-off SDC       hclk's reference register moved to one          ``FAIL constraints``, reference offset
+                   10.4 ps from the picked register                10.38 ps
+=================  ==============================================  ============================================

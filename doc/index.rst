@@ -16,10 +16,12 @@ everything visible at its ports. The other documents cover the key queue's
 ordering rules, verification, the project's own checks, the reviews of the
 plan and of its later changes, and integration into the chip.
 
-- Design specification (specification.rst)
-- Port and register interface (interface.rst)
-- Key queue ordering (key_queue.rst)
-- Verification plan (verification.rst)
-- Own checks (checks.rst)
-- Design review (design_review.rst)
-- Integration notes (integration.rst)
+The documents are listed below by title.
+
+- Lecco-PRX design specification
+- Lecco-PRX port and register interface
+- Key queue ordering
+- Lecco-PRX top-level verification
+- Lecco-PRX own checks
+- Lecco-PRX design review
+- Lecco-PRX integration notes

@@ -14,10 +14,11 @@ chip. It rebuilds the PPP frames in HDLC-like framing that an external SONET
 framer delivers, sends every frame east to the buffer manager with a commit or
 a cancel, and sends a 192-bit lookup key for every good frame to the lookup
 engine. The block is implemented flat as one level, lecco_prx, in IHP SG13G2.
-It holds seven two-port SRAM macros and, as placed, about 25,000 standard
-cells against the specification's estimate of about 31,000 (section 9). Its
-datapath runs on core_clk at 136.08 MHz. Everything visible at the ports and
-registers is specified in the port and register interface (interface.rst).
+It holds seven two-port SRAM macros and 21,234 placed standard cells
+(run 008), the count to which section 9 corrects the requirements' estimate
+of about 31,000. Its datapath runs on core_clk at 136.08 MHz. Everything
+visible at the ports and registers is specified in the Lecco-PRX port and
+register interface.
 
 The data flows from west to east. The framer drives 32-bit payload words with
 rx_pval and odd parity on its forwarded rx_clk into the west pins. Capture
@@ -92,9 +93,13 @@ Synthesis cannot infer clock gates behind the root clock muxes, so the RTL
 instantiates them. Every register bank of four flops or more that has an
 enable is clocked through the wrapper lecco_clock_gate, which holds the kit's
 integrated clock gate sg13g2_slgcp_1 with its test enable on scan_en. The RTL
-holds 104 such gates in front of about 3,280 flops. Each gate is held open
-while its bank is in reset, so that a bank whose reset is already low when
-the clocks start still sees clock edges and takes its reset value.
+source holds 46 instances of the wrapper. Generate loops (the 17 window words
+of an aligner lane, the 11 counters and the 8 FIFO entries) and the two lanes
+of the aligner and of the IPv4 checker make 106 gates of them, in front of
+3,356 of the 3,861 flops, and the routed netlist keeps all 106 (run 008).
+Each gate is held open while its bank is in reset, so that a bank whose
+reset is already low when the clocks start still sees clock edges and takes
+its reset value.
 
 Both modes are timed at the slow and the fast corner. Capture cycles with
 test_mode at 1 and scan_en at 0 are not a mode of this block and are not
@@ -230,10 +235,11 @@ The CRC update is a one-cycle loop over 32 bits with byte-end selects, and it
 is not pipelined further. Any stage added on this path comes out of the
 2-edge margin, and the table must be changed with it. The testbench measures
 every frame in core_clk edges and prints FIGURE cmt_latency as the largest
-count. The budget adds the worst case of every step, and the testbench runs
-have measured at most 14 edges so far, in every quarter of the core_clk
-period. A directed case that places the last FCS byte in each of the four
-rx_clk phases is still to be added to test=gaps.
+count, and FIGURE cmt_latency_phase0 to cmt_latency_phase3 give the largest
+count for each quarter of the core_clk period. The budget adds the worst case
+of every step, and the testbench runs have measured at most 14 edges, with
+every quarter of the period reached (Lecco-PRX top-level verification,
+section 5).
 
 5 Key queue and memories
 ========================
@@ -313,9 +319,9 @@ which takes 5,700 to 11,400 um2, or about 0.01 mm2.
 The SRAM clock pins are balanced with the register leaves of core_clk. An
 early SRAM clock would save one delay cell on each input, but register leaves
 at 2.2 to 2.5 ns with SRAM clock pins 0.5 ns earlier give 0.8 ns of skew,
-over the 0.7 ns limit of core_clk. In the first routed trial the SRAM clock
-pins were the earliest sinks, and the skew with them was 0.32 ns
-(section 7.5).
+over the 0.7 ns limit of core_clk. In run 008 the SRAM clock pins are the
+earliest core_clk sinks at both corners, and the skew with them is 0.480 ns
+at the slow corner (section 7.5).
 
 5.6 Ordering and reader
 -----------------------
@@ -461,33 +467,34 @@ the other. Every exception in the SDC has its reason written above it.
 -----------
 
 The die is a 2:1 rectangle, long east to west. Utilization is 52%, defined
-on the routed design as standard-cell area (without fill or decap) plus macro
-area over core area. The floorplan script therefore sizes the core from the
-expected routed cell area, not from the synthesized one, and rounds the
-margins and the core to whole sites (0.48 um) and rows (3.78 um). The table
-derives the outline of the first flow, which was run with the 48-byte window.
-The flow with the 64-byte window is in progress, and its figures are recorded
-in runs/.
+on the routed design as standard-cell area (without fill, decap or tap
+cells) plus macro area over core area. The floorplan script therefore sizes
+the core from the expected routed cell area, which is the synthesized cell
+area times the growth from synthesis to the routed design that run 006
+measured on the same netlist. It then solves for a 2:1 die around that core
+with margins of at least 20 um, and rounds the margins and the core to whole
+sites (0.48 um) and rows (3.78 um). The table gives the derivation and the
+routed result.
 
 =========================================  ======================  =================================================
 Quantity                                   Value                   Derivation
 =========================================  ======================  =================================================
-synthesized cell area                      307,434 um2             first flow, 48-byte window
-scan flops                                 x 1.12                  estimate
-clock trees, hold buffers, timing repair   x 1.175                 estimate
-routed cell area                           404,583 um2             307,434 x 1.316
+synthesized cell area                      298,033 um2             64-byte window, netlist unchanged since run 006
+growth, synthesized to routed              x 1.401                 417,588 / 298,033 (run 006)
+routed cell area estimate                  417,545 um2             298,033 x 1.401
 macro area                                 635,120 um2             section 5.1
-core area needed                           1,999,429 um2           (404,583 + 635,120) / 0.52
-core                                       2,025.12 x 986.58 um    whole sites and rows, 1,997,943 um2
+core area needed                           2,024,356 um2           (417,545 + 635,120) / 0.52
+core                                       2,037.60 x 994.14 um    4,245 sites by 263 rows, 2,025,660 um2
 margins                                    20.16 um, 22.68 um      east and west 42 sites, north and south 6 rows
-die                                        2,065.44 x 1,031.94 um  aspect 2.002
-placed utilization                         51.5%                   first flow
-routed utilization                         52.1%                   first routed trial, cells 1.32 x synthesized
+die                                        2,077.92 x 1,039.50 um  2,159,998 um2, aspect 1.999
+routed cell area                           418,081 um2             run 008, 1.403 x synthesized
+routed utilization                         51.99%                  run 008, (418,081 + 635,120) / 2,025,660
 =========================================  ======================  =================================================
 
-The first routed trial confirms the planned growth from synthesized to
-routed cell area (1.32 times). Final figures come from the sign-off run and
-are recorded in runs/.
+The die area lies within the outline goal of the sign-off limits (2,126,000
+to 2,168,000 um2), and the own utilization check accepts 51.5 to 52.5%. The
+first flow planned a growth of 1.12 x 1.175 = 1.316, with which run 006
+ended at 53.2% on a 2,053.44 x 1,028.16 um die (Run 007, section 1).
 
 7.2 Macros
 ----------
@@ -495,19 +502,34 @@ are recorded in runs/.
 The macros stand along the long edges and in the band between them, with
 their pins facing the band. Their signal pins lie along one long edge on
 Metal2. No macro is rotated by 90 degrees. Three 256x32 SRAMs take
-2,108.5 um end to end, more than the 2,025.12 um core, so each long edge
-holds two, and the macros left over stand in the band as the plan's fallback
-arrangement provides, generalized to both rows.
+2,108.5 um end to end, more than the 2,037.60 um core, so each long edge
+holds two, and the two left over stand in the band as the plan's fallback
+arrangement provides, generalized to both rows. The table gives the macros
+of run 008 with their lower-left corners in um from the die origin.
+
+===========================  ====================  ======  ==================  ==========
+Instance (u_key_stage.)      Place                 Orient  Lower left (um)     Pins face
+===========================  ====================  ======  ==================  ==========
+u_key_ram0                   south row, west       MX      20.16, 22.68        north
+u_key_ram1                   south row, east       MX      743.04, 22.68       north
+u_key_ram3                   north row, west       R0      20.16, 879.85       south
+u_key_ram4                   north row, east       R0      843.36, 879.85      south
+u_key_ram2                   band, south           R0      724.80, 238.14      south
+u_key_ram5                   band, north           MX      883.68, 661.50      north
+u_verdict_ram                band, south, east     MX      1,488.00, 238.14    north
+===========================  ====================  ======  ==================  ==========
 
 - South row: two 256x32 key SRAMs, 20 um apart, flush with the south core
   edge and mirrored so that their pins face north.
 - North row: two 256x32 SRAMs flush with the north core edge with their pins
   facing south, the west one at the core's west edge and a channel 120 um
   wide between them, under a soft placement blockage.
-- Band: the other two 256x32 SRAMs and the 256x16 verdict SRAM stand as a
-  column east of centre. Each 256x32 faces the east macro of its row across
-  an 80 um pin channel, and the verdict SRAM stands east of the southern one
-  with its pins north, into the open middle of the band.
+- Band: each of the other two 256x32 SRAMs faces the east macro of its row
+  across a pin channel of about 80 um. The southern one stands 18 um west of
+  its row partner, so that the verdict SRAM fits east of it, and the
+  northern one 40 um east of its row partner. The 256x16 verdict SRAM stands
+  60 um east of the southern band SRAM, 150 um from the east core edge, with
+  its pins north, into the open middle of the band.
 
 The channel carries the 109 north ports and the core_clk and hclk entry on
 the vertical layers Metal2 and Metal4. At two-track spacing (0.96 um) a layer
@@ -519,10 +541,11 @@ block sits below the channel's mouth.
 7.3 Band
 --------
 
-The band between the macro rows is 712.6 um tall and holds the pipeline in
-data-flow order from west to east. Between the two band macros a strip about
-279 um tall stays free of macros from the west edge to the east edge for the
-data flowing east.
+The band between the macro rows is 720.2 um tall and holds the pipeline in
+data-flow order from west to east. Between the southern band macros and the
+northern band SRAM a strip 286.4 um tall stays free of macros from the west
+edge to the east edge for the data flowing east (run 008, floorplan check,
+at least 200 um).
 
 - The rx capture flops and the rx_clk root mux stand in an exclusive fence
   within 50 um of the rx pins, with the FIFO in a region beside them.
@@ -535,6 +558,34 @@ data flowing east.
   ports.
 - The key record write registers and the held-key flops are spread along the
   macro pin edges.
+
+The nets between the band and the band SRAMs' pin channels (key record
+registers, held-key flops, the aligner's and key stage's clock leaves) turn
+round the ends of the band SRAMs. On the 52% outline the router's global
+route overflowed where they turn, in the slot east of the southern band SRAM
+(then 20 um wide) and at the west end of the northern one. Three keep-outs,
+the 40 um shift of the northern band SRAM and a lower placement density
+leave those turns free. Together with the two-column via stacks of section
+8.1 they cleared the overflow after global routing, after repair and in the
+ECO (Run 007, section 2). The table gives the keep-outs of run 008.
+
+=====================================  ============================================  ======================================
+Keep-out                               Extent (um)                                   Kind
+=====================================  ============================================  ======================================
+slot, southern band SRAM to verdict    x 1,427.63 to 1,488.00, y 238.14 to 375.11    placement blockage, no cells
+west end of the southern band SRAM     x 674.80 to 714.80, y 238.14 to 415.11        partial blockage, at most 50% density
+west end of the northern band SRAM     x 833.68 to 873.68, y 621.50 to 798.47        partial blockage, at most 50% density
+=====================================  ============================================  ======================================
+
+The partial blockages are 40 um wide and stand 10 um west of their macro.
+Each runs the macro's height and 40 um further into the middle of the band.
+
+Global placement aims at a density of 0.5. At 0.6 the middle of the band
+packed to the target while the west third of the core stayed nearly empty.
+A 40 um slot without the two-column via stacks let rows, rails and a strap's
+vias into it and overflowed further, and an 80 um slot gave nothing over
+60 um. The floorplan check holds the slot at 60 um or more under a
+placement blockage.
 
 7.4 Pins
 --------
@@ -557,27 +608,40 @@ The rx_clk capture branch is a short dedicated subtree from the rx_clk pin,
 placed in the middle of the rx pin group. The rx inputs are timed at the pin,
 so with L the clock insertion at a capture flop and D the data delay from pin
 to flop, setup needs L - D of at least about -5.3 ns and hold needs L - D of
-at most about 2.3 ns. An insertion of about 1 ns leaves more than 1 ns of
-hold slack, while the 2.7 ns insertion limit alone would fail hold. All 34
-lanes get matched data and clock paths, so that data arrival minus clock
-arrival at the capture flops spreads by at most 0.6 ns.
+at most about 2.3 ns. The plan aimed at an insertion of about 1 ns, which
+leaves more than 1 ns of hold slack, while the 2.7 ns insertion limit alone
+would fail hold. All 34 lanes get matched data and clock paths, so that data
+arrival minus clock arrival at the capture flops spreads by at most 0.6 ns.
+
+The 1 ns aim is not met. In run 008 the rx_clk insertion is 1.54 ns at the
+slow corner, and the capture flops take the clock about 1.38 ns after the
+pin. In functional mode the line inputs still keep 1.26 ns of hold slack at
+the slow corner and 1.90 ns at the fast corner. In shift mode the capture
+flops take scan_clk through the same tree, and the line inputs set the
+block's worst hold slack, +0.065 ns at the fast corner against the tester's
+budget (run 008), after the ECO gave each lane's port buffer the same delay
+cell (Run 007, section 3).
 
 The core_clk tree is rooted below the north channel and is balanced over the
 registers and the SRAM clock pins alike, to at most 2.7 ns insertion and
 0.7 ns skew (section 5.5). The rx_clk tree is held to 2.7 ns insertion and
 0.5 ns skew. The project's own scripts measure insertion, skew, per-lane skew
-and utilization (Own checks, checks.rst). The table gives the figures of the
-first routed trial. Final figures are recorded in runs/.
+and utilization (Lecco-PRX own checks). Insertion is the latest arrival at
+any sink with the 5% late derate, and skew runs from the earliest early
+arrival. The table gives the figures of run 008.
 
-======================  ========  ==================================
-Figure                  Limit     First routed trial
-======================  ========  ==================================
-rx_clk insertion        2.7 ns    0.93 ns
-rx_clk skew             0.5 ns    0.10 ns
-core_clk insertion      2.7 ns    1.53 ns
-core_clk skew           0.7 ns    0.32 ns, SRAM clock pins earliest
-per-lane skew spread    0.6 ns    0.033 ns
-======================  ========  ==================================
+=====================================================  ========  ==========  ==========
+Figure                                                 Limit     Slow        Fast
+=====================================================  ========  ==========  ==========
+rx_clk insertion, 329 registers                        2.7 ns    1.541 ns    0.658 ns
+rx_clk skew                                            0.5 ns    0.211 ns    0.089 ns
+core_clk insertion, 3,419 registers, 14 SRAM pins      2.7 ns    1.949 ns    0.848 ns
+core_clk skew                                          0.7 ns    0.480 ns    0.198 ns
+per-lane skew spread, 34 lanes                         0.6 ns    0.051 ns    0.026 ns
+=====================================================  ========  ==========  ==========
+
+At both corners the earliest core_clk sink is an SRAM clock pin (B_CLK of
+u_key_ram3).
 
 8 Power grid and test
 =====================
@@ -592,8 +656,19 @@ SRAMs, where they cross the upright Metal4 supply pins of each macro and
 reach the TopMetal1 straps above. The array supply of the SRAMs is joined to
 VDD. Signals use Metal1 to Metal5 only, and TopMetal2 is left to the chip.
 The supply pins of the block are its TopMetal1 straps, fed where the chip's
-TopMetal2 straps cross them. Static IR drop must stay within 3% of the supply
-on each rail. It is estimated at under 1% for about 60 mW.
+TopMetal2 straps cross them.
+
+Each rail-to-strap via stack is kept to two columns of cuts (the power-grid
+script's connection limit, set by rail_via_columns in the layout settings).
+A stack as wide as the strap, ten cuts at every row, closed about seven
+vertical tracks on Metal2 and Metal4 under every strap, and the band needed
+them (Run 007, section 2). Two columns still carry many times the current of
+one row.
+
+Static IR drop must stay within 3% of the supply on each rail. In run 008
+the worst drop is 0.148% (1.77 mV on VSS, 0.130% on VDD), at 15.67 mW in
+functional mode at the typical corner, with ideal supplies on the TopMetal1
+straps. The narrower stacks raised it from 0.053% in run 006.
 
 8.2 Test
 --------
@@ -603,7 +678,23 @@ one in rx_clk and one in hclk), so no chain needs a lockup latch. Flops are
 swapped to scan flops after the floorplan and the chains are stitched by
 location after a first global placement. A chain never ends on a
 synchronizer's first stage. scan_en has a buffer tree of its own and drives
-the test enable of every clock gate.
+the test enable of every clock gate, 106 in run 008. The table gives the
+chains of run 008 as the scan stitching reports them.
+
+=====  =======================  ========  ==============
+Chain  Ports                    Domain    Length (flops)
+=====  =======================  ========  ==============
+0      scan_in[0], scan_out[0]  rx_clk    329
+1      scan_in[1], scan_out[1]  hclk      127
+2      scan_in[2], scan_out[2]  core_clk  567
+3      scan_in[3], scan_out[3]  core_clk  568
+4      scan_in[4], scan_out[4]  core_clk  567
+5      scan_in[5], scan_out[5]  core_clk  568
+6      scan_in[6], scan_out[6]  core_clk  567
+7      scan_in[7], scan_out[7]  core_clk  568
+=====  =======================  ========  ==============
+
+The 3,861 scan flops are divided evenly among the chains of their domain.
 
 9 Sizing
 ========
@@ -626,10 +717,13 @@ Window (bytes)      Placed cells
 Every count is below the estimate of about 31,000, and 64 bytes comes
 nearest, so it is the RTL's default. The clock-gate wrappers later replaced
 the enable multiplexers of every gated bank. The estimate of about 31,000
-placed cells in the Lecco-PRX requirements is corrected to 21,047, the count
-that the complete function places at 64 bytes (run 005). No logic was added
-or cut to reach a size. The sign-off limits plan the size check at 42,000
-cells, twice the placed count.
+placed cells in the Lecco-PRX requirements is corrected to 21,234, the count
+that the complete function places at 64 bytes (run 008, and 21,047 on the
+outline of runs 005 and 006). No logic was added or cut to reach a size.
+The sign-off limits plan the size check at 42,000 cells, twice the placed
+count of run 005. That check counts the cells of the synthesized netlist
+without buffers and ties, 13,832 in run 008, and passes up to 1.5 times the
+plan.
 
 The window sets how deep a label stack can be while the key still carries the
 IPv4 fields beneath it. The header starts after the bottom label entry, and
@@ -665,8 +759,8 @@ departs from the thesis in two places.
 The table lists every target of the requirements and where it is checked.
 Sign-off means the installed sign-off command, which reads the locked limits
 in signoff/lecco_prx.limits.toml. The project's own checks are described in
-Own checks (checks.rst). Every check in the table exists. The full sign-off
-run has not been made yet, and its results will be recorded in runs/.
+Lecco-PRX own checks. Every check in the table exists, and run 008 is the
+whole sign-off of the final layout.
 
 ================================================================  ======================================================================
 Target                                                            Checked by
@@ -683,23 +777,38 @@ commit or cancel within 17 core_clk edges                         FIGURE cmt_lat
 one key every three cycles                                        FIGURE key_interval, test=workload and test=pause
 one line word per core cycle at the line rate                     test=workload throughput figures
 20 us lookup-engine pause without a lost key                      test=pause
-2:1 outline at 52% utilization                                    own utilization script on the routed design (make check-utilization)
-pin edges, keep-outs, macro rows and orientation, chains          floorplan check (make check-floorplan), in CI
+2:1 outline at 52% utilization                                    own utilization script on the routed design, 51.5 to 52.5%
+                                                                  (make check-utilization), sign-off goals (die area 2,126,000
+                                                                  to 2,168,000 um2)
+pin edges, keep-outs, band slot, macro rows, chains               floorplan check (make check-floorplan), in CI
 signals on Metal1 to Metal5, grid on Metal5 and TopMetal1         sign-off (routing), floorplan check
 static IR drop at most 3% per rail                                sign-off (ir)
-about 31,000 cells and seven SRAM macros                          sign-off (size, macros), placed count in runs/, section 9
+about 31,000 cells, corrected to the placed count, seven SRAMs    sign-off (size, planned at 42,000 cells, and macros), section 9
 full scan, every chain shifts                                     own scan shift simulation (make check-scan)
 no control output unknown after reset                             own four-state simulation (make check-xstate)
 crossings by the four schemes                                     sign-off (crossings)
 every exception with a written reason                             sign-off (exceptions)
 each reset alone in mid-traffic, access after each reset          test=resets
 key queue ordering rules                                          Murphi models (make model)
-hand-off views                                                    make views
-sign-off in both modes at both corners                            make signoff, see runs/
+hand-off views                                                    make views, sign-off (rebuilt) against the committed views
+timing models within 0.020 ns of the routed block                 own view check (make check-views)
+hand-off SDC within 0.001 ns of the project's constraints         own constraint check (make check-handoff-sdc)
+sign-off in both modes at both corners                            make signoff, run 008
 ================================================================  ======================================================================
 
 12 Open items
 =============
 
-The items below are known and not yet resolved.
+The items below remain open for the block as signed off in run 008.
 
+- Static IR drop is computed with ideal supplies on the TopMetal1 straps.
+  The chip's TopMetal2 grid is not modelled, so the drop along a strap
+  between the chip's connections counts in the chip's share (Lecco-PRX
+  integration notes, section 3.3).
+- DRC runs without the kit's density rules.
+- Two mutants survive that no test at the block's ports can see (the
+  verdict pointer's lap bit inverted and a counter clock gate held open),
+  as listed in section 5 of the Lecco-PRX top-level verification.
+- The rx_clk insertion is 1.54 ns at the slow corner, above the 1 ns that
+  the plan aimed at for the capture branch (section 7.5). The insertion and
+  skew limits are met.
