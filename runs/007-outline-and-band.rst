@@ -76,6 +76,15 @@ t18         t12, half density west of both band SRAMs              1 (1)        
 t22         t18, placement density 0.5                             0            0            final
 ==========  =====================================================  ===========  ===========  ============
 
+The other trials, not in the table, changed one setting of those above:
+t1 was t0 at eight threads instead of four, with the same layout; t4 joined
+t2 and t3 (233 edges); t10, t15 to t17, t19 and t20 varied the thinning and
+the north SRAM's shift (27, 2, 2, 2, 5 and 3 edges); t11 and t14 moved the
+north SRAM 60 um (10 and 14); t13 narrowed the pin channels to 60 um (13);
+t21 gave t18 100 global-route rounds (still 1); t23 and t24 set a placement
+density of 0.45 and 0.55 (11 and 1); t30 raised the ECO's hold margin, which
+left the shift-mode hold of section 3 unchanged.
+
 The slot at 40 um (t2) brought rows, rails and a strap's via stacks into
 the slot, which took more tracks than the width gave, and was rejected alone.
 With two-column stacks the same slot worked. Moving the northern band SRAM

@@ -10,7 +10,7 @@ Lecco-PRX run records
 ===========
 
 Each run that decided something has a record beside this file, and
-signoff.csv holds the figures that the last recorded sign-off run (006)
+signoff.csv holds the figures that the last recorded sign-off run (008)
 wrote. The table
 gives the stage each reached and its main figures. Timing is at the slow
 corner (1.08 V, 125 C) with 5% OCV, hold at the fast corner. Areas are
@@ -26,10 +26,14 @@ Run  Record                          Stage reached   core WNS    core TNS    hol
 004  004-first-signoff.rst           sign-off        +0.500      0           +0.048      54 (3)          0      417,588     53.2    21,047
 005  005-layout-rebuild.rst          sign-off (4)    +0.500      0           +0.048      54 (3)          0      417,588     53.2    21,047
 006  006-signoff-pass.rst            SIGNOFF PASS    +0.500      0           +0.048      54 (3)          0      417,588     53.2    21,047
+007  007-outline-and-band.rst        GDS, slack (5)  +0.705      0           +0.065      0               0      418,081     51.99   21,234
+008  008-signoff-outline.rst         SIGNOFF PASS    +0.705      0           +0.065      0               0      418,081     51.99   21,234
 ===  ==============================  ==============  ==========  ==========  ==========  ==============  =====  ==========  ======  =======
 
 (1) before the clock tree, ideal clocks. (2) timed without wire parasitics,
-see run 004. (3) after incremental global routing in the ECO, all with free
-tracks; the router's own global route reported none. (4) timing, layout,
-decks and logic groups only, on a layout equal to run 004's. "s" marks
-synthesized area.
+see run 004. (3) edges over the adjusted capacity after the incremental
+global route that follows the repair in the route stage, all with free
+tracks. (4) timing, layout, decks and logic groups only, on a layout equal to
+run 004's. (5) 37 layout trials judged at global route, and the last ones
+through the slack check of sign-off; the figures are the final trial's.
+"s" marks synthesized area.

@@ -9,16 +9,16 @@ lecco_prx,bench_frames_per_us,1.461
 lecco_prx,bench_key_interval,3
 lecco_prx,bench_key_interval_skip,4
 lecco_prx,bench_workload_ns,1.02665e+06
-lecco_prx,cell_area_um2,417588
-lecco_prx,core_area_um2,1.97849e+06
-lecco_prx,die_area_um2,2.11126e+06
+lecco_prx,cell_area_um2,418081
+lecco_prx,core_area_um2,2.02566e+06
+lecco_prx,die_area_um2,2.16e+06
 lecco_prx,excepted_endpoints,8262
 lecco_prx,exceptions,18
-lecco_prx,hold_slack_ns,0.047846
+lecco_prx,hold_slack_ns,0.064534
 lecco_prx,max_delays_ns,44.696
 lecco_prx,period_ns,7.348
-lecco_prx,power_mw,15.5
-lecco_prx,setup_slack_ns,0.49987
+lecco_prx,power_mw,15.6663
+lecco_prx,setup_slack_ns,0.705465
 lecco_prx,synth_cells,14914
 lecco_prx,timed_endpoints,24319
-lecco_prx,wire_length_um,1.71146e+06
+lecco_prx,wire_length_um,1.7199e+06
