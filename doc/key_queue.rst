@@ -30,7 +30,9 @@ cancelled.
 
 The admission tags the frame with its slot (or with "no slot"), and the tag
 travels with the frame to both writers. Each writer addresses port A with its
-own pointer, and the RTL asserts that this pointer equals the tag.
+own pointer, which the models take to equal the tag. The RTL asserts that
+each pointer moves by one on every write of its writer and that no slot is
+read before both pointers have passed it.
 
 1.2 Key and verdict writes
 ==========================
