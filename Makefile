@@ -215,6 +215,8 @@ handoff-views: $(VIEWS_DIR)/$(TOP).lef $(VIEW_LIBS)
 
 VIEW_CHECK_DIR     = $(CHECKS_DIR)/views
 HANDOFF_CHECK_SDC ?= $(HANDOFF_DIR)
+VIEW_MODEL_DIR    ?= $(VIEWS_DIR)
+VIEW_MODELS        = $(foreach corner,$(CORNERS),$(VIEW_MODEL_DIR)/$(TOP)_$(corner).lib)
 
 # $(call time_view,RESULTS,ENVIRONMENT): one timing session of the block or
 # of its model, whose slacks go to RESULTS.
@@ -238,10 +240,10 @@ $(VIEW_CHECK_DIR)/block_%.tsv: $(PNR_DIR)/finish.def $(VIEW_SPEF) $(VIEW_SDC) $(
                                scripts/view_timing.tcl
 	$(call time_view,$@,VIEW_CORNER=$(call corner_of,$*) VIEW_SDC=$(call VIEW_CHECK_SDC,$*) VIEW_PLAIN=1)
 
-$(VIEW_CHECK_DIR)/model_%.tsv: $(VIEW_LIBS) $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEW_SDC) \
+$(VIEW_CHECK_DIR)/model_%.tsv: $(VIEW_MODELS) $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEW_SDC) \
                                $(HANDOFF_DIR)/$(TOP).func.sdc scripts/view_timing.tcl
 	$(call time_view,$@,VIEW_CORNER=$(call corner_of,$*) VIEW_SDC=$(call VIEW_CHECK_SDC,$*) VIEW_PLAIN=1 \
-		VIEW_MODEL=$(VIEWS_DIR)/$(TOP)_$(call corner_of,$*).lib)
+		VIEW_MODEL=$(VIEW_MODEL_DIR)/$(TOP)_$(call corner_of,$*).lib)
 
 # The resets' set_max_delay -ignore_clock_latency can't be carried by the
 # model, whose arcs hold the clock insertion, so their setup side is shown but

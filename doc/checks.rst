@@ -31,12 +31,11 @@ hand-off SDC                                every clock and port within 0.001 ns
 
 ``make checks`` runs the checks of the first six rows, CI runs the
 floorplan check on the placed design, and ``make signoff`` runs all of them
-before the sign-off command. ``make check-own-fail`` runs each of the checks
-in ``make checks`` on a deliberately bad input, and the others were seen to
-fail on the bad inputs of section 10. A check passes only when it prints its
-closing PASS line and exits with status 0. A missing database, netlist,
-SPEF, report or section, a name that the timer cannot find, a crash and a
-time-out all end in FAIL.
+before the sign-off command. ``make check-own-fail`` runs every check of the
+table on a deliberately bad input (section 10). A check passes only when it
+prints its closing PASS line and exits with status 0. A missing database,
+netlist, SPEF, report or section, a name that the timer cannot find, a crash
+and a time-out all end in FAIL.
 
 2 Per-lane skew
 ===============
@@ -229,6 +228,7 @@ Variable               Default                            Use
 ``SCAN_REPORT``        ``build/pnr/place.log``            chain lengths written by the scan stitching
 ``XCHECK_NETLIST``     ``build/synth/lecco_prx.v``        netlist of the four-state simulation
 ``HANDOFF_CHECK_SDC``  ``constraints/handoff``            folder of the hand-off SDC that check-handoff-sdc reads
+``VIEW_MODEL_DIR``     ``build/views``                    folder of the timing models that check-views reads
 =====================  =================================  =======================================================
 
 Before the clock tree is built the clock-tree and lane-skew figures have no
@@ -246,7 +246,7 @@ sessions and reports to build/checks/views/.
 Every check is seen to fail on a bad input that the project keeps in
 tests/cases/. The table lists the bad inputs and the line that each run must
 print. ``make check-own-fail`` passes only when every run fails with its
-line.
+line, and then prints BAD INPUTS PASS.
 
 =====================  ===========================================  ===============================
 Check                  Bad input                                    Expected line
@@ -263,28 +263,40 @@ scan shift             scan_fault.py ties the scan input of the     ``wrong bits
                        20th flop from the end of chain 3 low
 four-state reset       xcheck_fault.py takes the reset off the      ``unknown control outputs``
                        cmt_valid flop and feeds it its own output
+floorplan              floorplan_faults.tcl turns a north SRAM by   ``CHECK FLOORPLAN FAIL``
+                       90 degrees, moves key_last to the south
+                       edge, cuts the last flop of chain 2 from
+                       its port, turns the southern band SRAM to
+                       face the verdict SRAM's back and removes
+                       the slot's placement blockage
+timing models          model_fault.sh copies the slow-corner model  ``FAIL models``
+                       over the fast one
+hand-off SDC           handoff_sdc_fault.py copies the hand-off     ``FAIL constraints``
+                       SDC with an AHB input budget of 9.5 ns
+                       instead of 10.0 ns in the functional mode
 =====================  ===========================================  ===============================
 
-The floorplan check and the hand-off view checks are not part of ``make
-check-own-fail``. Each was seen to fail on the bad inputs in the next table.
-Only the floorplan check's bad input is kept in tests/cases/, and it is
-applied with CHECK_EDITS.
+The failing runs write only to build/checks/fail/. The bad copies of the
+netlist, timing models and hand-off SDC are made there from the current
+files, and the floorplan edits are applied with CHECK_EDITS to the placed
+database in memory. The runs of the two hand-off view checks take the routed
+layout and the hand-off views as they are built, so they never start the
+flow or rewrite the views, and they fail if those files are missing.
+
+On the layout of run 008 the floorplan run fails 17 items, band_slot among
+them. The model run finds 970 port slacks at the fast corner more than
+0.020 ns off the block, 485 with each set of constraints, and the slow
+corner passes. The hand-off SDC run finds the AHB inputs 0.50 ns off in
+the functional mode at both corners.
+
+The bad inputs in the next table were tried once by hand, each failed as
+shown, and none of them is kept.
 
 =================  ==============================================  ============================================
 Check              Bad input                                       Result
 =================  ==============================================  ============================================
-floorplan          floorplan_faults.tcl turns a north SRAM by 90   ``CHECK FLOORPLAN FAIL (17)``, with
-                   degrees, moves key_last to the south edge,      ``FAIL band_slot`` among them
-                   cuts the last flop of chain 2 from its port,
-                   turns the southern band SRAM to face the
-                   verdict SRAM's back and removes the slot's
-                   placement blockage
-floorplan          the last of those edits alone                   ``FAIL band_slot 60.4 um ... placement
+floorplan          the last edit of floorplan_faults.tcl alone     ``FAIL band_slot 60.4 um ... placement
                                                                    blocked: 0``, the only failure
-models             the slow-corner model copied over the fast      ``FAIL models``, 973 port slacks at the
-                   one                                             fast corner off by more than 0.020 ns
-hand-off SDC       one AHB input budget of 9.5 ns instead of 10    ``FAIL constraints``, the AHB input ports
-                                                                   about 0.5 ns apart
 hand-off SDC       hclk setup uncertainty of 0.61 ns instead of    ``FAIL constraints``, hclk setup 9.6 ps
                    0.60                                            apart at the slow corner
 hand-off SDC       the hold false path from hclk to core_clk       ``FAIL constraints``, core_clk hold 0.38 ns

@@ -95,11 +95,17 @@ endef
 
 RECURSE = $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory CHECKS_DIR=$(FAIL_DIR)
 
+# The view checks' failing runs take the routed layout and the hand-off views
+# as they stand (make -o), so that an input edited since they were built can
+# neither start the flow nor rewrite the good views.
+AS_BUILT = $(addprefix -o ,$(PNR_DIR)/finish.def $(VIEW_SDC) $(VIEW_FILES))
+
 # Every check runs on its bad input even when an earlier one misbehaves. The
 # moved capture flop is timed with placement estimates, because the extracted
 # parasitics describe its old place.
 check-own-fail:
 	@mkdir -p $(FAIL_DIR); \
+	rm -rf $(FAIL_DIR)/models $(FAIL_DIR)/handoff; \
 	failed=0; \
 	$(call expect_failure,lane_skew,FAIL lane_skew_slow, \
 		$(RECURSE) check-lane-skew CHECK_SPEF= CHECK_EDITS=tests/cases/lane_skew_faults.tcl) || failed=1; \
@@ -113,5 +119,16 @@ check-own-fail:
 	$(call expect_failure,xstate,unknown control outputs, \
 		python3 tests/cases/xcheck_fault.py $(XCHECK_NETLIST) $(FAIL_DIR)/xcheck_fault.v && \
 		$(RECURSE) check-xstate-netlist XCHECK_NETLIST=$(FAIL_DIR)/xcheck_fault.v) || failed=1; \
+	$(call expect_failure,floorplan,CHECK FLOORPLAN FAIL, \
+		( $(call run_check_script,scripts/check_floorplan.tcl,$(FAIL_DIR)/floorplan.log, \
+			CHECK_DB=$(PNR_DIR)/place.odb CHECK_EDITS=tests/cases/floorplan_faults.tcl) )) || failed=1; \
+	$(call expect_failure,models,FAIL models, \
+		sh tests/cases/model_fault.sh $(VIEWS_DIR) $(FAIL_DIR)/model_fault && \
+		$(RECURSE) $(AS_BUILT) check-views VIEW_MODEL_DIR=$(FAIL_DIR)/model_fault \
+			VIEW_CHECK_DIR=$(FAIL_DIR)/models) || failed=1; \
+	$(call expect_failure,handoff_sdc,FAIL constraints, \
+		python3 tests/cases/handoff_sdc_fault.py $(HANDOFF_DIR) $(FAIL_DIR)/handoff_fault && \
+		$(RECURSE) $(AS_BUILT) check-handoff-sdc HANDOFF_CHECK_SDC=$(FAIL_DIR)/handoff_fault \
+			VIEW_CHECK_DIR=$(FAIL_DIR)/handoff) || failed=1; \
 	if [ $$failed -ne 0 ]; then echo "BAD INPUTS FAIL"; exit 1; fi; \
 	echo "BAD INPUTS PASS"
