@@ -273,6 +273,26 @@ handoff-sdc-references: $(HANDOFF_SESSIONS)
 		--handoff $(HANDOFF_CHECK_SDC) --update | sed -n '/^Reference register/,$$p'
 
 # ------------------------------------------------------------------------------
+# Exception endpoints
+# ------------------------------------------------------------------------------
+
+.PHONY: exception-endpoints
+
+EXCEPTION_DIR ?= $(BUILD)/exceptions
+EXCEPTION_DB  ?= $(PNR_DIR)/finish.def
+mode_sdc       = $(if $(filter shift,$(1)),$(SHIFT_SDC),$(FUNC_SDC))
+
+# One timing session a mode, each with its own SDC. The sessions take a
+# second each, so they always run.
+$(EXCEPTION_DIR)/%.tsv: $(PNR_DIR)/finish.def scripts/exception_endpoints.tcl FORCE
+	@mkdir -p $(EXCEPTION_DIR)
+	@$(call run_script,scripts/exception_endpoints.tcl,$(EXCEPTION_DIR)/$*.log,CHECK_DB=$(EXCEPTION_DB) \
+		EXCEPTION_MODE=$* EXCEPTION_SDC=$(call mode_sdc,$*) EXCEPTION_RESULTS=$@)
+
+exception-endpoints: $(foreach mode,$(MODES),$(EXCEPTION_DIR)/$(mode).tsv) scripts/exception_table.py
+	@python3 scripts/exception_table.py $(filter %.tsv,$^) | tee $(EXCEPTION_DIR)/exception_endpoints.rpt
+
+# ------------------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------------------
 

@@ -274,6 +274,9 @@ timing models          model_fault.sh copies the slow-corner model  ``FAIL model
 hand-off SDC           handoff_sdc_fault.py copies the hand-off     ``FAIL constraints``
                        SDC with an AHB input budget of 9.5 ns
                        instead of 10.0 ns in the functional mode
+exception endpoints    exception_unmatched.sdc adds a false path    ``reaches no endpoint``
+                       from hclk to rx_clk, which no path takes,
+                       to the functional SDC
 =====================  ===========================================  ===============================
 
 The failing runs write only to build/checks/fail/. The bad copies of the

@@ -460,6 +460,60 @@ which time functional and shift paths together, declare scan_clk physically
 exclusive with the functional clocks, because each root mux passes one or
 the other. Every exception in the SDC has its reason written above it.
 
+The next table gives the timing endpoints that each exception reaches on
+the layout of run 008 at the slow corner, as ``make exception-endpoints``
+counts them. An endpoint counts when a path that the exception's -from and
+-to select ends at it, with the delay limits applied and no path cut, so
+each hold cut counts the endpoints of the bound beside it. The case analysis
+lines reach no endpoint of their own, and the table gives the pins that they
+switch or hold instead.
+
+=====  ================================  =========  ========================================  ====================================================
+Mode   Exception                         Endpoints  Kind                                      Why the count follows
+=====  ================================  =========  ========================================  ====================================================
+func   rx_rst_n and core_rst_n bound     15         10 reset pins of five reset               Each raw reset reaches the two flops of every
+                                                    synchronizers, 5 bypass mux inputs        synchronizer that it feeds, and test_mode = 0 stops
+                                                                                              it at each bypass mux.
+func   rx_rst_n and core_rst_n hold cut  15         as the bound                              It has the bound's -from. It cuts no hold check
+                                                                                              while the ports carry no input delay.
+func   hresetn bound into core_clk       2          2 reset pins of u_core_host_reset_sync    hresetn enters core_clk only through its own
+                                                                                              synchronizer.
+func   hresetn hold cut into core_clk    2          as the bound                              It removes the removal check at both flops.
+func   rx_clk to core_clk bound          38         38 core_clk data pins in u_rx_fifo (34    One read flop per FIFO word bit and one first stage
+                                                    read data, 4 write pointer synchronizer)  per Gray pointer bit.
+func   rx_clk to core_clk hold cut       38         as the bound                              It selects the bound's paths.
+func   core_clk to rx_clk bound          4          4 rx_clk data pins in u_rx_fifo (read     One first stage per bit of the Gray read pointer.
+                                                    pointer synchronizer)
+func   core_clk to rx_clk hold cut       4          as the bound                              It selects the bound's paths.
+func   hclk to core_clk bound            67         65 core_clk data pins in u_registers (31  One flop per configuration and holding register bit
+                                                    configuration staging, 32 counter         and one first stage per request. hresetn is an hclk
+                                                    holding, 2 request synchronizer), 2       input, so its core_clk synchronizer counts too.
+                                                    reset pins of u_core_host_reset_sync
+func   hclk to core_clk hold cut         67         as the bound                              It selects the bound's paths.
+func   core_clk to hclk bound            34         34 hclk data pins in u_registers (32      One flop per holding register bit and one first
+                                                    counter read data, 2 acknowledge          stage per acknowledge.
+                                                    synchronizer)
+func   core_clk to hclk hold cut         34         as the bound                              It selects the bound's paths.
+func   test_mode = 0 (case analysis)     none       selects the functional clock at 3,875     The root muxes pass rx_clk, core_clk and hclk to
+                                                    clock pins                                every flop and SRAM port.
+func   scan_en = 0 (case analysis)       none       holds 3,967 enable pins                   It reaches the scan enable of every flop (3,861) and
+                                                                                              the test enable of every clock gate (106).
+shift  rx_rst_n, core_rst_n, hresetn     3,971      3,861 reset pins, 106 clock gate          The reset inputs bypass their synchronizers and
+       bound                                        enables, 4 data pins of foreign-reset     reach every flop's reset pin, and each gate is held
+                                                    synchronizers                             open in reset.
+shift  rx_rst_n, core_rst_n, hresetn     3,971      as the bound                              It has the bound's -from. It cuts no hold check
+       hold cut                                                                               while the ports carry no input delay.
+shift  test_mode = 1 (case analysis)     none       selects scan_clk at 3,875 clock pins      The root muxes pass scan_clk to every flop and SRAM
+                                                                                              port.
+shift  scan_en = 1 (case analysis)       none       holds 3,967 enable pins                   As in func, with the other value.
+=====  ================================  =========  ========================================  ====================================================
+
+Sign-off counts these 18 lines as exceptions and adds up the endpoint column
+to 8,262 excepted endpoints, so an endpoint under a bound and its hold cut
+counts twice. The distinct endpoints are 158 in func and 3,971 in shift. Of
+the 24,319 timed endpoints, 12,162 are timed in func and 12,157 in shift,
+each counted once in its mode.
+
 7 Floorplan
 ===========
 

@@ -130,5 +130,8 @@ check-own-fail:
 		python3 tests/cases/handoff_sdc_fault.py $(HANDOFF_DIR) $(FAIL_DIR)/handoff_fault && \
 		$(RECURSE) $(AS_BUILT) check-handoff-sdc HANDOFF_CHECK_SDC=$(FAIL_DIR)/handoff_fault \
 			VIEW_CHECK_DIR=$(FAIL_DIR)/handoff) || failed=1; \
+	$(call expect_failure,exceptions,reaches no endpoint, \
+		$(RECURSE) $(AS_BUILT) exception-endpoints FUNC_SDC=tests/cases/exception_unmatched.sdc \
+			EXCEPTION_DIR=$(FAIL_DIR)/exceptions) || failed=1; \
 	if [ $$failed -ne 0 ]; then echo "BAD INPUTS FAIL"; exit 1; fi; \
 	echo "BAD INPUTS PASS"
