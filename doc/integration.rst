@@ -168,7 +168,24 @@ The sign-off check holds the block to the 3% of the locked limits, not to
 its 1% share. The measured 0.148% takes about a seventh of the 1% share.
 The rail-to-strap via stacks have two columns of cuts to leave routing
 tracks under the straps, which raised the drop from 0.053% in run 006.
-Current density in the grid was not checked.
+
+3.4 Current density
+-------------------
+
+The grid currents of the IR analysis were compared with the kit's average
+DC limits for 11 years at 105 C, which are 1 mA per um of width on Metal1,
+2 mA per um on Metal2 to Metal5, 15 mA per um on TopMetal1, 0.4 mA a cut on
+Via1 to Via4 and 1.4 mA a cut on TopVia1. The worst wire is a VSS Metal1
+rail at (1,929.66, 468.72) um with 46.9 uA in its 0.44 um width, 10.7% of
+its 0.44 mA limit, and the worst VDD rail carries 41.8 uA (9.5%) at
+(1,041.18, 404.46) um. The worst via is the VSS rail-to-strap stack at
+(1,999.36, 378.00) um with 19.5 uA a cut, 4.9% of the 0.4 mA limit, and
+the worst VDD stack carries 18.1 uA a cut (4.5%) at (71.56, 449.82) um.
+The Metal5 straps and the SRAM supply pins carry less than 0.1 uA, and the
+TopMetal1 straps carry almost nothing because the analysis holds them at the
+ideal supply, so the current that the chip feeds along them is not covered.
+The figures come from the IR analysis at 15.67 mW of the whole sign-off run
+of the release 1.0 layout in build/signoff_full.
 
 4 Blockages and keep-outs
 =========================

@@ -5,7 +5,7 @@
 include tools/checks.mk
 
 .PHONY: checks check-lane-skew check-clock-tree check-utilization check-scan \
-        check-xstate check-xstate-netlist check-xstate-rtl check-own-fail
+        check-xstate check-xstate-netlist check-xstate-rtl check-current-density check-own-fail
 
 CHECKS_DIR     ?= $(BUILD)/checks
 CHECK_STAGE    ?= finish
@@ -78,6 +78,20 @@ check-xstate-rtl:
 	@grep -q "^XCHECK PASS" $(CHECKS_DIR)/xcheck_rtl/sim.log
 
 # ------------------------------------------------------------------------------
+# Current density of the supply grid
+# ------------------------------------------------------------------------------
+
+# The currents come from the IR analysis of a finished sign-off run, which
+# must be of the same layout as DENSITY_DEF.
+DENSITY_RUN ?= $(BUILD)/signoff_full
+DENSITY_DEF ?= $(PNR_DIR)/finish.def
+
+check-current-density:
+	@mkdir -p $(CHECKS_DIR)
+	@python3 scripts/current_density.py --run $(DENSITY_RUN) --def $(DENSITY_DEF) \
+		$(addprefix --lef ,$(CELL_LEFS)) --report $(CHECKS_DIR)/current_density.rpt
+
+# ------------------------------------------------------------------------------
 # Failing runs
 # ------------------------------------------------------------------------------
 
@@ -133,5 +147,8 @@ check-own-fail:
 	$(call expect_failure,exceptions,reaches no endpoint, \
 		$(RECURSE) $(AS_BUILT) exception-endpoints FUNC_SDC=tests/cases/exception_unmatched.sdc \
 			EXCEPTION_DIR=$(FAIL_DIR)/exceptions) || failed=1; \
+	$(call expect_failure,current_density,FAIL VDD Via1, \
+		python3 tests/cases/current_density_fault.py $(DENSITY_RUN) $(FAIL_DIR)/current_density_run && \
+		$(RECURSE) check-current-density DENSITY_RUN=$(FAIL_DIR)/current_density_run) || failed=1; \
 	if [ $$failed -ne 0 ]; then echo "BAD INPUTS FAIL"; exit 1; fi; \
 	echo "BAD INPUTS PASS"
