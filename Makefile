@@ -84,12 +84,16 @@ $(PNR_DIR)/$(1).def: $(PNR_DIR)/$(1).sha256
 	@$$(call run_layout,$(1))
 endef
 
+# A make call that reads a finished layout in another folder (the ECO's views
+# and checks) sets LAYOUT_FROZEN, so that no stage can be rebuilt there.
+ifndef LAYOUT_FROZEN
 $(eval $(call layout_stage,floorplan,$(NETLIST),flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl))
 $(eval $(call layout_stage,place,$(PNR_DIR)/floorplan.def,flow/place.tcl flow/scan.tcl))
 $(eval $(call layout_stage,cts,$(PNR_DIR)/place.def,flow/cts.tcl))
 $(eval $(call layout_stage,route,$(PNR_DIR)/cts.def,flow/route.tcl))
 $(eval $(call layout_stage,eco,$(PNR_DIR)/route.def,flow/eco.tcl))
 $(eval $(call layout_stage,finish,$(PNR_DIR)/eco.def,flow/finish.tcl))
+endif
 
 floorplan: $(PNR_DIR)/floorplan.def
 place:     $(PNR_DIR)/place.def
@@ -108,8 +112,8 @@ CELL_LEFS    := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_s
                 $(foreach macro,$(SRAM_MASTERS),$(PDK_SRAM)/lef/$(macro).lef)
 CELL_GDS     := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach macro,$(SRAM_MASTERS),$(PDK_SRAM)/gds/$(macro).gds)
 
-$(PNR_DIR)/$(TOP).gds: $(PNR_DIR)/finish.def flow/merge_gds.py
-	klayout -zz -r flow/merge_gds.py -rd def_file=$(PNR_DIR)/finish.def -rd out=$@ \
+%/$(TOP).gds: %/finish.def flow/merge_gds.py
+	klayout -zz -r flow/merge_gds.py -rd def_file=$*/finish.def -rd out=$@ \
 		-rd tech=$(PLATFORM_DIR)/sg13g2.lyt -rd lefs="$(CELL_LEFS)" -rd gds="$(CELL_GDS)"
 
 # ------------------------------------------------------------------------------
@@ -206,8 +210,10 @@ $(VIEWS_DIR)/$(TOP).lane_skew.rpt: $(PNR_DIR)/finish.def $(VIEW_SPEF) scripts/la
 	@grep -h "^PASS\|^FAIL" $@
 
 # Committed copies of the abstract and the timing models
+HANDOFF_VIEWS ?= views
 handoff-views: $(VIEWS_DIR)/$(TOP).lef $(VIEW_LIBS)
-	cp $^ views/
+	@mkdir -p $(HANDOFF_VIEWS)
+	cp $^ $(HANDOFF_VIEWS)/
 
 # ------------------------------------------------------------------------------
 # Hand-off view checks
@@ -317,10 +323,11 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff_bench
 
 # What every landing runs: the specification's lock, the design and its
-# testbench with coverage and mutants, then the flow through global placement with its
+# testbench with coverage and mutants, the same lock, design and testbench
+# on the ECO's patched copy, then the flow through global placement with its
 # checks, the equivalence proof and the early sign-off of the placed design,
 # and the scan flush and four-state reset simulations of that netlist.
-CI_STEPS := ci-functional place check-floorplan equiv early \
+CI_STEPS := ci-functional ci-eco place check-floorplan equiv early \
             check-scan@SCAN_NETLIST=$(PNR_DIR)/place.v check-xstate
 
 ci:
@@ -338,10 +345,139 @@ ci-functional:
 model:
 	$(MAKE) -C model
 
+# Release 1.0 and its sign-off, then the ECO of release 1.1 and its own
 signoff:
 	$(MAKE) finish views picture check-floorplan
 	$(MAKE) checks check-views check-handoff-sdc
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff_full
+	$(MAKE) check-current-density
+	$(MAKE) eco-signoff
+
+# ------------------------------------------------------------------------------
+# Release 1.1: the IPv4 fragment flag, as a functional ECO on release 1.0
+# ------------------------------------------------------------------------------
+
+# Release 1.0's sources stay as they are. The patches in eco/ are applied to
+# a copy in the build folder, which the ECO's synthesis, testbench and
+# sign-off configuration read. The copy is made again whenever a source or a
+# patch changes.
+ECO_BUILD    := $(BUILD)/eco
+ECO_SRC      := $(ECO_BUILD)/src
+ECO_PATCHES  := $(sort $(wildcard eco/*.patch))
+ECO_DESIGN   := $(ECO_BUILD)/design.json
+ECO_SYNTH    := $(ECO_BUILD)/synth
+ECO_PNR      := $(ECO_BUILD)/pnr
+ECO_VIEWS    := $(ECO_BUILD)/views
+ECO_CONFIG   := signoff/$(TOP)_eco.toml
+
+.PHONY: eco-src eco-synth
+
+eco-src: $(ECO_DESIGN)
+
+$(ECO_SRC)/inputs.sha256: FORCE
+	$(call stamp,$@,$(wildcard rtl/* tb/*) $(ECO_PATCHES) scripts/eco_design.py design.json,eco)
+
+$(ECO_DESIGN): $(ECO_SRC)/inputs.sha256
+	@rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb
+	@mkdir -p $(ECO_SRC)
+	@cp -r rtl tb $(ECO_SRC)/
+	@for patch in $(ECO_PATCHES); do \
+	    echo "eco: applying $$patch"; \
+	    patch -s -p1 -d $(ECO_SRC) --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	@python3 scripts/eco_design.py design.json $(ECO_SRC) > $@.new && mv $@.new $@
+
+# Synthesis of the patched RTL, the source of the ECO's new logic and the
+# reference of its equivalence check
+eco-synth: $(ECO_DESIGN)
+	@$(MAKE) --no-print-directory DESIGN_JSON=$(ECO_DESIGN) SYNTH_DIR=$(ECO_SYNTH) $(ECO_SYNTH)/$(TOP).v
+
+# The ECO's stages: the patch from the two syntheses and release 1.0's
+# routed netlist, then the insertion with its routing, a repair round, and
+# fill and outputs as in release 1.0.
+ECO_LIBERTY := $(CELL_LIB_SLOW) $(SRAM_LIB_SLOW)
+ECO_ENV      = PNR_DIR=$(ECO_PNR) RELEASE_DB=$(PNR_DIR)/finish.odb RELEASE_SPEF=$(PNR_DIR)/$(TOP).spef \
+               ECO_PATCH=$(ECO_PNR)/patch.tcl
+
+.PHONY: eco-patch eco-layout
+
+ifndef LAYOUT_FROZEN
+eco-patch: eco-synth $(PNR_DIR)/finish.def
+	@mkdir -p $(ECO_PNR)
+	@python3 scripts/eco_cones.py --old $(NETLIST) --new $(ECO_SYNTH)/$(TOP).v --layout $(PNR_DIR)/finish.v \
+		$(addprefix --liberty ,$(ECO_LIBERTY)) --out $(ECO_PNR)/patch.tcl.new --report $(ECO_PNR)/patch.txt
+	@if cmp -s $(ECO_PNR)/patch.tcl.new $(ECO_PNR)/patch.tcl; then rm $(ECO_PNR)/patch.tcl.new; \
+	 else mv $(ECO_PNR)/patch.tcl.new $(ECO_PNR)/patch.tcl; fi
+
+$(ECO_PNR)/insert.sha256: eco-patch
+	$(call stamp,$@,$(ECO_PNR)/patch.tcl $(PNR_DIR)/finish.def flow/eco_fragment.tcl flow/scan.tcl $(FLOW_COMMON) tools/tools.mk,insert)
+
+$(ECO_PNR)/insert.def: $(ECO_PNR)/insert.sha256
+	@echo "layout: ECO insert"
+	@$(call run_script,flow/eco_fragment.tcl,$(ECO_PNR)/insert.log,$(ECO_ENV) ECO_STEP=insert)
+
+$(ECO_PNR)/eco.sha256: $(ECO_PNR)/insert.def FORCE
+	$(call stamp,$@,$(ECO_PNR)/insert.def flow/eco_fragment.tcl $(FLOW_COMMON) tools/tools.mk,repair)
+
+$(ECO_PNR)/eco.def: $(ECO_PNR)/eco.sha256
+	@echo "layout: ECO repair"
+	@$(call run_script,flow/eco_fragment.tcl,$(ECO_PNR)/eco.log,$(ECO_ENV) ECO_STEP=repair)
+
+$(ECO_PNR)/finish.sha256: $(ECO_PNR)/eco.def FORCE
+	$(call stamp,$@,$(ECO_PNR)/eco.def flow/finish.tcl $(FLOW_COMMON) tools/tools.mk,finish)
+
+$(ECO_PNR)/finish.def: $(ECO_PNR)/finish.sha256
+	@echo "layout: ECO finish"
+	@$(call run_script,flow/finish.tcl,$(ECO_PNR)/finish.log,PNR_DIR=$(ECO_PNR))
+endif
+
+eco-layout: $(ECO_PNR)/$(TOP).gds
+
+# Views, pictures and the project's own checks of the ECO layout, made by the
+# rules of release 1.0 on the ECO's folders. The ECO adds the count of its
+# logic cells, with fill left out.
+ECO_MAKE = $(MAKE) --no-print-directory LAYOUT_FROZEN=1 PNR_DIR=$(ECO_PNR) SYNTH_DIR=$(ECO_SYNTH) HANDOFF_DIR=$(ECO_HANDOFF) \
+           DESIGN_JSON=$(ECO_DESIGN) VIEWS_DIR=$(ECO_VIEWS) CHECKS_DIR=$(ECO_BUILD)/checks
+ECO_MAX_CELLS := 200
+ECO_HANDOFF   := constraints/handoff/1.1
+
+.PHONY: eco-views eco-checks check-eco-cells check-eco-own-fail eco-handoff-views eco-handoff-sdc-references eco-signoff ci-eco
+
+eco-views: eco-layout
+	@$(ECO_MAKE) views picture
+
+eco-handoff-views: eco-layout
+	@$(ECO_MAKE) handoff-views HANDOFF_VIEWS=views/1.1
+
+check-eco-cells: eco-layout
+	@mkdir -p $(ECO_BUILD)/checks
+	@python3 scripts/eco_cells.py $(PNR_DIR)/finish.def $(ECO_PNR)/finish.def --max-logic-added $(ECO_MAX_CELLS) \
+		| tee $(ECO_BUILD)/checks/eco_cells.rpt
+
+# Release 1.1's hand-off SDC differs from release 1.0's only in the reference
+# registers, which this names again after a new ECO layout.
+eco-handoff-sdc-references: eco-views
+	@$(ECO_MAKE) handoff-sdc-references
+
+# The cell count's bad input: the ECO layout with one release 1.0 cell moved
+# by a site
+check-eco-own-fail: eco-layout
+	@mkdir -p $(FAIL_DIR)
+	@$(call expect_failure,eco_cells,cells moved, \
+		python3 tests/cases/eco_cells_fault.py $(ECO_PNR)/finish.def $(FAIL_DIR)/eco_moved.def && \
+		python3 scripts/eco_cells.py $(PNR_DIR)/finish.def $(FAIL_DIR)/eco_moved.def --max-logic-added $(ECO_MAX_CELLS))
+
+eco-checks: eco-views check-eco-cells
+	@$(ECO_MAKE) checks check-views check-handoff-sdc
+
+eco-signoff:
+	$(MAKE) eco-checks
+	signoff run $(ECO_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff_eco
+	@$(ECO_MAKE) check-current-density DENSITY_RUN=$(BUILD)/signoff_eco
+
+# The patch keeps applying and its testbench keeps passing.
+ci-eco: eco-src
+	signoff run $(ECO_CONFIG) -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff_ci_eco
 
 clean-flow:
 	rm -rf $(SYNTH_DIR) $(PNR_DIR) $(EQ_DIR)

@@ -277,7 +277,8 @@ Bits    Flag
 [4]     IPv4 total length above the MTU register
 [3]     non-standard PPP header
 [2]     partial key, for the slow path
-[1:0]   zero
+[1]     IPv4 fragment (release 1.1; zero in release 1.0)
+[0]     zero
 ======  ===========================================================
 
 6.2 Header parsing
@@ -310,6 +311,10 @@ HDR_WINDOW_BYTES bytes (the header window, 64 bytes in this release).
   window therefore sets how deep a label stack can be while the key still holds
   its IPv4 fields: (HDR_WINDOW_BYTES - 24) / 4 entries, ten for the 64-byte
   window of this release.
+- Flag 1 is set when flag 7 is set, header bytes 6 and 7 lie in the payload
+  and in the header window, and the header shows a fragment: the MF bit
+  (byte 6, bit 5) is 1, or the 13-bit fragment offset (byte 6 bits [4:0]
+  and byte 7) is not zero. DF is not read. Release 1.0 leaves flag 1 at zero.
 - A key field with a byte beyond the payload or beyond the header window is
   zero and sets the partial flag.
 - A frame carries an IPv4 header, for the commit rule of section 4.5, when its
