@@ -441,10 +441,19 @@ ECO_MAKE = $(MAKE) --no-print-directory LAYOUT_FROZEN=1 PNR_DIR=$(ECO_PNR) SYNTH
 ECO_MAX_CELLS := 200
 ECO_HANDOFF   := constraints/handoff/1.1
 
-.PHONY: eco-views eco-checks check-eco-cells check-eco-own-fail eco-handoff-views eco-handoff-sdc-references eco-signoff ci-eco
+.PHONY: eco-views eco-checks check-eco-cells check-eco-own-fail eco-release-bench eco-handoff-views eco-handoff-sdc-references eco-signoff ci-eco
 
 eco-views: eco-layout
 	@$(ECO_MAKE) views picture
+	@$(MAKE) --no-print-directory $(ECO_VIEWS)/$(TOP)_eco.png
+
+# The added cells among release 1.0's, in a window round them
+$(ECO_VIEWS)/$(TOP)_eco.png: $(ECO_PNR)/finish.def $(PNR_DIR)/finish.def flow/eco_picture.py
+	@mkdir -p $(ECO_VIEWS)
+	klayout -zz -r flow/eco_picture.py -rd start_def=$(PNR_DIR)/finish.def -rd final_def=$(ECO_PNR)/finish.def \
+		-rd lefs="$(CELL_LEFS)" -rd out=$@ -rd width=1600 > $(basename $@).picture.log 2>&1 \
+		&& test -s $@ || { tail -20 $(basename $@).picture.log; exit 1; }
+	@tail -1 $(basename $@).picture.log
 
 eco-handoff-views: eco-layout
 	@$(ECO_MAKE) handoff-views HANDOFF_VIEWS=views/1.1
@@ -474,6 +483,24 @@ eco-signoff:
 	$(MAKE) eco-checks
 	signoff run $(ECO_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff_eco
 	@$(ECO_MAKE) check-current-density DENSITY_RUN=$(BUILD)/signoff_eco
+
+# Release 1.0's testbench on the patched RTL, with key flag 1 left out of its
+# key comparison: its traffic carries fragments, which it expects to see with
+# flag 1 at zero. Every run passing shows that nothing else changed.
+ECO_RELEASE_BENCH := $(ECO_BUILD)/release_bench
+
+eco-release-bench: eco-src
+	@rm -rf $(ECO_RELEASE_BENCH) && mkdir -p $(ECO_RELEASE_BENCH)
+	@cp -r tb $(ECO_RELEASE_BENCH)/
+	@patch -s -p1 -d $(ECO_RELEASE_BENCH) --no-backup-if-mismatch < eco/checks/release_bench_flag1.patch
+	@python3 -c 'import json, sys; design = json.load(open("$(ECO_DESIGN)")); \
+		release = json.load(open(sys.argv[1])); \
+		design["bench"] = {**release["bench"], "files": [f.replace("tb/", "$(ECO_RELEASE_BENCH)/tb/", 1) \
+			for f in release["bench"]["files"]], "inc": ["$(ECO_RELEASE_BENCH)/tb"]}; \
+		design["model"] = "$(ECO_RELEASE_BENCH)/" + release["model"]; \
+		json.dump(design, open("$(ECO_RELEASE_BENCH)/design.json", "w"), indent=2)' design.json
+	signoff run $(ECO_CONFIG) -j $(THREADS) --only design,bench -D design=$(ECO_RELEASE_BENCH)/design.json \
+		--out $(BUILD)/signoff_release_bench
 
 # The patch keeps applying and its testbench keeps passing.
 ci-eco: eco-src

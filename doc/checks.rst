@@ -27,12 +27,20 @@ no control output unknown after reset       0 or 1 in every cycle               
 floorplan, keep-outs, pins and chains       every item of section 7                 ``check-floorplan``
 timing models of the hand-off views         every judged port within 0.020 ns       ``check-views``
 hand-off SDC                                every clock and port within 0.001 ns    ``check-handoff-sdc``
+supply grid current density                 the technology LEF's DC average limits  ``check-current-density``
+ECO logic cells and moved cells             at most 200 added, fill left out, none  ``check-eco-cells``
+                                            moved
 ==========================================  ======================================  ======================
 
 ``make checks`` runs the checks of the first six rows, CI runs the
 floorplan check on the placed design, and ``make signoff`` runs all of them
-before the sign-off command. ``make check-own-fail`` runs every check of the
-table on a deliberately bad input (section 10). A check passes only when it
+before the sign-off command, except the current density check, which reads
+the IR currents of the finished sign-off run. For release 1.1, ``make
+eco-checks`` runs the same checks on the ECO layout with its own hand-off
+SDC (constraints/handoff/1.1) and adds the ECO cell count, which compares
+release 1.0's routed DEF with the ECO's, component by component. ``make check-own-fail`` runs every check of the
+table but the ECO cell count on a deliberately bad input (section 10), and
+``make check-eco-own-fail`` runs that one. A check passes only when it
 prints its closing PASS line and exits with status 0. A missing database,
 netlist, SPEF, report or section, a name that the timer cannot find, a crash
 and a time-out all end in FAIL.
@@ -277,6 +285,12 @@ hand-off SDC           handoff_sdc_fault.py copies the hand-off     ``FAIL const
 exception endpoints    exception_unmatched.sdc adds a false path    ``reaches no endpoint``
                        from hclk to rx_clk, which no path takes,
                        to the functional SDC
+current density        current_density_fault.py sets one VDD Via1   ``FAIL VDD Via1``
+                       row of the IR currents to 1.0 mA, 0.5 mA a
+                       cut
+ECO cell count         eco_cells_fault.py moves one release 1.0     ``cells moved``
+                       cell of the ECO layout by a site (make
+                       check-eco-own-fail)
 =====================  ===========================================  ===============================
 
 The failing runs write only to build/checks/fail/. The bad copies of the

@@ -480,21 +480,24 @@ chain needs a lockup latch, and no chain ends on a synchronizer's first
 stage. The table gives the chains of run 008, as the scan stitching reports
 them. No chain inverts its bits.
 
-=====  =======================  ========  ==============
-Chain  Ports                    Domain    Length (flops)
-=====  =======================  ========  ==============
-0      scan_in[0], scan_out[0]  rx_clk    329
-1      scan_in[1], scan_out[1]  hclk      127
-2      scan_in[2], scan_out[2]  core_clk  567
-3      scan_in[3], scan_out[3]  core_clk  568
-4      scan_in[4], scan_out[4]  core_clk  567
-5      scan_in[5], scan_out[5]  core_clk  568
-6      scan_in[6], scan_out[6]  core_clk  567
-7      scan_in[7], scan_out[7]  core_clk  568
-=====  =======================  ========  ==============
+=====  =======================  ========  ===========  ===========
+Chain  Ports                    Domain    Release 1.0  Release 1.1
+=====  =======================  ========  ===========  ===========
+0      scan_in[0], scan_out[0]  rx_clk    329          329
+1      scan_in[1], scan_out[1]  hclk      127          127
+2      scan_in[2], scan_out[2]  core_clk  567          567
+3      scan_in[3], scan_out[3]  core_clk  568          568
+4      scan_in[4], scan_out[4]  core_clk  567          567
+5      scan_in[5], scan_out[5]  core_clk  568          578
+6      scan_in[6], scan_out[6]  core_clk  567          567
+7      scan_in[7], scan_out[7]  core_clk  568          568
+=====  =======================  ========  ===========  ===========
 
-The 3,861 scan flops are divided evenly among the chains of their domain,
-so the lengths follow from the frozen RTL. The order of the flops within a
+In release 1.0 the 3,861 scan flops are divided evenly among the chains of
+their domain, so the lengths follow from the frozen RTL. Release 1.1 adds
+ten core_clk flops, which the ECO stitched into chain 5 where it passes
+nearest them, so chain 5 is ten flops longer. The lengths of release 1.1 are
+traced from its routed netlist by the scan shift simulation (run 009). The order of the flops within a
 chain follows the placement, and the hand-off netlist gives it.
 
 10 Power
@@ -576,3 +579,32 @@ optimistic by about one insertion delay. Those bounds are checked on the
 block in sign-off. make check-handoff-sdc finds the slacks of the hand-off
 SDC within 0.0005 ns of those of the project's constraints (limit
 0.001 ns).
+
+12 Release 1.1
+==============
+
+Release 1.1 is a functional ECO on release 1.0's routed database that sets
+key flag 1 for an IPv4 fragment (Lecco-PRX port and register interface,
+section 6.2). At the block's boundary it changes the following, as the
+checks of run 009 show.
+
+- Function: key_data[1] of the key's third beat carries the fragment flag,
+  where release 1.0 drives 0. No other port, bit or timing rule changes.
+- Ports, pins, pin order and outline: unchanged (sign-off frozen check), and
+  the LEF abstract of release 1.1 equals release 1.0's byte for byte.
+- Scan: chain 5 is 578 flops long, against 568 (section 9.3).
+- Timing models: the arcs of the ports move by at most 6 ps at the slow
+  corner and 2 ps at the fast corner. The core_clk minimum period of the
+  slow model rises from 6.70 to 7.00 ns, below the 7.348 ns period, and its
+  largest clock-tree path from the port by 61 ps.
+- Hand-off SDC: release 1.1's files in constraints/handoff/1.1 name other
+  reference registers for core_clk and scan_clk, because the new flops moved
+  the mean register arrival by 2.5 and 3.9 ps. Budgets and exceptions are
+  unchanged.
+- Power, IR drop and current density: 15.64 mW at the workload (15.67 mW in
+  release 1.0, the patched testbench sends other bytes), 0.148% IR drop, and
+  the worst VDD Metal1 rail at 42.0 uA, 9.6% of its limit.
+
+The views of release 1.1 are built by make eco-views into build/eco/views/,
+and the LEF and Liberty files are committed in views/1.1/.
+

@@ -848,9 +848,113 @@ hand-off views                                                    make views, si
 timing models within 0.020 ns of the routed block                 own view check (make check-views)
 hand-off SDC within 0.001 ns of the project's constraints         own constraint check (make check-handoff-sdc)
 sign-off in both modes at both corners                            make signoff, run 008
+grid current density within the technology LEF's DC limits        own current density script (make check-current-density)
+release 1.1 ECO: release 1.0 frozen but for the change            sign-off (frozen) on signoff/lecco_prx_eco.toml
+release 1.1 ECO: at most 200 logic cells added, none moved        sign-off (goals), own cell count (make check-eco-cells)
+release 1.1 in both modes at both corners                         make signoff, second configuration
 ================================================================  ======================================================================
 
-12 Open items
+12 Release 1.1
+==============
+
+12.1 Change
+-----------
+
+Release 1.1 adds key flag 1, IPv4 fragment, which the lookup engine needs to
+send fragments to the slow path (Lecco-PRX port and register interface,
+section 6.2). Nothing else changes: no other key bit, commit or cancel rule,
+counter, register or port. In the key extractor's coarse stage the change
+brings back the register of header byte 7 and the select that feeds it,
+which synthesis had removed from release 1.0 because nothing read them, and
+adds the presence of bytes 6 and 7. The fine stage shifts bytes 6 and 7 and
+registers the flag.
+
+The change is made as a functional ECO on release 1.0's routed database.
+Release 1.0's RTL, constraints and layout scripts stay as they are, so make
+rebuilds release 1.0's layout and signs it off from the same checkout. The
+RTL, model and testbench changes are patches in eco/, which make applies to
+a copy in the build folder, and release 1.1 has its own sign-off
+configuration, signoff/lecco_prx_eco.toml, with the same locked limits.
+
+12.2 ECO stages
+---------------
+
+make eco-layout runs the stages in the table after release 1.0's layout.
+
+==========  ====================================================================
+Stage       Work
+==========  ====================================================================
+synthesis   the patched copy, with release 1.0's synthesis script
+patch       scripts/eco_cones.py finds the changed endpoints and their fan-in
+            cones by comparing both syntheses and release 1.0's routed netlist
+insert      flow/eco_fragment.tcl adds the cones, sweeps the tie cell that held
+            the key SRAM's bit 1, places, hooks clocks and resets, stitches
+            scan and routes incrementally
+repair      the same script repairs and routes again, then pads the changed ends
+            for hold on the extracted wires
+finish      flow/finish.tcl of release 1.0 fills and writes the outputs
+==========  ====================================================================
+
+Synthesis renames and restructures unchanged logic, so the patch pairs the
+nets of the two syntheses and the layout by their values over 8,192 random
+patterns of the ports and of the outputs of the registers, macros and clock
+gates, whose names match. The endpoints whose values differ, or which are
+new, are the ten new registers and the key SRAM's data input for bit 1.
+Their cones end where the layout already carries the signal. The
+equivalence check of sign-off against the synthesis of the patched RTL, not
+the pairing, shows the result right.
+
+The insert stage follows these rules.
+
+- Every release 1.0 cell is locked where it stands, and the new cells take
+  the free sites nearest the mean place of the cells they connect to. A new
+  register follows its data input alone, so the flag's cone stays by the
+  fine stage and its output has the whole cycle to the key SRAM.
+- Each input takes the earliest copy of its signal in the layout whose
+  release 1.0 paths keep 1 ns of setup slack, among copies under the fanout
+  limit of 8. A gate whose signal the layout carries only two or more
+  buffers deep is copied from the new synthesis instead, because those
+  buffer chains are slow where release 1.0 needed no speed.
+- Where the chosen copy has under 1.5 ns of slack, the new loads hang on one
+  buffer placed by its driver, so that a critical select line carries one
+  pin more and no long wire.
+- Each new register takes the clock leaf and reset net of the nearest
+  register on its own gated clock and reset, and is stitched into the
+  core_clk chain link that passes nearest, ahead of the link's last flop, so
+  that no chain changes its ends. All ten went into chain 5, now 578 flops.
+
+The repair stage sizes only new cells and buffers new nets, mends only the
+hold ends that miss, and pads the changed ends to release 1.0's route-stage
+hold margin of 0.1 ns on the extracted wires.
+
+12.3 Targets
+------------
+
+The ECO's own targets stand in its sign-off configuration: a [frozen] table
+that keeps release 1.0's ports, pins, pin order, outline, placement and
+clock tree, except the removed tie cell and the ten new clock sinks, and
+goals of at most 200 logic cells added and none moved. The table gives the
+layout of run 009 against release 1.0's.
+
+=============================  ==============  ==============
+Figure                         release 1.0     release 1.1
+=============================  ==============  ==============
+setup slack, slow (ns)         +0.705          +0.381
+hold slack, fast (ns)          +0.065          +0.066
+logic cells added              not applicable  197
+cells removed, resized, moved  not applicable  1, 0, 0
+nets rerouted                  not applicable  535
+utilization (%)                51.99           52.11
+power at the workload (mW)     15.67           15.64
+IR drop (%)                    0.148           0.148
+core_clk insertion, skew (ns)  1.949, 0.480    1.986, 0.516
+chain 5 (flops)                568             578
+=============================  ==============  ==============
+
+Setup fell on release 1.0's own offset-stage paths, whose word-select lines
+take eight more loads each for the byte-7 select (Run 009, section 2).
+
+13 Open items
 =============
 
 The items below remain open for the block as signed off in run 008.

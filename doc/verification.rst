@@ -400,3 +400,84 @@ The testbench does not cover the following.
   applies it on an unscrambled line, where the lost words are flags.
 - rx_clk faster than the nominal rate. A faster line would exceed the
   framer's four words in seven core_clk cycles.
+
+7 Release 1.1
+=============
+
+7.1 Fragment flag
+-----------------
+
+Release 1.1 adds key flag 1, IPv4 fragment (Lecco-PRX port and register
+interface, section 6.2). Its testbench and model changes are patches in
+eco/, applied with the RTL patch to a copy in build/eco/src, and the
+sign-off configuration signoff/lecco_prx_eco.toml runs the patched copy.
+The scoreboard compares whole keys, so flag 1 is checked on every key
+against the patched model. One random IPv4 header in about three of eight
+is a fragment (MF, an offset or both, with DF at random), which gives 68 to
+373 keys with flag 1 set in each run.
+
+The directed cases run in test=headers (seeds 2 and 12), each after zero to
+two short frames, so that the header meets several byte lanes. Each case
+holds the flags of the key (7, 2, 1 and 0, and the label count under MPLS)
+both against the model and against a value written in the test, so that an
+error shared by the model and the RTL still fails. The table lists them.
+
+============================================================  =========================  ================
+Case                                                          Flags and offset field     Flag 1
+============================================================  =========================  ================
+IPv4 over PPP, MF only                                        2000                       1
+offset, lowest bit                                            0001                       1
+offset, highest bit (byte 6 bit 4)                            1000                       1
+MF and offset                                                 3FFF                       1
+DF and MF                                                     6000                       1
+DF only                                                       4000                       0
+reserved bit only                                             8000                       0
+no bits set                                                   0000                       0
+IHL 15, offset 1                                              0001                       1
+MPLS, one entry, MF                                           2000                       1
+MPLS, two entries, offset                                     0801                       1
+MPLS, 13 entries, MF (byte 6 at window byte 62)               2000                       1, partial
+MPLS, 13 entries, offset bit 0 (byte 7 at window byte 63)     0001                       1, partial
+MPLS, 13 entries, DF only                                     4000                       0, partial
+MPLS, 14 entries (bytes 6 and 7 beyond the window)            3FFF                       0, flags 7 and 2
+IPv4 cut after header byte 6, MF set                          3FFF                       cancelled
+MPLS IPv4 cut after header byte 5                             2001                       cancelled
+protocol 0x0057 with fragment bytes                           3FFF                       all flags 0
+non-standard PPP header (FF 13 00 21)                         2000                       flags 0x00C
+MPLS over IPv6 with fragment bytes                            3FFF at bytes 6 and 7      0
+============================================================  =========================  ================
+
+7.2 Against release 1.0
+-----------------------
+
+The sign-off configuration of release 1.1 plants release 1.0's key
+extractor in the patched copy as a fault, and the patched testbench fails
+on it in every run, first on random traffic (for example ``key beat 2 is
+12d43de7066e4080, expected 12d43de7066e4082`` in the workload run).
+
+Release 1.0's testbench draws the fragment field of its IPv4 headers at
+random and expects flag 1 at zero, so on the patched RTL it fails every run
+on flag 1 (``key beat 2 is 489f031606502c82, expected 489f031606502c80``).
+make eco-release-bench runs it with flag 1 left out of its key comparison
+(eco/checks/release_bench_flag1.patch), and all twelve runs then pass with
+release 1.0's figures (1.461 frames and 279.6 bytes a microsecond, commit
+latency 14, key interval 3), which shows that nothing else changed on
+release 1.0's traffic.
+
+7.3 Mutants of the flag logic
+-----------------------------
+
+The mutant check draws its mutants from every expression of the RTL, and
+its draw on the patched copy took none from the new lines. Three mutants of
+the flag logic are therefore planted as faults of the sign-off
+configuration (eco/faults): MF left out, header byte 7 left out and DF
+counted. Each must fail the testbench.
+
+Two weaknesses remain. A key with flag 7 set comes only from a frame whose
+IPv4 header lies wholly in the payload, so the payload half of the
+condition on bytes 6 and 7 cannot be seen at the key bus, and the cut cases
+show only the cancel. Under MPLS the header starts on a four-byte boundary,
+so bytes 6 and 7 leave the window together, and only the 14-entry case puts
+them beyond it with flag 7 set. The reserved bit is reached by its directed
+case alone.
+

@@ -169,15 +169,15 @@ reason = "release 1.1 adds the fragment flag to release 1.0's routed database: t
 # The ECO's own targets
 # ------------------------------------------------------------------------------
 
-# No cell of release 1.0 moves. cells_added counts fill too, so the bound of
-# 200 logic cells is held by make check-eco-cells, and the figures here are
-# recorded.
+# At most 200 logic cells added and no cell of release 1.0 moved. cells_added
+# leaves fill out, as make check-eco-cells does, and both give 197 in run 009.
 [[goal]]
 figure = "cells_moved"
 max    = 0
 
 [[goal]]
 figure = "cells_added"
+max    = 200
 
 [[goal]]
 figure = "cells_removed"
