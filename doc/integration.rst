@@ -593,13 +593,13 @@ checks of run 009 show.
 - Ports, pins, pin order and outline: unchanged (sign-off frozen check), and
   the LEF abstract of release 1.1 equals release 1.0's byte for byte.
 - Scan: chain 5 is 578 flops long, against 568 (section 9.3).
-- Timing models: the arcs of the ports move by at most 6 ps at the slow
+- Timing models: the arcs of the ports move by at most 7 ps at the slow
   corner and 2 ps at the fast corner. The core_clk minimum period of the
-  slow model rises from 6.70 to 7.00 ns, below the 7.348 ns period, and its
-  largest clock-tree path from the port by 61 ps.
+  slow model rises from 6.70 to 6.75 ns, and its largest clock-tree path
+  from the port by 57 ps.
 - Hand-off SDC: release 1.1's files in constraints/handoff/1.1 name other
   reference registers for core_clk and scan_clk, because the new flops moved
-  the mean register arrival by 2.5 and 3.9 ps. Budgets and exceptions are
+  the mean register arrival by 2 to 4 ps. Budgets and exceptions are
   unchanged.
 - Power, IR drop and current density: 15.64 mW at the workload (15.67 mW in
   release 1.0, the patched testbench sends other bytes), 0.148% IR drop, and

@@ -915,9 +915,10 @@ The insert stage follows these rules.
   limit of 8. A gate whose signal the layout carries only two or more
   buffers deep is copied from the new synthesis instead, because those
   buffer chains are slow where release 1.0 needed no speed.
-- Where the chosen copy has under 1.5 ns of slack, the new loads hang on one
-  buffer placed by its driver, so that a critical select line carries one
-  pin more and no long wire.
+- Where the chosen copy takes two or more new loads and has under 2.2 ns of
+  slack in the flow's view (about 1.2 ns at sign-off, with its derates and
+  maximum RC), the new loads hang on one buffer placed by its driver, so
+  that a critical select line carries one pin more and no long wire.
 - Each new register takes the clock leaf and reset net of the nearest
   register on its own gated clock and reset, and is stitched into the
   core_clk chain link that passes nearest, ahead of the link's last flop, so

@@ -417,7 +417,10 @@ is a fragment (MF, an offset or both, with DF at random), which gives 68 to
 373 keys with flag 1 set in each run.
 
 The directed cases run in test=headers (seeds 2 and 12), each after zero to
-two short frames, so that the header meets several byte lanes. Each case
+two short frames, so that the header meets several byte lanes. Every bit of
+the 16-bit flags and offset field is set alone in one case, because random
+fragments set many offset bits at once and reach no mutant of a single
+offset bit. Each case
 holds the flags of the key (7, 2, 1 and 0, and the label count under MPLS)
 both against the model and against a value written in the test, so that an
 error shared by the model and the RTL still fails. The table lists them.
@@ -426,8 +429,7 @@ error shared by the model and the RTL still fails. The table lists them.
 Case                                                          Flags and offset field     Flag 1
 ============================================================  =========================  ================
 IPv4 over PPP, MF only                                        2000                       1
-offset, lowest bit                                            0001                       1
-offset, highest bit (byte 6 bit 4)                            1000                       1
+offset bit n alone, n = 0 to 12, MF and DF clear              0001 shifted left by n     1
 MF and offset                                                 3FFF                       1
 DF and MF                                                     6000                       1
 DF only                                                       4000                       0
@@ -480,4 +482,47 @@ show only the cancel. Under MPLS the header starts on a four-byte boundary,
 so bytes 6 and 7 leave the window together, and only the 14-entry case puts
 them beyond it with flag 7 set. The reserved bit is reached by its directed
 case alone.
+
+7.4 Review draws
+----------------
+
+The mutant check was also run on the patched copy with six other draws
+(``--seed 1`` to ``--seed 6``), outside the sign-off. Draws 1, 3, 5 and 6
+meet both bars. Draw 2 catches 25 of 30 and draw 4 catches 21 of 30, under
+the bar of 26. Only draw 5 took a mutant from the new flag logic: byte 6
+bit 2 (offset bit 10) left out of the offset term, which survived, because
+no case set that bit alone. The testbench then gained a case for each bit
+of the offset alone (section 7.1), and draw 5 now catches it in
+test=headers with seed 12 (28 of 30 and 18 of 20). Each of the fourteen
+mutants that leaves one bit of MF or the offset out was run once by hand,
+and each fails the headers runs, MF all twelve. Random traffic catches
+none of the single offset bits.
+
+The other survivors of these draws lie in release 1.0's logic, which the
+ECO does not change, and are open weaknesses of the testbench. The table
+lists them.
+
+=====  ==========================  ==========================================================
+Draw   Place                       Mutant
+=====  ==========================  ==========================================================
+2      lecco_config_sync.sv:119    acknowledge stuck at 1 in the stable count's condition
+2      lecco_counter_read.sv:62    host_core_active stuck at 0 in the waiting condition
+2      lecco_packet_out.sv:153     adm_seq[15] stuck at 0
+2      lecco_ipv4_lane.sv:157      stack_word stuck at 1 (lane 1)
+2      lecco_destuffer.sv:367      backlog arm 2'd1 never taken
+2      lecco_clock_gate.sv:18      counter holding gate held open in reset (control draw)
+4      lecco_destuffer.sv:199      bytes_left[2:0] != 0 stuck at 1
+4      lecco_config_sync.sv:86     host_core_active stuck at 1 in config_loaded
+4      lecco_header_align.sv:164   window[26] of lane 0 stuck at 1 in end_head
+4      lecco_counters.sv:70        bit 26 of the counter read value stuck at 0
+4      lecco_sync_bus.sv:16        read pointer synchronizer stage 1 bit 1 stuck at 1
+4      lecco_ipv4_lane.sv:396      header_offset[2] stuck at 1 in the payload compare (lane 1)
+4      lecco_destuffer.sv:218      take_count > 1 stuck at 1
+4      lecco_counter_read.sv:68    the waiting term stuck at 0
+4      lecco_key_extract.sv:143    bit 6 of the header offset sum stuck at 0
+5      lecco_reset_sync.sv:15      host-to-core reset synchronizer stage 1 never reset
+5      lecco_counter_read.sv:69    acknowledge_host stuck at 0 in the request term
+5      lecco_config_sync.sv:56     request never reset (control draw)
+5      lecco_header_lane.sv:106    constant of entry_here >= 0 inverted (control draw)
+=====  ==========================  ==========================================================
 

@@ -145,7 +145,7 @@
  endclass
 --- a/tb/lecco_tb_tests.svh
 +++ b/tb/lecco_tb_tests.svh
-@@ -162,6 +162,95 @@
+@@ -162,6 +162,103 @@
    if (commit) intended_commits++;
  endtask
  
@@ -169,11 +169,10 @@
 +
 +task automatic fragment_cases();
 +  bytes_t    data;
-+  string     ppp_names[9]   = '{"MF", "offset 1", "offset 0x1000", "MF and offset 0x1FFF", "DF and MF", "DF",
-+                                "reserved bit", "no fragment bits", "IHL 15 and offset 1"};
-+  bit [15:0] ppp_fields[9]  = '{16'h2000, 16'h0001, 16'h1000, 16'h3FFF, 16'h6000, 16'h4000, 16'h8000,
-+                                16'h0000, 16'h0001};
-+  bit [9:0]  ppp_flags[9]   = '{10'h082, 10'h082, 10'h082, 10'h082, 10'h082, 10'h080, 10'h080, 10'h080, 10'h082};
++  string     ppp_names[7]   = '{"MF", "MF and offset 0x1FFF", "DF and MF", "DF", "reserved bit", "no fragment bits",
++                                "IHL 15 and offset 1"};
++  bit [15:0] ppp_fields[7]  = '{16'h2000, 16'h3FFF, 16'h6000, 16'h4000, 16'h8000, 16'h0000, 16'h0001};
++  bit [9:0]  ppp_flags[7]   = '{10'h082, 10'h082, 10'h082, 10'h080, 10'h080, 10'h080, 10'h082};
 +  int        depths[6]      = '{1, 2, 13, 13, 13, 14};
 +  bit [15:0] mpls_fields[6] = '{16'h2000, 16'h0801, 16'h2000, 16'h0001, 16'h4000, 16'h3FFF};
 +  bit [9:0]  mpls_flags[6]  = '{10'h182, 10'h282, 10'h386, 10'h386, 10'h384, 10'h384};
@@ -183,9 +182,18 @@
 +  foreach (ppp_fields[i]) begin
 +    data.delete();
 +    builder.ppp_header(data, 16'h0021);
-+    builder.ipv4_packet(data, (i == 8) ? 15 : 5, rng.range(0, 20));
++    builder.ipv4_packet(data, (i == 6) ? 15 : 5, rng.range(0, 20));
 +    set_fragment(data, 4, ppp_fields[i]);
 +    flag_frame($sformatf("IPv4 with %s", ppp_names[i]), data, 1, ppp_flags[i], 10'h087);
++  end
++
++  // walking one over the fragment offset, MF and DF clear
++  for (int position = 0; position < 13; position++) begin
++    data.delete();
++    builder.ppp_header(data, 16'h0021);
++    builder.ipv4_packet(data, 5, rng.range(0, 20));
++    set_fragment(data, 4, 16'h0001 << position);
++    flag_frame($sformatf("IPv4 with offset bit %0d alone", position), data, 1, 10'h082, 10'h087);
 +  end
 +
 +  // IPv4 under MPLS, label count checked too. At depth 13 header bytes 6
@@ -241,7 +249,7 @@
  task automatic test_headers();
    bytes_t data;
    int     deep_stacks[8] = '{3, 6, 12, 16, 3, 6, 12, 20};
-@@ -314,6 +403,7 @@
+@@ -314,6 +411,7 @@
    header_frame(fcs_in_header_frame(), 0);
    drain();
    expect_commits("header cases");

@@ -325,9 +325,11 @@ if {$step eq "insert"} {
         if {$best ne ""} { reconnect [$inst findITerm $pin] $best }
     }
 
-    # Where the chosen copy has under 1.5 ns of slack, its new loads hang on
-    # one buffer placed by its driver, so that the critical net carries one
-    # pin more and no long wire.
+    # Where the chosen copy takes two or more new loads and has under 2.2 ns
+    # of slack in this view, which reads about 1 ns more than sign-off with
+    # its derates and maximum RC, the new loads hang on one buffer placed by
+    # its driver. The critical net then carries one pin more and no long
+    # wire.
     set shielded 0
     set new_loads {}
     foreach entry $layout_pins {
@@ -337,7 +339,8 @@ if {$step eq "insert"} {
         dict lappend new_loads [$net getName] "[$inst getName]/$pin"
     }
     dict for {name loads} $new_loads {
-        if {![info exists driver_slack($name)] || $driver_slack($name) >= 1.5} continue
+        if {![info exists driver_slack($name)] || $driver_slack($name) >= 2.2} continue
+        if {[llength $loads] < 2} continue
         set driver [[net_driver [find_net $name]] getInst]
         lassign [$driver getLocation] x y
         insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins $loads] -location [list [microns $x] [microns $y]] \
