@@ -185,7 +185,7 @@ The Metal5 straps and the SRAM supply pins carry less than 0.1 uA, and the
 TopMetal1 straps carry almost nothing because the analysis holds them at the
 ideal supply, so the current that the chip feeds along them is not covered.
 The figures come from the IR analysis at 15.67 mW of the whole sign-off run
-of the release 1.0 layout in build/signoff_full.
+of release 1.0's layout (runs 009 and 010, build/signoff_full).
 
 4 Blockages and keep-outs
 =========================
@@ -497,7 +497,7 @@ In release 1.0 the 3,861 scan flops are divided evenly among the chains of
 their domain, so the lengths follow from the frozen RTL. Release 1.1 adds
 ten core_clk flops, which the ECO stitched into chain 5 where it passes
 nearest them, so chain 5 is ten flops longer. The lengths of release 1.1 are
-traced from its routed netlist by the scan shift simulation (run 009). The order of the flops within a
+traced from its routed netlist by the scan shift simulation (run 010). The order of the flops within a
 chain follows the placement, and the hand-off netlist gives it.
 
 10 Power
@@ -586,7 +586,7 @@ SDC within 0.0005 ns of those of the project's constraints (limit
 Release 1.1 is a functional ECO on release 1.0's routed database that sets
 key flag 1 for an IPv4 fragment (Lecco-PRX port and register interface,
 section 6.2). At the block's boundary it changes the following, as the
-checks of run 009 show.
+checks of run 010 show.
 
 - Function: key_data[1] of the key's third beat carries the fragment flag,
   where release 1.0 drives 0. No other port, bit or timing rule changes.
@@ -603,7 +603,7 @@ checks of run 009 show.
   unchanged.
 - Power, IR drop and current density: 15.64 mW at the workload (15.67 mW in
   release 1.0, the patched testbench sends other bytes), 0.148% IR drop, and
-  the worst VDD Metal1 rail at 42.0 uA, 9.6% of its limit.
+  the worst VDD Metal1 rail at 42.0 uA, 9.5% of its limit.
 
 The views of release 1.1 are built by make eco-views into build/eco/views/,
 and the LEF and Liberty files are committed in views/1.1/.

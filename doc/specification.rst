@@ -935,30 +935,32 @@ The ECO's own targets stand in its sign-off configuration: a [frozen] table
 that keeps release 1.0's ports, pins, pin order, outline, placement and
 clock tree, except the removed tie cell and the ten new clock sinks, and
 goals of at most 200 logic cells added and none moved. The table gives the
-layout of run 009 against release 1.0's.
+layouts of run 010, which signed off both releases from one checkout.
 
 =============================  ==============  ==============
 Figure                         release 1.0     release 1.1
 =============================  ==============  ==============
-setup slack, slow (ns)         +0.705          +0.381
+setup slack, slow (ns)         +0.705          +0.616
 hold slack, fast (ns)          +0.065          +0.066
-logic cells added              not applicable  197
+logic cells added              not applicable  198
 cells removed, resized, moved  not applicable  1, 0, 0
-nets rerouted                  not applicable  535
+nets rerouted                  not applicable  537
 utilization (%)                51.99           52.11
 power at the workload (mW)     15.67           15.64
 IR drop (%)                    0.148           0.148
-core_clk insertion, skew (ns)  1.949, 0.480    1.986, 0.516
+core_clk insertion, skew (ns)  1.949, 0.480    1.982, 0.512
 chain 5 (flops)                568             578
 =============================  ==============  ==============
 
-Setup fell on release 1.0's own offset-stage paths, whose word-select lines
-take eight more loads each for the byte-7 select (Run 009, section 2).
+Setup fell by 0.09 ns on release 1.0's own offset-stage paths, whose
+word-select lines take eight more loads each for the byte-7 select, even
+with the shield buffers (Run 010, section 2).
 
 13 Open items
 =============
 
-The items below remain open for the block as signed off in run 008.
+The items below remain open for release 1.0 as signed off in run 008 and
+for release 1.1 as signed off in run 010.
 
 - Static IR drop is computed with ideal supplies on the TopMetal1 straps.
   The chip's TopMetal2 grid is not modelled, so the drop along a strap
@@ -971,3 +973,17 @@ The items below remain open for the block as signed off in run 008.
 - The rx_clk insertion is 1.54 ns at the slow corner, above the 1 ns that
   the plan aimed at for the capture branch (section 7.5). The insertion and
   skew limits are met.
+- Release 1.1 keeps 0.616 ns of setup slack against release 1.0's 0.705 ns
+  (section 12.3).
+- The mutant check's own draw took no mutant from the fragment flag's
+  logic, so three mutants of it are planted faults of the release 1.1
+  sign-off. Two review draws of the mutant check fall under its bar on
+  release 1.0's logic, and their survivors are open weaknesses of the
+  testbench (Lecco-PRX top-level verification, section 7.4).
+- Release 1.0's testbench fails on the patched RTL, because its traffic
+  carries fragments that it expects to see with flag 1 at zero. With flag 1
+  left out of its key comparison it passes (make eco-release-bench).
+- The current density check covers the grid up to TopVia1. The TopMetal1
+  straps carry no current in the IR analysis, which holds them at the
+  ideal supply.
+

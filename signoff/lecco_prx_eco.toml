@@ -170,7 +170,7 @@ reason = "release 1.1 adds the fragment flag to release 1.0's routed database: t
 # ------------------------------------------------------------------------------
 
 # At most 200 logic cells added and no cell of release 1.0 moved. cells_added
-# leaves fill out, as make check-eco-cells does, and both give 197 in run 009.
+# leaves fill out, as make check-eco-cells does.
 [[goal]]
 figure = "cells_moved"
 max    = 0
