@@ -514,6 +514,12 @@ counts twice. The distinct endpoints are 158 in func and 3,971 in shift. Of
 the 24,319 timed endpoints, 12,162 are timed in func and 12,157 in shift,
 each counted once in its mode.
 
+On release 1.1's layout (run 010) the shift-mode reset bound and its hold
+cut reach 3,981 endpoints each, the reset pins of the ten new registers
+more, and the case analysis lines switch 3,885 clock pins and hold 3,977
+enable pins. Every other row is unchanged. make exception-endpoints and
+sign-off then both count 8,282 excepted endpoints of 24,381 timed.
+
 7 Floorplan
 ===========
 

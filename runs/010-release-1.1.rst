@@ -100,7 +100,24 @@ two for seven passes, and ended with none. The repair round's route started
 with one and ended with none. The antenna check found no violation after
 either route.
 
-4 Not run or open
+4 Release runs
+==============
+
+Commit f509d76 records this run and differs from 371381a only in documents,
+run records, runs/signoff.csv and a comment of the ECO's configuration. On
+this run's build, checked out at f509d76, sign-off was run with the release
+bars for both configurations, one after the other::
+
+    PASS  faults       4 of 4 items passed, 51 s
+    PASS  record       25 of 25 items passed, 0 s
+    SIGNOFF PASS lecco_prx_eco: 33 passed; not applicable: levels
+
+    SIGNOFF PASS lecco_prx: 32 passed; not applicable: frozen, levels
+
+The release runs left out the kit's extra DRC rules, which sign-off runs on
+a release only under 10,000 cells. This run ran them on both layouts.
+
+5 Not run or open
 =================
 
 - DRC ran without the kit's density rules, as for release 1.0.
