@@ -397,7 +397,7 @@ eco-synth: $(ECO_DESIGN)
 # fill and outputs as in release 1.0.
 ECO_LIBERTY := $(CELL_LIB_SLOW) $(SRAM_LIB_SLOW)
 ECO_ENV      = PNR_DIR=$(ECO_PNR) RELEASE_DB=$(PNR_DIR)/finish.odb RELEASE_SPEF=$(PNR_DIR)/$(TOP).spef \
-               ECO_PATCH=$(ECO_PNR)/patch.tcl
+               ECO_PATCH=$(ECO_PNR)/patch.tcl ECO_REPAIR_HOOK=$(ECO_REPAIR_HOOK)
 
 .PHONY: eco-patch eco-layout
 
@@ -417,7 +417,7 @@ $(ECO_PNR)/insert.def: $(ECO_PNR)/insert.sha256
 	@$(call run_script,flow/eco_fragment.tcl,$(ECO_PNR)/insert.log,$(ECO_ENV) ECO_STEP=insert)
 
 $(ECO_PNR)/eco.sha256: $(ECO_PNR)/insert.def FORCE
-	$(call stamp,$@,$(ECO_PNR)/insert.def flow/eco_fragment.tcl $(FLOW_COMMON) tools/tools.mk,repair)
+	$(call stamp,$@,$(ECO_PNR)/insert.def flow/eco_fragment.tcl $(ECO_REPAIR_HOOK) $(FLOW_COMMON) tools/tools.mk,repair)
 
 $(ECO_PNR)/eco.def: $(ECO_PNR)/eco.sha256
 	@echo "layout: ECO repair"

@@ -184,7 +184,8 @@ if {$step eq "insert"} {
                 set slack [get_property $pin slack_max]
                 if {$slack eq "INF" || $slack > 100} { set slack 100 }
                 set driver_slack($name) $slack
-                set driver_arrival($name) [get_property $pin arrival_max]
+                set driver_arrival($name) [expr {max([get_property $pin arrival_max_rise], \
+                                                     [get_property $pin arrival_max_fall])}]
             }
         }
     }
@@ -444,14 +445,16 @@ if {$step eq "repair"} {
 
     # Release 1.0's own scan links sit within 0.03 ns of zero hold slack in
     # the flow's view, and 0.065 ns clear at sign-off. A repair that keeps
-    # margin in hand padded over a hundred of them, so here it mends only the
-    # ends that miss, and aims those 0.03 ns past zero.
+    # margin in hand padded over a hundred of them, so the hold repair mends
+    # only the ends that miss, and aims those 0.03 ns past zero. Neither
+    # repair may move a cell. The router's options for this stand in the
+    # tools' hook, which defines repair_changed_setup and repair_changed_hold.
+    source $::env(ECO_REPAIR_HOOK)
     set fragment_hold_margin 0.03
     global_route -start_incremental
     repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
-    repair_timing -setup -setup_margin 0.0 -skip_cell_moves -skip_placing_again
-    repair_timing -hold -hold_margin 0.0 -hold_missed_only -hold_beyond $fragment_hold_margin \
-        -skip_cell_moves -skip_placing_again
+    repair_changed_setup
+    repair_changed_hold $fragment_hold_margin
 
     foreach inst $release_cells { $inst setPlacementStatus LOCKED }
     detailed_placement
