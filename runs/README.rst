@@ -10,8 +10,9 @@ Lecco-PRX run records
 ===========
 
 Each run that decided something has a record beside this file, and
-signoff.csv holds the figures that the last recorded sign-off run (010)
-wrote for both configurations, lecco_prx and lecco_prx_eco. The table
+signoff.csv holds the figures that the last recorded sign-off runs (010
+and 011, which wrote the same) gave for both configurations, lecco_prx and
+lecco_prx_eco. The table
 gives the stage each reached and its main figures. Timing is at the slow
 corner (1.08 V, 125 C) with 5% OCV, hold at the fast corner. Areas are
 standard-cell area without fill. Cell counts are placed cells unless marked.
@@ -30,6 +31,7 @@ Run  Record                          Stage reached   core WNS    core TNS    hol
 008  008-signoff-outline.rst         SIGNOFF PASS    +0.705      0           +0.065      0               0      418,081     51.99   21,234
 009  009-eco-fragment.rst            sign-off (6)    +0.381      0           +0.066      0 (7)           0      420,507     52.11   21,430
 010  010-release-1.1.rst             SIGNOFF PASS    +0.616      0           +0.066      0 (7)           0      420,516     52.11   21,431
+011  011-release-1.1-hook.rst        SIGNOFF PASS    +0.616      0           +0.066      0 (7)           0      420,516     52.11   21,431
 ===  ==============================  ==============  ==========  ==========  ==========  ==============  =====  ==========  ======  =======
 
 (1) before the clock tree, ideal clocks. (2) timed without wire parasitics,
@@ -40,5 +42,5 @@ run 004's. (5) 37 layout trials judged at global route, and the last ones
 through the slack check of sign-off; the figures are the final trial's.
 (6) release 1.1's ECO: every check passed but one planted fault, whose
 patch was wrong; release 1.0 passed in the same run. (7) ECO incremental
-routes. Runs 009 and 010 give the ECO layout; release 1.0's in both equals
-run 008's. "s" marks synthesized area.
+routes. Runs 009 to 011 give the ECO layout, equal in 010 and 011; release
+1.0's in all three equals run 008's. "s" marks synthesized area.
