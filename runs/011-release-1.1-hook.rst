@@ -29,7 +29,24 @@ written to runs/signoff.csv equal run 010's, so every figure of run 010's
 record holds for this run. The own checks passed on both layouts, with the
 ECO cell count at 198 of at most 200 and chain 5 at 578 flops.
 
-2 Not run or open
+2 Release runs
+==============
+
+Commit 174de6b records this run and differs from 674e6f7 only in the README
+and the run records. On this run's build, checked out at 174de6b, sign-off
+was run with the release bars for both configurations, one after the
+other::
+
+    PASS  faults       4 of 4 items passed, 68 s
+    PASS  record       25 of 25 items passed, 0 s
+    SIGNOFF PASS lecco_prx_eco: 33 passed; not applicable: levels
+
+    SIGNOFF PASS lecco_prx: 32 passed; not applicable: frozen, levels
+
+As in run 010, the release runs left out the kit's extra DRC rules, which
+this run ran on both layouts.
+
+3 Not run or open
 =================
 
 As for run 010 (runs/010-release-1.1.rst, section 5).

@@ -16,8 +16,8 @@ commit e7193a6 (tag `release-1.0`). Release 1.1 adds one function, key flag
 1 for IPv4 fragments, as a functional ECO on release 1.0's routed database:
 release 1.0's sources stay as they are, the RTL, model and testbench changes
 are patches in [eco/](eco/README.rst), and the ECO has its own sign-off
-configuration, `signoff/lecco_prx_eco.toml`. Release 1.1 is released from
-run 011's build with the sign-off release bars.
+configuration, `signoff/lecco_prx_eco.toml`. Release 1.1 is commit 174de6b
+(tag `release-1.1`).
 
 The figures below come from run 010 (runs/010-release-1.1.rst), a whole
 `make signoff` from an empty build folder at commit 371381a, which rebuilt
@@ -25,7 +25,11 @@ and signed off release 1.0 and then the ECO of release 1.1. Run 011
 (runs/011-release-1.1-hook.rst) repeated it at commit 674e6f7, after the
 router's own repair options moved into a hook in tools/, and gave the same
 layouts and figures. Release 1.0's layout in both runs is byte for byte
-that of run 008 (runs/008-signoff-outline.rst).
+that of run 008 (runs/008-signoff-outline.rst). Commit 174de6b differs from
+674e6f7 only in the README and the run records. On run 011's build at
+174de6b, sign-off with the release bars gave SIGNOFF PASS for release 1.1
+(33 checks, the record check included, nothing pending) and for release 1.0
+(32 checks).
 
 ![Placed cells of lecco_prx by unit, run 008](runs/008-units.png)
 
@@ -63,7 +67,7 @@ and fast corners, in both modes.
 | ECO: release 1.0 kept but for the change | ports, pins, pin order, outline, placement and clock tree frozen | not applicable | pass, with the removed tie cell and the ten new clock sinks excepted | sign-off frozen |
 | ECO size | at most 200 logic cells added, no release cell moved | not applicable | 198 added, 1 removed, 0 resized, 0 moved, 537 nets rerouted | sign-off goals, own check (ECO cells) |
 | grid current density | within the LEF's DC limits | worst rail 10.7%, via 4.9% | worst VDD rail 9.5% | own check (current density) |
-| release | nothing open | SIGNOFF PASS, 32 checks, nothing pending (at e7193a6) | see above | sign-off --release |
+| release | nothing open | SIGNOFF PASS, 32 checks, nothing pending (at e7193a6, and again at 174de6b) | SIGNOFF PASS, 33 checks, nothing pending (at 174de6b) | sign-off --release |
 
 Power on the testbench workload is 15.67 mW for release 1.0 and 15.64 mW
 for release 1.1 at the typical corner.
