@@ -323,11 +323,11 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff_bench
 
 # What every landing runs: the specification's lock, the design and its
-# testbench with coverage and mutants, the same lock, design and testbench
-# on the ECO's patched copy, then the flow through global placement with its
-# checks, the equivalence proof and the early sign-off of the placed design,
-# and the scan flush and four-state reset simulations of that netlist.
-CI_STEPS := ci-functional ci-eco place check-floorplan equiv early \
+# testbench with coverage and mutants, then the flow through global
+# placement with its checks, the equivalence proof and the early sign-off of
+# the placed design, and the scan flush and four-state reset simulations of
+# that netlist.
+CI_STEPS := ci-functional place check-floorplan equiv early \
             check-scan@SCAN_NETLIST=$(PNR_DIR)/place.v check-xstate
 
 ci:
@@ -345,166 +345,11 @@ ci-functional:
 model:
 	$(MAKE) -C model
 
-# Release 1.0 and its sign-off, then the ECO of release 1.1 and its own
 signoff:
 	$(MAKE) finish views picture check-floorplan
 	$(MAKE) checks check-views check-handoff-sdc
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff_full
 	$(MAKE) check-current-density
-	$(MAKE) eco-signoff
-
-# ------------------------------------------------------------------------------
-# Release 1.1: the IPv4 fragment flag, as a functional ECO on release 1.0
-# ------------------------------------------------------------------------------
-
-# Release 1.0's sources stay as they are. The patches in eco/ are applied to
-# a copy in the build folder, which the ECO's synthesis, testbench and
-# sign-off configuration read. The copy is made again whenever a source or a
-# patch changes.
-ECO_BUILD    := $(BUILD)/eco
-ECO_SRC      := $(ECO_BUILD)/src
-ECO_PATCHES  := $(sort $(wildcard eco/*.patch))
-ECO_DESIGN   := $(ECO_BUILD)/design.json
-ECO_SYNTH    := $(ECO_BUILD)/synth
-ECO_PNR      := $(ECO_BUILD)/pnr
-ECO_VIEWS    := $(ECO_BUILD)/views
-ECO_CONFIG   := signoff/$(TOP)_eco.toml
-
-.PHONY: eco-src eco-synth
-
-eco-src: $(ECO_DESIGN)
-
-$(ECO_SRC)/inputs.sha256: FORCE
-	$(call stamp,$@,$(wildcard rtl/* tb/*) $(ECO_PATCHES) scripts/eco_design.py design.json,eco)
-
-$(ECO_DESIGN): $(ECO_SRC)/inputs.sha256
-	@rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb
-	@mkdir -p $(ECO_SRC)
-	@cp -r rtl tb $(ECO_SRC)/
-	@for patch in $(ECO_PATCHES); do \
-	    echo "eco: applying $$patch"; \
-	    patch -s -p1 -d $(ECO_SRC) --no-backup-if-mismatch < $$patch || exit 1; \
-	done
-	@python3 scripts/eco_design.py design.json $(ECO_SRC) > $@.new && mv $@.new $@
-
-# Synthesis of the patched RTL, the source of the ECO's new logic and the
-# reference of its equivalence check
-eco-synth: $(ECO_DESIGN)
-	@$(MAKE) --no-print-directory DESIGN_JSON=$(ECO_DESIGN) SYNTH_DIR=$(ECO_SYNTH) $(ECO_SYNTH)/$(TOP).v
-
-# The ECO's stages: the patch from the two syntheses and release 1.0's
-# routed netlist, then the insertion with its routing, a repair round, and
-# fill and outputs as in release 1.0.
-ECO_LIBERTY := $(CELL_LIB_SLOW) $(SRAM_LIB_SLOW)
-ECO_ENV      = PNR_DIR=$(ECO_PNR) RELEASE_DB=$(PNR_DIR)/finish.odb RELEASE_SPEF=$(PNR_DIR)/$(TOP).spef \
-               ECO_PATCH=$(ECO_PNR)/patch.tcl ECO_REPAIR_HOOK=$(ECO_REPAIR_HOOK)
-
-.PHONY: eco-patch eco-layout
-
-ifndef LAYOUT_FROZEN
-eco-patch: eco-synth $(PNR_DIR)/finish.def
-	@mkdir -p $(ECO_PNR)
-	@python3 scripts/eco_cones.py --old $(NETLIST) --new $(ECO_SYNTH)/$(TOP).v --layout $(PNR_DIR)/finish.v \
-		$(addprefix --liberty ,$(ECO_LIBERTY)) --out $(ECO_PNR)/patch.tcl.new --report $(ECO_PNR)/patch.txt
-	@if cmp -s $(ECO_PNR)/patch.tcl.new $(ECO_PNR)/patch.tcl; then rm $(ECO_PNR)/patch.tcl.new; \
-	 else mv $(ECO_PNR)/patch.tcl.new $(ECO_PNR)/patch.tcl; fi
-
-$(ECO_PNR)/insert.sha256: eco-patch
-	$(call stamp,$@,$(ECO_PNR)/patch.tcl $(PNR_DIR)/finish.def flow/eco_fragment.tcl flow/scan.tcl $(FLOW_COMMON) tools/tools.mk,insert)
-
-$(ECO_PNR)/insert.def: $(ECO_PNR)/insert.sha256
-	@echo "layout: ECO insert"
-	@$(call run_script,flow/eco_fragment.tcl,$(ECO_PNR)/insert.log,$(ECO_ENV) ECO_STEP=insert)
-
-$(ECO_PNR)/eco.sha256: $(ECO_PNR)/insert.def FORCE
-	$(call stamp,$@,$(ECO_PNR)/insert.def flow/eco_fragment.tcl $(ECO_REPAIR_HOOK) $(FLOW_COMMON) tools/tools.mk,repair)
-
-$(ECO_PNR)/eco.def: $(ECO_PNR)/eco.sha256
-	@echo "layout: ECO repair"
-	@$(call run_script,flow/eco_fragment.tcl,$(ECO_PNR)/eco.log,$(ECO_ENV) ECO_STEP=repair)
-
-$(ECO_PNR)/finish.sha256: $(ECO_PNR)/eco.def FORCE
-	$(call stamp,$@,$(ECO_PNR)/eco.def flow/finish.tcl $(FLOW_COMMON) tools/tools.mk,finish)
-
-$(ECO_PNR)/finish.def: $(ECO_PNR)/finish.sha256
-	@echo "layout: ECO finish"
-	@$(call run_script,flow/finish.tcl,$(ECO_PNR)/finish.log,PNR_DIR=$(ECO_PNR))
-endif
-
-eco-layout: $(ECO_PNR)/$(TOP).gds
-
-# Views, pictures and the project's own checks of the ECO layout, made by the
-# rules of release 1.0 on the ECO's folders. The ECO adds the count of its
-# logic cells, with fill left out.
-ECO_MAKE = $(MAKE) --no-print-directory LAYOUT_FROZEN=1 PNR_DIR=$(ECO_PNR) SYNTH_DIR=$(ECO_SYNTH) HANDOFF_DIR=$(ECO_HANDOFF) \
-           DESIGN_JSON=$(ECO_DESIGN) VIEWS_DIR=$(ECO_VIEWS) CHECKS_DIR=$(ECO_BUILD)/checks
-ECO_MAX_CELLS := 200
-ECO_HANDOFF   := constraints/handoff/1.1
-
-.PHONY: eco-views eco-checks check-eco-cells check-eco-own-fail eco-release-bench eco-handoff-views eco-handoff-sdc-references eco-signoff ci-eco
-
-eco-views: eco-layout
-	@$(ECO_MAKE) views picture
-	@$(MAKE) --no-print-directory $(ECO_VIEWS)/$(TOP)_eco.png
-
-# The added cells among release 1.0's, in a window round them
-$(ECO_VIEWS)/$(TOP)_eco.png: $(ECO_PNR)/finish.def $(PNR_DIR)/finish.def flow/eco_picture.py
-	@mkdir -p $(ECO_VIEWS)
-	klayout -zz -r flow/eco_picture.py -rd start_def=$(PNR_DIR)/finish.def -rd final_def=$(ECO_PNR)/finish.def \
-		-rd lefs="$(CELL_LEFS)" -rd out=$@ -rd width=1600 > $(basename $@).picture.log 2>&1 \
-		&& test -s $@ || { tail -20 $(basename $@).picture.log; exit 1; }
-	@tail -1 $(basename $@).picture.log
-
-eco-handoff-views: eco-layout
-	@$(ECO_MAKE) handoff-views HANDOFF_VIEWS=views/1.1
-
-check-eco-cells: eco-layout
-	@mkdir -p $(ECO_BUILD)/checks
-	@python3 scripts/eco_cells.py $(PNR_DIR)/finish.def $(ECO_PNR)/finish.def --max-logic-added $(ECO_MAX_CELLS) \
-		| tee $(ECO_BUILD)/checks/eco_cells.rpt
-
-# Release 1.1's hand-off SDC differs from release 1.0's only in the reference
-# registers, which this names again after a new ECO layout.
-eco-handoff-sdc-references: eco-views
-	@$(ECO_MAKE) handoff-sdc-references
-
-# The cell count's bad input: the ECO layout with one release 1.0 cell moved
-# by a site
-check-eco-own-fail: eco-layout
-	@mkdir -p $(FAIL_DIR)
-	@$(call expect_failure,eco_cells,cells moved, \
-		python3 tests/cases/eco_cells_fault.py $(ECO_PNR)/finish.def $(FAIL_DIR)/eco_moved.def && \
-		python3 scripts/eco_cells.py $(PNR_DIR)/finish.def $(FAIL_DIR)/eco_moved.def --max-logic-added $(ECO_MAX_CELLS))
-
-eco-checks: eco-views check-eco-cells
-	@$(ECO_MAKE) checks check-views check-handoff-sdc
-
-eco-signoff:
-	$(MAKE) eco-checks
-	signoff run $(ECO_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff_eco
-	@$(ECO_MAKE) check-current-density DENSITY_RUN=$(BUILD)/signoff_eco
-
-# Release 1.0's testbench on the patched RTL, with key flag 1 left out of its
-# key comparison: its traffic carries fragments, which it expects to see with
-# flag 1 at zero. Every run passing shows that nothing else changed.
-ECO_RELEASE_BENCH := $(ECO_BUILD)/release_bench
-
-eco-release-bench: eco-src
-	@rm -rf $(ECO_RELEASE_BENCH) && mkdir -p $(ECO_RELEASE_BENCH)
-	@cp -r tb $(ECO_RELEASE_BENCH)/
-	@patch -s -p1 -d $(ECO_RELEASE_BENCH) --no-backup-if-mismatch < eco/checks/release_bench_flag1.patch
-	@python3 -c 'import json, sys; design = json.load(open("$(ECO_DESIGN)")); \
-		release = json.load(open(sys.argv[1])); \
-		design["bench"] = {**release["bench"], "files": [f.replace("tb/", "$(ECO_RELEASE_BENCH)/tb/", 1) \
-			for f in release["bench"]["files"]], "inc": ["$(ECO_RELEASE_BENCH)/tb"]}; \
-		design["model"] = "$(ECO_RELEASE_BENCH)/" + release["model"]; \
-		json.dump(design, open("$(ECO_RELEASE_BENCH)/design.json", "w"), indent=2)' design.json
-	signoff run $(ECO_CONFIG) -j $(THREADS) --only design,bench -D design=$(ECO_RELEASE_BENCH)/design.json \
-		--out $(BUILD)/signoff_release_bench
-
-# The patch keeps applying and its testbench keeps passing.
-ci-eco: eco-src
-	signoff run $(ECO_CONFIG) -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff_ci_eco
 
 clean-flow:
 	rm -rf $(SYNTH_DIR) $(PNR_DIR) $(EQ_DIR)

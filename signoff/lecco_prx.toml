@@ -161,3 +161,22 @@ built     = "build/views/lecco_prx_fast.lib"
 [[fault]]
 patch = "tests/cases/faults/key_read_early.patch"
 fails = "bench:run/test=pause,seed=5"
+
+# Release 1.0's key extractor, which leaves key flag 1 at zero
+[[fault]]
+patch = "tests/cases/faults/release_rtl.patch"
+fails = "bench"
+
+# Mutants of the fragment flag's own logic, which the random draw of the
+# mutant check need not take
+[[fault]]
+patch = "tests/cases/faults/fragment_mf_ignored.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/fragment_offset_low_ignored.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/fragment_df_counted.patch"
+fails = "bench"
