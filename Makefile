@@ -20,6 +20,12 @@ SHIFT_SDC       := constraints/$(TOP).shift.sdc
 FLOW_SDC        := constraints/$(TOP).flow.sdc
 SDC_FILES       := $(wildcard constraints/*.sdc)
 SIGNOFF_CONFIG  := signoff/$(TOP).toml
+SIGNOFF_155     := signoff/$(TOP)_155.toml
+
+# The layout closes at the 155.52 MHz grade's core period; the 136.08 MHz
+# grade times the same layout at 7.348 ns. The constraints read CORE_PERIOD.
+FLOW_PERIOD     := 6.430
+export CORE_PERIOD ?= $(FLOW_PERIOD)
 
 empty           :=
 comma           := ,
@@ -323,11 +329,12 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff_bench
 
 # What every landing runs: the specification's lock, the design and its
-# testbench with coverage and mutants, then the flow through global
+# testbench with coverage and mutants, the same lock, design and testbench
+# at the 155.52 MHz grade, then the flow through global
 # placement with its checks, the equivalence proof and the early sign-off of
 # the placed design, and the scan flush and four-state reset simulations of
 # that netlist.
-CI_STEPS := ci-functional place check-floorplan equiv early \
+CI_STEPS := ci-functional ci-155 place check-floorplan equiv early \
             check-scan@SCAN_NETLIST=$(PNR_DIR)/place.v check-xstate
 
 ci:
@@ -341,6 +348,9 @@ ci:
 
 ci-functional:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci
+
+ci-155:
+	signoff run $(SIGNOFF_155) -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff_ci_155
 
 model:
 	$(MAKE) -C model

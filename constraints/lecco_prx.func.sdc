@@ -9,8 +9,21 @@ source /opt/signoff/sdc.tcl
 # Clocks
 # ------------------------------------------------------------------------------
 
+# The core period is the grade's: 7.348 ns (136.08 MHz) or 6.430 ns
+# (155.52 MHz). Each sign-off configuration sets CORE_PERIOD for its modes,
+# and the layout flow sets it to the grade that it closes at.
+if {[info exists ::CORE_PERIOD]} {
+    set core_period $::CORE_PERIOD
+} elseif {[info exists ::env(CORE_PERIOD)]} {
+    set core_period $::env(CORE_PERIOD)
+} else {
+    error "lecco_prx.func.sdc: CORE_PERIOD is not set"
+}
+if {$core_period != 7.348 && $core_period != 6.430} {
+    error "lecco_prx.func.sdc: CORE_PERIOD $core_period is neither grade's period"
+}
+
 set rx_period   12.860
-set core_period  7.348
 set hclk_period 20.000
 
 create_clock -name rx_clk   -period $rx_period   [get_ports rx_clk]

@@ -1,0 +1,22 @@
+# ------------------------------------------------------------------------------
+# lecco_prx_155.toml : sign-off configuration of lecco_prx, the 155.52 MHz grade
+# ------------------------------------------------------------------------------
+
+include = ["signoff/lecco_prx_155.limits.toml", "signoff/lecco_prx.common.toml"]
+name    = "lecco_prx_155"
+design  = "design_155.json"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+# The constraints take the grade's core period from CORE_PERIOD.
+[[mode]]
+name = "func"
+sdc  = ["constraints/lecco_prx.func.sdc"]
+vars = { CORE_PERIOD = "6.430" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/lecco_prx.shift.sdc"]
+vars = { CORE_PERIOD = "6.430" }
