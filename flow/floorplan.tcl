@@ -25,8 +25,9 @@ foreach inst [[block] getInsts] {
     }
 }
 
-# Core from the expected routed area, then a 2:1 die around it. The margin is
-# rounded to whole sites and rows so that the cells sit on the track grid.
+# The core that the expected routed area would take, with a 2:1 die around
+# it, is reported for comparison. The margin is rounded to whole sites and
+# rows so that the cells sit on the track grid.
 set routed_area [expr {$cell_area * $routed_growth}]
 set core_need   [expr {($routed_area + $macro_area) / $target_util}]
 foreach library [[ord::get_db] getLibs] {
@@ -44,12 +45,25 @@ set b [expr {-($margin_x * 2 + $margin_y * 2 * $a)}]
 set c [expr {4 * $margin_x * $margin_y * $a - $core_need * $a}]
 set die_width_estimate [expr {(-$b + sqrt($b * $b - 4 * $c)) / 2}]
 
-set core_width  [expr {round(($die_width_estimate - 2 * $margin_x) / $site_width) * $site_width}]
-set core_height [expr {round(($die_width_estimate / $a - 2 * $margin_y) / $row_height) * $row_height}]
-set die_width   [expr {$core_width + 2 * $margin_x}]
-set die_height  [expr {$core_height + 2 * $margin_y}]
-
+set estimate_width  [expr {round(($die_width_estimate - 2 * $margin_x) / $site_width) * $site_width}]
+set estimate_height [expr {round(($die_width_estimate / $a - 2 * $margin_y) / $row_height) * $row_height}]
 puts [format "floorplan: cells %.0f um2, routed estimate %.0f um2, macros %.0f um2" $cell_area $routed_area $macro_area]
+puts [format "floorplan: the growth estimate gives a core of %.2f x %.2f um (reported only)" \
+    $estimate_width $estimate_height]
+
+# The outline is fixed: release 2.0 keeps release 1.1's die, core and rows,
+# so that the chip's floorplan takes either release unchanged. The core is
+# the die less the margins, in whole sites and rows.
+set die_width   [lindex $die_size 0]
+set die_height  [lindex $die_size 1]
+set core_width  [expr {$die_width - 2 * $margin_x}]
+set core_height [expr {$die_height - 2 * $margin_y}]
+foreach {length step what} [list $core_width $site_width sites $core_height $row_height rows] {
+    set count [expr {$length / $step}]
+    if {abs($count - round($count)) > 1e-6} {
+        error "floorplan: the fixed die leaves a core of [format %.3f $count] $what"
+    }
+}
 puts [format "floorplan: core %.2f x %.2f um, die %.2f x %.2f um" $core_width $core_height $die_width $die_height]
 
 initialize_floorplan -site $site_name \

@@ -30,6 +30,10 @@ set routed_growth   1.401
 set placed_growth   1.080
 set target_util     0.52
 set die_aspect      2.0
+
+# Release 1.1's die (um), kept by release 2.0 so that both grades and both
+# releases drop into the same place on the chip
+set die_size        {2077.92 1039.50}
 set core_margin     20.0
 set site_name       CoreSite
 
