@@ -175,7 +175,14 @@ VIEWS_WORK   := $(PNR_DIR)/views
 VIEW_SDC     := $(VIEWS_WORK)/view_func.sdc
 VIEW_SPEF    := $(foreach corner,$(CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).spef)
 VIEW_LIBS    := $(foreach corner,$(CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib)
-VIEW_FILES   := $(addprefix $(VIEWS_DIR)/$(TOP),.gds .lef .v $(foreach mode,$(MODES),.$(mode).sdc) .lane_skew.rpt) \
+
+# Hand-off SDC of each grade: $(TOP).func.sdc at 136.08 MHz and
+# $(TOP)_155.func.sdc at 155.52 MHz. Shift mode has no core period, so one
+# file serves both. The timing models are written with the 155.52 MHz
+# grade's constraints, the grade that the layout closes at.
+HANDOFF_SDC  := $(TOP).func.sdc $(TOP)_155.func.sdc $(TOP).shift.sdc
+VIEW_GRADE   := $(TOP)_155
+VIEW_FILES   := $(addprefix $(VIEWS_DIR)/$(TOP),.gds .lef .v .lane_skew.rpt) $(addprefix $(VIEWS_DIR)/,$(HANDOFF_SDC)) \
                 $(VIEW_SPEF) $(VIEW_LIBS)
 VIEW_ENV      = VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK=$(VIEWS_WORK)
 
@@ -189,7 +196,7 @@ $(VIEWS_DIR)/$(TOP).v: $(PNR_DIR)/finish.v
 	@mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
-$(VIEWS_DIR)/$(TOP).%.sdc: $(HANDOFF_DIR)/$(TOP).%.sdc
+$(VIEWS_DIR)/%.sdc: $(HANDOFF_DIR)/%.sdc
 	@mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
@@ -198,7 +205,7 @@ $(VIEWS_DIR)/$(TOP).lef $(VIEW_SPEF) &: $(PNR_DIR)/finish.def flow/extract.tcl
 	@echo "views: abstract and parasitics"
 	@$(call run_script,flow/extract.tcl,$(VIEWS_WORK)/extract.log,$(VIEW_ENV))
 
-$(VIEW_SDC): $(HANDOFF_DIR)/$(TOP).func.sdc
+$(VIEW_SDC): $(HANDOFF_DIR)/$(VIEW_GRADE).func.sdc
 	@mkdir -p $(VIEWS_WORK)
 	grep -v set_driving_cell $< > $@
 
@@ -245,15 +252,15 @@ corner_of = $(lastword $(subst _, ,$(1)))
 # with the constraints that the models are written from (bare) and with the
 # hand-off constraints and their driving cells (driven). Both count the
 # budgets from the clock ports, because the model has no register to refer to.
-VIEW_CHECK_SDC = $(if $(filter bare,$(call head_of,$(1))),$(VIEW_SDC),$(HANDOFF_DIR)/$(TOP).func.sdc)
+VIEW_CHECK_SDC = $(if $(filter bare,$(call head_of,$(1))),$(VIEW_SDC),$(HANDOFF_DIR)/$(VIEW_GRADE).func.sdc)
 VIEW_CHECKS   := $(foreach environment,bare driven,$(foreach corner,$(CORNERS),$(environment)_$(corner)))
 
-$(VIEW_CHECK_DIR)/block_%.tsv: $(PNR_DIR)/finish.def $(VIEW_SPEF) $(VIEW_SDC) $(HANDOFF_DIR)/$(TOP).func.sdc \
+$(VIEW_CHECK_DIR)/block_%.tsv: $(PNR_DIR)/finish.def $(VIEW_SPEF) $(VIEW_SDC) $(HANDOFF_DIR)/$(VIEW_GRADE).func.sdc \
                                scripts/view_timing.tcl
 	$(call time_view,$@,VIEW_CORNER=$(call corner_of,$*) VIEW_SDC=$(call VIEW_CHECK_SDC,$*) VIEW_PLAIN=1)
 
 $(VIEW_CHECK_DIR)/model_%.tsv: $(VIEW_MODELS) $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEW_SDC) \
-                               $(HANDOFF_DIR)/$(TOP).func.sdc scripts/view_timing.tcl
+                               $(HANDOFF_DIR)/$(VIEW_GRADE).func.sdc scripts/view_timing.tcl
 	$(call time_view,$@,VIEW_CORNER=$(call corner_of,$*) VIEW_SDC=$(call VIEW_CHECK_SDC,$*) VIEW_PLAIN=1 \
 		VIEW_MODEL=$(VIEW_MODEL_DIR)/$(TOP)_$(call corner_of,$*).lib)
 
@@ -264,25 +271,49 @@ check-views: $(foreach check,$(VIEW_CHECKS),$(VIEW_CHECK_DIR)/block_$(check).tsv
 	@python3 scripts/compare_views.py models $(VIEW_CHECK_DIR) --checks $(VIEW_CHECKS) \
 		--bounded rx_rst_n core_rst_n hresetn | tee $(VIEW_CHECK_DIR)/models.rpt
 
-# The hand-off constraints against the project's, for each mode and corner
+# The hand-off constraints of a grade against the project's at that grade's
+# core period, for each mode and corner. HANDOFF_NAME names the grade's
+# hand-off files, and shift mode is compared once, with the 136.08 MHz grade.
+HANDOFF_NAME   ?= $(TOP)
+HANDOFF_MODES   = $(if $(filter $(TOP),$(HANDOFF_NAME)),$(MODES),func)
+handoff_sdc     = $(HANDOFF_CHECK_SDC)/$(if $(filter shift,$(1)),$(TOP),$(HANDOFF_NAME)).$(1).sdc
+
 $(VIEW_CHECK_DIR)/project_%.tsv: $(PNR_DIR)/finish.def $(VIEW_SPEF) $(SDC_FILES) scripts/view_timing.tcl
 	$(call time_view,$@,VIEW_CORNER=$(call corner_of,$*) VIEW_SDC=constraints/$(TOP).$(call head_of,$*).sdc)
 
 $(VIEW_CHECK_DIR)/handoff_%.tsv: $(PNR_DIR)/finish.def $(VIEW_SPEF) $(wildcard $(HANDOFF_CHECK_SDC)/*.sdc) scripts/view_timing.tcl
-	$(call time_view,$@,VIEW_CORNER=$(call corner_of,$*) VIEW_SDC=$(HANDOFF_CHECK_SDC)/$(TOP).$(call head_of,$*).sdc)
+	$(call time_view,$@,VIEW_CORNER=$(call corner_of,$*) VIEW_SDC=$(call handoff_sdc,$(call head_of,$*)))
 
-HANDOFF_SESSIONS := $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(foreach sdc,project handoff, \
-                        $(VIEW_CHECK_DIR)/$(sdc)_$(mode)_$(corner).tsv)))
+HANDOFF_SESSIONS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(CORNERS),$(foreach sdc,project handoff, \
+                       $(VIEW_CHECK_DIR)/$(sdc)_$(mode)_$(corner).tsv)))
 
-check-handoff-sdc: $(HANDOFF_SESSIONS)
-	@python3 scripts/compare_views.py constraints $(VIEW_CHECK_DIR) --corners $(CORNERS) --modes $(MODES) \
-		--handoff $(HANDOFF_CHECK_SDC) | tee $(VIEW_CHECK_DIR)/constraints.rpt
+# Each grade in a make call of its own, with its core period and folder
+HANDOFF_GRADES := 136:$(TOP):7.348 155:$(TOP)_155:6.430
+define each_grade
+for grade in $(HANDOFF_GRADES); do \
+    IFS=: read tag name period <<< "$$grade"; \
+    $(MAKE) --no-print-directory $(1) HANDOFF_NAME=$$name CORE_PERIOD=$$period \
+        VIEW_CHECK_DIR=$(VIEW_CHECK_DIR)/$$tag || exit 1; \
+done
+endef
+
+check-handoff-sdc:
+	@$(call each_grade,check-handoff-grade)
+
+handoff-sdc-references:
+	@$(call each_grade,handoff-sdc-references-grade)
+
+.PHONY: check-handoff-grade handoff-sdc-references-grade
+
+check-handoff-grade: $(HANDOFF_SESSIONS)
+	@python3 scripts/compare_views.py constraints $(VIEW_CHECK_DIR) --corners $(CORNERS) --modes $(HANDOFF_MODES) \
+		--handoff $(HANDOFF_CHECK_SDC) --top $(HANDOFF_NAME) | tee $(VIEW_CHECK_DIR)/constraints.rpt
 
 # After a new layout, names the registers nearest the mean in the hand-off
 # SDC where check-handoff-sdc finds the old ones off. Check again afterwards.
-handoff-sdc-references: $(HANDOFF_SESSIONS)
-	@python3 scripts/compare_views.py constraints $(VIEW_CHECK_DIR) --corners $(CORNERS) --modes $(MODES) \
-		--handoff $(HANDOFF_CHECK_SDC) --update | sed -n '/^Reference register/,$$p'
+handoff-sdc-references-grade: $(HANDOFF_SESSIONS)
+	@python3 scripts/compare_views.py constraints $(VIEW_CHECK_DIR) --corners $(CORNERS) --modes $(HANDOFF_MODES) \
+		--handoff $(HANDOFF_CHECK_SDC) --top $(HANDOFF_NAME) --update | sed -n '/^Reference register/,$$p'
 
 # ------------------------------------------------------------------------------
 # Exception endpoints
@@ -301,7 +332,16 @@ $(EXCEPTION_DIR)/%.tsv: $(PNR_DIR)/finish.def scripts/exception_endpoints.tcl FO
 	@$(call run_script,scripts/exception_endpoints.tcl,$(EXCEPTION_DIR)/$*.log,CHECK_DB=$(EXCEPTION_DB) \
 		EXCEPTION_MODE=$* EXCEPTION_SDC=$(call mode_sdc,$*) EXCEPTION_RESULTS=$@)
 
-exception-endpoints: $(foreach mode,$(MODES),$(EXCEPTION_DIR)/$(mode).tsv) scripts/exception_table.py
+# Each grade in a folder of its own, at its core period
+exception-endpoints:
+	@for grade in 136:7.348 155:6.430; do \
+	    IFS=: read tag period <<< "$$grade"; \
+	    echo "== core period $$period ns"; \
+	    $(MAKE) --no-print-directory exception-endpoints-grade CORE_PERIOD=$$period EXCEPTION_DIR=$(EXCEPTION_DIR)/$$tag || exit 1; \
+	done
+
+.PHONY: exception-endpoints-grade
+exception-endpoints-grade: $(foreach mode,$(MODES),$(EXCEPTION_DIR)/$(mode).tsv) scripts/exception_table.py
 	@python3 scripts/exception_table.py $(filter %.tsv,$^) | tee $(EXCEPTION_DIR)/exception_endpoints.rpt
 
 # ------------------------------------------------------------------------------
@@ -355,11 +395,42 @@ ci-155:
 model:
 	$(MAKE) -C model
 
+# One layout, signed off at both grades, each with the current density of its
+# own activity
 signoff:
-	$(MAKE) finish views picture check-floorplan
+	$(MAKE) finish views picture check-floorplan check-lef check-crc-proof
 	$(MAKE) checks check-views check-handoff-sdc
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff_full
 	$(MAKE) check-current-density
+	signoff run $(SIGNOFF_155) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff_155
+	$(MAKE) check-current-density DENSITY_RUN=$(BUILD)/signoff_155 DENSITY_REPORT=$(CHECKS_DIR)/current_density_155.rpt
+
+# ------------------------------------------------------------------------------
+# Releases rebuilt by commit
+# ------------------------------------------------------------------------------
+
+# A clone holds no tags, so a release is named by its commit (release 1.0
+# e7193a6, release 1.1 174de6b). The commit is checked out in a git worktree
+# of its own under build/, and that release's own make signoff runs there,
+# with the thread count pinned so that its layouts repeat. The digests of its
+# routed DEF and of its GDS, without the stream's dates, go to digests.txt
+# beside it. No lock lies beside the worktree, so
+# the lock check there has nothing to compare.
+.PHONY: release-rebuild
+
+RELEASE_DIR = $(BUILD)/releases/$(COMMIT)
+
+release-rebuild:
+	@test -n "$(COMMIT)" || { echo "release-rebuild: name the release's commit, COMMIT=..."; exit 1; }
+	@git cat-file -e $(COMMIT)^{commit} || { echo "release-rebuild: no commit $(COMMIT)"; exit 1; }
+	@if [ -d $(RELEASE_DIR) ]; then git worktree remove --force $(RELEASE_DIR); fi
+	@git worktree prune
+	git worktree add --detach $(RELEASE_DIR) $(COMMIT)
+	env -u CORE_PERIOD -u MAKEFLAGS -u MAKELEVEL $(MAKE) -C $(RELEASE_DIR) signoff THREADS=$(THREADS) \
+		2>&1 | tee $(RELEASE_DIR).log
+	@cd $(RELEASE_DIR) && { sha256sum $$(find build -path '*/pnr/finish.def' | sort); \
+		python3 $(CURDIR)/scripts/gds_digest.py $$(find build -path '*/pnr/$(TOP).gds' | sort); } \
+		| tee ../$(COMMIT).digests.txt
 
 clean-flow:
 	rm -rf $(SYNTH_DIR) $(PNR_DIR) $(EQ_DIR)

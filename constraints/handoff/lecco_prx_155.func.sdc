@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# lecco_prx.func.sdc : functional mode, release 1.1 hand-off constraints
+# lecco_prx_155.func.sdc : functional mode, 155.52 MHz grade hand-off
 # ------------------------------------------------------------------------------
 
 # ------------------------------------------------------------------------------
@@ -7,7 +7,7 @@
 # ------------------------------------------------------------------------------
 
 create_clock -name rx_clk   -period 12.860 [get_ports rx_clk]
-create_clock -name core_clk -period  7.348 [get_ports core_clk]
+create_clock -name core_clk -period  6.430 [get_ports core_clk]
 create_clock -name hclk     -period 20.000 [get_ports hclk]
 
 set_clock_uncertainty -setup 0.40 [get_clocks rx_clk]
@@ -45,7 +45,7 @@ set_timing_derate -late  1.05
 # arrival over its domain's registers at both corners, with the parasitics of
 # the hand-off views.
 set rx_reference   [get_pins {u_rx_fifo.entry[6][5]$_DFF_PP0_/CLK}]
-set core_reference [get_pins {u_header_align.g_lane[0].u_lane.window[142]$_DFF_PP0_/CLK}]
+set core_reference [get_pins {u_crc_check.crc[15]$_DFF_PP1_/CLK}]
 set hclk_reference [get_pins {u_registers.u_ahb_slave.reg_mru[12]$_DFF_PP0_/CLK}]
 
 # ------------------------------------------------------------------------------
@@ -107,7 +107,7 @@ set_output_delay -clock core_clk -reference_pin $core_reference -min 0.0 [get_po
 # rx_rst_n and core_rst_n are asserted asynchronously and released through a
 # two-flop synchronizer in each domain. Only the wire delay is bounded, to
 # one core_clk period.
-set_max_delay 7.348 -ignore_clock_latency -from [get_ports {rx_rst_n core_rst_n}]
+set_max_delay 6.430 -ignore_clock_latency -from [get_ports {rx_rst_n core_rst_n}]
 # Hold has no meaning for an asynchronous assertion, and the release is
 # synchronized.
 set_false_path -hold -from [get_ports {rx_rst_n core_rst_n}]
@@ -115,7 +115,7 @@ set_false_path -hold -from [get_ports {rx_rst_n core_rst_n}]
 # core_clk catches hresetn in a reset synchronizer of its own. The bound is
 # one core_clk period after the 10 ns AHB input delay, which the arrival
 # already holds.
-set_max_delay 17.348 -ignore_clock_latency -from [get_ports hresetn] -to [get_clocks core_clk]
+set_max_delay 16.430 -ignore_clock_latency -from [get_ports hresetn] -to [get_clocks core_clk]
 # The synchronizer removes any hold relation to core_clk.
 set_false_path -hold -from [get_ports hresetn] -to [get_clocks core_clk]
 
@@ -126,26 +126,26 @@ set_false_path -hold -from [get_ports hresetn] -to [get_clocks core_clk]
 # rx_clk to core_clk: FIFO words, the Gray write pointer and reset
 # synchronizer inputs. One core_clk period keeps each word stable before its
 # pointer arrives.
-set_max_delay 7.348 -ignore_clock_latency -from [get_clocks rx_clk] -to [get_clocks core_clk]
+set_max_delay 6.430 -ignore_clock_latency -from [get_clocks rx_clk] -to [get_clocks core_clk]
 # The synchronizers and the pointer protocol remove any hold relation.
 set_false_path -hold -from [get_clocks rx_clk] -to [get_clocks core_clk]
 
 # core_clk to rx_clk: the Gray read pointer and reset synchronizer inputs.
 # One core_clk period keeps the pointer bits within one Gray step.
-set_max_delay 7.348 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks rx_clk]
+set_max_delay 6.430 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks rx_clk]
 # Synchronized pointer bits have no hold relation to rx_clk.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks rx_clk]
 
 # hclk to core_clk: quasi-static configuration under a four-phase handshake,
 # and reset synchronizer inputs. One core_clk period settles the data before
 # the synchronized request is seen.
-set_max_delay 7.348 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks core_clk]
+set_max_delay 6.430 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks core_clk]
 # The handshake holds the configuration still while core_clk samples it.
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks core_clk]
 
 # core_clk to hclk: counter value in a holding register under a handshake,
 # the acknowledge and reset synchronizer inputs. One core_clk period bounds
 # the skew between the bits.
-set_max_delay 7.348 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks hclk]
+set_max_delay 6.430 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks hclk]
 # The holding register is stable for the whole handshake.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]
