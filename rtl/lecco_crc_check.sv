@@ -32,21 +32,68 @@ module lecco_crc_check (
     return crc;
   endfunction
 
+  // Parity taps of a four-byte update, [result bit][input bit]
+  typedef logic [31:0][31:0] tap_table_t;
+
+  function automatic tap_table_t tap_table(input logic from_data);
+    tap_table_t  taps;
+    logic [31:0] image;
+    for (int input_bit = 0; input_bit < 32; input_bit++) begin
+      if (from_data) begin
+        image = crc_bytes(32'h0, 32'h1 << input_bit, 4);
+      end else begin
+        image = crc_bytes(32'h1 << input_bit, 32'h0, 4);
+      end
+      for (int bit_index = 0; bit_index < 32; bit_index++) begin
+        taps[bit_index][input_bit] = image[bit_index];
+      end
+    end
+    return taps;
+  endfunction
+
+  // The residue after zero to three further zero bytes
+  function automatic logic [3:0][31:0] residue_table();
+    logic [3:0][31:0] residues;
+    for (int zeros = 0; zeros < 4; zeros++) begin
+      residues[zeros] = crc_bytes(RESIDUE, 32'h0, zeros);
+    end
+    return residues;
+  endfunction
+
+  localparam tap_table_t       STATE_TAPS = tap_table(1'b0);
+  localparam tap_table_t       DATA_TAPS  = tap_table(1'b1);
+  localparam logic [3:0][31:0] RESIDUES   = residue_table();
+
   logic [31:0] crc;
   logic [31:0] crc_start;
+  logic [31:0] data_kept;
   logic [31:0] crc_next;
+  logic [3:0]  last_keep;
+  logic [31:0] last_residue;
   logic        last;
   logic        word_clk;
 
+  // Every word takes the four-byte update, with the lanes that a frame's
+  // short last word leaves out set to zero. Each result bit is then the
+  // parity of fixed state and data bits, one balanced XOR tree, where the
+  // update byte by byte set the worst path at 155.52 MHz. The zero bytes
+  // move the CRC on by one fixed step each, so the residue check of that
+  // word compares with the residue moved on by the same steps.
   assign crc_start = cw_start ? PRESET : crc;
 
   always_comb begin
     case (cw_keep)
-      4'b1000: crc_next = crc_bytes(crc_start, cw_data, 1);
-      4'b1100: crc_next = crc_bytes(crc_start, cw_data, 2);
-      4'b1110: crc_next = crc_bytes(crc_start, cw_data, 3);
-      default: crc_next = crc_bytes(crc_start, cw_data, 4);
+      4'b1000: data_kept = cw_data & 32'hFF000000;
+      4'b1100: data_kept = cw_data & 32'hFFFF0000;
+      4'b1110: data_kept = cw_data & 32'hFFFFFF00;
+      default: data_kept = cw_data;
     endcase
+  end
+
+  always_comb begin
+    for (int bit_index = 0; bit_index < 32; bit_index++) begin
+      crc_next[bit_index] = ^(crc_start & STATE_TAPS[bit_index]) ^ ^(data_kept & DATA_TAPS[bit_index]);
+    end
   end
 
   // Update loop
@@ -67,15 +114,26 @@ module lecco_crc_check (
   end
 
   // Residue compare
+  always_comb begin
+    case (last_keep)
+      4'b1000: last_residue = RESIDUES[3];
+      4'b1100: last_residue = RESIDUES[2];
+      4'b1110: last_residue = RESIDUES[1];
+      default: last_residue = RESIDUES[0];
+    endcase
+  end
+
   always_ff @(posedge core_clk or negedge core_rst_n_sync) begin
     if (!core_rst_n_sync) begin
-      last     <= 1'b0;
-      crc_end  <= 1'b0;
-      crc_good <= 1'b0;
+      last      <= 1'b0;
+      last_keep <= 4'b1111;
+      crc_end   <= 1'b0;
+      crc_good  <= 1'b0;
     end else begin
-      last     <= cw_valid & (|cw_eof);
-      crc_end  <= last;
-      crc_good <= last & (crc == RESIDUE);
+      last      <= cw_valid & (|cw_eof);
+      last_keep <= cw_keep;
+      crc_end   <= last;
+      crc_good  <= last & (crc == last_residue);
     end
   end
 
