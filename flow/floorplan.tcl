@@ -277,38 +277,31 @@ make_region fifo_region INCLUSIVE $fifo \
 # Pins
 # ------------------------------------------------------------------------------
 
-# West: the line group, with rx_clk in its middle.
-proc bits {name high low} {
-    set names {}
-    for {set bit $high} {$bit >= $low} {incr bit -1} { lappend names "$name\[$bit\]" }
-    return $names
+# Every signal pin takes its layer, shape and place from release 1.1's
+# abstract, so that the chip's floorplan takes either release unchanged. That
+# abstract holds release 1.0's pin plan: the line group on the west edge with
+# rx_clk in its middle, the packet, commit and key groups in order on the
+# east edge, and the rest through the north channel.
+set reference [open $pin_reference]
+set lef [read $reference]
+close $reference
+set placed 0
+foreach {whole name body} [regexp -all -inline -line -- {^\s*PIN (\S+)\n((?:.*\n)*?)\s*END \1$} $lef] {
+    if {[regexp {USE (POWER|GROUND)} $body]} continue
+    if {![regexp {LAYER (\S+) ;\s*RECT\s+(\S+) (\S+) (\S+) (\S+) ;} $body -> layer x1 y1 x2 y2]} {
+        error "floorplan: pin $name has no shape in $pin_reference"
+    }
+    if {[[block] findBTerm $name] eq "NULL"} { error "floorplan: no port $name for the reference pin" }
+    place_pin -pin_name $name -layer $layer \
+        -location [list [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}]] \
+        -pin_size [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]]
+    incr placed
 }
-set west [concat rx_rst_n [bits rx_data 31 16] rx_clk [bits rx_data 15 0] rx_pval rx_par]
-set west_span [expr {[llength $west] * 2.0}]
-set_io_pin_constraint -pin_names $west -group -order \
-    -region left:[expr {$band_mid - $west_span}]-[expr {$band_mid + $west_span}]
-
-# East: packet, commit and key groups in order, centred on the band.
-set east [concat pkt_valid pkt_sop pkt_eop [bits pkt_be 3 0] [bits pkt_data 31 0] cmt_valid cmt_commit [bits cmt_seq 15 0] \
-    key_valid key_ready key_last [bits key_data 63 0]]
-set east_span [expr {[llength $east] * 1.5}]
-set_io_pin_constraint -pin_names $east -group -order \
-    -region right:[expr {$band_mid - $east_span}]-[expr {$band_mid + $east_span}]
-
-# North: everything else, through the channel.
-set placed [concat $west $east]
-foreach name $placed {
-    if {[[block] findBTerm $name] eq "NULL"} { error "floorplan: no port $name" }
-}
-set north {}
 foreach bterm [[block] getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} continue
-    if {[$bterm getName] ni $placed} { lappend north [$bterm getName] }
+    if {[llength [$bterm getBPins]] == 0} { error "floorplan: port [$bterm getName] has no pin in $pin_reference" }
 }
-set_io_pin_constraint -pin_names $north -region top:[expr {$channel_lx + 4}]-[expr {$channel_ux - 4}]
-
-place_pins -hor_layers $pin_hor_layers -ver_layers $pin_ver_layers \
-    -min_distance $pin_spacing -min_distance_in_tracks -exclude bottom:*
+puts "floorplan: $placed pins placed as in $pin_reference"
 
 # ------------------------------------------------------------------------------
 # Power grid

@@ -37,6 +37,19 @@ check_placement
 report_stage global_route
 save_stage global_route
 
+# Detailed routing starts only where the setup slack at global route covers
+# the gap between the flow's figure and sign-off's. ROUTE_GATE_SLACK sets
+# another bar for a trial.
+set gate_slack [expr {[info exists ::env(ROUTE_GATE_SLACK)] ? $::env(ROUTE_GATE_SLACK) : $route_gate_slack}]
+with_output_to_variable worst_text { report_worst_slack -max -digits 4 }
+if {![regexp {worst slack max (-?[0-9.]+)} $worst_text -> worst_slack]} {
+    error "route: no worst setup slack in '$worst_text'"
+}
+if {$worst_slack < $gate_slack} {
+    error "route: setup slack $worst_slack ns at global route is below the $gate_slack ns that detailed routing needs"
+}
+puts "route: setup slack $worst_slack ns at global route, at least $gate_slack ns"
+
 # ------------------------------------------------------------------------------
 # Detailed route
 # ------------------------------------------------------------------------------

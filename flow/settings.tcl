@@ -54,9 +54,7 @@ set rx_root_mux     u_rx_clock_mux.u_mux
 # Pins
 # ------------------------------------------------------------------------------
 
-set pin_hor_layers  {Metal3}
-set pin_ver_layers  {Metal2 Metal4}
-set pin_spacing     2
+set pin_reference   [file normalize [file join [file dirname [info script]] .. views 1.1 lecco_prx.lef]]
 
 # ------------------------------------------------------------------------------
 # Power grid
@@ -100,6 +98,10 @@ set cts_root_buffer  sg13g2_buf_16
 set cts_cluster_size 8
 set cts_max_skew     0.15
 set setup_margin     0.05
+
+# Gate of the key read flops, whose clock comes one buffer late
+set read_clock_gate       u_key_stage.u_gate_move.u_cell
+set read_clock_delay_cell sg13g2_dlygate4sd1_1
 set hold_margin      0.10
 
 # Slew and capacitance repair aims this many percent inside the limits,
@@ -116,4 +118,9 @@ set layer_adjust    {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set antenna_diode   sg13g2_antennanp
 set fill_cells      {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set eco_hold_margin 0.03
+
+# Setup slack needed at global route before detailed routing: on release
+# 1.1's layout the flow's global-route figure for core_clk (+0.63 ns at
+# 7.348 ns) read 0.014 ns above sign-off's (+0.616 ns).
+set route_gate_slack 0.02
 set line_input_cell sg13g2_dlygate4sd1_1

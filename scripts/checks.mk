@@ -5,7 +5,7 @@
 include tools/checks.mk
 
 .PHONY: checks check-lane-skew check-clock-tree check-utilization check-scan \
-        check-xstate check-xstate-netlist check-xstate-rtl check-current-density check-own-fail
+        check-xstate check-xstate-netlist check-xstate-rtl check-current-density check-lef check-crc-proof check-own-fail
 
 CHECKS_DIR     ?= $(BUILD)/checks
 CHECK_STAGE    ?= finish
@@ -85,11 +85,36 @@ check-xstate-rtl:
 # must be of the same layout as DENSITY_DEF.
 DENSITY_RUN ?= $(BUILD)/signoff_full
 DENSITY_DEF ?= $(PNR_DIR)/finish.def
+DENSITY_REPORT ?= $(CHECKS_DIR)/current_density.rpt
 
 check-current-density:
 	@mkdir -p $(CHECKS_DIR)
 	@python3 scripts/current_density.py --run $(DENSITY_RUN) --def $(DENSITY_DEF) \
-		$(addprefix --lef ,$(CELL_LEFS)) --report $(CHECKS_DIR)/current_density.rpt
+		$(addprefix --lef ,$(CELL_LEFS)) --report $(DENSITY_REPORT)
+
+# ------------------------------------------------------------------------------
+# Outline and pins against release 1.1
+# ------------------------------------------------------------------------------
+
+# Either release drops into the same place on the chip, so the abstract's
+# outline, pin shapes and pin order must equal release 1.1's.
+LEF_REFERENCE ?= views/1.1/$(TOP).lef
+LEF_CANDIDATE ?= $(VIEWS_DIR)/$(TOP).lef
+
+check-lef:
+	@mkdir -p $(CHECKS_DIR)
+	@python3 scripts/compare_lef.py $(LEF_REFERENCE) $(LEF_CANDIDATE) | tee $(CHECKS_DIR)/lef.rpt
+
+# ------------------------------------------------------------------------------
+# CRC update against release 1.1
+# ------------------------------------------------------------------------------
+
+# Reads release 1.1's checker from the repository's history.
+CRC_SOURCE ?= rtl/lecco_crc_check.sv
+
+check-crc-proof:
+	@mkdir -p $(CHECKS_DIR)
+	@python3 scripts/crc_proof.py --current $(CRC_SOURCE) --work $(CHECKS_DIR)/crc_proof | tee $(CHECKS_DIR)/crc_proof.rpt
 
 # ------------------------------------------------------------------------------
 # Failing runs
@@ -147,6 +172,16 @@ check-own-fail:
 	$(call expect_failure,exceptions,reaches no endpoint, \
 		$(RECURSE) $(AS_BUILT) exception-endpoints FUNC_SDC=tests/cases/exception_unmatched.sdc \
 			EXCEPTION_DIR=$(FAIL_DIR)/exceptions) || failed=1; \
+	$(call expect_failure,route_gate,at global route is below, \
+		mkdir -p $(FAIL_DIR)/route_gate && cp $(PNR_DIR)/cts.odb $(FAIL_DIR)/route_gate/ && \
+		$(call run_check_script,flow/route.tcl,$(FAIL_DIR)/route_gate/route.log, \
+			PNR_DIR=$(FAIL_DIR)/route_gate ROUTE_GATE_SLACK=5.0)) || failed=1; \
+	$(call expect_failure,crc_proof,FAIL crc_update, \
+		python3 tests/cases/crc_fault.py $(CRC_SOURCE) $(FAIL_DIR)/crc_fault.sv && \
+		$(RECURSE) check-crc-proof CRC_SOURCE=$(FAIL_DIR)/crc_fault.sv) || failed=1; \
+	$(call expect_failure,lef,FAIL pin_shapes, \
+		python3 tests/cases/lef_fault.py $(LEF_CANDIDATE) $(FAIL_DIR)/moved_pin.lef && \
+		$(RECURSE) check-lef LEF_CANDIDATE=$(FAIL_DIR)/moved_pin.lef) || failed=1; \
 	$(call expect_failure,current_density,FAIL VDD Via1, \
 		python3 tests/cases/current_density_fault.py $(DENSITY_RUN) $(FAIL_DIR)/current_density_run && \
 		$(RECURSE) check-current-density DENSITY_RUN=$(FAIL_DIR)/current_density_run) || failed=1; \
