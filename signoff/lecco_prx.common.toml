@@ -169,3 +169,14 @@ fails = "bench"
 [[fault]]
 patch = "tests/cases/faults/fragment_df_counted.patch"
 fails = "bench"
+# ------------------------------------------------------------------------------
+# Directed testbench
+# ------------------------------------------------------------------------------
+
+# Runs in the mutant and coverage checks beside the main testbench
+[[extra_bench]]
+top       = "lecco_prx_extra_tb"
+files     = ["tests/bench/lecco_prx_extra_tb.sv"]
+inc       = ["tb", "tests/bench"]
+plusargs  = ["+test=frames +seed=21", "+test=host +seed=22", "+test=sequence +seed=23"]
+timescale = "1ns/1ps"
