@@ -25,16 +25,38 @@ buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
 # the reset synchronizers on the port itself. Each port net keeps its one
 # buffer from here on.
 set held_ports 0
+set north_buffers {}
+set die_top [[[block] getDieArea] yMax]
 foreach bterm [[block] getBTerms] {
     set net [$bterm getNet]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
     set iterms [$net getITerms]
     if {[llength $iterms] != 1} continue
-    if {![string match sg13g2_buf_* [[[[lindex $iterms 0] getInst] getMaster] getName]]} continue
+    set buffer [[lindex $iterms 0] getInst]
+    if {![string match sg13g2_buf_* [[$buffer getMaster] getName]]} continue
     $net setDoNotTouch 1
     incr held_ports
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    if {[$box yMax] == $die_top} { lappend north_buffers [list $buffer [expr {([$box xMin] + [$box xMax]) / 2}]] }
 }
 puts "place: $held_ports port nets held with their buffers"
+
+# The north ports' buffers go below their pins and stay there. Placed by
+# their loads, the scan ports' buffers ended up to 800 um from the pins, and
+# the timing models then missed the long port wires by over 20 ps.
+set core [[block] getCoreArea]
+set row_height [[[lindex [[block] getRows] 0] getSite] getHeight]
+foreach entry $north_buffers {
+    lassign $entry buffer pin_x
+    set width [[$buffer getMaster] getWidth]
+    $buffer setLocation [expr {$pin_x - $width / 2}] [expr {[$core yMax] - $row_height}]
+    $buffer setPlacementStatus PLACED
+}
+detailed_placement
+foreach entry $north_buffers {
+    [lindex $entry 0] setPlacementStatus FIRM
+}
+puts "place: [llength $north_buffers] north port buffers held below their pins"
 global_placement -incremental -timing_driven -density $place_density
 
 # ------------------------------------------------------------------------------
