@@ -396,14 +396,23 @@ model:
 	$(MAKE) -C model
 
 # One layout, signed off at both grades, each with the current density of its
-# own activity
+# own activity. Both sign-off runs follow the own checks even where one of
+# them fails, and the call fails at the end if any own check failed.
+OWN_CHECKS := check-floorplan check-lef check-crc-proof checks check-views check-handoff-sdc
+
 signoff:
-	$(MAKE) finish views picture check-floorplan check-lef check-crc-proof
-	$(MAKE) checks check-views check-handoff-sdc
+	$(MAKE) finish views picture
+	@rm -f $(BUILD)/own_checks.failed
+	@for check in $(OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check || echo $$check >> $(BUILD)/own_checks.failed; \
+	done
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff_full
-	$(MAKE) check-current-density
+	$(MAKE) check-current-density || echo check-current-density >> $(BUILD)/own_checks.failed
 	signoff run $(SIGNOFF_155) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff_155
-	$(MAKE) check-current-density DENSITY_RUN=$(BUILD)/signoff_155 DENSITY_REPORT=$(CHECKS_DIR)/current_density_155.rpt
+	$(MAKE) check-current-density DENSITY_RUN=$(BUILD)/signoff_155 DENSITY_REPORT=$(CHECKS_DIR)/current_density_155.rpt \
+		|| echo check-current-density-155 >> $(BUILD)/own_checks.failed
+	@if [ -s $(BUILD)/own_checks.failed ]; then echo "own checks failed: $$(tr '\n' ' ' < $(BUILD)/own_checks.failed)"; exit 1; fi
+	@echo "own checks passed"
 
 # ------------------------------------------------------------------------------
 # Releases rebuilt by commit

@@ -39,7 +39,7 @@ set_timing_derate -late  1.05
 # The tester's budgets count from the scan_clk arrival at this register,
 # which lies within 2 ps of the mean arrival over all registers at both
 # corners, with the parasitics of the hand-off views.
-set scan_reference [get_pins {u_rx_fifo.entry[7][5]$_DFF_PP0_/CLK}]
+set scan_reference [get_pins {u_header_align.g_lane[0].u_lane.window[98]$_DFF_PP0_/CLK}]
 
 # ------------------------------------------------------------------------------
 # Scan ports

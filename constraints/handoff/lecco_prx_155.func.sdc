@@ -44,9 +44,9 @@ set_timing_derate -late  1.05
 # register of its domain. Each register below lies within 2 ps of the mean
 # arrival over its domain's registers at both corners, with the parasitics of
 # the hand-off views.
-set rx_reference   [get_pins {u_rx_fifo.entry[6][5]$_DFF_PP0_/CLK}]
-set core_reference [get_pins {u_crc_check.crc[15]$_DFF_PP1_/CLK}]
-set hclk_reference [get_pins {u_registers.u_ahb_slave.reg_mru[12]$_DFF_PP0_/CLK}]
+set rx_reference   [get_pins {u_rx_fifo.entry[5][3]$_DFF_PP0_/CLK}]
+set core_reference [get_pins {u_header_align.g_lane[1].u_lane.window[430]$_DFF_PP0_/CLK}]
+set hclk_reference [get_pins {u_registers.u_ahb_slave.reg_mtu[12]$_DFF_PP0_/CLK}]
 
 # ------------------------------------------------------------------------------
 # Line interface (west, rx_clk)
