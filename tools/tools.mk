@@ -34,9 +34,6 @@ PNR_DIR=$(PNR_DIR) TOP=$(TOP) FLOW_SDC=$(FLOW_SDC) NETLIST=$(NETLIST) $(3) \
 	> /dev/null 2>&1 || { tail -40 $(2); exit 1; }
 endef
 
-# Repair calls of the ECO stage with the router's own options
-ECO_REPAIR_HOOK := tools/eco_repair.tcl
-
 # $(call run_layout,STAGE): one flow stage, logged beside its database.
 run_layout = $(call run_script,flow/$(1).tcl,$(PNR_DIR)/$(1).log)
 
