@@ -287,14 +287,17 @@ $(VIEW_CHECK_DIR)/handoff_%.tsv: $(PNR_DIR)/finish.def $(VIEW_SPEF) $(wildcard $
 HANDOFF_SESSIONS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(CORNERS),$(foreach sdc,project handoff, \
                        $(VIEW_CHECK_DIR)/$(sdc)_$(mode)_$(corner).tsv)))
 
-# Each grade in a make call of its own, with its core period and folder
+# Each grade in a make call of its own, with its core period and folder. A
+# failing grade does not stop the next, and the call fails at the end.
 HANDOFF_GRADES := 136:$(TOP):7.348 155:$(TOP)_155:6.430
 define each_grade
+failed=""; \
 for grade in $(HANDOFF_GRADES); do \
     IFS=: read tag name period <<< "$$grade"; \
     $(MAKE) --no-print-directory $(1) HANDOFF_NAME=$$name CORE_PERIOD=$$period \
-        VIEW_CHECK_DIR=$(VIEW_CHECK_DIR)/$$tag || exit 1; \
-done
+        VIEW_CHECK_DIR=$(VIEW_CHECK_DIR)/$$tag || failed="$$failed $$tag"; \
+done; \
+if [ -n "$$failed" ]; then echo "$(1) failed for grade$$failed"; exit 1; fi
 endef
 
 check-handoff-sdc:

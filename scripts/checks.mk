@@ -174,8 +174,8 @@ check-own-fail:
 			EXCEPTION_DIR=$(FAIL_DIR)/exceptions) || failed=1; \
 	$(call expect_failure,route_gate,at global route is below, \
 		mkdir -p $(FAIL_DIR)/route_gate && cp $(PNR_DIR)/cts.odb $(FAIL_DIR)/route_gate/ && \
-		$(call run_check_script,flow/route.tcl,$(FAIL_DIR)/route_gate/route.log, \
-			PNR_DIR=$(FAIL_DIR)/route_gate ROUTE_GATE_SLACK=5.0)) || failed=1; \
+		( $(call run_check_script,flow/route.tcl,$(FAIL_DIR)/route_gate/route.log, \
+			PNR_DIR=$(FAIL_DIR)/route_gate ROUTE_GATE_SLACK=5.0) )) || failed=1; \
 	$(call expect_failure,crc_proof,FAIL crc_update, \
 		python3 tests/cases/crc_fault.py $(CRC_SOURCE) $(FAIL_DIR)/crc_fault.sv && \
 		$(RECURSE) check-crc-proof CRC_SOURCE=$(FAIL_DIR)/crc_fault.sv) || failed=1; \

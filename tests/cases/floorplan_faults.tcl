@@ -19,6 +19,7 @@ odb::dbBox_create $bpin $layer $x 0 [expr {$x + 200}] 200
 
 # Last flop of chain 2 cut from the chain
 set out_net [[[block] findBTerm {scan_out[2]}] getNet]
+$out_net setDoNotTouch 0
 foreach iterm [$out_net getITerms] {
     if {[$iterm isOutputSignal]} { $iterm disconnect; break }
 }
