@@ -10,7 +10,8 @@ Lecco-PRX own checks
 ========
 
 Lecco-PRX is signed off by the installed sign-off command, configured in
-signoff/lecco_prx.toml. Several targets of the design specification are not
+signoff/lecco_prx.toml for the 136.08 MHz grade and in
+signoff/lecco_prx_155.toml for the 155.52 MHz grade, on one layout. Several targets of the design specification are not
 measured by that command, and the project checks them with its own scripts,
 together with the floorplan and the hand-off views. The table lists the
 checks with their limits and make targets.
@@ -28,19 +29,21 @@ floorplan, keep-outs, pins and chains       every item of section 7             
 timing models of the hand-off views         every judged port within 0.020 ns       ``check-views``
 hand-off SDC                                every clock and port within 0.001 ns    ``check-handoff-sdc``
 supply grid current density                 the technology LEF's DC average limits  ``check-current-density``
-ECO logic cells and moved cells             at most 200 added, fill left out, none  ``check-eco-cells``
-                                            moved
+outline, pins and pin order                 equal to release 1.1's abstract         ``check-lef``
+CRC update against release 1.1's            equal on every word and residue         ``check-crc-proof``
+setup slack before detailed routing         at least 0.02 ns at global route        route stage
 ==========================================  ======================================  ======================
 
 ``make checks`` runs the checks of the first six rows, CI runs the
 floorplan check on the placed design, and ``make signoff`` runs all of them
-before the sign-off command, except the current density check, which reads
-the IR currents of the finished sign-off run. For release 1.1, ``make
-eco-checks`` runs the same checks on the ECO layout with its own hand-off
-SDC (constraints/handoff/1.1) and adds the ECO cell count, which compares
-release 1.0's routed DEF with the ECO's, component by component. ``make check-own-fail`` runs every check of the
-table but the ECO cell count on a deliberately bad input (section 10), and
-``make check-eco-own-fail`` runs that one. A check passes only when it
+before the two sign-off runs, except the current density check, which reads
+the IR currents of each finished sign-off run and runs once for each grade.
+The route stage stops before detailed routing when its setup slack at
+global route is under the bar. The hand-off constraint check runs once for
+each grade, with that grade's core period and hand-off SDC. ``make
+check-own-fail`` runs every check of the table on a deliberately bad input
+(section 10). ``make signoff`` runs both sign-offs even when an own check
+fails, and fails at the end if one did. A check passes only when it
 prints its closing PASS line and exits with status 0. A missing database,
 netlist, SPEF, report or section, a name that the timer cannot find, a crash
 and a time-out all end in FAIL.
@@ -214,9 +217,12 @@ hand-off SDC. The worst setup and hold slack of the paths captured by each
 clock, and the slack of every port, must agree within 0.001 ns. The
 reference register that the hand-off SDC names for each clock must also lie
 within 1 ps of the register that the project's procedure picks at each
-corner. The report is constraints.rpt in build/checks/views/. On the layout
-of run 008 the largest difference is 0.0005 ns and the largest reference
-offset 0.52 ps.
+corner. The check runs once for each grade, and the reports are
+constraints.rpt in build/checks/views/136 and build/checks/views/155. On
+the layout of run 008 the largest difference was 0.0005 ns and the largest
+reference offset 0.52 ps. On release 2.0's layout (run 018) no rx_clk
+register lies within 1.97 ps of both corners' picks, and scan_in[0] is
+2.0 ps off at the fast corner in both grades, so the check fails there.
 
 9 Running the checks
 ====================
@@ -288,9 +294,13 @@ exception endpoints    exception_unmatched.sdc adds a false path    ``reaches no
 current density        current_density_fault.py sets one VDD Via1   ``FAIL VDD Via1``
                        row of the IR currents to 1.0 mA, 0.5 mA a
                        cut
-ECO cell count         eco_cells_fault.py moves one release 1.0     ``cells moved``
-                       cell of the ECO layout by a site (make
-                       check-eco-own-fail)
+routing gate           the route stage on the tree stage's          ``at global route is below``
+                       database with a bar of 5.0 ns
+                       (ROUTE_GATE_SLACK)
+abstract               lef_fault.py moves rx_data[0] 2.0 um up the  ``FAIL pin_shapes``
+                       west edge of the built abstract
+CRC proof              crc_fault.py gives two-byte last words the   ``FAIL crc_update``
+                       three-byte mask
 =====================  ===========================================  ===============================
 
 The failing runs write only to build/checks/fail/. The bad copies of the

@@ -340,3 +340,85 @@ verification, P4 and P5 the layout and its documents, and P6 the size.
        that the complete function places at 64 bytes (specification section
        9). The row is dropped. No logic was added or cut.
      - sign-off size check; window sweep (run 001)
+
+4 Review of the 155.52 MHz grade plan
+=====================================
+
+The plan for release 2.0, one layout of release 1.1's function that signs
+off at 136.08 MHz and at 155.52 MHz, was read against the requirements, the
+released project and release 1.0's sign-off timing at 7.348 ns. Findings G1
+to G5 were rated serious and G6 to G8 minor, and the plan was changed for
+each. The table gives the cover of each as built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 27 34
+
+   * - Finding
+     - Failing case
+     - Fix
+     - Cover
+   * - G1
+     - The floorplan sized the core from synthesis, so the folded RTL and
+       synthesis at 6.430 ns would widen the core by about three sites and
+       move the pins with the edges.
+     - The die (2,077.92 x 1,039.50 um) is a fixed figure of the settings,
+       the core is the die less the margins, and the growth estimate is only
+       reported. Every signal pin takes its place from release 1.1's
+       abstract.
+     - make check-lef compares outline, pin shapes and pin order with
+       release 1.1's abstract and fails on a moved pin
+       (tests/cases/lef_fault.py); die_area_um2 goal in both sign-offs
+       (run 018)
+   * - G2
+     - With only the SDC's period changed, the 155.52 MHz configuration
+       would run its bench, activity and power at 136.08 MHz.
+     - signoff/lecco_prx_155.toml reads design_155.json, with core_clk at
+       6.430 ns (period and target).
+     - the bench logs of that configuration print a core period of 6.430 ns,
+       and its power, IR drop and current density come from its own
+       activity (run 018)
+   * - G3
+     - The README named tags that a clone does not hold, and a worktree has
+       no lock beside it.
+     - Releases are named by commit. make release-rebuild COMMIT=... checks
+       the commit out in a worktree under build/ and runs its own make
+       signoff there.
+     - run 012: release 1.1 (174de6b) rebuilt, routed DEFs and GDS equal
+       to run 011's, both configurations SIGNOFF PASS, lock not applicable
+   * - G4
+     - The first draft aimed closure at the key extractor's offset stage,
+       while release 1.0's own CRC loop, IPv4 sum and SRAM read into the
+       held key were the paths short of 0.918 ns.
+     - The slack histogram by path group was taken first on a fresh build.
+       The CRC update became one parity tree a bit, and the key read flops'
+       gated clock takes one delay cell. The IPv4 sum needed no change.
+     - runs 013 to 017 (histograms before and after), make check-crc-proof
+       (the new update against release 1.1's), make check-clock-tree
+       (core_clk skew 0.616 ns of 0.7)
+   * - G5
+     - A placement gate of 5% of the period passes a layout that cannot
+       close and leaves the deficit to the post-route ECO.
+     - Detailed routing starts only with setup slack at global route of at
+       least 0.02 ns, the gap between the flow's figure and sign-off's on
+       release 1.1's layout (0.014 ns), rounded up.
+     - gap table in run 013, slack at global route in each closure record,
+       planted 5 ns bar in make check-own-fail
+   * - G6
+     - The fragment flag's planted faults were patches against the ECO's
+       copy and would leave with eco/.
+     - The three faults and release 1.0's key extractor are rebased onto
+       rtl/ and planted in the configuration that both grades include.
+     - faults check in both sign-offs (run 018)
+   * - G7
+     - The testbench's clock comment says that no two clocks share an edge,
+       but rx and core edges meet in long runs at both periods.
+     - The testbench is held for this release, so the verification plan
+       lists the weakness.
+     - Lecco-PRX top-level verification, section 6
+   * - G8
+     - At exactly two core cycles per rx_clk period the commit latency table
+       no longer averages over several phases.
+     - The specification gives the table for both grades.
+     - specification section 4; cmt_latency figures of both
+       configurations' bench (run 018)

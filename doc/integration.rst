@@ -11,16 +11,19 @@ Lecco-PRX integration notes
 
 Lecco-PRX is the OC-48c Packet-over-SONET receive block of the line chip. It
 is delivered as one flat hard block, lecco_prx, in IHP SG13G2, with seven
-two-port SRAM macros and its datapath on core_clk at 136.08 MHz. The framer
+two-port SRAM macros and its datapath on core_clk. Release 2.0 is one layout
+in two grades, with core_clk at 136.08 MHz or at 155.52 MHz, and section 13
+says what goes with each grade. The framer
 connects to its west edge, the buffer manager and the lookup engine to its
 east edge, and the AHB-Lite fabric, core_clk, hclk, core_rst_n, hresetn and
 the test pins to its north edge. Ports and registers are specified in the
 Lecco-PRX port and register interface, and the design in the Lecco-PRX
 design specification.
 
-Run 008 is the whole sign-off run of the delivered layout, in both modes at
-the slow, typical and fast corners, and each measured figure below names the
-run that it comes from. Where this datasheet and the LEF or Liberty views of
+Run 018 is the whole sign-off run of release 2.0's layout at both grades, in
+both modes at the slow, typical and fast corners. Run 008 was that of release
+1.0, whose outline, grid and pins release 2.0 keeps. Each measured figure
+below names the run that it comes from. Where this datasheet and the LEF or Liberty views of
 the last run differ, the views govern.
 
 2 Outline and pins
@@ -147,9 +150,9 @@ Figure                                                 Value             Source
 =====================================================  ================  =======
 block's share, from its TopMetal1 straps to any cell   1% of the supply  budget
 chip's share, from its supply to any point of a strap  2% of the supply  budget
-static drop in the block, VSS (worst rail)             0.148%, 1.77 mV   run 008
-static drop in the block, VDD                          0.130%, 1.56 mV   run 008
-power at which the drop was computed                   15.67 mW          run 008
+static drop in the block at 136.08 MHz (worst rail)    0.129%, 1.55 mV   run 018
+static drop in the block at 155.52 MHz (worst rail)    0.147%, 1.77 mV   run 018
+power at which the drop was computed                   15.32, 16.96 mW   run 018
 =====================================================  ================  =======
 
 The sign-off analysis holds all TopMetal1 straps at the ideal supply along
@@ -165,27 +168,50 @@ length (0.021 ohm per square, 4.0 um wide, 27 VDD straps, TopVia2 not
 counted).
 
 The sign-off check holds the block to the 3% of the locked limits, not to
-its 1% share. The measured 0.148% takes about a seventh of the 1% share.
+its 1% share. The measured 0.147% at 155.52 MHz takes about a seventh of
+the 1% share.
 The rail-to-strap via stacks have two columns of cuts to leave routing
 tracks under the straps, which raised the drop from 0.053% in run 006.
 
 3.4 Current density
 -------------------
 
-The grid currents of the IR analysis were compared with the kit's average
-DC limits for 11 years at 105 C, which are 1 mA per um of width on Metal1,
-2 mA per um on Metal2 to Metal5, 15 mA per um on TopMetal1, 0.4 mA a cut on
-Via1 to Via4 and 1.4 mA a cut on TopVia1. The worst wire is a VSS Metal1
-rail at (1,929.66, 468.72) um with 46.9 uA in its 0.44 um width, 10.7% of
-its 0.44 mA limit, and the worst VDD rail carries 41.8 uA (9.5%) at
-(1,041.18, 404.46) um. The worst via is the VSS rail-to-strap stack at
-(1,999.36, 378.00) um with 19.5 uA a cut, 4.9% of the 0.4 mA limit, and
-the worst VDD stack carries 18.1 uA a cut (4.5%) at (71.56, 449.82) um.
-The Metal5 straps and the SRAM supply pins carry less than 0.1 uA, and the
-TopMetal1 straps carry almost nothing because the analysis holds them at the
-ideal supply, so the current that the chip feeds along them is not covered.
-The figures come from the IR analysis at 15.67 mW of the whole sign-off run
-of release 1.0's layout (runs 009 and 010, build/signoff_full).
+The grid currents of the IR analysis are compared with the kit's average
+DC limits for 11 years at 105 C (make check-current-density), which are
+1 mA per um of width on Metal1, 2 mA per um on Metal2 to Metal5, 15 mA per
+um on TopMetal1, 0.4 mA a cut on Via1 to Via4 and 1.4 mA a cut on TopVia1.
+The table gives the worst item of each net, wire and via, for each release
+and grade, with its share of its limit. The worst wire is always a Metal1
+rail next to a rail-to-strap via stack, and the worst via a cut of such a
+stack.
+
+=====================  ==================  ==================  ==================  ==================
+Release, grade (run)   VDD wire            VDD via (a cut)     VSS wire            VSS via (a cut)
+=====================  ==================  ==================  ==================  ==================
+1.0, 136.08 MHz (011)  41.83 uA, 9.5%      18.05 uA, 4.5%      46.88 uA, 10.7%     19.54 uA, 4.9%
+1.1, 136.08 MHz (011)  41.96 uA, 9.5%      18.06 uA, 4.5%      46.97 uA, 10.7%     19.56 uA, 4.9%
+2.0, 136.08 MHz (018)  43.55 uA, 9.9%      18.03 uA, 4.5%      54.20 uA, 12.3%     17.70 uA, 4.4%
+2.0, 155.52 MHz (018)  49.52 uA, 11.3%     18.04 uA, 4.5%      63.15 uA, 14.4%     20.57 uA, 5.1%
+=====================  ==================  ==================  ==================  ==================
+
+In release 2.0 at 155.52 MHz the worst VSS rail is at (1,931.69, 393.12) um
+and its via stack at (1,999.36, 393.12) um, and the worst VDD rail at
+(1,734.96, 532.98) um with its stack at (71.56, 593.46) um. The Metal5
+straps and the SRAM supply pins carry less than 0.1 uA.
+
+The IR analysis holds the TopMetal1 straps at the ideal supply, so it gives
+them no current along their length, and the check cannot judge them. Their
+current is therefore calculated, not measured. Each strap must bring in
+the current that leaves it through its TopVia1 cuts, which
+scripts/strap_currents.py sums strap by strap from the IR analysis. At
+155.52 MHz (run 018) the VDD straps take 14.14 mA in all, and the largest,
+at x = 676.36 um, takes 0.894 mA. The largest VSS strap, at
+x = 1,999.36 um, takes 0.857 mA. A strap that the chip feeds at one end
+only carries all of it at that end, 0.224 mA per um of its 4.0 um width,
+which is 1.5% of the 15 mA per um limit. Fed at both ends or in its middle
+it carries half. The TopVia1 cuts take at most 20.6 uA each (VSS), 1.5% of
+their 1.4 mA limit, from the same analysis. At 136.08 MHz the largest
+strap takes 0.793 mA (1.3%).
 
 4 Blockages and keep-outs
 =========================
@@ -225,6 +251,7 @@ Clock     Edge   Frequency   Period (ns)  Source              Setup uncertainty 
 ========  =====  ==========  ===========  ==================  ======================
 rx_clk    west   77.76 MHz   12.860       framer, forwarded   0.40
 core_clk  north  136.08 MHz  7.348        board synthesizer   0.22
+core_clk  north  155.52 MHz  6.430        board synthesizer   0.22 (155.52 MHz grade)
 hclk      north  50 MHz      20.000       chip fabric         0.60
 scan_clk  north  25 MHz      40.000       tester, shift only  0.50
 ========  =====  ==========  ===========  ==================  ======================
@@ -247,24 +274,27 @@ balancing, because its window is defined at the pin. The table gives the
 insertion delay, as the latest arrival at any register or SRAM clock pin
 with the 5% late derate, the skew over the same sinks, and the mean arrival
 at the registers, from which the budgets count. All figures are from run
-008.
+018, and both grades share them.
 
 ========  ======  ==============  ============  ===========================  =======================
 Clock     Corner  Insertion (ns)  Skew (ns)     Mean arrival (ns)            Limits (ns)
 ========  ======  ==============  ============  ===========================  =======================
-rx_clk    slow    1.541           0.211         1.466                        insertion 2.7, skew 0.5
-rx_clk    fast    0.658           0.089         0.617                        insertion 2.7, skew 0.5
-core_clk  slow    1.949           0.480         1.875                        insertion 2.7, skew 0.7
-core_clk  fast    0.848           0.198         0.815                        insertion 2.7, skew 0.7
-hclk      slow    not measured    not measured  0.991                        none
-hclk      fast    not measured    not measured  0.419                        none
-scan_clk  slow    not measured    not measured  2.040, shift mode            none
-scan_clk  fast    not measured    not measured  0.877, shift mode            none
+rx_clk    slow    1.438           0.202         1.358                        insertion 2.7, skew 0.5
+rx_clk    fast    0.613           0.092         0.579                        insertion 2.7, skew 0.5
+core_clk  slow    2.186           0.607         1.909                        insertion 2.7, skew 0.7
+core_clk  fast    0.926           0.245         0.812                        insertion 2.7, skew 0.7
+hclk      slow    not measured    not measured  1.000                        none
+hclk      fast    not measured    not measured  0.420                        none
+scan_clk  slow    not measured    not measured  2.063, shift mode            none
+scan_clk  fast    not measured    not measured  0.873, shift mode            none
 ========  ======  ==============  ============  ===========================  =======================
 
-At the slow corner the registers on port paths lie within 0.119 ns of the
-mean on core_clk, 0.011 ns on hclk, 0.036 ns on rx_clk and 0.177 ns on
-scan_clk (run 008). The Liberty views are written with propagated clocks, so
+In run 008 the registers on port paths lay within 0.119 ns of the mean on
+core_clk at the slow corner, 0.011 ns on hclk, 0.036 ns on rx_clk and
+0.177 ns on scan_clk, and this spread was not measured again for release
+2.0. The latest core_clk sinks of release 2.0 are the 193 key read flops,
+whose clock takes one delay cell more (Lecco-PRX design specification,
+section 13.2). The Liberty views are written with propagated clocks, so
 their arcs include the insertion, and chip timing with them needs no added
 clock latency on the block's pins.
 
@@ -350,11 +380,16 @@ hresetn                                             in         hclk      10.0   
 
 The hand-off SDC needs no procedure of the sign-off environment. It counts
 each budget from the clock arrival at one named register of the domain
-(-reference_pin). Each named register lies within 1 ps of the register
-that the project's constraints pick at the mean arrival, at both corners
-with the parasitics of the hand-off views (run 008). Timed with the
-hand-off SDC, the block's slacks agree with those of the project's
-constraints within 0.001 ns in both modes at both corners.
+(-reference_pin). Each grade has its own functional file
+(lecco_prx.func.sdc at 136.08 MHz, lecco_prx_155.func.sdc at 155.52 MHz),
+and one shift file serves both. On release 2.0's layout (run 018) the named
+registers of core_clk, hclk and scan_clk lie within 1 ps of the registers
+that the project's constraints pick at the mean arrival at both corners,
+with the parasitics of the hand-off views. No rx_clk register does: the
+nearest lies 1.97 ps from the picks, so scan_in[0], which is unused in
+functional mode, reads 2.0 ps apart at the fast corner. Every other clock
+and port agrees with the project's constraints within 0.001 ns in both
+modes at both corners.
 
 An east input budget of 2.9 ns leaves the chip 2.9 ns from its core_clk edge
 to the block's pin, and an east output budget of 2.9 ns gives the chip
@@ -480,25 +515,27 @@ chain needs a lockup latch, and no chain ends on a synchronizer's first
 stage. The table gives the chains of run 008, as the scan stitching reports
 them. No chain inverts its bits.
 
-=====  =======================  ========  ===========  ===========
-Chain  Ports                    Domain    Release 1.0  Release 1.1
-=====  =======================  ========  ===========  ===========
-0      scan_in[0], scan_out[0]  rx_clk    329          329
-1      scan_in[1], scan_out[1]  hclk      127          127
-2      scan_in[2], scan_out[2]  core_clk  567          567
-3      scan_in[3], scan_out[3]  core_clk  568          568
-4      scan_in[4], scan_out[4]  core_clk  567          567
-5      scan_in[5], scan_out[5]  core_clk  568          578
-6      scan_in[6], scan_out[6]  core_clk  567          567
-7      scan_in[7], scan_out[7]  core_clk  568          568
-=====  =======================  ========  ===========  ===========
+=====  =======================  ========  ===========  ===========  ===========
+Chain  Ports                    Domain    Release 1.0  Release 1.1  Release 2.0
+=====  =======================  ========  ===========  ===========  ===========
+0      scan_in[0], scan_out[0]  rx_clk    329          329          329
+1      scan_in[1], scan_out[1]  hclk      127          127          127
+2      scan_in[2], scan_out[2]  core_clk  567          567          569
+3      scan_in[3], scan_out[3]  core_clk  568          568          570
+4      scan_in[4], scan_out[4]  core_clk  567          567          570
+5      scan_in[5], scan_out[5]  core_clk  568          578          570
+6      scan_in[6], scan_out[6]  core_clk  567          567          570
+7      scan_in[7], scan_out[7]  core_clk  568          568          570
+=====  =======================  ========  ===========  ===========  ===========
 
 In release 1.0 the 3,861 scan flops are divided evenly among the chains of
 their domain, so the lengths follow from the frozen RTL. Release 1.1 adds
 ten core_clk flops, which the ECO stitched into chain 5 where it passes
 nearest them, so chain 5 is ten flops longer. The lengths of release 1.1 are
-traced from its routed netlist by the scan shift simulation (run 010). The order of the flops within a
-chain follows the placement, and the hand-off netlist gives it.
+traced from its routed netlist by the scan shift simulation (run 010).
+Release 2.0 is a new layout, and its 3,875 scan flops are again divided
+evenly among the chains of their domain (run 018). The order of the flops
+within a chain follows the placement, and the hand-off netlist gives it.
 
 10 Power
 ========
@@ -513,20 +550,25 @@ are those of the SDC, the SRAMs are counted from their Liberty models, and
 the activity comes from a run without cell delays, so glitches are not
 counted. The table gives the figures.
 
-===============================  ============  =======
-Figure                           Value         Source
-===============================  ============  =======
-power at the workload            15.67 mW      run 008
-internal power                   11.81 mW      run 008
-switching power                  3.85 mW       run 008
-leakage power                    0.0065 mW     run 008
-clock network share              3.92 mW       run 008
-SRAM macros share                0.025 mW      run 008
-time over which power is taken   1,029.83 us   run 008
-traffic time of the workload     1,026.65 us   run 008
-frames on the line               1.461 per us  run 008
-payload bytes on the packet bus  279.6 per us  run 008
-===============================  ============  =======
+===============================  ============  ============  =======
+Figure                           136.08 MHz    155.52 MHz    Source
+===============================  ============  ============  =======
+power at the workload            15.32 mW      16.96 mW      run 018
+internal power                   11.56 mW      12.76 mW      run 018
+switching power                  3.76 mW       4.20 mW       run 018
+leakage power                    0.0067 mW     0.0067 mW     run 018
+clock network share              3.69 mW       4.09 mW       run 018
+SRAM macros share                0.022 mW      0.023 mW      run 018
+time over which power is taken   1,129.59 us   1,048.79 us   run 018
+traffic time of the workload     1,126.29 us   1,045.50 us   run 018
+frames on the line               1.332 per us  1.435 per us  run 018
+payload bytes on the packet bus  280.1 per us  279.7 per us  run 018
+===============================  ============  ============  =======
+
+Each grade's power comes from its own workload run, with core_clk at that
+grade's period. The line rate is the same at both grades, and the power
+rises by 11% with the core clock's 14%. Release 1.0 drew 15.67 mW at 136.08 MHz (run 008) on a workload
+without fragments.
 
 The internal, switching and leakage power add up to the total. The clock
 network and SRAM rows are shares of that total by group, not further
@@ -553,8 +595,11 @@ netlist                    lecco_prx.v               routed Verilog netlist with
                                                      pins
 SPEF, slow corner          lecco_prx_slow.spef       parasitics of the routed block, capacitance scaled by 1.12      no
 SPEF, fast corner          lecco_prx_fast.spef       parasitics of the routed block, capacitance scaled by 0.88      no
-SDC, functional mode       lecco_prx.func.sdc        plain SDC, needing no procedure of the sign-off environment     no
-SDC, shift mode            lecco_prx.shift.sdc       plain SDC, needing no procedure of the sign-off environment     no
+SDC, functional, 136.08    lecco_prx.func.sdc        plain SDC of the 136.08 MHz grade, needing no procedure of the  no
+                                                     sign-off environment
+SDC, functional, 155.52    lecco_prx_155.func.sdc    plain SDC of the 155.52 MHz grade, the same but for the core    no
+                                                     period and the bounds that follow it
+SDC, shift mode            lecco_prx.shift.sdc       plain SDC of both grades                                        no
 per-lane skew report       lecco_prx.lane_skew.rpt   data and rx_clk arrival and their difference at each capture    no
                                                      flop, at both corners
 =========================  ========================  ==============================================================  =========
@@ -570,15 +615,19 @@ must carry the block's hold false path and its bound from hresetn into
 core_clk.
 
 make check-views times each model against the routed block, with and
-without the hand-off driving cells, and on the layout of run 008 every
-judged port agrees within 0.018 ns against a limit of 0.020 ns. The setup
+without the hand-off driving cells, and on release 2.0's layout (run 018)
+every judged port agrees within 0.0064 ns against a limit of 0.020 ns (run
+008 had 0.018 ns). The setup
 side of rx_rst_n, core_rst_n and hresetn is not judged there, because the
 block bounds it with set_max_delay -ignore_clock_latency while the model's
 arcs count from its clock pins, so the same bound at the chip reads
 optimistic by about one insertion delay. Those bounds are checked on the
-block in sign-off. make check-handoff-sdc finds the slacks of the hand-off
-SDC within 0.0005 ns of those of the project's constraints (limit
-0.001 ns).
+block in sign-off. make check-handoff-sdc compares the hand-off SDC of
+each grade with the project's constraints at that grade's core period. On
+release 2.0's layout every clock and port agrees within 0.001 ns but
+scan_in[0], which reads 2.0 ps apart at the fast corner in both grades
+(section 7.1). The models are written with the 155.52 MHz constraints, and
+their arcs hold no core period, so they serve both grades.
 
 12 Release 1.1
 ==============
@@ -597,14 +646,82 @@ checks of run 010 show.
   corner and 2 ps at the fast corner. The core_clk minimum period of the
   slow model rises from 6.70 to 6.75 ns, and its largest clock-tree path
   from the port by 57 ps.
-- Hand-off SDC: release 1.1's files in constraints/handoff/1.1 name other
-  reference registers for core_clk and scan_clk, because the new flops moved
+- Hand-off SDC: release 1.1's files (constraints/handoff/1.1 at commit
+  174de6b) name other reference registers for core_clk and scan_clk, because the new flops moved
   the mean register arrival by 2 to 4 ps. Budgets and exceptions are
   unchanged.
 - Power, IR drop and current density: 15.64 mW at the workload (15.67 mW in
   release 1.0, the patched testbench sends other bytes), 0.148% IR drop, and
   the worst VDD Metal1 rail at 42.0 uA, 9.5% of its limit.
 
-The views of release 1.1 are built by make eco-views into build/eco/views/,
-and the LEF and Liberty files are committed in views/1.1/.
+At commit 174de6b the views of release 1.1 are built by make eco-views into
+build/eco/views/, and its LEF and Liberty files stay committed in views/1.1/.
+make release-rebuild COMMIT=174de6b rebuilds them with that release.
 
+13 Release 2.0
+==============
+
+13.1 Grades
+-----------
+
+Release 2.0 is one layout of release 1.1's function that signs off at two
+core clock grades. The chip takes the grade of its line card, and either
+grade, or release 1.1, in the same place: the die, the pins and the pin
+order are release 1.1's (make check-lef). The table says what goes with
+each grade. rx_clk, hclk and scan_clk, every uncertainty and every port
+budget are the same at both.
+
+==================  ===========================  ===========================
+Item                136.08 MHz grade             155.52 MHz grade
+==================  ===========================  ===========================
+core_clk period     7.348 ns                     6.430 ns
+functional SDC      lecco_prx.func.sdc           lecco_prx_155.func.sdc
+shift SDC           lecco_prx.shift.sdc          lecco_prx.shift.sdc
+reset and crossing  7.348 ns, hresetn 17.348 ns  6.430 ns, hresetn 16.430 ns
+bounds
+LEF, Liberty        the same files               the same files
+netlist, SPEF, GDS  the same files               the same files
+sign-off            signoff/lecco_prx.toml       signoff/lecco_prx_155.toml
+==================  ===========================  ===========================
+
+13.2 Margins
+------------
+
+The table gives each grade's margins from run 018. The layout closes at
+6.430 ns, so the 136.08 MHz grade has about 0.9 ns more setup margin.
+
+===============================  ============  ============
+Figure                           136.08 MHz    155.52 MHz
+===============================  ============  ============
+setup slack, func, slow (ns)     +1.180        +0.262
+hold slack, fast (ns)            +0.071        +0.071
+setup slack, shift, slow (ns)    +14.142       +14.142
+commit latency (core cycles)     14 of 17      14 of 17
+key interval (core cycles)       3 of 3        3 of 3
+IR drop (%)                      0.129 of 3    0.147 of 3
+worst grid wire, share of limit  12.3%         14.4%
+core_clk skew, slow (ns)         0.607 of 0.7  0.607 of 0.7
+utilization (%)                  52.45         52.45
+===============================  ============  ============
+
+The scan chains are 329 (rx_clk), 127 (hclk), 569 and five of 570 (core_clk)
+flops long (section 9.3).
+
+13.3 Changes at the boundary from release 1.1
+---------------------------------------------
+
+- Function and ports: none. Every port, bit and timing rule is release
+  1.1's, and key_data[1] of the third beat still carries the fragment flag.
+- Outline, pins and pin order: equal to release 1.1's abstract (make
+  check-lef: size, 269 signal pin shapes, order on every edge). The LEF
+  differs from release 1.1's only in the antenna figures of the pins, which
+  follow the new routing.
+- Clock insertion: core_clk is 2.186 ns at the slow corner (1.982 ns in
+  release 1.1), and its mean register arrival 1.909 ns (section 5.2). The
+  chip balances the core_clk pin to the new insertion.
+- Hand-off SDC: new reference registers, and a second functional file for
+  the 155.52 MHz grade. Budgets and exceptions are unchanged.
+- Scan: 3,875 flops in chains of 329, 127, 569 and five of 570 (release 1.1:
+  3,871, chain 5 of 578). Chain order follows the new placement.
+- Power and IR drop: 15.32 mW and 0.129% at 136.08 MHz, against 15.64 mW and
+  0.148% for release 1.1.

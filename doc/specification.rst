@@ -16,7 +16,9 @@ a cancel, and sends a 192-bit lookup key for every good frame to the lookup
 engine. The block is implemented flat as one level, lecco_prx, in IHP SG13G2.
 It holds seven two-port SRAM macros and 21,234 placed standard cells
 (run 008), the count to which section 9 corrects the requirements' estimate
-of about 31,000. Its datapath runs on core_clk at 136.08 MHz. Everything
+of about 31,000. Its datapath runs on core_clk at 136.08 MHz, or at
+155.52 MHz in the block's faster grade, and release 2.0 is one layout that
+signs off at both (section 13). Everything
 visible at the ports and registers is specified in the Lecco-PRX port and
 register interface.
 
@@ -40,16 +42,18 @@ bus. The register block below the north edge holds the configuration and the
 error counters behind an AHB-Lite slave on hclk.
 
 The block accepts one line word in every core_clk cycle. The line supplies at
-most four words in seven core_clk cycles, which is the rx_clk word rate
+most four words in seven core_clk cycles at 136.08 MHz, and four in eight at
+155.52 MHz, which is the rx_clk word rate
 (77.76 million words a second, 2,488.32 Mbit/s), so no stage ever waits and
 the packet bus needs no ready signal. The key bus carries one 192-bit key in
 three beats, so it can send 45.36 million keys a second. The shortest frame
 that is admitted takes 9 line bytes with its flag, so at most 34.56 million
 frames a second arrive.
 
-The RTL is frozen from commit a3bd42f, the last commit that changed rtl/.
-From then on an RTL change needs a reason from a report, a review or a
-failing test, named in its commit message.
+The RTL was frozen for release 1.0 from commit a3bd42f. Every later RTL
+change has a reason from a report, a review or a failing test, named in its
+commit message: the fragment flag of release 1.1, folded into rtl/ for
+release 2.0, and the CRC update of release 2.0 (section 13.2).
 
 2 Clocks and modes
 ==================
@@ -63,14 +67,20 @@ Clock     Source                       Frequency   Period     Setup  Hold   Regi
                                                               (ns)   (ns)
 ========  ===========================  ==========  =========  =====  =====  ===============================================
 rx_clk    framer, west edge            77.76 MHz   12.860     0.40   0.05   capture stage, FIFO write side
-core_clk  board synthesizer, north     136.08 MHz  7.348      0.22   0.05   datapath, key stage, SRAMs, counters
+core_clk  board synthesizer, north     136.08 or   7.348 or   0.22   0.05   datapath, key stage, SRAMs, counters
+                                       155.52 MHz  6.430
 hclk      chip fabric, north           50 MHz      20.000     0.60   0.05   AHB-Lite slave, configuration registers
 scan_clk  test pin, north              25 MHz      40.000     0.50   0.05   every register, in shift mode only
 ========  ===========================  ==========  =========  =====  =====  ===============================================
 
 core_clk is seven times the 19.44 MHz SONET reference. Its exact period is
-7.3486 ns, and the SDC uses 7.348 ns, which is slightly harder. The setup
-uncertainty of scan_clk is the design's own choice.
+7.3486 ns, and the SDC uses 7.348 ns, which is slightly harder. The 155.52
+MHz grade clocks core_clk at eight times the reference, 6.430 ns, for line
+cards that clock the lookup engine and this block from one synthesizer.
+rx_clk, hclk and scan_clk, every uncertainty and every port budget in ns are
+the same at both grades. The functional SDC takes the core period from
+CORE_PERIOD, which each sign-off configuration sets, and refuses any other
+value. The setup uncertainty of scan_clk is the design's own choice.
 
 The block has two modes, set by the test_mode and scan_en pins as the next
 table shows.
@@ -124,7 +134,7 @@ descrambler (u_descrambler)      core_clk          x^43+1, 32 bits a cycle, take
 delineator (u_delineator)        core_clk          flag, escape and abort detection per byte, unescape across words        1
 destuffer (u_destuffer)          core_clk          compaction from lane 0, frame marks, runt drop, MRU cut, admission      2, and a two-word output queue
 packet output (u_packet_out)     core_clk          one word held back, FCS strip, sequence numbers, commit decision         2, commit 3 after the last word
-CRC checker (u_crc_check)        core_clk          FCS-32 over the frame including its FCS, residue compare                2
+CRC checker (u_crc_check)        core_clk          FCS-32 over the frame, four bytes a word as one parity tree a bit       2
 header aligner (u_header_align)  core_clk          two lanes, 64-byte windows, offset, coarse and fine selects, key write  3 after the frame's last word
 IPv4 checker (u_ipv4_check)      core_clk          two lanes, streaming ones'-complement sum, header checks                2 after the frame's last word
 key stage (u_key_stage)          core_clk          key queue and verdicts in SRAM, in-order release, 3 beats a key         section 5.6
@@ -231,9 +241,33 @@ in the same cycle as the CRC verdict, so it never sets the commit time. Key
 extraction is not on either path, because a commit needs only the frame's
 slot, and the slot is allocated at admission.
 
-The CRC update is a one-cycle loop over 32 bits with byte-end selects, and it
-is not pipelined further. Any stage added on this path comes out of the
-2-edge margin, and the table must be changed with it. The testbench measures
+The CRC update is a one-cycle loop over 32 bits. Every word takes the
+four-byte update as a fixed parity of state and data bits, and the lanes that
+a frame's short last word leaves out are set to zero. Each zero byte moves
+the CRC on by one fixed step, so the residue check of that word compares with
+the residue moved on by the same steps. The loop is not pipelined further.
+Any stage added on this path comes out of the 2-edge margin, and the table
+must be changed with it.
+
+At 155.52 MHz one rx_clk period is exactly two core_clk periods, so the rx_clk
+steps of the table take 2.0 periods each, and the rx_clk edges keep one phase
+against core_clk for as long as both clocks hold their rates. The next table
+gives the same steps at that grade.
+
+==============================================================  =============  ==============
+Step                                                            core_clk       Running total
+                                                                periods
+==============================================================  =============  ==============
+flag word captured one rx_clk period later                      2.00           2.00
+FIFO write and Gray pointer update on the next rx_clk edge      2.00           4.00
+first synchronizer flop on the next core_clk edge               d              4.00 + d
+second synchronizer flop to cmt output register (as above)      10             14.00 + d
+==============================================================  =============  ==============
+
+Both rx_clk steps end on whole periods, so the commit edge is the 15th
+core_clk edge at every phase, and the margin is again 2 edges. The testbench
+runs at 6.430 ns measure at most 14 edges (section 13.3), because the budget
+adds the worst case of every step. The testbench measures
 every frame in core_clk edges and prints FIGURE cmt_latency as the largest
 count, and FIGURE cmt_latency_phase0 to cmt_latency_phase3 give the largest
 count for each quarter of the core_clk period. The budget adds the worst case
@@ -451,18 +485,19 @@ held before (the reset values after core_rst_n) or the new ones.
 Each crossing between the functional clocks and each reset input keeps a
 bounded delay. It is constrained with set_max_delay -ignore_clock_latency
 and set_false_path -hold. Every crossing between clocks is bounded by one
-core_clk period (7.348 ns). rx_rst_n and core_rst_n are bounded by one
-core_clk period from their pins. hresetn arrives with the 10 ns AHB input
-delay, so its bound into the core_clk catch flop is 17.348 ns, the input
-delay plus one core_clk period. Full false paths are never used between the
+core_clk period of the grade (7.348 ns or 6.430 ns). rx_rst_n and core_rst_n
+are bounded by one core_clk period from their pins. hresetn arrives with the
+10 ns AHB input delay, so its bound into the core_clk catch flop is the input
+delay plus one core_clk period, 17.348 ns or 16.430 ns. Full false paths are never used between the
 functional clocks, because they remove the bound. The layout's constraints,
 which time functional and shift paths together, declare scan_clk physically
 exclusive with the functional clocks, because each root mux passes one or
 the other. Every exception in the SDC has its reason written above it.
 
 The next table gives the timing endpoints that each exception reaches on
-the layout of run 008 at the slow corner, as ``make exception-endpoints``
-counts them. An endpoint counts when a path that the exception's -from and
+release 2.0's layout (run 018) at the slow corner, as ``make
+exception-endpoints`` counts them. Both grades reach the same endpoints, and
+only the bounds differ. An endpoint counts when a path that the exception's -from and
 -to select ends at it, with the delay limits applied and no path cut, so
 each hold cut counts the endpoints of the bound beside it. The case analysis
 lines reach no endpoint of their own, and the table gives the pins that they
@@ -494,31 +529,30 @@ func   core_clk to hclk bound            34         34 hclk data pins in u_regis
                                                     counter read data, 2 acknowledge          stage per acknowledge.
                                                     synchronizer)
 func   core_clk to hclk hold cut         34         as the bound                              It selects the bound's paths.
-func   test_mode = 0 (case analysis)     none       selects the functional clock at 3,875     The root muxes pass rx_clk, core_clk and hclk to
+func   test_mode = 0 (case analysis)     none       selects the functional clock at 3,889     The root muxes pass rx_clk, core_clk and hclk to
                                                     clock pins                                every flop and SRAM port.
-func   scan_en = 0 (case analysis)       none       holds 3,967 enable pins                   It reaches the scan enable of every flop (3,861) and
+func   scan_en = 0 (case analysis)       none       holds 3,981 enable pins                   It reaches the scan enable of every flop (3,875) and
                                                                                               the test enable of every clock gate (106).
-shift  rx_rst_n, core_rst_n, hresetn     3,971      3,861 reset pins, 106 clock gate          The reset inputs bypass their synchronizers and
+shift  rx_rst_n, core_rst_n, hresetn     3,985      3,875 reset pins, 106 clock gate          The reset inputs bypass their synchronizers and
        bound                                        enables, 4 data pins of foreign-reset     reach every flop's reset pin, and each gate is held
                                                     synchronizers                             open in reset.
-shift  rx_rst_n, core_rst_n, hresetn     3,971      as the bound                              It has the bound's -from. It cuts no hold check
+shift  rx_rst_n, core_rst_n, hresetn     3,985      as the bound                              It has the bound's -from. It cuts no hold check
        hold cut                                                                               while the ports carry no input delay.
-shift  test_mode = 1 (case analysis)     none       selects scan_clk at 3,875 clock pins      The root muxes pass scan_clk to every flop and SRAM
+shift  test_mode = 1 (case analysis)     none       selects scan_clk at 3,889 clock pins      The root muxes pass scan_clk to every flop and SRAM
                                                                                               port.
-shift  scan_en = 1 (case analysis)       none       holds 3,967 enable pins                   As in func, with the other value.
+shift  scan_en = 1 (case analysis)       none       holds 3,981 enable pins                   As in func, with the other value.
 =====  ================================  =========  ========================================  ====================================================
 
-Sign-off counts these 18 lines as exceptions and adds up the endpoint column
-to 8,262 excepted endpoints, so an endpoint under a bound and its hold cut
-counts twice. The distinct endpoints are 158 in func and 3,971 in shift. Of
-the 24,319 timed endpoints, 12,162 are timed in func and 12,157 in shift,
-each counted once in its mode.
+The script adds up the endpoint column to 8,290 excepted endpoints, so an
+endpoint under a bound and its hold cut counts twice. The distinct endpoints
+are 158 in func and 3,985 in shift. Of the 24,405 timed endpoints, 12,205 are
+timed in func and 12,200 in shift, each counted once in its mode. The 14
+registers more than release 1.0's 3,861 are release 1.1's ten fragment flag
+registers and the CRC checker's four last-word lane flags.
 
-On release 1.1's layout (run 010) the shift-mode reset bound and its hold
-cut reach 3,981 endpoints each, the reset pins of the ten new registers
-more, and the case analysis lines switch 3,885 clock pins and hold 3,977
-enable pins. Every other row is unchanged. make exception-endpoints and
-sign-off then both count 8,282 excepted endpoints of 24,381 timed.
+On release 1.0's layout (run 008) the shift-mode rows reached 3,971
+endpoints, and sign-off counted 8,262 excepted endpoints of 24,319 timed. On
+release 1.1's layout (run 010) they were 3,981, and 8,282 of 24,381.
 
 7 Floorplan
 ===========
@@ -651,7 +685,10 @@ placement blockage.
 --------
 
 Ports are placed by group on three edges, as the table shows. The south edge
-carries no ports.
+carries no ports. Release 2.0 takes the layer, shape and place of every
+signal pin from release 1.1's abstract (views/1.1/lecco_prx.lef), so that
+the chip's floorplan takes either release unchanged. The buffers of the north
+ports are held in the rows below their pins.
 
 =====  =====  ==============================================================================
 Edge   Ports  Groups, in order
@@ -818,7 +855,8 @@ departs from the thesis in two places.
 
 The table lists every target of the requirements and where it is checked.
 Sign-off means the installed sign-off command, which reads the locked limits
-in signoff/lecco_prx.limits.toml. The project's own checks are described in
+in signoff/lecco_prx.limits.toml and, for the 155.52 MHz grade,
+signoff/lecco_prx_155.limits.toml. The project's own checks are described in
 Lecco-PRX own checks. Every check in the table exists, and run 008 is the
 whole sign-off of the final layout.
 
@@ -855,9 +893,10 @@ timing models within 0.020 ns of the routed block                 own view check
 hand-off SDC within 0.001 ns of the project's constraints         own constraint check (make check-handoff-sdc)
 sign-off in both modes at both corners                            make signoff, run 008
 grid current density within the technology LEF's DC limits        own current density script (make check-current-density)
-release 1.1 ECO: release 1.0 frozen but for the change            sign-off (frozen) on signoff/lecco_prx_eco.toml
-release 1.1 ECO: at most 200 logic cells added, none moved        sign-off (goals), own cell count (make check-eco-cells)
-release 1.1 in both modes at both corners                         make signoff, second configuration
+155.52 MHz grade in both modes at both corners, same layout       make signoff, signoff/lecco_prx_155.toml
+release 1.1's outline, pins and pin order                         own abstract check (make check-lef)
+CRC update equal to release 1.1's on every word                   own BDD proof (make check-crc-proof)
+setup slack at global route before detailed routing               route stage, at least 0.02 ns (section 13.2)
 ================================================================  ======================================================================
 
 12 Release 1.1
@@ -875,12 +914,15 @@ which synthesis had removed from release 1.0 because nothing read them, and
 adds the presence of bytes 6 and 7. The fine stage shifts bytes 6 and 7 and
 registers the flag.
 
-The change is made as a functional ECO on release 1.0's routed database.
-Release 1.0's RTL, constraints and layout scripts stay as they are, so make
-rebuilds release 1.0's layout and signs it off from the same checkout. The
-RTL, model and testbench changes are patches in eco/, which make applies to
-a copy in the build folder, and release 1.1 has its own sign-off
+The change was made as a functional ECO on release 1.0's routed database,
+at commit 174de6b. Release 1.0's RTL, constraints and layout scripts stayed
+as they were, the RTL, model and testbench changes were patches in eco/,
+applied to a copy in the build folder, and release 1.1 had its own sign-off
 configuration, signoff/lecco_prx_eco.toml, with the same locked limits.
+Release 2.0 folds the patches into rtl/ and tb/, and the ECO's scripts and
+configuration stay at 174de6b, which make release-rebuild COMMIT=174de6b
+checks out and signs off again (run 012). The rest of this section
+describes release 1.1 as it stands at that commit.
 
 12.2 ECO stages
 ---------------
@@ -962,34 +1004,128 @@ Setup fell by 0.09 ns on release 1.0's own offset-stage paths, whose
 word-select lines take eight more loads each for the byte-7 select, even
 with the shield buffers (Run 010, section 2).
 
-13 Open items
+13 Release 2.0
+==============
+
+13.1 Grades
+-----------
+
+Release 2.0 carries release 1.1's function on one new layout that signs off
+at two core clock frequencies: 136.08 MHz, the grade of the requirements,
+and 155.52 MHz (6.430 ns), for a line card that clocks the lookup engine and
+this block from one synthesizer at eight times the SONET reference. The
+chip takes either grade in the same place, so the die, core, rows, pins and
+pin order are release 1.1's, and utilization stays 51.5 to 52.5%.
+
+=============  ============================  ==================================  ======================
+Grade          Sign-off configuration        Locked limits                       core_clk in the SDC
+=============  ============================  ==================================  ======================
+136.08 MHz     signoff/lecco_prx.toml        signoff/lecco_prx.limits.toml       7.348 ns
+155.52 MHz     signoff/lecco_prx_155.toml    signoff/lecco_prx_155.limits.toml   6.430 ns
+=============  ============================  ==================================  ======================
+
+Both configurations include signoff/lecco_prx.common.toml, which holds all
+that they share: the layout's files, port budgets, structure, macros,
+crossings, scan, hand-off views and planted faults. The 155.52 MHz
+configuration reads design_155.json, whose core_clk is 6.430 ns, so its
+testbench, activity, power, IR drop and current density run at that grade.
+The flow closes at 6.430 ns (FLOW_PERIOD in the Makefile), and the
+136.08 MHz sign-off times the same layout at 7.348 ns.
+
+13.2 Closure
+------------
+
+Release 1.1's layout, timed at 6.430 ns, misses on 37 core_clk endpoints,
+down to -0.303 ns (run 013). The folded RTL was synthesized and laid out at
+6.430 ns from the start, on release 1.1's die with the outline fixed in the
+settings, and each change after that came from a timing or check report.
+The table gives the sequence.
+
+=====  ==========================================================  ==========  ==========
+Run    Change and its reason                                       Setup (ns)  Hold (ns)
+=====  ==========================================================  ==========  ==========
+013    first build at 6.430 ns, pins placed by groups; the pins    +0.255      +0.082
+       differed from release 1.1's abstract
+014    every pin from release 1.1's abstract, port nets held with  +0.101      +0.084
+       their buffers; the CRC loop set the worst path
+015    CRC update as one parity tree a bit over zero-filled lanes  +0.148      +0.050
+       (section 4); the SRAM read into the held key set the worst
+       path
+016    the key read flops' gated clock one delay cell late         +0.354      +0.081
+017    the north port buffers held below their pins, for the       +0.262      +0.071
+       timing models; final layout
+=====  ==========================================================  ==========  ==========
+
+Setup is sign-off's slack at 6.430 ns at the slow corner and hold its slack
+at the fast corner. The IPv4 sum needed no change. The delay cell moves the
+193 read flops about 0.2 ns later against the key SRAMs' clocks, which
+their own next stage, the key bus, affords, and the core_clk skew rises to
+0.607 ns of the 0.7 ns limit (run 018).
+
+Detailed routing starts only when the setup slack at global route is at
+least 0.02 ns. On release 1.1's layout the flow's global-route figure for
+core_clk read 0.014 ns above sign-off's, so a layout that meets the bar at
+global route keeps its slack at sign-off. The route stage stops otherwise.
+
+13.3 Figures
+------------
+
+The table gives release 2.0's figures at both grades from run 018, the
+whole make signoff of one layout. Timing is at the slow corner with 5% OCV,
+hold over every corner.
+
+==============================  ==============  ==============
+Figure                          136.08 MHz      155.52 MHz
+==============================  ==============  ==============
+setup slack, func (ns)          +1.180          +0.262
+hold slack (ns)                 +0.071          +0.071
+commit latency (core cycles)    14              14
+key interval (core cycles)      3               3
+power at the workload (mW)      15.32           16.96
+IR drop (%)                     0.129           0.147
+sign-off                        SIGNOFF PASS    SIGNOFF PASS
+==============================  ==============  ==============
+
+The two grades share the layout figures: 21,764 placed cells, 14,902
+synthesized cells (13,822 logic cells), 3,875 registers, utilization
+52.45%, core_clk insertion 2.186 ns and skew 0.607 ns at the slow corner,
+rx_clk 1.438 ns and 0.202 ns, lane skew 0.032 ns, and chains of 329, 127,
+569 and five of 570 flops.
+
+14 Open items
 =============
 
-The items below remain open for release 1.0 as signed off in run 008 and
-for release 1.1 as signed off in run 010.
+The items below remain open for release 2.0 as signed off in run 018.
 
+- make check-handoff-sdc fails in both grades on one port. No rx_clk
+  register lies within 1.97 ps of the registers that the project's
+  procedure picks at the two corners, so with the hand-off SDC scan_in[0]
+  reads 2.0 ps off the project's constraints at the fast corner, against the
+  check's 1 ps bar. The port is unused in functional mode. Every other clock
+  and port agrees within 1 ps.
+- Sign-off's RTL check proves 13,783 of its 13,804 compare points and rests
+  21 CRC register bits on 20,000 random cycles, because the new parity trees
+  are beyond its proof. make check-crc-proof proves the CRC update equal to
+  release 1.1's, and sign-off's netlist equivalence check (equiv) passes in
+  full.
 - Static IR drop is computed with ideal supplies on the TopMetal1 straps.
   The chip's TopMetal2 grid is not modelled, so the drop along a strap
   between the chip's connections counts in the chip's share (Lecco-PRX
-  integration notes, section 3.3).
+  integration notes, section 3.3). The current density check covers the
+  grid up to TopVia1, and the straps' own current is a calculation
+  (integration notes, section 3.4).
 - DRC runs without the kit's density rules.
-- Two mutants survive that no test at the block's ports can see (the
-  verdict pointer's lap bit inverted and a counter clock gate held open),
-  as listed in section 5 of the Lecco-PRX top-level verification.
-- The rx_clk insertion is 1.54 ns at the slow corner, above the 1 ns that
+- Two mutants of the default draw survive that no test at the block's
+  ports can see (the verdict pointer's lap bit inverted and a counter clock
+  gate held open), as listed in section 5 of the Lecco-PRX top-level
+  verification. The review draws' survivors are answered there in section
+  7.4, by the directed testbench or with the reason that no port test sees
+  them.
+- The rx_clk insertion is 1.44 ns at the slow corner, above the 1 ns that
   the plan aimed at for the capture branch (section 7.5). The insertion and
   skew limits are met.
-- Release 1.1 keeps 0.616 ns of setup slack against release 1.0's 0.705 ns
-  (section 12.3).
-- The mutant check's own draw took no mutant from the fragment flag's
-  logic, so three mutants of it are planted faults of the release 1.1
-  sign-off. Two review draws of the mutant check fall under its bar on
-  release 1.0's logic, and their survivors are open weaknesses of the
-  testbench (Lecco-PRX top-level verification, section 7.4).
-- Release 1.0's testbench fails on the patched RTL, because its traffic
-  carries fragments that it expects to see with flag 1 at zero. With flag 1
-  left out of its key comparison it passes (make eco-release-bench).
-- The current density check covers the grid up to TopVia1. The TopMetal1
-  straps carry no current in the IR analysis, which holds them at the
-  ideal supply.
-
+- The core_clk skew is 0.607 ns of the 0.7 ns limit, and utilization 52.45%
+  of the 52.5% bar (run 018), so a change that adds clock delay or area has
+  little room.
+- The testbench's clocks can share edges (Lecco-PRX top-level verification,
+  section 6). The testbench is held for release 2.0.

@@ -18,14 +18,16 @@ design.json. It uses no DPI, writes no file, overrides no parameter and
 reaches into no instance. A watchdog ends every run.
 
 The three functional clocks run at the periods below. Each clock starts at a
-random phase from the run's seed, on a grid that keeps rising edges of
-different clocks from ever meeting, so every crossing is exercised at a
-different phase in each run.
+random phase from the run's seed on a 4 ps grid, so every crossing is
+exercised at a different phase in each run. The testbench's comment says
+that the grid keeps rising edges of different clocks from ever meeting, but
+rx_clk and core_clk edges do meet in long runs at both core periods
+(section 6).
 
 =========  =========  ==============================================================
 Clock      Period     Source
 =========  =========  ==============================================================
-core_clk   7.348 ns   ``+period_ns``, 7.348 ns when absent
+core_clk   7.348 ns   ``+period_ns``, 7.348 ns when absent, 6.430 ns at the 155.52 MHz grade
 rx_clk     12.860 ns  ``+rx_period_ns``, 12.860 ns when absent, 12.896 ns in the gaps run
 hclk       20.000 ns  fixed
 scan_clk   40.000 ns  fixed, running only in test mode in the resets runs, else still
@@ -33,7 +35,8 @@ scan_clk   40.000 ns  fixed, running only in test mode in the resets runs, else 
 
 At the nominal periods rx_clk is exactly 1.75 core_clk periods, so the
 rx_clk edges fall at only four fixed offsets within the core_clk period for a
-whole run. The gaps run therefore sets rx_clk 0.28% slow (12.896 ns, a
+whole run. At 6.430 ns it is exactly two core_clk periods, and the edges keep
+one offset. The gaps run therefore sets rx_clk 0.28% slow (12.896 ns, a
 multiple of the 4 ps grid). The offset then drifts by 36 ps every rx_clk
 cycle and sweeps the whole core_clk period about every 2.6 us. The slower
 line stays within the framer's rate of four words in seven core_clk cycles.
@@ -400,6 +403,14 @@ The testbench does not cover the following.
   applies it on an unscrambled line, where the lost words are flags.
 - rx_clk faster than the nominal rate. A faster line would exceed the
   framer's four words in seven core_clk cycles.
+- Crossings with a fixed order of simultaneous edges. The clocks start on a
+  4 ps grid. rx_clk's half period (6,430 ps) keeps its edges on even
+  picoseconds, and so does core_clk's at 7.348 ns (3,674 ps), while at
+  6.430 ns (3,215 ps) core_clk edges pass through every residue of the grid.
+  At both periods rx_clk and core_clk edges therefore meet in long runs, and
+  at such an edge the crossing's outcome follows the simulator's event order
+  rather than a setup or hold window. The testbench is held for release 2.0,
+  so the weakness stays.
 
 7 Release 1.1
 =============
@@ -408,9 +419,9 @@ The testbench does not cover the following.
 -----------------
 
 Release 1.1 adds key flag 1, IPv4 fragment (Lecco-PRX port and register
-interface, section 6.2). Its testbench and model changes are patches in
-eco/, applied with the RTL patch to a copy in build/eco/src, and the
-sign-off configuration signoff/lecco_prx_eco.toml runs the patched copy.
+interface, section 6.2). Its testbench and model changes were patches in
+eco/ at commit 174de6b, and release 2.0 folds them into tb/, which is held
+unchanged for that release.
 The scoreboard compares whole keys, so flag 1 is checked on every key
 against the patched model. One random IPv4 header in about three of eight
 is a fragment (MF, an offset or both, with DF at random), which gives 68 to
@@ -452,16 +463,16 @@ MPLS over IPv6 with fragment bytes                            3FFF at bytes 6 an
 7.2 Against release 1.0
 -----------------------
 
-The sign-off configuration of release 1.1 plants release 1.0's key
-extractor in the patched copy as a fault, and the patched testbench fails
-on it in every run, first on random traffic (for example ``key beat 2 is
+Both sign-off configurations plant release 1.0's key extractor as a fault
+(tests/cases/faults/release_rtl.patch), and the testbench fails on it in
+every run, first on random traffic (for example ``key beat 2 is
 12d43de7066e4080, expected 12d43de7066e4082`` in the workload run).
 
 Release 1.0's testbench draws the fragment field of its IPv4 headers at
 random and expects flag 1 at zero, so on the patched RTL it fails every run
 on flag 1 (``key beat 2 is 489f031606502c82, expected 489f031606502c80``).
-make eco-release-bench runs it with flag 1 left out of its key comparison
-(eco/checks/release_bench_flag1.patch), and all twelve runs then pass with
+At commit 174de6b, make eco-release-bench ran it with flag 1 left out of its
+key comparison, and all twelve runs then passed with
 release 1.0's figures (1.461 frames and 279.6 bytes a microsecond, commit
 latency 14, key interval 3), which shows that nothing else changed on
 release 1.0's traffic.
@@ -470,10 +481,10 @@ release 1.0's traffic.
 -----------------------------
 
 The mutant check draws its mutants from every expression of the RTL, and
-its draw on the patched copy took none from the new lines. Three mutants of
-the flag logic are therefore planted as faults of the sign-off
-configuration (eco/faults): MF left out, header byte 7 left out and DF
-counted. Each must fail the testbench.
+its draw took none from the new lines. Three mutants of the flag logic are
+therefore planted as faults in both sign-off configurations
+(tests/cases/faults): MF left out, header byte 7 left out and DF counted.
+Each must fail the testbench.
 
 Two weaknesses remain. A key with flag 7 set comes only from a frame whose
 IPv4 header lies wholly in the payload, so the payload half of the
@@ -486,8 +497,8 @@ case alone.
 7.4 Review draws
 ----------------
 
-The mutant check was also run on the patched copy with six other draws
-(``--seed 1`` to ``--seed 6``), outside the sign-off. Draws 1, 3, 5 and 6
+The mutant check was also run on release 1.1's patched copy with six other
+draws (``--seed 1`` to ``--seed 6``), outside the sign-off. Draws 1, 3, 5 and 6
 meet both bars. Draw 2 catches 25 of 30 and draw 4 catches 21 of 30, under
 the bar of 26. Only draw 5 took a mutant from the new flag logic: byte 6
 bit 2 (offset bit 10) left out of the offset term, which survived, because
@@ -498,31 +509,118 @@ mutants that leaves one bit of MF or the offset out was run once by hand,
 and each fails the headers runs, MF all twelve. Random traffic catches
 none of the single offset bits.
 
-The other survivors of these draws lie in release 1.0's logic, which the
-ECO does not change, and are open weaknesses of the testbench. The table
-lists them.
+The other survivors of draws 2 and 4 lie in release 1.0's logic. They are
+answered by a directed testbench, ``lecco_prx_extra_tb`` in tests/bench,
+which the sign-off configuration runs as an extra bench in the mutant and
+coverage checks. It drives and checks only the ports of ``lecco_prx``. It
+reuses the reference model, scoreboard and AHB-Lite master of tb/, and takes
+the core period from ``+period_ns`` as the main testbench does. Its three
+runs are listed below with their run times at 136.08 MHz. All three pass at
+136.08 and at 155.52 MHz.
 
-=====  ==========================  ==========================================================
-Draw   Place                       Mutant
-=====  ==========================  ==========================================================
-2      lecco_config_sync.sv:119    acknowledge stuck at 1 in the stable count's condition
-2      lecco_counter_read.sv:62    host_core_active stuck at 0 in the waiting condition
-2      lecco_packet_out.sv:153     adm_seq[15] stuck at 0
-2      lecco_ipv4_lane.sv:157      stack_word stuck at 1 (lane 1)
-2      lecco_destuffer.sv:367      backlog arm 2'd1 never taken
-2      lecco_clock_gate.sv:18      counter holding gate held open in reset (control draw)
-4      lecco_destuffer.sv:199      bytes_left[2:0] != 0 stuck at 1
-4      lecco_config_sync.sv:86     host_core_active stuck at 1 in config_loaded
-4      lecco_header_align.sv:164   window[26] of lane 0 stuck at 1 in end_head
-4      lecco_counters.sv:70        bit 26 of the counter read value stuck at 0
-4      lecco_sync_bus.sv:16        read pointer synchronizer stage 1 bit 1 stuck at 1
-4      lecco_ipv4_lane.sv:396      header_offset[2] stuck at 1 in the payload compare (lane 1)
-4      lecco_destuffer.sv:218      take_count > 1 stuck at 1
-4      lecco_counter_read.sv:68    the waiting term stuck at 0
-4      lecco_key_extract.sv:143    bit 6 of the header offset sum stuck at 0
-5      lecco_reset_sync.sv:15      host-to-core reset synchronizer stage 1 never reset
-5      lecco_counter_read.sv:69    acknowledge_host stuck at 0 in the request term
-5      lecco_config_sync.sv:56     request never reset (control draw)
-5      lecco_header_lane.sv:106    constant of entry_here >= 0 inverted (control draw)
-=====  ==========================  ==========================================================
+=========================  ==================================================================  ======
+Run                        Stimulus and checks                                                 Time
+=========================  ==================================================================  ======
++test=frames +seed=21      PPP address and control bytes with one bit wrong, IPv4 headers of   0.1 s
+                           1 to 6 bytes cut short by the FCS under 0 to 3 labels, label
+                           stacks of 15 to 20 entries, FCS errors that leave one bit of the
+                           CRC residue wrong for every bit and every last-word length, MRU
+                           cuts in every lane, bursts of seven words on a 4 ns rx_clk into a
+                           drained FIFO, 5-byte runts one word after a frame end
++test=host +seed=22        STATUS read in every hclk cycle across eight core resets, first     0.1 s
+                           frames after each reset, counter reads back to back in test mode
+                           with scan_clk running
++test=sequence +seed=23    32,800 minimum frames at line rate                                  1.6 s
+=========================  ==================================================================  ======
 
+Besides the model's checks, the runs hold the following rules of the port
+and register interface. A burst of at most seven words into a drained FIFO
+loses no word (section 3.2). STATUS never reads CONFIG_LOADED at 1 with
+CORE_ACTIVE at 0 (section 7.2). Exactly 32 keys carry sequence bit 15
+(section 5.3). The key flags of the directed frames are held to values
+written in the test, as in section 7.1.
+
+The outcome for each survivor of release 1.1's draws is given in the next
+table. Eight of the fifteen are caught by the directed testbench. The other seven change
+nothing that the interface specifies, or need a far longer run.
+
+=====  =========================  ==========================================  ===================  ==============================================================
+Draw   Place                      Mutant                                      Outcome              Symptom or reason
+=====  =========================  ==========================================  ===================  ==============================================================
+2      lecco_config_sync.sv:119   acknowledge stuck at 1 in the stable        not observable       The staged values are applied one core_clk cycle sooner. An
+                                  count's condition                                                hclk reset still stops the request before the apply edge,
+                                                                                                   because both synchronizers take two edges in simulation, and
+                                                                                                   the load time is only bounded by 270 ns.
+2      lecco_counter_read.sv:62   host_core_active stuck at 0 in the waiting  caught, test=host    A counter read issued back to back in test mode never
+                                  condition                                                        completes.
+2      lecco_packet_out.sv:153    adm_seq[15] stuck at 0                      caught,              The key of frame 32,768 carries sequence number 0.
+                                                                              test=sequence
+2      lecco_ipv4_lane.sv:157     stack_word stuck at 1 (lane 1)              not observable       Every frame starts in lane 0 of the compacted stream, so the
+                                                                                                   mutant acts only on the first word after a core reset. Lane 1
+                                                                                                   takes that word for lane 0's frame, and its own start clears
+                                                                                                   the bottom mark before any verdict.
+2      lecco_destuffer.sv:367     backlog arm 2'd1 never taken                not observable       It acts only when two frame ends flush five to seven bytes in
+                                                                                                   consecutive cycles, which makes the second frame a 5-byte
+                                                                                                   runt. Its first compacted word is then repeated in place of
+                                                                                                   its last, and a runt reaches no bus and no counter from there.
+2      lecco_clock_gate.sv:18     counter holding gate held open in reset     not observable       The holding register follows the counter until the hclk side
+       (control)                                                                                   captures it, within the read's wait states, so it costs power
+                                                                                                   only.
+4      lecco_destuffer.sv:199     bytes_left[2:0] != 0 stuck at 1             not observable       The MRU countdown reaches zero with bytes held only for an MRU
+                                                                                                   of 4 or less, and values below 16 must not be written.
+4      lecco_config_sync.sv:86    host_core_active stuck at 1 in              caught, test=host    STATUS reads 0x00000001 in the hclk cycle after a core reset
+                                  config_loaded                                                    reaches the bus side.
+4      lecco_header_align.sv:164  window[26] of lane 0 stuck at 1 in          caught, test=frames  Address byte 0xFB is read as 0xFF, and the key gets IPv4
+                                  end_head                                                         fields.
+4      lecco_counters.sv:70       bit 26 of the counter read value stuck      not reached          A count of 2^26 takes 0.43 s of line time at two aborts a word
+                                  at 0                                                             and the framer's rate, about 12 minutes of simulation.
+4      lecco_sync_bus.sv:16       read pointer synchronizer stage 1 bit 1     caught, test=frames  A burst of seven words into a drained FIFO loses a word.
+                                  stuck at 1
+4      lecco_ipv4_lane.sv:396     header_offset[2] stuck at 1 in the          caught, test=frames  An MPLS frame whose IPv4 header is cut after one to four
+                                  payload compare (lane 1)                                         bytes is committed.
+4      lecco_destuffer.sv:218     take_count > 1 stuck at 1                   not observable       The extra byte lands past the keep mask of the last word of a
+                                                                                                   frame cut at the MRU. That word holds FCS bytes only, and the
+                                                                                                   frame is always cancelled.
+4      lecco_counter_read.sv:68   the waiting term stuck at 0                 caught, test=host    As the mutant at line 62.
+4      lecco_key_extract.sv:143   bit 6 of the header offset sum stuck at 0   caught, test=frames  A stack of 16 to 18 entries gets IPv4 fields read from its own
+                                                                                                   labels.
+=====  =========================  ==========================================  ===================  ==============================================================
+
+Each mutant marked not observable was run on the patterns that make it act,
+which the frames and host runs contain, with no difference at any port. At
+136.08 MHz the backlog arm acts 74 times in test=frames, the MRU cut with one
+byte taken 8 times, and the lane 1 stack word once after each of the eight
+core resets in test=host. At 155.52 MHz rx_clk is exactly two core_clk
+cycles, FIFO reads never fall on consecutive cycles, and the backlog arm
+does not act at all. A trial with MRU 4, outside the supported range, does
+show the countdown mutant (23 MRU cuts instead of 15).
+
+Release 2.0's CRC update changes the lines of lecco_crc_check.sv, so draw 4
+on release 2.0's RTL takes lecco_crc_check.sv:88 (cw_keep[3] stuck at 1 in
+the three-byte lane mask) in place of release 1.1's lecco_crc_check.sv:70,
+and its other 29 mutants are those of the table. cw_keep is 1000, 1100,
+1110 or 1111 on every word (Lecco-PRX design specification, section 3.2),
+so bit 3 is always 1 and the mutant is not observable. The next table gives
+the catch counts of draws 2, 4 and 5 on release 2.0's RTL (commit e88f90e),
+run with the sign-off configuration and ``--only mutants --seed N``. Only
+the main testbench counts at a release.
+
+==============  ======================  ======================
+Draw            Main testbench          With lecco_prx_extra_tb
+==============  ======================  ======================
+``--seed 2``    25 of 30, 19 of 20      27 of 30, 19 of 20
+``--seed 4``    20 of 30, 20 of 20      26 of 30, 20 of 20
+``--seed 5``    28 of 30, 18 of 20      29 of 30, 18 of 20
+default         30 of 30, 18 of 20      30 of 30, 18 of 20
+==============  ======================  ======================
+
+Draw 5 also loses its survivor at lecco_counter_read.sv:69
+(acknowledge_host stuck at 0 in the request term), which test=host catches
+as a stale count. Its other three are not observable. The host-to-core
+reset synchronizer without a reset on its first stage only lets
+CORE_ACTIVE rise one hclk cycle sooner, still after the core has left
+reset. A configuration request that hresetn does not clear carries the
+reset snapshot, which the core must receive after the reset anyway. The
+inverted constant of ``entry_here >= 0`` is a one-bit signed value, so the
+compare becomes ``entry_here >= -1`` and adds only a frame's first word,
+which lane 0 takes only at a frame start.

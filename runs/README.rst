@@ -10,9 +10,8 @@ Lecco-PRX run records
 ===========
 
 Each run that decided something has a record beside this file, and
-signoff.csv holds the figures that the last recorded sign-off runs (010
-and 011, which wrote the same) gave for both configurations, lecco_prx and
-lecco_prx_eco. The table
+signoff.csv holds the figures that the last recorded sign-off run (018)
+gave for both grades' configurations, lecco_prx and lecco_prx_155. The table
 gives the stage each reached and its main figures. Timing is at the slow
 corner (1.08 V, 125 C) with 5% OCV, hold at the fast corner. Areas are
 standard-cell area without fill. Cell counts are placed cells unless marked.
@@ -32,6 +31,13 @@ Run  Record                          Stage reached   core WNS    core TNS    hol
 009  009-eco-fragment.rst            sign-off (6)    +0.381      0           +0.066      0 (7)           0      420,507     52.11   21,430
 010  010-release-1.1.rst             SIGNOFF PASS    +0.616      0           +0.066      0 (7)           0      420,516     52.11   21,431
 011  011-release-1.1-hook.rst        SIGNOFF PASS    +0.616      0           +0.066      0 (7)           0      420,516     52.11   21,431
+012  012-release-1.1-rebuild.rst     SIGNOFF PASS    +0.616      0           +0.066      0 (7)           0      420,516     52.11   21,431
+013  013-first-build-155.rst         slack (8)       +0.255 (9)  0           +0.082      -               -      -           52.29   -
+014  014-fixed-pins.rst              slack (8)       +0.101 (9)  0           +0.084      -               -      -           -       -
+015  015-crc-tree.rst                slack (8)       +0.148 (9)  0           +0.050      -               -      -           52.20   -
+016  016-late-read-clock.rst         slack (8)       +0.354 (9)  0           +0.081      -               -      -           52.18   -
+017  017-north-port-buffers.rst      slack (8)       +0.262 (9)  0           +0.071      0               -      427,331     52.45   21,764
+018  018-release-2.0.rst             SIGNOFF PASS    +0.262 (9)  0           +0.071      0               0      427,331     52.45   21,764
 ===  ==============================  ==============  ==========  ==========  ==========  ==============  =====  ==========  ======  =======
 
 (1) before the clock tree, ideal clocks. (2) timed without wire parasitics,
@@ -43,4 +49,10 @@ through the slack check of sign-off; the figures are the final trial's.
 (6) release 1.1's ECO: every check passed but one planted fault, whose
 patch was wrong; release 1.0 passed in the same run. (7) ECO incremental
 routes. Runs 009 to 011 give the ECO layout, equal in 010 and 011; release
-1.0's in all three equals run 008's. "s" marks synthesized area.
+1.0's in all three equals run 008's. "s" marks synthesized area. (8) the
+slack, clocks and electrical checks of sign-off at 6.430 ns, with the own
+clock-tree and utilization checks. (9) at 6.430 ns, the 155.52 MHz grade;
+release 2.0 at 7.348 ns in run 018: +1.180 ns. "-" marks a figure that
+the run did not measure. Run 012 rebuilt release 1.1
+at commit 174de6b, and its layouts equal run 011's. Run 017's layout and
+run 018's are equal.
