@@ -23,7 +23,9 @@ SIGNOFF_CONFIG  := signoff/$(TOP).toml
 SIGNOFF_155     := signoff/$(TOP)_155.toml
 
 # The layout closes at the 155.52 MHz grade's core period; the 136.08 MHz
-# grade times the same layout at 7.348 ns. The constraints read CORE_PERIOD.
+# grade times the same layout at 7.348 ns. The constraints read CORE_PERIOD,
+# which checks set to the grade that they time, so synthesis and every
+# layout stage take FLOW_PERIOD explicitly.
 FLOW_PERIOD     := 6.430
 export CORE_PERIOD ?= $(FLOW_PERIOD)
 
@@ -68,12 +70,12 @@ FLOW_COMMON := flow/setup.tcl flow/settings.tcl $(SDC_FILES)
 synth: $(NETLIST)
 
 $(SYNTH_DIR)/inputs.sha256: FORCE
-	$(call stamp,$@,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk,$(HDR_WINDOW_BYTES) $(TOP))
+	$(call stamp,$@,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk,$(HDR_WINDOW_BYTES) $(TOP) $(FLOW_PERIOD))
 
 $(NETLIST): $(SYNTH_DIR)/inputs.sha256
 	@mkdir -p $(SYNTH_DIR)
 	@echo "synthesis: HDR_WINDOW_BYTES=$(HDR_WINDOW_BYTES)"
-	@$(call run_synthesis,$(SYNTH_DIR),$(FUNC_SDC))
+	@CORE_PERIOD=$(FLOW_PERIOD) $(call run_synthesis,$(SYNTH_DIR),$(FUNC_SDC))
 
 # ------------------------------------------------------------------------------
 # Layout stages
@@ -82,12 +84,12 @@ $(NETLIST): $(SYNTH_DIR)/inputs.sha256
 # $(call layout_stage,STAGE,PREVIOUS OUTPUT,SCRIPTS)
 define layout_stage
 $(PNR_DIR)/$(1).sha256: $(2) FORCE
-	$$(call stamp,$$@,$(2) $(3) $(FLOW_COMMON) tools/tools.mk,$(TOP))
+	$$(call stamp,$$@,$(2) $(3) $(FLOW_COMMON) tools/tools.mk,$(TOP) $(FLOW_PERIOD))
 
 $(PNR_DIR)/$(1).def: $(PNR_DIR)/$(1).sha256
 	@mkdir -p $(PNR_DIR)
 	@echo "layout: $(1)"
-	@$$(call run_layout,$(1))
+	@CORE_PERIOD=$(FLOW_PERIOD) $$(call run_layout,$(1))
 endef
 
 # A make call that reads a finished layout in another folder (the ECO's views
