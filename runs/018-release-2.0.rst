@@ -91,5 +91,21 @@ floorplan fault could not cut scan_out[2] from its chain, since port nets
 now carry dont_touch, and the routing gate's run left the shell before its
 verdict. Commit 0101ab9 mended both; section 4 gives the run after it.
 
+When the first check-own-fail ran in this build after a later commit had
+changed tools/tools.mk, the stale stages were rebuilt inside the hand-off
+check's loop, which sets CORE_PERIOD to 7.348 ns for the 136.08 MHz grade,
+and synthesis and layout ran at that period: another netlist and layout
+(DEF digest c1b08249 instead of bdd42a11). Commit a30bf25 gives synthesis
+and every layout stage the flow's period explicitly. make finish views at
+a30bf25 in this build then gave run 018's layout again (bdd42a11) and the
+committed views byte for byte, and check-own-fail passed on it::
+
+    PASS route_gate: failed on its bad input with 'at global route is below'
+    PASS lef: failed on its bad input with 'FAIL pin_shapes'
+    PASS current_density: failed on its bad input with 'FAIL VDD Via1'
+    BAD INPUTS PASS
+
 Sign-off's rtl check rests 21 CRC register bits on 20,000 random cycles
 instead of a proof. The release bars were run separately (section 4).
+The hand-off SDC miss stands in tb/pending, the project's one list of open
+items, under the key check_handoff_sdc.

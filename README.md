@@ -81,7 +81,8 @@ Open:
 - The hand-off SDC check fails by 1 ps on one port: no rx_clk register lies
   within 1 ps of both corners' own picks, so scan_in[0], unused in
   functional mode, reads 2.0 ps off the project's constraints at the fast
-  corner in both grades (doc/integration.rst, section 7.1).
+  corner in both grades (doc/integration.rst, section 7.1). The miss stands
+  in tb/pending, the one list of open items.
 - Sign-off's RTL check proves all but 21 of 13,804 compare points and
   rests those CRC bits on random cycles; make check-crc-proof proves the new
   CRC update equal to release 1.1's.
@@ -113,7 +114,7 @@ folder.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: the lock, design, testbench, coverage and mutant checks at 136.08 MHz, the lock, design and testbench at 155.52 MHz, the flow through global placement with the floorplan check, the equivalence proof, the early sign-off, and the scan flush and four-state simulations of the placed netlist (about 5.5 minutes at 4 threads) |
-| `make signoff` | builds the layout from synthesis to GDS and the hand-off views at 6.430 ns, runs the project's own checks, then the whole sign-off at 136.08 MHz and at 155.52 MHz, each with its current density (about 60 minutes at 8 threads; `SIGNOFF_FLAGS=--record` writes runs/signoff.csv) |
+| `make signoff` | builds the layout from synthesis to GDS and the hand-off views at 6.430 ns, runs the project's own checks, then the whole sign-off at 136.08 MHz and at 155.52 MHz, each with its current density (about 35 minutes at 8 threads; `SIGNOFF_FLAGS=--record` writes runs/signoff.csv) |
 | `make release-rebuild COMMIT=...` | checks a release out in a worktree under build/releases/ and runs its own make signoff there |
 | `make views`, `make handoff-views` | the hand-off views in build/views/, and the LEF and Liberty copied into views/ after a new layout |
 | `make check-views`, `make check-handoff-sdc`, `make check-lef` | the Liberty views against the routed block, the hand-off SDC of each grade against the project's, and the abstract against release 1.1's |
