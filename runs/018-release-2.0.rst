@@ -109,3 +109,24 @@ Sign-off's rtl check rests 21 CRC register bits on 20,000 random cycles
 instead of a proof. The release bars were run separately (section 4).
 The hand-off SDC miss stands in tb/pending, the project's one list of open
 items, under the key check_handoff_sdc.
+
+4 Release runs
+==============
+
+Commit be60320 is release 2.0. It differs from e88f90e in documents, run
+records, the tool notes, tb/pending, the own checks' failing runs, the
+hand-off check's loop over the grades and the flow period of the stages,
+none of which changes the layout, as section 3 shows. On this run's build,
+checked out at be60320, sign-off was run with the release bars for both
+configurations, one after the other::
+
+    PASS  faults       5 of 5 items passed, 54 s
+    PASS  record       25 of 25 items passed, 0 s
+    SIGNOFF PASS lecco_prx: 32 passed; not applicable: frozen, levels
+
+    PASS  record       25 of 25 items passed, 0 s
+    SIGNOFF PASS lecco_prx_155: 32 passed; not applicable: frozen, levels
+
+CI (.ci/run on a fresh clone of be60320, 4 threads) ended with "CI: 8
+passed, 0 failed" in 4 minutes 41 seconds.
+

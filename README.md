@@ -16,19 +16,21 @@ Release 2.0 is one layout that signs off at two core clock grades, 136.08 MHz
 release 1.1's die, pins and pin order, so that the chip takes either grade
 or release in the same place. Its sources are release 1.1's function with
 the fragment flag folded into rtl/ and tb/, a CRC update rewritten as one
-parity tree, and a late clock for the key read flops. The release commit
-and its release runs are named in runs/018-release-2.0.rst, section 4.
-Earlier releases are named by commit, since a clone holds no tags:
+parity tree, and a late clock for the key read flops. Release 2.0 is commit
+be60320, which gave SIGNOFF PASS with the release bars at both grades (32
+checks each, the record check included). Earlier releases are named by commit, since a clone holds no tags:
 release 1.0 is e7193a6 and release 1.1 is 174de6b, and `make release-rebuild
 COMMIT=...` rebuilds and signs off either in a worktree of its own (run 012
 rebuilt release 1.1 with the same layouts as its run 011).
 
 The figures below come from run 018 (runs/018-release-2.0.rst), a whole
 `make signoff` from an empty build folder at commit e88f90e, which built the
-layout once and signed it off under both configurations. Later commits
-change documents, run records, the tool notes, the check scripts' own
-failing runs and the hand-off check's loop over the grades, none of which
-changes the layout or the sign-off's inputs.
+layout once and signed it off under both configurations. Commit be60320
+differs from e88f90e in documents, run records, the tool notes, tb/pending,
+the check scripts' own failing runs, the hand-off check's loop over the
+grades and the flow period of the stages, none of which changes the layout
+(runs/018-release-2.0.rst, sections 3 and 4). This README's head commit
+differs from be60320 only in the README and run 018's record.
 
 ![Placed cells of lecco_prx by unit, run 018](runs/018-units.png)
 
@@ -63,7 +65,7 @@ parasitics, and hold at the slow, typical and fast corners, in both modes.
 | hand-off SDC | within 0.001 ns of the project's constraints | scan_in[0] 2.0 ps off at the fast corner, every other port within 1 ps | the same | own check (hand-off SDC), open |
 | power at the workload | reported | 15.32 mW | 16.96 mW | sign-off power |
 | sign-off, both modes, three corners | SIGNOFF PASS | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 31 checks | sign-off |
-| release | nothing open | runs/018, section 4 | runs/018, section 4 | sign-off --release |
+| release | nothing open in sign-off | SIGNOFF PASS, 32 checks (at be60320) | SIGNOFF PASS, 32 checks (at be60320) | sign-off --release |
 
 ## Status
 
@@ -74,8 +76,7 @@ corners, with the planted faults of the fragment flag failing the testbench
 in both. The layout keeps release 1.1's die, pins and pin order, and hold
 keeps release 1.1's margin (+0.071 ns against +0.066 ns). Every own check
 but one passes, and every own check fails on its kept bad input (make
-check-own-fail, run on run 018's build, runs/018-release-2.0.rst, section
-4).
+check-own-fail, BAD INPUTS PASS on run 018's build at a30bf25).
 
 Open:
 - The hand-off SDC check fails by 1 ps on one port: no rx_clk register lies
