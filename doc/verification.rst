@@ -624,3 +624,48 @@ reset snapshot, which the core must receive after the reset anyway. The
 inverted constant of ``entry_here >= 0`` is a one-bit signed value, so the
 compare becomes ``entry_here >= -1`` and adds only a frame's first word,
 which lane 0 takes only at a frame start.
+
+8 Release 2.0
+=============
+
+8.1 Both grades
+---------------
+
+Release 2.0 folds release 1.1's testbench into tb/ and holds it unchanged,
+equal to the locked copy. The 155.52 MHz configuration runs the same twelve
+runs with core_clk at 6.430 ns (design_155.json), and its logs print that
+period. The figures of section 5 are release 1.0's. The table gives
+release 2.0's at both grades, from run 018.
+
+=====================  ======  ============  ============
+Figure                 Limit   136.08 MHz    155.52 MHz
+=====================  ======  ============  ============
+cmt_latency            17      14            14
+cmt_latency_phase0     17      13            12
+cmt_latency_phase1     17      13            12
+cmt_latency_phase2     17      14            14
+cmt_latency_phase3     17      14            14
+key_interval           3       3             3
+key_interval_skip      3 + n   4             4
+frames_per_us          none    1.332         1.435
+bytes_per_us           none    280.1         279.7
+=====================  ======  ============  ============
+
+The main testbench reaches 99.2% of the lines and 98.4% of the branches at
+136.08 MHz, and 98.8% and 98.1% at 155.52 MHz, where rx_clk keeps one phase
+against core_clk. The mutant check's default draw catches 30 of 30 and 18 of
+20 with it alone at both grades, with the same two survivors as in
+section 5. The directed testbench
+(section 7.4) runs in the mutant and coverage checks of both
+configurations and passes at both periods.
+
+8.2 CRC update
+--------------
+
+The CRC update of release 2.0 gives a short last word the four-byte update
+with zero bytes and compares with the moved residue (Lecco-PRX design
+specification, section 4). The testbench reaches every last-word length
+with good and bad FCS, and make check-crc-proof proves the update and the
+residue compare equal to release 1.1's on every input. Sign-off's RTL check
+proves all but 21 of its 13,804 compare points and rests those CRC register
+bits on 20,000 random cycles.
