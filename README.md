@@ -29,8 +29,8 @@ layout once and signed it off under both configurations. Commit be60320
 differs from e88f90e in documents, run records, the tool notes, tb/pending,
 the check scripts' own failing runs, the hand-off check's loop over the
 grades and the flow period of the stages, none of which changes the layout
-(runs/018-release-2.0.rst, sections 3 and 4). This README's head commit
-differs from be60320 only in the README and run 018's record.
+(runs/018-release-2.0.rst, sections 3 and 4). Later commits change only
+the README, run 018's record and the verification plan.
 
 ![Placed cells of lecco_prx by unit, run 018](runs/018-units.png)
 
