@@ -5,7 +5,7 @@
 include tools/checks.mk
 
 .PHONY: checks check-lane-skew check-clock-tree check-utilization check-scan \
-        check-xstate check-xstate-netlist check-xstate-rtl check-current-density check-lef check-crc-proof check-own-fail
+        check-xstate check-xstate-netlist check-xstate-rtl check-current-density check-lef check-crc-proof check-own-fail power-breakdown
 
 CHECKS_DIR     ?= $(BUILD)/checks
 CHECK_STAGE    ?= finish
@@ -91,6 +91,20 @@ check-current-density:
 	@mkdir -p $(CHECKS_DIR)
 	@python3 scripts/current_density.py --run $(DENSITY_RUN) --def $(DENSITY_DEF) \
 		$(addprefix --lef ,$(CELL_LEFS)) --report $(DENSITY_REPORT)
+
+# ------------------------------------------------------------------------------
+# Power breakdown
+# ------------------------------------------------------------------------------
+
+# A reading aid beside sign-off's power figure, not a check: power by class,
+# unit and clock gate, from a sign-off run's power table and activity.
+POWER_RUN    ?= $(BUILD)/signoff_full
+POWER_REPORT ?= $(CHECKS_DIR)/power_breakdown.rpt
+
+power-breakdown:
+	@mkdir -p $(dir $(POWER_REPORT))
+	@python3 scripts/power_breakdown.py $(POWER_RUN)/power/instances.tsv $(POWER_RUN)/activity/activity.tcl \
+		$(PNR_DIR)/finish.v $(POWER_REPORT)
 
 # ------------------------------------------------------------------------------
 # Outline and pins against release 1.1
@@ -185,5 +199,10 @@ check-own-fail:
 	$(call expect_failure,current_density,FAIL VDD Via1, \
 		python3 tests/cases/current_density_fault.py $(DENSITY_RUN) $(FAIL_DIR)/current_density_run && \
 		$(RECURSE) check-current-density DENSITY_RUN=$(FAIL_DIR)/current_density_run) || failed=1; \
+	$(call expect_failure,power_breakdown,power_breakdown: FAIL, \
+		mkdir -p $(FAIL_DIR)/power_run/power && \
+		python3 tests/cases/power_table_fault.py $(POWER_RUN)/power/instances.tsv $(FAIL_DIR)/power_run/power/instances.tsv && \
+		ln -sfn $(abspath $(POWER_RUN))/activity $(FAIL_DIR)/power_run/activity && \
+		$(RECURSE) power-breakdown POWER_RUN=$(FAIL_DIR)/power_run POWER_REPORT=$(FAIL_DIR)/power_breakdown.rpt) || failed=1; \
 	if [ $$failed -ne 0 ]; then echo "BAD INPUTS FAIL"; exit 1; fi; \
 	echo "BAD INPUTS PASS"
