@@ -422,3 +422,70 @@ each. The table gives the cover of each as built.
      - The specification gives the table for both grades.
      - specification section 4; cmt_latency figures of both
        configurations' bench (run 018)
+
+5 Review of the power changes
+=============================
+
+Release 2.1 cuts the power at the workload of release 2.0 by at least 15%
+at both grades on the same outline, pins and function. The changes were
+chosen by size from the breakdown of release 2.0's power (run 019). Every
+gate added is the RTL wrapper lecco_clock_gate, and every register keeps
+its value in each cycle in which a reader takes it, so the ports behave as
+before. The table gives each change with the enable rate of its gate on the
+workload at 136.08 MHz (run 021) and the reason for it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 24 12 32 27
+
+   * - Item
+     - Registers
+     - Enable rate
+     - Reason
+     - Cover
+   * - P1
+     - 1,088 window registers of the two aligner lanes: the line word at
+       their data inputs is held at zero outside the lane's own header words
+     - word gates 0.0% to 0.5%, unchanged
+     - They drew 2.78 mW with their clocks stopped (run 019), because every
+       line word toggled their master latches. A register only loads its
+       own header word, which the lane's capture term always passes.
+     - bench (every key beat compared with the model's, test=headers among
+       the runs), equiv and rtl checks; registers gated under 5% draw
+       0.62 mW (run 021)
+   * - P2
+     - 64 split-byte registers of the destuffer's first stage (sa_head,
+       sa_tail), on a gate enabled by dl_valid
+     - 56.6%
+     - On the root clock they loaded zeros on idle cycles. Stage 2 reads
+       the head only through its byte count, which stays on the root clock
+       and is zero after an idle cycle, and the tail only at a boundary,
+       which only a line word gives.
+     - bench at both grades, gate-level simulation (gatesim), equiv and
+       rtl checks
+   * - P3
+     - 32 data registers of the destuffer's output word (cw_data), on a gate
+       enabled by the next word's valid
+     - 52.6%
+     - cw_data now holds between words. Each reader takes it only with
+       cw_valid: the CRC update (gate on cw_valid), the window (take), the
+       IPv4 word register (gate on cw_valid) and field checks (take), and the
+       packet word register (gate on cw_valid).
+     - bench at both grades, equiv and rtl checks, CRC proof (the CRC unit
+       is unchanged)
+   * - P4
+     - Two backlog words of the destuffer (53 registers each), each on a
+       gate enabled while it holds or takes a word
+     - 0.6% and 0.0%
+     - An empty slot holds zeros and takes zeros, so the register values
+       are those of release 2.0 in every cycle. Two words are produced only
+       at some frame ends.
+     - exact by construction, bench
+   * - P5
+     - adm_seq and cmt_seq of the packet output (16 registers each), each on
+       a gate enabled to load a number and to clear it again
+     - 2.0% each
+     - Both are zero between events, so their values are those of release
+       2.0 in every cycle.
+     - exact by construction, bench (cmt_seq checked on every commit and
+       at zero between commits)

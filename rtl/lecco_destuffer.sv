@@ -145,9 +145,7 @@ module lecco_destuffer (
       sa_inner_runt  <= 1'b0;
       sa_inner_abort <= 1'b0;
       sa_error       <= 1'b0;
-      sa_head        <= '0;
       sa_head_count  <= '0;
-      sa_tail        <= '0;
       sa_tail_count  <= '0;
     end else begin
       sa_line_reset  <= dl_line_reset;
@@ -157,10 +155,31 @@ module lecco_destuffer (
       sa_inner_runt  <= |(lane_flag & ~lane_abort & flag_before & data_since_flag);
       sa_inner_abort <= |(lane_abort & flag_before);
       sa_error       <= dl_error;
-      sa_head        <= compact(head_mask, dl_data);
       sa_head_count  <= count_ones(head_mask);
-      sa_tail        <= compact(tail_mask, dl_data);
       sa_tail_count  <= count_ones(tail_mask);
+    end
+  end
+
+  // The split bytes load only with a line word and hold otherwise. Stage 2
+  // reads the head through its count, which is zero after an idle cycle,
+  // and the tail only at a boundary, which only a line word gives.
+  logic split_clk;
+
+  lecco_clock_gate u_gate_split (
+    .clk       (core_clk),
+    .rst_n     (core_rst_n_sync),
+    .enable    (dl_valid),
+    .scan_en   (scan_en),
+    .gated_clk (split_clk)
+  );
+
+  always_ff @(posedge split_clk or negedge core_rst_n_sync) begin
+    if (!core_rst_n_sync) begin
+      sa_head <= '0;
+      sa_tail <= '0;
+    end else begin
+      sa_head <= compact(head_mask, dl_data);
+      sa_tail <= compact(tail_mask, dl_data);
     end
   end
 
@@ -348,7 +367,6 @@ module lecco_destuffer (
 
   // Two words are produced only when a frame end flushes five to seven
   // bytes, and the line rate leaves a free cycle before the queue fills.
-  cw_word_t   out_word;
   cw_word_t   backlog [2];
   logic [1:0] backlog_count;
   cw_word_t   next_out;
@@ -381,27 +399,95 @@ module lecco_destuffer (
 
   always_ff @(posedge core_clk or negedge core_rst_n_sync) begin
     if (!core_rst_n_sync) begin
-      out_word      <= '0;
-      backlog[0]    <= '0;
-      backlog[1]    <= '0;
       backlog_count <= '0;
     end else begin
-      out_word      <= next_out;
-      backlog[0]    <= next_backlog[0];
-      backlog[1]    <= next_backlog[1];
       backlog_count <= (queued == 3'd0) ? 2'd0 : queued[1:0] - 2'd1;
     end
   end
 
-  assign cw_valid    = out_word.valid;
-  assign cw_data     = out_word.data;
-  assign cw_keep     = out_word.keep;
-  assign cw_sof      = out_word.sof;
-  assign cw_eof      = out_word.eof;
-  assign cw_end_kind = out_word.end_kind;
-  assign cw_drop     = out_word.drop;
-  assign cw_admit    = out_word.admit;
-  assign cw_error    = out_word.error;
+  // The word's data loads only with a valid word and holds between words,
+  // so that idle cycles do not toggle the data inputs downstream. Every
+  // reader of cw_data takes it only with cw_valid.
+  logic        out_valid;
+  logic [31:0] out_data;
+  logic [3:0]  out_keep;
+  logic [3:0]  out_sof;
+  logic [3:0]  out_eof;
+  logic [1:0]  out_end_kind;
+  logic        out_drop;
+  logic        out_admit;
+  logic [3:0]  out_error;
+  logic        out_clk;
+
+  always_ff @(posedge core_clk or negedge core_rst_n_sync) begin
+    if (!core_rst_n_sync) begin
+      out_valid    <= 1'b0;
+      out_keep     <= '0;
+      out_sof      <= '0;
+      out_eof      <= '0;
+      out_end_kind <= '0;
+      out_drop     <= 1'b0;
+      out_admit    <= 1'b0;
+      out_error    <= '0;
+    end else begin
+      out_valid    <= next_out.valid;
+      out_keep     <= next_out.keep;
+      out_sof      <= next_out.sof;
+      out_eof      <= next_out.eof;
+      out_end_kind <= next_out.end_kind;
+      out_drop     <= next_out.drop;
+      out_admit    <= next_out.admit;
+      out_error    <= next_out.error;
+    end
+  end
+
+  lecco_clock_gate u_gate_out (
+    .clk       (core_clk),
+    .rst_n     (core_rst_n_sync),
+    .enable    (next_out.valid),
+    .scan_en   (scan_en),
+    .gated_clk (out_clk)
+  );
+
+  always_ff @(posedge out_clk or negedge core_rst_n_sync) begin
+    if (!core_rst_n_sync) begin
+      out_data <= '0;
+    end else begin
+      out_data <= next_out.data;
+    end
+  end
+
+  // An empty slot holds zeros and takes zeros, so each slot's clock runs
+  // only while it holds a word or takes one.
+  for (genvar b = 0; b < 2; b++) begin : g_backlog
+    logic backlog_clk;
+
+    lecco_clock_gate u_gate_backlog (
+      .clk       (core_clk),
+      .rst_n     (core_rst_n_sync),
+      .enable    (next_backlog[b].valid | backlog[b].valid),
+      .scan_en   (scan_en),
+      .gated_clk (backlog_clk)
+    );
+
+    always_ff @(posedge backlog_clk or negedge core_rst_n_sync) begin
+      if (!core_rst_n_sync) begin
+        backlog[b] <= '0;
+      end else begin
+        backlog[b] <= next_backlog[b];
+      end
+    end
+  end
+
+  assign cw_valid    = out_valid;
+  assign cw_data     = out_data;
+  assign cw_keep     = out_keep;
+  assign cw_sof      = out_sof;
+  assign cw_eof      = out_eof;
+  assign cw_end_kind = out_end_kind;
+  assign cw_drop     = out_drop;
+  assign cw_admit    = out_admit;
+  assign cw_error    = out_error;
 
   // ==========================================================================
   // Events

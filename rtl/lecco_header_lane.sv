@@ -64,6 +64,15 @@ module lecco_header_lane #(
     end
   end
 
+  // The line word reaches every window register of both lanes. Outside the
+  // lane's own header words it is held at zero, so that payload words do
+  // not toggle the data inputs of registers that are not loading.
+  logic        capture;
+  logic [31:0] capture_data;
+
+  assign capture      = take && word_index < COUNT_BITS'(WORDS);
+  assign capture_data = cw_data & {32{capture}};
+
   // window words at their arrival lanes
   for (genvar w = 0; w < WORDS; w++) begin : g_word
     logic word_clk;
@@ -80,7 +89,7 @@ module lecco_header_lane #(
       if (!core_rst_n_sync) begin
         window[w*32 +: 32] <= '0;
       end else begin
-        window[w*32 +: 32] <= cw_data;
+        window[w*32 +: 32] <= capture_data;
       end
     end
   end

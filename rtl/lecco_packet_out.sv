@@ -153,12 +153,30 @@ module lecco_packet_out (
   always_ff @(posedge core_clk or negedge core_rst_n_sync) begin
     if (!core_rst_n_sync) begin
       adm_valid   <= 1'b0;
-      adm_seq     <= '0;
       adm_slotted <= 1'b0;
     end else begin
       adm_valid   <= cw_valid & cw_admit;
-      adm_seq     <= (cw_valid & cw_admit) ? next_seq : 16'd0;
       adm_slotted <= cw_valid & cw_admit & slot_free;
+    end
+  end
+
+  // The sequence number is zero between admissions, so its clock runs only
+  // to load a number and to clear it again.
+  logic adm_seq_clk;
+
+  lecco_clock_gate u_gate_adm_seq (
+    .clk       (core_clk),
+    .rst_n     (core_rst_n_sync),
+    .enable    ((cw_valid & cw_admit) | adm_valid),
+    .scan_en   (scan_en),
+    .gated_clk (adm_seq_clk)
+  );
+
+  always_ff @(posedge adm_seq_clk or negedge core_rst_n_sync) begin
+    if (!core_rst_n_sync) begin
+      adm_seq <= '0;
+    end else begin
+      adm_seq <= (cw_valid & cw_admit) ? next_seq : 16'd0;
     end
   end
 
@@ -242,7 +260,6 @@ module lecco_packet_out (
     if (!core_rst_n_sync) begin
       cmt_valid     <= 1'b0;
       cmt_commit    <= 1'b0;
-      cmt_seq       <= '0;
       vrd_valid     <= 1'b0;
       vrd_pass      <= 1'b0;
       ev_commit     <= 1'b0;
@@ -253,7 +270,6 @@ module lecco_packet_out (
     end else begin
       cmt_valid     <= end_decide;
       cmt_commit    <= end_decide & commit;
-      cmt_seq       <= end_decide ? end_seq : 16'd0;
       vrd_valid     <= end_decide & end_slotted;
       vrd_pass      <= end_decide & commit;
       ev_commit     <= end_decide & commit;
@@ -261,6 +277,25 @@ module lecco_packet_out (
       ev_crc_error  <= end_decide & end_flag_closed & ~crc_ok;
       ev_ipv4_error <= end_decide & end_flag_closed & ~v4_ok;
       ev_queue_full <= end_decide & ~end_slotted;
+    end
+  end
+
+  // zero between decisions, like the sequence number above
+  logic cmt_seq_clk;
+
+  lecco_clock_gate u_gate_cmt_seq (
+    .clk       (core_clk),
+    .rst_n     (core_rst_n_sync),
+    .enable    (end_decide | cmt_valid),
+    .scan_en   (scan_en),
+    .gated_clk (cmt_seq_clk)
+  );
+
+  always_ff @(posedge cmt_seq_clk or negedge core_rst_n_sync) begin
+    if (!core_rst_n_sync) begin
+      cmt_seq <= '0;
+    end else begin
+      cmt_seq <= end_decide ? end_seq : 16'd0;
     end
   end
 
