@@ -395,7 +395,8 @@ each. The table gives the cover of each as built.
        gated clock takes one delay cell. The IPv4 sum needed no change.
      - runs 013 to 017 (histograms before and after), make check-crc-proof
        (the new update against release 1.1's), make check-clock-tree
-       (core_clk skew 0.616 ns of 0.7)
+       (core_clk skew of 0.7 ns allowed: 0.616 ns in run 016, 0.607 ns in
+       run 018)
    * - G5
      - A placement gate of 5% of the period passes a layout that cannot
        close and leaves the deficit to the post-route ECO.
