@@ -18,7 +18,10 @@ NETLIST         := $(SYNTH_DIR)/$(TOP).v
 FUNC_SDC        := constraints/$(TOP).func.sdc
 SHIFT_SDC       := constraints/$(TOP).shift.sdc
 FLOW_SDC        := constraints/$(TOP).flow.sdc
-SDC_FILES       := $(wildcard constraints/*.sdc)
+# The reference registers are named after the layout for sign-off's modes,
+# which the layout itself never reads.
+REFERENCE_PINS  := constraints/$(TOP).reference_pins.sdc
+SDC_FILES       := $(filter-out $(REFERENCE_PINS),$(wildcard constraints/*.sdc))
 SIGNOFF_CONFIG  := signoff/$(TOP).toml
 SIGNOFF_155     := signoff/$(TOP)_155.toml
 
@@ -93,7 +96,8 @@ $(PNR_DIR)/$(1).def: $(PNR_DIR)/$(1).sha256
 endef
 
 # A make call that reads a finished layout in another folder (the ECO's views
-# and checks) sets LAYOUT_FROZEN, so that no stage can be rebuilt there.
+# and checks) or as it stands (the failing runs of the view checks) sets
+# LAYOUT_FROZEN, so that no stage can be rebuilt there.
 ifndef LAYOUT_FROZEN
 $(eval $(call layout_stage,floorplan,$(NETLIST),flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl))
 $(eval $(call layout_stage,place,$(PNR_DIR)/floorplan.def,flow/place.tcl flow/scan.tcl))
@@ -280,8 +284,9 @@ HANDOFF_NAME   ?= $(TOP)
 HANDOFF_MODES   = $(if $(filter $(TOP),$(HANDOFF_NAME)),$(MODES),func)
 handoff_sdc     = $(HANDOFF_CHECK_SDC)/$(if $(filter shift,$(1)),$(TOP),$(HANDOFF_NAME)).$(1).sdc
 
-$(VIEW_CHECK_DIR)/project_%.tsv: $(PNR_DIR)/finish.def $(VIEW_SPEF) $(SDC_FILES) scripts/view_timing.tcl
-	$(call time_view,$@,VIEW_CORNER=$(call corner_of,$*) VIEW_SDC=constraints/$(TOP).$(call head_of,$*).sdc)
+$(VIEW_CHECK_DIR)/project_%.tsv: $(PNR_DIR)/finish.def $(VIEW_SPEF) $(SDC_FILES) $(REFERENCE_PINS) scripts/view_timing.tcl
+	$(call time_view,$@,VIEW_CORNER=$(call corner_of,$*) VIEW_SDC=constraints/$(TOP).$(call head_of,$*).sdc \
+		PORT_REFERENCES=$(PROJECT_REFERENCES))
 
 $(VIEW_CHECK_DIR)/handoff_%.tsv: $(PNR_DIR)/finish.def $(VIEW_SPEF) $(wildcard $(HANDOFF_CHECK_SDC)/*.sdc) scripts/view_timing.tcl
 	$(call time_view,$@,VIEW_CORNER=$(call corner_of,$*) VIEW_SDC=$(call handoff_sdc,$(call head_of,$*)))
@@ -305,17 +310,27 @@ endef
 check-handoff-sdc:
 	@$(call each_grade,check-handoff-grade)
 
+# The project's sessions time sign-off's constraints, with the named
+# reference registers, except while the names are chosen anew: those count
+# from the mean, in a folder of their own.
+PROJECT_REFERENCES ?= 1
+
 handoff-sdc-references:
+	@$(MAKE) --no-print-directory handoff-sdc-references-all VIEW_CHECK_DIR=$(VIEW_CHECK_DIR)/references PROJECT_REFERENCES=0
+
+handoff-sdc-references-all:
 	@$(call each_grade,handoff-sdc-references-grade)
 
-.PHONY: check-handoff-grade handoff-sdc-references-grade
+.PHONY: check-handoff-grade handoff-sdc-references-grade handoff-sdc-references-all
 
 check-handoff-grade: $(HANDOFF_SESSIONS)
 	@python3 scripts/compare_views.py constraints $(VIEW_CHECK_DIR) --corners $(CORNERS) --modes $(HANDOFF_MODES) \
 		--handoff $(HANDOFF_CHECK_SDC) --top $(HANDOFF_NAME) | tee $(VIEW_CHECK_DIR)/constraints.rpt
 
-# After a new layout, names the registers nearest the mean in the hand-off
-# SDC where check-handoff-sdc finds the old ones off. Check again afterwards.
+# After a new layout, names in the hand-off SDC and in the project's
+# reference pins the registers nearest the mean where the old ones are off,
+# and in the hand-off SDC the flops that the scan ports meet. Check again
+# afterwards.
 handoff-sdc-references-grade: $(HANDOFF_SESSIONS)
 	@python3 scripts/compare_views.py constraints $(VIEW_CHECK_DIR) --corners $(CORNERS) --modes $(HANDOFF_MODES) \
 		--handoff $(HANDOFF_CHECK_SDC) --top $(HANDOFF_NAME) --update | sed -n '/^Reference register/,$$p'

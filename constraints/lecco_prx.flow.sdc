@@ -30,8 +30,17 @@ set_clock_uncertainty -setup 0.50 [get_clocks scan_clk]
 set_clock_uncertainty -hold  0.05 [get_clocks scan_clk]
 set_clock_groups -physically_exclusive -group [get_clocks scan_clk] -group [get_clocks {rx_clk core_clk hclk}]
 
+# The scan ports count from the flops that they meet, as in shift mode.
+# Floorplan and placement read this file before the chains are stitched,
+# where the budgets count from the clock port alone.
 set scan_port_clock [at_mean_arrival scan_clk]
-set_input_delay  {*}$scan_port_clock -add_delay -max 10.0 [get_ports {scan_in[*]}]
-set_input_delay  {*}$scan_port_clock -add_delay -min  0.0 [get_ports {scan_in[*]}]
-set_output_delay {*}$scan_port_clock -add_delay -max 10.0 [get_ports {scan_out[*]}]
-set_output_delay {*}$scan_port_clock -add_delay -min  0.0 [get_ports {scan_out[*]}]
+foreach port [get_ports {scan_in[*]}] {
+    set first [at_scan_flop $scan_port_clock $port]
+    set_input_delay {*}$first -add_delay -max [expr {10.0 + $scan_port_margin}] $port
+    set_input_delay {*}$first -add_delay -min [expr {0.0 - $scan_port_margin}] $port
+}
+foreach port [get_ports {scan_out[*]}] {
+    set last [at_scan_flop $scan_port_clock $port]
+    set_output_delay {*}$last -add_delay -max [expr {10.0 + $scan_port_margin}] $port
+    set_output_delay {*}$last -add_delay -min [expr {0.0 - $scan_port_margin}] $port
+}

@@ -4,6 +4,7 @@
 
 set sdc_dir [file dirname [info script]]
 source /opt/signoff/sdc.tcl
+source [file join $sdc_dir lecco_prx.port_references.sdc]
 
 # ------------------------------------------------------------------------------
 # Clocks
@@ -64,25 +65,25 @@ set_input_delay -clock rx_clk -min 2.4 $line_inputs
 # Packet, commit and key interfaces (east, core_clk)
 # ------------------------------------------------------------------------------
 
-set core_port_clock [at_mean_arrival core_clk]
+set core_port_clock [at_port_reference core_clk]
 set east_inputs  [get_ports key_ready]
 set east_outputs [get_ports {pkt_* cmt_* key_valid key_data[*] key_last}]
-set_input_delay  {*}$core_port_clock -max 2.9 $east_inputs
-set_input_delay  {*}$core_port_clock -min 0.0 $east_inputs
-set_output_delay {*}$core_port_clock -max 2.9 $east_outputs
-set_output_delay {*}$core_port_clock -min 0.0 $east_outputs
+set_input_delay  {*}$core_port_clock -max [expr {2.9 + $port_reference_margin}] $east_inputs
+set_input_delay  {*}$core_port_clock -min [expr {0.0 - $port_reference_margin}] $east_inputs
+set_output_delay {*}$core_port_clock -max [expr {2.9 + $port_reference_margin}] $east_outputs
+set_output_delay {*}$core_port_clock -min [expr {0.0 - $port_reference_margin}] $east_outputs
 
 # ------------------------------------------------------------------------------
 # AHB-Lite slave (north, hclk)
 # ------------------------------------------------------------------------------
 
-set hclk_port_clock [at_mean_arrival hclk]
+set hclk_port_clock [at_port_reference hclk]
 set ahb_inputs  [get_ports {hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready}]
 set ahb_outputs [get_ports {hreadyout hrdata[*] hresp}]
-set_input_delay  {*}$hclk_port_clock -max 10.0 $ahb_inputs
-set_input_delay  {*}$hclk_port_clock -min  0.0 $ahb_inputs
-set_output_delay {*}$hclk_port_clock -max 10.0 $ahb_outputs
-set_output_delay {*}$hclk_port_clock -min  0.0 $ahb_outputs
+set_input_delay  {*}$hclk_port_clock -max [expr {10.0 + $port_reference_margin}] $ahb_inputs
+set_input_delay  {*}$hclk_port_clock -min [expr {0.0 - $port_reference_margin}] $ahb_inputs
+set_output_delay {*}$hclk_port_clock -max [expr {10.0 + $port_reference_margin}] $ahb_outputs
+set_output_delay {*}$hclk_port_clock -min [expr {0.0 - $port_reference_margin}] $ahb_outputs
 
 # ------------------------------------------------------------------------------
 # Scan ports
@@ -92,8 +93,11 @@ set_output_delay {*}$hclk_port_clock -min  0.0 $ahb_outputs
 # output shows the last flop of its chain to nobody. A 1 ns budget against
 # the chain's own clock keeps the ports timed without an exception (chain 0
 # rx_clk, chain 1 hclk, the rest core_clk, as the chains are stitched).
-# -add_delay leaves the scan_clk budgets that the layout puts on the same
-# ports in place when the constraints are read again behind the tree.
+# Each budget counts from the clock at the one flop that its port meets,
+# which the hand-off SDC names as well, and is widened by the scan margin of
+# lecco_prx.port_references.sdc. -add_delay leaves the scan_clk budgets that
+# the layout puts on the same ports in place when the constraints are read
+# again behind the tree.
 set chain_clocks {
     rx_clk   {0}
     hclk     {1}
@@ -102,10 +106,14 @@ set chain_clocks {
 dict for {clock chains} $chain_clocks {
     set chain_clock [at_mean_arrival $clock]
     foreach chain $chains {
-        set_input_delay  {*}$chain_clock -add_delay -max 1.0 [get_ports "scan_in\[$chain\]"]
-        set_input_delay  {*}$chain_clock -add_delay -min 0.0 [get_ports "scan_in\[$chain\]"]
-        set_output_delay {*}$chain_clock -add_delay -max 1.0 [get_ports "scan_out\[$chain\]"]
-        set_output_delay {*}$chain_clock -add_delay -min 0.0 [get_ports "scan_out\[$chain\]"]
+        set scan_in  [get_ports "scan_in\[$chain\]"]
+        set scan_out [get_ports "scan_out\[$chain\]"]
+        set first [at_scan_flop $chain_clock $scan_in]
+        set last  [at_scan_flop $chain_clock $scan_out]
+        set_input_delay  {*}$first -add_delay -max [expr {1.0 + $scan_port_margin}] $scan_in
+        set_input_delay  {*}$first -add_delay -min [expr {0.0 - $scan_port_margin}] $scan_in
+        set_output_delay {*}$last  -add_delay -max [expr {1.0 + $scan_port_margin}] $scan_out
+        set_output_delay {*}$last  -add_delay -min [expr {0.0 - $scan_port_margin}] $scan_out
     }
 }
 
@@ -116,8 +124,8 @@ dict for {clock chains} $chain_clocks {
 # hresetn is released synchronously to hclk, as AHB-Lite requires, and the
 # slave's address- and data-phase flops take it directly. It is therefore an
 # hclk input with the AHB budget, so recovery and removal are checked there.
-set_input_delay {*}$hclk_port_clock -max 10.0 [get_ports hresetn]
-set_input_delay {*}$hclk_port_clock -min  0.0 [get_ports hresetn]
+set_input_delay {*}$hclk_port_clock -max [expr {10.0 + $port_reference_margin}] [get_ports hresetn]
+set_input_delay {*}$hclk_port_clock -min [expr {0.0 - $port_reference_margin}] [get_ports hresetn]
 
 # rx_rst_n and core_rst_n are asserted asynchronously and released through a
 # two-flop synchronizer of every domain that they reset, as is hresetn in

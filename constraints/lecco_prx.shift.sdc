@@ -4,6 +4,7 @@
 
 set sdc_dir [file dirname [info script]]
 source /opt/signoff/sdc.tcl
+source [file join $sdc_dir lecco_prx.port_references.sdc]
 
 # ------------------------------------------------------------------------------
 # Clocks
@@ -35,11 +36,19 @@ source [file join $sdc_dir lecco_prx.environment.sdc]
 # Scan ports
 # ------------------------------------------------------------------------------
 
-set scan_port_clock [at_mean_arrival scan_clk]
-set_input_delay  {*}$scan_port_clock -max 10.0 [get_ports {scan_in[*]}]
-set_input_delay  {*}$scan_port_clock -min  0.0 [get_ports {scan_in[*]}]
-set_output_delay {*}$scan_port_clock -max 10.0 [get_ports {scan_out[*]}]
-set_output_delay {*}$scan_port_clock -min  0.0 [get_ports {scan_out[*]}]
+# Each budget counts from scan_clk at the one flop that its port meets, the
+# first of the chain for scan_in and the last for scan_out.
+set scan_port_clock [at_port_reference scan_clk]
+foreach port [get_ports {scan_in[*]}] {
+    set first [at_scan_flop $scan_port_clock $port]
+    set_input_delay {*}$first -max [expr {10.0 + $scan_port_margin}] $port
+    set_input_delay {*}$first -min [expr {0.0 - $scan_port_margin}] $port
+}
+foreach port [get_ports {scan_out[*]}] {
+    set last [at_scan_flop $scan_port_clock $port]
+    set_output_delay {*}$last -max [expr {10.0 + $scan_port_margin}] $port
+    set_output_delay {*}$last -min [expr {0.0 - $scan_port_margin}] $port
+}
 
 # ------------------------------------------------------------------------------
 # Functional ports
@@ -49,10 +58,10 @@ set_output_delay {*}$scan_port_clock -min  0.0 [get_ports {scan_out[*]}]
 # during shift, so they get the same loose budget as the scan ports.
 set held_inputs [get_ports {rx_data[*] rx_pval rx_par key_ready hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready}]
 set idle_outputs [get_ports {pkt_* cmt_* key_valid key_data[*] key_last hreadyout hrdata[*] hresp}]
-set_input_delay  {*}$scan_port_clock -max 10.0 $held_inputs
-set_input_delay  {*}$scan_port_clock -min  0.0 $held_inputs
-set_output_delay {*}$scan_port_clock -max 10.0 $idle_outputs
-set_output_delay {*}$scan_port_clock -min  0.0 $idle_outputs
+set_input_delay  {*}$scan_port_clock -max [expr {10.0 + $port_reference_margin}] $held_inputs
+set_input_delay  {*}$scan_port_clock -min [expr {0.0 - $port_reference_margin}] $held_inputs
+set_output_delay {*}$scan_port_clock -max [expr {10.0 + $port_reference_margin}] $idle_outputs
+set_output_delay {*}$scan_port_clock -min [expr {0.0 - $port_reference_margin}] $idle_outputs
 
 # ------------------------------------------------------------------------------
 # Reset inputs

@@ -150,8 +150,9 @@ RECURSE = $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory CHECKS_D
 
 # The view checks' failing runs take the routed layout and the hand-off views
 # as they stand (make -o), so that an input edited since they were built can
-# neither start the flow nor rewrite the good views.
-AS_BUILT = $(addprefix -o ,$(PNR_DIR)/finish.def $(VIEW_SDC) $(VIEW_FILES))
+# neither start the flow nor rewrite the good views. make passes no -o to the
+# calls that a check makes for each grade, so LAYOUT_FROZEN goes along too.
+AS_BUILT = LAYOUT_FROZEN=1 $(addprefix -o ,$(PNR_DIR)/finish.def $(VIEW_SDC) $(VIEW_FILES))
 
 # Every check runs on its bad input even when an earlier one misbehaves. The
 # moved capture flop is timed with placement estimates, because the extracted

@@ -24,7 +24,7 @@ def read_results(path):
     """Clock, port and register lines of one timing session."""
     if not path.exists():
         sys.exit(f"FAIL compare_views: {path} is missing")
-    found = {"clock": {}, "port": {}, "picked": {}, "register": {}}
+    found = {"clock": {}, "port": {}, "picked": {}, "register": {}, "flop": {}}
     for line in path.read_text().splitlines():
         words = line.split("\t")
         if words[0] == "clock":
@@ -35,6 +35,8 @@ def read_results(path):
             found["picked"][words[1]] = words[2]
         elif words[0] == "register":
             found["register"].setdefault(words[1], {})[words[2]] = (float(words[3]), float(words[4]))
+        elif words[0] == "flop":
+            found["flop"][words[1]] = words[2]
     if not found["clock"] or not found["port"]:
         sys.exit(f"FAIL compare_views: {path} holds no clock or port slacks")
     return found
@@ -50,7 +52,7 @@ def gap(first, second):
         return 0.0
     if first is None or second is None:
         return None
-    return second - first
+    return round(second - first, 6)
 
 
 def text(value, digits=4):
@@ -117,9 +119,56 @@ def compare_models(folder, checks, tolerance, bounded):
 # Hand-off constraints
 # ------------------------------------------------------------------------------
 
+SCAN_PORT = r"scan_(in|out)\[\d+\]"
+
+
 def handoff_references(sdc):
-    """The register pins that a hand-off SDC names."""
-    return re.findall(r"get_pins\s+\{([^}]*)\}", sdc.read_text())
+    """Reference pins of a hand-off SDC: {clock: pin} of the clocks' budgets,
+    and {scan port: (variable, pin)} for the budgets of single scan ports."""
+    text = sdc.read_text()
+    variables = dict(re.findall(r"^set\s+(\w+)\s+\[get_pins\s+\{([^}]*)\}\]", text, flags=re.MULTILINE))
+    clock_pins, port_pins = {}, {}
+    for line in text.splitlines():
+        delay = re.match(r"set_(?:input|output)_delay\s+-clock\s+(\w+)\s+-reference_pin\s+(\$\w+|\[get_pins\s+\{[^}]*\}\])"
+                         r".*\[get_ports\s+\{([^}]*)\}\]", line)
+        if not delay:
+            continue
+        clock, reference, ports = delay.groups()
+        variable = reference[1:] if reference.startswith("$") else None
+        pin = variables.get(variable) if variable else re.search(r"\{([^}]*)\}", reference).group(1)
+        for port in ports.split():
+            if re.fullmatch(SCAN_PORT, port):
+                port_pins[port] = (variable, pin)
+            elif clock_pins.setdefault(clock, pin) != pin:
+                raise SystemExit(f"FAIL constraints: {sdc} names two reference registers for {clock}")
+    return clock_pins, port_pins
+
+
+def project_references(path):
+    """{clock: pin} that the project's constraints name for sign-off."""
+    if not path.exists():
+        return {}
+    return dict(re.findall(r"^set\s+port_reference_pin\((\w+)\)\s+\{([^}]*)\}", path.read_text(), flags=re.MULTILINE))
+
+
+def write_project_references(path, pins):
+    lines = ["# " + "-" * 78,
+             f"# {path.name} : reference registers of the port budgets, generated",
+             "# " + "-" * 78,
+             "",
+             "# Written by make handoff-sdc-references (scripts/compare_views.py) from the",
+             "# routed layout, with the registers that the hand-off SDC names.",
+             ""]
+    width = max(len(clock) for clock in pins)
+    for clock in sorted(pins):
+        lines.append(f"set port_reference_pin({clock}){' ' * (width - len(clock))} {{{pins[clock]}}}")
+    path.write_text("\n".join(lines) + "\n")
+
+
+def port_order(port):
+    """scan_in[0] to scan_in[7], then scan_out[0] to scan_out[7]."""
+    name, index = re.fullmatch(r"(\w+)\[(\d+)\]", port).groups()
+    return name, int(index)
 
 
 def offset(registers, corners, clock, pin, targets):
@@ -128,7 +177,7 @@ def offset(registers, corners, clock, pin, targets):
                for corner in corners for side in (0, 1))
 
 
-def compare_constraints(folder, corners, modes, handoff, top, tolerance, update):
+def compare_constraints(folder, corners, modes, handoff, top, tolerance, update, references, margin):
     print("Hand-off constraints against the project's, on the routed block")
     print()
     print("Worst slack in ns of the paths captured by each clock, and the largest")
@@ -136,11 +185,12 @@ def compare_constraints(folder, corners, modes, handoff, top, tolerance, update)
     print("port are timed without the removal of reconvergence pessimism, as in")
     print("sign-off, and paths between registers with it.")
     print()
-    print(f"{'mode':<6} {'corner':<7} {'clock':<9} {'setup':>8} {'hand-off':>9} {'diff':>8}   "
-          f"{'hold':>8} {'hand-off':>9} {'diff':>8}")
+    print(f"{'mode':<6} {'corner':<7} {'clock':<9} {'setup':>8} {'hand-off':>9} {'diff':>9}   "
+          f"{'hold':>8} {'hand-off':>9} {'diff':>9}")
     failures = 0
     port_lines = []
     reference_lines = []
+    flop_lines = []
     for mode in modes:
         sessions = {corner: (read_results(folder / f"project_{mode}_{corner}.tsv"),
                              read_results(folder / f"handoff_{mode}_{corner}.tsv")) for corner in corners}
@@ -151,8 +201,8 @@ def compare_constraints(folder, corners, modes, handoff, top, tolerance, update)
             for clock in sorted(project["clock"]):
                 first, second = project["clock"][clock], ours["clock"].get(clock, (None, None))
                 setup, hold = gap(first[0], second[0]), gap(first[1], second[1])
-                print(f"{mode:<6} {corner:<7} {clock:<9} {text(first[0]):>8} {text(second[0]):>9} {text(setup):>8}   "
-                      f"{text(first[1]):>8} {text(second[1]):>9} {text(hold):>8}")
+                print(f"{mode:<6} {corner:<7} {clock:<9} {text(first[0]):>8} {text(second[0]):>9} {text(setup, 6):>9}   "
+                      f"{text(first[1]):>8} {text(second[1]):>9} {text(hold, 6):>9}")
                 if any(value is None or abs(value) > tolerance for value in (setup, hold)):
                     failures += 1
             differences = {}
@@ -161,42 +211,87 @@ def compare_constraints(folder, corners, modes, handoff, top, tolerance, update)
                 for side in (0, 1):
                     differences[(port, ("setup", "hold")[side])] = gap(slacks[side], other[side + 1])
             largest = max(differences, key=lambda key: float("inf") if differences[key] is None else abs(differences[key]))
-            port_lines.append(f"{mode:<6} {corner:<7} {text(differences[largest]):>8}  {largest[0]} {largest[1]}")
+            port_lines.append(f"{mode:<6} {corner:<7} {text(differences[largest], 6):>9}  {largest[0]} {largest[1]}")
             if differences[largest] is None or abs(differences[largest]) > tolerance:
                 failures += 1
 
         # Reference registers
         registers = {corner: sessions[corner][0]["register"] for corner in corners}
         picked = {corner: sessions[corner][0]["picked"] for corner in corners}
-        named = handoff_references(handoff / f"{top}.{mode}.sdc")
+        sdc = handoff / f"{top}.{mode}.sdc"
+        named, scan_named = handoff_references(sdc)
+        project_named = project_references(references)
         for clock in sorted(picked[corners[0]]):
             targets = {corner: registers[corner][clock][picked[corner][clock]] for corner in corners}
-            ours = [pin for pin in named if all(pin in registers[corner][clock] for corner in corners)]
+            if clock not in named:
+                continue
+            ours = named[clock]
+            if not all(ours in registers[corner][clock] for corner in corners):
+                reference_lines.append(f"{mode:<6} {clock:<9} {'':>6}  {ours} is not a register of {clock}")
+                failures += 1
+                continue
             candidates = [pin for pin in registers[corners[0]][clock] if all(pin in registers[corner][clock] for corner in corners)]
             best = min(candidates, key=lambda pin: offset(registers, corners, clock, pin, targets))
-            if ours:
-                reference_lines.append(f"{mode:<6} {clock:<9} {offset(registers, corners, clock, ours[0], targets) * 1000:6.2f}  {ours[0]}")
-            else:
-                reference_lines.append(f"{mode:<6} {clock:<9} {'-':>6}  none named")
-            if not ours or offset(registers, corners, clock, ours[0], targets) > tolerance:
+            apart = offset(registers, corners, clock, ours, targets)
+            reference_lines.append(f"{mode:<6} {clock:<9} {apart * 1000:6.2f}  {ours}")
+            if project_named.get(clock) != ours:
+                reference_lines.append(f"{'':<6} {'':<9} {'':>6}  the project's constraints name "
+                                       f"{project_named.get(clock, 'none')} ({references.name})")
+                failures += 1
+            if apart > margin:
+                reference_lines.append(f"{'':<6} {'':<9} {'':>6}  more than the {margin * 1000:.0f} ps margin of the budgets")
+                failures += 1
+            if apart > tolerance:
                 reference_lines.append(f"{'':<6} {'':<9} {offset(registers, corners, clock, best, targets) * 1000:6.2f}  "
                                        f"{best} (nearest at every corner)")
-                if update and ours:
-                    sdc = handoff / f"{top}.{mode}.sdc"
-                    sdc.write_text(sdc.read_text().replace(f"{{{ours[0]}}}", f"{{{best}}}"))
-                    reference_lines.append(f"{'':<6} {'':<9} {'':>6}  named in {sdc} now")
+            if update and best != ours and apart > tolerance:
+                sdc.write_text(sdc.read_text().replace(f"{{{ours}}}", f"{{{best}}}"))
+                reference_lines.append(f"{'':<6} {'':<9} {'':>6}  named in {sdc} now")
+                ours = best
+            if update:
+                project_named[clock] = ours
+                write_project_references(references, project_named)
+
+        # Scan flops
+        flops = {corner: sessions[corner][0]["flop"] for corner in corners}
+        for port in sorted(set().union(*flops.values()), key=port_order):
+            traced = {flops[corner].get(port) for corner in corners}
+            variable, pin = scan_named.get(port, (None, None))
+            if len(traced) != 1:
+                flop_lines.append(f"{mode:<6} {port:<12} traced to {' and '.join(sorted(map(str, traced)))}")
+                failures += 1
+                continue
+            flop = traced.pop()
+            if pin == flop:
+                flop_lines.append(f"{mode:<6} {port:<12} {flop}")
+                continue
+            flop_lines.append(f"{mode:<6} {port:<12} {flop} (hand-off names {pin or 'none'})")
+            failures += 1
+            if update and variable:
+                line = rf"^(set\s+{variable}\s+\[get_pins\s+\{{)[^}}]*"
+                sdc.write_text(re.sub(line, lambda match: match.group(1) + flop, sdc.read_text(), flags=re.MULTILINE))
+                flop_lines.append(f"{'':<6} {'':<12} named in {sdc} now")
     print()
-    print(f"{'mode':<6} {'corner':<7} {'max diff':>8}  port")
+    print(f"{'mode':<6} {'corner':<7} {'max diff':>9}  port")
     print("\n".join(port_lines))
     print()
     print("Reference register of each clock, with its largest offset in ps from the")
-    print("register that the project's procedure picks at each corner (early and late).")
+    print("register that the project's procedure picks at each corner (early and late),")
+    print("as the hand-off SDC and the project's constraints for sign-off name it.")
     print()
     print(f"{'mode':<6} {'clock':<9} {'ps':>6}  register")
     print("\n".join(reference_lines))
     print()
+    if flop_lines:
+        print("Reference flop of each scan port, the one that the port meets, as the")
+        print("project's constraints trace it, and as the hand-off SDC names it.")
+        print()
+        print(f"{'mode':<6} {'port':<12} flop")
+        print("\n".join(flop_lines))
+        print()
     if update:
-        print("The hand-off SDC now names the nearest register wherever one was off: check it again.")
+        print("The hand-off SDC now names the nearest register wherever one was off, and")
+        print("the flop that each scan port meets: check it again.")
         return 0
     print(f"{'PASS' if not failures else 'FAIL'} constraints: every slack within {tolerance:.3f} ns of the project's")
     return failures
@@ -214,6 +309,8 @@ def main():
     parser.add_argument("--tolerance", type=float, default=None)
     parser.add_argument("--bounded", nargs="*", default=[])
     parser.add_argument("--update", action="store_true", help="name the nearest registers in the hand-off SDC")
+    parser.add_argument("--references", type=Path, default=Path("constraints/lecco_prx.reference_pins.sdc"))
+    parser.add_argument("--margin", type=float, default=0.002)
     arguments = parser.parse_args()
     if arguments.what == "models":
         if not arguments.checks:
@@ -221,7 +318,8 @@ def main():
         failures = compare_models(arguments.folder, arguments.checks, arguments.tolerance or 0.02, arguments.bounded)
     else:
         failures = compare_constraints(arguments.folder, arguments.corners, arguments.modes, arguments.handoff,
-                                       arguments.top, arguments.tolerance or 0.001, arguments.update)
+                                       arguments.top, arguments.tolerance or 0.001, arguments.update,
+                                       arguments.references, arguments.margin)
     sys.exit(1 if failures else 0)
 
 

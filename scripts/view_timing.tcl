@@ -12,9 +12,11 @@ set model     [expr {[info exists ::env(VIEW_MODEL)] ? $::env(VIEW_MODEL) : ""}]
 set plain     [expr {[info exists ::env(VIEW_PLAIN)] && $::env(VIEW_PLAIN) eq "1"}]
 lassign [dict get $corners $corner] cell_lib sram_suffix
 
+# Slacks to the femtosecond, so that a difference near the 1 ps bar of the
+# hand-off check is not made by rounding.
 proc ns {seconds} {
     if {$seconds eq ""} { return - }
-    format %.4f [sta::time_sta_ui $seconds]
+    format %.6f [sta::time_sta_ui $seconds]
 }
 
 # Least of the slacks, empty without any.
@@ -197,6 +199,13 @@ if {[info commands at_mean_arrival] ne ""} {
             lappend lines [join [list register $clock [get_full_name $pin] \
                 [format %.5f [get_property $pin arrival_min_rise]] [format %.5f [get_property $pin arrival_max_rise]]] \t]
         }
+    }
+}
+
+# Scan ports whose budgets count from the flop that they meet
+if {$model eq "" && [info commands scan_flop_clock_pin] ne ""} {
+    foreach port [lsort -dictionary [lmap port [get_ports {scan_in[*] scan_out[*]}] { get_full_name $port }]] {
+        lappend lines [join [list flop $port [get_full_name [scan_flop_clock_pin $port]]] \t]
     }
 }
 

@@ -9,13 +9,15 @@ design  = "design.json"
 # Modes
 # ------------------------------------------------------------------------------
 
-# The constraints take the grade's core period from CORE_PERIOD.
+# The constraints take the grade's core period from CORE_PERIOD, and with
+# PORT_REFERENCES the port budgets count from the registers named for them.
+
 [[mode]]
 name = "func"
 sdc  = ["constraints/lecco_prx.func.sdc"]
-vars = { CORE_PERIOD = "7.348" }
+vars = { CORE_PERIOD = "7.348", PORT_REFERENCES = "1" }
 
 [[mode]]
 name = "shift"
 sdc  = ["constraints/lecco_prx.shift.sdc"]
-vars = { CORE_PERIOD = "7.348" }
+vars = { CORE_PERIOD = "7.348", PORT_REFERENCES = "1" }
