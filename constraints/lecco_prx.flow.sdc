@@ -44,3 +44,14 @@ foreach port [get_ports {scan_out[*]}] {
     set_output_delay {*}$last -add_delay -max [expr {10.0 + $scan_port_margin}] $port
     set_output_delay {*}$last -add_delay -min [expr {0.0 - $scan_port_margin}] $port
 }
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+# Sign-off allows a 150 ps edge at the clock pins at the typical corner, and
+# edges at the slow corner are about 1.5 times as long. The tree aims at no
+# more than 150 ps at the slow corner, so about 100 ps at the typical one,
+# which leaves a third of the limit for the extracted wires. The tree
+# builder holds its aim to twice the library's own edge, 115 ps here.
+set_max_transition -clock_path 0.150 [all_clocks]

@@ -19,6 +19,7 @@ estimate_parasitics -placement
 clock_tree_synthesis \
     -buf_list $cts_buffers \
     -root_buf $cts_root_buffer \
+    -sink_clustering_buffer $cts_leaf_buffer \
     -sink_clustering_size $cts_cluster_size \
     -max_skew $cts_max_skew \
     -apply_ndr none

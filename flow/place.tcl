@@ -12,7 +12,7 @@ read_constraints
 # First placement
 # ------------------------------------------------------------------------------
 
-global_placement -timing_driven -density $place_density
+global_placement -timing_driven -density $place_density -keep_resize_below_overflow $place_keep_resize
 
 # ------------------------------------------------------------------------------
 # Scan chains
@@ -57,7 +57,7 @@ foreach entry $north_buffers {
     [lindex $entry 0] setPlacementStatus FIRM
 }
 puts "place: [llength $north_buffers] north port buffers held below their pins"
-global_placement -incremental -timing_driven -density $place_density
+global_placement -incremental -timing_driven -density $place_density -keep_resize_below_overflow $place_keep_resize
 
 # ------------------------------------------------------------------------------
 # Repair and legalization

@@ -89,12 +89,23 @@ set scan_band  40.0
 # the core stayed nearly empty, and the pin channels' exits overflowed.
 set place_density   0.50
 
+# Timing-driven placement keeps none of its trial buffering. Kept, it left
+# about 3,500 buffers sized for the estimate at that point, and repair after
+# placement and after the tree buffers what the placed netlist needs.
+set place_keep_resize 0
+
 # ------------------------------------------------------------------------------
 # Clock tree and repair
 # ------------------------------------------------------------------------------
 
+# A leaf drives the kit's fanout limit of 8 clock pins (23.5 fF) and about
+# 20 fF of cluster wire. buf_4 drives that 44 fF with a 96 ps edge at the
+# slow corner, inside the 150 ps aim of the flow constraints, while buf_8
+# and buf_16 leaves load the level above with 2.3 and 4.6 times the input
+# capacitance. The tree builder sizes the levels above by their loads.
 set cts_buffers      {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer  sg13g2_buf_16
+set cts_leaf_buffer  sg13g2_buf_4
 set cts_cluster_size 8
 set cts_max_skew     0.15
 set setup_margin     0.05
