@@ -21,3 +21,13 @@ vars = { CORE_PERIOD = "7.348", PORT_REFERENCES = "1" }
 name = "shift"
 sdc  = ["constraints/lecco_prx.shift.sdc"]
 vars = { CORE_PERIOD = "7.348", PORT_REFERENCES = "1" }
+
+# ------------------------------------------------------------------------------
+# Goals of the grade
+# ------------------------------------------------------------------------------
+
+# Release 2.1: at most 85% of release 2.0's 15.32 mW on the testbench
+# workload at the typical corner.
+[[goal]]
+figure = "power_mw"
+max    = 13.0

@@ -22,3 +22,13 @@ vars = { CORE_PERIOD = "6.430", PORT_REFERENCES = "1" }
 name = "shift"
 sdc  = ["constraints/lecco_prx.shift.sdc"]
 vars = { CORE_PERIOD = "6.430", PORT_REFERENCES = "1" }
+
+# ------------------------------------------------------------------------------
+# Goals of the grade
+# ------------------------------------------------------------------------------
+
+# Release 2.1: at most 85% of release 2.0's 16.96 mW on the testbench
+# workload at the typical corner.
+[[goal]]
+figure = "power_mw"
+max    = 14.4
