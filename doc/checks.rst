@@ -34,6 +34,13 @@ CRC update against release 1.1's            equal on every word and residue     
 setup slack before detailed routing         at least 0.02 ns at global route        route stage
 ==========================================  ======================================  ======================
 
+``make power-breakdown`` is a reading aid beside these checks rather than a
+check. It sums sign-off's per-instance power table by class, clock rate,
+clock-tree level, unit and clock gate, with each gate's enable rate on the
+workload (scripts/power_breakdown.py, report build/checks/
+power_breakdown.rpt, POWER_RUN for another sign-off run), and stops on a
+table line that it cannot read.
+
 ``make checks`` runs the checks of the first six rows, CI runs the
 floorplan check on the placed design, and ``make signoff`` runs all of them
 before the two sign-off runs, except the current density check, which reads
@@ -212,17 +219,27 @@ is models.rpt in build/checks/views/.
 ------------------------
 
 ``make check-handoff-sdc`` times the routed block in both modes at both
-corners, once with the project's constraints and once with the plain
-hand-off SDC. The worst setup and hold slack of the paths captured by each
-clock, and the slack of every port, must agree within 0.001 ns. The
-reference register that the hand-off SDC names for each clock must also lie
-within 1 ps of the register that the project's procedure picks at each
-corner. The check runs once for each grade, and the reports are
-constraints.rpt in build/checks/views/136 and build/checks/views/155. On
-the layout of run 008 the largest difference was 0.0005 ns and the largest
-reference offset 0.52 ps. On release 2.0's layout (run 018) no rx_clk
-register lies within 1.97 ps of both corners' picks, and scan_in[0] is
-2.0 ps off at the fast corner in both grades, so the check fails there.
+corners, once with the project's constraints as sign-off reads them
+(PORT_REFERENCES set) and once with the plain hand-off SDC. The worst setup
+and hold slack of the paths captured by each clock, and the slack of every
+port, must agree within 0.001 ns. The reference register of each clock must
+be named alike in the hand-off SDC and in
+constraints/lecco_prx.reference_pins.sdc, and lie within 2 ps, the margin
+of the budgets that count from it, of the register that the project's
+procedure picks at each corner. Each scan port's flop must be the one that
+the project's constraints trace from the port. The check runs once for each
+grade, and the reports are constraints.rpt in build/checks/views/136 and
+build/checks/views/155. ``make handoff-sdc-references`` names the nearest
+registers and the scan flops after a new layout, in the hand-off SDC and in
+the reference pins file.
+
+On the layout of run 008 the largest difference was 0.0005 ns and the
+largest reference offset 0.52 ps. On release 2.0's layout (run 018), when
+both sets of constraints still counted the scan budgets from the mean, no
+rx_clk register lay within 1.97 ps of both corners' picks and scan_in[0]
+was 2.0 ps off at the fast corner, so the check failed. On release 2.1's
+layout (run 022) every difference is 0 and the largest reference offset
+1.65 ps (hclk).
 
 9 Running the checks
 ====================
@@ -301,6 +318,9 @@ abstract               lef_fault.py moves rx_data[0] 2.0 um up the  ``FAIL pin_s
                        west edge of the built abstract
 CRC proof              crc_fault.py gives two-byte last words the   ``FAIL crc_update``
                        three-byte mask
+power breakdown        power_table_fault.py cuts the first          ``power_breakdown: FAIL``
+                       register row of the power table to five
+                       fields
 =====================  ===========================================  ===============================
 
 The failing runs write only to build/checks/fail/. The bad copies of the
@@ -330,4 +350,11 @@ hand-off SDC       the hold false path from hclk to core_clk       ``FAIL constr
                    removed                                         lower at the slow corner
 hand-off SDC       hclk's reference register moved to one          ``FAIL constraints``, reference offset
                    10.4 ps from the picked register                10.38 ps
+hand-off SDC       another flop named for scan_in[2]               ``FAIL constraints``; make
+                                                                   handoff-sdc-references named it again
+hand-off SDC       a reference pins file that names window[48]     ``FAIL constraints``, the project's
+                   for core_clk where the hand-off SDC names       constraints name window[48]
+                   window[49] (release 2.1's layout)
+hand-off SDC       a 1 ps reference margin (release 2.1's layout)  ``FAIL constraints``, hclk's register
+                                                                   more than the 1 ps margin
 =================  ==============================================  ============================================

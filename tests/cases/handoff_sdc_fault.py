@@ -3,7 +3,7 @@
 # handoff_sdc_fault.py : hand-off SDC with a short AHB input budget
 # ------------------------------------------------------------------------------
 #
-# The AHB inputs get 9.5 ns instead of 10.0 ns in the functional mode, so
+# The AHB inputs get 9.5 ns instead of 10.002 ns in the functional mode, so
 # check-handoff-sdc must find their slacks about 0.5 ns off the project's.
 
 import re
@@ -17,9 +17,9 @@ for sdc in source.glob("*.sdc"):
     shutil.copyfile(sdc, target / sdc.name)
 
 func = target / "lecco_prx.func.sdc"
-text, count = re.subn(r"^(set_input_delay\s.*-max\s+)10\.0(\s+\[get_ports \{hsel )", r"\g<1>9.5\g<2>",
+text, count = re.subn(r"^(set_input_delay\s.*-max\s+)10\.002(\s+\[get_ports \{hsel )", r"\g<1>9.5\g<2>",
                       func.read_text(), flags=re.MULTILINE)
 if count != 1:
-    sys.exit(f"handoff_sdc_fault: {count} AHB input budgets of 10.0 ns in {func}, expected one")
+    sys.exit(f"handoff_sdc_fault: {count} AHB input budgets of 10.002 ns in {func}, expected one")
 func.write_text(text)
 print(f"handoff_sdc_fault: AHB input budget 9.5 ns in {func}")
