@@ -11,19 +11,21 @@ Lecco-PRX integration notes
 
 Lecco-PRX is the OC-48c Packet-over-SONET receive block of the line chip. It
 is delivered as one flat hard block, lecco_prx, in IHP SG13G2, with seven
-two-port SRAM macros and its datapath on core_clk. Release 2.0 is one layout
-in two grades, with core_clk at 136.08 MHz or at 155.52 MHz, and section 13
-says what goes with each grade. The framer
+two-port SRAM macros and its datapath on core_clk. Release 2.1 is one layout
+in two grades, with core_clk at 136.08 MHz or at 155.52 MHz, that draws 28%
+less power than release 2.0 on the same outline and pins. Section 13 says
+what goes with each grade and section 14 what release 2.1 changes. The framer
 connects to its west edge, the buffer manager and the lookup engine to its
 east edge, and the AHB-Lite fabric, core_clk, hclk, core_rst_n, hresetn and
 the test pins to its north edge. Ports and registers are specified in the
 Lecco-PRX port and register interface, and the design in the Lecco-PRX
 design specification.
 
-Run 018 is the whole sign-off run of release 2.0's layout at both grades, in
-both modes at the slow, typical and fast corners. Run 008 was that of release
-1.0, whose outline, grid and pins release 2.0 keeps. Each measured figure
-below names the run that it comes from. Where this datasheet and the LEF or Liberty views of
+Run 022 is the whole sign-off run of release 2.1's layout at both grades, in
+both modes at the slow, typical and fast corners, and run 018 was that of
+release 2.0. Run 008 was that of release 1.0, whose outline, grid and pins
+the later releases keep. Each measured figure below names the run that it
+comes from. Where this datasheet and the LEF or Liberty views of
 the last run differ, the views govern.
 
 2 Outline and pins
@@ -150,9 +152,10 @@ Figure                                                 Value             Source
 =====================================================  ================  =======
 block's share, from its TopMetal1 straps to any cell   1% of the supply  budget
 chip's share, from its supply to any point of a strap  2% of the supply  budget
-static drop in the block at 136.08 MHz (worst rail)    0.129%, 1.55 mV   run 018
-static drop in the block at 155.52 MHz (worst rail)    0.147%, 1.77 mV   run 018
-power at which the drop was computed                   15.32, 16.96 mW   run 018
+static drop in the block at 136.08 MHz (worst rail)    0.140%, 1.68 mV   run 022
+static drop in the block at 155.52 MHz (worst rail)    0.156%, 1.88 mV   run 022
+power at which the drop was computed                   11.01, 11.97 mW   run 022
+static drop of release 2.0, 136.08 and 155.52 MHz      0.129%, 0.147%    run 018
 =====================================================  ================  =======
 
 The sign-off analysis holds all TopMetal1 straps at the ideal supply along
@@ -168,8 +171,9 @@ length (0.021 ohm per square, 4.0 um wide, 27 VDD straps, TopVia2 not
 counted).
 
 The sign-off check holds the block to the 3% of the locked limits, not to
-its 1% share. The measured 0.147% at 155.52 MHz takes about a seventh of
-the 1% share.
+its 1% share. The measured 0.156% at 155.52 MHz takes about a sixth of the
+1% share. It is higher than release 2.0's at less power, because the drop
+follows the current drawn near the worst rail rather than the total.
 The rail-to-strap via stacks have two columns of cuts to leave routing
 tracks under the straps, which raised the drop from 0.053% in run 006.
 
@@ -192,6 +196,8 @@ Release, grade (run)   VDD wire            VDD via (a cut)     VSS wire         
 1.1, 136.08 MHz (011)  41.96 uA, 9.5%      18.06 uA, 4.5%      46.97 uA, 10.7%     19.56 uA, 4.9%
 2.0, 136.08 MHz (018)  43.55 uA, 9.9%      18.03 uA, 4.5%      54.20 uA, 12.3%     17.70 uA, 4.4%
 2.0, 155.52 MHz (018)  49.52 uA, 11.3%     18.04 uA, 4.5%      63.15 uA, 14.4%     20.57 uA, 5.1%
+2.1, 136.08 MHz (022)  39.39 uA, 9.0%      15.53 uA, 3.9%      39.59 uA, 9.0%      19.26 uA, 4.8%
+2.1, 155.52 MHz (022)  44.32 uA, 10.1%     16.27 uA, 4.1%      44.66 uA, 10.2%     21.54 uA, 5.4%
 =====================  ==================  ==================  ==================  ==================
 
 In release 2.0 at 155.52 MHz the worst VSS rail is at (1,931.69, 393.12) um
@@ -211,7 +217,10 @@ only carries all of it at that end, 0.224 mA per um of its 4.0 um width,
 which is 1.5% of the 15 mA per um limit. Fed at both ends or in its middle
 it carries half. The TopVia1 cuts take at most 20.6 uA each (VSS), 1.5% of
 their 1.4 mA limit, from the same analysis. At 136.08 MHz the largest
-strap takes 0.793 mA (1.3%).
+strap takes 0.793 mA (1.3%). In release 2.1 at 155.52 MHz (run 022) the
+straps of each net take 9.98 mA in all, and the largest, the VSS strap at
+x = 1,923.76 um, takes 0.678 mA, 1.13% of the limit fed at one end. At
+136.08 MHz it takes 0.614 mA (1.02%).
 
 4 Blockages and keep-outs
 =========================
@@ -266,37 +275,39 @@ block.
 5.2 Insertion delays
 --------------------
 
-The east and AHB port budgets count from the mean clock arrival at the
-block's registers (section 7). The chip therefore balances the block's core_clk
-and hclk pins as sinks with the block's insertion delay, so that the chip's
-flops at the other end of those ports see the same edge. rx_clk needs no
-balancing, because its window is defined at the pin. The table gives the
-insertion delay, as the latest arrival at any register or SRAM clock pin
-with the 5% late derate, the skew over the same sinks, and the mean arrival
-at the registers, from which the budgets count. All figures are from run
-018, and both grades share them.
+The east and AHB port budgets count from a named register of each domain,
+which lies within 2 ps of the mean clock arrival at the block's registers
+(section 7). The chip therefore balances the block's core_clk and hclk pins
+as sinks with the block's insertion delay, so that the chip's flops at the
+other end of those ports see the same edge. rx_clk needs no balancing,
+because its window is defined at the pin. The table gives the insertion
+delay, as the latest arrival at any register or SRAM clock pin with the 5%
+late derate, the skew over the same sinks, and the mean arrival at the
+registers. All figures are release 2.1's from run 022, and both grades
+share them.
 
 ========  ======  ==============  ============  ===========================  =======================
 Clock     Corner  Insertion (ns)  Skew (ns)     Mean arrival (ns)            Limits (ns)
 ========  ======  ==============  ============  ===========================  =======================
-rx_clk    slow    1.438           0.202         1.358                        insertion 2.7, skew 0.5
-rx_clk    fast    0.613           0.092         0.579                        insertion 2.7, skew 0.5
-core_clk  slow    2.186           0.607         1.909                        insertion 2.7, skew 0.7
-core_clk  fast    0.926           0.245         0.812                        insertion 2.7, skew 0.7
-hclk      slow    not measured    not measured  1.000                        none
-hclk      fast    not measured    not measured  0.420                        none
-scan_clk  slow    not measured    not measured  2.063, shift mode            none
-scan_clk  fast    not measured    not measured  0.873, shift mode            none
+rx_clk    slow    1.631           0.211         1.569                        insertion 2.7, skew 0.5
+rx_clk    fast    0.694           0.091         0.656                        insertion 2.7, skew 0.5
+core_clk  slow    2.239           0.607         1.967                        insertion 2.7, skew 0.7
+core_clk  fast    0.953           0.258         0.822                        insertion 2.7, skew 0.7
+hclk      slow    not measured    not measured  1.110                        none
+hclk      fast    not measured    not measured  0.469                        none
+scan_clk  slow    not measured    not measured  2.144, shift mode            none
+scan_clk  fast    not measured    not measured  0.891, shift mode            none
 ========  ======  ==============  ============  ===========================  =======================
 
-In run 008 the registers on port paths lay within 0.119 ns of the mean on
-core_clk at the slow corner, 0.011 ns on hclk, 0.036 ns on rx_clk and
-0.177 ns on scan_clk, and this spread was not measured again for release
-2.0. The latest core_clk sinks of release 2.0 are the 193 key read flops,
-whose clock takes one delay cell more (Lecco-PRX design specification,
-section 13.2). The Liberty views are written with propagated clocks, so
-their arcs include the insertion, and chip timing with them needs no added
-clock latency on the block's pins.
+In run 022 the registers on port paths lie within 0.218 ns of the mean on
+core_clk at the slow corner, 0.017 ns on hclk, 0.041 ns on rx_clk and
+0.223 ns on scan_clk (sign-off's clock check). In release 2.0 (run 018)
+core_clk was 2.186 ns and 0.607 ns at the slow corner and rx_clk 1.438 ns
+and 0.202 ns. The latest core_clk sinks are the 193 key read flops, whose
+clock takes one delay cell more (Lecco-PRX design specification, section
+13.2). The Liberty views are written with propagated clocks, so their arcs
+include the insertion, and chip timing with them needs no added clock
+latency on the block's pins.
 
 6 Resets
 ========
@@ -371,25 +382,34 @@ timing has 5% on-chip variation (derates of 0.95 early and 1.05 late).
 Ports                                               Direction  Clock     Max (ns)  Min (ns)  Counted from
 ==================================================  =========  ========  ========  ========  ===========================================
 rx_data[31:0], rx_pval, rx_par                      in         rx_clk    7.0       2.4       rx_clk at the block's pin
-key_ready                                           in         core_clk  2.9       0.0       mean core_clk arrival at the registers
-pkt_*, cmt_*, key_valid, key_last, key_data[63:0]   out        core_clk  2.9       0.0       mean core_clk arrival at the registers
-hsel, haddr, htrans, hwrite, hsize, hwdata, hready  in         hclk      10.0      0.0       mean hclk arrival at the registers
-hreadyout, hrdata, hresp                            out        hclk      10.0      0.0       mean hclk arrival at the registers
-hresetn                                             in         hclk      10.0      0.0       mean hclk arrival at the registers
+key_ready                                           in         core_clk  2.902     -0.002    core_clk at the named core_clk register
+pkt_*, cmt_*, key_valid, key_last, key_data[63:0]   out        core_clk  2.902     -0.002    core_clk at the named core_clk register
+hsel, haddr, htrans, hwrite, hsize, hwdata, hready  in         hclk      10.002    -0.002    hclk at the named hclk register
+hreadyout, hrdata, hresp                            out        hclk      10.002    -0.002    hclk at the named hclk register
+hresetn                                             in         hclk      10.002    -0.002    hclk at the named hclk register
+scan_in[i], scan_out[i]                             in, out    chain's   1.3       -0.3      the chain's clock at the flop that the port
+                                                               clock                         meets (first or last of chain i)
 ==================================================  =========  ========  ========  ========  ===========================================
 
-The hand-off SDC needs no procedure of the sign-off environment. It counts
-each budget from the clock arrival at one named register of the domain
-(-reference_pin). Each grade has its own functional file
+The requirements give the east budgets as 2.9 ns and the AHB budgets as
+10 ns each way, counted from the mean clock arrival at the block's
+registers, which moves from corner to corner. A stand-alone SDC can only
+name one register, so sign-off and the hand-off SDC both count each budget
+from one named register of the domain (constraints/
+lecco_prx.reference_pins.sdc), chosen within 2 ps of the mean at both
+corners, and widen it by 2 ps on both sides. The widened budget covers the
+one counted from the mean at every corner, which sign-off's constraint
+check confirms. In release 2.1 (run 022) the named core_clk register lies
+0.62 ps from the mean and the hclk register 1.65 ps. The layout flow itself
+counts from the mean.
+
+Each grade has its own functional file in constraints/handoff/
 (lecco_prx.func.sdc at 136.08 MHz, lecco_prx_155.func.sdc at 155.52 MHz),
-and one shift file serves both. On release 2.0's layout (run 018) the named
-registers of core_clk, hclk and scan_clk lie within 1 ps of the registers
-that the project's constraints pick at the mean arrival at both corners,
-with the parasitics of the hand-off views. No rx_clk register does: the
-nearest lies 1.97 ps from the picks, so scan_in[0], which is unused in
-functional mode, reads 2.0 ps apart at the fast corner. Every other clock
-and port agrees with the project's constraints within 0.001 ns in both
-modes at both corners.
+and one shift file serves both. The hand-off SDC needs no procedure of the
+sign-off environment, and make check-handoff-sdc finds every clock and port
+of release 2.1's layout equal to the project's constraints, in both modes,
+at both corners and in both grades. The named registers follow the layout,
+so a new layout needs make handoff-sdc-references and a new hand-off SDC.
 
 An east input budget of 2.9 ns leaves the chip 2.9 ns from its core_clk edge
 to the block's pin, and an east output budget of 2.9 ns gives the chip
@@ -401,7 +421,12 @@ drivers.
 test_mode and scan_en are held at 0 in functional mode and are not timed
 there. Each scan_in and scan_out port has a budget of 1.0 ns max and 0.0 ns
 min against the clock of its chain in functional mode, where it is unused,
-so that it stays timed without an exception.
+so that it stays timed without an exception. It counts from the clock at
+the flop that the port meets, the first of the chain for scan_in and the
+last for scan_out, and is widened by 0.3 ns on both sides. The scan flops
+of release 2.1 take their clock up to 0.223 ns from the mean arrival
+(sign-off's clock check, run 022), so the widened budget covers the one
+counted from the mean.
 
 htrans[0] and hwdata[31:16] are read by nothing, because the slave treats
 NONSEQ and SEQ alike and every writable field lies in hwdata[15:0]. They can
@@ -429,13 +454,16 @@ corners.
 --------------
 
 In shift mode the scan ports, the held functional inputs and the idle
-functional outputs have 10 ns of input and output delay on scan_clk, counted
-from its mean arrival at the registers. That budget is not a requirement
-and can be tightened if the tester needs it. The rx capture flops take
-scan_clk through the rx_clk tree, later than the mean, so the line inputs
-have the block's worst hold slack in shift mode, +0.065 ns at the fast
-corner (run 008). That is the margin left on those inputs if the tester's
-hold budget changes.
+functional outputs have 10 ns of input and output delay on scan_clk. The
+scan ports count from scan_clk at the flop that each meets, widened by
+0.3 ns (10.3 ns max, -0.3 ns min), as in functional mode, and the
+functional ports from the named scan_clk register, widened by 2 ps, as in
+section 7.1. That budget is not a requirement and can be tightened if the
+tester needs it. The rx capture flops take scan_clk through the rx_clk
+tree, later than the mean, so the line inputs have the block's worst hold
+slack in shift mode, +0.068 ns at the fast corner in release 2.1 (run 022)
+and +0.065 ns in run 008. That is the margin left on those inputs if the
+tester's hold budget changes.
 
 8 Neighbours
 ============
@@ -512,21 +540,21 @@ same reset as at power-up, because its registers hold the shifted pattern.
 
 Each of the eight chains holds the registers of one clock domain, so no
 chain needs a lockup latch, and no chain ends on a synchronizer's first
-stage. The table gives the chains of run 008, as the scan stitching reports
+stage. The table gives the chain lengths of each release, as the scan stitching reports
 them. No chain inverts its bits.
 
-=====  =======================  ========  ===========  ===========  ===========
-Chain  Ports                    Domain    Release 1.0  Release 1.1  Release 2.0
-=====  =======================  ========  ===========  ===========  ===========
-0      scan_in[0], scan_out[0]  rx_clk    329          329          329
-1      scan_in[1], scan_out[1]  hclk      127          127          127
-2      scan_in[2], scan_out[2]  core_clk  567          567          569
-3      scan_in[3], scan_out[3]  core_clk  568          568          570
-4      scan_in[4], scan_out[4]  core_clk  567          567          570
-5      scan_in[5], scan_out[5]  core_clk  568          578          570
-6      scan_in[6], scan_out[6]  core_clk  567          567          570
-7      scan_in[7], scan_out[7]  core_clk  568          568          570
-=====  =======================  ========  ===========  ===========  ===========
+=====  =======================  ========  ===========  ===========  ===========  ===========
+Chain  Ports                    Domain    Release 1.0  Release 1.1  Release 2.0  Release 2.1
+=====  =======================  ========  ===========  ===========  ===========  ===========
+0      scan_in[0], scan_out[0]  rx_clk    329          329          329          329
+1      scan_in[1], scan_out[1]  hclk      127          127          127          127
+2      scan_in[2], scan_out[2]  core_clk  567          567          569          569
+3      scan_in[3], scan_out[3]  core_clk  568          568          570          570
+4      scan_in[4], scan_out[4]  core_clk  567          567          570          570
+5      scan_in[5], scan_out[5]  core_clk  568          578          570          570
+6      scan_in[6], scan_out[6]  core_clk  567          567          570          570
+7      scan_in[7], scan_out[7]  core_clk  568          568          570          570
+=====  =======================  ========  ===========  ===========  ===========  ===========
 
 In release 1.0 the 3,861 scan flops are divided evenly among the chains of
 their domain, so the lengths follow from the frozen RTL. Release 1.1 adds
@@ -534,7 +562,8 @@ ten core_clk flops, which the ECO stitched into chain 5 where it passes
 nearest them, so chain 5 is ten flops longer. The lengths of release 1.1 are
 traced from its routed netlist by the scan shift simulation (run 010).
 Release 2.0 is a new layout, and its 3,875 scan flops are again divided
-evenly among the chains of their domain (run 018). The order of the flops
+evenly among the chains of their domain (run 018), as are release 2.1's
+(run 022, scan shift simulation, 0 wrong bits). The order of the flops
 within a chain follows the placement, and the hand-off netlist gives it.
 
 10 Power
@@ -548,31 +577,57 @@ of the testbench workload (test=workload), which sends 1,500 frames of 8 to
 random key_ready and counter reads during the traffic. Port loads and drivers
 are those of the SDC, the SRAMs are counted from their Liberty models, and
 the activity comes from a run without cell delays, so glitches are not
-counted. The table gives the figures.
+counted. The table gives release 2.1's figures beside release 2.0's.
 
-===============================  ============  ============  =======
-Figure                           136.08 MHz    155.52 MHz    Source
-===============================  ============  ============  =======
-power at the workload            15.32 mW      16.96 mW      run 018
-internal power                   11.56 mW      12.76 mW      run 018
-switching power                  3.76 mW       4.20 mW       run 018
-leakage power                    0.0067 mW     0.0067 mW     run 018
-clock network share              3.69 mW       4.09 mW       run 018
-SRAM macros share                0.022 mW      0.023 mW      run 018
-time over which power is taken   1,129.59 us   1,048.79 us   run 018
-traffic time of the workload     1,126.29 us   1,045.50 us   run 018
-frames on the line               1.332 per us  1.435 per us  run 018
-payload bytes on the packet bus  280.1 per us  279.7 per us  run 018
-===============================  ============  ============  =======
+===============================  ============  ============  ============  ============  =======
+Figure                           2.0, 136.08   2.1, 136.08   2.0, 155.52   2.1, 155.52   Limit
+===============================  ============  ============  ============  ============  =======
+power at the workload (mW)       15.32         11.01         16.96         11.97         13.0,
+                                                                                         14.4
+internal power (mW)              11.56         7.78          12.76         8.42          none
+switching power (mW)             3.76          3.22          4.20          3.55          none
+leakage power (mW)               0.0067        0.0067        0.0067        0.0067        none
+clock network share (mW)         3.69          3.37          4.09          3.71          none
+SRAM macros share (mW)           0.022         0.022         0.023         0.023         none
+time over which power is taken   1,129.59 us   1,129.59 us   1,048.79 us   1,048.79 us   none
+frames on the line (per us)      1.332         1.332         1.435         1.435         none
+payload bytes on the packet bus  280.1         280.1         279.7         279.7         none
+(per us)
+===============================  ============  ============  ============  ============  =======
 
-Each grade's power comes from its own workload run, with core_clk at that
-grade's period. The line rate is the same at both grades, and the power
-rises by 11% with the core clock's 14%. Release 1.0 drew 15.67 mW at 136.08 MHz (run 008) on a workload
-without fragments.
+Release 2.0's figures are from run 018 and release 2.1's from run 022. Each
+grade's power comes from its own workload run, with core_clk at that
+grade's period, and the line rate is the same at both. The internal,
+switching and leakage power add up to the total. The clock network and SRAM
+rows are shares of that total by group, not further terms. Release 1.0 drew
+15.67 mW at 136.08 MHz (run 008) on a workload without fragments.
 
-The internal, switching and leakage power add up to the total. The clock
-network and SRAM rows are shares of that total by group, not further
-terms.
+make power-breakdown sums the per-instance power table of a sign-off run by
+class (scripts/power_breakdown.py). The table gives the classes of both
+releases, in mW.
+
+===========================  ===========  ===========  ===========  ===========
+Class                        2.0, 136.08  2.1, 136.08  2.0, 155.52  2.1, 155.52
+===========================  ===========  ===========  ===========  ===========
+registers                    9.342        5.718        10.285       6.138
+clock tree buffers           3.375        3.025        3.733        3.309
+logic                        1.013        0.989        1.141        1.109
+repair, fan-out and other    1.164        0.819        1.326        0.903
+buffers and inverters
+clock gates                  0.302        0.332        0.344        0.378
+port buffers                 0.088        0.086        0.096        0.093
+SRAM macros                  0.022        0.022        0.023        0.023
+hold buffers                 0.014        0.016        0.016        0.016
+===========================  ===========  ===========  ===========  ===========
+
+Most of the saving is in the registers. The 1,088 window registers of the
+header aligner, whose gates open on under 0.5% of the cycles, no longer see
+every line word at their inputs, and the registers gated under 5% fell from
+3.05 to 0.62 mW at 136.08 MHz. The destuffer's data registers load only
+with line words, and the unit fell from 3.00 to 1.56 mW with its share of
+the tree. The clock tree's leaves are buf_4, and the tree fell by 0.35 mW at
+136.08 MHz although it has more cells (1,265 against 909). Runs 019 to 021
+give the breakdowns and the trials.
 
 11 Hand-off views
 =================
@@ -615,19 +670,18 @@ must carry the block's hold false path and its bound from hresetn into
 core_clk.
 
 make check-views times each model against the routed block, with and
-without the hand-off driving cells, and on release 2.0's layout (run 018)
-every judged port agrees within 0.0064 ns against a limit of 0.020 ns (run
-008 had 0.018 ns). The setup
+without the hand-off driving cells, and on release 2.1's layout (run 022)
+every judged port agrees within 0.0078 ns against a limit of 0.020 ns
+(release 2.0 had 0.0064 ns, run 008 0.018 ns). The setup
 side of rx_rst_n, core_rst_n and hresetn is not judged there, because the
 block bounds it with set_max_delay -ignore_clock_latency while the model's
 arcs count from its clock pins, so the same bound at the chip reads
 optimistic by about one insertion delay. Those bounds are checked on the
 block in sign-off. make check-handoff-sdc compares the hand-off SDC of
-each grade with the project's constraints at that grade's core period. On
-release 2.0's layout every clock and port agrees within 0.001 ns but
-scan_in[0], which reads 2.0 ps apart at the fast corner in both grades
-(section 7.1). The models are written with the 155.52 MHz constraints, and
-their arcs hold no core period, so they serve both grades.
+each grade with the project's constraints at that grade's core period, and
+on release 2.1's layout every clock and port agrees exactly in both grades
+(section 7.1). The models are written with the 155.52 MHz
+constraints, and their arcs hold no core period, so they serve both grades.
 
 12 Release 1.1
 ==============
@@ -725,3 +779,59 @@ flops long (section 9.3).
   3,871, chain 5 of 578). Chain order follows the new placement.
 - Power and IR drop: 15.32 mW and 0.129% at 136.08 MHz, against 15.64 mW and
   0.148% for release 1.1.
+
+14 Release 2.1
+==============
+
+14.1 Power
+----------
+
+Release 2.1 is release 2.0's function on a new layout that draws at most
+85% of release 2.0's power at the workload at each grade. The grades,
+their SDC files and their sign-off configurations are those of section 13.1.
+Section 10 gives the power of both releases side by side.
+
+14.2 Margins
+------------
+
+The table gives each grade's margins from run 022.
+
+===============================  ==============  ==============
+Figure                           136.08 MHz      155.52 MHz
+===============================  ==============  ==============
+setup slack, func, slow (ns)     +1.380          +0.462
+hold slack, fast (ns)            +0.068          +0.068
+setup slack, shift, slow (ns)    +14.510         +14.510
+commit latency (core cycles)     14 of 17        14 of 17
+key interval (core cycles)       3 of 3          3 of 3
+power (mW)                       11.01 of 13.0   11.97 of 14.4
+IR drop (%)                      0.140 of 3      0.156 of 3
+worst grid wire, share of limit  9.0%            10.2%
+core_clk skew, slow (ns)         0.607 of 0.7    0.607 of 0.7
+utilization (%)                  52.48           52.48
+===============================  ==============  ==============
+
+14.3 Changes at the boundary from release 2.0
+---------------------------------------------
+
+- Function and ports: none. Every port, bit and timing rule is release
+  2.0's. Inside the block, the destuffer's line word now holds between
+  words, and six clock gates were added (Lecco-PRX design specification,
+  section 14.3).
+- Outline, pins and pin order: equal to release 1.1's abstract (make
+  check-lef). The LEF differs from release 2.0's only in the antenna figures
+  of the pins.
+- Clock insertion: core_clk is 2.239 ns at the slow corner (2.186 ns in
+  release 2.0) and rx_clk 1.631 ns (1.438 ns). The chip balances the
+  core_clk pin to the new insertion (section 5.2).
+- Hand-off SDC: each budget counts from a named register, the same one that
+  sign-off uses, and is widened by 2 ps on both sides; each scan budget
+  counts from the flop that its port meets and is widened by 0.3 ns on both
+  sides (section 7.1). The budgets that the requirements give are covered at
+  every corner.
+- Scan: 3,875 flops in chains of 329, 127, 569 and five of 570, as in
+  release 2.0. Chain order follows the new placement, and the chains' end
+  flops are named in the hand-off SDC.
+- Power: 11.01 mW at 136.08 MHz and 11.97 mW at 155.52 MHz, against 15.32
+  and 16.96 mW for release 2.0 (section 10). IR drop 0.140% and 0.156%
+  (section 3.3).

@@ -17,8 +17,9 @@ engine. The block is implemented flat as one level, lecco_prx, in IHP SG13G2.
 It holds seven two-port SRAM macros and 21,234 placed standard cells
 (run 008), the count to which section 9 corrects the requirements' estimate
 of about 31,000. Its datapath runs on core_clk at 136.08 MHz, or at
-155.52 MHz in the block's faster grade, and release 2.0 is one layout that
-signs off at both (section 13). Everything
+155.52 MHz in the block's faster grade. Release 2.0 is one layout that signs
+off at both (section 13), and release 2.1 is a layout of the same outline that
+draws 28% less power at the testbench workload (section 14). Everything
 visible at the ports and registers is specified in the Lecco-PRX port and
 register interface.
 
@@ -53,7 +54,8 @@ frames a second arrive.
 The RTL was frozen for release 1.0 from commit a3bd42f. Every later RTL
 change has a reason from a report, a review or a failing test, named in its
 commit message: the fragment flag of release 1.1, folded into rtl/ for
-release 2.0, and the CRC update of release 2.0 (section 13.2).
+release 2.0, the CRC update of release 2.0 (section 13.2) and the clock
+gates of release 2.1 (section 14.3).
 
 2 Clocks and modes
 ==================
@@ -103,10 +105,12 @@ Synthesis cannot infer clock gates behind the root clock muxes, so the RTL
 instantiates them. Every register bank of four flops or more that has an
 enable is clocked through the wrapper lecco_clock_gate, which holds the kit's
 integrated clock gate sg13g2_slgcp_1 with its test enable on scan_en. The RTL
-source holds 46 instances of the wrapper. Generate loops (the 17 window words
-of an aligner lane, the 11 counters and the 8 FIFO entries) and the two lanes
-of the aligner and of the IPv4 checker make 106 gates of them, in front of
-3,356 of the 3,861 flops, and the routed netlist keeps all 106 (run 008).
+source holds 50 instances of the wrapper. Generate loops (the 17 window words
+of an aligner lane, the 11 counters, the 8 FIFO entries and the 2 backlog
+words of the destuffer) and the two lanes of the aligner and of the IPv4
+checker make 112 gates of them, in front of 3,600 of the 3,875 flops, and
+the routed netlist keeps all 112 (release 2.1, run 022). Release 1.0 had
+106 gates in front of 3,356 of its 3,861 flops (run 008).
 Each gate is held open while its bank is in reset, so that a bank whose
 reset is already low when the clocks start still sees clock edges and takes
 its reset value.
@@ -531,28 +535,32 @@ func   core_clk to hclk bound            34         34 hclk data pins in u_regis
 func   core_clk to hclk hold cut         34         as the bound                              It selects the bound's paths.
 func   test_mode = 0 (case analysis)     none       selects the functional clock at 3,889     The root muxes pass rx_clk, core_clk and hclk to
                                                     clock pins                                every flop and SRAM port.
-func   scan_en = 0 (case analysis)       none       holds 3,981 enable pins                   It reaches the scan enable of every flop (3,875) and
-                                                                                              the test enable of every clock gate (106).
-shift  rx_rst_n, core_rst_n, hresetn     3,985      3,875 reset pins, 106 clock gate          The reset inputs bypass their synchronizers and
+func   scan_en = 0 (case analysis)       none       holds 3,987 enable pins                   It reaches the scan enable of every flop (3,875) and
+                                                                                              the test enable of every clock gate (112).
+shift  rx_rst_n, core_rst_n, hresetn     3,991      3,875 reset pins, 112 clock gate          The reset inputs bypass their synchronizers and
        bound                                        enables, 4 data pins of foreign-reset     reach every flop's reset pin, and each gate is held
                                                     synchronizers                             open in reset.
-shift  rx_rst_n, core_rst_n, hresetn     3,985      as the bound                              It has the bound's -from. It cuts no hold check
+shift  rx_rst_n, core_rst_n, hresetn     3,991      as the bound                              It has the bound's -from. It cuts no hold check
        hold cut                                                                               while the ports carry no input delay.
 shift  test_mode = 1 (case analysis)     none       selects scan_clk at 3,889 clock pins      The root muxes pass scan_clk to every flop and SRAM
                                                                                               port.
-shift  scan_en = 1 (case analysis)       none       holds 3,981 enable pins                   As in func, with the other value.
+shift  scan_en = 1 (case analysis)       none       holds 3,987 enable pins                   As in func, with the other value.
 =====  ================================  =========  ========================================  ====================================================
 
-The script adds up the endpoint column to 8,290 excepted endpoints, so an
+The script adds up the endpoint column to 8,302 excepted endpoints, so an
 endpoint under a bound and its hold cut counts twice. The distinct endpoints
-are 158 in func and 3,985 in shift. Of the 24,405 timed endpoints, 12,205 are
-timed in func and 12,200 in shift, each counted once in its mode. The 14
-registers more than release 1.0's 3,861 are release 1.1's ten fragment flag
-registers and the CRC checker's four last-word lane flags.
+are 158 in func and 3,991 in shift. Of the 24,417 timed endpoints, 12,211 are
+timed in func and 12,206 in shift, each counted once in its mode (release
+2.1, the layout of run 022). The six clock gates of release 2.1 add their
+enable checks to the timed endpoints of both modes, and their test enables
+and gate resets to the case analysis and the reset bound of shift mode. The
+14 registers more than release 1.0's 3,861 are release 1.1's ten fragment
+flag registers and the CRC checker's four last-word lane flags.
 
 On release 1.0's layout (run 008) the shift-mode rows reached 3,971
 endpoints, and sign-off counted 8,262 excepted endpoints of 24,319 timed. On
-release 1.1's layout (run 010) they were 3,981, and 8,282 of 24,381.
+release 1.1's layout (run 010) they were 3,981, and 8,282 of 24,381, and on
+release 2.0's (run 018) 3,985, and 8,290 of 24,405.
 
 7 Floorplan
 ===========
@@ -740,6 +748,25 @@ per-lane skew spread, 34 lanes                         0.6 ns    0.051 ns    0.0
 At both corners the earliest core_clk sink is an SRAM clock pin (B_CLK of
 u_key_ram3).
 
+Release 2.1 builds the leaves of every tree from buf_4, each driving at most
+eight sinks, and the tree aims at a 150 ps clock edge at the slow corner
+(section 14.3). The table gives its figures (run 022).
+
+=====================================================  ========  ==========  ==========
+Figure                                                 Limit     Slow        Fast
+=====================================================  ========  ==========  ==========
+rx_clk insertion, 329 registers                        2.7 ns    1.631 ns    0.694 ns
+rx_clk skew                                            0.5 ns    0.211 ns    0.091 ns
+core_clk insertion, 3,433 registers, 14 SRAM pins      2.7 ns    2.239 ns    0.953 ns
+core_clk skew                                          0.7 ns    0.607 ns    0.258 ns
+per-lane skew spread, 34 lanes                         0.6 ns    0.168 ns    0.066 ns
+=====================================================  ========  ==========  ==========
+
+The per-lane spread grew from 0.032 ns in release 2.0 (run 018). The capture
+flops take rx_clk about 0.2 ns later than there, and hold repair padded the
+lanes' data paths by different amounts, least on rx_data[26]. The spread
+stays within a third of its limit.
+
 8 Power grid and test
 =====================
 
@@ -775,7 +802,8 @@ one in rx_clk and one in hclk), so no chain needs a lockup latch. Flops are
 swapped to scan flops after the floorplan and the chains are stitched by
 location after a first global placement. A chain never ends on a
 synchronizer's first stage. scan_en has a buffer tree of its own and drives
-the test enable of every clock gate, 106 in run 008. The table gives the
+the test enable of every clock gate, 106 in run 008 and 112 in release 2.1
+(run 022). The table gives the
 chains of run 008 as the scan stitching reports them.
 
 =====  =======================  ========  ==============
@@ -857,8 +885,8 @@ The table lists every target of the requirements and where it is checked.
 Sign-off means the installed sign-off command, which reads the locked limits
 in signoff/lecco_prx.limits.toml and, for the 155.52 MHz grade,
 signoff/lecco_prx_155.limits.toml. The project's own checks are described in
-Lecco-PRX own checks. Every check in the table exists, and run 008 is the
-whole sign-off of the final layout.
+Lecco-PRX own checks. Every check in the table exists, and run 022 is the
+whole sign-off of release 2.1's layout.
 
 ================================================================  ======================================================================
 Target                                                            Checked by
@@ -897,6 +925,7 @@ grid current density within the technology LEF's DC limits        own current de
 release 1.1's outline, pins and pin order                         own abstract check (make check-lef)
 CRC update equal to release 1.1's on every word                   own BDD proof (make check-crc-proof)
 setup slack at global route before detailed routing               route stage, at least 0.02 ns (section 13.2)
+power at the workload, 13.0 mW and 14.4 mW at the two grades      sign-off goals on power_mw in each grade's configuration (section 14)
 ================================================================  ======================================================================
 
 12 Release 1.1
@@ -1092,22 +1121,107 @@ synthesized cells (13,822 logic cells), 3,875 registers, utilization
 rx_clk 1.438 ns and 0.202 ns, lane skew 0.032 ns, and chains of 329, 127,
 569 and five of 570 flops.
 
-14 Open items
+14 Release 2.1
+==============
+
+14.1 Power target
+-----------------
+
+Release 2.1 is release 2.0's function on a new layout of the same die,
+core, rows, pins and pin order, at both grades, that draws at most 85% of
+release 2.0's power at the testbench workload: 13.0 mW at 136.08 MHz and
+14.4 mW at 155.52 MHz, measured by sign-off's power check at the typical
+corner. Each grade's configuration holds the figure as a goal on power_mw.
+Everything else that release 2.0 delivers is kept.
+
+14.2 Where the power went
+-------------------------
+
+Sign-off's per-instance power table of release 2.0, summed by
+scripts/power_breakdown.py (run 019), put 61% of the power in the
+registers and 22% in the clock tree. A register on a clock that runs every
+cycle draws about 6 uW at 136.08 MHz. The 1,088 window registers of the
+header aligner drew 2.6 uW each with their gates open on under 0.5% of the
+cycles, because the line word reached all of their data inputs and a scan
+flop's master latch is open while its clock is low. The line supplies at
+most four words in seven core cycles at 136.08 MHz and four in eight at
+155.52 MHz, so a register that loads only with a line word can stop on
+three cycles in seven or half of them.
+
+14.3 Changes
+------------
+
+The RTL changes are listed in the design review (section 5 of the
+Lecco-PRX design review), each with the enable rate of its gate. In short:
+
+- Each aligner lane passes the line word to its window registers only
+  during its own header words, and holds their inputs at zero otherwise.
+- The destuffer's split bytes load with dl_valid and its output data with
+  the next word's valid, and both hold between words. Every reader of
+  cw_data takes it only with cw_valid.
+- The destuffer's backlog words, adm_seq and cmt_seq are clocked only while
+  they take or hold a value.
+
+Six clock gates were added, 112 in all. The layout flow changed in three
+settings, each derived rather than taken as stock:
+
+==========================  ================  ======================================================
+Setting                     Value             Derivation
+==========================  ================  ======================================================
+leaf buffer of the tree     sg13g2_buf_4      eight clock pins (23.5 fF) and about 20 fF of cluster
+                                              wire take a 96 ps edge at the slow corner; buf_8 and
+                                              buf_16 put 2.3 and 4.6 times the load on the level above
+leaves a cluster            8                 the kit's fanout limit, on clocks too
+clock transition aim        150 ps            sign-off's 150 ps at the typical corner, taken at the
+                                              slow corner, where edges are about 1.5 times as long;
+                                              the tree builder holds it to 115 ps
+placement trial buffering   none kept         the buffering that timing-driven placement keeps is
+                                              sized for its own estimate; repair after placement and
+                                              after the tree buffers the placed netlist
+==========================  ================  ======================================================
+
+Run 021 gives the trials behind these settings. The hold margin of the
+settings (0.10 ns) was kept, and the hold buffers draw 0.016 mW.
+
+14.4 Figures
+------------
+
+The table gives release 2.1's figures at both grades from run 022, the
+whole make signoff of one layout, beside release 2.0's (run 018).
+
+==============================  =============  =============  =============  =============
+Figure                          2.0, 136.08    2.1, 136.08    2.0, 155.52    2.1, 155.52
+==============================  =============  =============  =============  =============
+power at the workload (mW)      15.32          11.01          16.96          11.97
+setup slack, func (ns)          +1.180         +1.380         +0.262         +0.462
+hold slack (ns)                 +0.071         +0.068         +0.071         +0.068
+commit latency (core cycles)    14             14             14             14
+key interval (core cycles)      3              3              3              3
+IR drop (%)                     0.129          0.140          0.147          0.156
+sign-off                        SIGNOFF PASS   SIGNOFF PASS   SIGNOFF PASS   SIGNOFF PASS
+==============================  =============  =============  =============  =============
+
+Power fell by 28.2% at 136.08 MHz and by 29.4% at 155.52 MHz, and both
+goals are met. The two grades share the layout figures: 21,918 placed
+cells, 15,039 synthesized cells (14,013 logic cells), 3,875 registers, 112
+clock gates, utilization 52.48%, core_clk insertion 2.239 ns and skew
+0.607 ns at the slow corner, rx_clk 1.631 ns and 0.211 ns, lane skew
+0.168 ns, and chains of 329, 127, 569 and five of 570 flops. Hold keeps
+release 1.1's margin (+0.068 ns against +0.066 ns), and the setup slack at
+155.52 MHz rose from +0.262 to +0.462 ns. The route stage's gate read
++0.296 ns at global route, and the ECO stage added 13 hold buffers and one
+repair buffer on the routed database.
+
+15 Open items
 =============
 
-The items below remain open for release 2.0 as signed off in run 018.
+The items below remain open for release 2.1 as signed off in run 022.
 
-- make check-handoff-sdc fails in both grades on one port. No rx_clk
-  register lies within 1.97 ps of the registers that the project's
-  procedure picks at the two corners, so with the hand-off SDC scan_in[0]
-  reads 2.0 ps off the project's constraints at the fast corner, against the
-  check's 1 ps bar. The port is unused in functional mode. Every other clock
-  and port agrees within 1 ps.
-- Sign-off's RTL check proves 13,783 of its 13,804 compare points and rests
-  21 CRC register bits on 20,000 random cycles, because the new parity trees
-  are beyond its proof. make check-crc-proof proves the CRC update equal to
-  release 1.1's, and sign-off's netlist equivalence check (equiv) passes in
-  full.
+- Sign-off's RTL check proves all but 21 of its compare points and rests 21
+  CRC register bits on 20,000 random cycles, because the parity trees of
+  release 2.0 are beyond its proof. make check-crc-proof proves the CRC
+  update equal to release 1.1's, and sign-off's netlist equivalence check
+  (equiv) passes in full.
 - Static IR drop is computed with ideal supplies on the TopMetal1 straps.
   The chip's TopMetal2 grid is not modelled, so the drop along a strap
   between the chip's connections counts in the chip's share (Lecco-PRX
@@ -1115,17 +1229,20 @@ The items below remain open for release 2.0 as signed off in run 018.
   grid up to TopVia1, and the straps' own current is a calculation
   (integration notes, section 3.4).
 - DRC runs without the kit's density rules.
-- Two mutants of the default draw survive that no test at the block's
-  ports can see (the verdict pointer's lap bit inverted and a counter clock
-  gate held open), as listed in section 5 of the Lecco-PRX top-level
+- Three mutants of the default draw survive that no test at the block's
+  ports can see (the verdict pointer's lap bit inverted, a counter clock
+  gate held open in reset, and the configuration request without its
+  reset), as listed in sections 5 and 9 of the Lecco-PRX top-level
   verification. The review draws' survivors are answered there in section
-  7.4, by the directed testbench or with the reason that no port test sees
-  them.
-- The rx_clk insertion is 1.44 ns at the slow corner, above the 1 ns that
+  7.4.
+- The rx_clk insertion is 1.63 ns at the slow corner, above the 1 ns that
   the plan aimed at for the capture branch (section 7.5). The insertion and
   skew limits are met.
-- The core_clk skew is 0.607 ns of the 0.7 ns limit, and utilization 52.45%
-  of the 52.5% bar (run 018), so a change that adds clock delay or area has
+- The core_clk skew is 0.607 ns of the 0.7 ns limit, and utilization 52.48%
+  of the 52.5% bar (run 022), so a change that adds clock delay or area has
   little room.
+- The hand-off SDC names its reference registers and scan flops for this
+  layout. A new layout needs make handoff-sdc-references, and a named
+  register more than 2 ps from the mean fails make check-handoff-sdc.
 - The testbench's clocks can share edges (Lecco-PRX top-level verification,
-  section 6). The testbench is held for release 2.0.
+  section 6). The testbench is held for release 2.1.

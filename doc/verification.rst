@@ -669,3 +669,41 @@ with good and bad FCS, and make check-crc-proof proves the update and the
 residue compare equal to release 1.1's on every input. Sign-off's RTL check
 proves all but 21 of its 13,804 compare points and rests those CRC register
 bits on 20,000 random cycles.
+
+9 Release 2.1
+=============
+
+Release 2.1 keeps release 2.0's testbench unchanged, equal to the locked
+copy, and changes the RTL only where registers are clocked or where the line
+word reaches the header window (Lecco-PRX design review, section 5). Every
+register keeps its value in each cycle in which a reader takes it, so the
+checks of section 3 apply as they stand. The table gives the figures of
+both grades from run 022.
+
+=====================  ======  ============  ============
+Figure                 Limit   136.08 MHz    155.52 MHz
+=====================  ======  ============  ============
+cmt_latency            17      14            14
+cmt_latency_phase0     17      13            12
+cmt_latency_phase1     17      13            12
+cmt_latency_phase2     17      14            14
+cmt_latency_phase3     17      14            14
+key_interval           3       3             3
+key_interval_skip      3 + n   4             4
+frames_per_us          none    1.332         1.435
+bytes_per_us           none    280.1         279.7
+=====================  ======  ============  ============
+
+The figures equal release 2.0's. The main testbench reaches 99.2% of the
+lines (1,022 of 1,030) and 98.5% of the branches (384 of 390) at
+136.08 MHz, and 98.8% and 98.2% at 155.52 MHz, where rx_clk keeps one phase
+against core_clk.
+
+The new RTL changes the mutant check's default draw. It catches 30 of 30
+over all modules and 17 of 20 in control logic, with the directed
+testbench and without it. Two of the three survivors are those of section
+5. The third, the configuration request of lecco_config_sync left without
+its reset, is the one that draw 5 left in section 7.4. During an hresetn
+the request falls at the first hclk edge anyway, because host_core_active,
+which hresetn resets, is 0, and the core side applies nothing while
+core_host_active is 0, so no port test can tell the two apart.

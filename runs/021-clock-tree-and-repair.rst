@@ -68,16 +68,16 @@ reached 52.50% utilization (fin1). Widened by 0.3 ns, which covers the
 largest offset of a scan flop from its clock's mean (0.223 ns), it took 614
 and 52.48% (fin2, the final layout, DEF digest ffd14b48):
 
-=================================  ============  ============
-Figure (fin2)                      136.08 MHz    155.52 MHz
-=================================  ============  ============
-power at the workload (mW)         11.006        -
-setup slack, slow (ns)             +1.380        +0.462
-hold slack, fast (ns)              +0.068        +0.068
-core_clk insertion / skew (ns)     2.239 / 0.607
-rx_clk insertion / skew (ns)       1.631 / 0.211
-utilization                        52.48%
-=================================  ============  ============
+=================================  ==============  ================
+Figure (fin2)                      136.08 MHz      155.52 MHz
+=================================  ==============  ================
+power at the workload (mW)         11.006          11.971 (run 022)
+setup slack, slow (ns)             +1.380          +0.462
+hold slack, fast (ns)              +0.068          +0.068
+core_clk insertion, skew (ns)      2.239, 0.607    same layout
+rx_clk insertion, skew (ns)        1.631, 0.211    same layout
+utilization                        52.48%          same layout
+=================================  ==============  ================
 
 A whole sign-off of c3 at 136.08 MHz (before the scan port change) passed
 every check but record and rebuilt, which compare with release 2.0's

@@ -10,7 +10,7 @@ Lecco-PRX run records
 ===========
 
 Each run that decided something has a record beside this file, and
-signoff.csv holds the figures that the last recorded sign-off run (018)
+signoff.csv holds the figures that the last recorded sign-off run (022)
 gave for both grades' configurations, lecco_prx and lecco_prx_155. The table
 gives the stage each reached and its main figures. Timing is at the slow
 corner (1.08 V, 125 C) with 5% OCV, hold at the fast corner. Areas are
@@ -38,6 +38,10 @@ Run  Record                          Stage reached   core WNS    core TNS    hol
 016  016-late-read-clock.rst         slack (8)       +0.354 (9)  0           +0.081      -               -      -           52.18   -
 017  017-north-port-buffers.rst      slack (8)       +0.262 (9)  0           +0.071      0               -      427,331     52.45   21,764
 018  018-release-2.0.rst             SIGNOFF PASS    +0.262 (9)  0           +0.071      0               0      427,331     52.45   21,764
+019  019-power-breakdown.rst         reading (10)    -           -           -           -               -      -           -       -
+020  020-gated-datapath.rst          power (11)      met (12)    0           met (12)    -               -      -           52.47   -
+021  021-clock-tree-and-repair.rst   power (11)      met (12)    0           met (12)    -               -      -           52.48   -
+022  022-release-2.1.rst             SIGNOFF PASS    +0.462 (9)  0           +0.068      0               0      427,961     52.48   21,918
 ===  ==============================  ==============  ==========  ==========  ==========  ==============  =====  ==========  ======  =======
 
 (1) before the clock tree, ideal clocks. (2) timed without wire parasitics,
@@ -56,3 +60,9 @@ release 2.0 at 7.348 ns in run 018: +1.180 ns. "-" marks a figure that
 the run did not measure. Run 012 rebuilt release 1.1
 at commit 174de6b, and its layouts equal run 011's. Run 017's layout and
 run 018's are equal.
+(10) run 018's sign-off outputs summed by scripts/power_breakdown.py, no
+new layout. (11) trial layouts judged by sign-off's power check and the own
+utilization and clock-tree checks; the utilization is that of the kept
+trial (rtl2 in run 020, fin2 in run 021). (12) the flow's own report met
+setup and hold at 6.430 ns; sign-off timing ran on fin2 only (run 021).
+Run 021's fin2 and run 022's layout are equal.

@@ -9,19 +9,19 @@ lecco_prx,bench_frames_per_us,1.332
 lecco_prx,bench_key_interval,3
 lecco_prx,bench_key_interval_skip,4
 lecco_prx,bench_workload_ns,1.12629e+06
-lecco_prx,cell_area_um2,427331
+lecco_prx,cell_area_um2,427961
 lecco_prx,core_area_um2,2.02566e+06
 lecco_prx,die_area_um2,2.16e+06
-lecco_prx,excepted_endpoints,8290
+lecco_prx,excepted_endpoints,8302
 lecco_prx,exceptions,18
-lecco_prx,hold_slack_ns,0.07068
+lecco_prx,hold_slack_ns,0.068339
 lecco_prx,max_delays_ns,44.696
 lecco_prx,period_ns,7.348
-lecco_prx,power_mw,15.3204
-lecco_prx,setup_slack_ns,1.18003
-lecco_prx,synth_cells,14902
-lecco_prx,timed_endpoints,24405
-lecco_prx,wire_length_um,1.77507e+06
+lecco_prx,power_mw,11.0064
+lecco_prx,setup_slack_ns,1.3796
+lecco_prx,synth_cells,15039
+lecco_prx,timed_endpoints,24417
+lecco_prx,wire_length_um,1.8327e+06
 lecco_prx_155,bench_bytes_per_us,279.7
 lecco_prx_155,bench_cmt_latency,14
 lecco_prx_155,bench_cmt_latency_phase0,12
@@ -32,16 +32,16 @@ lecco_prx_155,bench_frames_per_us,1.435
 lecco_prx_155,bench_key_interval,3
 lecco_prx_155,bench_key_interval_skip,4
 lecco_prx_155,bench_workload_ns,1.04552e+06
-lecco_prx_155,cell_area_um2,427331
+lecco_prx_155,cell_area_um2,427961
 lecco_prx_155,core_area_um2,2.02566e+06
 lecco_prx_155,die_area_um2,2.16e+06
-lecco_prx_155,excepted_endpoints,8290
+lecco_prx_155,excepted_endpoints,8302
 lecco_prx_155,exceptions,18
-lecco_prx_155,hold_slack_ns,0.07068
+lecco_prx_155,hold_slack_ns,0.068339
 lecco_prx_155,max_delays_ns,42.86
 lecco_prx_155,period_ns,6.43
-lecco_prx_155,power_mw,16.9636
-lecco_prx_155,setup_slack_ns,0.262028
-lecco_prx_155,synth_cells,14902
-lecco_prx_155,timed_endpoints,24405
-lecco_prx_155,wire_length_um,1.77507e+06
+lecco_prx_155,power_mw,11.9711
+lecco_prx_155,setup_slack_ns,0.461603
+lecco_prx_155,synth_cells,15039
+lecco_prx_155,timed_endpoints,24417
+lecco_prx_155,wire_length_um,1.8327e+06
