@@ -107,3 +107,23 @@ was not traced further. The mutant check's default draw, which the new RTL
 changes, leaves three control survivors that no port test can see (the
 verification plan, section 9). Sign-off's RTL check still rests 21 CRC
 register bits on random cycles. DRC ran without the density rules.
+
+4 Release runs
+==============
+
+Commit 593fbec is release 2.1. It differs from 00bc6c7 in documents, run
+records, runs/signoff.csv (this run's figures) and the hand-off SDC's bad
+input, none of which the layout reads. On this run's build, checked out at
+593fbec, sign-off was run with the release bars for both configurations,
+one after the other::
+
+    PASS  record       25 of 25 items passed, 0 s
+    SIGNOFF PASS lecco_prx: 32 passed; not applicable: frozen, levels
+    PASS  record       25 of 25 items passed, 0 s
+    SIGNOFF PASS lecco_prx_155: 32 passed; not applicable: frozen, levels
+
+The release runs' DRC left out the kit's extra rules, as it does for a
+release of over 10,000 cells; the two sign-offs of section 1 ran them. CI
+(.ci/run on a clean clone of 593fbec, 4 threads) printed "CI: 8 passed, 0
+failed" in 4 minutes 58 seconds.
+

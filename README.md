@@ -21,7 +21,9 @@ inputs stop outside the header words, and the destuffer's data held between
 line words; the clock tree's leaves and slew aim are derived from their
 loads and the sign-off limit, and placement keeps no trial buffering. Port
 budgets count from named registers in sign-off and in the hand-off SDC
-alike. Earlier releases are named by commit, since a clone
+alike. Release 2.1 is commit 593fbec, which gave SIGNOFF PASS with the
+release bars at both grades (32 checks each, the record check included).
+Earlier releases are named by commit, since a clone
 holds no tags: release 1.0 is e7193a6, release 1.1 is 174de6b and release
 2.0 is be60320, and `make release-rebuild COMMIT=...` rebuilds and signs
 off any of them in a worktree of its own (run 012 rebuilt release 1.1 with
@@ -29,9 +31,12 @@ the same layouts as its run 011).
 
 The figures below come from run 022 (runs/022-release-2.1.rst), a whole
 `make signoff` from an empty build folder at commit 00bc6c7, which built
-the layout once and signed it off under both configurations. Commit 00bc6c7 holds every input of the layout; the commits after it
-change documents, run records, runs/signoff.csv and the hand-off SDC's bad
-input, none of which the layout reads.
+the layout once and signed it off under both configurations. Commit 00bc6c7
+holds every input of the layout; the commits after it change documents, run
+records, runs/signoff.csv and the hand-off SDC's bad input, none of which
+the layout reads (runs/022-release-2.1.rst, sections 3 and 4). Later
+commits than 593fbec change only this README, run 022's record and the
+views folder's README.
 
 ![Placed cells of lecco_prx by unit, run 022](runs/022-units.png)
 
@@ -66,7 +71,7 @@ parasitics, and hold at the slow, typical and fast corners, in both modes.
 | hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC of each grade, lane skew report | built; Liberty within 0.020 ns of the block (largest 0.0078 ns) | the 155.52 MHz hand-off SDC | make views, check-views, sign-off rebuilt |
 | hand-off SDC | within 0.001 ns of the project's constraints | every clock and port equal | every clock and port equal | own check (hand-off SDC) |
 | sign-off, both modes, three corners | SIGNOFF PASS | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 31 checks | sign-off |
-| release | nothing open in sign-off | run after this commit (runs/022-release-2.1.rst, section 4) | the same | sign-off --release |
+| release | nothing open in sign-off | SIGNOFF PASS, 32 checks (at 593fbec) | SIGNOFF PASS, 32 checks (at 593fbec) | sign-off --release |
 
 ## Status
 
@@ -101,7 +106,9 @@ Open:
 - IR drop was computed with ideal supplies on the TopMetal1 straps, without a
   model of the chip's TopMetal2 grid; the current density check stops at
   TopVia1, and the straps' own current is a calculation
-  (doc/integration.rst, section 3.4). DRC ran without the density rules.
+  (doc/integration.rst, section 3.4). DRC ran without the density rules,
+  and the release runs also without the kit's extra rules (over 10,000
+  cells), which run 022 ran.
 
 ## Building and testing
 
