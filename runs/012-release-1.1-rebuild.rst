@@ -14,9 +14,9 @@ COMMIT=174de6b THREADS=8 checked release 1.1 out in a git worktree under
 build/releases/ and ran that commit's own make signoff there, which builds
 release 1.0, signs it off, runs the fragment ECO on it and signs that off.
 It took 35 minutes beside other runs. No lock lies beside the worktree, so
-the lock check had nothing to compare in either configuration::
+the lock check had nothing to compare in either configuration and reported
+itself not applicable::
 
-    N/A   lock         there is no ../shared/lock, so nothing was compared
     SIGNOFF PASS lecco_prx: 31 passed; not applicable: lock, frozen, levels
     SIGNOFF PASS lecco_prx_eco: 32 passed; not applicable: lock, levels
 
