@@ -39,7 +39,10 @@ check. It sums sign-off's per-instance power table by class, clock rate,
 clock-tree level, unit and clock gate, with each gate's enable rate on the
 workload (scripts/power_breakdown.py, report build/checks/
 power_breakdown.rpt, POWER_RUN for another sign-off run), and stops on a
-table line that it cannot read.
+table line that it cannot read. ``make clock-tree-report`` is another: it
+gives the load, routed wire and slow-corner edge of every clock net by
+level, and each clock gate's distance from the cells that it drives
+(scripts/clock_tree_report.py, build/checks/clock_tree_report.rpt).
 
 ``make checks`` runs the checks of the first six rows, CI runs the
 floorplan check on the placed design, and ``make signoff`` runs all of them

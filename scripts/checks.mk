@@ -5,7 +5,7 @@
 include tools/checks.mk
 
 .PHONY: checks check-lane-skew check-clock-tree check-utilization check-scan \
-        check-xstate check-xstate-netlist check-xstate-rtl check-current-density check-lef check-crc-proof check-own-fail power-breakdown
+        check-xstate check-xstate-netlist check-xstate-rtl check-current-density check-lef check-crc-proof check-own-fail power-breakdown clock-tree-report
 
 CHECKS_DIR     ?= $(BUILD)/checks
 CHECK_STAGE    ?= finish
@@ -105,6 +105,15 @@ power-breakdown:
 	@mkdir -p $(dir $(POWER_REPORT))
 	@python3 scripts/power_breakdown.py $(POWER_RUN)/power/instances.tsv $(POWER_RUN)/activity/activity.tcl \
 		$(PNR_DIR)/finish.v $(POWER_REPORT)
+
+# Loads, routed wire and edges of every clock net by level, and each clock
+# gate's distance from the cells that it drives; a reading aid like the
+# power breakdown.
+CLOCK_TREE_REPORT ?= $(CHECKS_DIR)/clock_tree_report.rpt
+
+clock-tree-report: $(PNR_DIR)/finish.def
+	@mkdir -p $(dir $(CLOCK_TREE_REPORT))
+	@python3 scripts/clock_tree_report.py $(PNR_DIR)/finish.def $(CELL_LIB_SLOW) $(CLOCK_TREE_REPORT)
 
 # ------------------------------------------------------------------------------
 # Outline and pins against release 1.1

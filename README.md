@@ -129,7 +129,7 @@ folder.
 | `make checks`, `make check-own-fail` | the project's own checks, and each of them failing on its bad input |
 | `make check-crc-proof` | the CRC update proved equal to release 1.1's |
 | `make exception-endpoints`, `make check-current-density` | the endpoints each timing exception reaches at each grade, and the grid's current density against the LEF limits |
-| `make power-breakdown` | sign-off's power table summed by class, clock rate, unit and clock gate, with each gate's enable rate |
+| `make power-breakdown`, `make clock-tree-report` | sign-off's power table summed by class, clock rate, unit and clock gate, with each gate's enable rate; the load, wire and edge of every clock net and each gate's place |
 | `make handoff-sdc-references` | after a new layout, names the reference registers and scan flops in the hand-off SDC and in constraints/lecco_prx.reference_pins.sdc |
 | `make picture`, `make pictures` | the routed block, the placed cells by unit, and the congestion map |
 | `make model` | the Murphi models of the key queue (outside CI, about 90 s) |
