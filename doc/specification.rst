@@ -1181,7 +1181,11 @@ placement trial buffering   none kept         the buffering that timing-driven p
 ==========================  ================  ======================================================
 
 Run 021 gives the trials behind these settings. The hold margin of the
-settings (0.10 ns) was kept, and the hold buffers draw 0.016 mW.
+settings (0.10 ns) was kept, and the hold buffers draw 0.016 mW. The gates
+and the trunk were read on the routed layout, not changed (run 023). Each
+gate stands within 46 um of the one buffer that it drives, which carries
+the wire to its registers' leaves, and every net of the trunk keeps its
+edge under 150 ps at the slow corner.
 
 14.4 Figures
 ------------
