@@ -34,9 +34,10 @@ The figures below come from run 022 (runs/022-release-2.1.rst), a whole
 the layout once and signed it off under both configurations. Commit 00bc6c7
 holds every input of the layout; the commits after it change documents, run
 records, runs/signoff.csv and the hand-off SDC's bad input, none of which
-the layout reads (runs/022-release-2.1.rst, sections 3 and 4). Later
-commits than 593fbec change only this README, run 022's record and the
-views folder's README.
+the layout reads (runs/022-release-2.1.rst, sections 3 and 4). The commits
+after 593fbec change documents, run records and a reading aid for the clock
+trees (make clock-tree-report, run 023), none of which the layout or a
+sign-off check reads.
 
 ![Placed cells of lecco_prx by unit, run 022](runs/022-units.png)
 
