@@ -1185,7 +1185,9 @@ settings (0.10 ns) was kept, and the hold buffers draw 0.016 mW. The gates
 and the trunk were read on the routed layout, not changed (run 023). Each
 gate stands within 46 um of the one buffer that it drives, which carries
 the wire to its registers' leaves, and every net of the trunk keeps its
-edge under 150 ps at the slow corner.
+edge under 150 ps at the slow corner. A tree without buf_16 but at the
+root drew 0.1 mW more and reached the 0.7 ns skew limit, so the stock cell
+list stays.
 
 14.4 Figures
 ------------

@@ -13,7 +13,8 @@ scripts/clock_tree_report.py (make clock-tree-report) read the routed DEF
 of run 022 and the slow-corner Liberty. For every clock net it took the
 driver, the sinks, the routed wire length and the load (sink pins plus wire
 at the flow's 0.145 fF per um), and the edge that the driver gives that load
-by the Liberty table for a 0.1 ns input edge. No layout was built. On a DEF
+by the Liberty table for a 0.1 ns input edge. Section 4 gives one trial
+layout; the reading itself built none. On a DEF
 cut short the script stops with "clock_tree_report: FAIL ... no COMPONENTS
 or NETS section", as it did once by hand.
 
@@ -52,8 +53,27 @@ That wire, about 70 fF, takes an edge of about 75 ps from buf_8 at the slow
 corner, within the aim, where the tree builder chose buf_16 (52 ps) behind
 85 of the 112 gates. The 140 buf_16 of the trees draw 0.925 mW at
 136.08 MHz in run 022, against 0.715 mW for the 120 buf_8, so buf_8 in
-their place might save a few tenths of a milliwatt, mostly on the root
-side where the clock runs on every cycle. The trunk from the root muxes
-carries 38 to 60 fF per net with edges of 39 to 117 ps. These changes were
-not tried: the power goals are met with 15% and 17% to spare, and each
-would need a new layout and sign-off.
+their place looked worth a trial (section 4). The trunk from the root muxes
+carries 38 to 60 fF per net with edges of 39 to 117 ps.
+
+4 Trial without buf_16
+======================
+
+One trial took buf_16 out of the tree's cell list, with the root buffer
+still buf_16 (trial c6, make finish at 8 threads from run 022's netlist,
+sign-off's power check at 136.08 MHz and the own checks). The tree builder
+then used more levels of smaller cells:
+
+=============================  ==========  ==========
+Figure                         run 022     c6
+=============================  ==========  ==========
+power at 136.08 MHz (mW)       11.006      11.104
+clock tree cells               1,264       1,370
+core_clk insertion, slow (ns)  2.239       2.451
+core_clk skew, slow (ns)       0.607       0.700
+utilization                    52.48%      52.47%
+=============================  ==========  ==========
+
+Power rose by 0.1 mW and the core_clk skew reached its 0.7 ns limit, so
+the stock list stays. The gates were not moved, since each already stands
+beside the one cell that it drives.

@@ -42,7 +42,7 @@ Run  Record                          Stage reached   core WNS    core TNS    hol
 020  020-gated-datapath.rst          power (11)      met (12)    0           met (12)    -               -      -           52.47   -
 021  021-clock-tree-and-repair.rst   power (11)      met (12)    0           met (12)    -               -      -           52.48   -
 022  022-release-2.1.rst             SIGNOFF PASS    +0.462 (9)  0           +0.068      0               0      427,961     52.48   21,918
-023  023-clock-tree-reading.rst      reading (10)    -           -           -           -               -      -           -       -
+023  023-clock-tree-reading.rst      reading (10)    met (12)    0           met (12)    -               -      -           52.47   -
 ===  ==============================  ==============  ==========  ==========  ==========  ==============  =====  ==========  ======  =======
 
 (1) before the clock tree, ideal clocks. (2) timed without wire parasitics,
@@ -63,7 +63,7 @@ at commit 174de6b, and its layouts equal run 011's. Run 017's layout and
 run 018's are equal.
 (10) run 018's sign-off outputs summed by scripts/power_breakdown.py
 (019), or run 022's routed trees read by scripts/clock_tree_report.py
-(023), no new layout. (11) trial layouts judged by sign-off's power check and the own
+(023), no new layout; run 023's figures are those of its trial c6. (11) trial layouts judged by sign-off's power check and the own
 utilization and clock-tree checks; the utilization is that of the kept
 trial (rtl2 in run 020, fin2 in run 021). (12) the flow's own report met
 setup and hold at 6.430 ns; sign-off timing ran on fin2 only (run 021).
