@@ -14,15 +14,21 @@ set_thread_count $threads
 # Libraries
 # ------------------------------------------------------------------------------
 
+# The block's SRAM masters, as the make include passes them
+set macros {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist}
+if {[info exists ::env(SRAM_MASTERS)]} {
+    set macros $::env(SRAM_MASTERS)
+}
+
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
-foreach macro {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist} {
+foreach macro $macros {
     read_lef $pdk/sg13g2_sram/lef/$macro.lef
 }
 
 # The first library sets the units, so the cells come before the macros.
 read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-foreach macro {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist} {
+foreach macro $macros {
     read_liberty $pdk/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
 }
 
@@ -36,7 +42,14 @@ set_dont_use {sg13g2_sdf* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dlh
 # Design
 # ------------------------------------------------------------------------------
 
-read_rtl -top $top -parameter HDR_WINDOW_BYTES=$window $sources
+# Defines of the block's design file, such as the derivative's name
+set define_args {}
+if {[info exists ::env(RTL_DEFINES)]} {
+    foreach define $::env(RTL_DEFINES) {
+        lappend define_args -define $define
+    }
+}
+read_rtl -top $top -parameter HDR_WINDOW_BYTES=$window {*}$define_args $sources
 
 # Registers keep their names and polarity so that sign-off's RTL check and
 # the equivalence check pair them one to one.
