@@ -2,7 +2,9 @@
 // lecco_key_stage.sv : key queue, verdicts and in-order key reader
 // ============================================================================
 
-module lecco_key_stage (
+module lecco_key_stage #(
+  parameter int KEY_SLOTS = 256
+) (
   input  logic         core_clk,
   input  logic         core_rst_n_sync,
   input  logic         scan_en,
@@ -24,12 +26,18 @@ module lecco_key_stage (
   output logic         ev_key_sent
 );
 
+  // Slot index and pointer widths. Above 256 slots the key macros read in
+  // two cycles, and the reader of g_two_cycle drives the reader terms below.
+  localparam int  SLOT_BITS = $clog2(KEY_SLOTS);
+  localparam int  PW        = SLOT_BITS + 1;
+  localparam bit  TWO_CYCLE = KEY_SLOTS > 256;
+
   // ==========================================================================
   // Write pointers
   // ==========================================================================
 
-  logic [8:0] key_pointer;
-  logic [8:0] verdict_pointer;
+  logic [PW-1:0] key_pointer;
+  logic [PW-1:0] verdict_pointer;
   logic       key_write_clk;
   logic       verdict_write_clk;
 
@@ -45,7 +53,7 @@ module lecco_key_stage (
     if (!core_rst_n_sync) begin
       key_pointer <= '0;
     end else begin
-      key_pointer <= key_pointer + 9'd1;
+      key_pointer <= key_pointer + PW'(1);
     end
   end
 
@@ -61,7 +69,7 @@ module lecco_key_stage (
     if (!core_rst_n_sync) begin
       verdict_pointer <= '0;
     end else begin
-      verdict_pointer <= verdict_pointer + 9'd1;
+      verdict_pointer <= verdict_pointer + PW'(1);
     end
   end
 
@@ -80,7 +88,7 @@ module lecco_key_stage (
   // the east ports. The reader sees it one cycle later, through skid_valid,
   // because the read flops lie along macro rows that span the die.
 
-  logic [8:0]   read_pointer;
+  logic [PW-1:0] read_pointer;
   logic         output_full;
   logic         held_full;
   logic         held_pass;
@@ -97,19 +105,32 @@ module lecco_key_stage (
   logic         issue_clk;
   logic         move_clk;
 
+  // two-cycle reader terms
+  logic          two_issue;
+  logic          two_skip;
+  logic          two_move;
+  logic          two_resolve;
+  logic          two_load;
+  logic          two_copy;
+  logic [PW-1:0] two_read_slot;
+  logic [191:0]  two_copy_key;
+  logic          two_verdict_read;
+  logic [PW-1:0] two_verdict_slot;
+
   assign beat_last = beat == 2'd2;
-  assign send      = held_full && held_pass && !skid_valid;
-  assign skip      = held_full && !held_pass;
-  assign held_done = skip || (send && beat_last);
-  assign move      = output_full && (!held_full || held_done);
-  assign issue     = (!output_full || move)
-                     && key_pointer != read_pointer
-                     && verdict_pointer != read_pointer;
+  assign send      = TWO_CYCLE ? held_full && !skid_valid : held_full && held_pass && !skid_valid;
+  assign skip      = TWO_CYCLE ? two_skip : held_full && !held_pass;
+  assign held_done = TWO_CYCLE ? send && beat_last : skip || (send && beat_last);
+  assign move      = TWO_CYCLE ? two_move : output_full && (!held_full || held_done);
+  assign issue     = TWO_CYCLE ? two_issue
+                               : (!output_full || move)
+                                 && key_pointer != read_pointer
+                                 && verdict_pointer != read_pointer;
 
   lecco_clock_gate u_gate_issue (
     .clk       (core_clk),
     .rst_n     (core_rst_n_sync),
-    .enable    (issue),
+    .enable    (TWO_CYCLE ? two_resolve : issue),
     .scan_en   (scan_en),
     .gated_clk (issue_clk)
   );
@@ -118,7 +139,7 @@ module lecco_key_stage (
     if (!core_rst_n_sync) begin
       read_pointer <= '0;
     end else begin
-      read_pointer <= read_pointer + 9'd1;
+      read_pointer <= read_pointer + PW'(1);
     end
   end
 
@@ -127,7 +148,8 @@ module lecco_key_stage (
       output_full <= 1'b0;
       held_full   <= 1'b0;
     end else begin
-      output_full <= issue || (output_full && !move);
+      output_full <= TWO_CYCLE ? two_issue || (output_full && !two_resolve)
+                               : issue || (output_full && !move);
       held_full   <= move || (held_full && !held_done);
     end
   end
@@ -149,86 +171,93 @@ module lecco_key_stage (
   logic [14:0]  verdict_spare_unused;
 
   lecco_sram_2p #(
-    .WIDTH (32)
+    .WIDTH (32),
+    .DEPTH (KEY_SLOTS)
   ) u_key_ram0 (
     .core_clk   (core_clk),
     .write_en   (key_wr_valid),
-    .write_addr (key_pointer[7:0]),
+    .write_addr (key_pointer[SLOT_BITS-1:0]),
     .write_data (key_wr_data[191:160]),
     .read_en    (issue),
-    .read_addr  (read_pointer[7:0]),
+    .read_addr  (TWO_CYCLE ? two_read_slot[SLOT_BITS-1:0] : read_pointer[SLOT_BITS-1:0]),
     .read_data  (key_dout[191:160])
   );
 
   lecco_sram_2p #(
-    .WIDTH (32)
+    .WIDTH (32),
+    .DEPTH (KEY_SLOTS)
   ) u_key_ram1 (
     .core_clk   (core_clk),
     .write_en   (key_wr_valid),
-    .write_addr (key_pointer[7:0]),
+    .write_addr (key_pointer[SLOT_BITS-1:0]),
     .write_data (key_wr_data[159:128]),
     .read_en    (issue),
-    .read_addr  (read_pointer[7:0]),
+    .read_addr  (TWO_CYCLE ? two_read_slot[SLOT_BITS-1:0] : read_pointer[SLOT_BITS-1:0]),
     .read_data  (key_dout[159:128])
   );
 
   lecco_sram_2p #(
-    .WIDTH (32)
+    .WIDTH (32),
+    .DEPTH (KEY_SLOTS)
   ) u_key_ram2 (
     .core_clk   (core_clk),
     .write_en   (key_wr_valid),
-    .write_addr (key_pointer[7:0]),
+    .write_addr (key_pointer[SLOT_BITS-1:0]),
     .write_data (key_wr_data[127:96]),
     .read_en    (issue),
-    .read_addr  (read_pointer[7:0]),
+    .read_addr  (TWO_CYCLE ? two_read_slot[SLOT_BITS-1:0] : read_pointer[SLOT_BITS-1:0]),
     .read_data  (key_dout[127:96])
   );
 
   lecco_sram_2p #(
-    .WIDTH (32)
+    .WIDTH (32),
+    .DEPTH (KEY_SLOTS)
   ) u_key_ram3 (
     .core_clk   (core_clk),
     .write_en   (key_wr_valid),
-    .write_addr (key_pointer[7:0]),
+    .write_addr (key_pointer[SLOT_BITS-1:0]),
     .write_data (key_wr_data[95:64]),
     .read_en    (issue),
-    .read_addr  (read_pointer[7:0]),
+    .read_addr  (TWO_CYCLE ? two_read_slot[SLOT_BITS-1:0] : read_pointer[SLOT_BITS-1:0]),
     .read_data  (key_dout[95:64])
   );
 
   lecco_sram_2p #(
-    .WIDTH (32)
+    .WIDTH (32),
+    .DEPTH (KEY_SLOTS)
   ) u_key_ram4 (
     .core_clk   (core_clk),
     .write_en   (key_wr_valid),
-    .write_addr (key_pointer[7:0]),
+    .write_addr (key_pointer[SLOT_BITS-1:0]),
     .write_data (key_wr_data[63:32]),
     .read_en    (issue),
-    .read_addr  (read_pointer[7:0]),
+    .read_addr  (TWO_CYCLE ? two_read_slot[SLOT_BITS-1:0] : read_pointer[SLOT_BITS-1:0]),
     .read_data  (key_dout[63:32])
   );
 
   lecco_sram_2p #(
-    .WIDTH (32)
+    .WIDTH (32),
+    .DEPTH (KEY_SLOTS)
   ) u_key_ram5 (
     .core_clk   (core_clk),
     .write_en   (key_wr_valid),
-    .write_addr (key_pointer[7:0]),
+    .write_addr (key_pointer[SLOT_BITS-1:0]),
     .write_data (key_wr_data[31:0]),
     .read_en    (issue),
-    .read_addr  (read_pointer[7:0]),
+    .read_addr  (TWO_CYCLE ? two_read_slot[SLOT_BITS-1:0] : read_pointer[SLOT_BITS-1:0]),
     .read_data  (key_dout[31:0])
   );
 
   lecco_sram_2p #(
-    .WIDTH (16)
+    .WIDTH (16),
+    .DEPTH (KEY_SLOTS)
   ) u_verdict_ram (
     .core_clk   (core_clk),
     .write_en   (vrd_valid),
-    .write_addr (verdict_pointer[7:0]),
+    .write_addr (verdict_pointer[SLOT_BITS-1:0]),
     .write_data ({15'd0, vrd_pass}),
-    .read_en    (issue),
-    .read_addr  (read_pointer[7:0]),
+    .read_en    (TWO_CYCLE ? two_verdict_read : issue),
+    .read_addr  (TWO_CYCLE ? two_verdict_slot[SLOT_BITS-1:0] : read_pointer[SLOT_BITS-1:0]),
     .read_data  ({verdict_spare_unused, verdict_dout})
   );
 
@@ -236,7 +265,7 @@ module lecco_key_stage (
   lecco_clock_gate u_gate_move (
     .clk       (core_clk),
     .rst_n     (core_rst_n_sync),
-    .enable    (move),
+    .enable    (TWO_CYCLE ? two_load : move),
     .scan_en   (scan_en),
     .gated_clk (move_clk)
   );
@@ -252,6 +281,241 @@ module lecco_key_stage (
   end
 
   // ==========================================================================
+  // Two-cycle reader
+  // ==========================================================================
+
+  // The key macros take two cycles to read. Each is read at most every
+  // second cycle, and the read flops load no earlier than the second edge
+  // after the read. Verdicts are fetched ahead of the keys from the even and
+  // odd verdict macros, one slot a cycle, so that a cancelled slot is passed
+  // over without its key. read_pointer is the oldest slot not yet sent or
+  // passed over, and the macro output holds that slot when output_full.
+
+  if (TWO_CYCLE) begin : g_two_cycle
+
+    logic [PW-1:0] read_ahead;
+    logic [PW-1:0] fetch_slot;
+    logic [1:0]    known;
+    logic [1:0]    passed;
+    logic          pending;
+    logic          read_last;
+    logic          held_copy;
+    logic          held_entry;
+    logic [191:0]  copy_key0;
+    logic [191:0]  copy_key1;
+    logic          newest_entry;
+    logic          copy_valid;
+    logic          copy_pass;
+    logic          copy0_clk;
+    logic          copy1_clk;
+
+    // verdict queue, entry 0 for read_pointer and entry 1 for the slot after
+    logic       resolve;
+    logic [1:0] occupied;
+    logic       fetch;
+    logic       newest;
+    logic       take_copy;
+    logic       fill;
+    logic       fill_entry;
+    logic       fill_pass;
+
+    assign occupied   = 2'(known[0]) + 2'(known[1]) + 2'(pending);
+    assign fetch      = occupied - 2'(resolve) < 2'd2 && verdict_pointer != fetch_slot;
+    assign newest     = verdict_pointer == fetch_slot + PW'(1);
+    assign take_copy  = fetch && newest && !pending;
+    assign fill       = pending || take_copy;
+    assign fill_entry = pending ? known[0] && !resolve : known[0] + known[1] - resolve;
+    assign fill_pass  = pending ? verdict_dout : copy_pass;
+
+    always_ff @(posedge core_clk or negedge core_rst_n_sync) begin
+      if (!core_rst_n_sync) begin
+        known      <= '0;
+        passed     <= '0;
+        pending    <= 1'b0;
+        fetch_slot <= '0;
+      end else begin
+        if (resolve) begin
+          known  <= {1'b0, known[1]};
+          passed <= {1'b0, passed[1]};
+        end
+        if (fill) begin
+          known[fill_entry]  <= 1'b1;
+          passed[fill_entry] <= fill_pass;
+        end
+        pending <= fetch && !take_copy;
+        if (fetch) fetch_slot <= fetch_slot + PW'(1);
+      end
+    end
+
+    // slot resolution and key reads
+    logic          pass_over;
+    logic          output_ready;
+    logic          copy_ready;
+    logic          held_free;
+    logic          enter;
+    logic          enter_copy;
+    logic [PW-1:0] read_slot;
+    logic          read_fails;
+    logic          read;
+
+    assign pass_over    = known[0] && !passed[0] && key_pointer != read_pointer;
+    assign output_ready = output_full && !read_last;
+    assign copy_ready   = copy_valid && key_pointer == read_ahead;
+    assign held_free    = !held_full || held_done;
+    assign enter        = known[0] && passed[0] && held_free && (output_ready || copy_ready);
+    assign enter_copy   = enter && !output_ready;
+    assign resolve      = pass_over || enter;
+    assign read_slot    = resolve ? read_ahead : read_pointer;
+    assign read_fails   = resolve && known[1] && !passed[1];
+    assign read         = !read_last && (!output_full || resolve) && key_pointer != read_slot && !read_fails;
+
+    always_ff @(posedge issue_clk or negedge core_rst_n_sync) begin
+      if (!core_rst_n_sync) begin
+        read_ahead <= PW'(1);
+      end else begin
+        read_ahead <= read_ahead + PW'(1);
+      end
+    end
+
+    always_ff @(posedge core_clk or negedge core_rst_n_sync) begin
+      if (!core_rst_n_sync) begin
+        read_last  <= 1'b0;
+        held_copy  <= 1'b0;
+        held_entry <= 1'b0;
+      end else begin
+        read_last <= read;
+        if (enter) begin
+          held_copy  <= enter_copy;
+          held_entry <= newest_entry;
+        end
+      end
+    end
+
+    // Copy of the newest key record and verdict. A slot written too recently
+    // for its two-cycle read is sent from here. The key record is held twice,
+    // because the key bus can stall while it sends from one entry, and the
+    // next key must still find a free entry.
+    logic copy_busy;
+    logic copy_target;
+
+    assign copy_busy   = held_full && held_copy && !held_done;
+    assign copy_target = copy_busy ? !held_entry : !newest_entry;
+
+    lecco_clock_gate u_gate_copy0 (
+      .clk       (core_clk),
+      .rst_n     (core_rst_n_sync),
+      .enable    (key_wr_valid && !copy_target),
+      .scan_en   (scan_en),
+      .gated_clk (copy0_clk)
+    );
+
+    lecco_clock_gate u_gate_copy1 (
+      .clk       (core_clk),
+      .rst_n     (core_rst_n_sync),
+      .enable    (key_wr_valid && copy_target),
+      .scan_en   (scan_en),
+      .gated_clk (copy1_clk)
+    );
+
+    always_ff @(posedge copy0_clk or negedge core_rst_n_sync) begin
+      if (!core_rst_n_sync) begin
+        copy_key0 <= '0;
+      end else begin
+        copy_key0 <= key_wr_data;
+      end
+    end
+
+    always_ff @(posedge copy1_clk or negedge core_rst_n_sync) begin
+      if (!core_rst_n_sync) begin
+        copy_key1 <= '0;
+      end else begin
+        copy_key1 <= key_wr_data;
+      end
+    end
+
+    always_ff @(posedge core_clk or negedge core_rst_n_sync) begin
+      if (!core_rst_n_sync) begin
+        newest_entry <= 1'b0;
+        copy_valid   <= 1'b0;
+        copy_pass    <= 1'b0;
+      end else begin
+        if (key_wr_valid) begin
+          newest_entry <= copy_target;
+          copy_valid   <= 1'b1;
+        end
+        if (vrd_valid) copy_pass <= vrd_pass;
+      end
+    end
+
+    assign two_issue        = read;
+    assign two_skip         = pass_over;
+    assign two_move         = enter;
+    assign two_resolve      = resolve;
+    assign two_load         = enter && output_ready;
+    assign two_copy         = held_copy;
+    assign two_copy_key     = held_entry ? copy_key1 : copy_key0;
+    assign two_read_slot    = read_slot;
+    assign two_verdict_read = fetch && !take_copy;
+    assign two_verdict_slot = fetch_slot;
+
+`ifndef SYNTHESIS
+
+    // The read flops take the key macros' output on the second edge after
+    // their read at the earliest, and the macros are not read in between.
+    property load_after_read(logic read_en);
+      @(posedge core_clk) disable iff (core_rst_n_sync !== 1'b1)
+        two_load |-> !$past(read_en);
+    endproperty
+
+    key_ram0_load: assert property (load_after_read(u_key_ram0.read_en));
+    key_ram1_load: assert property (load_after_read(u_key_ram1.read_en));
+    key_ram2_load: assert property (load_after_read(u_key_ram2.read_en));
+    key_ram3_load: assert property (load_after_read(u_key_ram3.read_en));
+    key_ram4_load: assert property (load_after_read(u_key_ram4.read_en));
+    key_ram5_load: assert property (load_after_read(u_key_ram5.read_en));
+
+    // a key macro is read at most every second cycle
+    key_read_apart: assert property (@(posedge core_clk) disable iff (core_rst_n_sync !== 1'b1)
+                                     issue |=> !issue);
+
+    // reads behind both writers
+    logic [PW-1:0] key_lead;
+    logic [PW-1:0] verdict_lead;
+
+    assign key_lead     = key_pointer - read_slot;
+    assign verdict_lead = verdict_pointer - fetch_slot;
+
+    key_read_behind: assert property (@(posedge core_clk) disable iff (core_rst_n_sync !== 1'b1)
+                                      issue |-> key_lead != '0 && key_lead <= PW'(KEY_SLOTS));
+    verdict_read_behind: assert property (@(posedge core_clk) disable iff (core_rst_n_sync !== 1'b1)
+                                          fetch |-> verdict_lead != '0 && verdict_lead <= PW'(KEY_SLOTS));
+
+    // only slots that passed are sent, and the copy serves only the newest key
+    sent_passed: assert property (@(posedge core_clk) disable iff (core_rst_n_sync !== 1'b1)
+                                  enter |-> known[0] && passed[0]);
+    copy_newest: assert property (@(posedge core_clk) disable iff (core_rst_n_sync !== 1'b1)
+                                  enter_copy |-> copy_valid && key_pointer == read_ahead);
+    copy_kept: assert property (@(posedge core_clk) disable iff (core_rst_n_sync !== 1'b1)
+                                key_wr_valid && held_full && held_copy && !held_done |-> copy_target != held_entry);
+
+`endif
+
+  end else begin : g_one_cycle
+
+    assign two_issue        = 1'b0;
+    assign two_skip         = 1'b0;
+    assign two_move         = 1'b0;
+    assign two_resolve      = 1'b0;
+    assign two_load         = 1'b0;
+    assign two_copy         = 1'b0;
+    assign two_copy_key     = '0;
+    assign two_read_slot    = '0;
+    assign two_verdict_read = 1'b0;
+    assign two_verdict_slot = '0;
+
+  end
+
+  // ==========================================================================
   // Key bus
   // ==========================================================================
 
@@ -259,9 +523,9 @@ module lecco_key_stage (
 
   always_comb begin
     case (beat)
-      2'd0:    beat_data = held_key[191:128];
-      2'd1:    beat_data = held_key[127:64];
-      default: beat_data = held_key[63:0];
+      2'd0:    beat_data = TWO_CYCLE && two_copy ? two_copy_key[191:128] : held_key[191:128];
+      2'd1:    beat_data = TWO_CYCLE && two_copy ? two_copy_key[127:64] : held_key[127:64];
+      default: beat_data = TWO_CYCLE && two_copy ? two_copy_key[63:0] : held_key[63:0];
     endcase
   end
 
@@ -325,12 +589,12 @@ module lecco_key_stage (
   // Slot count
   // ==========================================================================
 
-  logic [8:0] taken;
-  logic [8:0] taken_next;
+  logic [PW-1:0] taken;
+  logic [PW-1:0] taken_next;
 
   // A sent key frees its slot one cycle after its last beat, from the
   // registered event. A skip can free another slot in the same cycle.
-  assign taken_next = taken + 9'(adm_valid && adm_slotted) - 9'(skip) - 9'(ev_key_sent);
+  assign taken_next = taken + PW'(adm_valid && adm_slotted) - PW'(skip) - PW'(ev_key_sent);
 
   always_ff @(posedge core_clk or negedge core_rst_n_sync) begin
     if (!core_rst_n_sync) begin
@@ -338,7 +602,7 @@ module lecco_key_stage (
       slot_free <= 1'b1;
     end else begin
       taken     <= taken_next;
-      slot_free <= !taken_next[8];
+      slot_free <= !taken_next[PW-1];
     end
   end
 
@@ -365,14 +629,14 @@ module lecco_key_stage (
 
   // Sampled pointers count only the writes of earlier edges, so a slot that
   // lies behind both was written at least one cycle before its read.
-  property read_behind(logic [8:0] write_pointer);
+  property read_behind(logic [PW-1:0] write_pointer);
     @(posedge core_clk) disable iff (core_rst_n_sync !== 1'b1)
-      issue |-> 9'(write_pointer - read_pointer) inside {[9'd1 : 9'd256]};
+      issue |-> PW'(write_pointer - read_pointer) inside {[PW'(1) : PW'(KEY_SLOTS)]};
   endproperty
 
-  property counts_writes(logic write_en, logic [8:0] write_pointer);
+  property counts_writes(logic write_en, logic [PW-1:0] write_pointer);
     @(posedge core_clk) disable iff (core_rst_n_sync !== 1'b1)
-      1'b1 |=> write_pointer == 9'($past(write_pointer) + 9'($past(write_en)));
+      1'b1 |=> write_pointer == PW'($past(write_pointer) + PW'($past(write_en)));
   endproperty
 
   // same slot on ports A and B
@@ -392,8 +656,10 @@ module lecco_key_stage (
                                                  u_verdict_ram.read_en, u_verdict_ram.read_addr));
 
   // reads behind both writers
-  key_read_behind:     assert property (read_behind(key_pointer));
-  verdict_read_behind: assert property (read_behind(verdict_pointer));
+  if (!TWO_CYCLE) begin : g_one_cycle_checks
+    key_read_behind:     assert property (read_behind(key_pointer));
+    verdict_read_behind: assert property (read_behind(verdict_pointer));
+  end
 
   // write pointers follow port A
   key_pointer_count:     assert property (counts_writes(key_wr_valid, key_pointer));

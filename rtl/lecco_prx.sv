@@ -2,9 +2,18 @@
 // lecco_prx.sv : OC-48c POS receive and header classification
 // ============================================================================
 
-module lecco_prx #(
-  parameter int HDR_WINDOW_BYTES = 64
+// The 512-slot derivative is the same block under its own name.
+`ifdef LECCO_PRX_Q512
+module lecco_prx_q512 #(
+  parameter int HDR_WINDOW_BYTES = 64,
+  parameter int KEY_SLOTS        = 512
 ) (
+`else
+module lecco_prx #(
+  parameter int HDR_WINDOW_BYTES = 64,
+  parameter int KEY_SLOTS        = 256
+) (
+`endif
   // Line, west
   input  logic        rx_clk,
   input  logic        rx_rst_n,
@@ -426,7 +435,9 @@ module lecco_prx #(
     .ev_queue_full   (ev_queue_full)
   );
 
-  lecco_key_stage u_key_stage (
+  lecco_key_stage #(
+    .KEY_SLOTS (KEY_SLOTS)
+  ) u_key_stage (
     .core_clk        (core_clk_root),
     .core_rst_n_sync (core_rst_n_sync),
     .scan_en         (scan_en),

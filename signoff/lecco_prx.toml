@@ -2,7 +2,7 @@
 # lecco_prx.toml : sign-off configuration of lecco_prx, the 136.08 MHz grade
 # ------------------------------------------------------------------------------
 
-include = ["signoff/lecco_prx.limits.toml", "signoff/lecco_prx.common.toml"]
+include = ["signoff/lecco_prx.limits.toml", "signoff/lecco_prx.shared.toml", "signoff/lecco_prx.common.toml"]
 design  = "design.json"
 
 # ------------------------------------------------------------------------------

@@ -2,7 +2,7 @@
 # lecco_prx_155.toml : sign-off configuration of lecco_prx, the 155.52 MHz grade
 # ------------------------------------------------------------------------------
 
-include = ["signoff/lecco_prx_155.limits.toml", "signoff/lecco_prx.common.toml"]
+include = ["signoff/lecco_prx_155.limits.toml", "signoff/lecco_prx.shared.toml", "signoff/lecco_prx.common.toml"]
 name    = "lecco_prx_155"
 design  = "design_155.json"
 
