@@ -30,17 +30,24 @@ checks: check-lane-skew check-clock-tree check-utilization check-scan check-xsta
 # Layout checks
 # ------------------------------------------------------------------------------
 
-# The results also go to SCRIPT.rpt beside the log, and lane_skew.rpt is part
-# of the hand-off.
-# $(call layout_check,SCRIPT,FIRST LINE OF THE RESULTS)
+# The results also go to SCRIPT.rpt beside the log.
+# $(call layout_check,SCRIPT,FIRST LINE OF THE RESULTS,MORE ENVIRONMENT)
 define layout_check
 @mkdir -p $(CHECKS_DIR)
-@$(call run_check_script,scripts/$(1).tcl,$(CHECKS_DIR)/$(1).log,CHECK_DB=$(CHECK_DB) CHECK_SPEF=$(CHECK_SPEF) CHECK_EDITS=$(CHECK_EDITS))
+@$(call run_check_script,scripts/$(1).tcl,$(CHECKS_DIR)/$(1).log,CHECK_DB=$(CHECK_DB) CHECK_SPEF=$(CHECK_SPEF) CHECK_EDITS=$(CHECK_EDITS) $(3))
 @sed -n '/^$(2)/,$$p' $(CHECKS_DIR)/$(1).log | tee $(CHECKS_DIR)/$(1).rpt
 endef
 
+# The lane table is timed with the hand-off views' parasitics of each corner
+# (make views), as the hand-off lane skew report is, rather than with the
+# flow's nominal extraction read for both corners: the views scale its
+# capacitance by 1.12 at the slow corner and 0.88 at the fast one, as sign-off
+# does. Cleared, both fall back to CHECK_SPEF.
+LANE_SPEF_SLOW ?= $(VIEWS_DIR)/$(TOP)_slow.spef
+LANE_SPEF_FAST ?= $(VIEWS_DIR)/$(TOP)_fast.spef
+
 check-lane-skew:
-	$(call layout_check,lane_skew,lane )
+	$(call layout_check,lane_skew,lane ,CHECK_SPEF_SLOW=$(LANE_SPEF_SLOW) CHECK_SPEF_FAST=$(LANE_SPEF_FAST))
 
 check-clock-tree:
 	$(call layout_check,clock_tree,clock )
@@ -171,7 +178,8 @@ check-own-fail:
 	rm -rf $(FAIL_DIR)/models $(FAIL_DIR)/handoff; \
 	failed=0; \
 	$(call expect_failure,lane_skew,FAIL lane_skew_slow, \
-		$(RECURSE) check-lane-skew CHECK_SPEF= CHECK_EDITS=tests/cases/lane_skew_faults.tcl) || failed=1; \
+		$(RECURSE) check-lane-skew CHECK_SPEF= LANE_SPEF_SLOW= LANE_SPEF_FAST= \
+		CHECK_EDITS=tests/cases/lane_skew_faults.tcl) || failed=1; \
 	$(call expect_failure,clock_tree,FAIL core_clk_skew_slow, \
 		$(RECURSE) check-clock-tree CHECK_EDITS=tests/cases/clock_tree_faults.tcl) || failed=1; \
 	$(call expect_failure,utilization,FAIL core_utilization, \
