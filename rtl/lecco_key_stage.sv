@@ -495,6 +495,14 @@ module lecco_key_stage #(
                                   enter |-> known[0] && passed[0]);
     copy_newest: assert property (@(posedge core_clk) disable iff (core_rst_n_sync !== 1'b1)
                                   enter_copy |-> copy_valid && key_pointer == read_ahead);
+    // The reader model checks the key interval for writers that act as the
+    // commit path does: key and verdict on one edge, and commits at least two
+    // edges apart.
+    writes_together: assert property (@(posedge core_clk) disable iff (core_rst_n_sync !== 1'b1)
+                                      key_wr_valid == vrd_valid);
+    commits_apart: assert property (@(posedge core_clk) disable iff (core_rst_n_sync !== 1'b1)
+                                    vrd_valid |=> !vrd_valid);
+
     copy_kept: assert property (@(posedge core_clk) disable iff (core_rst_n_sync !== 1'b1)
                                 key_wr_valid && held_full && held_copy && !held_done |-> copy_target != held_entry);
 
