@@ -707,3 +707,86 @@ its reset, is the one that draw 5 left in section 7.4. During an hresetn
 the request falls at the first hclk edge anyway, because host_core_active,
 which hresetn resets, is 0, and the core side applies nothing while
 core_host_active is 0, so no port test can tell the two apart.
+
+10 Release 3.0
+==============
+
+10.1 Two-cycle reader model
+---------------------------
+
+The key reader of ``lecco_prx_q512`` (g_two_cycle in lecco_key_stage.sv) is
+checked in a Murphi model of its own, model/key_reader_q512.m, which
+``make model`` runs beside the models of release 2.1. The model follows the
+registers of g_two_cycle one for one, with one rule per core_clk edge. It
+holds the verdict queue and its fetch, the key reads, the read flops, both
+entries of the copy of the newest record, the key bus and skid registers and
+the slot count. A key word reads as stale until it is written. The key macro
+output is unknown on the edge after its read and valid from the second edge,
+and the verdict macro output is valid on the edge after its read.
+
+The model runs with 4 slots and 3-bit pointers. That is the smallest queue in
+which the key bus, the read flops, the macro output and the second verdict
+entry can each hold a slot of its own while the writers wait for the next.
+Each edge chooses an admission, a key write, a verdict write with its pass
+bit, and key_ready while key_valid is 1. Keys and verdicts are written in
+slot order, a frame's two writes in either order and with any spacing.
+Admissions are at least two edges apart. A core reset leads back to the
+start state, because no word written before it can be read without an error.
+
+The properties below are checked on every edge. A run also fails on a cover
+that is not reached and on a state from which the queue cannot drain.
+
+=============  ==================================================================
+Property       Check
+=============  ==================================================================
+Load rule      The read flops load only from a macro output read two or more
+               edges before, with no read between, and the key macros are never
+               read on consecutive edges.
+Macro ports    No key or verdict slot is read before its write or on the edge
+               that writes it.
+Order          Slots enter the read flops or are passed over in slot order, each
+               once. Every accepted beat carries the key written for its slot,
+               in the order 0, 1, 2.
+Verdicts       Only passed slots are sent and only cancelled slots are passed
+               over. The verdict queue holds the verdicts of the two oldest slots.
+Copy           The copy serves only the newest key, and no key write lands in the
+               entry that the key bus sends from.
+Key interval   A key committed before the previous key's first beat starts at
+               most 3 cycles after that beat, plus one per cancelled slot
+               between, while key_ready stays 1 (port and register interface,
+               section 6.5).
+Slot count     The count equals the frames admitted and not yet released.
+=============  ==================================================================
+
+The key interval is counted as the testbench counts it, from the cycle of
+cmt_valid, which the RTL raises with vrd_valid on the edge that writes the
+key and the verdict. It is checked while the writers act as the commit path
+does, with both writes of a frame on one edge and commits at least two edges
+apart. Outside that, with commits on consecutive edges or a key written ahead
+of its verdict, the copy can already hold a newer key, and the next key then
+starts 4 cycles after the one before. The assertions writes_together and
+commits_apart of the key stage check both conditions in every testbench run
+of the derivative. Every other property is checked for all writes.
+
+The table gives the size and result of the last run of ``make model``, on 2
+threads.
+
+=================  ==============================================  =========  ===========  ========
+Model              Size                                            States     Rules fired  Run time
+=================  ==============================================  =========  ===========  ========
+key_reader_q512.m  4 slots, 10-bit pointers as 3 bits, key         835,029    6,856,900    99 s
+                   identity by allocation number, 2 copy entries
+=================  ==============================================  =========  ===========  ========
+
+Two faults are planted in copies of the model, and each must stop the run on
+its own check. With EARLY_LOAD the read flops load on the edge after their
+read, which the load rule stops. With SINGLE_COPY the copy has one entry, and
+a key written while the key bus sends from it is not copied, which the key
+interval stops.
+
+The model leaves out the key and verdict bits (a key stands as the
+allocation number of its frame), the odd and even halves of the verdict
+macro pair, clock gating and scan. A verdict read on the edge that writes
+another word of the same verdict macro needs 5 slots. One run of the model at
+5 slots, outside ``make model``, reached that case and found no error in
+4,011,903 states (469 s on 4 threads).

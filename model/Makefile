@@ -14,9 +14,15 @@ CC         := cc
 CFLAGS     := -O2 -mcx16
 LDLIBS     := -lpthread
 
-MODELS     := key_queue_messages key_reader_pipeline key_reader_rtl
+MODELS     := key_queue_messages key_reader_pipeline key_reader_rtl key_reader_q512
 FAULTS     := key_queue_messages_runt_key key_reader_pipeline_early_read \
-              key_reader_rtl_early_read key_reader_rtl_held_output
+              key_reader_rtl_early_read key_reader_rtl_held_output \
+              key_reader_q512_early_load key_reader_q512_single_copy
+
+# A fault listed here must stop the verifier on this message, and not on
+# another error that the model may find first.
+CAUGHT_key_reader_q512_early_load  := read flops loaded on the edge after their read
+CAUGHT_key_reader_q512_single_copy := key started over three cycles
 
 .PHONY: all faults rumur clean
 .SECONDARY:
@@ -55,6 +61,16 @@ $(BUILD_DIR)/key_reader_rtl_held_output.m: $(MODEL_DIR)/key_reader_rtl.m
 	sed 's/^\( *IGNORE_HELD_OUTPUT *:\) false;/\1 true;/' $< > $@
 	grep -q 'IGNORE_HELD_OUTPUT *: true;' $@
 
+$(BUILD_DIR)/key_reader_q512_early_load.m: $(MODEL_DIR)/key_reader_q512.m
+	@mkdir -p $(BUILD_DIR)
+	sed 's/^\( *EARLY_LOAD *:\) false;/\1 true;/' $< > $@
+	grep -q 'EARLY_LOAD *: true;' $@
+
+$(BUILD_DIR)/key_reader_q512_single_copy.m: $(MODEL_DIR)/key_reader_q512.m
+	@mkdir -p $(BUILD_DIR)
+	sed 's/^\( *SINGLE_COPY *:\) false;/\1 true;/' $< > $@
+	grep -q 'SINGLE_COPY *: true;' $@
+
 # Verifier build
 $(BUILD_DIR)/%.c: $(BUILD_DIR)/%.m | rumur
 	$(RUMUR) --quiet --threads $(THREADS) --colour off --output $@ $<
@@ -79,6 +95,10 @@ $(BUILD_DIR)/%.caught: $(BUILD_DIR)/%.verifier
 	@status=0; timeout $(TIME_LIMIT) $< > $(BUILD_DIR)/$*.log 2>&1 || status=$$?; \
 	  if [ $$status -ne 1 ] || ! grep -q 'error trace' $(BUILD_DIR)/$*.log; then \
 	    echo "$*: fault NOT caught (exit $$status), see $(BUILD_DIR)/$*.log"; exit 1; \
+	  fi; \
+	  if [ -n "$(CAUGHT_$*)" ] && ! grep -h -m 1 -A 2 'error trace for the error' $(BUILD_DIR)/$*.log \
+	       | grep -q "$(CAUGHT_$*)"; then \
+	    echo "$*: stopped on another error, see $(BUILD_DIR)/$*.log"; exit 1; \
 	  fi; \
 	  grep -h -m 1 -A 2 'error trace for the error' $(BUILD_DIR)/$*.log | sed -n '3p' | sed 's/^[[:space:]]*/$*: caught: /'
 	@touch $@
