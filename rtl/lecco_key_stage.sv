@@ -637,9 +637,9 @@ module lecco_key_stage #(
 
   // Sampled pointers count only the writes of earlier edges, so a slot that
   // lies behind both was written at least one cycle before its read.
-  property read_behind(logic [PW-1:0] write_pointer);
+  property read_behind(logic [PW-1:0] write_lead);
     @(posedge core_clk) disable iff (core_rst_n_sync !== 1'b1)
-      issue |-> PW'(write_pointer - read_pointer) inside {[PW'(1) : PW'(KEY_SLOTS)]};
+      issue |-> write_lead != '0 && write_lead <= PW'(KEY_SLOTS);
   endproperty
 
   property counts_writes(logic write_en, logic [PW-1:0] write_pointer);
@@ -665,8 +665,14 @@ module lecco_key_stage #(
 
   // reads behind both writers
   if (!TWO_CYCLE) begin : g_one_cycle_checks
-    key_read_behind:     assert property (read_behind(key_pointer));
-    verdict_read_behind: assert property (read_behind(verdict_pointer));
+    logic [PW-1:0] key_lead;
+    logic [PW-1:0] verdict_lead;
+
+    assign key_lead     = key_pointer - read_pointer;
+    assign verdict_lead = verdict_pointer - read_pointer;
+
+    key_read_behind:     assert property (read_behind(key_lead));
+    verdict_read_behind: assert property (read_behind(verdict_lead));
   end
 
   // write pointers follow port A
