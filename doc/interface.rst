@@ -366,6 +366,13 @@ engine's pauses and on a few cycles of internal latency, so near the boundary
 either outcome can occur. With frames of 28 bytes and one flag at the full line
 rate a pause of 20 us fills about 214 slots.
 
+lecco_prx_q512 has 512 slots, and a pause of 40 us fills about 429 of them at
+those frames. Its key stage reads the verdicts ahead of the keys, so a
+cancelled frame's slot is freed once the key stage has taken up the key of
+every earlier committed frame, also while that key's first beat waits on
+key_ready. Its cancelled frames therefore never wait for a beat to
+transfer.
+
 6.5 Key bus timing
 ------------------
 

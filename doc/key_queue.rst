@@ -200,7 +200,9 @@ first buffer, is checked in a model of its own (section 1.5).
 The models are written for Rumur 2025.02.02 (Debian package ``rumur``).
 Each verifier is compiled with ``cc -O2 -mcx16`` and runs on 2 threads with
 a 300 s limit, so a run that times out fails. ``make model`` takes about
-90 s in all. An unexpected event in any state is an error. The start
+3.5 minutes in all, most of it in the derivative's reader model (Lecco-PRX
+top-level verification, section 10.1), which runs beside the three models
+below. An unexpected event in any state is an error. The start
 states cover every old SRAM content, and core reset can occur in any state,
 clearing pointers and reader state but not the SRAMs. Idle fields are
 undefined.
