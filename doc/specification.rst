@@ -1218,7 +1218,138 @@ release 1.1's margin (+0.068 ns against +0.066 ns), and the setup slack at
 +0.296 ns at global route, and the ECO stage added 13 hold buffers and one
 repair buffer on the routed database.
 
-15 Open items
+15 Release 3.0: lecco_prx_q512
+==============================
+
+15.1 Derivative
+---------------
+
+Release 3.0 adds lecco_prx_q512 for a line card whose lookup engine pauses
+for up to 40 us. It is release 2.1's block with a key queue of 512 slots,
+built from the same sources, constraints and flow library on an outline of
+its own, and signed off at 136.08 MHz. Its ports, clocks, modes, port
+budgets, constraint names and scan ports are lecco_prx's. One parameter of
+the RTL, KEY_SLOTS (256 or 512), selects the macros, the pointer widths and
+the reader. The define LECCO_PRX_Q512 names the top lecco_prx_q512 and sets
+KEY_SLOTS to 512 (design_q512.json). With KEY_SLOTS at 256 the synthesized
+netlist of lecco_prx is byte-identical to release 2.1's.
+
+===============  ================================  ========  ===========  ===============
+Block            Configuration                     Slots     Grades       Top and cell
+===============  ================================  ========  ===========  ===============
+lecco_prx        signoff/lecco_prx.toml,           256       136.08 MHz,  lecco_prx
+                 signoff/lecco_prx_155.toml                  155.52 MHz
+lecco_prx_q512   signoff/lecco_prx_q512.toml       512       136.08 MHz   lecco_prx_q512
+===============  ================================  ========  ===========  ===============
+
+15.2 Depth and macros
+---------------------
+
+A 40 us pause at the shortest IPv4 frames (10.73 million a second, section
+5.2) fills 429.0 slots, so at most 430 of the 512 are taken and 82 remain
+for the frames in flight. The 512 slots last 47.7 us at those frames and
+14.8 us at the shortest admitted frames. Write, read and occupancy pointers
+are one bit wider, and the ordering rules of section 5.6 hold.
+
+======================================  ================================  ============  ===============
+Instance                                Macro                             Words x bits  Size (um)
+======================================  ================================  ============  ===============
+u_key_stage.u_key_ram0 to 5             RM_IHPSG13_2P_512x32_c2_bm_bist   512 x 32      685.49 x 219.77
+u_key_stage.u_verdict_ram, even, odd    RM_IHPSG13_2P_256x16_c2_bm_bist   256 x 16      419.95 x 136.97
+======================================  ================================  ============  ===============
+
+The eight macros take 1,018,943 um2 (6 x 150,650 + 2 x 57,521 um2). The
+verdicts stand in two 256-word macros, even slots in one and odd slots in
+the other, because a verdict must be read in one cycle and the 512-word
+macros cannot do that.
+
+15.3 Read path
+--------------
+
+The 512x32 macro's clock to output is 6.45 to 6.86 ns at the slow corner,
+and up to 7.20 ns with the 5% derate. The table compares it with one and
+with two core cycles.
+
+================================================  ============  ============
+Item                                              one cycle     two cycles
+================================================  ============  ============
+core_clk period (ns)                              7.348         14.696
+setup uncertainty                                 -0.22         -0.22
+read flop setup                                   about -0.3    about -0.3
+available for clock to output and wire            6.83          14.18
+SRAM clock to output, with the 5% derate          -7.20         -7.20
+left                                              -0.37         about 7.0
+================================================  ============  ============
+
+A late capture clock cannot make up 0.37 ns inside the 0.7 ns core_clk skew
+limit, so the key read takes two cycles. Port B of each key macro is read
+at most every second cycle, the key read flops (held_key) load no earlier
+than the second edge after their read, and no read of the macros comes
+between the read and the load. The functional constraints then carry a
+multicycle path of two cycles for setup, with hold at the launch edge, from
+the key macros' port B clock to the key read flops only (section 6.4). They
+apply it only when KEY_READ_CYCLES is 2, which lecco_prx_q512's
+configuration and flow set, so that lecco_prx's one-cycle read stays timed
+in one cycle. The key read flops take no late clock in the derivative.
+
+The 256x16 verdict macros give their output 4.96 to 5.39 ns after the clock
+at the slow corner, and a verdict is read in one cycle. The pair's output
+is chosen by the parity of the last read and loads a flop of the verdict
+queue.
+
+15.4 Reader
+-----------
+
+The reader keeps lecco_prx's key bus, skid register and slot count, and
+changes how a slot reaches the held-key stage. Verdicts are fetched ahead
+of the keys, one slot a cycle, into a queue of two entries for the oldest
+slot and the next. A cancelled slot is freed from that queue without its
+key being read, so each cancelled slot between two keys costs at most one
+cycle. A slot's key is read as soon as the key is written, before its
+verdict is known, and the read flops load it once the verdict has passed
+and the key bus has room. A read whose slot turns out cancelled is dropped.
+
+A slot written too recently for its two-cycle read is sent from a copy of
+the newest key record and verdict, held beside the read flops. The choice
+between the read flops and the copy is made after them, so macro read data
+goes straight into flops. The key record copy is held twice. With one copy,
+a key bus stalled by key_ready while sending from the copy left the next
+key without a copy, and that key started four cycles after the previous one
+(the testbench's runs with the derivative's first reader). The verdict of
+the newest slot is taken from its copy into the queue one edge after its
+write.
+
+=======================================================  ==============================================
+Case                                                     Timing
+=======================================================  ==============================================
+consecutive keys, key_ready high                         a key starts every three cycles
+cancelled slots between two keys, key_ready high         at most one more cycle for each
+key committed before the previous key's first beat       starts at most three cycles after that beat
+=======================================================  ==============================================
+
+Assertions in the RTL check in every simulation that each load of the read
+flops comes at least two edges after the read of every key macro, with no
+read between, that a key macro is read at most every second cycle, that no
+slot is read before both its writes or at the address written on the same
+edge, that only passed slots are sent, and that the copy sends only the
+newest key and is never overwritten while it sends.
+
+15.5 Outline and pins
+---------------------
+
+Cells were expected at about 440,000 um2: release 2.1 routed 427,961 um2,
+and the copy adds about 400 flops. With the macros, the core at 52% is
+about 2.79 mm2, and at 2:1 inside the 20 um margin the die is about 2,434
+by 1,217 um. The die is a whole number of sites and rows, and the derivative's
+settings fix it once its first routed run has measured the cell area.
+lecco_prx keeps release 1.1's abstract as its pin reference. The
+derivative's pins are placed by rule, each on its edge, in its group and in
+lecco_prx's order: the rx group centred on the band at the west edge, the
+east groups centred on the band, and the north group over the north
+channel. The derivative's first routed abstract is committed as its own
+reference.
+
+16 Open items
 =============
 
 The items below remain open for release 2.1 as signed off in run 022.
