@@ -24,12 +24,13 @@ endef
 # ------------------------------------------------------------------------------
 
 # Four-state run without timing: -nospecify takes the cells' specify blocks
-# out, and FUNCTIONAL selects the SRAM models' behavioural body. A time-out
-# ends with status 124.
+# out, and FUNCTIONAL selects the SRAM models' behavioural body. The block's
+# defines select its top module. A time-out ends with status 124.
 # $(call run_simulation,TOP,LIBRARY FILES,SOURCE FILES,RUN DIR,ARGUMENT FILES)
 define run_simulation
 mkdir -p $(4) && \
-{ echo "-nospecify"; echo "+define+FUNCTIONAL"; echo "--timescale 1ns/1ps"; \
+{ echo "-nospecify"; echo "+define+FUNCTIONAL"; $(foreach define,$(RTL_DEFINES),echo "+define+$(define)";) \
+  echo "--timescale 1ns/1ps"; \
   $(foreach file,$(2),echo "-v $(file)";) $(foreach file,$(3),echo "$(file)";) } > $(4)/sources.f && \
 { timeout $(SIM_TIMEOUT) $(SIMULATOR) sim -f $(4)/sources.f $(addprefix -f ,$(5)) --top $(1) --seed 1 \
 	--threads $(SIM_THREADS) > $(4)/sim.log 2>&1; \

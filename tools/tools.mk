@@ -16,9 +16,11 @@ EQUIV_TOOL     := eqcheck
 # Synthesis
 # ------------------------------------------------------------------------------
 
+# The block's defines and SRAM masters reach the script as RTL_DEFINES and
+# SRAM_MASTERS.
 # $(call run_synthesis,OUT_DIR,SDC)
 define run_synthesis
-$(SYNTH_TOOL) --run-record $(1)/record.json tools/synth.tcl $(1) $(TOP) $(HDR_WINDOW_BYTES) $(THREADS) $(2) $(RTL_FILES) \
+RTL_DEFINES="$(RTL_DEFINES)" SRAM_MASTERS="$(SRAM_MASTERS)" $(SYNTH_TOOL) --run-record $(1)/record.json tools/synth.tcl $(1) $(TOP) $(HDR_WINDOW_BYTES) $(THREADS) $(2) $(RTL_FILES) \
 	> $(1)/synth.log 2>&1 || { tail -30 $(1)/synth.log; exit 1; }
 grep -h "FLOW-040\|PROOF-001" $(1)/synth.log
 endef
@@ -46,7 +48,7 @@ run_layout = $(call run_script,flow/$(1).tcl,$(PNR_DIR)/$(1).log)
 # $(call run_equivalence,WORK_DIR,NETLIST,HINTS_DIR)
 define run_equivalence
 rm -rf $(1)/in && mkdir -p $(1)/in
-$(SYNTH_TOOL) ref --top $(TOP) -G HDR_WINDOW_BYTES=$(HDR_WINDOW_BYTES) --lib $(CELL_LIB_SLOW) $(addprefix --lib ,$(SRAM_LIB_SLOW)) \
+$(SYNTH_TOOL) ref --top $(TOP) -G HDR_WINDOW_BYTES=$(HDR_WINDOW_BYTES) $(addprefix -D ,$(RTL_DEFINES)) --lib $(CELL_LIB_SLOW) $(addprefix --lib ,$(SRAM_LIB_SLOW)) \
 	--remove-port scan_out -o $(1)/in/reference.v --findings $(1)/in/findings.txt $(RTL_FILES) > $(1)/ref.log 2>&1 \
 	|| { tail -20 $(1)/ref.log; exit 1; }
 python3 tools/eqcheck_netlist.py $(2) $(1)/in/netlist.v scan_out
