@@ -1,36 +1,82 @@
 # ------------------------------------------------------------------------------
-# Makefile : lecco_prx from RTL to GDS and sign-off
+# Makefile : lecco_prx and lecco_prx_q512 from RTL to GDS and sign-off
 # ------------------------------------------------------------------------------
 
 SHELL           := /bin/bash
 .SHELLFLAGS     := -o pipefail -c
+HDR_WINDOW_BYTES ?= 64
+
+# ------------------------------------------------------------------------------
+# Block
+# ------------------------------------------------------------------------------
+
+# BLOCK=lecco_prx_q512 builds the 512-slot derivative from the same sources,
+# constraint files and flow scripts, in build/q512 with its own design file,
+# SRAM masters, layout settings and reference registers. GRADES lists each
+# sign-off grade as tag:hand-off name:core period.
+BLOCK           ?= lecco_prx
+
+ifeq ($(BLOCK),lecco_prx)
 TOP             := lecco_prx
 DESIGN_JSON     ?= design.json
-HDR_WINDOW_BYTES ?= 64
 SRAM_MASTERS    := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist
-
 BUILD           := build
-SYNTH_DIR       ?= $(BUILD)/synth
-PNR_DIR         ?= $(BUILD)/pnr
-EQ_DIR          ?= $(BUILD)/equiv
-VIEWS_DIR       ?= $(BUILD)/views
-NETLIST         := $(SYNTH_DIR)/$(TOP).v
-FUNC_SDC        := constraints/$(TOP).func.sdc
-SHIFT_SDC       := constraints/$(TOP).shift.sdc
-FLOW_SDC        := constraints/$(TOP).flow.sdc
-# The reference registers are named after the layout for sign-off's modes,
-# which the layout itself never reads.
-REFERENCE_PINS  := constraints/$(TOP).reference_pins.sdc
-SDC_FILES       := $(filter-out $(REFERENCE_PINS),$(wildcard constraints/*.sdc))
-SIGNOFF_CONFIG  := signoff/$(TOP).toml
+FLOW_SETTINGS   := settings.tcl
 SIGNOFF_155     := signoff/$(TOP)_155.toml
+GRADES          := 136:$(TOP):7.348 155:$(TOP)_155:6.430
+LEF_REFERENCE   ?= views/1.1/$(TOP).lef
 
 # The layout closes at the 155.52 MHz grade's core period; the 136.08 MHz
 # grade times the same layout at 7.348 ns. The constraints read CORE_PERIOD,
 # which checks set to the grade that they time, so synthesis and every
 # layout stage take FLOW_PERIOD explicitly.
 FLOW_PERIOD     := 6.430
+VIEW_GRADE      := $(TOP)_155
 export CORE_PERIOD ?= $(FLOW_PERIOD)
+
+# The key read takes one cycle, and the reference registers are lecco_prx's.
+unexport KEY_READ_CYCLES PORT_REFERENCE_PINS
+
+else ifeq ($(BLOCK),lecco_prx_q512)
+TOP             := lecco_prx_q512
+DESIGN_JSON     ?= design_q512.json
+SRAM_MASTERS    := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist
+BUILD           := build/q512
+FLOW_SETTINGS   := settings_q512.tcl
+SIGNOFF_155     :=
+GRADES          := 136:$(TOP):7.348
+LEF_REFERENCE   ?= views/$(TOP).lef
+
+# One grade, 136.08 MHz, at which the layout closes too
+FLOW_PERIOD     := 7.348
+VIEW_GRADE      := $(TOP)
+export CORE_PERIOD := $(FLOW_PERIOD)
+
+# The key macros' read takes two cycles, which the functional constraints
+# turn into a multicycle path.
+export KEY_READ_CYCLES := 2
+export PORT_REFERENCE_PINS := $(TOP).reference_pins.sdc
+
+else
+$(error BLOCK is lecco_prx or lecco_prx_q512, not $(BLOCK))
+endif
+export FLOW_SETTINGS
+
+SYNTH_DIR       ?= $(BUILD)/synth
+PNR_DIR         ?= $(BUILD)/pnr
+EQ_DIR          ?= $(BUILD)/equiv
+VIEWS_DIR       ?= $(BUILD)/views
+NETLIST         := $(SYNTH_DIR)/$(TOP).v
+
+# Both blocks read lecco_prx's constraint files.
+FUNC_SDC        := constraints/lecco_prx.func.sdc
+SHIFT_SDC       := constraints/lecco_prx.shift.sdc
+FLOW_SDC        := constraints/lecco_prx.flow.sdc
+# The reference registers are named after the layout for sign-off's modes,
+# which the layout itself never reads.
+REFERENCE_PINS  := constraints/$(TOP).reference_pins.sdc
+SDC_FILES       := $(filter-out %.reference_pins.sdc,$(wildcard constraints/*.sdc))
+SIGNOFF_CONFIG  := signoff/$(TOP).toml
 
 empty           :=
 comma           := ,
@@ -39,6 +85,7 @@ space           := $(empty) $(empty)
 RTL_FILES := $(shell python3 -c 'import glob, json, sys; \
 	files = json.load(open("$(DESIGN_JSON)"))["files"]; \
 	print(" ".join(dict.fromkeys(f for pattern in files for f in sorted(glob.glob(pattern)))))')
+RTL_DEFINES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)")).get("defines", [])))')
 
 include tools/tools.mk
 include scripts/checks.mk
@@ -47,9 +94,17 @@ include scripts/checks.mk
 SIGNOFF_FLAGS ?=
 
 .PHONY: all synth floorplan place cts route eco finish views pictures picture equiv early check-floorplan ci ci-functional \
-        ci-flow signoff bench model clean-flow FORCE
+        ci-q512 ci-flow signoff bench model clean-flow FORCE
 
+# make alone builds both blocks, the derivative in a make call of its own.
 all: finish
+ifeq ($(BLOCK),lecco_prx)
+all: derivative
+endif
+
+.PHONY: derivative
+derivative:
+	env -u CORE_PERIOD $(MAKE) --no-print-directory BLOCK=lecco_prx_q512 finish
 
 # ------------------------------------------------------------------------------
 # Content stamps
@@ -64,7 +119,7 @@ define stamp
 @if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
 
-FLOW_COMMON := flow/setup.tcl flow/settings.tcl $(SDC_FILES)
+FLOW_COMMON := flow/setup.tcl $(sort flow/settings.tcl flow/$(FLOW_SETTINGS)) $(SDC_FILES)
 
 # ------------------------------------------------------------------------------
 # Synthesis
@@ -73,7 +128,8 @@ FLOW_COMMON := flow/setup.tcl flow/settings.tcl $(SDC_FILES)
 synth: $(NETLIST)
 
 $(SYNTH_DIR)/inputs.sha256: FORCE
-	$(call stamp,$@,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk,$(HDR_WINDOW_BYTES) $(TOP) $(FLOW_PERIOD))
+	$(call stamp,$@,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk,$(HDR_WINDOW_BYTES) $(TOP) $(FLOW_PERIOD) \
+		$(RTL_DEFINES) $(SRAM_MASTERS) $(KEY_READ_CYCLES))
 
 $(NETLIST): $(SYNTH_DIR)/inputs.sha256
 	@mkdir -p $(SYNTH_DIR)
@@ -87,7 +143,7 @@ $(NETLIST): $(SYNTH_DIR)/inputs.sha256
 # $(call layout_stage,STAGE,PREVIOUS OUTPUT,SCRIPTS)
 define layout_stage
 $(PNR_DIR)/$(1).sha256: $(2) FORCE
-	$$(call stamp,$$@,$(2) $(3) $(FLOW_COMMON) tools/tools.mk,$(TOP) $(FLOW_PERIOD))
+	$$(call stamp,$$@,$(2) $(3) $(FLOW_COMMON) tools/tools.mk,$(TOP) $(FLOW_PERIOD) $(KEY_READ_CYCLES))
 
 $(PNR_DIR)/$(1).def: $(PNR_DIR)/$(1).sha256
 	@mkdir -p $(PNR_DIR)
@@ -141,11 +197,11 @@ QT_QPA_PLATFORM=offscreen PNR_DIR=$(PNR_DIR) STAGE=$(1) PICTURE=$(2) RESOLUTION=
 	&& test -s $(2) || { tail -20 $(basename $(2)).picture.log; exit 1; }
 endef
 
-$(PNR_DIR)/%.png: $(PNR_DIR)/%.def flow/picture.tcl flow/settings.tcl
+$(PNR_DIR)/%.png: $(PNR_DIR)/%.def flow/picture.tcl flow/$(FLOW_SETTINGS)
 	$(call draw,$*,$@,1.0)
 
 # About 1,500 pixels across, small enough to go with a run record
-$(PNR_DIR)/global_route.png: $(PNR_DIR)/global_route.def $(wildcard $(PNR_DIR)/congestion.rpt) flow/picture.tcl flow/settings.tcl
+$(PNR_DIR)/global_route.png: $(PNR_DIR)/global_route.def $(wildcard $(PNR_DIR)/congestion.rpt) flow/picture.tcl flow/$(FLOW_SETTINGS)
 	$(call draw,global_route,$@,1.4)
 	@echo "picture: $$(stat -c %s $@) bytes"
 
@@ -156,7 +212,7 @@ picture: $(VIEWS_DIR)/$(TOP).png $(VIEWS_DIR)/$(TOP)_units.png
 unit-picture: $(VIEWS_DIR)/$(TOP)_units.png
 .PHONY: unit-picture
 
-$(VIEWS_DIR)/$(TOP).png: $(PNR_DIR)/finish.def flow/picture.tcl flow/settings.tcl
+$(VIEWS_DIR)/$(TOP).png: $(PNR_DIR)/finish.def flow/picture.tcl flow/$(FLOW_SETTINGS)
 	@mkdir -p $(VIEWS_DIR)
 	$(call draw,finish,$@,5.0)
 	@echo "picture: $$(stat -c %s $@) bytes"
@@ -182,12 +238,13 @@ VIEW_SDC     := $(VIEWS_WORK)/view_func.sdc
 VIEW_SPEF    := $(foreach corner,$(CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).spef)
 VIEW_LIBS    := $(foreach corner,$(CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib)
 
-# Hand-off SDC of each grade: $(TOP).func.sdc at 136.08 MHz and
-# $(TOP)_155.func.sdc at 155.52 MHz. Shift mode has no core period, so one
-# file serves both. The timing models are written with the 155.52 MHz
-# grade's constraints, the grade that the layout closes at.
-HANDOFF_SDC  := $(TOP).func.sdc $(TOP)_155.func.sdc $(TOP).shift.sdc
-VIEW_GRADE   := $(TOP)_155
+# Hand-off SDC of each grade: lecco_prx.func.sdc at 136.08 MHz and
+# lecco_prx_155.func.sdc at 155.52 MHz, lecco_prx_q512.func.sdc for the
+# derivative. Shift mode has no core period, so one file serves every grade.
+# The timing models are written with the constraints of VIEW_GRADE, the
+# grade that the layout closes at.
+grade_name    = $(word 2,$(subst :, ,$(1)))
+HANDOFF_SDC  := $(foreach grade,$(GRADES),$(call grade_name,$(grade)).func.sdc) $(TOP).shift.sdc
 VIEW_FILES   := $(addprefix $(VIEWS_DIR)/$(TOP),.gds .lef .v .lane_skew.rpt) $(addprefix $(VIEWS_DIR)/,$(HANDOFF_SDC)) \
                 $(VIEW_SPEF) $(VIEW_LIBS)
 VIEW_ENV      = VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK=$(VIEWS_WORK)
@@ -285,7 +342,7 @@ HANDOFF_MODES   = $(if $(filter $(TOP),$(HANDOFF_NAME)),$(MODES),func)
 handoff_sdc     = $(HANDOFF_CHECK_SDC)/$(if $(filter shift,$(1)),$(TOP),$(HANDOFF_NAME)).$(1).sdc
 
 $(VIEW_CHECK_DIR)/project_%.tsv: $(PNR_DIR)/finish.def $(VIEW_SPEF) $(SDC_FILES) $(REFERENCE_PINS) scripts/view_timing.tcl
-	$(call time_view,$@,VIEW_CORNER=$(call corner_of,$*) VIEW_SDC=constraints/$(TOP).$(call head_of,$*).sdc \
+	$(call time_view,$@,VIEW_CORNER=$(call corner_of,$*) VIEW_SDC=constraints/lecco_prx.$(call head_of,$*).sdc \
 		PORT_REFERENCES=$(PROJECT_REFERENCES))
 
 $(VIEW_CHECK_DIR)/handoff_%.tsv: $(PNR_DIR)/finish.def $(VIEW_SPEF) $(wildcard $(HANDOFF_CHECK_SDC)/*.sdc) scripts/view_timing.tcl
@@ -296,7 +353,7 @@ HANDOFF_SESSIONS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(CORNERS),$
 
 # Each grade in a make call of its own, with its core period and folder. A
 # failing grade does not stop the next, and the call fails at the end.
-HANDOFF_GRADES := 136:$(TOP):7.348 155:$(TOP)_155:6.430
+HANDOFF_GRADES := $(GRADES)
 define each_grade
 failed=""; \
 for grade in $(HANDOFF_GRADES); do \
@@ -325,7 +382,7 @@ handoff-sdc-references-all:
 
 check-handoff-grade: $(HANDOFF_SESSIONS)
 	@python3 scripts/compare_views.py constraints $(VIEW_CHECK_DIR) --corners $(CORNERS) --modes $(HANDOFF_MODES) \
-		--handoff $(HANDOFF_CHECK_SDC) --top $(HANDOFF_NAME) | tee $(VIEW_CHECK_DIR)/constraints.rpt
+		--handoff $(HANDOFF_CHECK_SDC) --top $(HANDOFF_NAME) --references $(REFERENCE_PINS) | tee $(VIEW_CHECK_DIR)/constraints.rpt
 
 # After a new layout, names in the hand-off SDC and in the project's
 # reference pins the registers nearest the mean where the old ones are off,
@@ -333,7 +390,8 @@ check-handoff-grade: $(HANDOFF_SESSIONS)
 # afterwards.
 handoff-sdc-references-grade: $(HANDOFF_SESSIONS)
 	@python3 scripts/compare_views.py constraints $(VIEW_CHECK_DIR) --corners $(CORNERS) --modes $(HANDOFF_MODES) \
-		--handoff $(HANDOFF_CHECK_SDC) --top $(HANDOFF_NAME) --update | sed -n '/^Reference register/,$$p'
+		--handoff $(HANDOFF_CHECK_SDC) --top $(HANDOFF_NAME) --references $(REFERENCE_PINS) --update \
+		| sed -n '/^Reference register/,$$p'
 
 # ------------------------------------------------------------------------------
 # Exception endpoints
@@ -354,8 +412,8 @@ $(EXCEPTION_DIR)/%.tsv: $(PNR_DIR)/finish.def scripts/exception_endpoints.tcl FO
 
 # Each grade in a folder of its own, at its core period
 exception-endpoints:
-	@for grade in 136:7.348 155:6.430; do \
-	    IFS=: read tag period <<< "$$grade"; \
+	@for grade in $(GRADES); do \
+	    IFS=: read tag name period <<< "$$grade"; \
 	    echo "== core period $$period ns"; \
 	    $(MAKE) --no-print-directory exception-endpoints-grade CORE_PERIOD=$$period EXCEPTION_DIR=$(EXCEPTION_DIR)/$$tag || exit 1; \
 	done
@@ -390,11 +448,12 @@ bench:
 
 # What every landing runs: the specification's lock, the design and its
 # testbench with coverage and mutants, the same lock, design and testbench
-# at the 155.52 MHz grade, then the flow through global
+# at the 155.52 MHz grade and of the derivative, then the flow through global
 # placement with its checks, the equivalence proof and the early sign-off of
 # the placed design, and the scan flush and four-state reset simulations of
 # that netlist.
-CI_STEPS := ci-functional ci-155 place check-floorplan equiv early \
+CI_STEPS := ci-functional $(if $(SIGNOFF_155),ci-155) $(if $(filter lecco_prx,$(BLOCK)),ci-q512) \
+            place check-floorplan equiv early \
             check-scan@SCAN_NETLIST=$(PNR_DIR)/place.v check-xstate
 
 ci:
@@ -409,6 +468,10 @@ ci:
 ci-functional:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci
 
+# The derivative's lock, design and testbench
+ci-q512:
+	signoff run signoff/lecco_prx_q512.toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff_ci_q512
+
 ci-155:
 	signoff run $(SIGNOFF_155) -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff_ci_155
 
@@ -420,7 +483,21 @@ model:
 # them fails, and the call fails at the end if any own check failed.
 OWN_CHECKS := check-floorplan check-lef check-crc-proof checks check-views check-handoff-sdc
 
+# make signoff signs off both blocks: lecco_prx at both grades, then the
+# derivative in a make call of its own. Both run even where the first fails,
+# and the call fails at the end if either did.
+ifeq ($(BLOCK),lecco_prx)
 signoff:
+	@failed=0; \
+	$(MAKE) --no-print-directory signoff-block || failed=1; \
+	env -u CORE_PERIOD $(MAKE) --no-print-directory BLOCK=lecco_prx_q512 signoff-block || failed=1; \
+	exit $$failed
+else
+signoff: signoff-block
+endif
+
+.PHONY: signoff-block
+signoff-block:
 	$(MAKE) finish views picture
 	@rm -f $(BUILD)/own_checks.failed
 	@for check in $(OWN_CHECKS); do \
@@ -428,9 +505,11 @@ signoff:
 	done
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff_full
 	$(MAKE) check-current-density || echo check-current-density >> $(BUILD)/own_checks.failed
+ifneq ($(SIGNOFF_155),)
 	signoff run $(SIGNOFF_155) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff_155
 	$(MAKE) check-current-density DENSITY_RUN=$(BUILD)/signoff_155 DENSITY_REPORT=$(CHECKS_DIR)/current_density_155.rpt \
 		|| echo check-current-density-155 >> $(BUILD)/own_checks.failed
+endif
 	@if [ -s $(BUILD)/own_checks.failed ]; then echo "own checks failed: $$(tr '\n' ' ' < $(BUILD)/own_checks.failed)"; exit 1; fi
 	@echo "own checks passed"
 

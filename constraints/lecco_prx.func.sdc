@@ -167,3 +167,37 @@ set_false_path -hold -from [get_clocks hclk] -to [get_clocks core_clk]
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks hclk]
 # The holding register is stable for the whole handshake.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]
+
+# ------------------------------------------------------------------------------
+# Two-cycle key read (lecco_prx_q512)
+# ------------------------------------------------------------------------------
+
+# KEY_READ_CYCLES is 2 only in lecco_prx_q512, whose sign-off configuration
+# and layout flow set it. lecco_prx reads its key macros in one cycle and
+# leaves it unset, so its constraints stay without the exception below.
+if {[info exists ::KEY_READ_CYCLES]} {
+    set key_read_cycles $::KEY_READ_CYCLES
+} elseif {[info exists ::env(KEY_READ_CYCLES)]} {
+    set key_read_cycles $::env(KEY_READ_CYCLES)
+} else {
+    set key_read_cycles 1
+}
+if {$key_read_cycles != 1 && $key_read_cycles != 2} {
+    error "lecco_prx.func.sdc: KEY_READ_CYCLES $key_read_cycles is neither 1 nor 2"
+}
+
+if {$key_read_cycles == 2} {
+    set key_read_clocks [get_pins {u_key_stage.u_key_ram*.g_macro.u_macro/B_CLK}]
+    set key_read_flops  [get_cells {u_key_stage.held_key*}]
+
+    # The 512x32 key macros take up to 7.2 ns from port B's clock to their
+    # data at the slow corner, so the key read takes two core_clk cycles. Each
+    # key macro is read at most every second cycle, and the read flops load no
+    # earlier than the second edge after the read, with no read between. The
+    # key stage's assertions key_ram0_load to key_ram5_load (g_two_cycle)
+    # check that rule in every testbench run.
+    set_multicycle_path 2 -setup -from $key_read_clocks -to $key_read_flops
+    # Hold stays at the read edge itself, because the read flops never load on
+    # the edge after a read, where a one-cycle hold check would fall.
+    set_multicycle_path 1 -hold -from $key_read_clocks -to $key_read_flops
+}

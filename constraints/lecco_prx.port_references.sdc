@@ -4,8 +4,9 @@
 
 # A budget that counts from the mean clock arrival moves with it from corner
 # to corner, and a stand-alone SDC can only name one register. Sign-off's
-# modes set PORT_REFERENCES, and their budgets then count from the named
-# registers of lecco_prx.reference_pins.sdc, the same as in the hand-off SDC.
+# modes set PORT_REFERENCES, and their budgets then count from the
+# registers that the block's reference pin file names, the same as in its
+# hand-off SDC.
 # The layout's stages leave it unset and count from the mean, so a new
 # layout does not depend on the names that the last one gave.
 proc port_references_used {} {
@@ -13,8 +14,16 @@ proc port_references_used {} {
     expr {[info exists ::env(PORT_REFERENCES)] && $::env(PORT_REFERENCES) eq "1"}
 }
 
+# lecco_prx's file is lecco_prx.reference_pins.sdc. lecco_prx_q512 sets
+# PORT_REFERENCE_PINS to its own.
+proc port_reference_file {} {
+    if {[info exists ::PORT_REFERENCE_PINS]} { return $::PORT_REFERENCE_PINS }
+    if {[info exists ::env(PORT_REFERENCE_PINS)]} { return $::env(PORT_REFERENCE_PINS) }
+    return lecco_prx.reference_pins.sdc
+}
+
 if {[port_references_used]} {
-    source [file join [file dirname [info script]] lecco_prx.reference_pins.sdc]
+    source [file join [file dirname [info script]] [port_reference_file]]
 }
 
 # ------------------------------------------------------------------------------
@@ -33,7 +42,7 @@ proc at_port_reference {clock} {
     set words [at_mean_arrival $clock]
     if {"-reference_pin" ni $words || ![port_references_used]} { return $words }
     if {![info exists ::port_reference_pin($clock)]} {
-        error "lecco_prx.reference_pins.sdc names no register for $clock"
+        error "[port_reference_file] names no register for $clock"
     }
     set pin [get_pins -quiet $::port_reference_pin($clock)]
     if {[llength $pin] != 1} {

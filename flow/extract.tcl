@@ -2,7 +2,7 @@
 # extract.tcl : corner parasitics and LEF abstract of the routed block
 # ------------------------------------------------------------------------------
 
-source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] [expr {[info exists ::env(FLOW_SETTINGS)] ? $::env(FLOW_SETTINGS) : "settings.tcl"}]]
 set build_dir $::env(PNR_DIR)
 set top       $::env(TOP)
 set views_dir $::env(VIEWS_DIR)

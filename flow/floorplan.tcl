@@ -72,8 +72,10 @@ initialize_floorplan -site $site_name \
 
 # The kit's pitches miss the cell grid. Tracks at 0.48 um across and 0.42 um
 # up on every signal layer keep the pins of every row on track.
+set track_pitch_x 0.48
+set track_pitch_y 0.42
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
-    make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+    make_tracks $layer -x_offset 0 -x_pitch $track_pitch_x -y_offset 0 -y_pitch $track_pitch_y
 }
 make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
 make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
@@ -100,8 +102,8 @@ proc place_sram {inst x y orient} {
 
 set key_rams     [instances_of $key_master]
 set verdict_rams [instances_of $verdict_master]
-if {[llength $key_rams] != 6 || [llength $verdict_rams] != 1} {
-    error "floorplan: expected six $key_master and one $verdict_master, found [llength $key_rams] and [llength $verdict_rams]"
+if {[llength $key_rams] != 6 || [llength $verdict_rams] != $verdict_macros} {
+    error "floorplan: expected six $key_master and $verdict_macros $verdict_master, found [llength $key_rams] and [llength $verdict_rams]"
 }
 set key_width  [microns [[[lindex $key_rams 0] getMaster] getWidth]]
 set key_height [microns [[[lindex $key_rams 0] getMaster] getHeight]]
@@ -191,15 +193,32 @@ foreach inst $south_leftover {
     set box [$inst getBBox]
     thin_west_end $inst [microns [$box yMin]] [expr {[microns [$box yMax]] + $corner_keepout}]
 }
-place_sram [lindex $verdict_rams 0] $verdict_x $south_strip_y MX
+if {[llength $verdict_rams] == 1} {
+    place_sram [lindex $verdict_rams 0] $verdict_x $south_strip_y MX
+} else {
+    # The even and odd verdict SRAMs stand side by side, centred where a single
+    # one would be, a band slot apart. The western one is turned round (R180),
+    # so that the data bit 0 pins of both, the only verdict bit that is read,
+    # face each other across the slot, where the choice of the two is made.
+    if {[llength $south_leftover] || [llength $verdict_rams] != 2} {
+        error "floorplan: a verdict SRAM pair needs both rows full of key SRAMs"
+    }
+    set pair_x [expr {$verdict_x + $verdict_width / 2 - $verdict_width - $band_slot / 2}]
+    place_sram [lindex $verdict_rams 0] $pair_x $south_strip_y R180
+    set pair_x [expr {[microns [[[lindex $verdict_rams 0] getBBox] xMax]] + $band_slot}]
+    place_sram [lindex $verdict_rams 1] $pair_x $south_strip_y MX
+}
 
-# The slot between the southern band SRAMs carries the east end of their pin
+# The slot between the southern band SRAMs carries the south row's pin
 # channel into the band, so it is kept for wires alone.
-foreach inst $south_leftover {
-    set slot_lx [microns [[$inst getBBox] xMax]]
-    set slot_ux [microns [[[lindex $verdict_rams 0] getBBox] xMin]]
-    set slot_uy [expr {max([microns [[$inst getBBox] yMax]], [microns [[[lindex $verdict_rams 0] getBBox] yMax]])}]
-    odb::dbBlockage_create [block] [dbu $slot_lx] [dbu $south_strip_y] [dbu $slot_ux] [dbu $slot_uy]
+set band_pair [lsort -real -index 0 [lmap inst [concat $south_leftover $verdict_rams] {
+    list [microns [[$inst getBBox] xMin]] $inst
+}]]
+if {[llength $band_pair] == 2} {
+    set west_box [[lindex $band_pair 0 1] getBBox]
+    set east_box [[lindex $band_pair 1 1] getBBox]
+    set slot_uy [expr {max([microns [$west_box yMax]], [microns [$east_box yMax]])}]
+    odb::dbBlockage_create [block] [$west_box xMax] [dbu $south_strip_y] [$east_box xMin] [dbu $slot_uy]
 }
 
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
@@ -277,31 +296,86 @@ make_region fifo_region INCLUSIVE $fifo \
 # Pins
 # ------------------------------------------------------------------------------
 
-# Every signal pin takes its layer, shape and place from release 1.1's
-# abstract, so that the chip's floorplan takes either release unchanged. That
-# abstract holds release 1.0's pin plan: the line group on the west edge with
-# rx_clk in its middle, the packet, commit and key groups in order on the
-# east edge, and the rest through the north channel.
+# Every signal pin takes its layer and shape from release 1.1's abstract.
+# Under pin_plan reference it takes its place from there too, so that the
+# chip's floorplan takes either release unchanged. That abstract holds
+# release 1.0's pin plan: the line group on the west edge with rx_clk in its
+# middle, the packet, commit and key groups in order on the east edge, and
+# the rest through the north channel.
 set reference [open $pin_reference]
 set lef [read $reference]
 close $reference
-set placed 0
+if {![regexp {SIZE (\S+) BY (\S+) ;} $lef -> reference_width reference_height]} {
+    error "floorplan: no outline in $pin_reference"
+}
+
+proc reference_edge {x y} {
+    if {$x < 1.0} { return west }
+    if {$x > $::reference_width - 1.0} { return east }
+    if {$y > $::reference_height - 1.0} { return north }
+    return ""
+}
+
+set pins {}
 foreach {whole name body} [regexp -all -inline -line -- {^\s*PIN (\S+)\n((?:.*\n)*?)\s*END \1$} $lef] {
     if {[regexp {USE (POWER|GROUND)} $body]} continue
     if {![regexp {LAYER (\S+) ;\s*RECT\s+(\S+) (\S+) (\S+) (\S+) ;} $body -> layer x1 y1 x2 y2]} {
         error "floorplan: pin $name has no shape in $pin_reference"
     }
     if {[[block] findBTerm $name] eq "NULL"} { error "floorplan: no port $name for the reference pin" }
-    place_pin -pin_name $name -layer $layer \
-        -location [list [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}]] \
-        -pin_size [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]]
+    lappend pins [list $name $layer [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}] \
+        [expr {$x2 - $x1}] [expr {$y2 - $y1}]]
+}
+
+# Under pin_plan rule, on a die of another size, each pin keeps its edge and
+# its place in the order along it, and each edge's group moves as a whole by
+# whole track pitches: the west and east groups centred on the band, the
+# north group centred over the north channel. The east and north pins move
+# with their edges.
+set moves {}
+if {$pin_plan eq "rule"} {
+    set ends {}
+    foreach pin $pins {
+        lassign $pin name layer x y
+        set edge [reference_edge $x $y]
+        if {$edge eq ""} { error "floorplan: pin $name lies on no west, east or north edge of $pin_reference" }
+        dict lappend ends $edge [expr {$edge eq "north" ? $x : $y}]
+    }
+    set centres [list west $band_mid east $band_mid north [expr {($channel_lx + $channel_ux) / 2}]]
+    dict for {edge places} $ends {
+        set middle [expr {([tcl::mathfunc::min {*}$places] + [tcl::mathfunc::max {*}$places]) / 2}]
+        set pitch  [expr {$edge eq "north" ? $track_pitch_x : $track_pitch_y}]
+        set shift  [expr {round(([dict get $centres $edge] - $middle) / $pitch) * $pitch}]
+        switch $edge {
+            west  { dict set moves west  [list 0.0 $shift] }
+            east  { dict set moves east  [list [expr {$die_width - $reference_width}] $shift] }
+            north { dict set moves north [list $shift [expr {$die_height - $reference_height}]] }
+        }
+        puts [format "floorplan: %-5s pins, %3d of them, centred at %.2f um" $edge [llength $places] [expr {$middle + $shift}]]
+    }
+} elseif {$pin_plan ne "reference"} {
+    error "floorplan: pin_plan $pin_plan is neither reference nor rule"
+}
+
+set placed 0
+foreach pin $pins {
+    lassign $pin name layer x y width height
+    if {$pin_plan eq "rule"} {
+        lassign [dict get $moves [reference_edge $x $y]] move_x move_y
+        set x [expr {$x + $move_x}]
+        set y [expr {$y + $move_y}]
+        if {$x < 0 || $x > $die_width || $y < 0 || $y > $die_height} {
+            error "floorplan: pin $name moves off the die to [format {%.2f %.2f} $x $y]"
+        }
+    }
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
     incr placed
 }
 foreach bterm [[block] getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} continue
     if {[llength [$bterm getBPins]] == 0} { error "floorplan: port [$bterm getName] has no pin in $pin_reference" }
 }
-puts "floorplan: $placed pins placed as in $pin_reference"
+puts "floorplan: $placed pins placed from $pin_reference, pin plan $pin_plan"
 
 # ------------------------------------------------------------------------------
 # Power grid

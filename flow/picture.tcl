@@ -2,7 +2,7 @@
 # picture.tcl : layout picture of one stage, drawn by OpenROAD
 # ------------------------------------------------------------------------------
 
-source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] [expr {[info exists ::env(FLOW_SETTINGS)] ? $::env(FLOW_SETTINGS) : "settings.tcl"}]]
 set build_dir  $::env(PNR_DIR)
 set stage      $::env(STAGE)
 set picture    $::env(PICTURE)

@@ -15,6 +15,39 @@ read_constraints
 global_placement -timing_driven -density $place_density -keep_resize_below_overflow $place_keep_resize
 
 # ------------------------------------------------------------------------------
+# Key read flops
+# ------------------------------------------------------------------------------
+
+# Each key read flop goes in the first row in front of the SRAM data pin that
+# drives it, before the chains are stitched by location, and stays there.
+set read_flops {}
+if {$read_flops_at_pins} {
+    set row_height [[[lindex [[block] getRows] 0] getSite] getHeight]
+    foreach sram [instances_of $key_master] {
+        set box [$sram getBBox]
+        foreach iterm [$sram getITerms] {
+            if {![string match B_DOUT* [[$iterm getMTerm] getName]]} continue
+            set loads [lmap load [[$iterm getNet] getITerms] { expr {[$load isInputSignal] ? [$load getInst] : [continue]} }]
+            if {[llength $loads] != 1} {
+                error "place: [$sram getName]/[[$iterm getMTerm] getName] drives [llength $loads] pins, not one read flop"
+            }
+            set flop [lindex $loads 0]
+            set pin [$iterm getBBox]
+            set x [expr {([$pin xMin] + [$pin xMax] - [[$flop getMaster] getWidth]) / 2}]
+            if {[$pin yMin] - [$box yMin] < [$box yMax] - [$pin yMax]} {
+                set y [expr {[$box yMin] - [dbu $macro_halo] - $row_height}]
+            } else {
+                set y [expr {[$box yMax] + [dbu $macro_halo]}]
+            }
+            $flop setLocation $x $y
+            $flop setPlacementStatus PLACED
+            lappend read_flops $flop
+        }
+    }
+    puts "place: [llength $read_flops] key read flops in front of their SRAM data pins"
+}
+
+# ------------------------------------------------------------------------------
 # Scan chains
 # ------------------------------------------------------------------------------
 
@@ -55,6 +88,9 @@ foreach entry $north_buffers {
 detailed_placement
 foreach entry $north_buffers {
     [lindex $entry 0] setPlacementStatus FIRM
+}
+foreach flop $read_flops {
+    $flop setPlacementStatus FIRM
 }
 puts "place: [llength $north_buffers] north port buffers held below their pins"
 global_placement -incremental -timing_driven -density $place_density -keep_resize_below_overflow $place_keep_resize

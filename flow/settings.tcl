@@ -37,6 +37,7 @@ set die_size        {2077.92 1039.50}
 set core_margin     20.0
 set site_name       CoreSite
 
+set verdict_macros  1
 set macro_halo      10.0
 set north_channel   120.0
 set verdict_east    0.70
@@ -54,6 +55,9 @@ set rx_root_mux     u_rx_clock_mux.u_mux
 # Pins
 # ------------------------------------------------------------------------------
 
+# reference: every pin as in the abstract. rule: the abstract's layers, shapes,
+# edges and order, with each edge's group moved onto a die of another size.
+set pin_plan        reference
 set pin_reference   [file normalize [file join [file dirname [info script]] .. views 1.1 lecco_prx.lef]]
 
 # ------------------------------------------------------------------------------
@@ -88,6 +92,10 @@ set scan_band  40.0
 # At 0.6 the middle of the band packed to the target while the west third of
 # the core stayed nearly empty, and the pin channels' exits overflowed.
 set place_density   0.50
+
+# The key read flops are left to the placer, because the one-cycle read
+# draws them to their SRAM's data pins by itself.
+set read_flops_at_pins 0
 
 # Timing-driven placement keeps none of its trial buffering. Kept, it left
 # about 3,500 buffers sized for the estimate at that point, and repair after

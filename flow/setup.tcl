@@ -6,7 +6,9 @@ set flow_dir  [file dirname [file normalize [info script]]]
 set build_dir $::env(PNR_DIR)
 set top       $::env(TOP)
 set sdc_file  $::env(FLOW_SDC)
-source $flow_dir/settings.tcl
+
+# FLOW_SETTINGS names the block's settings in this folder.
+source $flow_dir/[expr {[info exists ::env(FLOW_SETTINGS)] ? $::env(FLOW_SETTINGS) : "settings.tcl"}]
 
 # ------------------------------------------------------------------------------
 # Technology and cells

@@ -4,7 +4,7 @@
 
 # One corner a session: with several loaded, a model can take the slow
 # clock-to-output at the fast corner and hide hold misses at the top.
-source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] [expr {[info exists ::env(FLOW_SETTINGS)] ? $::env(FLOW_SETTINGS) : "settings.tcl"}]]
 set build_dir $::env(PNR_DIR)
 set top       $::env(TOP)
 set views_dir $::env(VIEWS_DIR)

@@ -73,7 +73,7 @@ verdict [expr {abs($routed_util - $target_util) <= 0.01}] utilization_routed \
 set key_rams [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} \
     [lmap inst $macros { expr {[[$inst getMaster] getName] eq $key_master ? $inst : [continue]} }]]
 set verdict_rams [lmap inst $macros { expr {[[$inst getMaster] getName] eq $verdict_master ? $inst : [continue]} }]
-verdict [expr {[llength $key_rams] == 6 && [llength $verdict_rams] == 1}] macro_count \
+verdict [expr {[llength $key_rams] == 6 && [llength $verdict_rams] == $verdict_macros}] macro_count \
     "[llength $key_rams] $key_master, [llength $verdict_rams] $verdict_master"
 
 foreach inst $macros {
@@ -123,7 +123,7 @@ verdict [expr {[llength $south] == $south_fit && "BAD" ni $south}] macro_south_r
     "[llength $south] of the $south_fit that fit flush with the south edge, pins north"
 verdict [expr {[llength $north] == $north_fit && "BAD" ni $north}] macro_north_row \
     "[llength $north] of the $north_fit that fit flush with the north edge, pins south"
-verdict [expr {"BAD" ni $band && [llength $band] == 7 - [llength $south] - [llength $north]}] macro_band \
+verdict [expr {"BAD" ni $band && [llength $band] == [llength $macros] - [llength $south] - [llength $north]}] macro_band \
     "[llength $band] in the band east of centre, [llength [lsearch -all $band BAD]] misplaced"
 
 set north_sorted [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} [lsearch -all -inline -not $north BAD]]
@@ -192,7 +192,8 @@ foreach blockage [[block] getBlockages] {
 }
 verdict $soft_channel channel_blockage "soft placement blockage over the north channel"
 
-# The slot between the two southern band macros is kept for wires alone.
+# The slot between the two southern band macros (a key SRAM and the verdict
+# SRAM, or the even and odd verdict SRAMs) is kept for wires alone.
 set band_south [lsort -real -index 0 [lmap inst [concat $key_rams $verdict_rams] {
     set box [$inst getBBox]
     if {[microns [$box yMin]] < $core_yMin + $key_height + $macro_halo} continue

@@ -5,8 +5,9 @@
 set check_root [file normalize [file join [file dirname [info script]] ..]]
 source $check_root/flow/setup.tcl
 
-# The checks time the functional mode alone.
-set sdc_file $check_root/constraints/$top.func.sdc
+# The checks time the functional mode alone, with the constraint files that
+# both blocks share.
+set sdc_file $check_root/constraints/lecco_prx.func.sdc
 
 proc check_env {name default} {
     if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }

@@ -127,7 +127,8 @@ clock-tree-report: $(PNR_DIR)/finish.def
 # ------------------------------------------------------------------------------
 
 # Either release drops into the same place on the chip, so the abstract's
-# outline, pin shapes and pin order must equal release 1.1's.
+# outline, pin shapes and pin order must equal release 1.1's. The Makefile
+# holds lecco_prx_q512 to its own committed abstract instead.
 LEF_REFERENCE ?= views/1.1/$(TOP).lef
 LEF_CANDIDATE ?= $(VIEWS_DIR)/$(TOP).lef
 
@@ -194,11 +195,11 @@ check-own-fail:
 		( $(call run_check_script,scripts/check_floorplan.tcl,$(FAIL_DIR)/floorplan.log, \
 			CHECK_DB=$(PNR_DIR)/place.odb CHECK_EDITS=tests/cases/floorplan_faults.tcl) )) || failed=1; \
 	$(call expect_failure,models,FAIL models, \
-		sh tests/cases/model_fault.sh $(VIEWS_DIR) $(FAIL_DIR)/model_fault && \
+		sh tests/cases/model_fault.sh $(VIEWS_DIR) $(FAIL_DIR)/model_fault $(TOP) && \
 		$(RECURSE) $(AS_BUILT) check-views VIEW_MODEL_DIR=$(FAIL_DIR)/model_fault \
 			VIEW_CHECK_DIR=$(FAIL_DIR)/models) || failed=1; \
 	$(call expect_failure,handoff_sdc,FAIL constraints, \
-		python3 tests/cases/handoff_sdc_fault.py $(HANDOFF_DIR) $(FAIL_DIR)/handoff_fault && \
+		python3 tests/cases/handoff_sdc_fault.py $(HANDOFF_DIR) $(FAIL_DIR)/handoff_fault $(TOP) && \
 		$(RECURSE) $(AS_BUILT) check-handoff-sdc HANDOFF_CHECK_SDC=$(FAIL_DIR)/handoff_fault \
 			VIEW_CHECK_DIR=$(FAIL_DIR)/handoff) || failed=1; \
 	$(call expect_failure,exceptions,reaches no endpoint, \

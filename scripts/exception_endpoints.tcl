@@ -4,7 +4,7 @@
 
 set script_file [file normalize [info script]]
 set root [file normalize [file join [file dirname $script_file] ..]]
-source $root/flow/settings.tcl
+source $root/flow/[expr {[info exists ::env(FLOW_SETTINGS)] ? $::env(FLOW_SETTINGS) : "settings.tcl"}]
 set top      $::env(TOP)
 set mode     $::env(EXCEPTION_MODE)
 set sdc_file [expr {[info exists ::env(EXCEPTION_SDC)] ? $::env(EXCEPTION_SDC) : "$root/constraints/$top.$mode.sdc"}]
@@ -268,6 +268,20 @@ foreach exception $exceptions {
     }
     foreach kind [lsort [dict keys $kinds]] {
         emit kind $site {*}$kind [dict get $kinds $kind]
+    }
+
+    # A multicycle path is also listed by register bus, so that the table
+    # shows which flops it reaches.
+    if {$command eq "set_multicycle_path"} {
+        set buses {}
+        dict for {pin details} $reached {
+            set name [get_full_name [expr {[$pin is_top_level_port] ? $pin : [$pin instance]}]]
+            regsub {(\[\d+\])?(\$.*)?$} $name "" bus
+            dict incr buses $bus
+        }
+        foreach bus [lsort [dict keys $buses]] {
+            emit register $site $bus [dict get $buses $bus]
+        }
     }
 }
 emit excepted $mode [dict size $excepted]

@@ -7,7 +7,7 @@ import hashlib
 import sys
 from pathlib import Path
 
-FIELDS = {"mode": 4, "exception": 7, "kind": 6, "excepted": 3, "case": 6, "timed": 3, "end": 1}
+FIELDS = {"mode": 4, "exception": 7, "kind": 6, "register": 4, "excepted": 3, "case": 6, "timed": 3, "end": 1}
 
 
 def read_results(path):
@@ -53,6 +53,9 @@ def main():
             elif row[0] == "kind":
                 _, site, kind, domain, unit, count = row
                 lines.append(f"  {'':<26}   {kind:<20} {domain:<10} {unit:<26} {count:>6}")
+            elif row[0] == "register":
+                _, site, bus, count = row
+                lines.append(f"  {'':<26}     {bus:<55} {count:>6}")
             elif row[0] == "excepted":
                 totals["distinct"] += int(row[2])
                 lines += ["", f"  distinct endpoints reached by an exception: {row[2]}"]

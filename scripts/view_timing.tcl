@@ -3,7 +3,7 @@
 # ------------------------------------------------------------------------------
 
 set root [file normalize [file join [file dirname [info script]] ..]]
-source $root/flow/settings.tcl
+source $root/flow/[expr {[info exists ::env(FLOW_SETTINGS)] ? $::env(FLOW_SETTINGS) : "settings.tcl"}]
 set top       $::env(TOP)
 set views_dir $::env(VIEWS_DIR)
 set corner    $::env(VIEW_CORNER)

@@ -27,7 +27,7 @@ foreach iterm [$out_net getITerms] {
 # Southern band SRAM turned in place to face north, and the verdict SRAM
 # moved over it into the middle of the band, its back to those pins
 set band_ram [[block] findInst u_key_stage.u_key_ram2.g_macro.u_macro]
-set verdict_ram [[block] findInst u_key_stage.u_verdict_ram.g_macro.u_macro]
+set verdict_ram [lindex [instances_of $verdict_master] 0]
 set band_y [[$band_ram getBBox] yMin]
 foreach inst [list $band_ram $verdict_ram] { $inst setPlacementStatus PLACED }
 $band_ram setOrient MX

@@ -12,11 +12,12 @@ import sys
 from pathlib import Path
 
 source, target = Path(sys.argv[1]), Path(sys.argv[2])
+top = sys.argv[3] if len(sys.argv) > 3 else "lecco_prx"
 target.mkdir(parents=True, exist_ok=True)
 for sdc in source.glob("*.sdc"):
     shutil.copyfile(sdc, target / sdc.name)
 
-func = target / "lecco_prx.func.sdc"
+func = target / f"{top}.func.sdc"
 text, count = re.subn(r"^(set_input_delay\s.*-max\s+)10\.002(\s+\[get_ports \{hsel )", r"\g<1>9.5\g<2>",
                       func.read_text(), flags=re.MULTILINE)
 if count != 1:

@@ -9,7 +9,8 @@
 set -e
 views=$1
 target=$2
+top=${3:-lecco_prx}
 mkdir -p "$target"
-cp "$views/lecco_prx_slow.lib" "$target/lecco_prx_slow.lib"
-cp "$views/lecco_prx_slow.lib" "$target/lecco_prx_fast.lib"
-echo "model_fault: $views/lecco_prx_slow.lib copied as both corners' models in $target"
+cp "$views/${top}_slow.lib" "$target/${top}_slow.lib"
+cp "$views/${top}_slow.lib" "$target/${top}_fast.lib"
+echo "model_fault: $views/${top}_slow.lib copied as both corners' models in $target"

@@ -52,7 +52,11 @@ module scan_flush_tb;
 
   // The functional clocks stay low, because the root muxes pass scan_clk in
   // test mode.
+`ifdef LECCO_PRX_Q512
+  lecco_prx_q512 dut (
+`else
   lecco_prx dut (
+`endif
     .rx_clk     (1'b0),
     .rx_rst_n   (1'b1),
     .rx_data    (32'd0),

@@ -36,7 +36,11 @@ module xcheck_tb;
   logic        key_valid, key_last, hreadyout, hresp;
 
   // Idle line (rx_pval low, odd parity kept) and an idle AHB-Lite bus.
+`ifdef LECCO_PRX_Q512
+  lecco_prx_q512 dut (
+`else
   lecco_prx dut (
+`endif
     .rx_clk     (rx_clk),
     .rx_rst_n   (rx_rst_n),
     .rx_data    (32'd0),

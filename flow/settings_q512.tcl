@@ -1,0 +1,66 @@
+# ------------------------------------------------------------------------------
+# settings_q512.tcl : layout settings of lecco_prx_q512
+# ------------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] settings.tcl]
+
+# ------------------------------------------------------------------------------
+# Libraries
+# ------------------------------------------------------------------------------
+
+set sram_masters   {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist}
+set key_master     RM_IHPSG13_2P_512x32_c2_bm_bist
+set verdict_master RM_IHPSG13_2P_256x16_c2_bm_bist
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+# Routed standard-cell area over synthesized and over placed area, as
+# measured on the first routed layout (456,659 um2 routed, 432,569 um2
+# placed, 324,850 um2 synthesized).
+set routed_growth  1.406
+set placed_growth  1.056
+
+# Core at 52% of the 456,659 um2 of routed cells and 1,018,942 um2 of
+# macros, 2:1 inside the margins: 5,014 sites by 312 rows (2,406.72 x
+# 1,179.36 um), which leaves a 2,996,939 um2 die.
+set die_size       {2447.04 1224.72}
+
+# Even and odd slots in a verdict SRAM each
+set verdict_macros 2
+
+# The verdict pair covers the pin edge of the south row's east key SRAM, so
+# all of that SRAM's nets and those of the read flops beside its pins cross
+# the slot between the pair or go round its ends. A 60 um slot overflowed at
+# global route.
+set band_slot      100.0
+
+# ------------------------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------------------------
+
+# lecco_prx's pins by edge, group and order, moved onto this die
+set pin_plan       rule
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+# The core has about a fifth more free area per cell than lecco_prx's. At
+# lecco_prx's 0.50 the output registers stopped about 410 um short of the
+# east edge, against 80 um in lecco_prx, and at 0.40 they stop about 250 um
+# short.
+set place_density  0.40
+
+# The two-cycle read leaves the read flops nothing in timing that draws them
+# to their SRAM's data pins. Placed freely, they stood about 125 um away, 144
+# of the 192 behind a repair buffer.
+set read_flops_at_pins 1
+
+# ------------------------------------------------------------------------------
+# Clock tree and repair
+# ------------------------------------------------------------------------------
+
+# The key read takes two cycles, so the read flops need no late clock.
+set read_clock_delay_cell ""

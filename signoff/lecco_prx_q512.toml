@@ -1,0 +1,83 @@
+# ------------------------------------------------------------------------------
+# lecco_prx_q512.toml : sign-off configuration of lecco_prx_q512
+# ------------------------------------------------------------------------------
+
+include = ["signoff/lecco_prx_q512.limits.toml", "signoff/lecco_prx.shared.toml"]
+design  = "design_q512.json"
+
+[vars]
+layout = "build/q512/pnr/finish.def"
+
+[files]
+synth = "build/q512/synth/lecco_prx_q512.v"
+def   = "$layout"
+gds   = "build/q512/pnr/lecco_prx_q512.gds"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+# KEY_READ_CYCLES gives the key macros' two-cycle read to the constraints,
+# and with PORT_REFERENCES the port budgets count from the registers that
+# PORT_REFERENCE_PINS names for this layout.
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/lecco_prx.func.sdc"]
+vars = { CORE_PERIOD = "7.348", PORT_REFERENCES = "1", KEY_READ_CYCLES = "2", PORT_REFERENCE_PINS = "lecco_prx_q512.reference_pins.sdc" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/lecco_prx.shift.sdc"]
+vars = { CORE_PERIOD = "7.348", PORT_REFERENCES = "1", KEY_READ_CYCLES = "2", PORT_REFERENCE_PINS = "lecco_prx_q512.reference_pins.sdc" }
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+# The key macro's own model gives unknown data in the cycle after a read,
+# so that a load of the read flops on the first edge fails the testbench.
+[[macro]]
+name  = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_2P_512x32_c2_bm_bist.sv"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+# Committed by make BLOCK=lecco_prx_q512 handoff-views from the final layout
+[[rebuilt]]
+committed = "views/lecco_prx_q512.lef"
+built     = "build/q512/views/lecco_prx_q512.lef"
+
+[[rebuilt]]
+committed = "views/lecco_prx_q512_slow.lib"
+built     = "build/q512/views/lecco_prx_q512_slow.lib"
+
+[[rebuilt]]
+committed = "views/lecco_prx_q512_fast.lib"
+built     = "build/q512/views/lecco_prx_q512_fast.lib"
+
+# ------------------------------------------------------------------------------
+# Directed testbench
+# ------------------------------------------------------------------------------
+
+# Runs in the mutant and coverage checks beside the main testbench
+[[extra_bench]]
+top       = "lecco_prx_extra_tb"
+files     = ["tests/bench/lecco_prx_extra_tb.sv"]
+inc       = ["tb", "tests/bench"]
+plusargs  = ["+test=frames +seed=21", "+test=host +seed=22", "+test=sequence +seed=23"]
+timescale = "1ns/1ps"
+
+# ------------------------------------------------------------------------------
+# Planted faults
+# ------------------------------------------------------------------------------
+
+# The key read flops loaded on the first edge after their read
+[[fault]]
+patch = "tests/cases/faults/q512_early_load.patch"
+fails = "bench"
