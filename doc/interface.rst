@@ -370,8 +370,9 @@ lecco_prx_q512 has 512 slots, and a pause of 40 us fills about 429 of them at
 those frames. Its key stage reads the verdicts ahead of the keys, so a
 cancelled frame's slot is freed once the key stage has taken up the key of
 every earlier committed frame, also while that key's first beat waits on
-key_ready. Its cancelled frames therefore never wait for a beat to
-transfer.
+key_ready. The key stage takes up a key only after the first beat of the
+key before it has transferred, so a cancelled frame waits at most for the
+first beat of the key two places ahead of it.
 
 6.5 Key bus timing
 ------------------

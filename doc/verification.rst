@@ -790,3 +790,278 @@ macro pair, clock gating and scan. A verdict read on the edge that writes
 another word of the same verdict macro needs 5 slots. One run of the model at
 5 slots, outside ``make model``, reached that case and found no error in
 4,011,903 states (469 s on 4 threads).
+
+10.2 Testbench of both blocks
+-----------------------------
+
+The testbench of section 1 builds against either block. design_q512.json
+sets the define ``LECCO_PRX_Q512`` for the bench, and the package then
+names ``lecco_prx_q512`` as the device under test, gives the model and the
+scoreboard a queue of 512 slots (KEY_SLOTS) and sets FREE_AT_TAKE_UP, the
+derivative's release of cancelled slots (section 10.4). Without the define
+it builds against lecco_prx with 256 slots. The directed bench of section 7.4
+follows the same define. The first line of every run prints the slot count,
+so a log shows which block it ran on. The bench overrides no parameter, and
+the run list of twelve plusargs entries is unchanged, so the new cases are
+phases of the pause run.
+
+The cases of release 2.1 keep their checks. Those that count slots take
+their sizes from KEY_SLOTS, as the next table shows.
+
+==========================  ========================================  =========  ==============
+Case                        Size                                      lecco_prx  lecco_prx_q512
+==========================  ========================================  =========  ==============
+key_stall_slot_reuse        failed frames behind a key held on beat   300        556
+                            0, KEY_SLOTS + 44
+key_stall_slot_reuse        frames into the drained queue,            257        513
+                            KEY_SLOTS + 1
+key_stall_beat1_slot_reuse  failed frames behind a key held on beat   300        556
+                            1 or 2, KEY_SLOTS + 44
+queue_full_boundary         lookup engine pause, 31 us x KEY_SLOTS /  31 us      62 us
+                            256
+==========================  ========================================  =========  ==============
+
+10.3 Key macro model
+--------------------
+
+The key macros of the derivative (RM_IHPSG13_2P_512x32_c2_bm_bist) read in
+two cycles. The kit's simulation model gives the read data on the first
+edge, so it would not show a reader that loads one edge early. The
+testbench therefore has a behavioural model of its own,
+tb/models/RM_IHPSG13_2P_512x32_c2_bm_bist.sv, with the kit's port names and
+widths, which signoff/lecco_prx_q512.toml gives to sign-off as the macro's
+model. Its behaviour is given in the next table.
+
+=================  ==============================================================
+Port or case       Behaviour
+=================  ==============================================================
+port A             write with bit mask (A_BM) on A_CLK when A_MEN and A_WEN are 1
+port B             read on B_CLK when B_MEN and B_REN are 1. B_DOUT is unknown
+                   in the cycle after the read, valid from the second edge after
+                   it, and holds until the next read
+unknown data       X in a four-state simulator. In Verilator, which is two-state,
+                   the inverted word under a new random pattern with one bit
+                   always inverted, so that a load of it never matches the key
+read and write     a port B read of the address that port A writes on the same
+at one address     edge returns unknown data
+unused functions   a port A read, a port B write or any BIST access stops the run
+                   with $error
+=================  ==============================================================
+
+The planted fault tests/cases/faults/q512_early_load.patch loads the read
+flops on the first edge after the read (``output_ready = output_full``). In
+the faults check of run main_q512_b it fails the bench, first in the
+workload run on the key stage's assertion key_ram0_load. Built without
+assertions (``--no-assert``, in a private build of the same sources), the
+faulty RTL fails all twelve runs on key contents, from the first key
+onwards, for example ``key beat 0 is 29df6a2b272141e6, expected
+0000f7f900000000``. With the kit's model in place of the testbench's, the
+same build passes all twelve runs. The model, and not only the assertion,
+therefore catches an early load.
+
+10.4 Release of cancelled slots by block
+----------------------------------------
+
+The two blocks free a cancelled frame's slot under different rules (port
+and register interface, section 6.4). In lecco_prx the slot is freed when
+the key stage reaches it, after the first beat of every earlier key has
+transferred, so cancelled frames behind a key whose first beat waits on
+key_ready keep their slots. In lecco_prx_q512 it is freed once the key stage
+has taken up the key of every earlier committed frame, also while that
+key's first beat waits. The key_stall_slot_reuse case (a key held on beat 0
+with KEY_SLOTS + 44 failed frames behind it) therefore has a different
+result on each block, and the bench derives the expected QUEUE_FULL rise
+from the block's rule rather than from a fixed number.
+
+The reference model follows the same rule. With FREE_AT_TAKE_UP a key
+counts as taken up from the cycle in which its first beat is offered on the
+key bus, which is the first cycle in which the ports show it, and a
+cancelled frame behind it counts as held until 100 ns after that cycle or
+after its cancel, whichever is later. Where the model must decide that the
+queue is surely full, it takes the committed key behind a key whose first
+beat waits as not yet taken up, because the key stage holds the key that
+it is sending until it has passed that key's last beat to the key bus
+registers. Cancelled frames
+behind that second key then keep their slots on both blocks. Section 6.4
+of the interface does not say how far ahead the derivative's key stage
+takes up keys, so this is the testbench's reading.
+
+The expected rises are given below. A key held on beat 0 holds its own slot
+and, on lecco_prx, the slots of the failed frames behind it. The frames that
+find all KEY_SLOTS slots taken each raise QUEUE_FULL by one.
+
+================================================  ===============  ===============
+Case                                              lecco_prx        lecco_prx_q512
+================================================  ===============  ===============
+key_stall_slot_reuse, KEY_SLOTS + 44 failed       45               0
+frames behind a key held on beat 0
+held_key_release, one good frame ahead of the     2                1
+failed one
+held_key_release, two good frames ahead of the    2                2
+failed one
+================================================  ===============  ===============
+
+Each expectation was seen to fail with the other block's rule. In a private
+build with FREE_AT_TAKE_UP inverted, the pause run on lecco_prx fails with
+``QUEUE_FULL rose by 45 behind a key held on beat 0, expected 0`` and in the
+four rounds of held_key_release with one good frame ahead, and on
+lecco_prx_q512 with ``QUEUE_FULL rose by 0 behind a key held on beat 0,
+expected 45`` and in the same four rounds. The model's own slot decisions
+fail there as well (commits or cancels against its expectation, and the
+final QUEUE_FULL read).
+
+10.5 Cases of release 3.0
+-------------------------
+
+The cases below are added at the end of the pause run (+test=pause
++seed=5), after the cases of release 2.1. Q1 and Q2 are the questions of
+the review of the derivative, and T3 to T5 are traces that the reader model
+of section 10.1 reported, which the bench reaches through frame lengths
+and key_ready timing alone.
+
+=========================  =====  ============================================  ==============================================
+Case                       For    Stimulus                                      Check
+=========================  =====  ============================================  ==============================================
+short_frame_pairs          Q2     64 pairs and triples of 8-byte frames at      key_interval at most 3, at least 16 counted
+                                  an empty queue with key_ready high, 48        intervals on lecco_prx_q512 and 16 over a
+                                  rounds of one or two failed frames between    skipped frame, 240 frames at the line rate
+                                  two with the first key held 1 to 16 cycles
+close_commit_pairs         T4,    96 pairs of 8-byte frames with key_ready      key_interval at most 3, at least 8 pairs 3
+                           T5     high, 96 pairs of an 8-byte and an 8- to      cycles apart (where the line allows it) and
+                                  10-byte frame with key_ready low for two      8 pairs 5 apart after a stall
+                                  cycles from the first key's beat 0
+held_key_release           T3     a good and a failed 8-byte frame back to      QUEUE_FULL rise by block (section 10.4), keys
+                                  back, key_ready low from the first beat,      in order once key_ready rises
+                                  the queue filled with 8-byte frames and two
+                                  more, four times, then twice with two good
+                                  frames ahead
+alternating_ipv4_failures  Q1     one to three frames failed by the FCS or      key_interval_skip at most 3 + n, at least
+                                  the IPv4 checks between good minimum IPv4     100 intervals over failed frames
+                                  frames, from a backlog and at the line rate
+pause_reach                pause  minimum IPv4 frames at the line rate,         FIGURE pause_us, exactly KEY_SLOTS frames
+                                  key_ready low until the first cancel for a    waiting at the first cancel, QUEUE_FULL equal
+                                  full queue, raised 600 ns after it            to the cancels, every queued key in order
+=========================  =====  ============================================  ==============================================
+
+The pause figure is the time from key_ready falling to the launching edge
+of the first cancel, so the queue and not the test sets it. key_ready rises
+600 ns after that cancel, because the model judges a slot as surely taken
+only while the pause lasts 500 ns beyond it.
+
+How closely the bench reproduces each trace is given below. The traces are
+counted from the admission decision inside the key stage, which no port
+shows, so the bench matches them from the commit onwards: the spacing of
+cmt_valid, the cycle of the first offered beat and key_ready.
+
+- T3. In the trace the failed frame is cancelled 3 cycles after the good
+  frame's commit and one cycle before its first beat is offered, and
+  key_ready is low from that beat. The bench prints both distances for each
+  round. In run main_q512_b two of the four rounds with one good frame ahead
+  match the trace exactly (3 and 1), and the others have 4 and 0 and 5 and
+  -1. On lecco_prx (run main_136_b) one round matches. The bench sees the
+  freed slot at the ports only when the queue fills, so it checks the
+  release by the QUEUE_FULL count and not in the cycle of the trace.
+- T4. Commits 3 cycles apart with key_ready high, the first key's beat 0
+  offered 4 cycles after its commit. Every counted pair of this kind in the
+  bench has that timing, 31 pairs in run main_q512_b and 29 in run
+  main_136_b, with a largest interval of 3 on both.
+- T5. Commits 5 cycles apart, key_ready low in the cycle of the first
+  offered beat and the next, the second commit one cycle before that beat
+  transfers. 36 pairs in run main_q512_b and 39 in run main_136_b match,
+  with a largest interval of 3 on both.
+
+Back-to-back 8-byte frames are 9 line bytes apart, 2.25 rx_clk words. That
+is 3.9 core_clk cycles at 136.08 MHz, but 4.5 cycles at 155.52 MHz, so on
+lecco_prx at 155.52 MHz (run main_155_b) no pair commits 3 cycles apart and
+no pair of short_frame_pairs is counted, while 15 pairs match T5.
+
+The planted fault tests/cases/faults/q512_single_copy.patch gives the copy
+of the newest key one entry, as the reader model's SINGLE_COPY does, so a
+key written while the key bus sends from the copy is read from the macros.
+In run q512_faults_b, with a private copy of signoff/lecco_prx_q512.toml
+that plants it, it fails the pause run with ``key interval 4 cycles with 0
+cancelled frames between``, and ten of the twelve runs fail. A private pause
+run that starts with close_commit_pairs shows intervals of 4 in both its
+steady and its stalled pairs.
+
+10.6 Results
+------------
+
+Every run passes on the committed RTL (commit 3df947f) with the testbench
+of this section. The runs are named after their sign-off folders:
+main_136_b (signoff/lecco_prx.toml, lock, design, bench, coverage and
+mutants), main_155_b (signoff/lecco_prx_155.toml, lock, design and bench),
+main_q512_b (signoff/lecco_prx_q512.toml, lock, design, bench, coverage,
+mutants and faults) and q512_faults_b (faults only, with q512_single_copy
+added in a private copy of the configuration). The figures are given below.
+
+=====================  ======  ============  ============  ==============
+Figure                 Limit   lecco_prx     lecco_prx     lecco_prx_q512
+                               136.08 MHz    155.52 MHz    136.08 MHz
+=====================  ======  ============  ============  ==============
+pause_us               none    23.87         23.86         47.74
+cmt_latency            17      14            14            14
+cmt_latency_phase0     17      13            12            13
+cmt_latency_phase1     17      13            12            13
+cmt_latency_phase2     17      14            14            14
+cmt_latency_phase3     17      14            14            14
+key_interval           3       3             3             3
+key_interval_skip      3 + n   6             6             5
+frames_per_us          none    1.332         1.435         1.332
+bytes_per_us           none    280.1         279.7         280.1
+run                            main_136_b    main_155_b    main_q512_b
+=====================  ======  ============  ============  ==============
+
+pause_us and key_interval_skip are the pause run's. The sign-off figure
+bench_key_interval_skip is taken from the first run that prints it (4, 4
+and 3). The sign-off goal of at least 40 us for the derivative's pause is
+met with 47.74 us, about 512 slots of minimum IPv4 frames, against 23.87 us
+for 256 slots. short_frame_pairs counts 32 intervals on lecco_prx and 35 on
+lecco_prx_q512 at 136.08 MHz.
+
+The twelve runs take 7.7 s together in Verilator on lecco_prx (main_136_b),
+8.7 s at 155.52 MHz (main_155_b) and 8.9 s on lecco_prx_q512
+(main_q512_b), against the bound of 40 s. The pause run, which holds the
+new cases, takes 0.9 s on lecco_prx and 1.5 s on lecco_prx_q512.
+
+The coverage check reaches 99.2% of the lines (1,030 of 1,038) and 98.5% of
+the branches (393 of 399) on lecco_prx (main_136_b), and 99.3% (1,085 of
+1,093) and 98.6% (434 of 440) on lecco_prx_q512 (main_q512_b), by the main
+testbench alone. The points left are those of section 5 on both blocks.
+
+The mutant check's default draw catches 30 of 30 over all modules on both
+blocks, and 18 of 20 in control logic on lecco_prx and 19 of 20 on
+lecco_prx_q512. The survivors are listed below with the reason that no
+test at the ports reaches them.
+
+==================================  ==============  ==========================================================
+Mutant                              Block           Reason
+==================================  ==============  ==========================================================
+lecco_key_stage.sv:68,              lecco_prx       The one-cycle reader reads a slot only when the key
+verdict_pointer[8] inverted                         pointer has passed it too, and both writes of a frame
+                                                    fall on one edge. The lap bit would matter only with 256
+                                                    written but unread slots, which the occupancy limit never
+                                                    allows while the reader holds a key (section 5).
+                                                    On lecco_prx_q512 the pointer has ten bits, and the
+                                                    same draw inverts address bit 8, which is caught.
+lecco_clock_gate.sv:18, ``~rst_n``  both            The RUNTS counter's own enable decides every update, so a
+stuck at 1 in the counter gate                      gate held open in reset only costs power (section 5).
+==================================  ==============  ==========================================================
+
+The faults check of run main_q512_b plants q512_early_load, which the bench
+catches (section 10.3). That check needs only the sources, so it was run.
+
+10.7 Not run
+------------
+
+The following was not run for this section.
+
+- Gate-level simulation, and every check after the bench that needs a
+  netlist or a layout, on both blocks.
+- Coverage and mutants of lecco_prx at 155.52 MHz. The sign-off
+  configuration of lecco_prx_155 ran lock, design and bench.
+- The faults of signoff/lecco_prx.common.toml, on lecco_prx at either
+  grade.
+- Other draws of the mutant check (``--seed``).
+- The admission cycles of the reader model's traces, which lie inside the
+  key stage (section 10.5).

@@ -81,3 +81,9 @@ timescale = "1ns/1ps"
 [[fault]]
 patch = "tests/cases/faults/q512_early_load.patch"
 fails = "bench"
+
+# The copy of the newest key record with one entry, whose next key starts a
+# cycle late when it was written while the key bus sent from the copy
+[[fault]]
+patch = "tests/cases/faults/q512_single_copy.patch"
+fails = "bench:run/test=pause,seed=5"

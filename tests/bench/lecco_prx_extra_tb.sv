@@ -57,7 +57,7 @@ module lecco_prx_extra_tb;
   wire east_clk = test_mode ? scan_clk : core_clk;
   wire host_clk = test_mode ? scan_clk : hclk;
 
-  lecco_prx dut (
+  `LECCO_DUT dut (
     .rx_clk     (rx_clk),
     .rx_rst_n   (rx_rst_n),
     .rx_data    (rx_data),
@@ -511,8 +511,8 @@ module lecco_prx_extra_tb;
   initial begin
     wait (started);
     #1;
-    $display("lecco_prx_extra_tb: test %s seed %0d core period %0.3f ns rx period %0.3f ns", test, seed,
-             core_period, rx_period);
+    $display("lecco_prx_extra_tb: test %s seed %0d core period %0.3f ns rx period %0.3f ns, %0d key slots", test,
+             seed, core_period, rx_period, KEY_SLOTS);
     start_up();
     case (test)
       "frames":   test_frames();
