@@ -8,6 +8,7 @@ lecco_prx,bench_cmt_latency_phase3,14
 lecco_prx,bench_frames_per_us,1.332
 lecco_prx,bench_key_interval,3
 lecco_prx,bench_key_interval_skip,4
+lecco_prx,bench_pause_us,23.87
 lecco_prx,bench_workload_ns,1.12629e+06
 lecco_prx,cell_area_um2,427961
 lecco_prx,core_area_um2,2.02566e+06
@@ -31,6 +32,7 @@ lecco_prx_155,bench_cmt_latency_phase3,14
 lecco_prx_155,bench_frames_per_us,1.435
 lecco_prx_155,bench_key_interval,3
 lecco_prx_155,bench_key_interval_skip,4
+lecco_prx_155,bench_pause_us,23.86
 lecco_prx_155,bench_workload_ns,1.04552e+06
 lecco_prx_155,cell_area_um2,427961
 lecco_prx_155,core_area_um2,2.02566e+06
@@ -45,3 +47,28 @@ lecco_prx_155,setup_slack_ns,0.461603
 lecco_prx_155,synth_cells,15039
 lecco_prx_155,timed_endpoints,24417
 lecco_prx_155,wire_length_um,1.8327e+06
+lecco_prx_q512,bench_bytes_per_us,280.1
+lecco_prx_q512,bench_cmt_latency,14
+lecco_prx_q512,bench_cmt_latency_phase0,13
+lecco_prx_q512,bench_cmt_latency_phase1,13
+lecco_prx_q512,bench_cmt_latency_phase2,14
+lecco_prx_q512,bench_cmt_latency_phase3,14
+lecco_prx_q512,bench_frames_per_us,1.332
+lecco_prx_q512,bench_key_interval,3
+lecco_prx_q512,bench_key_interval_skip,3
+lecco_prx_q512,bench_pause_us,47.74
+lecco_prx_q512,bench_workload_ns,1.12629e+06
+lecco_prx_q512,cell_area_um2,467083
+lecco_prx_q512,core_area_um2,2.83839e+06
+lecco_prx_q512,die_area_um2,2.99694e+06
+lecco_prx_q512,excepted_endpoints,9526
+lecco_prx_q512,exceptions,20
+lecco_prx_q512,hold_slack_ns,0.077291
+lecco_prx_q512,max_delays_ns,44.696
+lecco_prx_q512,multicycles,3
+lecco_prx_q512,period_ns,7.348
+lecco_prx_q512,power_mw,11.1763
+lecco_prx_q512,setup_slack_ns,0.481471
+lecco_prx_q512,synth_cells,15921
+lecco_prx_q512,timed_endpoints,26995
+lecco_prx_q512,wire_length_um,2.01547e+06
