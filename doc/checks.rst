@@ -11,7 +11,10 @@ Lecco-PRX own checks
 
 Lecco-PRX is signed off by the installed sign-off command, configured in
 signoff/lecco_prx.toml for the 136.08 MHz grade and in
-signoff/lecco_prx_155.toml for the 155.52 MHz grade, on one layout. Several targets of the design specification are not
+signoff/lecco_prx_155.toml for the 155.52 MHz grade, on one layout, and the
+derivative lecco_prx_q512 in signoff/lecco_prx_q512.toml on its own layout.
+Every check below runs on either block; make BLOCK=lecco_prx_q512 selects
+the derivative, and make signoff runs them on both. Several targets of the design specification are not
 measured by that command, and the project checks them with its own scripts,
 together with the floorplan and the hand-off views. The table lists the
 checks with their limits and make targets.
@@ -76,15 +79,21 @@ that bound the capture window. The script prints one row per lane and the
 spread of D - L (largest minus smallest) at each corner, which must be at
 most 0.6 ns.
 
-``make check-lane-skew`` reads the SPEF of the routed design for both
-corners. Before routing, or when CHECK_SPEF is empty, the wires are
-estimated from placement. ``make views`` runs the same script with the
-parasitics of the hand-off views, one SPEF for each corner (CHECK_SPEF_SLOW
-and CHECK_SPEF_FAST), and writes its lane table at both corners as the
-hand-off report, so a spread over the limit fails the views too. The check
-leaves out the framer's own skew and the package, which the 7.0 ns and
-2.4 ns window already covers. In run 008 the spread is 0.051 ns at the slow
-corner and 0.026 ns at the fast corner.
+``make check-lane-skew`` reads the parasitics of the hand-off views, one
+SPEF for each corner (CHECK_SPEF_SLOW and CHECK_SPEF_FAST), whose
+capacitance is the flow's nominal extraction scaled by 1.12 at the slow
+corner and 0.88 at the fast one, as in sign-off. ``make views`` runs the
+same script with the same parasitics and writes its lane table as the
+hand-off report, so the check and the report give one figure, and a spread
+over the limit fails the views too. A missing corner's SPEF fails the
+check. With LANE_SPEF_SLOW and LANE_SPEF_FAST cleared it falls back to
+CHECK_SPEF, and before routing, or when that is empty too, the wires are
+estimated from placement. The check leaves out the framer's own skew and
+the package, which the 7.0 ns and 2.4 ns window already covers. In run 026
+the spread is 0.184 ns at the slow corner and 0.061 ns at the fast corner
+for lecco_prx, and 0.170 ns and 0.065 ns for lecco_prx_q512. With the
+flow's nominal extraction read for both corners, as the check read it up
+to release 2.1, lecco_prx gave 0.168 and 0.066 ns (run 022).
 
 3 Clock trees
 =============
@@ -101,8 +110,10 @@ variation derates. Insertion must be at most 2.7 ns on both clocks, and skew
 at most 0.5 ns on rx_clk and 0.7 ns on core_clk, at both corners. A clock
 without sinks fails, and so does an SRAM clock pin that core_clk does not
 reach. Clock gate latches are not sinks. hclk and scan_clk have no targets
-and are not checked. In run 008 the slow corner gives 1.541 ns insertion and
-0.211 ns skew on rx_clk, and 1.949 ns and 0.480 ns on core_clk.
+and are not checked. In run 026 the slow corner gives 1.631 ns insertion and
+0.211 ns skew on rx_clk, and 2.239 ns and 0.607 ns on core_clk, for
+lecco_prx, and 1.613 and 0.225 ns, and 2.214 and 0.426 ns, for
+lecco_prx_q512, whose 16 SRAM clock pins are among the sinks.
 
 4 Utilization and outline
 =========================
@@ -113,8 +124,9 @@ without fill, decap or tap cells, plus the macro area, over the core area.
 The specification plans 52%, and the check passes from 51.5% to 52.5%.
 The window is half a point either way, because the outline is sized from
 the growth that the same netlist showed in run 006. The die must be a 2:1
-rectangle, long east to west, within 1% of the ratio. Run 008 gives 51.99%
-of a 2,037.60 x 994.14 um core.
+rectangle, long east to west, within 1% of the ratio. Run 026 gives 52.48%
+of a 2,037.60 x 994.14 um core for lecco_prx and 52.35% of a 2,406.72 x
+1,179.36 um core for lecco_prx_q512.
 
 5 Scan shift simulation
 =======================
@@ -196,8 +208,10 @@ scan_chain_0 to 7, scan_coverage   each chain unbranched, in one clock domain, r
                                    ending on a synchronizer's first stage, and no flop outside the chains
 =================================  ============================================================================
 
-On the placed design of run 008 every item passes, with a band corridor of
-286.4 um and a slot of 60.4 um under its blockage.
+On the placed design of run 026 every item passes, with a band corridor of
+286.4 um and a slot of 60.4 um under its blockage for lecco_prx, and of
+524.0 um and 100.4 um for lecco_prx_q512, whose slot lies between its two
+verdict SRAMs and must be at least 100 um.
 
 8 Hand-off view checks
 ======================
@@ -241,8 +255,12 @@ largest reference offset 0.52 ps. On release 2.0's layout (run 018), when
 both sets of constraints still counted the scan budgets from the mean, no
 rx_clk register lay within 1.97 ps of both corners' picks and scan_in[0]
 was 2.0 ps off at the fast corner, so the check failed. On release 2.1's
-layout (run 022) every difference is 0 and the largest reference offset
-1.65 ps (hclk).
+layout (run 022, and run 026 on the same layout) every difference is 0 and
+the largest reference offset 1.65 ps (hclk). The derivative's hand-off SDC
+and reference pin file (constraints/lecco_prx_q512.reference_pins.sdc) are
+checked in the same way at its one grade, and on its layout (run 026) every
+slack agrees within 0.001 ns and the largest reference offset is 1.11 ps
+(hclk).
 
 9 Running the checks
 ====================

@@ -490,3 +490,77 @@ workload at 136.08 MHz (run 021) and the reason for it.
        2.0 in every cycle.
      - exact by construction, bench (cmt_seq checked on every commit and
        at zero between commits)
+
+6 Review of the 512-slot derivative plan
+========================================
+
+The plan for release 3.0, lecco_prx_q512 with a key queue of 512 slots
+beside an unchanged lecco_prx, was read against the requirements, the
+released specification, the key stage's RTL, the constraints, the
+floorplan script and the SRAM Liberty and LEF files. Findings Q1 to Q5
+were rated serious, and the plan was changed for each. The table gives the
+cover of each as built. The testbench figures and sign-off checks are those
+of run 026, the whole make signoff of release 3.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 30 35
+
+   * - Finding
+     - Failing case
+     - Fix
+     - Cover
+   * - Q1
+     - With every macro read at most every second cycle, a 512x16 verdict
+       macro gives one slot per two cycles, so one cancelled slot between
+       two keys takes 5 cycles against the 4 allowed.
+     - Two 256x16 verdict macros, even and odd slots, each read in one
+       cycle. Verdicts are fetched ahead of the keys, and a cancelled slot
+       is passed over without its key being read.
+     - test=pause, phase of alternating failed frames, with the testbench's
+       key_interval_skip check unchanged; reader model key_reader_q512.m
+       (key interval property); macro_area_um2 goal
+   * - Q2
+     - A slot read one edge after its write loads two edges later, so back
+       to back 8-byte frames committed four cycles apart start four cycles
+       apart.
+     - A copy of the newest key record and verdict beside the read flops,
+       chosen after them. The key record is held twice, because a key bus
+       stalled while sending from a single copy left the next key without
+       one (testbench runs with the first reader, trace T5).
+     - test=pause, phases of 8-byte frame pairs and close commit pairs
+       (traces T4 and T5), FIGURE key_interval at most 3 and the
+       bench_max_key_interval goal; planted fault q512_single_copy; the
+       reader model
+   * - Q3
+     - An unguarded multicycle path would leave lecco_prx's one-cycle key
+       read untimed and put a false exception into its hand-off SDC.
+     - The multicycle path applies only when KEY_READ_CYCLES is 2, which
+       lecco_prx_q512's configuration and flow set. The assertions
+       key_ram0_load to key_ram5_load prove the load rule in every
+       testbench run.
+     - lecco_prx's exception endpoint tables and hand-off SDCs equal to
+       release 2.1's at both grades; the derivative's table lists the
+       multicycle path at the 192 key read flops only; planted fault
+       q512_early_load
+   * - Q4
+     - Pins taken from release 1.1's abstract would land inside the
+       derivative's larger die, off the band's centre and over a north
+       macro.
+     - The derivative's pins are placed by rule, by edge, group and
+       lecco_prx's order, centred on the band and over the new channel; its
+       die is whole sites and rows; its first routed abstract is its own
+       reference.
+     - make check-lef of lecco_prx against release 1.1's abstract; the
+       derivative's check against views/lecco_prx_q512.lef, failing on a
+       moved pin in make check-own-fail; the floorplan check of pin edges
+       and order; die_area_um2 goal
+   * - Q5
+     - Rerunning the released reader model at 512 slots checks a reader
+       that the derivative no longer has, and runs past its time limit.
+     - model/key_reader_q512.m follows the two-cycle reader at 4 slots,
+       with the load rule, the copy and the key interval. Its traces T3
+       to T5 are testbench cases.
+     - make model (835,029 states, 99 s, planted faults EARLY_LOAD and
+       SINGLE_COPY caught); test=pause phases held_key_release and
+       close_commit_pairs

@@ -21,11 +21,14 @@ the test pins to its north edge. Ports and registers are specified in the
 Lecco-PRX port and register interface, and the design in the Lecco-PRX
 design specification.
 
-Run 022 is the whole sign-off run of release 2.1's layout at both grades, in
-both modes at the slow, typical and fast corners, and run 018 was that of
-release 2.0. Run 008 was that of release 1.0, whose outline, grid and pins
-the later releases keep. Each measured figure below names the run that it
-comes from. Where this datasheet and the LEF or Liberty views of
+Release 3.0 adds a second block, lecco_prx_q512, with 512 key slots, and
+keeps lecco_prx exactly as release 2.1 delivered it (section 15). Run 026
+is the whole sign-off run of release 3.0: lecco_prx at both grades, with a
+layout equal to run 022's, and lecco_prx_q512, in both modes at the slow,
+typical and fast corners. Run 018 was that of release 2.0, and run 008 that
+of release 1.0, whose outline, grid and pins the later releases of
+lecco_prx keep. Each measured figure below names the run that it comes
+from, and describes lecco_prx unless section 15 says otherwise. Where this datasheet and the LEF or Liberty views of
 the last run differ, the views govern.
 
 2 Outline and pins
@@ -39,13 +42,15 @@ utilization, which is the routed standard-cell area plus the macro area over
 the core area. The core is sized from the synthesized cell area times the
 growth to the routed design that run 006 measured on the same netlist, and
 the margins and the core are rounded to whole sites (0.48 um) and rows
-(3.78 um). The table derives the outline and gives the run 008 layout.
+(3.78 um). The outline was derived for release 1.0 and is kept since. The
+table gives the derivation and release 2.1's layout (run 026, equal to
+run 022's).
 
 ============================  ================================  ===================
-Quantity                      Derived                           Run 008 layout
+Quantity                      Derived for release 1.0           Run 026 layout
 ============================  ================================  ===================
-synthesized cell area (um2)   298,033                           298,033
-routed cell area (um2)        417,545, 1.401 x synthesized      418,081
+synthesized cell area (um2)   298,033                           299,156
+routed cell area (um2)        417,545, 1.401 x synthesized      427,961
 macro area (um2)              635,120                           635,120
 core area needed (um2)        2,024,356, sum over 0.52          not applicable
 core (um)                     2,037.60 x 994.14                 2,037.60 x 994.14
@@ -53,7 +58,7 @@ margin, east and west (um)    20.16 (42 sites)                  20.16
 margin, north and south (um)  22.68 (6 rows)                    22.68
 die (um)                      2,077.92 x 1,039.50               2,077.92 x 1,039.50
 die area (um2)                2,159,998                         2,159,998
-utilization (%)               51.97                             51.99
+utilization (%)               51.97                             52.48
 ============================  ================================  ===================
 
 The core's south-west corner is at (20.16, 22.68) um from the die origin.
@@ -65,7 +70,8 @@ The die area lies within the outline goal of the block's sign-off limits,
 
 Signal pins are placed on the west, north and east edges, and the south edge
 has none. The table gives each group with its layer, pitch and position in
-the run 008 layout. Positions are pin centres in um from the die's
+the run 008 layout, whose pin plan later releases of lecco_prx keep (make
+check-lef). Positions are pin centres in um from the die's
 south-west corner.
 
 =====  =====  =================  ============  ==================  ================================================================
@@ -165,9 +171,9 @@ on their top layer (82 on VDD and 81 on VSS). The analysis ran in functional
 mode at the typical corner (1.20 V, 25 C) with the power of the workload
 (section 10). The drop along a TopMetal1 strap between the chip's TopVia2
 connections is therefore not in the block's figure and counts in the chip's
-share. As an estimate, a strap evenly loaded at the run 008 power and fed at
-one point in its middle, or at its two ends, drops about 0.03% along its
-length (0.021 ohm per square, 4.0 um wide, 27 VDD straps, TopVia2 not
+share. As an estimate, a strap evenly loaded at the power of the 155.52 MHz
+grade (11.97 mW, run 026) and fed at one point in its middle, or at its two
+ends, drops about 0.02% along its length (0.021 ohm per square, 4.0 um wide, 27 VDD straps, TopVia2 not
 counted).
 
 The sign-off check holds the block to the 3% of the locked limits, not to
@@ -228,7 +234,8 @@ x = 1,923.76 um, takes 0.678 mA, 1.13% of the limit fed at one end. At
 The LEF obstructs Metal1 to TopMetal1 over the whole outline, so the chip
 can route over the block on TopMetal2 only. Inside the block the keep-outs
 in the table shape the block's placement and ask nothing of the chip.
-Coordinates are those of the run 008 layout in um.
+Coordinates are those of release 2.1's layout (run 026) in um, unchanged
+since run 008.
 
 ==================  ==========================================  ============================================================
 Keep-out            Extent (um)                                 Effect
@@ -446,9 +453,13 @@ lanes and rx_clk as one matched bus.
 
 Inside the block the 34 capture flops stand in a fence at the rx pins, and
 data arrival minus rx_clk arrival at them must spread by at most 0.6 ns.
-Run 008 measured a spread of 0.051 ns at the slow corner and 0.026 ns at the
-fast corner. The per-lane skew report (section 11) gives each lane at both
-corners.
+Release 2.1's layout has a spread of 0.184 ns at the slow corner and
+0.061 ns at the fast corner (run 026), timed with the hand-off views'
+parasitics of each corner, whose capacitance is scaled by 1.12 and 0.88 as
+in sign-off. The own check (make check-lane-skew) and the per-lane skew
+report (section 11) both use those parasitics and give the same figures.
+The flow's own extraction, nominal and read for both corners, gave 0.168
+and 0.066 ns, which the README quoted up to release 2.1.
 
 7.3 Shift mode
 --------------
@@ -835,3 +846,136 @@ utilization (%)                  52.48           52.48
 - Power: 11.01 mW at 136.08 MHz and 11.97 mW at 155.52 MHz, against 15.32
   and 16.96 mW for release 2.0 (section 10). IR drop 0.140% and 0.156%
   (section 3.3).
+
+15 Release 3.0: lecco_prx_q512
+==============================
+
+15.1 Block
+----------
+
+Release 3.0 adds lecco_prx_q512, a second hard block for a line card whose
+lookup engine pauses for up to 40 us. It is lecco_prx with a key queue of
+512 slots at 136.08 MHz, in its own cell so that both can stand in one
+library. Its ports, port order, clocks, resets, modes, port budgets, test
+pins, scan chains' ports and interfaces are lecco_prx's, and sections 5 to
+9 apply to it as written, with the figures of this section in place of
+lecco_prx's. The framer, the buffer manager and the lookup engine see one
+difference: 512 slots before frames are cancelled for a full queue, and
+the slot release rule of the Lecco-PRX port and register interface,
+section 6.4. lecco_prx itself is unchanged in release 3.0: its netlist,
+layout (DEF ffd14b48), abstract, timing models and hand-off SDCs are
+release 2.1's. The figures below come from run 026.
+
+===================  ==================================  ========================================
+Item                 lecco_prx_q512                      lecco_prx
+===================  ==================================  ========================================
+sign-off             signoff/lecco_prx_q512.toml         signoff/lecco_prx.toml, lecco_prx_155.toml
+grades               136.08 MHz                          136.08 and 155.52 MHz
+key slots            512                                 256
+hand-off SDC         lecco_prx_q512.func.sdc,            lecco_prx.func.sdc, lecco_prx_155.func.sdc,
+                     lecco_prx_q512.shift.sdc            lecco_prx.shift.sdc
+views                views/lecco_prx_q512.lef,           views/lecco_prx.lef, _slow.lib, _fast.lib
+                     _slow.lib, _fast.lib
+===================  ==================================  ========================================
+
+15.2 Outline
+------------
+
+The die was fixed from the cell area of the derivative's first routed run
+(run 024), for 52% utilization at 2:1, in whole sites and rows.
+
+============================  ==================================
+Quantity                      lecco_prx_q512, run 026
+============================  ==================================
+die (um)                      2,447.04 x 1,224.72 (5,014 sites,
+                              312 rows plus the margins)
+die area (um2)                2,996,939, goal 2,910,000 to
+                              3,020,000
+core (um)                     2,406.72 x 1,179.36
+margins (um)                  20.16 east and west, 22.68 north
+                              and south
+macro area (um2)              1,018,942
+routed standard-cell area     467,083
+(um2)
+utilization (%)               52.35, own check 51.5 to 52.5
+============================  ==================================
+
+15.3 Pins
+---------
+
+The pins keep lecco_prx's edges, layers, pitches, groups and order
+(section 2.2). Their places follow the derivative's floorplan: the rx and
+east groups are centred on the band between the macro rows, and the north
+group stands over the north channel. The table gives the groups in the
+derivative's abstract (views/lecco_prx_q512.lef), in um from the die's
+south-west corner.
+
+=====  =====  =================  ==================  ==================
+Edge   Ports  Layer              Span (um)           Clock and reset
+=====  =====  =================  ==================  ==================
+west   36     Metal3             y 597.66 to 627.06  rx_clk y 611.94,
+                                                     rx_rst_n y 597.66
+east   124    Metal3             y 560.70 to 664.02  none
+north  109    Metal2 and Metal4  x 710.40 to 821.76  core_clk x 710.40,
+                                                     hclk x 727.68,
+                                                     core_rst_n x 710.40,
+                                                     hresetn x 745.92
+south  0      none               none                none
+=====  =====  =================  ==================  ==================
+
+scan_clk, test_mode and scan_en stand at x 720.00, 756.48 and 759.36 on the
+north edge. make check-lef holds the derivative's abstract to its own
+committed LEF, and fails on a moved pin.
+
+15.4 Macros and keep-outs
+-------------------------
+
+The table gives the derivative's eight SRAMs and their places (lower-left
+corner in um, and orientation).
+
+===========================================  ================================  ==================  ======
+Instance                                     Macro                             Place (um)          Orient
+===========================================  ================================  ==================  ======
+u_key_stage.u_key_ram0 (south row)           RM_IHPSG13_2P_512x32_c2_bm_bist   20.16, 22.68        FS
+u_key_stage.u_key_ram1 (south row)           RM_IHPSG13_2P_512x32_c2_bm_bist   725.76, 22.68       FS
+u_key_stage.u_key_ram2 (south row)           RM_IHPSG13_2P_512x32_c2_bm_bist   1,431.36, 22.68     FS
+u_key_stage.u_key_ram3 (north row)           RM_IHPSG13_2P_512x32_c2_bm_bist   20.16, 982.27       N
+u_key_stage.u_key_ram4 (north row)           RM_IHPSG13_2P_512x32_c2_bm_bist   826.08, 982.27      N
+u_key_stage.u_key_ram5 (north row)           RM_IHPSG13_2P_512x32_c2_bm_bist   1,740.96, 982.27    N
+u_key_stage.u_verdict_ram, even slots        RM_IHPSG13_2P_256x16_c2_bm_bist   1,235.04, 321.30    S
+u_key_stage.u_verdict_ram, odd slots         RM_IHPSG13_2P_256x16_c2_bm_bist   1,755.36, 321.30    FS
+===========================================  ================================  ==================  ======
+
+The north channel lies between u_key_ram3 and u_key_ram4, under the north
+pins. The verdict pair stands in the band east of centre, 100 um apart,
+with a placement blockage between them for the wires of the south row's
+east SRAM, whose pin edge the pair covers. As in lecco_prx, the LEF
+obstructs Metal1 to TopMetal1 over the whole outline, and the chip routes
+over the block on TopMetal2 only.
+
+15.5 Clocks, timing and power
+-----------------------------
+
+The table gives the derivative's figures from run 026 beside lecco_prx's at
+136.08 MHz (run 026, equal to run 022's).
+
+================================  ==================  ==================
+Figure                            lecco_prx_q512      lecco_prx
+================================  ==================  ==================
+core_clk insertion / skew, slow   2.214 / 0.426 ns    2.239 / 0.607 ns
+core_clk insertion / skew, fast   0.944 / 0.173 ns    0.953 / 0.258 ns
+rx_clk insertion / skew, slow     1.613 / 0.225 ns    1.631 / 0.211 ns
+lane skew, slow / fast            0.170 / 0.065 ns    0.184 / 0.061 ns
+setup slack, func, slow           +0.481 ns           +1.380 ns
+hold slack                        +0.077 ns           +0.068 ns
+power at the workload             11.17 mW            11.01 mW
+================================  ==================  ==================
+
+The chip balances the derivative's core_clk pin to its own insertion
+(section 5.2). Its timing models carry no core period and are written with
+its own functional constraints. The key read inside the block takes two
+core cycles, which its hand-off SDC states as a multicycle path from the
+key SRAMs' port B clock to the key read flops; the chip has no path to
+those flops. The derivative draws 0.16 mW more than lecco_prx at the same
+workload, about the power of its 419 added registers, and has no power
+target.

@@ -562,6 +562,25 @@ endpoints, and sign-off counted 8,262 excepted endpoints of 24,319 timed. On
 release 1.1's layout (run 010) they were 3,981, and 8,282 of 24,381, and on
 release 2.0's (run 018) 3,985, and 8,290 of 24,405.
 
+lecco_prx_q512 adds one exception, the two-cycle key read, which its
+configuration and flow turn on with KEY_READ_CYCLES = 2 (section 15.3). Its
+reason is written above it, and the assertions key_ram0_load to
+key_ram5_load of the key stage prove the load rule that it rests on in
+every testbench run. On the derivative's layout (run 026) it reaches the
+192 key read flops u_key_stage.held_key and nothing else.
+
+=====  ================================  =========  ========================================  ====================================================
+Mode   Exception                         Endpoints  Kind                                      Why the count follows
+=====  ================================  =========  ========================================  ====================================================
+func   key read, setup in two cycles     192        192 data pins of u_key_stage.held_key     The -from names the six key SRAMs' port B clocks
+                                                                                              and the -to the read flops, which only they feed.
+func   key read, hold at the read edge   192        as above                                  It selects the same paths.
+=====  ================================  =========  ========================================  ====================================================
+
+Sign-off counts 9,526 excepted endpoints of 26,995 timed on the derivative
+(20 exception lines), and lecco_prx's tables at both grades equal release
+2.1's.
+
 7 Floorplan
 ===========
 
@@ -759,10 +778,14 @@ rx_clk insertion, 329 registers                        2.7 ns    1.631 ns    0.6
 rx_clk skew                                            0.5 ns    0.211 ns    0.091 ns
 core_clk insertion, 3,433 registers, 14 SRAM pins      2.7 ns    2.239 ns    0.953 ns
 core_clk skew                                          0.7 ns    0.607 ns    0.258 ns
-per-lane skew spread, 34 lanes                         0.6 ns    0.168 ns    0.066 ns
+per-lane skew spread, 34 lanes                         0.6 ns    0.184 ns    0.061 ns
 =====================================================  ========  ==========  ==========
 
-The per-lane spread grew from 0.032 ns in release 2.0 (run 018). The capture
+The per-lane spread is timed with the hand-off views' parasitics of each
+corner (run 026 on the same layout), as the hand-off lane skew report is.
+The flow's nominal extraction, read for both corners, gave 0.168 and
+0.066 ns (run 022). The spread grew from 0.032 ns in release 2.0 (run 018,
+flow extraction). The capture
 flops take rx_clk about 0.2 ns later than there, and hold repair padded the
 lanes' data paths by different amounts, least on rx_data[26]. The spread
 stays within a third of its limit.
@@ -1212,7 +1235,8 @@ goals are met. The two grades share the layout figures: 21,918 placed
 cells, 15,039 synthesized cells (14,013 logic cells), 3,875 registers, 112
 clock gates, utilization 52.48%, core_clk insertion 2.239 ns and skew
 0.607 ns at the slow corner, rx_clk 1.631 ns and 0.211 ns, lane skew
-0.168 ns, and chains of 329, 127, 569 and five of 570 flops. Hold keeps
+0.168 ns (0.184 ns with the hand-off parasitics, run 026), and chains of
+329, 127, 569 and five of 570 flops. Hold keeps
 release 1.1's margin (+0.068 ns against +0.066 ns), and the setup slack at
 155.52 MHz rose from +0.262 to +0.462 ns. The route stage's gate read
 +0.296 ns at global route, and the ECO stage added 13 hold buffers and one
@@ -1340,8 +1364,14 @@ newest key and is never overwritten while it sends.
 Cells were expected at about 440,000 um2: release 2.1 routed 427,961 um2,
 and the copy adds about 400 flops. With the macros, the core at 52% is
 about 2.79 mm2, and at 2:1 inside the 20 um margin the die is about 2,434
-by 1,217 um. The die is a whole number of sites and rows, and the derivative's
-settings fix it once its first routed run has measured the cell area.
+by 1,217 um. The die is a whole number of sites and rows. The first routed run (run 024)
+measured 456,659 um2 of cells, 52.60% on the planned die, and the
+derivative's settings now fix the die at 2,447.04 x 1,224.72 um (5,014
+sites by 312 rows, 2.997 mm2). On it the verdict pair stands 100 um apart
+with a placement blockage between, for the wires of the south row's east
+key SRAM, whose pin edge the pair covers, and the placement stage puts the
+192 key read flops at their SRAM data pins, which the two-cycle read no
+longer pulls them to (run 025).
 lecco_prx keeps release 1.1's abstract as its pin reference. The
 derivative's pins are placed by rule, each on its edge, in its group and in
 lecco_prx's order: the rx group centred on the band at the west edge, the
@@ -1349,13 +1379,35 @@ east groups centred on the band, and the north group over the north
 channel. The derivative's first routed abstract is committed as its own
 reference.
 
+15.6 Figures
+------------
+
+The table gives the derivative's figures from run 026, the whole make
+signoff of release 3.0, beside lecco_prx's at 136.08 MHz from the same run.
+
+==================================  ===============  ===============
+Figure                              lecco_prx_q512   lecco_prx
+==================================  ===============  ===============
+setup slack, func (ns)              +0.481           +1.380
+hold slack (ns)                     +0.077           +0.068
+power at the workload (mW)          11.18            11.01
+FIGURE pause_us                     47.74            23.87
+commit latency (core cycles)        14               14
+key interval (core cycles)          3                3
+utilization (%)                     52.35            52.48
+core_clk insertion / skew (ns)      2.214 / 0.426    2.239 / 0.607
+placed cells                        23,635           21,918
+synthesized cells, registers        15,921, 4,294    15,039, 3,875
+sign-off                            SIGNOFF PASS     SIGNOFF PASS
+==================================  ===============  ===============
+
 16 Open items
 =============
 
-The items below remain open for release 2.1 as signed off in run 022.
+The items below remain open for release 3.0 as signed off in run 026.
 
-- Sign-off's RTL check proves all but 21 of its compare points and rests 21
-  CRC register bits on 20,000 random cycles, because the parity trees of
+- Sign-off's RTL check proves all but 21 of its compare points (23 in the
+  derivative) and rests those CRC register bits on 20,000 random cycles, because the parity trees of
   release 2.0 are beyond its proof. make check-crc-proof proves the CRC
   update equal to release 1.1's, and sign-off's netlist equivalence check
   (equiv) passes in full.
@@ -1371,15 +1423,20 @@ The items below remain open for release 2.1 as signed off in run 022.
   gate held open in reset, and the configuration request without its
   reset), as listed in sections 5 and 9 of the Lecco-PRX top-level
   verification. The review draws' survivors are answered there in section
-  7.4.
+  7.4. In the derivative only the counter clock gate survives (19 of 20
+  control mutants, run 026).
 - The rx_clk insertion is 1.63 ns at the slow corner, above the 1 ns that
   the plan aimed at for the capture branch (section 7.5). The insertion and
   skew limits are met.
 - The core_clk skew is 0.607 ns of the 0.7 ns limit, and utilization 52.48%
-  of the 52.5% bar (run 022), so a change that adds clock delay or area has
-  little room.
+  of the 52.5% bar (run 026), so a change that adds clock delay or area has
+  little room. The derivative's utilization is 52.35%.
+- The derivative's reader model checks the key interval only for writers
+  that act as the commit path does (key and verdict on one edge, commits two
+  or more edges apart), which the key stage asserts in every testbench run.
+- The derivative has no 155.52 MHz grade and no BIST of its macros.
 - The hand-off SDC names its reference registers and scan flops for this
   layout. A new layout needs make handoff-sdc-references, and a named
   register more than 2 ps from the mean fails make check-handoff-sdc.
 - The testbench's clocks can share edges (Lecco-PRX top-level verification,
-  section 6). The testbench is held for release 2.1.
+  section 6).

@@ -850,7 +850,7 @@ unused functions   a port A read, a port B write or any BIST access stops the ru
 
 The planted fault tests/cases/faults/q512_early_load.patch loads the read
 flops on the first edge after the read (``output_ready = output_full``). In
-the faults check of run main_q512_b it fails the bench, first in the
+the faults check of run 026 it fails the bench, first in the
 workload run on the key stage's assertion key_ram0_load. Built without
 assertions (``--no-assert``, in a private build of the same sources), the
 faulty RTL fails all twelve runs on key contents, from the first key
@@ -956,44 +956,45 @@ cmt_valid, the cycle of the first offered beat and key_ready.
 - T3. In the trace the failed frame is cancelled 3 cycles after the good
   frame's commit and one cycle before its first beat is offered, and
   key_ready is low from that beat. The bench prints both distances for each
-  round. In run main_q512_b two of the four rounds with one good frame ahead
-  match the trace exactly (3 and 1), and the others have 4 and 0 and 5 and
-  -1. On lecco_prx (run main_136_b) one round matches. The bench sees the
+  round. In run 026 two of the four rounds with one good frame ahead
+  match the trace exactly (3 and 1) on lecco_prx_q512, and the others have
+  4 and 0 and 5 and -1. On lecco_prx one round matches. The bench sees the
   freed slot at the ports only when the queue fills, so it checks the
   release by the QUEUE_FULL count and not in the cycle of the trace.
 - T4. Commits 3 cycles apart with key_ready high, the first key's beat 0
   offered 4 cycles after its commit. Every counted pair of this kind in the
-  bench has that timing, 31 pairs in run main_q512_b and 29 in run
-  main_136_b, with a largest interval of 3 on both.
+  bench has that timing, 31 pairs on lecco_prx_q512 and 29 on lecco_prx
+  (run 026), with a largest interval of 3 on both.
 - T5. Commits 5 cycles apart, key_ready low in the cycle of the first
   offered beat and the next, the second commit one cycle before that beat
-  transfers. 36 pairs in run main_q512_b and 39 in run main_136_b match,
-  with a largest interval of 3 on both.
+  transfers. 36 pairs on lecco_prx_q512 and 39 on lecco_prx match (run
+  026), with a largest interval of 3 on both.
 
 Back-to-back 8-byte frames are 9 line bytes apart, 2.25 rx_clk words. That
 is 3.9 core_clk cycles at 136.08 MHz, but 4.5 cycles at 155.52 MHz, so on
-lecco_prx at 155.52 MHz (run main_155_b) no pair commits 3 cycles apart and
+lecco_prx at 155.52 MHz (run 026) no pair commits 3 cycles apart and
 no pair of short_frame_pairs is counted, while 15 pairs match T5.
 
 The planted fault tests/cases/faults/q512_single_copy.patch gives the copy
 of the newest key one entry, as the reader model's SINGLE_COPY does, so a
 key written while the key bus sends from the copy is read from the macros.
-In run q512_faults_b, with a private copy of signoff/lecco_prx_q512.toml
-that plants it, it fails the pause run with ``key interval 4 cycles with 0
-cancelled frames between``, and ten of the twelve runs fail. A private pause
+In the faults check of run 026, which plants it from
+signoff/lecco_prx_q512.toml, it fails the pause run with ``key interval 4
+cycles with 0 cancelled frames between``, and in a separate faults run ten
+of the twelve runs failed. A private pause
 run that starts with close_commit_pairs shows intervals of 4 in both its
 steady and its stalled pairs.
 
 10.6 Results
 ------------
 
-Every run passes on the committed RTL (commit 3df947f) with the testbench
-of this section. The runs are named after their sign-off folders:
-main_136_b (signoff/lecco_prx.toml, lock, design, bench, coverage and
-mutants), main_155_b (signoff/lecco_prx_155.toml, lock, design and bench),
-main_q512_b (signoff/lecco_prx_q512.toml, lock, design, bench, coverage,
-mutants and faults) and q512_faults_b (faults only, with q512_single_copy
-added in a private copy of the configuration). The figures are given below.
+Every run passes on the committed RTL with the testbench of this section.
+The figures below are those of run 026, the whole make signoff of release
+3.0 (signoff/lecco_prx.toml and signoff/lecco_prx_q512.toml with lock,
+design, bench, coverage, mutants, gate-level simulation and faults,
+signoff/lecco_prx_155.toml without coverage and mutants). The runs made
+while the testbench was written (lock, design, bench, coverage, mutants and
+faults, on the same sources) gave the same figures.
 
 =====================  ======  ============  ============  ==============
 Figure                 Limit   lecco_prx     lecco_prx     lecco_prx_q512
@@ -1009,7 +1010,7 @@ key_interval           3       3             3             3
 key_interval_skip      3 + n   6             6             5
 frames_per_us          none    1.332         1.435         1.332
 bytes_per_us           none    280.1         279.7         280.1
-run                            main_136_b    main_155_b    main_q512_b
+run                            026           026           026
 =====================  ======  ============  ============  ==============
 
 pause_us and key_interval_skip are the pause run's. The sign-off figure
@@ -1019,15 +1020,15 @@ met with 47.74 us, about 512 slots of minimum IPv4 frames, against 23.87 us
 for 256 slots. short_frame_pairs counts 32 intervals on lecco_prx and 35 on
 lecco_prx_q512 at 136.08 MHz.
 
-The twelve runs take 7.7 s together in Verilator on lecco_prx (main_136_b),
-8.7 s at 155.52 MHz (main_155_b) and 8.9 s on lecco_prx_q512
-(main_q512_b), against the bound of 40 s. The pause run, which holds the
+The twelve runs took 7.7 s together in Verilator on lecco_prx, 8.7 s at
+155.52 MHz and 8.9 s on lecco_prx_q512 in the runs made while the testbench
+was written, against the bound of 40 s. The pause run, which holds the
 new cases, takes 0.9 s on lecco_prx and 1.5 s on lecco_prx_q512.
 
 The coverage check reaches 99.2% of the lines (1,030 of 1,038) and 98.5% of
-the branches (393 of 399) on lecco_prx (main_136_b), and 99.3% (1,085 of
-1,093) and 98.6% (434 of 440) on lecco_prx_q512 (main_q512_b), by the main
-testbench alone. The points left are those of section 5 on both blocks.
+the branches (393 of 399) on lecco_prx, and 99.3% (1,085 of 1,093) and
+98.6% (434 of 440) on lecco_prx_q512, by the main testbench alone (run
+026). The points left are those of section 5 on both blocks.
 
 The mutant check's default draw catches 30 of 30 over all modules on both
 blocks, and 18 of 20 in control logic on lecco_prx and 19 of 20 on
@@ -1048,16 +1049,14 @@ lecco_clock_gate.sv:18, ``~rst_n``  both            The RUNTS counter's own enab
 stuck at 1 in the counter gate                      gate held open in reset only costs power (section 5).
 ==================================  ==============  ==========================================================
 
-The faults check of run main_q512_b plants q512_early_load, which the bench
-catches (section 10.3). That check needs only the sources, so it was run.
+The faults check of run 026 plants q512_early_load and q512_single_copy,
+and the bench catches both (sections 10.3 and 10.5).
 
 10.7 Not run
 ------------
 
 The following was not run for this section.
 
-- Gate-level simulation, and every check after the bench that needs a
-  netlist or a layout, on both blocks.
 - Coverage and mutants of lecco_prx at 155.52 MHz. The sign-off
   configuration of lecco_prx_155 ran lock, design and bench.
 - The faults of signoff/lecco_prx.common.toml, on lecco_prx at either

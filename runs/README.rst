@@ -10,8 +10,10 @@ Lecco-PRX run records
 ===========
 
 Each run that decided something has a record beside this file, and
-signoff.csv holds the figures that the last recorded sign-off run (022)
-gave for both grades' configurations, lecco_prx and lecco_prx_155. The table
+signoff.csv holds the figures that the last recorded sign-off run (026)
+gave for the three configurations, lecco_prx and lecco_prx_155 (one
+layout) and lecco_prx_q512. Runs 024 to 026 are of release 3.0; rows that
+name lecco_prx_q512 are the derivative's. The table
 gives the stage each reached and its main figures. Timing is at the slow
 corner (1.08 V, 125 C) with 5% OCV, hold at the fast corner. Areas are
 standard-cell area without fill. Cell counts are placed cells unless marked.
@@ -43,6 +45,13 @@ Run  Record                          Stage reached   core WNS    core TNS    hol
 021  021-clock-tree-and-repair.rst   power (11)      met (12)    0           met (12)    -               -      -           52.48   -
 022  022-release-2.1.rst             SIGNOFF PASS    +0.462 (9)  0           +0.068      0               0      427,961     52.48   21,918
 023  023-clock-tree-reading.rst      reading (10)    met (12)    0           met (12)    -               -      -           52.47   -
+024  024-derivative-first-layout     GDS (13)        +0.95 (14)  0           met (14)    0               0      456,659     52.60   -
+     .rst, lecco_prx_q512
+025  025-derivative-closure.rst,     sign-off (15)   +0.481      0           +0.077      0               0      467,083     52.35   23,635
+     lecco_prx_q512
+026  026-release-3.0.rst,            SIGNOFF PASS    +0.481      0           +0.077      0               0      467,083     52.35   23,635
+     lecco_prx_q512
+026  026-release-3.0.rst, lecco_prx  SIGNOFF PASS    +0.462 (9)  0           +0.068      0               0      427,961     52.48   21,918
 ===  ==============================  ==============  ==========  ==========  ==========  ==============  =====  ==========  ======  =======
 
 (1) before the clock tree, ideal clocks. (2) timed without wire parasitics,
@@ -68,3 +77,7 @@ utilization and clock-tree checks; the utilization is that of the kept
 trial (rtl2 in run 020, fin2 in run 021). (12) the flow's own report met
 setup and hold at 6.430 ns; sign-off timing ran on fin2 only (run 021).
 Run 021's fin2 and run 022's layout are equal.
+(13) on the planned die of 2,434.56 x 1,217.16 um, before the die was
+fixed. (14) the flow's own report at 7.348 ns. (15) timing, layout, deck
+and logic groups of sign-off (--only), on a layout equal to run 026's. Run
+026's lecco_prx layout equals run 022's.
