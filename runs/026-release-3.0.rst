@@ -89,7 +89,26 @@ SDCs, reference pin file, abstract and timing models in the repository are
 unchanged since release 2.1 (git diff 593fbec), and the views of this run
 equal them (sign-off rebuilt check).
 
-4 Not run or not checked
+4 Release runs
+==============
+
+On the same build, pulled to 8034084 (this run's runs/signoff.csv),
+``signoff run --release`` gave SIGNOFF PASS for each configuration, with
+the record check included and the kit's extra DRC rules left out, as sign-off
+does for a release of over 10,000 cells (11 to 12 minutes each at 8
+threads).
+
+::
+
+    SIGNOFF PASS lecco_prx: 32 passed; not applicable: frozen, levels
+    SIGNOFF PASS lecco_prx_155: 32 passed; not applicable: frozen, levels
+    SIGNOFF PASS lecco_prx_q512: 32 passed; not applicable: frozen, levels
+
+The record check passed 26 of 26 items for each lecco_prx grade and 27 of
+27 for the derivative. make check-own-fail on this build gave BAD INPUTS
+PASS (14 bad inputs) for each block.
+
+5 Not run or not checked
 ========================
 
 Coverage and mutants are not part of the 155.52 MHz configuration. DRC ran

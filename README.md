@@ -7,109 +7,118 @@ and destuffs the PPP frames, checks their FCS-32 and IPv4 headers, and sends
 every frame east on an unstalled packet bus followed by a commit or cancel.
 For every committed frame it sends a 192-bit lookup key on a 64-bit
 valid/ready bus, with key flag 1 set for an IPv4 fragment. Keys and verdicts
-wait in seven two-port SRAMs, and the configuration and error counters sit
-behind AHB-Lite. The block is one flat level, `lecco_prx`, with 21,918
-placed cells and seven SRAM macros on a 2,077.92 x 1,039.50 um die.
+wait in two-port SRAMs, and the configuration and error counters sit behind
+AHB-Lite. The project delivers two flat hard blocks from one set of sources,
+constraints and flow scripts:
 
-Release 2.1 is one layout that signs off at two core clock grades, 136.08 MHz
-(`signoff/lecco_prx.toml`) and 155.52 MHz (`signoff/lecco_prx_155.toml`), on
-release 1.1's die, pins and pin order, and draws 28% less power at the
-testbench workload than release 2.0: 11.01 mW against 15.32 mW at
-136.08 MHz and 11.97 mW against 16.96 mW at 155.52 MHz. Its sources are
-release 2.0's function with six more clock gates, a header window whose
-inputs stop outside the header words, and the destuffer's data held between
-line words; the clock tree's leaves and slew aim are derived from their
-loads and the sign-off limit, and placement keeps no trial buffering. Port
-budgets count from named registers in sign-off and in the hand-off SDC
-alike. Release 2.1 is commit 593fbec, which gave SIGNOFF PASS with the
-release bars at both grades (32 checks each, the record check included).
-Earlier releases are named by commit, since a clone
-holds no tags: release 1.0 is e7193a6, release 1.1 is 174de6b and release
-2.0 is be60320, and `make release-rebuild COMMIT=...` rebuilds and signs
-off any of them in a worktree of its own (run 012 rebuilt release 1.1 with
-the same layouts as its run 011).
+| Block | Key queue | Grades | Die (um) | Placed cells | SRAM macros | Sign-off configuration |
+|---|---|---|---|---|---|---|
+| `lecco_prx` | 256 slots, 20 us pause | 136.08 and 155.52 MHz | 2,077.92 x 1,039.50 | 21,918 | six 256x32, one 256x16 | `signoff/lecco_prx.toml`, `signoff/lecco_prx_155.toml` |
+| `lecco_prx_q512` | 512 slots, 40 us pause | 136.08 MHz | 2,447.04 x 1,224.72 | 23,635 | six 512x32, two 256x16 | `signoff/lecco_prx_q512.toml` |
 
-The figures below come from run 022 (runs/022-release-2.1.rst), a whole
-`make signoff` from an empty build folder at commit 00bc6c7, which built
-the layout once and signed it off under both configurations. Commit 00bc6c7
-holds every input of the layout; the commits after it change documents, run
-records, runs/signoff.csv and the hand-off SDC's bad input, none of which
-the layout reads (runs/022-release-2.1.rst, sections 3 and 4). The commits
-after 593fbec change documents, run records and a reading aid for the clock
-trees (make clock-tree-report, run 023), none of which the layout or a
-sign-off check reads.
+Release 3.0 adds `lecco_prx_q512` for a line card whose lookup engine pauses
+for up to 40 us, and keeps `lecco_prx` exactly as release 2.1 delivered it:
+with the slot-count parameter at 256 its netlist is byte-identical to
+release 2.1's and its routed layout is the same (DEF digest ffd14b48), with
+the same constraints as read, hand-off SDCs, exception tables and abstract.
+The derivative reads its 512-word key SRAMs in two cycles under a
+multicycle path that only its configuration turns on, fetches verdicts
+ahead from an even and an odd 256-word SRAM so that a cancelled slot costs
+one cycle, and sends a key written too recently for its read from a copy of
+the newest key record. Release 3.0 is commit 8034084, which gave SIGNOFF PASS with the release
+bars for all three configurations (32 checks each, the record check
+included); the commits after it change documents only. Earlier
+releases are named by commit, since a clone holds no tags: release 1.0 is
+e7193a6, release 1.1 is 174de6b, release 2.0 is be60320 and release 2.1 is
+593fbec, and `make release-rebuild COMMIT=...` rebuilds and signs off any of
+them in a worktree of its own.
 
-![Placed cells of lecco_prx by unit, run 022](runs/022-units.png)
+The figures below come from run 026 (runs/026-release-3.0.rst), a whole
+`make signoff` from an empty build folder that built both layouts and
+signed off all three configurations.
+
+![Placed cells of lecco_prx_q512 by unit, run 026](runs/026-units.png)
 
 ## Targets and results
 
-The table gives each target against run 022's figures for each grade.
-Timing is at the slow corner (1.08 V, 125 C) with 5% OCV and extracted
-parasitics, and hold at the slow, typical and fast corners, in both modes.
+The table gives each target against run 026's figures for each
+configuration. lecco_prx's layout is release 2.1's, and its figures equal
+run 022's. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV and
+extracted parasitics, and hold at the slow, typical and fast corners, in
+both modes. Where the derivative's target differs, the cell says so.
 
-| Target | Specification | 136.08 MHz (run 022) | 155.52 MHz (run 022) | Checked by |
-|---|---|---|---|---|
-| power at the workload | at most 13.0 mW and 14.4 mW, 85% of release 2.0's | 11.01 mW (release 2.0: 15.32) | 11.97 mW (release 2.0: 16.96) | sign-off power, goals |
-| setup slack, func | at least 0 | +1.380 ns | +0.462 ns | sign-off slack |
-| hold slack, every corner | at least 0, release 1.1's +0.066 ns kept | +0.068 ns | +0.068 ns | sign-off slack |
-| uncertainty, port budgets | 0.22 / 0.4 / 0.6 ns setup, 0.05 ns hold; rx 7.0 / 2.4 ns at the pin; east 2.9 ns; AHB 10 ns | as specified, counted from named registers and widened by 2 ps (scan ports 0.3 ns) | as specified | sign-off sdc, slack |
-| per-lane skew over 34 rx lanes | at most 0.6 ns | 0.168 ns slow, 0.066 ns fast | same layout | own check (lane skew) |
-| rx_clk insertion and skew | at most 2.7 and 0.5 ns | 1.631 and 0.211 ns | same layout | own check (clock tree) |
-| core_clk insertion and skew, registers and SRAM clock pins | at most 2.7 and 0.7 ns | 2.239 and 0.607 ns | same layout | own check (clock tree) |
-| commit or cancel after the last FCS byte | at most 17 core cycles | 14 | 14 | testbench, FIGURE cmt_latency |
-| key interval with key_ready high | at most 3 cycles | 3 | 3 | testbench, FIGURE key_interval |
-| one line word per core cycle | line rate, no stall | 280.1 frame bytes/us at full line load | 279.7 frame bytes/us | testbench, test=workload |
-| outline | release 1.1's die, 51.5 to 52.5% utilization, die 2,126,000 to 2,168,000 um2 | 52.48%, 2,159,998 um2 | same layout | sign-off goals, own check (utilization) |
-| pins and pin order | release 1.1's | equal (outline, 269 pin shapes, order on every edge) | same layout | own check (abstract) |
-| routing | no overflow, signals Metal2 to Metal5 | 0 router violations, grid Metal1, Metal5, TopMetal1 | same layout | sign-off routing |
-| static IR drop | at most 3% per rail | 0.140% | 0.156% | sign-off ir |
-| grid current density | within the LEF's DC limits | worst rail 9.0%, worst via 4.8% | worst rail 10.2%, worst via 5.4% | own check (current density) |
-| SRAM macros | seven, at least 635,000 um2 | seven, 635,120 um2 | same | sign-off goals, macros |
-| cells | about 31,000 in the requirements, corrected to the placed count | 21,918 placed, 14,013 logic cells (42,000 planned by the size check) | same layout | sign-off size, placement |
-| scan | full scan, every chain shifts | 8 chains, 0 wrong bits | same layout | own check (scan flush) |
-| control outputs after reset | never unknown | 0 unknown values | same netlist | own check (four-state) |
-| DRC and LVS | clean | 0 markers, LVS clean | 0 markers, LVS clean | sign-off drc, lvs |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC of each grade, lane skew report | built; Liberty within 0.020 ns of the block (largest 0.0078 ns) | the 155.52 MHz hand-off SDC | make views, check-views, sign-off rebuilt |
-| hand-off SDC | within 0.001 ns of the project's constraints | every clock and port equal | every clock and port equal | own check (hand-off SDC) |
-| sign-off, both modes, three corners | SIGNOFF PASS | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 31 checks | sign-off |
-| release | nothing open in sign-off | SIGNOFF PASS, 32 checks (at 593fbec) | SIGNOFF PASS, 32 checks (at 593fbec) | sign-off --release |
+| Target | Specification | lecco_prx, 136.08 MHz | lecco_prx, 155.52 MHz | lecco_prx_q512, 136.08 MHz | Checked by |
+|---|---|---|---|---|---|
+| setup slack, func | at least 0 | +1.380 ns | +0.462 ns | +0.481 ns | sign-off slack |
+| hold slack, every corner | at least 0 | +0.068 ns | +0.068 ns | +0.077 ns | sign-off slack |
+| uncertainty, port budgets | 0.22 / 0.4 / 0.6 ns setup, 0.05 ns hold; rx 7.0 / 2.4 ns at the pin; east 2.9 ns; AHB 10 ns | as specified, counted from named registers and widened by 2 ps (scan ports 0.3 ns) | as specified | as specified, with the derivative's own reference registers | sign-off sdc, slack |
+| power at the workload | lecco_prx at most 13.0 and 14.4 mW; the derivative has no target | 11.01 mW | 11.97 mW | 11.18 mW | sign-off power, goals |
+| lookup-engine pause at minimum IPv4 frames | lecco_prx 20 us; the derivative at least 40 us | 23.87 us | 23.86 us | 47.74 us | testbench, FIGURE pause_us, goal |
+| per-lane skew over 34 rx lanes | at most 0.6 ns | 0.184 ns slow, 0.061 ns fast | same layout | 0.170 ns slow, 0.065 ns fast | own check (lane skew, hand-off parasitics) |
+| rx_clk insertion and skew | at most 2.7 and 0.5 ns | 1.631 and 0.211 ns | same layout | 1.613 and 0.225 ns | own check (clock tree) |
+| core_clk insertion and skew, registers and SRAM clock pins | at most 2.7 and 0.7 ns | 2.239 and 0.607 ns | same layout | 2.214 and 0.426 ns | own check (clock tree) |
+| commit or cancel after the last FCS byte | at most 17 core cycles | 14 | 14 | 14 | testbench, FIGURE cmt_latency, goal |
+| key interval with key_ready high | 3 cycles, and 3 plus one per cancelled slot | 3, 4 with cancels | 3, 4 with cancels | 3, 3 with cancels | testbench, FIGURE key_interval, goal |
+| one line word per core cycle | line rate, no stall | 280.1 frame bytes/us at full line load | 279.7 frame bytes/us | 280.1 frame bytes/us | testbench, test=workload |
+| outline | lecco_prx: release 1.1's die; the derivative: 2:1, die 2,910,000 to 3,020,000 um2; both 51.5 to 52.5% utilization | 52.48%, 2,159,998 um2 | same layout | 52.35%, 2,996,939 um2 (2,447.04 x 1,224.72 um) | sign-off goals, own check (utilization) |
+| pins and pin order | lecco_prx: release 1.1's; the derivative: lecco_prx's edges, groups and order, placed by rule | equal to release 1.1's abstract | same layout | equal to its own committed abstract | own check (abstract), floorplan check |
+| routing | no overflow, signals Metal2 to Metal5 | 0 router violations | same layout | 0 router violations | sign-off routing |
+| static IR drop | at most 3% per rail | 0.140% | 0.156% | 0.131% | sign-off ir |
+| grid current density | within the LEF's DC limits | worst wire 9.0%, worst via 4.8% | worst wire 10.2%, worst via 5.4% | worst wire 9.3%, worst via 4.6% | own check (current density) |
+| SRAM macros | lecco_prx seven, at least 635,000 um2; the derivative six 512x32 and two 256x16, at least 1,018,000 um2 | 635,120 um2 | same | 1,018,942 um2 | sign-off goals, macros |
+| cells | lecco_prx about 31,000 in the requirements, corrected to the placed count; the derivative 44,200 planned | 21,918 placed, 15,039 synthesized | same layout | 23,635 placed, 15,921 synthesized | sign-off size, placement |
+| scan | full scan, every chain shifts | 8 chains, 0 wrong bits | same layout | 8 chains (329, 127, 639 to 640 flops), 0 wrong bits | own check (scan flush) |
+| control outputs after reset | never unknown | 0 unknown values | same netlist | 0 unknown values | own check (four-state) |
+| DRC and LVS | clean | 0 markers, LVS clean | 0 markers, LVS clean | 0 markers, LVS clean | sign-off drc, lvs |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, lane skew report | Liberty within 0.0078 ns of the block | the 155.52 MHz hand-off SDC | Liberty within 0.0086 ns of the block | make views, check-views, sign-off rebuilt |
+| hand-off SDC | within 0.001 ns of the project's constraints | every clock and port equal | every clock and port equal | every clock and port equal | own check (hand-off SDC) |
+| sign-off, both modes, three corners | SIGNOFF PASS | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 31 checks | sign-off |
+| release | nothing open in sign-off | SIGNOFF PASS, 32 checks (at 8034084) | SIGNOFF PASS, 32 checks (at 8034084) | SIGNOFF PASS, 32 checks (at 8034084) | sign-off --release |
 
 ## Status
 
-Closed: release 2.1's one layout signs off at both grades with 28% and 29%
-less power than release 2.0. In run 022 the 136.08 MHz configuration gave
-SIGNOFF PASS (31 checks) and the 155.52 MHz configuration gave SIGNOFF PASS
-(31 checks), in both modes at the slow, typical and fast corners, with the
-power goals met and the planted faults failing the testbench in both. The
-layout keeps release 1.1's die, pins and pin order, and hold keeps release
-1.1's margin (+0.068 ns against +0.066 ns). Every own check passes, the
-hand-off SDC check included, and every own check fails on its kept bad
-input (make check-own-fail, BAD INPUTS PASS, 14 bad inputs, on run 022's build at 56b67c1).
+Closed: release 3.0. In run 026, a whole `make signoff` from a clean
+clone, the three configurations gave SIGNOFF PASS (31 checks each) in both
+modes at the slow, typical and fast corners, every own check passed, and
+every own check failed on its kept bad input for both blocks (make
+check-own-fail, BAD INPUTS PASS). lecco_prx's netlist and layout are
+release 2.1's, and so are its constraints as read, hand-off SDCs, exception
+tables and abstract. The derivative meets every locked target and goal,
+with 47.74 us of pause where 40 are needed, and its reader is checked by
+assertions in every testbench run, by the Murphi model of its two-cycle
+read (make model), and by two planted faults.
 
 Open:
-- Sign-off's RTL check proves all but 21 compare points and rests those
-  CRC bits on random cycles; make check-crc-proof proves the CRC update
-  equal to release 1.1's.
-- The core_clk skew is 0.607 ns of the 0.7 ns limit, and utilization 52.48%
-  of the 52.5% bar.
-- Three mutants of the default draw survive that no test at the ports can
-  see (the verdict pointer's top bit, a clock gate held open in reset, and
-  the configuration request without its reset; doc/verification.rst,
-  sections 5 and 9). The review draws' survivors are caught by the directed
-  testbench in tests/bench, or listed with the reason that no port test
-  sees them (section 7.4).
-- The hand-off SDC names registers of this layout; a new layout needs
-  `make handoff-sdc-references`.
-- The testbench's clocks can share edges (doc/verification.rst, section 6);
-  the testbench is held for this release.
-- The rx_clk capture flops see 1.63 ns of clock insertion, not the 1 ns that
-  the plan aimed at. The insertion, skew and lane targets are met.
+- Sign-off's RTL check proves all but 21 compare points of lecco_prx and
+  23 of the derivative, and rests those CRC register bits on random cycles;
+  make check-crc-proof proves the CRC update equal to release 1.1's.
+- lecco_prx's core_clk skew is 0.607 ns of the 0.7 ns limit and its
+  utilization 52.48% of the 52.5% bar; the derivative's utilization is
+  52.35%, 0.15 points below the bar.
+- Mutants that no test at the ports can see: in lecco_prx the verdict
+  pointer's top bit and a counter clock gate held open in reset (18 of 20
+  control mutants caught), in the derivative the same clock gate (19 of
+  20); the configuration request without its reset is listed in
+  doc/verification.rst, sections 5 and 9.
+- The derivative's reader model checks the key interval only for the
+  commit path's write timing (key and verdict on one edge, commits two or
+  more edges apart), which RTL assertions check in every testbench run;
+  with other timing the next key can start 4 cycles after the one before
+  (doc/verification.rst, section 10.1).
+- The hand-off SDC of each block names registers of its layout; a new
+  layout needs `make handoff-sdc-references` (with `BLOCK=lecco_prx_q512`
+  for the derivative).
+- The testbench's clocks can share edges (doc/verification.rst, section 6).
+- The rx_clk capture flops see 1.63 ns (lecco_prx) and 1.61 ns (the
+  derivative) of clock insertion, not the 1 ns that the plan aimed at. The
+  insertion, skew and lane targets are met.
 - IR drop was computed with ideal supplies on the TopMetal1 straps, without a
   model of the chip's TopMetal2 grid; the current density check stops at
   TopVia1, and the straps' own current is a calculation
   (doc/integration.rst, section 3.4). DRC ran without the density rules,
   and the release runs also without the kit's extra rules (over 10,000
-  cells), which run 022 ran.
+  cells), which run 026 ran.
+- The derivative has no 155.52 MHz grade and no BIST of its macros.
 
 ## Building and testing
 
@@ -122,8 +131,9 @@ folder.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the lock, design, testbench, coverage and mutant checks at 136.08 MHz, the lock, design and testbench at 155.52 MHz, the flow through global placement with the floorplan check, the equivalence proof, the early sign-off, and the scan flush and four-state simulations of the placed netlist (about 3.5 minutes at 8 threads) |
-| `make signoff` | builds the layout from synthesis to GDS and the hand-off views at 6.430 ns, runs the project's own checks, then the whole sign-off at 136.08 MHz and at 155.52 MHz, each with its current density (about 33 minutes at 8 threads; `SIGNOFF_FLAGS=--record` writes runs/signoff.csv) |
+| `make ci` | the test command: the lock, design, testbench, coverage and mutant checks of lecco_prx at 136.08 MHz, the lock, design and testbench at 155.52 MHz and of lecco_prx_q512, then lecco_prx's flow through global placement with the floorplan check, the equivalence proof, the early sign-off, and the scan flush and four-state simulations of the placed netlist (about 6.5 minutes at 4 threads) |
+| `make`, `make signoff` | builds both blocks' layouts from synthesis to GDS and their hand-off views (lecco_prx at 6.430 ns, the derivative at 7.348 ns), runs each block's own checks, then the whole sign-off of lecco_prx at 136.08 and 155.52 MHz and of lecco_prx_q512, each with its current density (about 70 minutes at 8 threads; `SIGNOFF_FLAGS=--record` writes runs/signoff.csv) |
+| `make BLOCK=lecco_prx_q512 ...` | any target below for the derivative, in build/q512/ |
 | `make release-rebuild COMMIT=...` | checks a release out in a worktree under build/releases/ and runs its own make signoff there |
 | `make views`, `make handoff-views` | the hand-off views in build/views/, and the LEF and Liberty copied into views/ after a new layout |
 | `make check-views`, `make check-handoff-sdc`, `make check-lef` | the Liberty views against the routed block, the hand-off SDC of each grade against the project's, and the abstract against release 1.1's |
@@ -131,23 +141,23 @@ folder.
 | `make check-crc-proof` | the CRC update proved equal to release 1.1's |
 | `make exception-endpoints`, `make check-current-density` | the endpoints each timing exception reaches at each grade, and the grid's current density against the LEF limits |
 | `make power-breakdown`, `make clock-tree-report` | sign-off's power table summed by class, clock rate, unit and clock gate, with each gate's enable rate; the load, wire and edge of every clock net and each gate's place |
-| `make handoff-sdc-references` | after a new layout, names the reference registers and scan flops in the hand-off SDC and in constraints/lecco_prx.reference_pins.sdc |
+| `make handoff-sdc-references` | after a new layout, names the reference registers and scan flops in the hand-off SDC and in the block's reference pin file (constraints/lecco_prx.reference_pins.sdc, constraints/lecco_prx_q512.reference_pins.sdc) |
 | `make picture`, `make pictures` | the routed block, the placed cells by unit, and the congestion map |
-| `make model` | the Murphi models of the key queue (outside CI, about 90 s) |
+| `make model` | the Murphi models of the key queue and the derivative's two-cycle reader (outside CI, about 3.5 minutes) |
 
 ## Repository
 
 | Folder | Contents |
 |---|---|
 | rtl/ | SystemVerilog RTL, one module per file |
-| tb/ | reference model and self-checking top-level testbench, and the list of open bench items (tb/pending) |
+| tb/ | reference model and self-checking top-level testbench of both blocks, the derivative's key SRAM model, and the list of open bench items (tb/pending) |
 | doc/ | specification, port and register interface, key queue models, verification plan, own checks, design review, integration notes |
-| constraints/ | SDC by mode, with the core period of each grade, and the plain hand-off SDC of each grade |
-| flow/ | the layout flow in OpenROAD Tcl, one file a stage, and the hand-off views |
-| views/ | the committed LEF abstract and Liberty views of release 2.1, and release 1.1's in views/1.1/ |
+| constraints/ | SDC by mode, shared by both blocks, with the core period of each grade and the derivative's two-cycle read, and the plain hand-off SDC of each grade and block |
+| flow/ | the layout flow in OpenROAD Tcl, one file a stage, shared by both blocks, with each block's settings, and the hand-off views |
+| views/ | the committed LEF abstract and Liberty views of lecco_prx (release 2.1's) and of lecco_prx_q512, and release 1.1's in views/1.1/ |
 | tools/ | tool command lines, the synthesis script and the tool versions |
 | scripts/ | the project's own checks, the floorplan check, the view checks, the CRC proof, the power breakdown and the slack histogram |
-| signoff/ | the sign-off configurations of both grades, their shared part, and the locked limits |
-| model/ | Murphi models of the key queue |
+| signoff/ | the sign-off configurations of lecco_prx's two grades and of lecco_prx_q512, their shared parts, and the locked limits |
+| model/ | Murphi models of the key queue and of the derivative's reader |
 | runs/ | the run table and a record of each run that decided something |
 | tests/ | the directed testbench, bad inputs for the checks, planted faults, and the scan and four-state testbenches |
