@@ -93,8 +93,8 @@ include scripts/checks.mk
 # --record writes the run's figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
-.PHONY: all synth floorplan place cts route eco finish views pictures picture equiv early check-floorplan ci ci-functional \
-        ci-q512 ci-flow signoff bench model clean-flow FORCE
+.PHONY: all synth floorplan global_place spares place cts route eco finish views pictures picture equiv early check-floorplan ci ci-functional \
+        ci-q512 ci-q512-place ci-flow signoff bench model clean-flow FORCE
 
 # make alone builds both blocks, the derivative in a make call of its own.
 all: finish
@@ -156,7 +156,9 @@ endef
 # LAYOUT_FROZEN, so that no stage can be rebuilt there.
 ifndef LAYOUT_FROZEN
 $(eval $(call layout_stage,floorplan,$(NETLIST),flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl))
-$(eval $(call layout_stage,place,$(PNR_DIR)/floorplan.def,flow/place.tcl flow/scan.tcl))
+$(eval $(call layout_stage,global_place,$(PNR_DIR)/floorplan.def,flow/global_place.tcl))
+$(eval $(call layout_stage,spares,$(PNR_DIR)/global_place.def,flow/spares.tcl))
+$(eval $(call layout_stage,place,$(PNR_DIR)/spares.def,flow/place.tcl flow/scan.tcl))
 $(eval $(call layout_stage,cts,$(PNR_DIR)/place.def,flow/cts.tcl))
 $(eval $(call layout_stage,route,$(PNR_DIR)/cts.def,flow/route.tcl))
 $(eval $(call layout_stage,eco,$(PNR_DIR)/route.def,flow/eco.tcl))
@@ -164,6 +166,8 @@ $(eval $(call layout_stage,finish,$(PNR_DIR)/eco.def,flow/finish.tcl))
 endif
 
 floorplan: $(PNR_DIR)/floorplan.def
+global_place: $(PNR_DIR)/global_place.def
+spares:    $(PNR_DIR)/spares.def
 place:     $(PNR_DIR)/place.def
 cts:       $(PNR_DIR)/cts.def
 route:     $(PNR_DIR)/route.def
@@ -448,13 +452,15 @@ bench:
 
 # What every landing runs: the specification's lock, the design and its
 # testbench with coverage and mutants, the same lock, design and testbench
-# at the 155.52 MHz grade and of the derivative, then the flow through global
-# placement with its checks, the equivalence proof and the early sign-off of
-# the placed design, and the scan flush and four-state reset simulations of
-# that netlist.
+# at the 155.52 MHz grade and of the derivative, then the flow through
+# placement with its checks, the spare check and its failing runs, the
+# equivalence proof and the early sign-off of the placed design, the scan
+# flush and four-state reset simulations of that netlist, and the
+# derivative's placement with its spare check.
 CI_STEPS := ci-functional $(if $(SIGNOFF_155),ci-155) $(if $(filter lecco_prx,$(BLOCK)),ci-q512) \
-            place check-floorplan equiv early \
-            check-scan@SCAN_NETLIST=$(PNR_DIR)/place.v check-xstate
+            place check-floorplan check-spares@CHECK_STAGE=place check-spares-fail@CHECK_STAGE=place \
+            equiv early check-scan@SCAN_NETLIST=$(PNR_DIR)/place.v check-xstate \
+            $(if $(filter lecco_prx,$(BLOCK)),ci-q512-place)
 
 ci:
 	@passed=0; \
@@ -471,6 +477,10 @@ ci-functional:
 # The derivative's lock, design and testbench
 ci-q512:
 	signoff run signoff/lecco_prx_q512.toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff_ci_q512
+
+ci-q512-place:
+	env -u CORE_PERIOD $(MAKE) --no-print-directory BLOCK=lecco_prx_q512 place
+	env -u CORE_PERIOD $(MAKE) --no-print-directory BLOCK=lecco_prx_q512 check-spares CHECK_STAGE=place
 
 ci-155:
 	signoff run $(SIGNOFF_155) -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff_ci_155

@@ -1,51 +1,12 @@
 # ------------------------------------------------------------------------------
-# place.tcl : global placement, scan stitching, repair and legalization
+# place.tcl : scan stitching, port buffers, tie-offs, repair
 # ------------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/scan.tcl
 
-read_db $build_dir/floorplan.odb
+read_db $build_dir/spares.odb
 read_constraints
-
-# ------------------------------------------------------------------------------
-# First placement
-# ------------------------------------------------------------------------------
-
-global_placement -timing_driven -density $place_density -keep_resize_below_overflow $place_keep_resize
-
-# ------------------------------------------------------------------------------
-# Key read flops
-# ------------------------------------------------------------------------------
-
-# Each key read flop goes in the first row in front of the SRAM data pin that
-# drives it, before the chains are stitched by location, and stays there.
-set read_flops {}
-if {$read_flops_at_pins} {
-    set row_height [[[lindex [[block] getRows] 0] getSite] getHeight]
-    foreach sram [instances_of $key_master] {
-        set box [$sram getBBox]
-        foreach iterm [$sram getITerms] {
-            if {![string match B_DOUT* [[$iterm getMTerm] getName]]} continue
-            set loads [lmap load [[$iterm getNet] getITerms] { expr {[$load isInputSignal] ? [$load getInst] : [continue]} }]
-            if {[llength $loads] != 1} {
-                error "place: [$sram getName]/[[$iterm getMTerm] getName] drives [llength $loads] pins, not one read flop"
-            }
-            set flop [lindex $loads 0]
-            set pin [$iterm getBBox]
-            set x [expr {([$pin xMin] + [$pin xMax] - [[$flop getMaster] getWidth]) / 2}]
-            if {[$pin yMin] - [$box yMin] < [$box yMax] - [$pin yMax]} {
-                set y [expr {[$box yMin] - [dbu $macro_halo] - $row_height}]
-            } else {
-                set y [expr {[$box yMax] + [dbu $macro_halo]}]
-            }
-            $flop setLocation $x $y
-            $flop setPlacementStatus PLACED
-            lappend read_flops $flop
-        }
-    }
-    puts "place: [llength $read_flops] key read flops in front of their SRAM data pins"
-}
 
 # ------------------------------------------------------------------------------
 # Scan chains
@@ -89,11 +50,86 @@ detailed_placement
 foreach entry $north_buffers {
     [lindex $entry 0] setPlacementStatus FIRM
 }
-foreach flop $read_flops {
-    $flop setPlacementStatus FIRM
+if {$read_flops_at_pins} {
+    foreach entry [key_read_flops] {
+        [lindex $entry 0] setPlacementStatus FIRM
+    }
 }
 puts "place: [llength $north_buffers] north port buffers held below their pins"
 global_placement -incremental -timing_driven -density $place_density -keep_resize_below_overflow $place_keep_resize
+
+# ------------------------------------------------------------------------------
+# SRAM tie-offs
+# ------------------------------------------------------------------------------
+
+# Synthesis leaves one tie cell of each value for the whole block, and repair
+# would give every constant SRAM pin a tie cell of its own (1,682 in
+# lecco_prx). The constant pins of one SRAM bit lie within about 15 um, so
+# they share a tie cell in the first row in front of them instead. Held
+# against repair, which would split them again.
+set tie_masters {sg13g2_tielo L_LO sg13g2_tiehi L_HI}
+set row_height [[[lindex [[block] getRows] 0] getSite] getHeight]
+set shared_ties 0
+set tied_pins 0
+foreach tie [[block] getInsts] {
+    set master [[$tie getMaster] getName]
+    if {![dict exists $tie_masters $master] || [string match spare_* [$tie getName]]} continue
+    set tie_net [[$tie findITerm [dict get $tie_masters $master]] getNet]
+    if {$tie_net eq "NULL"} continue
+
+    set by_sram [dict create]
+    foreach iterm [$tie_net getITerms] {
+        if {![[[$iterm getInst] getMaster] isBlock]} continue
+        dict lappend by_sram [$iterm getInst] $iterm
+    }
+    dict for {sram iterms} $by_sram {
+        set box [$sram getBBox]
+        set keyed [lmap iterm $iterms {
+            set pin [$iterm getBBox]
+            list [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {[$pin yMin] - [$box yMin] < [$box yMax] - [$pin yMax]}] $iterm
+        }]
+        set groups {}
+        set group {}
+        foreach item [lsort -integer -index 0 $keyed] {
+            lassign $item x south
+            if {[llength $group] > 0} {
+                lassign [lindex $group 0] first_x first_south
+                if {[llength $group] >= $tie_fanout || $x - $first_x > [dbu $tie_span] || $south != $first_south} {
+                    lappend groups $group
+                    set group {}
+                }
+            }
+            lappend group $item
+        }
+        if {[llength $group] > 0} { lappend groups $group }
+
+        foreach group $groups {
+            set name "tie_[incr shared_ties]"
+            set cell [odb::dbInst_create [block] [$tie getMaster] $name]
+            set net [odb::dbNet_create [block] $name]
+            [$cell findITerm [dict get $tie_masters $master]] connect $net
+            set x_sum 0
+            foreach item $group {
+                set iterm [lindex $item 2]
+                $iterm disconnect
+                $iterm connect $net
+                set x_sum [expr {$x_sum + [lindex $item 0]}]
+                incr tied_pins
+            }
+            set x [expr {$x_sum / [llength $group] - [[$cell getMaster] getWidth] / 2}]
+            if {[lindex $group 0 1]} {
+                set y [expr {[$box yMin] - [dbu $macro_halo] - $row_height}]
+            } else {
+                set y [expr {[$box yMax] + [dbu $macro_halo]}]
+            }
+            $cell setLocation $x $y
+            $cell setPlacementStatus PLACED
+            $cell setDoNotTouch 1
+            $net setDoNotTouch 1
+        }
+    }
+}
+puts "place: $tied_pins constant SRAM pins on $shared_ties shared tie cells"
 
 # ------------------------------------------------------------------------------
 # Repair and legalization

@@ -102,6 +102,43 @@ set read_flops_at_pins 0
 # placement and after the tree buffers what the placed netlist needs.
 set place_keep_resize 0
 
+# Constant SRAM pins share a tie cell within this span, up to the kit's
+# fanout limit.
+set tie_fanout      8
+set tie_span        20.0
+
+# ------------------------------------------------------------------------------
+# Spares
+# ------------------------------------------------------------------------------
+
+# One mix an island, in three rows of about 25 um, with its own tie cells.
+# Three rows of seven islands on the band put every cell within 200 um of one.
+# The band holds a strip of SRAMs on each side, so the rows stand 0.105,
+# 0.515 and 0.95 of the way up it, about 290 um apart: where the south strip
+# blocks the lowest row, its islands move below the strip, and the middle row
+# reaches the cells above it. The top row also reaches the port buffers at
+# the head of the north channel, 137 um above the band.
+set spare_flop      sg13g2_sdfrbp_1
+set spare_tie       sg13g2_tielo
+set spare_mix {
+    sg13g2_sdfrbp_1  2
+    sg13g2_mux2_1    1
+    sg13g2_nand2_1   2
+    sg13g2_nor2_1    2
+    sg13g2_inv_1     2
+    sg13g2_xor2_1    1
+    sg13g2_a21oi_1   1
+    sg13g2_o21ai_1   1
+    sg13g2_nand3_1   1
+    sg13g2_buf_4     1
+    sg13g2_antennanp 1
+}
+set spare_rows      3
+set spare_grid      {3 7}
+set spare_row_fractions {0.105 0.515 0.95}
+set spare_channel_island 0
+set spare_reserved  {}
+
 # ------------------------------------------------------------------------------
 # Clock tree and repair
 # ------------------------------------------------------------------------------

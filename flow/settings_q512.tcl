@@ -59,6 +59,23 @@ set place_density  0.40
 set read_flops_at_pins 1
 
 # ------------------------------------------------------------------------------
+# Spares
+# ------------------------------------------------------------------------------
+
+# Three rows of eight, evenly over the longer band, and one halfway down the
+# north channel, whose port buffers stand about 216 um from the band. Three
+# more islands stand beside bit 0 of each copy of the newest key and of the
+# key bus, which a change of key flag 0 would reach.
+set spare_grid      {3 8}
+set spare_row_fractions {}
+set spare_channel_island 1
+set spare_reserved {
+    copy0 {u_key_stage.g_two_cycle.copy_key0[0]}
+    copy1 {u_key_stage.g_two_cycle.copy_key1[0]}
+    bus   {u_key_stage.key_data[0]}
+}
+
+# ------------------------------------------------------------------------------
 # Clock tree and repair
 # ------------------------------------------------------------------------------
 

@@ -104,3 +104,19 @@ proc instances_of {masters} {
     }
     lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found
 }
+
+# The read flops of the key SRAMs, one behind each B_DOUT pin
+proc key_read_flops {} {
+    set flops {}
+    foreach sram [instances_of $::key_master] {
+        foreach iterm [$sram getITerms] {
+            if {![string match B_DOUT* [[$iterm getMTerm] getName]]} continue
+            set loads [lmap load [[$iterm getNet] getITerms] { expr {[$load isInputSignal] ? [$load getInst] : [continue]} }]
+            if {[llength $loads] != 1} {
+                error "[$sram getName]/[[$iterm getMTerm] getName] drives [llength $loads] pins, not one read flop"
+            }
+            lappend flops [list [lindex $loads 0] $sram $iterm]
+        }
+    }
+    return $flops
+}
