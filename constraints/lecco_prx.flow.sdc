@@ -14,10 +14,6 @@ source [file join [file dirname [info script]] lecco_prx.func.sdc]
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 
-set scan_enable_clock [at_mean_arrival core_clk]
-set_input_delay {*}$scan_enable_clock -max 2.9 [get_ports scan_en]
-set_input_delay {*}$scan_enable_clock -min 0.0 [get_ports scan_en]
-
 # ------------------------------------------------------------------------------
 # Scan clock
 # ------------------------------------------------------------------------------
@@ -29,6 +25,14 @@ create_clock -name scan_clk -period 40.000 [get_ports scan_clk]
 set_clock_uncertainty -setup 0.50 [get_clocks scan_clk]
 set_clock_uncertainty -hold  0.05 [get_clocks scan_clk]
 set_clock_groups -physically_exclusive -group [get_clocks scan_clk] -group [get_clocks {rx_clk core_clk hclk}]
+
+# scan_en is a static pin, changed only while scan_clk is stopped, so it is
+# timed on scan_clk with the scan ports' budget. Against core_clk with the
+# east ports' 2.9 ns, timing repair built a tree of about 600 inverters to
+# the scan enables, which no mode of sign-off times.
+set scan_enable_clock [at_mean_arrival scan_clk]
+set_input_delay {*}$scan_enable_clock -max 10.0 [get_ports scan_en]
+set_input_delay {*}$scan_enable_clock -min 0.0 [get_ports scan_en]
 
 # The scan ports count from the flops that they meet, as in shift mode.
 # Floorplan and placement read this file before the chains are stitched,

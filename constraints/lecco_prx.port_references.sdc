@@ -57,13 +57,17 @@ proc at_port_reference {clock} {
 
 # Clock pin of the scan flop that a scan port meets, the first of its chain
 # for scan_in and the last for scan_out. Between them lie the port buffer
-# and, on scan_in, the delay cells of hold repair.
+# and, on scan_in, the delay cells of hold repair. Antenna diodes that the
+# router's repair hangs on these nets are passed over.
 proc scan_flop_clock_pin {port} {
     set port [get_ports $port]
     set side [get_property $port direction]
     set net [get_nets [get_full_name $port]]
     for {set hops 0} {$hops < 16} {incr hops} {
-        set pins [get_pins -quiet -of_objects $net -filter "direction == $side"]
+        set pins {}
+        foreach pin [get_pins -quiet -of_objects $net -filter "direction == $side"] {
+            if {![string match *antenna* [get_property [get_cells -of_objects $pin] ref_name]]} { lappend pins $pin }
+        }
         if {[llength $pins] != 1} break
         set cell [get_cells -of_objects $pins]
         if {![get_property $cell is_buffer]} {
