@@ -4,7 +4,7 @@
 
 include tools/checks.mk
 
-.PHONY: checks check-lane-skew check-clock-tree check-utilization check-scan \
+.PHONY: checks check-lane-skew check-clock-tree check-utilization check-spares check-spares-fail check-scan \
         check-xstate check-xstate-netlist check-xstate-rtl check-current-density check-lef check-crc-proof check-own-fail power-breakdown clock-tree-report
 
 CHECKS_DIR     ?= $(BUILD)/checks
@@ -24,7 +24,7 @@ CELL_MODELS = $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/, \
                  sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v) \
                $(foreach macro,$(SRAM_MASTERS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/$(macro).v)
 
-checks: check-lane-skew check-clock-tree check-utilization check-scan check-xstate
+checks: check-lane-skew check-clock-tree check-utilization check-spares check-scan check-xstate
 
 # ------------------------------------------------------------------------------
 # Layout checks
@@ -54,6 +54,19 @@ check-clock-tree:
 
 check-utilization:
 	$(call layout_check,utilization,standard cells)
+
+check-spares:
+	$(call layout_check,spare_check,island )
+
+# The spare check's failing runs alone, which CI runs on the placed database
+check-spares-fail:
+	@mkdir -p $(FAIL_DIR); \
+	failed=0; \
+	$(call expect_failure,spare_islands,FAIL spare_islands, \
+		$(RECURSE) check-spares CHECK_EDITS=tests/cases/spare_island_faults.tcl) || failed=1; \
+	$(call expect_failure,spare_ties,FAIL spare_ties, \
+		$(RECURSE) check-spares CHECK_EDITS=tests/cases/spare_tie_faults.tcl) || failed=1; \
+	exit $$failed
 
 # ------------------------------------------------------------------------------
 # Scan shift simulation
@@ -185,6 +198,10 @@ check-own-fail:
 		$(RECURSE) check-clock-tree CHECK_EDITS=tests/cases/clock_tree_faults.tcl) || failed=1; \
 	$(call expect_failure,utilization,FAIL core_utilization, \
 		$(RECURSE) check-utilization CHECK_EDITS=tests/cases/utilization_faults.tcl) || failed=1; \
+	$(call expect_failure,spare_islands,FAIL spare_islands, \
+		$(RECURSE) check-spares CHECK_EDITS=tests/cases/spare_island_faults.tcl) || failed=1; \
+	$(call expect_failure,spare_ties,FAIL spare_ties, \
+		$(RECURSE) check-spares CHECK_EDITS=tests/cases/spare_tie_faults.tcl) || failed=1; \
 	$(call expect_failure,scan,wrong bits at scan_out, \
 		python3 tests/cases/scan_fault.py $(SCAN_NETLIST) $(FAIL_DIR)/scan_fault.v && \
 		$(RECURSE) check-scan SCAN_NETLIST=$(FAIL_DIR)/scan_fault.v SCAN_REFERENCE=$(SCAN_NETLIST)) || failed=1; \
