@@ -45,7 +45,7 @@ BUILD           := build/q512
 FLOW_SETTINGS   := settings_q512.tcl
 SIGNOFF_155     :=
 GRADES          := 136:$(TOP):7.348
-LEF_REFERENCE   ?= views/$(TOP).lef
+LEF_REFERENCE   ?= views/3.0/$(TOP).lef
 
 # One grade, 136.08 MHz, at which the layout closes too
 FLOW_PERIOD     := 7.348
