@@ -5,6 +5,6 @@
 # Written by make handoff-sdc-references (scripts/compare_views.py) from the
 # routed layout, with the registers that the hand-off SDC names.
 
-set port_reference_pin(core_clk) {u_header_align.g_lane[0].u_lane.window[49]$_DFF_PP0_/CLK}
-set port_reference_pin(hclk)     {u_registers.u_counter_read.index[2]$_DFF_PP0_/CLK}
-set port_reference_pin(scan_clk) {u_header_align.g_lane[0].u_lane.window[201]$_DFF_PP0_/CLK}
+set port_reference_pin(core_clk) {u_header_align.g_lane[0].u_lane.window[189]$_DFF_PP0_/CLK}
+set port_reference_pin(hclk)     {u_registers.u_counter_read.index[3]$_DFF_PP0_/CLK}
+set port_reference_pin(scan_clk) {u_rx_fifo.entry[6][33]$_DFF_PP0_/CLK}

@@ -283,7 +283,7 @@ block.
 --------------------
 
 The east and AHB port budgets count from a named register of each domain,
-which lies within 2 ps of the mean clock arrival at the block's registers
+which lies within 4 ps of the mean clock arrival at the block's registers
 (section 7). The chip therefore balances the block's core_clk and hclk pins
 as sinks with the block's insertion delay, so that the chip's flops at the
 other end of those ports see the same edge. rx_clk needs no balancing,
@@ -389,11 +389,11 @@ timing has 5% on-chip variation (derates of 0.95 early and 1.05 late).
 Ports                                               Direction  Clock     Max (ns)  Min (ns)  Counted from
 ==================================================  =========  ========  ========  ========  ===========================================
 rx_data[31:0], rx_pval, rx_par                      in         rx_clk    7.0       2.4       rx_clk at the block's pin
-key_ready                                           in         core_clk  2.902     -0.002    core_clk at the named core_clk register
-pkt_*, cmt_*, key_valid, key_last, key_data[63:0]   out        core_clk  2.902     -0.002    core_clk at the named core_clk register
-hsel, haddr, htrans, hwrite, hsize, hwdata, hready  in         hclk      10.002    -0.002    hclk at the named hclk register
-hreadyout, hrdata, hresp                            out        hclk      10.002    -0.002    hclk at the named hclk register
-hresetn                                             in         hclk      10.002    -0.002    hclk at the named hclk register
+key_ready                                           in         core_clk  2.904     -0.004    core_clk at the named core_clk register
+pkt_*, cmt_*, key_valid, key_last, key_data[63:0]   out        core_clk  2.904     -0.004    core_clk at the named core_clk register
+hsel, haddr, htrans, hwrite, hsize, hwdata, hready  in         hclk      10.004    -0.004    hclk at the named hclk register
+hreadyout, hrdata, hresp                            out        hclk      10.004    -0.004    hclk at the named hclk register
+hresetn                                             in         hclk      10.004    -0.004    hclk at the named hclk register
 scan_in[i], scan_out[i]                             in, out    chain's   1.3       -0.3      the chain's clock at the flop that the port
                                                                clock                         meets (first or last of chain i)
 ==================================================  =========  ========  ========  ========  ===========================================
@@ -403,8 +403,8 @@ The requirements give the east budgets as 2.9 ns and the AHB budgets as
 registers, which moves from corner to corner. A stand-alone SDC can only
 name one register, so sign-off and the hand-off SDC both count each budget
 from one named register of the domain (constraints/
-lecco_prx.reference_pins.sdc), chosen within 2 ps of the mean at both
-corners, and widen it by 2 ps on both sides. The widened budget covers the
+lecco_prx.reference_pins.sdc), chosen within 4 ps of the mean at both
+corners, and widen it by 4 ps on both sides. The widened budget covers the
 one counted from the mean at every corner, which sign-off's constraint
 check confirms. In release 2.1 (run 022) the named core_clk register lies
 0.62 ps from the mean and the hclk register 1.65 ps. The layout flow itself
@@ -468,7 +468,7 @@ In shift mode the scan ports, the held functional inputs and the idle
 functional outputs have 10 ns of input and output delay on scan_clk. The
 scan ports count from scan_clk at the flop that each meets, widened by
 0.3 ns (10.3 ns max, -0.3 ns min), as in functional mode, and the
-functional ports from the named scan_clk register, widened by 2 ps, as in
+functional ports from the named scan_clk register, widened by 4 ps, as in
 section 7.1. That budget is not a requirement and can be tightened if the
 tester needs it. The rx capture flops take scan_clk through the rx_clk
 tree, later than the mean, so the line inputs have the block's worst hold
@@ -836,7 +836,7 @@ utilization (%)                  52.48           52.48
   release 2.0) and rx_clk 1.631 ns (1.438 ns). The chip balances the
   core_clk pin to the new insertion (section 5.2).
 - Hand-off SDC: each budget counts from a named register, the same one that
-  sign-off uses, and is widened by 2 ps on both sides; each scan budget
+  sign-off uses, and is widened by 4 ps on both sides; each scan budget
   counts from the flop that its port meets and is widened by 0.3 ns on both
   sides (section 7.1). The budgets that the requirements give are covered at
   every corner.

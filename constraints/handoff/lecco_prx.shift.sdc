@@ -38,30 +38,30 @@ set_timing_derate -late  1.05
 
 # The tester's budgets on the functional ports count from the scan_clk
 # arrival at this register, the same that the project's constraints name for
-# sign-off. It lies within 2 ps of the mean arrival over all registers at
+# sign-off. It lies within 4 ps of the mean arrival over all registers at
 # both corners, with the parasitics of the hand-off views, and each budget
-# is widened by 2 ps on both sides to cover that.
-set scan_reference [get_pins {u_header_align.g_lane[0].u_lane.window[201]$_DFF_PP0_/CLK}]
+# is widened by 4 ps on both sides to cover that.
+set scan_reference [get_pins {u_rx_fifo.entry[6][33]$_DFF_PP0_/CLK}]
 
 # Each scan port's budget counts from the scan_clk arrival at the flop that
 # the port meets, the first of the chain for scan_in and the last for
 # scan_out, and is widened by 0.3 ns on both sides.
-set scan_in_0_flop  [get_pins {u_rx_fifo.entry[3][30]$_DFF_PP0_/CLK}]
-set scan_out_0_flop [get_pins {u_rx_core_reset_sync.stage2$_DFF_PN0_/CLK}]
-set scan_in_1_flop  [get_pins {u_registers.u_counter_read.count_data[7]$_DFF_PP0_/CLK}]
-set scan_out_1_flop [get_pins {u_registers.u_ahb_slave.state[1]$_DFFE_PP0P_/CLK}]
+set scan_in_0_flop  [get_pins {u_rx_fifo.entry[7][8]$_DFF_PP0_/CLK}]
+set scan_out_0_flop [get_pins {u_rx_core_sync.stage1$_DFF_PP0_/CLK}]
+set scan_in_1_flop  [get_pins {u_registers.u_counter_read.count_data[1]$_DFF_PP0_/CLK}]
+set scan_out_1_flop [get_pins {u_registers.u_ahb_slave.state[0]$_DFFE_PP0P_/CLK}]
 set scan_in_2_flop  [get_pins {u_key_stage.held_key[160]$_DFF_PP0_/CLK}]
 set scan_out_2_flop [get_pins {u_key_stage.held_key[64]$_DFF_PP0_/CLK}]
 set scan_in_3_flop  [get_pins {u_key_stage.held_key[182]$_DFF_PP0_/CLK}]
-set scan_out_3_flop [get_pins {u_key_stage.held_key[86]$_DFF_PP0_/CLK}]
+set scan_out_3_flop [get_pins {u_registers.u_counters.count[10][28]$_DFF_PP0_/CLK}]
 set scan_in_4_flop  [get_pins {u_key_stage.held_key[131]$_DFF_PP0_/CLK}]
 set scan_out_4_flop [get_pins {u_core_host_reset_sync.stage2$_DFF_PN0_/CLK}]
-set scan_in_5_flop  [get_pins {u_header_align.u_extract.record_seq[12]$_DFF_PP0_/CLK}]
-set scan_out_5_flop [get_pins {u_header_align.u_extract.record_source[10]$_DFF_PP0_/CLK}]
-set scan_in_6_flop  [get_pins {u_header_align.g_lane[0].u_lane.seq[10]$_DFF_PP0_/CLK}]
+set scan_in_5_flop  [get_pins {u_header_align.u_extract.record_head[41]$_DFF_PP0_/CLK}]
+set scan_out_5_flop [get_pins {u_header_align.u_extract.record_source[17]$_DFF_PP0_/CLK}]
+set scan_in_6_flop  [get_pins {u_key_stage.held_key[158]$_DFF_PP0_/CLK}]
 set scan_out_6_flop [get_pins {u_key_stage.held_key[57]$_DFF_PP0_/CLK}]
-set scan_in_7_flop  [get_pins {u_packet_out.end_seq[1]$_DFF_PP0_/CLK}]
-set scan_out_7_flop [get_pins {u_ipv4_check.g_lane[1].u_lane.held_index[6]$_DFF_PP0_/CLK}]
+set scan_in_7_flop  [get_pins {u_packet_out.next_seq[10]$_DFF_PP0_/CLK}]
+set scan_out_7_flop [get_pins {u_ipv4_check.g_lane[1].u_lane.header_stop[9]$_DFF_PP0_/CLK}]
 
 # ------------------------------------------------------------------------------
 # Scan ports
@@ -106,10 +106,10 @@ set_output_delay -clock scan_clk -reference_pin $scan_out_7_flop -min -0.3 [get_
 
 # The tester holds the functional inputs and ignores the functional outputs
 # during shift, so they take the scan ports' budget.
-set_input_delay  -clock scan_clk -reference_pin $scan_reference -max 10.002 [get_ports {rx_data[*] rx_pval rx_par key_ready hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready}]
-set_input_delay  -clock scan_clk -reference_pin $scan_reference -min -0.002 [get_ports {rx_data[*] rx_pval rx_par key_ready hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready}]
-set_output_delay -clock scan_clk -reference_pin $scan_reference -max 10.002 [get_ports {pkt_* cmt_* key_valid key_data[*] key_last hreadyout hrdata[*] hresp}]
-set_output_delay -clock scan_clk -reference_pin $scan_reference -min -0.002 [get_ports {pkt_* cmt_* key_valid key_data[*] key_last hreadyout hrdata[*] hresp}]
+set_input_delay  -clock scan_clk -reference_pin $scan_reference -max 10.004 [get_ports {rx_data[*] rx_pval rx_par key_ready hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready}]
+set_input_delay  -clock scan_clk -reference_pin $scan_reference -min -0.004 [get_ports {rx_data[*] rx_pval rx_par key_ready hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready}]
+set_output_delay -clock scan_clk -reference_pin $scan_reference -max 10.004 [get_ports {pkt_* cmt_* key_valid key_data[*] key_last hreadyout hrdata[*] hresp}]
+set_output_delay -clock scan_clk -reference_pin $scan_reference -min -0.004 [get_ports {pkt_* cmt_* key_valid key_data[*] key_last hreadyout hrdata[*] hresp}]
 
 # ------------------------------------------------------------------------------
 # Reset inputs

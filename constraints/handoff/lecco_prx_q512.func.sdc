@@ -42,28 +42,28 @@ set_timing_derate -late  1.05
 
 # The east and AHB budgets count from the clock's arrival at one register of
 # its domain, the same that the project's constraints name for sign-off. Each
-# lies within 2 ps of the mean arrival over its domain's registers at both
+# lies within 4 ps of the mean arrival over its domain's registers at both
 # corners, with the parasitics of the hand-off views, and each budget is
-# widened by 2 ps on both sides to cover that.
-set core_reference [get_pins {u_ipv4_check.g_lane[1].u_lane.header_limit[2]$_DFF_PP0_/CLK}]
+# widened by 4 ps on both sides to cover that.
+set core_reference [get_pins {u_header_align.g_lane[0].u_lane.window[206]$_DFF_PP0_/CLK}]
 set hclk_reference [get_pins {u_registers.u_ahb_slave.reg_mtu[7]$_DFF_PP1_/CLK}]
 
 # Each scan budget counts from the clock's arrival at the flop that its port
 # meets, the first of the chain for scan_in and the last for scan_out.
 set scan_in_0_flop  [get_pins {u_rx_fifo.entry[1][32]$_DFF_PP0_/CLK}]
 set scan_out_0_flop [get_pins {u_rx_core_reset_sync.stage2$_DFF_PN0_/CLK}]
-set scan_in_1_flop  [get_pins {u_registers.u_config_sync.snapshot[29]$_DFF_PP0_/CLK}]
-set scan_out_1_flop [get_pins {u_registers.u_ahb_slave.reg_mtu[15]$_DFF_PP0_/CLK}]
+set scan_in_1_flop  [get_pins {u_registers.u_config_sync.snapshot[28]$_DFF_PP0_/CLK}]
+set scan_out_1_flop [get_pins {u_registers.u_ahb_slave.data_counter$_DFF_PN0_/CLK}]
 set scan_in_2_flop  [get_pins {u_key_stage.held_key[160]$_DFF_PP0_/CLK}]
 set scan_out_2_flop [get_pins {u_key_stage.held_key[91]$_DFF_PP0_/CLK}]
 set scan_in_3_flop  [get_pins {u_key_stage.held_key[188]$_DFF_PP0_/CLK}]
-set scan_out_3_flop [get_pins {u_key_stage.held_key[39]$_DFF_PP0_/CLK}]
-set scan_in_4_flop  [get_pins {u_key_stage.held_key[142]$_DFF_PP0_/CLK}]
-set scan_out_4_flop [get_pins {u_header_align.g_lane[1].u_lane.window[450]$_DFF_PP0_/CLK}]
-set scan_in_5_flop  [get_pins {u_key_stage.held_key[149]$_DFF_PP0_/CLK}]
+set scan_out_3_flop [get_pins {u_key_stage.held_key[41]$_DFF_PP0_/CLK}]
+set scan_in_4_flop  [get_pins {u_key_stage.held_key[144]$_DFF_PP0_/CLK}]
+set scan_out_4_flop [get_pins {u_header_align.g_lane[1].u_lane.window[200]$_DFF_PP0_/CLK}]
+set scan_in_5_flop  [get_pins {u_key_stage.held_key[151]$_DFF_PP0_/CLK}]
 set scan_out_5_flop [get_pins {u_key_stage.held_key[63]$_DFF_PP0_/CLK}]
-set scan_in_6_flop  [get_pins {u_key_stage.held_key[102]$_DFF_PP0_/CLK}]
-set scan_out_6_flop [get_pins {u_key_stage.held_key[4]$_DFF_PP0_/CLK}]
+set scan_in_6_flop  [get_pins {u_key_stage.held_key[103]$_DFF_PP0_/CLK}]
+set scan_out_6_flop [get_pins {u_key_stage.held_key[5]$_DFF_PP0_/CLK}]
 set scan_in_7_flop  [get_pins {u_key_stage.held_key[112]$_DFF_PP0_/CLK}]
 set scan_out_7_flop [get_pins {u_key_stage.held_key[31]$_DFF_PP0_/CLK}]
 
@@ -80,24 +80,24 @@ set_input_delay -clock rx_clk -min 2.4 [get_ports {rx_data[*] rx_pval rx_par}]
 # Packet, commit and key interfaces (east, core_clk)
 # ------------------------------------------------------------------------------
 
-set_input_delay  -clock core_clk -reference_pin $core_reference -max 2.902 [get_ports key_ready]
-set_input_delay  -clock core_clk -reference_pin $core_reference -min -0.002 [get_ports key_ready]
-set_output_delay -clock core_clk -reference_pin $core_reference -max 2.902 [get_ports {pkt_* cmt_* key_valid key_data[*] key_last}]
-set_output_delay -clock core_clk -reference_pin $core_reference -min -0.002 [get_ports {pkt_* cmt_* key_valid key_data[*] key_last}]
+set_input_delay  -clock core_clk -reference_pin $core_reference -max 2.904 [get_ports key_ready]
+set_input_delay  -clock core_clk -reference_pin $core_reference -min -0.004 [get_ports key_ready]
+set_output_delay -clock core_clk -reference_pin $core_reference -max 2.904 [get_ports {pkt_* cmt_* key_valid key_data[*] key_last}]
+set_output_delay -clock core_clk -reference_pin $core_reference -min -0.004 [get_ports {pkt_* cmt_* key_valid key_data[*] key_last}]
 
 # ------------------------------------------------------------------------------
 # AHB-Lite slave (north, hclk)
 # ------------------------------------------------------------------------------
 
-set_input_delay  -clock hclk -reference_pin $hclk_reference -max 10.002 [get_ports {hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready}]
-set_input_delay  -clock hclk -reference_pin $hclk_reference -min -0.002 [get_ports {hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready}]
-set_output_delay -clock hclk -reference_pin $hclk_reference -max 10.002 [get_ports {hreadyout hrdata[*] hresp}]
-set_output_delay -clock hclk -reference_pin $hclk_reference -min -0.002 [get_ports {hreadyout hrdata[*] hresp}]
+set_input_delay  -clock hclk -reference_pin $hclk_reference -max 10.004 [get_ports {hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready}]
+set_input_delay  -clock hclk -reference_pin $hclk_reference -min -0.004 [get_ports {hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready}]
+set_output_delay -clock hclk -reference_pin $hclk_reference -max 10.004 [get_ports {hreadyout hrdata[*] hresp}]
+set_output_delay -clock hclk -reference_pin $hclk_reference -min -0.004 [get_ports {hreadyout hrdata[*] hresp}]
 
 # hresetn is released synchronously to hclk, so it takes the AHB budget and
 # its recovery and removal are checked at the slave's flops.
-set_input_delay  -clock hclk -reference_pin $hclk_reference -max 10.002 [get_ports hresetn]
-set_input_delay  -clock hclk -reference_pin $hclk_reference -min -0.002 [get_ports hresetn]
+set_input_delay  -clock hclk -reference_pin $hclk_reference -max 10.004 [get_ports hresetn]
+set_input_delay  -clock hclk -reference_pin $hclk_reference -min -0.004 [get_ports hresetn]
 
 # ------------------------------------------------------------------------------
 # Scan ports

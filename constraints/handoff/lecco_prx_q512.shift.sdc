@@ -38,28 +38,28 @@ set_timing_derate -late  1.05
 
 # The tester's budgets on the functional ports count from the scan_clk
 # arrival at this register, the same that the project's constraints name for
-# sign-off. It lies within 2 ps of the mean arrival over all registers at
+# sign-off. It lies within 4 ps of the mean arrival over all registers at
 # both corners, with the parasitics of the hand-off views, and each budget
-# is widened by 2 ps on both sides to cover that.
-set scan_reference [get_pins {u_header_align.g_lane[1].u_lane.window[104]$_DFF_PP0_/CLK}]
+# is widened by 4 ps on both sides to cover that.
+set scan_reference [get_pins {u_header_align.g_lane[0].u_lane.window[540]$_DFF_PP0_/CLK}]
 
 # Each scan port's budget counts from the scan_clk arrival at the flop that
 # the port meets, the first of the chain for scan_in and the last for
 # scan_out, and is widened by 0.3 ns on both sides.
 set scan_in_0_flop  [get_pins {u_rx_fifo.entry[1][32]$_DFF_PP0_/CLK}]
 set scan_out_0_flop [get_pins {u_rx_core_reset_sync.stage2$_DFF_PN0_/CLK}]
-set scan_in_1_flop  [get_pins {u_registers.u_config_sync.snapshot[29]$_DFF_PP0_/CLK}]
-set scan_out_1_flop [get_pins {u_registers.u_ahb_slave.reg_mtu[15]$_DFF_PP0_/CLK}]
+set scan_in_1_flop  [get_pins {u_registers.u_config_sync.snapshot[28]$_DFF_PP0_/CLK}]
+set scan_out_1_flop [get_pins {u_registers.u_ahb_slave.data_counter$_DFF_PN0_/CLK}]
 set scan_in_2_flop  [get_pins {u_key_stage.held_key[160]$_DFF_PP0_/CLK}]
 set scan_out_2_flop [get_pins {u_key_stage.held_key[91]$_DFF_PP0_/CLK}]
 set scan_in_3_flop  [get_pins {u_key_stage.held_key[188]$_DFF_PP0_/CLK}]
-set scan_out_3_flop [get_pins {u_key_stage.held_key[39]$_DFF_PP0_/CLK}]
-set scan_in_4_flop  [get_pins {u_key_stage.held_key[142]$_DFF_PP0_/CLK}]
-set scan_out_4_flop [get_pins {u_header_align.g_lane[1].u_lane.window[450]$_DFF_PP0_/CLK}]
-set scan_in_5_flop  [get_pins {u_key_stage.held_key[149]$_DFF_PP0_/CLK}]
+set scan_out_3_flop [get_pins {u_key_stage.held_key[41]$_DFF_PP0_/CLK}]
+set scan_in_4_flop  [get_pins {u_key_stage.held_key[144]$_DFF_PP0_/CLK}]
+set scan_out_4_flop [get_pins {u_header_align.g_lane[1].u_lane.window[200]$_DFF_PP0_/CLK}]
+set scan_in_5_flop  [get_pins {u_key_stage.held_key[151]$_DFF_PP0_/CLK}]
 set scan_out_5_flop [get_pins {u_key_stage.held_key[63]$_DFF_PP0_/CLK}]
-set scan_in_6_flop  [get_pins {u_key_stage.held_key[102]$_DFF_PP0_/CLK}]
-set scan_out_6_flop [get_pins {u_key_stage.held_key[4]$_DFF_PP0_/CLK}]
+set scan_in_6_flop  [get_pins {u_key_stage.held_key[103]$_DFF_PP0_/CLK}]
+set scan_out_6_flop [get_pins {u_key_stage.held_key[5]$_DFF_PP0_/CLK}]
 set scan_in_7_flop  [get_pins {u_key_stage.held_key[112]$_DFF_PP0_/CLK}]
 set scan_out_7_flop [get_pins {u_key_stage.held_key[31]$_DFF_PP0_/CLK}]
 
@@ -106,10 +106,10 @@ set_output_delay -clock scan_clk -reference_pin $scan_out_7_flop -min -0.3 [get_
 
 # The tester holds the functional inputs and ignores the functional outputs
 # during shift, so they take the scan ports' budget.
-set_input_delay  -clock scan_clk -reference_pin $scan_reference -max 10.002 [get_ports {rx_data[*] rx_pval rx_par key_ready hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready}]
-set_input_delay  -clock scan_clk -reference_pin $scan_reference -min -0.002 [get_ports {rx_data[*] rx_pval rx_par key_ready hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready}]
-set_output_delay -clock scan_clk -reference_pin $scan_reference -max 10.002 [get_ports {pkt_* cmt_* key_valid key_data[*] key_last hreadyout hrdata[*] hresp}]
-set_output_delay -clock scan_clk -reference_pin $scan_reference -min -0.002 [get_ports {pkt_* cmt_* key_valid key_data[*] key_last hreadyout hrdata[*] hresp}]
+set_input_delay  -clock scan_clk -reference_pin $scan_reference -max 10.004 [get_ports {rx_data[*] rx_pval rx_par key_ready hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready}]
+set_input_delay  -clock scan_clk -reference_pin $scan_reference -min -0.004 [get_ports {rx_data[*] rx_pval rx_par key_ready hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready}]
+set_output_delay -clock scan_clk -reference_pin $scan_reference -max 10.004 [get_ports {pkt_* cmt_* key_valid key_data[*] key_last hreadyout hrdata[*] hresp}]
+set_output_delay -clock scan_clk -reference_pin $scan_reference -min -0.004 [get_ports {pkt_* cmt_* key_valid key_data[*] key_last hreadyout hrdata[*] hresp}]
 
 # ------------------------------------------------------------------------------
 # Reset inputs
