@@ -106,7 +106,7 @@ foreach tie [[block] getInsts] {
         foreach group $groups {
             set name "tie_[incr shared_ties]"
             set cell [odb::dbInst_create [block] [$tie getMaster] $name]
-            set net [odb::dbNet_create [block] $name]
+            set net [odb::dbNet_create [block] ${name}_net]
             [$cell findITerm [dict get $tie_masters $master]] connect $net
             set x_sum 0
             foreach item $group {
