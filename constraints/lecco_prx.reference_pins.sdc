@@ -7,4 +7,4 @@
 
 set port_reference_pin(core_clk) {u_header_align.g_lane[0].u_lane.window[189]$_DFF_PP0_/CLK}
 set port_reference_pin(hclk)     {u_registers.u_counter_read.index[3]$_DFF_PP0_/CLK}
-set port_reference_pin(scan_clk) {u_rx_fifo.entry[6][33]$_DFF_PP0_/CLK}
+set port_reference_pin(scan_clk) {u_header_align.g_lane[1].u_lane.window[125]$_DFF_PP0_/CLK}

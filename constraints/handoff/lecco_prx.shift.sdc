@@ -40,8 +40,10 @@ set_timing_derate -late  1.05
 # arrival at this register, the same that the project's constraints name for
 # sign-off. It lies within 4 ps of the mean arrival over all registers at
 # both corners, with the parasitics of the hand-off views, and each budget
-# is widened by 4 ps on both sides to cover that.
-set scan_reference [get_pins {u_rx_fifo.entry[6][33]$_DFF_PP0_/CLK}]
+# is widened by 4 ps on both sides to cover that. It is also within 3 ps of
+# the mean in sign-off's extraction, where the rx_fifo register nearest the
+# mean in the views' parasitics lies 33 ps early.
+set scan_reference [get_pins {u_header_align.g_lane[1].u_lane.window[125]$_DFF_PP0_/CLK}]
 
 # Each scan port's budget counts from the scan_clk arrival at the flop that
 # the port meets, the first of the chain for scan_in and the last for
