@@ -39,6 +39,7 @@ UNITS = [
 SMALL_UNIT = re.compile(r"u_\w+_(sync|clock_mux)$")
 
 CLASSES = [
+    ("spare",   0x000000, "spare cells"),
     ("small",   0x000075, "synchronizers and clock muxes"),
     ("clock",   0x303030, "clock tree"),
     ("buffer",  0x9a9a9a, "buffers: ports, repair, hold, fan-out"),
@@ -190,6 +191,8 @@ for name, master, x, y, orient in components:
         cell_class[name] = "small"
     elif prefix:
         unknown[prefix] += 1
+    elif name.startswith("spare_"):
+        cell_class[name] = "spare"
     elif "SPACER" in kind or "ANTENNACELL" in kind or "WELLTAP" in kind:
         cell_class[name] = "filler"
     elif name.startswith(("clkbuf", "clkload", "clkinv", "cts")):
@@ -216,7 +219,7 @@ if unknown:
 links = []
 for connections in nets:
     members = [inst for inst, pin in connections
-               if not IGNORED_PINS.search(pin) and cell_class.get(inst) not in (None, "clock", "filler", "small")]
+               if not IGNORED_PINS.search(pin) and cell_class.get(inst) not in (None, "clock", "filler", "small", "spare")]
     if 1 < len(members) <= TRACE_FANOUT:
         links.append(members)
 
