@@ -3,8 +3,9 @@
 # handoff_sdc_fault.py : hand-off SDC with a short AHB input budget
 # ------------------------------------------------------------------------------
 #
-# The AHB inputs get 9.5 ns instead of 10.002 ns in the functional mode, so
-# check-handoff-sdc must find their slacks about 0.5 ns off the project's.
+# The AHB inputs get 9.5 ns instead of their 10 ns budget, widened by the
+# reference margin, in the functional mode, so check-handoff-sdc must find
+# their slacks about 0.5 ns off the project's.
 
 import re
 import shutil
@@ -18,9 +19,9 @@ for sdc in source.glob("*.sdc"):
     shutil.copyfile(sdc, target / sdc.name)
 
 func = target / f"{top}.func.sdc"
-text, count = re.subn(r"^(set_input_delay\s.*-max\s+)10\.002(\s+\[get_ports \{hsel )", r"\g<1>9.5\g<2>",
+text, count = re.subn(r"^(set_input_delay\s.*-max\s+)10\.00\d(\s+\[get_ports \{hsel )", r"\g<1>9.5\g<2>",
                       func.read_text(), flags=re.MULTILINE)
 if count != 1:
-    sys.exit(f"handoff_sdc_fault: {count} AHB input budgets of 10.002 ns in {func}, expected one")
+    sys.exit(f"handoff_sdc_fault: {count} widened 10 ns AHB input budgets in {func}, expected one")
 func.write_text(text)
 print(f"handoff_sdc_fault: AHB input budget 9.5 ns in {func}")
