@@ -26,9 +26,10 @@ per-lane skew of the 34 rx lanes            spread at most 0.6 ns               
 rx_clk insertion delay and skew             2.7 ns and 0.5 ns                       ``check-clock-tree``
 core_clk insertion delay and skew           2.7 ns and 0.7 ns                       ``check-clock-tree``
 utilization and outline                     51.5 to 52.5 %, 2:1 within 1 %          ``check-utilization``
+spare islands, ties, flops and reach        every item of section 5, reach 200 um   ``check-spares``
 every scan chain shifts                     exact chain length                      ``check-scan``
 no control output unknown after reset       0 or 1 in every cycle                   ``check-xstate``
-floorplan, keep-outs, pins and chains       every item of section 7                 ``check-floorplan``
+floorplan, keep-outs, pins and chains       every item of section 8                 ``check-floorplan``
 timing models of the hand-off views         every judged port within 0.020 ns       ``check-views``
 hand-off SDC                                every clock and port within 0.001 ns    ``check-handoff-sdc``
 supply grid current density                 the technology LEF's DC average limits  ``check-current-density``
@@ -47,15 +48,15 @@ gives the load, routed wire and slow-corner edge of every clock net by
 level, and each clock gate's distance from the cells that it drives
 (scripts/clock_tree_report.py, build/checks/clock_tree_report.rpt).
 
-``make checks`` runs the checks of the first six rows, CI runs the
-floorplan check on the placed design, and ``make signoff`` runs all of them
+``make checks`` runs the checks of the first seven rows, CI runs the
+floorplan and spare checks on the placed design, and ``make signoff`` runs all of them
 before the two sign-off runs, except the current density check, which reads
 the IR currents of each finished sign-off run and runs once for each grade.
 The route stage stops before detailed routing when its setup slack at
 global route is under the bar. The hand-off constraint check runs once for
 each grade, with that grade's core period and hand-off SDC. ``make
 check-own-fail`` runs every check of the table on a deliberately bad input
-(section 10). ``make signoff`` runs both sign-offs even when an own check
+(section 11). ``make signoff`` runs both sign-offs even when an own check
 fails, and fails at the end if one did. A check passes only when it
 prints its closing PASS line and exits with status 0. A missing database,
 netlist, SPEF, report or section, a name that the timer cannot find, a crash
@@ -124,11 +125,47 @@ without fill, decap or tap cells, plus the macro area, over the core area.
 The specification plans 52%, and the check passes from 51.5% to 52.5%.
 The window is half a point either way, because the outline is sized from
 the growth that the same netlist showed in run 006. The die must be a 2:1
-rectangle, long east to west, within 1% of the ratio. Run 026 gives 52.48%
-of a 2,037.60 x 994.14 um core for lecco_prx and 52.35% of a 2,406.72 x
-1,179.36 um core for lecco_prx_q512.
+rectangle, long east to west, within 1% of the ratio. Run 028 gives 51.94%
+of a 2,037.60 x 994.14 um core for lecco_prx and 52.13% of a 2,406.72 x
+1,179.36 um core for lecco_prx_q512, with the spare cells counted.
 
-5 Scan shift simulation
+5 Spare cells
+=============
+
+The script scripts/spare_check.tcl reads the placed or the routed database
+(CHECK_STAGE=place or finish) and judges the spare islands of the block
+against the next table. It groups the cells named spare_<island>_* by
+island. Any island, cell or pin that it cannot read fails the check.
+
+==================  ==================================================================
+Item                Rule
+==================  ==================================================================
+spare_islands       21 grid islands in lecco_prx; 25 in lecco_prx_q512, one of them
+                    in the north channel, and the reserved islands copy0, copy1 and bus
+spare_reserved      each reserved island within 60 um of its register
+                    (copy_key0[0], copy_key1[0], key_data[0]), centre to centre
+spare_mix           each island holds the mix of the specification's section 16.1
+spare_ties          every gate input, the diode and each flop's D on a tie cell of
+                    the island, at most 8 pins a tie
+spare_outputs       every gate output and each flop's Q_N without a load
+spare_clock         each spare flop on the core_clk tree, no clock gate between it
+                    and the root that most ungated core_clk registers share
+spare_reset         RESET_B from the same source and with the same polarity as most
+                    core_clk registers (the synchronized core reset)
+spare_scan_enable   SCE from scan_en through buffers and an even count of inverters
+spare_chains        each spare flop in a complete scan chain, linked to its
+                    neighbours through buffers and delay cells at most
+spare_reach         every other standard cell's centre within 200 um of an island
+spare_held          every spare gate and tie under dont_touch, every spare cell fixed
+==================  ==================================================================
+
+The report (build/checks/spare_check.rpt) begins with the map of islands
+and the chain table. CI runs the check and its two failing runs on the
+placed databases of both blocks, and make signoff on the routed ones. Run
+028 gives a worst reach of 196.5 um in lecco_prx and 199.0 um in the
+derivative, with every other item passing.
+
+6 Scan shift simulation
 =======================
 
 The testbench tests/scan/scan_flush_tb.sv runs the scan-stitched netlist in
@@ -150,7 +187,7 @@ buffers, inverters and scan flops. An odd number of inverters on a chain
 turns the expected pattern over. The netlist of the finished layout
 (finish.v) is simulated by default. Capture cycles are not simulated.
 
-6 Four-state reset simulation
+7 Four-state reset simulation
 =============================
 
 The testbench tests/xcheck/xcheck_tb.sv starts the synthesized netlist, and
@@ -174,7 +211,7 @@ hclk      hreadyout, hresp
 Data outputs (pkt_data, pkt_be, cmt_seq, key_data, hrdata) are not checked,
 and no traffic is sent.
 
-7 Floorplan check
+8 Floorplan check
 =================
 
 The script scripts/check_floorplan.tcl reads the placed database and prints
@@ -213,10 +250,10 @@ On the placed design of run 026 every item passes, with a band corridor of
 524.0 um and 100.4 um for lecco_prx_q512, whose slot lies between its two
 verdict SRAMs and must be at least 100 um.
 
-8 Hand-off view checks
+9 Hand-off view checks
 ======================
 
-8.1 Timing models
+9.1 Timing models
 -----------------
 
 ``make check-views`` times the routed block in full at each corner with the
@@ -232,7 +269,7 @@ with set_max_delay -ignore_clock_latency while the model's arcs count from
 its clock pins. A port that is timed in one session only fails. The report
 is models.rpt in build/checks/views/.
 
-8.2 Hand-off constraints
+9.2 Hand-off constraints
 ------------------------
 
 ``make check-handoff-sdc`` times the routed block in both modes at both
@@ -262,8 +299,8 @@ checked in the same way at its one grade, and on its layout (run 026) every
 slack agrees within 0.001 ns and the largest reference offset is 1.11 ps
 (hclk).
 
-9 Running the checks
-====================
+10 Running the checks
+=====================
 
 The layout checks run in the router's Tcl on the databases of the flow, and
 the simulations in the simulator named in tools/checks.mk. The make
@@ -292,7 +329,7 @@ CHECK_DB when it is set in the environment, and logs to
 build/pnr/check_floorplan.log. The hand-off view checks write their timing
 sessions and reports to build/checks/views/.
 
-10 Failing runs
+11 Failing runs
 ===============
 
 Every check is seen to fail on a bad input that the project keeps in
@@ -311,6 +348,10 @@ clock trees            clock_tree_faults.tcl puts four delay cells  ``FAIL core_
 utilization            utilization_faults.tcl stretches the die     ``FAIL core_utilization``
                        east by 10% and cuts the core to 98% of its
                        height, which gives 52.85%
+spare cells            spare_island_faults.tcl removes island i10   ``FAIL spare_islands``
+                       and joins the chain across its two flops
+spare cells            spare_tie_faults.tcl leaves one nand2 input   ``FAIL spare_ties``
+                       of island i03 open
 scan shift             scan_fault.py ties the scan input of the     ``wrong bits at scan_out``
                        20th flop from the end of chain 3 low
 four-state reset       xcheck_fault.py takes the reset off the      ``unknown control outputs``

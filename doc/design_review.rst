@@ -564,3 +564,58 @@ of run 026, the whole make signoff of release 3.0.
      - make model (835,029 states, 99 s, planted faults EARLY_LOAD and
        SINGLE_COPY caught); test=pause phases held_key_release and
        close_commit_pairs
+
+7 Review of the spare-cell plan
+===============================
+
+The plan for release 3.1, spare cells in both blocks and the area to hold
+them on release 3.0's dies, was read against the requirements, the released
+specification, the key stage's RTL, the flow's placement and floorplan
+scripts, the own checks' document, earlier runs and both layout pictures.
+Findings S1 to S3 were rated serious and S4 follows from a case that the
+reading left open. The plan was changed for each. The table gives the cover
+of each as built, from the layouts of run 027 and the sign-off of run 028.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 30 35
+
+   * - Finding
+     - Failing case
+     - Fix
+     - Cover
+   * - S1
+     - In lecco_prx_q512 a key written into an empty queue leaves from the
+       copy of the newest record. A change of key flag 0 made only at the
+       SRAM data input would send such a key with flag 0 at zero if
+       synthesis had dropped the copies' constant bit-0 registers.
+     - The next release's whole change is listed for both blocks
+       (specification section 16.5). Three islands are reserved beside
+       bit 0 of each copy and of the key bus. In this build synthesis
+       keeps both bit-0 registers with D on a tie cell, and the key bus's
+       bit-0 select, so the change at the copy is a rewiring of D.
+     - make check-spares (spare_reserved: copy0, copy1 and bus within 60 um
+       of their registers); the next release's frozen check, testbench and
+       equivalence
+   * - S2
+     - The derivative's north port buffers stand about 216 um from the
+       band, so with no island in the channel the reach rule fails.
+     - One island stands halfway down the derivative's channel against the
+       west macro's halo. lecco_prx's grid rows stand higher in its band so
+       that the top row reaches the head of its 137 um channel.
+     - make check-spares (spare_reach 196.5 um in lecco_prx, 199.0 um in
+       the derivative, at most 200)
+   * - S3
+     - The grid, not a share of the area, sets the spare area: 6,020 um2 in
+       lecco_prx and 8,027 um2 in the derivative, which without recovery
+       put utilization at about 52.78% and 52.63%.
+     - Area recovered at its causes on the same dies: shared tie cells for
+       the constant SRAM pins, and scan_en timed on scan_clk in the layout.
+     - own utilization check on the routed layouts (51.94% and 52.13%);
+       the area table by class (specification section 16.4, run 027)
+   * - S4
+     - A metal-only change cannot add an antenna diode, and a rerouted long
+       net can break the antenna rule.
+     - Each island holds an sg13g2_antennanp, tied low until used.
+     - make check-spares (spare_mix); sign-off's antenna check in the next
+       release

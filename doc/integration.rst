@@ -21,14 +21,15 @@ the test pins to its north edge. Ports and registers are specified in the
 Lecco-PRX port and register interface, and the design in the Lecco-PRX
 design specification.
 
-Release 3.0 adds a second block, lecco_prx_q512, with 512 key slots, and
-keeps lecco_prx exactly as release 2.1 delivered it (section 15). Run 026
-is the whole sign-off run of release 3.0: lecco_prx at both grades, with a
-layout equal to run 022's, and lecco_prx_q512, in both modes at the slow,
-typical and fast corners. Run 018 was that of release 2.0, and run 008 that
-of release 1.0, whose outline, grid and pins the later releases of
-lecco_prx keep. Each measured figure below names the run that it comes
-from, and describes lecco_prx unless section 15 says otherwise. Where this datasheet and the LEF or Liberty views of
+Release 3.0 adds a second block, lecco_prx_q512, with 512 key slots
+(section 15). Release 3.1 puts spare cells into both blocks for later
+metal-only changes, with the same function, outlines, pins and pin order
+(section 16). Run 028 is the whole sign-off run of release 3.1: lecco_prx at
+both grades and lecco_prx_q512, in both modes at the slow, typical and fast
+corners. Run 026 was that of release 3.0, run 018 that of release 2.0, and
+run 008 that of release 1.0, whose outline, grid and pins the later
+releases of lecco_prx keep. Each measured figure below names the run that
+it comes from, and describes lecco_prx unless section 15 says otherwise. Where this datasheet and the LEF or Liberty views of
 the last run differ, the views govern.
 
 2 Outline and pins
@@ -406,9 +407,11 @@ from one named register of the domain (constraints/
 lecco_prx.reference_pins.sdc), chosen within 4 ps of the mean at both
 corners, and widen it by 4 ps on both sides. The widened budget covers the
 one counted from the mean at every corner, which sign-off's constraint
-check confirms. In release 2.1 (run 022) the named core_clk register lies
-0.62 ps from the mean and the hclk register 1.65 ps. The layout flow itself
-counts from the mean.
+check confirms. In release 3.1 (run 027) the named core_clk register lies
+2.38 ps from the mean and the hclk register 3.41 ps, and no register of
+either domain lies within 2 ps at both corners, so the margin grew from the
+2 ps of earlier releases to 4 ps. The layout flow itself counts from the
+mean.
 
 Each grade has its own functional file in constraints/handoff/
 (lecco_prx.func.sdc at 136.08 MHz, lecco_prx_155.func.sdc at 155.52 MHz),
@@ -979,3 +982,100 @@ key SRAMs' port B clock to the key read flops; the chip has no path to
 those flops. The derivative draws 0.16 mW more than lecco_prx at the same
 workload, about the power of its 419 added registers, and has no power
 target.
+
+16 Release 3.1: spare cells
+===========================
+
+16.1 Islands
+------------
+
+Release 3.1 places spare cells in both blocks for later metal-only changes.
+Function, ports, outline, pins, pin order and macro places are those of
+release 3.0, and the abstracts keep release 1.1's (lecco_prx) and release
+3.0's (lecco_prx_q512) outline, pin shapes and order. The spares stand in
+islands of one mix, each 25.44 x 11.34 um in three rows, fixed in place:
+two sg13g2_sdfrbp_1, one sg13g2_mux2_1, two sg13g2_nand2_1, two
+sg13g2_nor2_1, two sg13g2_inv_1, one each of sg13g2_xor2_1, sg13g2_a21oi_1,
+sg13g2_o21ai_1, sg13g2_nand3_1 and sg13g2_buf_4, an sg13g2_antennanp and
+four sg13g2_tielo. Instances are named spare_<island>_<cell>_<n>. Every gate
+input is tied low to the island's ties and every gate output is open. The
+spare flops are on ungated core_clk, the core's synchronized reset and
+scan_en, in the core_clk scan chains with D tied low, so they shift like
+the other scan flops and hold 0 in functional mode. They add 42 (lecco_prx)
+and 56 (lecco_prx_q512) flops to the chains and to the core_clk tree, which
+the chain lengths and clock figures of this release include. Nothing at the
+block's boundary changes for them.
+
+16.2 Spare map of lecco_prx
+---------------------------
+
+The table gives the lower-left corner of each island, in um from the die's
+lower-left corner, in the layout of run 028. The 21 islands stand in three
+rows of seven.
+
+======  ========  =========  =========
+Island  Purpose   x (um)     y (um)
+======  ========  =========  =========
+i00     grid         152.64     234.36
+i01     grid         444.00     234.36
+i02     grid         734.88     215.46
+i03     grid        1026.24     215.46
+i04     grid        1317.12     215.46
+i05     grid        1608.00     215.46
+i06     grid        1899.36     215.46
+i07     grid         152.64     585.90
+i08     grid         444.00     521.64
+i09     grid         734.88     521.64
+i10     grid        1026.24     521.64
+i11     grid        1317.12     521.64
+i12     grid        1608.00     521.64
+i13     grid        1899.36     521.64
+i14     grid         152.64     827.82
+i15     grid         444.00     827.82
+i16     grid         734.88     827.82
+i17     grid        1026.24     827.82
+i18     grid        1317.12     827.82
+i19     grid        1608.00     827.82
+i20     grid        1899.36     827.82
+======  ========  =========  =========
+
+16.3 Spare map of lecco_prx_q512
+--------------------------------
+
+The table gives the derivative's islands in the same way: 24 in three rows
+of eight, one in the north channel (i24) and three reserved beside bit 0 of
+the two copies of the newest key record (copy0, copy1) and of the key bus
+(bus).
+
+======  ========  =========  =========
+Island  Purpose   x (um)     y (um)
+======  ========  =========  =========
+i00     grid         157.44     366.66
+i01     grid         458.40     366.66
+i02     grid         759.36     366.66
+i03     grid        1060.32     366.66
+i04     grid        1360.80     298.62
+i05     grid        1665.60     309.96
+i06     grid        1962.72     298.62
+i07     grid        2263.68     366.66
+i08     grid         157.44     532.98
+i09     grid         458.40     604.80
+i10     grid         759.36     604.80
+i11     grid        1060.32     604.80
+i12     grid        1360.80     604.80
+i13     grid        1661.76     604.80
+i14     grid        1962.72     604.80
+i15     grid        2263.68     604.80
+i16     grid         157.44     842.94
+i17     grid         458.40     842.94
+i18     grid         759.36     842.94
+i19     grid        1060.32     842.94
+i20     grid        1360.80     842.94
+i21     grid        1661.76     842.94
+i22     grid        1962.72     842.94
+i23     grid        2263.68     842.94
+i24     channel      719.04    1084.86
+copy0   reserved    1656.96     812.70
+copy1   reserved    1633.92     933.66
+bus     reserved    1925.76     676.62
+======  ========  =========  =========

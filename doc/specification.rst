@@ -1401,10 +1401,214 @@ synthesized cells, registers        15,921, 4,294    15,039, 3,875
 sign-off                            SIGNOFF PASS     SIGNOFF PASS
 ==================================  ===============  ===============
 
-16 Open items
+16 Release 3.1: spare cells
+===========================
+
+16.1 Spares
+-----------
+
+Release 3.1 places spare cells in the base layers of both blocks, so that a
+later change of function can be made in the metal and via masks alone. The
+RTL, the testbench and every target of release 3.0 are unchanged, and both
+blocks keep their dies, cores, pins, pin order and macro places. The spares
+stand in islands of one mix, given in the next table. An island holds 19
+cells and 286.7 um2 in three rows of 25.44 um, 11.34 um high.
+
+=====================  =====  ==========  ==============================================
+Cell                   Count  Area (um2)  Use
+=====================  =====  ==========  ==============================================
+sg13g2_sdfrbp_1        2      137.9       a register, already scanned and reset
+sg13g2_mux2_1          1      18.1        a select, or the hold path of a register
+sg13g2_nand2_1         2      14.5        conditions
+sg13g2_nor2_1          2      14.5        conditions
+sg13g2_inv_1           2      10.9        polarity
+sg13g2_xor2_1          1      14.5        a compare or a counter bit
+sg13g2_a21oi_1         1      9.1         an enable term
+sg13g2_o21ai_1         1      9.1         an enable term
+sg13g2_nand3_1         1      9.1         a wider condition
+sg13g2_buf_4           1      14.5        a long new net
+sg13g2_antennanp       1      5.4         antenna repair of a new net
+sg13g2_tielo           4      29.0        the island's own ties, 28 pins at most 8 each
+=====================  =====  ==========  ==============================================
+
+The mix serves a flag, an enable, a select or a small counter condition. A
+metal-only change cannot add a diode, so each island carries one for the new
+nets that it drives. A register that a change adds and that must hold its
+value is built from a spare flop and the island's mux2 on the ungated clock,
+because the clock tree's sinks must not change.
+
+16.2 Grid and reach
+-------------------
+
+Every standard cell lies within 200 um of an island, measured from the
+cell's centre to the nearest point of the island. The grid, not a share of
+the area, sets the number of islands. In lecco_prx the band between the
+macro rows' halos is 700.2 um high and the core 2,037.6 um wide. Seven
+columns, 291.1 um apart, leave a cell midway between two columns 132.8 um
+from either island, so a row reaches 149.5 um above and below its islands
+and three rows cover the band. The band holds a strip of SRAMs on each side
+(key SRAM 2 and the verdict SRAM in the south, key SRAM 5 in the north), so
+the rows stand 0.105, 0.515 and 0.95 of the way up the band (243, 530 and
+835 um). Where the south strip blocks the lowest row, its five islands stand
+below the strip in the south pin channel, and the middle row reaches the
+cells above the strip. The top row reaches the port buffers at the head of
+the 137 um north channel. An island that meets a macro halo, a fence or a
+blockage moves to the nearest free place on whole sites and rows.
+
+The derivative's band is 719.8 um high and 2,406.72 um wide, with no strip
+that blocks a row, so eight columns and three evenly spaced rows cover it.
+Its north channel is a macro high, and its port buffers stand about 216 um
+from the band, so a 25th island stands halfway down the channel against
+the west macro's halo, clear of the port wires. Three more islands of the
+same mix stand beside the registers that a change of key flag 0 reaches in
+the derivative (section 16.5): bit 0 of each copy of the newest key record
+(u_key_stage.g_two_cycle.copy_key0 and copy_key1) and of the key bus
+(u_key_stage.key_data). The capture fence and the keep-outs hold no island.
+
+The next table gives the islands and their reach on the placed and routed
+layouts of run 027.
+
+===============================  ==============  ==============
+Figure                           lecco_prx       lecco_prx_q512
+===============================  ==============  ==============
+grid islands                     21 (3 x 7)      25 (3 x 8 + 1)
+reserved islands                 none            3
+spare cells                      399             532
+spare flops                      42              56
+spare area (um2)                 6,020           8,027
+worst reach (um), limit 200      196.5           199.0
+===============================  ==============  ==============
+
+16.3 Connections
+----------------
+
+Every gate input, the antenna diode and each flop's D input are tied low to
+the island's own tie cells, at most eight pins a tie, and every gate output
+and each flop's Q_N is left open. The spare flops are core_clk flops. Their
+clock is the ungated core_clk net behind the root clock mux, so that the
+tree builder takes them into the clusters of the registers near them, and
+their reset is the core's synchronized reset, so that a flop used later is
+already reset and scanned. SCE is on scan_en, and the chains take the spare
+flops by location with the other core_clk flops: 576 and 577 flops a
+core_clk chain in lecco_prx, 649 in the derivative. The gates and ties are
+held against sizing and removal, and every spare cell keeps its place. The
+spare flops are not held, so the tree builder and repair stay free to buffer
+their nets.
+
+The spare stage runs after the first global placement and before scan
+stitching and the clock tree, in both blocks, with each block's grid and
+reservations in its layout settings. make check-spares reports the islands,
+their mix, the tie state of every input, the open outputs, each spare
+flop's clock, reset, scan enable and chain, and the reach, and fails on a
+missing island or an untied input (Lecco-PRX own checks).
+
+16.4 Area budget and recovery
+-----------------------------
+
+With the spares and no recovery, utilization would have stood at about
+52.78% in lecco_prx and 52.63% in the derivative, against the 52.5% bar.
+The area was recovered at two causes, each read from release 3.0's layouts
+(run 027).
+
+- Tie cells. Synthesis leaves one tie cell of each value for the whole
+  block, and repair gave every constant SRAM pin a tie cell of its own:
+  1,682 of lecco_prx's 1,692 tie cells and 12,280 um2. Each bit of a key
+  SRAM has seven constant pins within about 15 um (write masks, the read
+  port's data input and the BIST inputs). These now share a tie cell in
+  front of them, at most eight pins and 20 um apart, and are held against
+  repair: 316 tie cells for 1,682 pins.
+- The scan enable tree. The layout timed scan_en against core_clk with the
+  east ports' 2.9 ns, so timing repair built a fast inverter tree to about
+  3,900 scan enables, although scan_en is a static pin that sign-off holds
+  by case analysis in both modes. It is now timed on scan_clk with the scan
+  ports' 10 ns budget, and the repair cells fell from 1,226 rebuffer and
+  227 rebuilt cells to 866 and 0.
+
+The other classes were read and kept. The slew and load buffers are mostly
+the reset and scan enable trees that the kit's fanout limit of 8 asks for.
+The clock tree grew by 47 buffers for the 42 spare flops. The hold buffers
+pad shift and functional paths to the 0.10 ns margin, which the final hold
+slack of about 0.07 ns leaves no room to lower. The next table gives the
+routed cell area by class (scripts/area_classes.py).
+
+===============  ================  ================  ================  ================
+Class            lecco_prx 3.0     lecco_prx 3.1     q512 3.0          q512 3.1
+                 (um2)             (um2)             (um2)             (um2)
+===============  ================  ================  ================  ================
+spares           0                 6,020             0                 8,027
+tie cells        12,280            2,373             13,528            2,591
+flops            246,196           246,189           272,748           272,748
+clock tree       23,535            24,284            25,857            25,790
+rebuffer         9,772             5,184             8,640             3,351
+rebuilt logic    2,014             0                 423               1,860
+slew and load    15,862            13,869            21,637            23,293
+fanout           4,901             4,903             6,978             7,314
+hold             7,858             7,152             5,387             4,184
+port buffers     2,694             2,709             2,693             2,709
+logic            102,849           104,395           109,187           108,723
+antenna diodes   0                 11                5                 0
+total            427,961           417,089           467,083           460,589
+utilization      52.48%            51.94%            52.35%            52.13%
+===============  ================  ================  ================  ================
+
+The recovery came to 16,892 um2 or 0.83 points in lecco_prx and 14,521 um2
+or 0.51 points in the derivative, against at least 0.28 and 0.11 points,
+and leaves 0.56 and 0.37 points below the bar for hold buffers that later
+changes add.
+
+16.5 Metal-only change
+----------------------
+
+The next release sets key flag 0 when the key holds an IPv4 destination in
+224.0.0.0/4 (flag 7 set and destination bits [31:28] at 1110). The RTL
+forms it from the registered flag 7 and destination bits that feed the key
+SRAMs' inputs, so that equivalence pairs registers one to one. The change
+is made with spare cells alone, in the same places:
+
+1. Build the condition from the nearest island's gates (a nand3 and a nor2,
+   with an inverter for bit 28), its output buffered by the island's buf_4
+   and protected by its antenna diode where the new net is long.
+2. In lecco_prx, cut the flag's SRAM data input (A_DIN[0] of each key SRAM)
+   from its shared tie and join it to the new net. The read flops and the
+   key bus carry every SRAM bit already.
+3. In the derivative, also join the D inputs of copy_key0[0] and
+   copy_key1[0] to the new net. Synthesis keeps both bit-0 registers of the
+   copy, with D on a tie cell, and the key bus's bit-0 select, so the
+   change at the copy is a rewiring; the reserved islands beside those
+   registers give it gates and a buffer close by.
+4. Route the changed nets only, and sign off with sign-off's frozen check
+   against release 3.1's routed layout (base layers, pins, outline and clock
+   tree).
+
+16.6 Figures
+------------
+
+The table gives release 3.1's figures from run 028, the whole make signoff
+of both blocks, beside release 3.0's from run 026.
+
+==================================  ================  ================  ================
+Figure                              lecco_prx         lecco_prx,        lecco_prx_q512
+                                    136.08 MHz        155.52 MHz
+==================================  ================  ================  ================
+setup slack, func (ns)              +1.142 (+1.380)   +0.224 (+0.462)   +1.028 (+0.481)
+hold slack (ns)                     +0.070 (+0.068)   +0.070 (+0.068)   +0.075 (+0.077)
+power at the workload (mW)          11.67 (11.01)     12.74 (11.97)     12.06 (11.18)
+utilization (%)                     51.94 (52.48)     same layout       52.13 (52.35)
+core_clk insertion / skew (ns)      2.095 / 0.581     same layout       1.998 / 0.519
+lane skew, slow / fast (ns)         0.054 / 0.024     same layout       0.106 / 0.042
+placed cells                        20,598 (21,918)   same layout       22,676 (23,635)
+sign-off                            SIGNOFF PASS      SIGNOFF PASS      SIGNOFF PASS
+==================================  ================  ================  ================
+
+The spare flops are clocked every cycle, and lecco_prx's power at
+136.08 MHz rose by 0.66 mW, 0.33 mW of it in the clock network. The setup
+slack fell by 0.24 ns at both grades of lecco_prx and rose by 0.55 ns in
+the derivative. Every target of release 3.0 is met.
+
+17 Open items
 =============
 
-The items below remain open for release 3.0 as signed off in run 026.
+The items below remain open for release 3.1 as signed off in run 027.
 
 - Sign-off's RTL check proves all but 21 of its compare points (23 in the
   derivative) and rests those CRC register bits on 20,000 random cycles, because the parity trees of
@@ -1428,15 +1632,23 @@ The items below remain open for release 3.0 as signed off in run 026.
 - The rx_clk insertion is 1.63 ns at the slow corner, above the 1 ns that
   the plan aimed at for the capture branch (section 7.5). The insertion and
   skew limits are met.
-- The core_clk skew is 0.607 ns of the 0.7 ns limit, and utilization 52.48%
-  of the 52.5% bar (run 026), so a change that adds clock delay or area has
-  little room. The derivative's utilization is 52.35%.
+- The core_clk skew is 0.581 ns of the 0.7 ns limit in lecco_prx and
+  0.519 ns in the derivative (run 028). The spare islands follow the grid,
+  so some stand where the band holds little logic, and their flops take
+  leaf buffers of their own there (47 more clock buffers in lecco_prx).
+  The worst reach is 196.5 and 199.0 um of the 200 um rule, and
+  lecco_prx's row shares are fitted to its floorplan.
+- No core_clk register of lecco_prx lies within 2 ps of the mean clock
+  arrival at both corners, so the port budgets that count from a named
+  register are widened by 4 ps. The scan_clk register is named by hand,
+  because the one nearest the mean in the hand-off views' parasitics lies
+  33 ps from it in sign-off's extraction (run 027).
 - The derivative's reader model checks the key interval only for writers
   that act as the commit path does (key and verdict on one edge, commits two
   or more edges apart), which the key stage asserts in every testbench run.
 - The derivative has no 155.52 MHz grade and no BIST of its macros.
 - The hand-off SDC names its reference registers and scan flops for this
   layout. A new layout needs make handoff-sdc-references, and a named
-  register more than 2 ps from the mean fails make check-handoff-sdc.
+  register more than 4 ps from the mean fails make check-handoff-sdc.
 - The testbench's clocks can share edges (Lecco-PRX top-level verification,
   section 6).

@@ -10,10 +10,11 @@ Lecco-PRX run records
 ===========
 
 Each run that decided something has a record beside this file, and
-signoff.csv holds the figures that the last recorded sign-off run (026)
+signoff.csv holds the figures that the last recorded sign-off run (028)
 gave for the three configurations, lecco_prx and lecco_prx_155 (one
-layout) and lecco_prx_q512. Runs 024 to 026 are of release 3.0; rows that
-name lecco_prx_q512 are the derivative's. The table
+layout) and lecco_prx_q512. Runs 024 to 026 are of release 3.0 and runs
+027 and 028 of release 3.1; rows that name lecco_prx_q512 are the
+derivative's. The table
 gives the stage each reached and its main figures. Timing is at the slow
 corner (1.08 V, 125 C) with 5% OCV, hold at the fast corner. Areas are
 standard-cell area without fill. Cell counts are placed cells unless marked.
@@ -52,6 +53,13 @@ Run  Record                          Stage reached   core WNS    core TNS    hol
 026  026-release-3.0.rst,            SIGNOFF PASS    +0.481      0           +0.077      0               0      467,083     52.35   23,635
      lecco_prx_q512
 026  026-release-3.0.rst, lecco_prx  SIGNOFF PASS    +0.462 (9)  0           +0.068      0               0      427,961     52.48   21,918
+027  027-spares-and-recovery         GDS (16)        +0.43 (17)  0           met (14)    0               0      417,089     51.94   20,598
+     .rst, lecco_prx
+027  027-spares-and-recovery         GDS (16)        +1.04 (17)  0           met (14)    0               0      460,589     52.13   22,676
+     .rst, lecco_prx_q512
+028  028-release-3.1.rst, lecco_prx  SIGNOFF PASS    +0.224 (9)  0           +0.070      0               0      417,089     51.94   20,598
+028  028-release-3.1.rst,            SIGNOFF PASS    +1.028      0           +0.075      0               0      460,589     52.13   22,676
+     lecco_prx_q512
 ===  ==============================  ==============  ==========  ==========  ==========  ==============  =====  ==========  ======  =======
 
 (1) before the clock tree, ideal clocks. (2) timed without wire parasitics,
@@ -80,4 +88,8 @@ Run 021's fin2 and run 022's layout are equal.
 (13) on the planned die of 2,434.56 x 1,217.16 um, before the die was
 fixed. (14) the flow's own report at 7.348 ns. (15) timing, layout, deck
 and logic groups of sign-off (--only), on a layout equal to run 026's. Run
-026's lecco_prx layout equals run 022's.
+026's lecco_prx layout equals run 022's. (16) trial layouts with spare cells, judged by
+the own utilization, clock-tree and spare checks and by sign-off's slack,
+electrical and clocks checks; the figures are the last trial's, whose
+layouts equal run 028's. (17) setup slack at global route in the route
+stage, lecco_prx at 6.430 ns, the derivative at 7.348 ns.
