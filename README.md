@@ -13,88 +13,111 @@ constraints and flow scripts:
 
 | Block | Key queue | Grades | Die (um) | Placed cells | SRAM macros | Sign-off configuration |
 |---|---|---|---|---|---|---|
-| `lecco_prx` | 256 slots, 20 us pause | 136.08 and 155.52 MHz | 2,077.92 x 1,039.50 | 21,918 | six 256x32, one 256x16 | `signoff/lecco_prx.toml`, `signoff/lecco_prx_155.toml` |
-| `lecco_prx_q512` | 512 slots, 40 us pause | 136.08 MHz | 2,447.04 x 1,224.72 | 23,635 | six 512x32, two 256x16 | `signoff/lecco_prx_q512.toml` |
+| `lecco_prx` | 256 slots, 20 us pause | 136.08 and 155.52 MHz | 2,077.92 x 1,039.50 | 20,598 | six 256x32, one 256x16 | `signoff/lecco_prx.toml`, `signoff/lecco_prx_155.toml` |
+| `lecco_prx_q512` | 512 slots, 40 us pause | 136.08 MHz | 2,447.04 x 1,224.72 | 22,676 | six 512x32, two 256x16 | `signoff/lecco_prx_q512.toml` |
 
-Release 3.0 adds `lecco_prx_q512` for a line card whose lookup engine pauses
-for up to 40 us, and keeps `lecco_prx` exactly as release 2.1 delivered it:
-with the slot-count parameter at 256 its netlist is byte-identical to
-release 2.1's and its routed layout is the same (DEF digest ffd14b48), with
-the same constraints as read, hand-off SDCs, exception tables and abstract.
-The derivative reads its 512-word key SRAMs in two cycles under a
-multicycle path that only its configuration turns on, fetches verdicts
-ahead from an even and an odd 256-word SRAM so that a cancelled slot costs
-one cycle, and sends a key written too recently for its read from a copy of
-the newest key record. Release 3.0 is commit 8034084, which gave SIGNOFF PASS with the release
-bars for all three configurations (32 checks each, the record check
-included); the commits after it change documents only. Earlier
-releases are named by commit, since a clone holds no tags: release 1.0 is
-e7193a6, release 1.1 is 174de6b, release 2.0 is be60320 and release 2.1 is
-593fbec, and `make release-rebuild COMMIT=...` rebuilds and signs off any of
-them in a worktree of its own.
+Release 3.1 puts spare cells into the base layers of both blocks, so that
+a later change of function can be made in the metal and via masks alone.
+Islands of one mix (two scan flops with reset, a mux2, nand, nor, xor and
+and-or gates, a buf_4, an antenna diode and their own tie cells, 286.7 um2
+each) stand on a grid over the band, every standard cell within 200 um of
+one: 21 in `lecco_prx`, 25 in `lecco_prx_q512` (one in its north channel)
+and three more in the derivative beside bit 0 of the key copies and the key
+bus. The spares take 6,020 and 8,027 um2. The area was recovered at its
+causes on the same dies, pins and pin order: the constant SRAM pins now
+share tie cells instead of taking one each, and the layout times the static
+scan_en on scan_clk instead of against core_clk. Utilization went from
+52.48% to 51.94% in `lecco_prx` and from 52.35% to 52.13% in the
+derivative, with the spares counted (52.78% and 52.63% with the spares
+and no recovery). The RTL, the testbench and every other target are
+release 3.0's. Release 3.1 is commit 5b886fc, which gave SIGNOFF PASS for
+all three configurations; the commits after it change documents only.
 
-The figures below come from run 026 (runs/026-release-3.0.rst), a whole
+Release 3.0 (commit 8034084) added `lecco_prx_q512` for a line card whose
+lookup engine pauses for up to 40 us. The derivative reads its 512-word key
+SRAMs in two cycles under a multicycle path that only its configuration
+turns on, fetches verdicts ahead from an even and an odd 256-word SRAM so
+that a cancelled slot costs one cycle, and sends a key written too recently
+for its read from a copy of the newest key record. Earlier releases are
+named by commit, since a clone holds no tags: release 1.0 is e7193a6,
+release 1.1 is 174de6b, release 2.0 is be60320 and release 2.1 is 593fbec,
+and `make release-rebuild COMMIT=...` rebuilds and signs off any of them in
+a worktree of its own.
+
+The figures below come from run 028 (runs/028-release-3.1.rst), a whole
 `make signoff` from an empty build folder that built both layouts and
-signed off all three configurations.
+signed off all three configurations, and the area trials from run 027
+(runs/027-spares-and-recovery.rst).
 
-![Placed cells of lecco_prx_q512 by unit, run 026](runs/026-units.png)
+![Placed cells of lecco_prx by unit, spare cells in black, run 028](runs/028-units.png)
 
 ## Targets and results
 
-The table gives each target against run 026's figures for each
-configuration. lecco_prx's layout is release 2.1's, and its figures equal
-run 022's. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV and
-extracted parasitics, and hold at the slow, typical and fast corners, in
-both modes. Where the derivative's target differs, the cell says so.
+The table gives each target against run 028's figures for each
+configuration. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV
+and extracted parasitics, and hold at the slow, typical and fast corners,
+in both modes. Where the derivative's target differs, the cell says so.
+Figures that a testbench goal bounds are the largest over the testbench
+runs.
 
 | Target | Specification | lecco_prx, 136.08 MHz | lecco_prx, 155.52 MHz | lecco_prx_q512, 136.08 MHz | Checked by |
 |---|---|---|---|---|---|
-| setup slack, func | at least 0 | +1.380 ns | +0.462 ns | +0.481 ns | sign-off slack |
-| hold slack, every corner | at least 0 | +0.068 ns | +0.068 ns | +0.077 ns | sign-off slack |
-| uncertainty, port budgets | 0.22 / 0.4 / 0.6 ns setup, 0.05 ns hold; rx 7.0 / 2.4 ns at the pin; east 2.9 ns; AHB 10 ns | as specified, counted from named registers and widened by 2 ps (scan ports 0.3 ns) | as specified | as specified, with the derivative's own reference registers | sign-off sdc, slack |
-| power at the workload | lecco_prx at most 13.0 and 14.4 mW; the derivative has no target | 11.01 mW | 11.97 mW | 11.18 mW | sign-off power, goals |
+| setup slack, func | at least 0 | +1.142 ns | +0.224 ns | +1.028 ns | sign-off slack |
+| hold slack, every corner | at least 0 | +0.070 ns | +0.070 ns | +0.075 ns | sign-off slack |
+| uncertainty, port budgets | 0.22 / 0.4 / 0.6 ns setup, 0.05 ns hold; rx 7.0 / 2.4 ns at the pin; east 2.9 ns; AHB 10 ns | as specified, counted from named registers and widened by 4 ps (scan ports 0.3 ns) | as specified | as specified, with the derivative's own reference registers | sign-off sdc, slack |
+| power at the workload | lecco_prx at most 13.0 and 14.4 mW; the derivative has no target | 11.67 mW | 12.74 mW | 12.06 mW | sign-off power, goals |
 | lookup-engine pause at minimum IPv4 frames | lecco_prx 20 us; the derivative at least 40 us | 23.87 us | 23.86 us | 47.74 us | testbench, FIGURE pause_us, goal |
-| per-lane skew over 34 rx lanes | at most 0.6 ns | 0.184 ns slow, 0.061 ns fast | same layout | 0.170 ns slow, 0.065 ns fast | own check (lane skew, hand-off parasitics) |
-| rx_clk insertion and skew | at most 2.7 and 0.5 ns | 1.631 and 0.211 ns | same layout | 1.613 and 0.225 ns | own check (clock tree) |
-| core_clk insertion and skew, registers and SRAM clock pins | at most 2.7 and 0.7 ns | 2.239 and 0.607 ns | same layout | 2.214 and 0.426 ns | own check (clock tree) |
-| commit or cancel after the last FCS byte | at most 17 core cycles | 14 | 14 | 14 | testbench, FIGURE cmt_latency, goal |
-| key interval with key_ready high | 3 cycles, and 3 plus one per cancelled slot | 3, 4 with cancels | 3, 4 with cancels | 3, 3 with cancels | testbench, FIGURE key_interval, goal |
+| per-lane skew over 34 rx lanes | at most 0.6 ns | 0.054 ns slow, 0.024 ns fast | same layout | 0.106 ns slow, 0.042 ns fast | own check (lane skew, hand-off parasitics) |
+| rx_clk insertion and skew | at most 2.7 and 0.5 ns | 1.509 and 0.223 ns | same layout | 1.612 and 0.221 ns | own check (clock tree) |
+| core_clk insertion and skew, registers, spare flops and SRAM clock pins | at most 2.7 and 0.7 ns | 2.095 and 0.581 ns | same layout | 1.998 and 0.519 ns | own check (clock tree) |
+| commit or cancel after the last FCS byte, largest | at most 17 core cycles | 14 | 15 | 14 | testbench, bench_max_cmt_latency, goal |
+| key interval with key_ready high, largest | 3 cycles with no cancelled slot between the keys, and one more for each cancelled slot | 3 with none; 6 with cancelled slots between, each within 3 plus their number | 3; 6, likewise | 3; 5, likewise | testbench, FIGURE key_interval and key_interval_skip, goal |
 | one line word per core cycle | line rate, no stall | 280.1 frame bytes/us at full line load | 279.7 frame bytes/us | 280.1 frame bytes/us | testbench, test=workload |
-| outline | lecco_prx: release 1.1's die; the derivative: 2:1, die 2,910,000 to 3,020,000 um2; both 51.5 to 52.5% utilization | 52.48%, 2,159,998 um2 | same layout | 52.35%, 2,996,939 um2 (2,447.04 x 1,224.72 um) | sign-off goals, own check (utilization) |
-| pins and pin order | lecco_prx: release 1.1's; the derivative: lecco_prx's edges, groups and order, placed by rule | equal to release 1.1's abstract | same layout | equal to its own committed abstract | own check (abstract), floorplan check |
+| outline | lecco_prx: release 1.1's die; the derivative: release 3.0's die; both 51.5 to 52.5% utilization with the spares counted | 51.94% (52.48% in release 3.0), 2,159,998 um2 | same layout | 52.13% (52.35%), 2,996,939 um2 (2,447.04 x 1,224.72 um) | sign-off goals, own check (utilization) |
+| spare cells | islands of one mix on a grid, every standard cell within 200 um of one | 21 islands, 6,020 um2, worst reach 196.5 um | same layout | 25 islands and 3 reserved, 8,027 um2, worst reach 199.0 um | own check (spares) |
+| area recovered, with the spares | at least 0.28 points (lecco_prx) and 0.11 points (derivative) | 0.83 points (16,892 um2) | same layout | 0.51 points (14,521 um2) | own check (utilization), runs 027 and 028 |
+| pins and pin order | lecco_prx: release 1.1's; the derivative: release 3.0's | equal to release 1.1's abstract | same layout | equal to release 3.0's abstract | own check (abstract), floorplan check |
 | routing | no overflow, signals Metal2 to Metal5 | 0 router violations | same layout | 0 router violations | sign-off routing |
-| static IR drop | at most 3% per rail | 0.140% | 0.156% | 0.131% | sign-off ir |
-| grid current density | within the LEF's DC limits | worst wire 9.0%, worst via 4.8% | worst wire 10.2%, worst via 5.4% | worst wire 9.3%, worst via 4.6% | own check (current density) |
+| static IR drop | at most 3% per rail | 0.166% | 0.190% | 0.135% | sign-off ir |
+| grid current density | within the LEF's DC limits | worst wire 12.5%, worst via 5.7% | worst wire 15.0%, worst via 6.6% | worst wire 10.1%, worst via 4.5% | own check (current density) |
 | SRAM macros | lecco_prx seven, at least 635,000 um2; the derivative six 512x32 and two 256x16, at least 1,018,000 um2 | 635,120 um2 | same | 1,018,942 um2 | sign-off goals, macros |
-| cells | lecco_prx about 31,000 in the requirements, corrected to the placed count; the derivative 44,200 planned | 21,918 placed, 15,039 synthesized | same layout | 23,635 placed, 15,921 synthesized | sign-off size, placement |
-| scan | full scan, every chain shifts | 8 chains, 0 wrong bits | same layout | 8 chains (329, 127, 639 to 640 flops), 0 wrong bits | own check (scan flush) |
+| cells | lecco_prx about 31,000 in the requirements, corrected to the placed count; the derivative 44,200 planned | 20,598 placed, 15,039 synthesized | same layout | 22,676 placed, 15,921 synthesized | sign-off size, placement |
+| scan | full scan, every chain shifts | 8 chains (329, 127, 576 to 577 flops), 0 wrong bits | same layout | 8 chains (329, 127, 649 flops), 0 wrong bits | own check (scan flush) |
 | control outputs after reset | never unknown | 0 unknown values | same netlist | 0 unknown values | own check (four-state) |
 | DRC and LVS | clean | 0 markers, LVS clean | 0 markers, LVS clean | 0 markers, LVS clean | sign-off drc, lvs |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, lane skew report | Liberty within 0.0078 ns of the block | the 155.52 MHz hand-off SDC | Liberty within 0.0086 ns of the block | make views, check-views, sign-off rebuilt |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, lane skew report | Liberty within 0.0078 ns of the block | the 155.52 MHz hand-off SDC | Liberty within 0.0094 ns of the block | make views, check-views, sign-off rebuilt |
 | hand-off SDC | within 0.001 ns of the project's constraints | every clock and port equal | every clock and port equal | every clock and port equal | own check (hand-off SDC) |
 | sign-off, both modes, three corners | SIGNOFF PASS | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 31 checks | sign-off |
-| release | nothing open in sign-off | SIGNOFF PASS, 32 checks (at 8034084) | SIGNOFF PASS, 32 checks (at 8034084) | SIGNOFF PASS, 32 checks (at 8034084) | sign-off --release |
+| release | nothing open in sign-off | SIGNOFF PASS, 32 checks (at 5b886fc) | SIGNOFF PASS, 32 checks (at 5b886fc) | SIGNOFF PASS, 32 checks (at 5b886fc) | sign-off --release |
 
 ## Status
 
-Closed: release 3.0. In run 026, a whole `make signoff` from a clean
-clone, the three configurations gave SIGNOFF PASS (31 checks each) in both
-modes at the slow, typical and fast corners, every own check passed, and
-every own check failed on its kept bad input for both blocks (make
-check-own-fail, BAD INPUTS PASS). lecco_prx's netlist and layout are
-release 2.1's, and so are its constraints as read, hand-off SDCs, exception
-tables and abstract. The derivative meets every locked target and goal,
-with 47.74 us of pause where 40 are needed, and its reader is checked by
-assertions in every testbench run, by the Murphi model of its two-cycle
-read (make model), and by two planted faults.
+Closed: release 3.1. In run 028, a whole `make signoff` from a clean clone
+(55 minutes on a 15-core machine at 8 threads), the three configurations
+gave SIGNOFF PASS (31 checks each) in both modes at the slow, typical and
+fast corners, and every own check passed, the spare check among them, for
+both blocks. make check-own-fail gave BAD INPUTS PASS (16 bad
+inputs) for both blocks. The spare islands, their ties, clocks, resets and
+chains, and the reach pass the spare check on the placed and routed
+layouts, and both blocks keep their dies, pins, pin order and macro places.
+Release 3.0 (run 026) and the earlier releases stay closed as recorded.
 
 Open:
 - Sign-off's RTL check proves all but 21 compare points of lecco_prx and
   23 of the derivative, and rests those CRC register bits on random cycles;
   make check-crc-proof proves the CRC update equal to release 1.1's.
-- lecco_prx's core_clk skew is 0.607 ns of the 0.7 ns limit and its
-  utilization 52.48% of the 52.5% bar; the derivative's utilization is
-  52.35%, 0.15 points below the bar.
+- The spare islands follow the grid, so some stand where the band holds
+  little logic, and their flops take leaf buffers of their own there
+  (lecco_prx's clock tree grew by 47 buffers). The spare flops are clocked
+  every cycle: lecco_prx's power rose from 11.01 to 11.67 mW, 0.33 mW of it
+  in the clock. The worst reach is 196.5 and 199.0 um of 200, and
+  lecco_prx's grid rows are fitted to its floorplan (runs/027).
+- lecco_prx's core_clk skew is 0.581 ns of the 0.7 ns limit.
+- No core_clk register of lecco_prx lies within 2 ps of the mean clock
+  arrival at both corners, so the port budgets that count from a named
+  register are widened by 4 ps instead of 2. The scan_clk register is named
+  by hand, because the one nearest the mean in the hand-off views'
+  parasitics lies 33 ps from it in sign-off's extraction.
 - Mutants that no test at the ports can see: in lecco_prx the verdict
   pointer's top bit and a counter clock gate held open in reset (18 of 20
   control mutants caught), in the derivative the same clock gate (19 of
@@ -109,7 +132,7 @@ Open:
   layout needs `make handoff-sdc-references` (with `BLOCK=lecco_prx_q512`
   for the derivative).
 - The testbench's clocks can share edges (doc/verification.rst, section 6).
-- The rx_clk capture flops see 1.63 ns (lecco_prx) and 1.61 ns (the
+- The rx_clk capture flops see 1.51 ns (lecco_prx) and 1.61 ns (the
   derivative) of clock insertion, not the 1 ns that the plan aimed at. The
   insertion, skew and lane targets are met.
 - IR drop was computed with ideal supplies on the TopMetal1 straps, without a
@@ -117,7 +140,7 @@ Open:
   TopVia1, and the straps' own current is a calculation
   (doc/integration.rst, section 3.4). DRC ran without the density rules,
   and the release runs also without the kit's extra rules (over 10,000
-  cells), which run 026 ran.
+  cells), which run 028 ran.
 - The derivative has no 155.52 MHz grade and no BIST of its macros.
 
 ## Building and testing
@@ -131,8 +154,8 @@ folder.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the lock, design, testbench, coverage and mutant checks of lecco_prx at 136.08 MHz, the lock, design and testbench at 155.52 MHz and of lecco_prx_q512, then lecco_prx's flow through global placement with the floorplan check, the equivalence proof, the early sign-off, and the scan flush and four-state simulations of the placed netlist (about 6.5 minutes at 4 threads) |
-| `make`, `make signoff` | builds both blocks' layouts from synthesis to GDS and their hand-off views (lecco_prx at 6.430 ns, the derivative at 7.348 ns), runs each block's own checks, then the whole sign-off of lecco_prx at 136.08 and 155.52 MHz and of lecco_prx_q512, each with its current density (about 70 minutes at 8 threads; `SIGNOFF_FLAGS=--record` writes runs/signoff.csv) |
+| `make ci` | the test command: the lock, design, testbench, coverage and mutant checks of lecco_prx at 136.08 MHz, the lock, design and testbench at 155.52 MHz and of lecco_prx_q512, then lecco_prx's flow through placement with the floorplan and spare checks and the spare check's failing runs, the equivalence proof, the early sign-off, the scan flush and four-state simulations of the placed netlist, and the derivative's placement with its spare check (about 6 minutes at 6 threads and 5 at 8 on a 15-core machine, at 220f570 and 3b8c4aa) |
+| `make`, `make signoff` | builds both blocks' layouts from synthesis to GDS and their hand-off views (lecco_prx at 6.430 ns, the derivative at 7.348 ns), runs each block's own checks, then the whole sign-off of lecco_prx at 136.08 and 155.52 MHz and of lecco_prx_q512, each with its current density (55 minutes in run 028 and 67 minutes in run 026, each on a 15-core machine at 8 threads, and 126 minutes in a rebuild of release 3.0 (3530e5e) on another 15-core machine; `SIGNOFF_FLAGS=--record` writes runs/signoff.csv) |
 | `make BLOCK=lecco_prx_q512 ...` | any target below for the derivative, in build/q512/ |
 | `make release-rebuild COMMIT=...` | checks a release out in a worktree under build/releases/ and runs its own make signoff there |
 | `make views`, `make handoff-views` | the hand-off views in build/views/, and the LEF and Liberty copied into views/ after a new layout |
@@ -154,7 +177,7 @@ folder.
 | doc/ | specification, port and register interface, key queue models, verification plan, own checks, design review, integration notes |
 | constraints/ | SDC by mode, shared by both blocks, with the core period of each grade and the derivative's two-cycle read, and the plain hand-off SDC of each grade and block |
 | flow/ | the layout flow in OpenROAD Tcl, one file a stage, shared by both blocks, with each block's settings, and the hand-off views |
-| views/ | the committed LEF abstract and Liberty views of lecco_prx (release 2.1's) and of lecco_prx_q512, and release 1.1's in views/1.1/ |
+| views/ | the committed LEF abstract and Liberty views of both blocks (release 3.1's), release 1.1's in views/1.1/ and release 3.0's abstract of lecco_prx_q512 in views/3.0/ |
 | tools/ | tool command lines, the synthesis script and the tool versions |
 | scripts/ | the project's own checks, the floorplan check, the view checks, the CRC proof, the power breakdown and the slack histogram |
 | signoff/ | the sign-off configurations of lecco_prx's two grades and of lecco_prx_q512, their shared parts, and the locked limits |
