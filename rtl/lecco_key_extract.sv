@@ -354,6 +354,15 @@ module lecco_key_extract #(
     end
   end
 
+  // Key flag 0: IPv4 multicast (destination 224.0.0.0/4). Formed from the
+  // record registers as they meet the key write data, as a five-input
+  // condition with no register of its own, so that it can be built from
+  // spare gates on a layout whose registers are fixed.
+  logic record_multicast;
+
+  assign record_multicast = record_ipv4 && record_destination[31] && record_destination[30] &&
+                            record_destination[29] && !record_destination[28];
+
   assign key_wr_data = {record_seq,
                         record_head,
                         record_destination,
@@ -369,6 +378,6 @@ module lecco_key_extract #(
                         record_nonstandard,
                         record_partial,
                         record_fragment,
-                        1'b0};
+                        record_multicast};
 
 endmodule
