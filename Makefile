@@ -96,15 +96,17 @@ SIGNOFF_FLAGS ?=
 .PHONY: all synth floorplan global_place spares place cts route eco finish views pictures picture equiv early check-floorplan ci ci-functional \
         ci-q512 ci-q512-place ci-flow signoff bench model clean-flow FORCE
 
-# make alone builds both blocks, the derivative in a make call of its own.
-all: finish
+# make alone builds the released layouts of both blocks, the derivative in a
+# make call of its own: release 3.1's layouts with the metal-only change of
+# release 3.2 applied. make finish runs the flow from the RTL instead.
+all: final
 ifeq ($(BLOCK),lecco_prx)
 all: derivative
 endif
 
-.PHONY: derivative
+.PHONY: derivative final start
 derivative:
-	env -u CORE_PERIOD $(MAKE) --no-print-directory BLOCK=lecco_prx_q512 finish
+	env -u CORE_PERIOD $(MAKE) --no-print-directory BLOCK=lecco_prx_q512 final
 
 # ------------------------------------------------------------------------------
 # Content stamps
@@ -173,6 +175,75 @@ cts:       $(PNR_DIR)/cts.def
 route:     $(PNR_DIR)/route.def
 eco:       $(PNR_DIR)/eco.def
 finish:    $(PNR_DIR)/$(TOP).gds
+
+# ------------------------------------------------------------------------------
+# Metal-only change on release 3.1's layouts
+# ------------------------------------------------------------------------------
+
+# The start is release 3.1's routed layout of each block, built from its
+# commit in a worktree at the thread count that its release run used, and
+# checked against the DEF and GDS digests recorded for it. A different start
+# stops the build, since its masks are not the ones being changed. Make
+# variables of this call stay out of the worktree's own make.
+START_COMMIT  := 5b886fc
+START_THREADS := 8
+START_TREE    := build/start/$(START_COMMIT)
+START_DIGESTS := flow/changes/start.digests
+START_PNR     := $(START_TREE)/$(BUILD)/pnr
+START_ENV     := env -u CORE_PERIOD -u MAKEFLAGS -u MAKELEVEL -u MFLAGS -u BLOCK -u KEY_READ_CYCLES \
+                 -u PORT_REFERENCE_PINS -u FLOW_SETTINGS -u THREADS -u HDR_WINDOW_BYTES -u LAYOUT_FROZEN \
+                 -u PNR_DIR -u CHANGE_LIST
+
+FINAL_DIR     ?= $(BUILD)/final
+CHANGE_LIST   := flow/changes/$(TOP).tsv
+
+start: $(START_TREE).checked
+
+$(START_TREE).checked: FORCE
+	@mkdir -p $(dir $(START_TREE))
+	@if ! git -C $(START_TREE) rev-parse --verify -q HEAD > /dev/null 2>&1 || \
+	    [ "$$(git -C $(START_TREE) rev-parse HEAD)" != "$$(git rev-parse $(START_COMMIT)^{commit})" ]; then \
+	    rm -rf $(START_TREE); git worktree prune; \
+	    git worktree add --detach $(START_TREE) $(START_COMMIT); \
+	fi
+	@echo "start: release 3.1's layouts from $(START_COMMIT) at $(START_THREADS) threads"
+	@$(START_ENV) $(MAKE) -C $(START_TREE) all THREADS=$(START_THREADS) > $(START_TREE).log 2>&1 \
+	    || { tail -30 $(START_TREE).log; exit 1; }
+	@cd $(START_TREE) && { sha256sum build/pnr/finish.def build/q512/pnr/finish.def; \
+	    python3 $(CURDIR)/scripts/gds_digest.py build/pnr/lecco_prx.gds build/q512/pnr/lecco_prx_q512.gds; } \
+	    > $(CURDIR)/$@.new
+	@if ! grep -v "^#" $(START_DIGESTS) | diff - $@.new; then \
+	    echo "start: the layouts built from $(START_COMMIT) differ from the recorded ones"; rm -f $@.new; exit 1; fi
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@echo "start: DEF and GDS digests of both blocks as recorded"
+
+# The checks of the placed and clocked design read the start's databases,
+# whose cells the change keeps in place.
+$(FINAL_DIR)/start.def: $(START_TREE).checked
+	@mkdir -p $(FINAL_DIR)
+	cp $(START_PNR)/finish.def $@
+	cp $(START_PNR)/$(TOP).gds $(FINAL_DIR)/start.gds
+	cp $(START_PNR)/place.def $(START_PNR)/place.odb $(START_PNR)/place.log $(START_PNR)/cts.odb $(FINAL_DIR)/
+
+# The change stage: the list applied to the start, the changed nets routed
+# with every other net held, their wiring spliced into the start's DEF, and
+# the database, netlists and parasitics of the result.
+$(FINAL_DIR)/metal_change.sha256: $(FINAL_DIR)/start.def FORCE
+	$(call stamp,$@,$< $(CHANGE_LIST) flow/metal_change.tcl flow/metal_change_final.tcl flow/splice_def.py \
+		$(FLOW_COMMON) tools/tools.mk,$(TOP) $(FLOW_PERIOD) $(KEY_READ_CYCLES))
+
+$(FINAL_DIR)/finish.def: $(FINAL_DIR)/metal_change.sha256
+	@echo "layout: metal_change"
+	@CORE_PERIOD=$(FLOW_PERIOD) $(call run_script,flow/metal_change.tcl,$(FINAL_DIR)/metal_change.log, \
+		PNR_DIR=$(FINAL_DIR) START_DEF=$(FINAL_DIR)/start.def CHANGE_LIST=$(CHANGE_LIST))
+	@python3 flow/splice_def.py $(FINAL_DIR)/start.def $(FINAL_DIR)/metal_change.routed.def \
+		$(FINAL_DIR)/metal_change.nets $(FINAL_DIR)/finish.def.new
+	@CORE_PERIOD=$(FLOW_PERIOD) $(call run_script,flow/metal_change_final.tcl,$(FINAL_DIR)/metal_change_final.log, \
+		PNR_DIR=$(FINAL_DIR) LAYOUT_DEF=$(FINAL_DIR)/finish.def.new)
+	@mv $(FINAL_DIR)/finish.def.new $@
+	@cat $(FINAL_DIR)/metal_change.pins.rpt
+
+final: $(FINAL_DIR)/$(TOP).gds
 
 # ------------------------------------------------------------------------------
 # GDS
@@ -491,7 +562,11 @@ model:
 # One layout, signed off at both grades, each with the current density of its
 # own activity. Both sign-off runs follow the own checks even where one of
 # them fails, and the call fails at the end if any own check failed.
-OWN_CHECKS := check-floorplan check-lef check-crc-proof checks check-views check-handoff-sdc
+OWN_CHECKS := check-floorplan check-lef check-crc-proof checks check-views check-handoff-sdc check-masks
+
+# Views, pictures and own checks read the released layout in FINAL_DIR, which
+# no layout stage may rebuild there.
+AS_FINAL   := PNR_DIR=$(FINAL_DIR) LAYOUT_FROZEN=1 SPARE_CHANGE_LIST=$(CHANGE_LIST)
 
 # make signoff signs off both blocks: lecco_prx at both grades, then the
 # derivative in a make call of its own. Both run even where the first fails,
@@ -508,20 +583,26 @@ endif
 
 .PHONY: signoff-block
 signoff-block:
-	$(MAKE) finish views picture
+	$(MAKE) final synth
+	$(MAKE) $(AS_FINAL) views picture
 	@rm -f $(BUILD)/own_checks.failed
 	@for check in $(OWN_CHECKS); do \
-	    $(MAKE) --no-print-directory $$check || echo $$check >> $(BUILD)/own_checks.failed; \
+	    $(MAKE) --no-print-directory $(AS_FINAL) $$check || echo $$check >> $(BUILD)/own_checks.failed; \
 	done
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff_full
-	$(MAKE) check-current-density || echo check-current-density >> $(BUILD)/own_checks.failed
+	$(MAKE) $(AS_FINAL) check-current-density || echo check-current-density >> $(BUILD)/own_checks.failed
 ifneq ($(SIGNOFF_155),)
 	signoff run $(SIGNOFF_155) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff_155
-	$(MAKE) check-current-density DENSITY_RUN=$(BUILD)/signoff_155 DENSITY_REPORT=$(CHECKS_DIR)/current_density_155.rpt \
+	$(MAKE) $(AS_FINAL) check-current-density DENSITY_RUN=$(BUILD)/signoff_155 DENSITY_REPORT=$(CHECKS_DIR)/current_density_155.rpt \
 		|| echo check-current-density-155 >> $(BUILD)/own_checks.failed
 endif
 	@if [ -s $(BUILD)/own_checks.failed ]; then echo "own checks failed: $$(tr '\n' ' ' < $(BUILD)/own_checks.failed)"; exit 1; fi
 	@echo "own checks passed"
+
+# The own checks' failing runs on the released layout
+.PHONY: bad-inputs
+bad-inputs:
+	$(MAKE) --no-print-directory $(AS_FINAL) check-own-fail
 
 # ------------------------------------------------------------------------------
 # Releases rebuilt by commit
@@ -530,10 +611,10 @@ endif
 # A clone holds no tags, so a release is named by its commit (release 1.0
 # e7193a6, release 1.1 174de6b). The commit is checked out in a git worktree
 # of its own under build/, and that release's own make signoff runs there,
-# with the thread count pinned so that its layouts repeat. The digests of its
-# routed DEF and of its GDS, without the stream's dates, go to digests.txt
-# beside it. No lock lies beside the worktree, so
-# the lock check there has nothing to compare.
+# with the thread count pinned so that its layouts repeat. The digests of the
+# routed DEF and the GDS of every block it builds, the GDS without the
+# stream's dates, go to digests.txt beside it. No lock lies beside the
+# worktree, so the lock check there has nothing to compare.
 .PHONY: release-rebuild
 
 RELEASE_DIR = $(BUILD)/releases/$(COMMIT)
@@ -546,8 +627,10 @@ release-rebuild:
 	git worktree add --detach $(RELEASE_DIR) $(COMMIT)
 	env -u CORE_PERIOD -u MAKEFLAGS -u MAKELEVEL $(MAKE) -C $(RELEASE_DIR) signoff THREADS=$(THREADS) \
 		2>&1 | tee $(RELEASE_DIR).log
-	@cd $(RELEASE_DIR) && { sha256sum $$(find build -path '*/pnr/finish.def' | sort); \
-		python3 $(CURDIR)/scripts/gds_digest.py $$(find build -path '*/pnr/$(TOP).gds' | sort); } \
+	@cd $(RELEASE_DIR) && { \
+		sha256sum $$(find build \( -path build/start -o -path build/releases \) -prune -o -name finish.def -print | sort); \
+		python3 $(CURDIR)/scripts/gds_digest.py $$(find build \( -path build/start -o -path build/releases \) -prune \
+			-o -path '*/pnr/lecco_prx*.gds' -print -o -path '*/final/lecco_prx*.gds' -print | sort); } \
 		| tee ../$(COMMIT).digests.txt
 
 clean-flow:

@@ -180,3 +180,11 @@ set eco_hold_margin 0.03
 # 7.348 ns) read 0.014 ns above sign-off's (+0.616 ns).
 set route_gate_slack 0.02
 set line_input_cell sg13g2_dlygate4sd1_1
+
+# ------------------------------------------------------------------------------
+# Metal-only change
+# ------------------------------------------------------------------------------
+
+# A change on a routed start keeps Metal5 and the top metals, which carry the
+# supply grid and which the change's masks leave as they are.
+set change_max_layer Metal4

@@ -55,8 +55,12 @@ check-clock-tree:
 check-utilization:
 	$(call layout_check,utilization,standard cells)
 
+# On a layout that a change list rewires, the cells that it names count as
+# used, and any other wired spare fails.
+SPARE_CHANGE_LIST ?=
+
 check-spares:
-	$(call layout_check,spare_check,island )
+	$(call layout_check,spare_check,island ,CHANGE_LIST=$(SPARE_CHANGE_LIST))
 
 # The spare check's failing runs alone, which CI runs on the placed database
 check-spares-fail:
@@ -202,6 +206,9 @@ check-own-fail:
 		$(RECURSE) check-spares CHECK_EDITS=tests/cases/spare_island_faults.tcl) || failed=1; \
 	$(call expect_failure,spare_ties,FAIL spare_ties, \
 		$(RECURSE) check-spares CHECK_EDITS=tests/cases/spare_tie_faults.tcl) || failed=1; \
+	$(if $(SPARE_CHANGE_LIST),$(call expect_failure,spare_used,FAIL spare_used, \
+		grep -v antennanp $(SPARE_CHANGE_LIST) > $(FAIL_DIR)/change_list.tsv && \
+		$(RECURSE) check-spares SPARE_CHANGE_LIST=$(FAIL_DIR)/change_list.tsv) || failed=1;) \
 	$(call expect_failure,scan,wrong bits at scan_out, \
 		python3 tests/cases/scan_fault.py $(SCAN_NETLIST) $(FAIL_DIR)/scan_fault.v && \
 		$(RECURSE) check-scan SCAN_NETLIST=$(FAIL_DIR)/scan_fault.v SCAN_REFERENCE=$(SCAN_NETLIST)) || failed=1; \

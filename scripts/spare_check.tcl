@@ -48,6 +48,24 @@ set decap_pattern  sg13g2_decap_*
 set fault_lines    12
 set failures 0
 
+# Pins that a metal-only change list rewires, as cell/pin with the net that
+# each joins. Their cells count as used and leave the tie and output rules.
+set listed_pins [dict create]
+if {[info exists ::env(CHANGE_LIST)] && $::env(CHANGE_LIST) ne ""} {
+    set handle [open $::env(CHANGE_LIST)]
+    while {[gets $handle line] >= 0} {
+        if {[regexp {^\s*(#|$)} $line]} continue
+        set fields [regexp -all -inline {\S+} $line]
+        if {[llength $fields] != 5} {
+            puts "FAIL spares: change list row '$line' has [llength $fields] fields"
+            exit 1
+        }
+        lassign $fields island cell pin leaves joins
+        if {$island ne "-"} { dict set listed_pins [string map {\\ {}} $cell]/$pin $joins }
+    }
+    close $handle
+}
+
 # ------------------------------------------------------------------------------
 # Procedures
 # ------------------------------------------------------------------------------
@@ -354,9 +372,14 @@ if {[catch {
     }
 
     set faults {}
+    set listed_inputs 0
     foreach iterm $tied {
         set cell [$iterm getInst]
         set pin "[plain_name $cell]/[[$iterm getMTerm] getName]"
+        if {[dict exists $listed_pins $pin]} {
+            incr listed_inputs
+            continue
+        }
         set net [$iterm getNet]
         if {$net eq "NULL"} {
             lappend faults "$pin is open"
@@ -390,18 +413,63 @@ if {[catch {
         }
     }
     lappend verdicts [list [expr {[llength $faults] == 0}] spare_ties \
-        "[expr {[llength $tied] - $wrong_pins}] of [llength $tied] pins on a tie of their island, up to $busiest a tie (limit $tie_limit)" \
+        "[expr {[llength $tied] - $listed_inputs - $wrong_pins}] of [expr {[llength $tied] - $listed_inputs}] pins on a tie of their island, up to $busiest a tie (limit $tie_limit), $listed_inputs rewired by the change list" \
         $faults]
 
     set faults {}
+    set listed_outputs 0
     foreach iterm $outputs {
+        if {[dict exists $listed_pins "[plain_name [$iterm getInst]]/[[$iterm getMTerm] getName]"]} {
+            incr listed_outputs
+            continue
+        }
         set loads [other_pins $iterm]
         if {[llength $loads] > 0} {
             lappend faults "[plain_name [$iterm getInst]]/[[$iterm getMTerm] getName] drives [join [lrange $loads 0 3] {, }]"
         }
     }
+    set free_outputs [expr {[llength $outputs] - $listed_outputs}]
     lappend verdicts [list [expr {[llength $faults] == 0}] spare_outputs \
-        "[expr {[llength $outputs] - [llength $faults]}] of [llength $outputs] gate outputs and Q_N pins without loads" $faults]
+        "[expr {$free_outputs - [llength $faults]}] of $free_outputs gate outputs and Q_N pins without loads, $listed_outputs rewired by the change list" $faults]
+
+    # --------------------------------------------------------------------------
+    # Cells used by the change list
+    # --------------------------------------------------------------------------
+
+    # A listed pin must be on the net that the list joins it to. A spare cell
+    # counts as used when the list names one of its pins, and one that is
+    # wired otherwise fails as a use that no list names.
+    set faults {}
+    set used [dict create]
+    foreach iterm [concat $tied $outputs] {
+        set cell [$iterm getInst]
+        set pin "[plain_name $cell]/[[$iterm getMTerm] getName]"
+        set net [$iterm getNet]
+        set current [expr {$net eq "NULL" ? "open" : [string map {\\ {}} [$net getName]]}]
+        if {[dict exists $listed_pins $pin]} {
+            set joins [string map {\\ {}} [dict get $listed_pins $pin]]
+            if {$current ne $joins} { lappend faults "$pin is on $current, not on $joins as listed" }
+            dict set used [plain_name $cell] [dict get $tag_of [plain_name $cell]]
+            continue
+        }
+        if {[$iterm isOutputSignal]} {
+            set touched [expr {[llength [other_pins $iterm]] > 0}]
+        } else {
+            set touched [expr {$net eq "NULL"}]
+            if {!$touched} {
+                set drivers [lmap other [$net getITerms] { expr {[$other isOutputSignal] ? [$other getInst] : [continue]} }]
+                set touched [expr {[llength $drivers] != 1 || [master_of [lindex $drivers 0]] ne $tie_master}]
+            }
+        }
+        if {$touched} { lappend faults "$pin is wired, on $current, and no change list names it" }
+    }
+    foreach pin [dict keys $listed_pins] {
+        set cell [lindex [split $pin /] 0]
+        if {![dict exists $tag_of $cell]} { lappend faults "the change list names $pin, which is no spare pin" }
+    }
+    set spare_cells [expr {[llength $flops] + [llength $gates]}]
+    lappend verdicts [list [expr {[llength $faults] == 0}] spare_used \
+        "[dict size $used] of $spare_cells spare cells used, each by the change list" $faults]
 
     # --------------------------------------------------------------------------
     # Flops: clock, reset, scan enable and chains
@@ -630,6 +698,29 @@ foreach tag $tags {
     puts [format "%-7s %-9s %9.2f %9.2f %6d   %s" $tag [dict get $purpose_of $tag] [microns $lx] [microns $ly] \
         [llength [dict get $islands $tag]] [join [lsort $members] " "]]
 }
+
+# Cells used by the change list, by island, and the cells left
+puts ""
+puts [format "%-7s %5s   %s" island left "used by the change list"]
+set left_by_master [dict create]
+foreach tag $tags {
+    set names {}
+    set left 0
+    foreach cell [dict get $islands $tag] {
+        set name [plain_name $cell]
+        if {[master_of $cell] eq $tie_master} continue
+        if {[dict exists $used $name]} {
+            lappend names [string range $name [string length "spare_${tag}_"] end]
+        } else {
+            incr left
+            dict incr left_by_master [master_of $cell]
+        }
+    }
+    if {[llength $names] > 0 || [dict size $used] > 0} {
+        puts [format "%-7s %5d   %s" $tag $left [expr {[llength $names] ? [join [lsort $names] " "] : "none"}]]
+    }
+}
+puts "left, by master: [join [lmap {master count} $left_by_master { list $master $count }] {, }]"
 
 puts ""
 puts [format "%-12s %-12s %6s %7s %10s" scan_in scan_out flops spares inverters]

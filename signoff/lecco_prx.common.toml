@@ -7,12 +7,47 @@
 # the core period of its modes.
 
 [vars]
-layout = "build/pnr/finish.def"
+layout = "build/final/finish.def"
 
 [files]
 synth = "build/synth/lecco_prx.v"
 def   = "$layout"
-gds   = "build/pnr/lecco_prx.gds"
+gds   = "build/final/lecco_prx.gds"
+
+# ------------------------------------------------------------------------------
+# Metal-only change
+# ------------------------------------------------------------------------------
+
+# Release 3.2 is release 3.1's routed layout with key flag 0 wired from spare
+# cells on Metal1 to Metal4. The start is that layout as its commit builds it,
+# checked against its recorded digests.
+[frozen]
+start  = "build/final/start.def"
+keep   = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
+layers = ["Metal5", "Via4", "TopVia1", "TopMetal1"]
+reason = "a change in the metal and via masks below Metal5 alone, with every cell, pin and supply strap of release 3.1 in place"
+
+# No cell moves, changes or comes and goes, fill included, and no net is
+# routed again but the 16 of flow/changes/lecco_prx.tsv.
+[[goal]]
+figure = "cells_added"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 16
 
 # ------------------------------------------------------------------------------
 # Macros
