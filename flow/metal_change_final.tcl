@@ -16,6 +16,33 @@ foreach inst [[block] getInsts] {
     }
 }
 
+# DEF lists the supply pins first, and the database keeps that order, so that
+# the abstract would list them first too. Made again, they come last, as in
+# the start's database, and the abstract matches the start's.
+foreach name {VDD VSS} {
+    set bterm [[block] findBTerm $name]
+    set net [$bterm getNet]
+    set signal [$bterm getSigType]
+    set direction [$bterm getIoType]
+    set special [$bterm isSpecial]
+    set pins {}
+    foreach bpin [$bterm getBPins] {
+        lappend pins [list [$bpin getPlacementStatus] \
+            [lmap box [$bpin getBoxes] { list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] }]]
+    }
+    odb::dbBTerm_destroy $bterm
+    set bterm [odb::dbBTerm_create $net $name]
+    $bterm setSigType $signal
+    $bterm setIoType $direction
+    if {$special} { $bterm setSpecial }
+    foreach pin $pins {
+        lassign $pin status boxes
+        set bpin [odb::dbBPin_create $bterm]
+        foreach box $boxes { odb::dbBox_create $bpin {*}$box }
+        $bpin setPlacementStatus $status
+    }
+}
+
 check_placement
 check_antennas -report_file $build_dir/finish.antenna.rpt
 
