@@ -299,6 +299,21 @@ $(VIEWS_DIR)/$(TOP)_units.png: $(PNR_DIR)/finish.def flow/unit_picture.py
 		> $(basename $@).picture.log 2>&1 && test -s $@ || { tail -20 $(basename $@).picture.log; exit 1; }
 	@echo "picture: $$(stat -c %s $@) bytes"
 
+# Changed nets and spare islands of the metal-only change, and a zoom on the
+# changed wiring
+change-picture: $(VIEWS_DIR)/$(TOP)_change.png
+.PHONY: change-picture
+
+$(VIEWS_DIR)/$(TOP)_change.png $(VIEWS_DIR)/$(TOP)_change_zoom.png &: $(FINAL_DIR)/finish.def $(CHANGE_LIST) \
+		flow/change_picture.py
+	@mkdir -p $(VIEWS_DIR)
+	@rm -f $(VIEWS_DIR)/$(TOP)_change.png $(VIEWS_DIR)/$(TOP)_change_zoom.png
+	klayout -zz -r flow/change_picture.py -rd def_file=$(FINAL_DIR)/finish.def -rd lefs="$(CELL_LEFS)" \
+		-rd nets=$(FINAL_DIR)/metal_change.nets -rd changes=$(CHANGE_LIST) -rd out=$(VIEWS_DIR)/$(TOP)_change.png \
+		-rd out2=$(VIEWS_DIR)/$(TOP)_change_zoom.png -rd width=1500 > $(VIEWS_DIR)/$(TOP)_change.picture.log 2>&1 \
+		&& test -s $(VIEWS_DIR)/$(TOP)_change_zoom.png || { tail -20 $(VIEWS_DIR)/$(TOP)_change.picture.log; exit 1; }
+	@echo "picture: $$(stat -c %s $(VIEWS_DIR)/$(TOP)_change.png) and $$(stat -c %s $(VIEWS_DIR)/$(TOP)_change_zoom.png) bytes"
+
 # ------------------------------------------------------------------------------
 # Hand-off views
 # ------------------------------------------------------------------------------
@@ -584,7 +599,7 @@ endif
 .PHONY: signoff-block
 signoff-block:
 	$(MAKE) final synth
-	$(MAKE) $(AS_FINAL) views picture
+	$(MAKE) $(AS_FINAL) views picture change-picture
 	@rm -f $(BUILD)/own_checks.failed
 	@for check in $(OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $(AS_FINAL) $$check || echo $$check >> $(BUILD)/own_checks.failed; \

@@ -70,7 +70,14 @@ check-spares-fail:
 		$(RECURSE) check-spares CHECK_EDITS=tests/cases/spare_island_faults.tcl) || failed=1; \
 	$(call expect_failure,spare_ties,FAIL spare_ties, \
 		$(RECURSE) check-spares CHECK_EDITS=tests/cases/spare_tie_faults.tcl) || failed=1; \
+	$(spare_used_failure) \
 	exit $$failed
+
+# On a changed layout, a change list that leaves out the antenna diode's row
+# must fail as a use that no list names.
+spare_used_failure = $(if $(SPARE_CHANGE_LIST),$(call expect_failure,spare_used,FAIL spare_used, \
+	grep -v antennanp $(SPARE_CHANGE_LIST) > $(FAIL_DIR)/change_list.tsv && \
+	$(RECURSE) check-spares SPARE_CHANGE_LIST=$(FAIL_DIR)/change_list.tsv) || failed=1;)
 
 # ------------------------------------------------------------------------------
 # Scan shift simulation
@@ -206,9 +213,7 @@ check-own-fail:
 		$(RECURSE) check-spares CHECK_EDITS=tests/cases/spare_island_faults.tcl) || failed=1; \
 	$(call expect_failure,spare_ties,FAIL spare_ties, \
 		$(RECURSE) check-spares CHECK_EDITS=tests/cases/spare_tie_faults.tcl) || failed=1; \
-	$(if $(SPARE_CHANGE_LIST),$(call expect_failure,spare_used,FAIL spare_used, \
-		grep -v antennanp $(SPARE_CHANGE_LIST) > $(FAIL_DIR)/change_list.tsv && \
-		$(RECURSE) check-spares SPARE_CHANGE_LIST=$(FAIL_DIR)/change_list.tsv) || failed=1;) \
+	$(spare_used_failure) \
 	$(call expect_failure,scan,wrong bits at scan_out, \
 		python3 tests/cases/scan_fault.py $(SCAN_NETLIST) $(FAIL_DIR)/scan_fault.v && \
 		$(RECURSE) check-scan SCAN_NETLIST=$(FAIL_DIR)/scan_fault.v SCAN_REFERENCE=$(SCAN_NETLIST)) || failed=1; \
