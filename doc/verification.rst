@@ -1064,3 +1064,274 @@ The following was not run for this section.
 - Other draws of the mutant check (``--seed``).
 - The admission cycles of the reader model's traces, which lie inside the
   key stage (section 10.5).
+
+11 Release 3.2
+==============
+
+11.1 Key flag 0
+---------------
+
+Release 3.2 sets key flag 0 (key_data[0] of beat 2) for IPv4 multicast:
+flag 7 is set and bits [31:28] of the key's destination field are 1110
+(224.0.0.0/4). The reference model forms the flag from the key's own fields
+once the destination has been taken, so a destination beyond the header
+window, which the key holds as zero, leaves it clear. The scoreboard
+compares whole keys, so flag 0 is checked on every key of every run of both
+blocks, and the testbench lock of release 3.1 is lifted for it.
+
+The destination of a random IPv4 header comes from one draw, as before.
+One draw in eight takes an address at an edge of the range (223.255.255.255,
+224.0.0.0, 239.255.255.255 or 240.0.0.0), two in eight take a multicast
+address, and the rest keep the draw as it is, so about a third of the IPv4
+keys carry flag 0. No draw is added, but the line bytes change, and with
+them the escapes and the line timing. The random traffic of every run
+therefore follows another course than in release 3.1 from its first IPv4
+header onwards, and the workload figures move (section 11.6).
+
+Every run prints the number of IPv4 keys (flag 7 set) with flag 0 set and
+with it clear, and fails when it sends IPv4 keys and sees only one of the
+two values. Every run of the main testbench sends IPv4 keys. In the directed
+testbench, test=frames and test=sequence send none (their IPv4 frames are
+cancelled or carry a non-standard PPP header), and test=host sends eight,
+every second one to a multicast group.
+
+11.2 Source of a key in lecco_prx_q512
+--------------------------------------
+
+In lecco_prx_q512 a key leaves either from the key macros or from the copy
+of the newest record (section 10.1). The testbench tells the two apart at
+the ports alone, from the cycle of a key's first offered beat against the
+commits, and counts flag 0 for each. The rule below follows from the
+reader timing of the key queue ordering (sections 1.3 and 1.5) with the
+two-cycle read of the derivative.
+
+- A slot is read no earlier than the edge after its write, and the read
+  flops load two edges after the read, so a key read from the macros is
+  offered at least five cycles after its cmt_valid. A key offered four
+  cycles after its cmt_valid left from the copy.
+- When the key bus was free (key_valid low or key_ready high) in the second
+  and third cycle before a key's first beat, no skid beat held the key back,
+  so it entered the read flops exactly two cycles before that beat. If a
+  later frame with a slot had its commit or cancel before that entry, the
+  copy held the later frame's record, and the key came from the macros.
+- Every other key may have left from either, and is counted apart.
+
+A trial build that also printed the key stage's own choice between the copy
+and the read flops found the rule right for every key that it classed in
+the twelve runs: 7,423 keys from the copy and 5,596 from the macros. It
+left 1,102 keys unclassed, of which 137 came from the copy.
+
+Each run of lecco_prx_q512 must see flag 0 both set and clear among the
+keys from the copy and among those from the macros, except the two gaps
+runs. There key_ready stays high and no key waits, so every key leaves from
+the copy.
+
+11.3 Directed cases
+-------------------
+
+The cases below run in test=headers (seeds 2 and 12), after the fragment
+cases of section 7.1, each behind zero to two short frames. Each holds the
+flags in its mask both against the model and against the value written in
+the test. Unless a case says otherwise the IPv4 header has IHL 5 and DF
+alone, so flag 1 is clear.
+
+========================================================  ================  =========  =====
+Case                                                      Destination       Flags      Mask
+========================================================  ================  =========  =====
+IPv4 over PPP                                             223.255.255.255   0x080      0x087
+IPv4 over PPP                                             224.0.0.0         0x081      0x087
+IPv4 over PPP                                             239.255.255.255   0x081      0x087
+IPv4 over PPP                                             240.0.0.0         0x080      0x087
+IPv4 over PPP, one destination bit away from 1110         96.0.0.0,         0x080      0x087
+                                                          160.0.0.0,
+                                                          192.0.0.0
+IPv4 over PPP                                             233.160.195.247   0x081      0x087
+IPv4 over PPP                                             10.0.0.1          0x080      0x087
+IPv4 over PPP, IHL 15                                     224.0.0.1         0x0C1      0x0C7
+MPLS, one entry                                           239.255.255.255   0x181      0x387
+MPLS, two entries                                         224.0.0.251       0x281      0x387
+MPLS, ten entries (destination at window bytes 60 to 63)  224.0.0.1         0x385      0x387
+MPLS, 11 entries (destination beyond the window)          224.0.0.1,        0x384      0x387
+                                                          239.255.255.255
+MPLS, 12 entries                                          224.0.0.0         0x384      0x387
+IPv4 fragment (MF) over PPP                               239.255.255.255   0x083      0x087
+IPv4 fragment (offset 1) under one MPLS entry             224.0.0.0         0x183      0x387
+protocol 0x0057 with the bytes of an IPv4 header          224.0.0.1         0x000      0x3FF
+protocol 0xC021 with the bytes of an IPv4 header          239.255.255.255   0x000      0x3FF
+non-standard PPP header (FF 13 00 21)                     224.0.0.0         0x00C      0x3FF
+MPLS over IPv6, 0xE0 at the place of the destination      224.x.x.x         0x100      0x387
+IPv4 cut by the frame end after header byte 17            224.0.0.0         cancelled
+========================================================  ================  =========  =====
+
+The one-bit neighbours of 224.0.0.0/4 make every input of the condition
+matter to a case of its own. The fragment cases of section 7.1 keep their
+checks, with flag 0 expected from their random destination.
+
+Eight multicast frames (224.0.0.0, 239.255.255.255 and two other addresses)
+are then sent into an empty queue with key_ready high, four right behind an
+8-byte frame and four right ahead of one. Each key must carry flags 0x081 in
+mask 0x087, and on lecco_prx_q512 it must also leave from the copy by the
+rule of section 11.2.
+
+11.4 Planted faults
+-------------------
+
+Four faults are planted by patch in tests/cases/faults. Each was applied to
+a private copy of the project, whose bench was then run with ``signoff run
+--only design,bench``. The table gives the outcome and the first failing
+line.
+
+============================  ==============  ====================  =================================================
+Patch                         Block           Fails                 First failing line (run)
+============================  ==============  ====================  =================================================
+multicast_constant            both            bench, all 12 runs    ``key beat 2 is c5f8bf78067ee080, expected
+                                                                    c5f8bf78067ee081`` (workload, frame seq 1)
+multicast_bit28_ignored       both            bench, all 12 runs    ``key beat 2 is 22f0001731567181, expected
+                                                                    22f0001731567180`` (workload, frame seq 13)
+q512_copy_bit0_zero           lecco_prx_q512  bench, all 12 runs    ``key beat 2 is c5f8bf78067ee080, expected
+                                                                    c5f8bf78067ee081`` (workload, frame seq 1)
+multicast_flag7_ignored       both            none                  every run passes
+============================  ==============  ====================  =================================================
+
+Release 3.1's constant bit and the copy that keeps bit 0 at zero fail on
+the first multicast key of the workload run, which on lecco_prx_q512
+leaves from the copy. The first line of test=headers with seed 2 is
+``key beat 2 is 489f031606502c80, expected 489f031606502c81`` in both. With
+bit 28 left out, the first key to 240.0.0.0/4 fails. The copy fault patches
+only the two-cycle reader, which lecco_prx does not build, so it belongs to
+lecco_prx_q512 alone.
+
+With flag 7 left out, the key is still right in every state that the ports
+can reach, because a key without an IPv4 header holds a zero destination.
+No port test can see this fault. It is for sign-off's rtl check, where the
+netlist with the full condition differs from the patched RTL when the
+record's ipv4 register is 0 and its destination starts with 1110. That
+check needs the final netlists and was not run here.
+
+11.5 Mutants of the flag
+------------------------
+
+The mutant check of sign-off draws from every expression of the RTL and
+need not take the new one, so ``make check-flag-mutants`` runs mutants of
+the flag 0 expression of lecco_key_extract.sv on both blocks.
+tests/mutants/flag_mutants.py reads the expression from the RTL and writes
+19 mutants: each of its five inputs stuck at 0, stuck at 1 and inverted,
+the AND made an OR, and the output stuck at 0, stuck at 1 and inverted. No
+mutated RTL is committed. Each mutant, and the RTL as it stands, runs
+test=headers with seeds 2 and 12 on the simulator, through the project's
+simulation command. A mutant is caught when a run fails. The check fails
+when the RTL as it stands fails, when a run does not start, or when a
+mutant survives that tests/mutants/flag_survivors.txt does not list.
+
+Both blocks give the same result, in 17 s of wall time for both together at
+four jobs (``make -j4 check-flag-mutants``). The RTL as it stands passes
+both runs, and 18 of the 19 mutants fail test=headers with seed 2, all on
+random destinations ahead of the flag's directed cases. Most fail on the
+first multicast key at 1,082.9 ns. An input stuck at the value that
+224.0.0.0/4 needs fails on the first key whose destination leaves the range
+by that bit alone: destination bit 31 stuck at 1 at 1,450.3 ns, bit 30 at
+11,649.3 ns, bit 29 at 13,302.6 ns and bit 28 stuck at 0 at 1,567.9 ns. In a
+private copy whose model left flag 0 out of its key comparison, so that only
+the values written in the tests judged it, the same 18 mutants still failed
+test=headers with seed 2 on both blocks, on the fragment cases of section
+7.1 and, for bit 30 stuck at 1, on the case to 160.0.0.0. The survivor is
+listed in tests/mutants/flag_survivors.txt, as the next table shows.
+
+==============  ==============  ==========================================================
+Mutant          Block           Reason
+==============  ==============  ==========================================================
+ipv4_stuck1     both            A key without an IPv4 header holds a zero destination, so
+                                flag 7 changes no key at the ports (the fault
+                                multicast_flag7_ignored of section 11.4).
+==============  ==============  ==========================================================
+
+With ``FLAG_MUTANT_EXTRA=unchanged`` the script adds a mutant that only
+wraps the expression in two inversions. The check then fails on both blocks
+with ``FAIL flag mutants: unchanged survives``, which shows that a survivor
+the list does not name fails it. A run whose simulator log lacks the
+testbench's first line counts as not run, and fails the check as well.
+
+The simulator is four-state, and its runs take another course than
+Verilator's with the same seed. In test=headers with seed 2 it gives 574
+keys on lecco_prx and 606 on lecco_prx_q512, against 604 and 604 in
+Verilator.
+
+11.6 Results
+------------
+
+All twelve runs pass on both blocks and at both grades of lecco_prx, and
+so do the three runs of the directed testbench. The figures below come from
+the sign-off runs made while the testbench was written, with lock, design,
+bench, coverage and mutants (signoff/lecco_prx.toml, lecco_prx_155.toml
+and lecco_prx_q512.toml on the same sources). The twelve runs took 10.7 s
+together in Verilator on lecco_prx, 9.3 s at 155.52 MHz and 9.7 s on
+lecco_prx_q512, against the bound of 40 s.
+
+The next table gives the IPv4 keys of each run with flag 0 set and clear,
+and on lecco_prx_q512 also by source (section 11.2).
+
+=================  ==========  ==========  ==========  ==========  ==========  ==========
+Run                lecco_prx   lecco_prx   q512        q512 from   q512 from   q512
+                   136.08 MHz  155.52 MHz  all         the copy    the macros  either
+=================  ==========  ==========  ==========  ==========  ==========  ==========
+workload seed 1    341 / 621   306 / 671   341 / 621   271 / 456   23 / 47     47 / 118
+headers seed 2     99 / 147    94 / 155    99 / 147    75 / 111    10 / 16     14 / 20
+errors seed 3      115 / 211   102 / 217   115 / 211   90 / 176    7 / 9       18 / 26
+gaps seed 4        180 / 365   194 / 366   180 / 365   180 / 365   0 / 0       0 / 0
+pause seed 5       556 / 1006  568 / 998   742 / 1334  134 / 249   539 / 984   69 / 101
+resets seed 6      171 / 294   152 / 298   159 / 285   131 / 227   7 / 11      21 / 47
+registers seed 7   75 / 150    84 / 138    75 / 150    56 / 116    4 / 10      15 / 24
+headers seed 12    89 / 146    85 / 151    89 / 146    64 / 119    9 / 10      16 / 17
+errors seed 13     112 / 220   111 / 190   112 / 220   86 / 180    8 / 14      18 / 26
+gaps seed 14       202 / 360   201 / 352   202 / 360   202 / 360   0 / 0       0 / 0
+resets seed 16     164 / 286   163 / 295   156 / 288   125 / 238   7 / 9       24 / 41
+registers seed 17  73 / 132    77 / 139    80 / 136    59 / 115    5 / 6       16 / 15
+=================  ==========  ==========  ==========  ==========  ==========  ==========
+
+Coverage is unchanged: 99.2% of the lines (1,030 of 1,038) and 98.5% of
+the branches (393 of 399) on lecco_prx at 136.08 MHz, 98.8% (1,026) and
+98.2% (392) at 155.52 MHz, and 99.3% (1,085 of 1,093) and 98.6% (434 of
+440) on lecco_prx_q512. The mutant check's default draw catches 30 of 30
+over all modules on both blocks and at both grades, and 18 of 20 in control
+logic on lecco_prx and 19 of 20 on lecco_prx_q512, with the survivors of
+section 10.6. Its one mutant in lecco_key_extract.sv lies at line 348, so
+the flag 0 expression is reached by the mutants of section 11.5 alone.
+
+The figures of the runs move, because the random traffic changes
+(section 11.1). The next table compares them with release 3.1's figures in
+runs/signoff.csv.
+
+=================  ======  ===========  ===========  ===========  ===========  ===========  ===========
+Figure             Limit   lecco_prx    lecco_prx    lecco_prx    lecco_prx    q512         q512
+                           136.08 MHz   136.08 MHz   155.52 MHz   155.52 MHz   release 3.1  release 3.2
+                           release 3.1  release 3.2  release 3.1  release 3.2
+=================  ======  ===========  ===========  ===========  ===========  ===========  ===========
+frames_per_us      none    1.332        1.387        1.435        1.548        1.332        1.387
+bytes_per_us       none    280.1        279.9        279.7        278.7        280.1        279.9
+workload_ns        none    1.12629e+06  1.08149e+06  1.04552e+06  9.69001e+05  1.12629e+06  1.08149e+06
+cmt_latency        17      14           14           14           14           14           14
+key_interval       3       3            3            3            3            3            3
+key_interval_skip  3 + n   4            5            4            4            3            3
+pause_us           none    23.87        23.87        23.86        23.86        47.74        47.74
+=================  ======  ===========  ===========  ===========  ===========  ===========  ===========
+
+key_interval_skip is the first run's that prints it, now the workload run
+on lecco_prx. The largest commit latency over all runs at 155.52 MHz is 15
+cycles, in both gaps runs, as with release 3.1's testbench and RTL in a
+private build on the same machine.
+
+11.7 Not run
+------------
+
+The following was not run for this section.
+
+- Gate-level simulation of the new runs on the synthesized and final
+  netlists, and the sign-off faults check. The four patches were planted in
+  private copies, and the configurations name none of them yet.
+- The rtl check against multicast_flag7_ignored, which needs the final
+  netlists.
+- The record check. The workload figures above differ from
+  runs/signoff.csv by more than 2%.
+- The flag mutant check at 155.52 MHz. It runs at the testbench's default
+  core period of 7.348 ns.
+- The rule of section 11.2 on other seeds than those of the twelve runs.

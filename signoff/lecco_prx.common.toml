@@ -102,6 +102,22 @@ fails = "bench"
 [[fault]]
 patch = "tests/cases/faults/fragment_df_counted.patch"
 fails = "bench"
+
+# Key flag 0 at zero, as release 3.1 had it
+[[fault]]
+patch = "tests/cases/faults/multicast_constant.patch"
+fails = "bench:run/test=headers,seed=2"
+
+# Key flag 0 without destination bit 28, so that 240.0.0.0/4 counts as multicast
+[[fault]]
+patch = "tests/cases/faults/multicast_bit28_ignored.patch"
+fails = "bench:run/test=headers,seed=2"
+
+# Key flag 0 without flag 7. No key at the ports changes, since a key without
+# IPv4 holds a zero destination, but the netlist differs from this RTL.
+[[fault]]
+patch = "tests/cases/faults/multicast_flag7_ignored.patch"
+fails = "rtl"
 # ------------------------------------------------------------------------------
 # Directed testbench
 # ------------------------------------------------------------------------------

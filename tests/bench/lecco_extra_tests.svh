@@ -221,6 +221,7 @@ endtask
 // STATUS read in every hclk cycle around a core reset. CONFIG_LOADED must
 // never read 1 while CORE_ACTIVE reads 0.
 task automatic status_through_reset();
+  static int rounds = 0;
   AhbItem  items[$];
   bytes_t  data;
   realtime release_time;
@@ -256,7 +257,15 @@ task automatic status_through_reset();
   data = '{8'hFF, 8'h03, 8'h21, 8'h45};
   builder.put_data(data, 12);
   send(data);
-  send(builder.ipv4_frame(1, 5, 10));
+
+  // every second round to a multicast group (header at byte 8, destination
+  // from byte 24), so that the run sees flag 0 both set and clear
+  data = builder.ipv4_frame(1, 5, 10);
+  if (rounds++ % 2 == 1) begin
+    data[24] = {4'b1110, data[24][3:0]};
+    builder.set_checksum(data, 8, 5);
+  end
+  send(data);
   drain();
   expect_commits("first frames after a core reset");
   line_mode = LINE_OFF;

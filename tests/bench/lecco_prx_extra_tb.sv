@@ -526,6 +526,10 @@ module lecco_prx_extra_tb;
       $display("lecco_prx_extra_tb: %-16s %0d", counter_name(i), model.count_high[i]);
     $display("lecco_prx_extra_tb: %0d commits, %0d cancels, %0d keys, %0d errors", sb.commits, sb.cancels, sb.keys,
              total_errors());
+    $display("lecco_prx_extra_tb: %0d IPv4 keys with flag 0 set, %0d with it clear", sb.multicast_keys[1],
+             sb.multicast_keys[0]);
+    if (sb.multicast_keys[0] + sb.multicast_keys[1] > 0 && (sb.multicast_keys[0] == 0 || sb.multicast_keys[1] == 0))
+      bench_error($sformatf("flag 0 of the IPv4 keys is %0d in every one", sb.multicast_keys[1] > 0));
     if (total_errors() == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
     $finish;
