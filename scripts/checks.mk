@@ -4,7 +4,7 @@
 
 include tools/checks.mk
 
-.PHONY: checks check-lane-skew check-clock-tree check-utilization check-spares check-spares-fail check-scan \
+.PHONY: checks check-lane-skew check-clock-tree check-utilization check-spares check-spares-fail check-masks check-masks-fail check-scan \
         check-xstate check-xstate-netlist check-xstate-rtl check-current-density check-lef check-crc-proof check-own-fail power-breakdown clock-tree-report
 
 CHECKS_DIR     ?= $(BUILD)/checks
@@ -254,3 +254,108 @@ check-own-fail:
 		$(RECURSE) power-breakdown POWER_RUN=$(FAIL_DIR)/power_run POWER_REPORT=$(FAIL_DIR)/power_breakdown.rpt) || failed=1; \
 	if [ $$failed -ne 0 ]; then echo "BAD INPUTS FAIL"; exit 1; fi; \
 	echo "BAD INPUTS PASS"
+
+# ------------------------------------------------------------------------------
+# Mask list against release 3.1
+# ------------------------------------------------------------------------------
+
+# Release 3.2 may change Metal1 to Metal4 and Via1 to Via3 only. No GDS is
+# kept in the repository, so MASK_START, release 3.1's GDS of the block, has
+# no default.
+MASK_START   ?=
+MASK_FINAL   ?= $(PNR_DIR)/$(TOP).gds
+MASK_REPORT  ?= $(CHECKS_DIR)/mask_list.rpt
+MASK_THREADS ?= 4
+
+check-masks:
+	@test -n "$(MASK_START)" || { echo "FAIL masks: MASK_START is not set"; exit 1; }
+	@mkdir -p $(dir $(MASK_REPORT))
+	@klayout -zz -r scripts/mask_list.py -rd start=$(MASK_START) -rd final=$(MASK_FINAL) \
+		-rd report=$(MASK_REPORT) -rd threads=$(MASK_THREADS)
+
+# Passes when COMMAND passes and its output holds MESSAGE.
+# $(call expect_pass,NAME,MESSAGE,COMMAND)
+define expect_pass
+( if ! $(3) > $(FAIL_DIR)/$(1).out 2>&1; then \
+	echo "FAIL $(1): failed on its good input, see $(FAIL_DIR)/$(1).out"; exit 1; fi; \
+  if ! grep -qF "$(2)" $(FAIL_DIR)/$(1).out; then \
+	echo "FAIL $(1): passed without '$(2)', see $(FAIL_DIR)/$(1).out"; exit 1; fi; \
+  echo "PASS $(1): passed with '$(2)'" )
+endef
+
+# The bad copies are made from MASK_START. The added Metal2 shape is a change
+# that the check must let through.
+MASK_FAULTS = $(FAIL_DIR)/masks
+
+check-masks-fail:
+	@test -n "$(MASK_START)" || { echo "FAIL masks: MASK_START is not set"; exit 1; }; \
+	mkdir -p $(MASK_FAULTS); \
+	python3 tests/cases/mask_faults.py $(MASK_START) $(MASK_FAULTS) > $(MASK_FAULTS)/faults.log 2>&1 || \
+		{ cat $(MASK_FAULTS)/faults.log; echo "FAIL masks: no bad inputs"; exit 1; }; \
+	failed=0; \
+	$(call expect_failure,masks_moved_cell,FAIL base Activ.drawing, \
+		$(RECURSE) check-masks MASK_FINAL=$(MASK_FAULTS)/moved_cell.gds \
+		MASK_REPORT=$(MASK_FAULTS)/moved_cell.rpt) || failed=1; \
+	$(call expect_failure,masks_metal5_wire,FAIL held Metal5.drawing, \
+		$(RECURSE) check-masks MASK_FINAL=$(MASK_FAULTS)/metal5_wire.gds \
+		MASK_REPORT=$(MASK_FAULTS)/metal5_wire.rpt) || failed=1; \
+	$(call expect_pass,masks_metal2_shape,PASS mask_list: 1 changed layer (Metal2.drawing), \
+		$(RECURSE) check-masks MASK_FINAL=$(MASK_FAULTS)/metal2_shape.gds \
+		MASK_REPORT=$(MASK_FAULTS)/metal2_shape.rpt) || failed=1; \
+	exit $$failed
+
+# ------------------------------------------------------------------------------
+# Mutants of key flag 0
+# ------------------------------------------------------------------------------
+
+# Every mutant of the flag 0 expression, and the RTL as it stands (none), runs
+# the headers runs, which hold the flag's directed cases, on the simulator.
+# FLAG_MUTANT_EXTRA=unchanged adds a mutant that changes nothing, which must
+# fail the check as a survivor that the list does not name.
+.PHONY: check-flag-mutants check-flag-mutants-block check-flag-mutants-fail
+
+FLAG_MUTANT_DIR   ?= $(BUILD)/flag_mutants
+FLAG_MUTANT_EXTRA ?=
+FLAG_MUTANT_RUNS  ?= test=headers,seed=2 test=headers,seed=12
+FLAG_MUTANTS       = none $(shell python3 tests/mutants/flag_mutants.py names $(FLAG_MUTANT_EXTRA))
+FLAG_BLOCK_DIR     = $(FLAG_MUTANT_DIR)/$(TOP)
+
+# A key macro with a model of the testbench's own takes it in place of the kit's.
+FLAG_OWN_MODELS    = $(wildcard $(addprefix tb/models/,$(addsuffix .sv,$(SRAM_MASTERS))))
+FLAG_MUTANT_MODELS = $(filter-out $(patsubst tb/models/%.sv,\%/%.v,$(FLAG_OWN_MODELS)),$(CELL_MODELS)) $(FLAG_OWN_MODELS)
+
+$(FLAG_BLOCK_DIR)/%/done: FORCE
+	@rm -rf $(@D) && mkdir -p $(@D)
+	@python3 tests/mutants/flag_mutants.py write $* rtl/lecco_key_extract.sv $(@D)/lecco_key_extract.sv
+	@for run in $(FLAG_MUTANT_RUNS); do \
+	    mkdir -p $(@D)/$$run; \
+	    { echo "+incdir+tb"; tr ',' '\n' <<< "$$run" | sed 's/^/+/'; } > $(@D)/$$run/plusargs.f; \
+	    ( $(call run_simulation,lecco_prx_tb,$(FLAG_MUTANT_MODELS),$(patsubst rtl/lecco_key_extract.sv,$(@D)/lecco_key_extract.sv,$(RTL_FILES)) tb/lecco_prx_tb.sv,$(@D)/$$run,$(@D)/$$run/plusargs.f) ) \
+	        > $(@D)/$$run/summary.txt 2>&1; \
+	    echo $$? > $(@D)/$$run/status; \
+	done
+	@touch $@
+
+check-flag-mutants-block: $(addprefix $(FLAG_BLOCK_DIR)/,$(addsuffix /done,$(FLAG_MUTANTS)))
+	@echo "== flag 0 mutants of $(TOP)"
+	@python3 tests/mutants/flag_mutants.py judge --survivors tests/mutants/flag_survivors.txt \
+		--runs "$(FLAG_MUTANT_RUNS)" $(FLAG_BLOCK_DIR) $(FLAG_MUTANTS)
+
+# Both blocks, the derivative in a make call of its own
+ifeq ($(BLOCK),lecco_prx)
+check-flag-mutants:
+	@failed=0; \
+	$(MAKE) --no-print-directory check-flag-mutants-block || failed=1; \
+	env -u CORE_PERIOD $(MAKE) --no-print-directory BLOCK=lecco_prx_q512 check-flag-mutants-block || failed=1; \
+	exit $$failed
+else
+check-flag-mutants: check-flag-mutants-block
+endif
+
+# The check's bad input: a mutant that changes nothing must come out as an
+# unexpected survivor.
+check-flag-mutants-fail:
+	@mkdir -p $(FAIL_DIR)
+	@$(call expect_failure,flag_mutants,unchanged survives, \
+		$(RECURSE) check-flag-mutants-block FLAG_MUTANT_EXTRA=unchanged FLAG_MUTANT_DIR=$(FAIL_DIR)/flag_mutants)
+
