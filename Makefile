@@ -93,7 +93,7 @@ include scripts/checks.mk
 # --record writes the run's figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
-.PHONY: all synth floorplan global_place spares place cts route eco finish views pictures picture equiv early check-floorplan ci ci-functional \
+.PHONY: all synth floorplan global_place spares place cts route eco finish views pictures picture equiv early check-floorplan ci ci-functional ci-change \
         ci-q512 ci-q512-place ci-flow signoff bench model clean-flow FORCE
 
 # make alone builds the released layouts of both blocks, the derivative in a
@@ -538,15 +538,20 @@ bench:
 
 # What every landing runs: the specification's lock, the design and its
 # testbench with coverage and mutants, the same lock, design and testbench
-# at the 155.52 MHz grade and of the derivative, then the flow through
-# placement with its checks, the spare check and its failing runs, the
-# equivalence proof and the early sign-off of the placed design, the scan
-# flush and four-state reset simulations of that netlist, and the
-# derivative's placement with its spare check.
+# at the 155.52 MHz grade and of the derivative, the mutants of key flag 0
+# and the check's bad input, then the flow through placement with its
+# checks, the spare check and its failing runs, the equivalence proof and the
+# early sign-off of the placed design, the scan flush and four-state reset
+# simulations of that netlist, and the derivative's placement with its spare
+# check. Last, release 3.2's layouts of both blocks: the start checked
+# against release 3.1's digests, the change stage, sign-off's frozen check,
+# the spare check of the changed layout with its failing runs, and the mask
+# list with its bad inputs.
 CI_STEPS := ci-functional $(if $(SIGNOFF_155),ci-155) $(if $(filter lecco_prx,$(BLOCK)),ci-q512) \
+            check-flag-mutants check-flag-mutants-fail \
             place check-floorplan check-spares@CHECK_STAGE=place check-spares-fail@CHECK_STAGE=place \
             equiv early check-scan@SCAN_NETLIST=$(PNR_DIR)/place.v check-xstate \
-            $(if $(filter lecco_prx,$(BLOCK)),ci-q512-place)
+            $(if $(filter lecco_prx,$(BLOCK)),ci-q512-place) ci-change
 
 ci:
 	@passed=0; \
@@ -571,6 +576,16 @@ ci-q512-place:
 ci-155:
 	signoff run $(SIGNOFF_155) -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff_ci_155
 
+# The metal-only change of each block, the derivative in a make call of its own
+ci-change:
+	$(MAKE) --no-print-directory final
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only frozen --out $(BUILD)/signoff_ci_frozen
+	$(MAKE) --no-print-directory $(AS_FINAL) check-spares check-spares-fail check-masks
+ifeq ($(BLOCK),lecco_prx)
+	$(MAKE) --no-print-directory $(AS_FINAL) check-masks-fail
+	env -u CORE_PERIOD $(MAKE) --no-print-directory BLOCK=lecco_prx_q512 ci-change
+endif
+
 model:
 	$(MAKE) -C model
 
@@ -581,7 +596,7 @@ OWN_CHECKS := check-floorplan check-lef check-crc-proof checks check-views check
 
 # Views, pictures and own checks read the released layout in FINAL_DIR, which
 # no layout stage may rebuild there.
-AS_FINAL   := PNR_DIR=$(FINAL_DIR) LAYOUT_FROZEN=1 SPARE_CHANGE_LIST=$(CHANGE_LIST)
+AS_FINAL   := PNR_DIR=$(FINAL_DIR) LAYOUT_FROZEN=1 SPARE_CHANGE_LIST=$(CHANGE_LIST) MASK_START=$(FINAL_DIR)/start.gds
 
 # make signoff signs off both blocks: lecco_prx at both grades, then the
 # derivative in a make call of its own. Both run even where the first fails,
@@ -617,7 +632,10 @@ endif
 # The own checks' failing runs on the released layout
 .PHONY: bad-inputs
 bad-inputs:
-	$(MAKE) --no-print-directory $(AS_FINAL) check-own-fail
+	@failed=0; \
+	$(MAKE) --no-print-directory $(AS_FINAL) check-own-fail || failed=1; \
+	$(MAKE) --no-print-directory $(AS_FINAL) check-masks-fail || failed=1; \
+	exit $$failed
 
 # ------------------------------------------------------------------------------
 # Releases rebuilt by commit

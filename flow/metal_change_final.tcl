@@ -43,8 +43,16 @@ foreach name {VDD VSS} {
     }
 }
 
+# The router's own checks on the spliced wiring. In the routing session a
+# tapped net's loads were off the net, so its old wiring read as shorts at
+# their pins there.
 check_placement
-check_antennas -report_file $build_dir/finish.antenna.rpt
+drt::check_drc -output_file $build_dir/finish_drc.rpt
+set violations [regexp -all -line {^violation type:} [read [set handle [open $build_dir/finish_drc.rpt]]]]
+close $handle
+if {$violations > 0} { error "metal_change: $violations routing violations, see finish_drc.rpt" }
+set antenna_nets [check_antennas -report_file $build_dir/finish.antenna.rpt]
+if {$antenna_nets != 0} { error "metal_change: $antenna_nets nets break the antenna rule" }
 
 write_db $build_dir/finish.odb
 write_verilog $build_dir/finish.v
