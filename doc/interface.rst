@@ -278,7 +278,8 @@ Bits    Flag
 [3]     non-standard PPP header
 [2]     partial key, for the slow path
 [1]     IPv4 fragment (release 1.1; zero in release 1.0)
-[0]     zero
+[0]     IPv4 multicast: flag 7 set and destination bits [31:28] at 1110
+        (224.0.0.0/4); release 3.2, zero before
 ======  ===========================================================
 
 6.2 Header parsing
@@ -315,6 +316,12 @@ HDR_WINDOW_BYTES bytes (the header window, 64 bytes in this release).
   and in the header window, and the header shows a fragment: the MF bit
   (byte 6, bit 5) is 1, or the 13-bit fragment offset (byte 6 bits [4:0]
   and byte 7) is not zero. DF is not read. Release 1.0 leaves flag 1 at zero.
+- Flag 0 is set when flag 7 is set and the key's destination field holds an
+  IPv4 multicast address (bits [31:28] at 1110, 224.0.0.0 to 239.255.255.255).
+  It is read from the key's own fields, so a key whose destination lies
+  beyond the payload or the window, which holds a zero destination, has flag
+  0 at zero, and an MPLS-labelled multicast or a multicast fragment sets it
+  beside its other flags. Releases before 3.2 leave flag 0 at zero.
 - A key field with a byte beyond the payload or beyond the header window is
   zero and sets the partial flag.
 - A frame carries an IPv4 header, for the commit rule of section 4.5, when its
