@@ -136,6 +136,7 @@ set spare_mix {
 set spare_rows      3
 set spare_grid      {3 7}
 set spare_row_fractions {0.105 0.515 0.95}
+set spare_target_shift {}
 set spare_channel_island 0
 set spare_reserved  {}
 

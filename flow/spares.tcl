@@ -176,7 +176,13 @@ foreach fraction $spare_row_fractions {
     for {set column 0} {$column < $grid_columns} {incr column} {
         set x [expr {[$core xMin] + ($column + 0.5) * ([$core xMax] - [$core xMin]) / $grid_columns}]
         set y [expr {$band_ly + $fraction * ($band_uy - $band_ly)}]
-        lappend targets [list [format i%02d [llength $targets]] [expr {round($x)}] [expr {round($y)}] grid]
+        set tag [format i%02d [llength $targets]]
+        if {[dict exists $spare_target_shift $tag]} {
+            lassign [dict get $spare_target_shift $tag] shift_x shift_y
+            set x [expr {$x + [dbu $shift_x]}]
+            set y [expr {$y + [dbu $shift_y]}]
+        }
+        lappend targets [list $tag [expr {round($x)}] [expr {round($y)}] grid]
     }
 }
 
