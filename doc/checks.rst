@@ -35,6 +35,8 @@ hand-off SDC                                every clock and port within 0.001 ns
 supply grid current density                 the technology LEF's DC average limits  ``check-current-density``
 outline, pins and pin order                 equal to release 1.1's abstract         ``check-lef``
 CRC update against release 1.1's            equal on every word and residue         ``check-crc-proof``
+masks changed against release 3.1           Metal1 to Metal4 and Via1 to Via3 only  ``check-masks``
+mutants of key flag 0                       every one caught but those listed       ``check-flag-mutants``
 setup slack before detailed routing         at least 0.02 ns at global route        route stage
 ==========================================  ======================================  ======================
 
@@ -48,8 +50,15 @@ gives the load, routed wire and slow-corner edge of every clock net by
 level, and each clock gate's distance from the cells that it drives
 (scripts/clock_tree_report.py, build/checks/clock_tree_report.rpt).
 
+From release 3.2 the released layout of each block is release 3.1's with
+the metal-only change applied (design specification, section 17), in
+build/final and build/q512/final, and ``make signoff`` runs every layout
+check there. The floorplan check reads the start's placed database, whose
+cells the change keeps in place.
+
 ``make checks`` runs the checks of the first seven rows, CI runs the
-floorplan and spare checks on the placed design, and ``make signoff`` runs all of them
+floorplan and spare checks on the placed design and the spare check and the
+mask list on the changed layouts, and ``make signoff`` runs all of them
 before the two sign-off runs, except the current density check, which reads
 the IR currents of each finished sign-off run and runs once for each grade.
 The route stage stops before detailed routing when its setup slack at
@@ -157,7 +166,15 @@ spare_chains        each spare flop in a complete scan chain, linked to its
                     neighbours through buffers and delay cells at most
 spare_reach         every other standard cell's centre within 200 um of an island
 spare_held          every spare gate and tie under dont_touch, every spare cell fixed
+spare_used          on a changed layout, every pin that the change list names on the
+                    net that it joins, and no other spare pin wired
 ==================  ==================================================================
+
+On a changed layout the check reads the block's change list
+(SPARE_CHANGE_LIST). The pins that it names leave the tie and output rules,
+and a spare cell with a named pin counts as used. The report then gives,
+for each island, the cells used and the count left, and the cells left by
+master.
 
 The report (build/checks/spare_check.rpt) begins with the map of islands
 and the chain table. CI runs the check and its two failing runs on the
@@ -352,6 +369,14 @@ spare cells            spare_island_faults.tcl removes island i10   ``FAIL spare
                        and joins the chain across its two flops
 spare cells            spare_tie_faults.tcl leaves one nand2 input   ``FAIL spare_ties``
                        of island i03 open
+spare cells            on a changed layout, its change list         ``FAIL spare_used``
+                       without the antenna diode's row
+mask list              mask_faults.py moves one standard cell by    ``FAIL base Activ.drawing``
+                       one site in a copy of release 3.1's GDS
+mask list              mask_faults.py adds a 10 x 0.2 um Metal5     ``FAIL held Metal5.drawing``
+                       wire to the copy
+flag 0 mutants         a mutant that changes nothing                ``unchanged survives``
+                       (FLAG_MUTANT_EXTRA=unchanged)
 scan shift             scan_fault.py ties the scan input of the     ``wrong bits at scan_out``
                        20th flop from the end of chain 3 low
 four-state reset       xcheck_fault.py takes the reset off the      ``unknown control outputs``
@@ -384,6 +409,13 @@ power breakdown        power_table_fault.py cuts the first          ``power_brea
                        register row of the power table to five
                        fields
 =====================  ===========================================  ===============================
+
+The spare_used run needs a changed layout and its change list, and runs in
+check-own-fail and check-spares-fail when SPARE_CHANGE_LIST names one. The
+mask list's runs are ``make check-masks-fail`` (section 12.5) and the flag
+mutants' run is ``make check-flag-mutants-fail``, and CI runs both. ``make
+bad-inputs`` runs check-own-fail and check-masks-fail on the released
+layout.
 
 The failing runs write only to build/checks/fail/. The bad copies of the
 netlist, timing models and hand-off SDC are made there from the current
@@ -420,3 +452,140 @@ hand-off SDC       a reference pins file that names window[48]     ``FAIL constr
 hand-off SDC       a 1 ps reference margin (release 2.1's layout)  ``FAIL constraints``, hclk's register
                                                                    more than the 1 ps margin
 =================  ==============================================  ============================================
+
+12 Mask list against release 3.1
+================================
+
+Release 3.2 changes only the metal of release 3.1's routed layouts, with the
+same cells in the same places. The script scripts/mask_list.py compares the
+final GDS of a block with release 3.1's GDS of the same block, layer by
+layer, and writes the mask list of the hand-off. ``make check-masks
+MASK_START=<release 3.1 GDS>`` runs it on <top>.gds in the layout folder, or
+on MASK_FINAL when that is given, and writes build/checks/mask_list.rpt. No
+GDS is kept in the repository, so MASK_START has no default and the check
+fails without it. make signoff and CI give it the start's GDS, which the
+start rule copies to build/final/start.gds after checking its digest.
+
+12.1 Comparison
+---------------
+
+Both files are read into KLayout, and every layer and datatype that either
+file holds is compared under the top cell. Each pair of layers is XORed in
+deep mode, which works on the cell hierarchy but gives the flat difference
+of the two masks. A moved or swapped instance, an edited cell and a shape
+added at any level of the hierarchy therefore show on every layer where
+their shapes are not covered by the same shapes in the other file. The
+changed area of a layer is the area of its XOR. Texts are compared by string
+and position, and a text without an equal in the other file counts as a
+change of no area.
+
+The top cells must have the same name and the same bounding box, and the
+two files the same database unit. A file with more than one top cell needs
+``-rd top=NAME``. Layers take their names from the kit's layer properties
+file (sg13g2.lyp in $PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech), and a
+layer number that the kit does not name is shown as number/datatype.
+
+12.2 Layer classes
+------------------
+
+Each layer belongs to one class by its GDS layer number, with all its
+datatypes (drawing, pin, text and the others). The table gives the classes.
+
+==========  ==============================================  ===============
+Class       Layers                                          A change
+==========  ==============================================  ===============
+changeable  Metal1, Metal2, Metal3, Metal4, Via1, Via2,     is listed
+            Via3
+held        Metal5, Via4, TopVia1, TopMetal1                fails the check
+base        every other layer, unnamed numbers included     fails the check
+==========  ==============================================  ===============
+
+12.3 Verdicts
+-------------
+
+The check passes when every difference lies on changeable layers, and then
+prints ``PASS mask_list: N changed layers`` followed by their names and
+exits with status 0. Each cause in the next table prints its own line, and
+the run ends with ``FAIL mask_list: N faults`` and exits with status 1.
+
+==========================  ===================================================
+Line                        Cause
+==========================  ===================================================
+``FAIL read``               a GDS file is missing or cannot be read
+``FAIL layers``             the layer properties file cannot be read
+``FAIL dbu``                the database units differ
+``FAIL top``                the top cells differ in name, or a file has several
+                            top cells and no top cell is given
+``FAIL outline``            the bounding boxes of the top cells differ
+``FAIL base <layer>``       a base layer differs, with its XOR area
+``FAIL held <layer>``       a held layer differs, with its XOR area
+``FAIL compare <layer>``    a layer cannot be compared
+==========================  ===================================================
+
+12.4 Mask list
+--------------
+
+The report holds one row for every layer and datatype, with the kit's layer
+name and purpose, the GDS number, the class, the status (changed or equal)
+and the XOR area in um2. A second table lists each changed layer with its
+XOR area, the number of XOR polygons and changed texts, and the extent of
+the XOR in um, which locates the change. The verdict lines and the run time
+close the report.
+
+With run 028's GDS of each block as both start and final, the check passes
+with 0 changed layers of 34. The next table gives the size of the files and
+the run, with 4 threads. The instances at the top include the vias and the
+fill.
+
+==============  =========  ====================  ========  ==========
+Block           GDS        Instances at the top  Run time  Memory
+==============  =========  ====================  ========  ==========
+lecco_prx       32.7 MB    300,034               45.5 s    0.63 GB
+lecco_prx_q512  36.8 MB    355,536               61.2 s    0.65 GB
+==============  =========  ====================  ========  ==========
+
+12.5 Failing runs
+-----------------
+
+``make check-masks-fail`` writes three copies of MASK_START with
+tests/cases/mask_faults.py and checks each against MASK_START. Two must fail
+with the line given, and the third is a permitted change that must pass. The
+target prints one line for each copy and fails if any verdict is wrong.
+
+===================================  ============================================  ===================================
+Copy                                 Edit                                          Expected line
+===================================  ============================================  ===================================
+moved_cell.gds                       the middle standard cell by position, fill,   ``FAIL base Activ.drawing``
+                                     decap, tap and antenna cells left out, moved
+                                     east by one site (0.48 um)
+metal5_wire.gds                      a Metal5 wire of 10.0 x 0.2 um at the top,    ``FAIL held Metal5.drawing``
+                                     clear of other Metal5
+metal2_shape.gds                     a Metal2 shape of 1.0 x 0.2 um at the top,    ``PASS mask_list: 1 changed layer
+                                     clear of other Metal2                         (Metal2.drawing)``
+===================================  ============================================  ===================================
+
+On run 028's GDS of lecco_prx the moved nor3_1 changes Activ, GatPoly, Cont,
+pSD, Metal1 and Metal1.pin and 12 texts on Metal1.text. NWell is unchanged,
+because the neighbouring cells' wells cover the moved cell's. The added
+Metal5 wire gives 2.0000 um2 and the Metal2 shape 0.2000 um2, which are
+their drawn areas. lecco_prx_q512 gives the same verdicts with a moved
+nand2_1.
+
+The bad inputs in the next table were tried once by hand on run 028's GDS
+of lecco_prx, and none of them is kept.
+
+=====================================================  ================================================
+Bad input                                              Result
+=====================================================  ================================================
+the final GDS cut off after 1 MB                       ``FAIL read``
+the top cell renamed                                   ``FAIL top``
+a Metal2 shape outside the die                         ``FAIL outline``, Metal2 listed as changed
+a shape on layer 234/0, which the kit does not name    ``FAIL base 234/0``, 1.0000 um2
+one TopMetal1 text renamed                             ``FAIL held TopMetal1.text``, 2 texts
+an Activ shape added to the cell sg13g2_fill_1         ``FAIL base Activ.drawing``, 5,818 polygons
+a Metal1 shape added to the cell sg13g2_fill_2         ``PASS``, Metal1.drawing changed
+one nand2_1 instance replaced by a nor2_1              ``FAIL base`` on Activ, GatPoly and Cont
+a Cont shape added to the SRAM bit cell                ``FAIL base Cont.drawing``, 53,248 polygons
+a second top cell                                      ``FAIL top``, and ``PASS`` with ``-rd top``
+a database unit of 0.5 nm                              ``FAIL dbu``
+=====================================================  ================================================

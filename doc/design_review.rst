@@ -619,3 +619,68 @@ of each as built, from the layouts of run 027 and the sign-off of run 028.
      - Each island holds an sg13g2_antennanp, tied low until used.
      - make check-spares (spare_mix); sign-off's antenna check in the next
        release
+
+8 Review of the metal-only change plan
+======================================
+
+The plan for release 3.2, key flag 0 made in the metal and via masks of
+release 3.1's layouts, was read against the requirements, the
+specification's SRAM hold budget, the key extractor's and key stage's RTL,
+the synthesis script, the spare and ECO stages and runs 027 and 028. Five
+findings were rated serious, and the plan was changed for each. The table
+gives the cover of each as built, from the layouts and sign-off of run 029.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 30 35
+
+   * - Finding
+     - Failing case
+     - Fix
+     - Cover
+   * - M1
+     - A_DIN[0] needs up to 1.03 ns of hold at the slow corner. A path from
+       the record registers through a nand, a nor and a buf_4 gives about
+       0.8 ns, and the islands hold no delay cell.
+     - The five inputs are tapped at the nets that feed A_DIN[31:28] of
+       u_key_ram3 and A_DIN[7] of u_key_ram5, behind the delay cells and
+       buffers whose arrival meets the SRAM hold there.
+     - sign-off's hold slack at every corner of all three configurations;
+       the change stage's slack at each joined pin
+       (build/final/metal_change.pins.rpt, specification section 17.7)
+   * - M2
+     - Specification 16.5 built the condition from a nand3, a nor2 and an
+       inverter, at most a four-input AND without flag 7, so the netlist
+       would differ from the RTL where ipv4 is 0 and the destination starts
+       1110.
+     - The destination term (nand3 and nor2) and its AND with flag 7
+       (nand2 and inverter) form the whole five-input condition.
+     - sign-off's equiv and rtl checks on the final netlists; the planted
+       fault multicast_flag7_ignored, which the rtl check fails
+   * - M3
+     - A_DIN[0] of key macros 0 to 4 carries driven key bits. Joined to the
+       flag's net, every key would be wrong.
+     - The lists name one data pin, A_DIN[0] of u_key_stage.u_key_ram5.
+     - the testbench on each block's final netlist (gatesim) and equiv
+   * - M4
+     - The first plan took the derivative's bit-0 copy registers for
+       dropped and added spare flops for them, so a multicast key sent from
+       the copy would leave with flag 0 at zero.
+     - Release 3.1's netlist was read first: key_data[0] and skid_data[0]
+       read both copy registers, whose D is on a tie cell. The change
+       rewires both D inputs (specification section 17.2).
+     - the derivative's directed case of a multicast key sent from the copy,
+       the bench's count of flag 0 in keys from the copy, and the planted
+       fault q512_copy_bit0_zero
+   * - M5
+     - The frozen check's clock_tree item compares cells, places and sinks,
+       not wires, and an incremental route moves neighbouring wires. A start
+       that is only a rebuild may not be the released layout.
+     - Every other net is held as special wiring and spliced back byte for
+       byte; the held masks are named under layers; goals bound cells
+       added, removed, moved and resized to 0 and nets rerouted to the
+       list's nets; the start's DEF and GDS digests of both blocks are
+       checked; make check-masks lists the changed masks.
+     - sign-off's frozen check and goals in all three configurations, the
+       mask list and its bad inputs, and check-handoff-sdc on the final
+       layouts

@@ -1079,3 +1079,92 @@ copy0   reserved    1656.96     812.70
 copy1   reserved    1633.92     933.66
 bus     reserved    1925.76     676.62
 ======  ========  =========  =========
+
+17 Release 3.2: key flag 0
+==========================
+
+17.1 What changes
+-----------------
+
+Release 3.2 sets key flag 0 (key_data[0] in beat 2) for IPv4 multicast, as
+the port and register interface gives in section 6. It is a change of the
+metal and via masks alone on release 3.1's layouts of both blocks. The
+abstracts are release 3.1's byte for byte, so the outline, pins, pin order,
+blockages, supply pins and keep-outs of every earlier section hold. The
+clock trees keep their cells, places and wiring, so the insertion delays,
+the hand-off SDCs and their reference registers are release 3.1's. The GDS,
+the netlist, the parasitics and the timing models of both blocks are new.
+
+17.2 Mask list
+--------------
+
+Only the layers in the next table change, in both blocks, with the area of
+the difference from release 3.1's GDS (make check-masks, run 029). Every
+other layer is equal: the base layers (wells, active, poly, implants,
+contacts), Metal1, and Metal5, Via4, TopVia1 and TopMetal1.
+
+==========  ==================  ======================
+Layer       lecco_prx (um2)     lecco_prx_q512 (um2)
+==========  ==================  ======================
+Metal2      28.93               42.23
+Via1        0.27                0.48
+Via2        2.21                2.44
+Metal3      179.41              284.87
+Via3        0.29                0.87
+Metal4      14.93               54.12
+==========  ==================  ======================
+
+A chip that holds release 3.1 of a block takes release 3.2 with these six
+masks, whose changes stay inside the block's outline.
+
+17.3 Change lists
+-----------------
+
+The next table gives the new connections of each block, as
+flow/changes/lecco_prx.tsv and lecco_prx_q512.tsv list them. Each used gate
+input leaves its island's tie, each used output was open, and the flag's
+pins leave a tie cell. Names drop the spare prefix and the sg13g2 library
+prefix, and the key stage's instance path is cut to the macro or register.
+
+==============  ======================================================  =====================
+Block           Connection                                              Net
+==============  ======================================================  =====================
+both            i16 or i18: nand3_1_0 A, B, C from the nets at          flag0_dest_n
+                u_key_ram3's A_DIN[31], [30] and [29]
+both            i16 or i18: nor2_1_0 A from flag0_dest_n, B from the    flag0_dest
+                net at u_key_ram3's A_DIN[28]
+both            i16 or i18: buf_4_0                                     flag0_dest_buf
+both            i17 or i21: nand2_1_0 A from flag0_dest_buf, B from     flag0_n
+                the net at u_key_ram5's A_DIN[7]; antennanp_0 on
+                flag0_dest_buf
+lecco_prx       i17: inv_1_1 to A_DIN[0] of u_key_ram5                  key_flag0
+lecco_prx_q512  i21: inv_1_1, then buf_4_0 to A_DIN[0] of u_key_ram5    flag0, key_flag0
+                and D of copy_key0[0] and copy_key1[0]
+==============  ======================================================  =====================
+
+17.4 Spares left
+----------------
+
+The change uses 6 of lecco_prx's 315 spare cells (ties aside) and 7 of the
+derivative's 420, in two islands of each block. The derivative's reserved
+islands copy0, copy1 and bus are unused. The next table gives the cells
+left for a later change, from the spare check of run 029.
+
+==================  ===========  ================
+Cell                lecco_prx    lecco_prx_q512
+==================  ===========  ================
+sg13g2_sdfrbp_1     42           56
+sg13g2_mux2_1       21           28
+sg13g2_nand2_1      41           55
+sg13g2_nor2_1       41           55
+sg13g2_inv_1        41           55
+sg13g2_xor2_1       21           28
+sg13g2_a21oi_1      21           28
+sg13g2_o21ai_1      21           28
+sg13g2_nand3_1      20           27
+sg13g2_buf_4        20           26
+sg13g2_antennanp    20           27
+==================  ===========  ================
+
+Islands i16 and i17 of lecco_prx keep 12 cells each, i18 of the derivative
+12 and i21 11, and every other island its 15.

@@ -1461,7 +1461,7 @@ Its north channel is a macro high, and its port buffers stand about 216 um
 from the band, so a 25th island stands halfway down the channel against
 the west macro's halo, clear of the port wires. Three more islands of the
 same mix stand beside the registers that a change of key flag 0 reaches in
-the derivative (section 16.5): bit 0 of each copy of the newest key record
+the derivative (section 17.3): bit 0 of each copy of the newest key record
 (u_key_stage.g_two_cycle.copy_key0 and copy_key1) and of the key bus
 (u_key_stage.key_data). The capture fence and the keep-outs hold no island.
 
@@ -1559,26 +1559,16 @@ changes add.
 16.5 Metal-only change
 ----------------------
 
-The next release sets key flag 0 when the key holds an IPv4 destination in
-224.0.0.0/4 (flag 7 set and destination bits [31:28] at 1110). The RTL
-forms it from the registered flag 7 and destination bits that feed the key
-SRAMs' inputs, so that equivalence pairs registers one to one. The change
-is made with spare cells alone, in the same places:
-
-1. Build the condition from the nearest island's gates (a nand3 and a nor2,
-   with an inverter for bit 28), its output buffered by the island's buf_4
-   and protected by its antenna diode where the new net is long.
-2. In lecco_prx, cut the flag's SRAM data input (A_DIN[0] of each key SRAM)
-   from its shared tie and join it to the new net. The read flops and the
-   key bus carry every SRAM bit already.
-3. In the derivative, also join the D inputs of copy_key0[0] and
-   copy_key1[0] to the new net. Synthesis keeps both bit-0 registers of the
-   copy, with D on a tie cell, and the key bus's bit-0 select, so the
-   change at the copy is a rewiring; the reserved islands beside those
-   registers give it gates and a buffer close by.
-4. Route the changed nets only, and sign off with sign-off's frozen check
-   against release 3.1's routed layout (base layers, pins, outline and clock
-   tree).
+The spares serve a change of function in the metal and via masks alone. The
+first one, key flag 0 for IPv4 multicast, is release 3.2 (section 17). The
+plan first given here was wrong in three places. Its gates (a nand3, a nor2
+and an inverter) formed at most a four-input AND, while the condition has
+five inputs, flag 7 among them. It named A_DIN[0] of each key SRAM, of which
+five carry driven key bits. And it took the derivative's copies of the
+newest record for dropped registers, while synthesis keeps both bit-0
+registers with D on a tie cell. The change as made takes the five inputs
+from nets that already meet the SRAM hold, joins A_DIN[0] of u_key_ram5
+alone, and in the derivative rewires D of both kept copy registers.
 
 16.6 Figures
 ------------
@@ -1605,12 +1595,171 @@ The spare flops are clocked every cycle, and lecco_prx's power at
 slack fell by 0.24 ns at both grades of lecco_prx and rose by 0.55 ns in
 the derivative. Every target of release 3.0 is met.
 
-17 Open items
+17 Release 3.2: key flag 0 in metal
+===================================
+
+17.1 Change
+-----------
+
+Release 3.2 sets key flag 0 when flag 7 is set and bits [31:28] of the key's
+IPv4 destination are 1110 (224.0.0.0/4), in lecco_prx at both grades and in
+lecco_prx_q512 (Lecco-PRX port and register interface, section 6.2). The key
+extractor forms it from the record registers where they meet the key write
+data, from key_wr_data[7] and key_wr_data[95:92], as one five-input
+condition with no register added, removed or renamed. Nothing else in the
+key, the buses, the registers or the counters changes.
+
+The change is made in the metal and via masks alone on release 3.1's routed
+layouts. Every cell, fill cell, pin and supply strap stays where release
+3.1 has it, and the spare cells of section 16 form the new logic. Metal5,
+Via4, TopVia1 and TopMetal1 are held, as are the base layers. Release 3.1
+stays buildable and signed off by its commit (5b886fc).
+
+17.2 Start
+----------
+
+The start of each block is its release 3.1 layout as commit 5b886fc builds
+it, in a git worktree at 8 threads. make checks the routed DEF's SHA-256
+(584371ca for lecco_prx, 4d5b88a2 for the derivative) and the GDS digest of
+both blocks against flow/changes/start.digests, the figures of run 028, and
+stops on a mismatch, because the masks of any other layout are not the ones
+being changed. The build takes about four minutes for both blocks.
+
+In release 3.1's routed netlist of the derivative, the D input of
+u_key_stage.key_data[0] (the key bus's bit 0) and of skid_data[0] reads
+copy_key0[0] and copy_key1[0] through one a22oi each, beside held_key[0],
+which reads B_DOUT[0] of u_key_ram5. Both copy registers hold D on a tie
+cell of their own. The key bus therefore passes the copies' bit 0, and the
+change rewires their D inputs.
+
+17.3 Change lists
+-----------------
+
+A committed list for each block (flow/changes/lecco_prx.tsv and
+lecco_prx_q512.tsv) names every connection that changes: the island, the
+cell, its pin, the net that the pin leaves and the net that it joins. The
+destination term, bits 31 to 29 high and bit 28 low, is a nand3 and a nor2
+in the island nearest u_key_ram3's data pins, buffered onto the long net
+by the island's buf_4. Its AND with flag 7 is a nand2 and an inverter in an
+island between u_key_ram5's pins and, in the derivative, the copy
+registers. That island's antenna diode joins the long net at the nand2.
+
+The next table gives the cells that each list uses. Names drop the spare
+prefix and the sg13g2 library prefix.
+
+==================  =========================================  ================================================
+Block               Destination term                           AND with flag 7 and loads
+==================  =========================================  ================================================
+lecco_prx           i16: nand3_1_0, nor2_1_0, buf_4_0          i17: nand2_1_0, inv_1_1, antennanp_0; A_DIN[0]
+                                                               of u_key_ram5
+lecco_prx_q512      i18: nand3_1_0, nor2_1_0, buf_4_0          i21: nand2_1_0, inv_1_1, buf_4_0, antennanp_0;
+                                                               A_DIN[0] of u_key_ram5, D of copy_key0[0] and
+                                                               copy_key1[0]
+==================  =========================================  ================================================
+
+The five inputs are tapped where the key write data reaches the SRAM pins.
+In lecco_prx they are the nets behind the hold cells at A_DIN[31:28] of
+u_key_ram3 (net45170, net45168, net45097, net45103) and at A_DIN[7] of
+u_key_ram5 (net45396). In the derivative they are the nets at those pins
+(net48093, net48090, net48085, net48083 and net52332), at the end of the
+buffer and delay chains that carry the key write data across the block to
+u_key_ram3. The lists
+change 16 nets in lecco_prx and 19 in the derivative: five tapped nets
+each, five and six new nets, and the tie nets that the used pins leave.
+
+17.4 Hold at the flag's pin
+---------------------------
+
+A_DIN[0] of u_key_ram5, the flag's one data pin in both blocks, needs up to
+1.03 ns of hold at the slow corner (section 5.4), and the islands hold no
+delay cell. A path from the record registers through the gates alone gives
+about 0.8 ns. The condition's inputs are therefore taken behind the
+existing delay cells, whose arrival already meets the SRAM's hold at the
+pins that they feed, and the gates and wires add to it. The copy registers'
+D inputs need only a flop's hold.
+
+17.5 Procedure
+--------------
+
+The stage metal_change applies a list to the start's DEF and routes only
+the changed nets, on Metal2 to Metal4. Every other net becomes a special net
+with its shapes as special wires, which the router leaves alone. A new net
+and a net that a pin leaves are routed whole. A tapped net keeps its
+wiring and gains a branch to its new pins, since a tapped net of the
+derivative has wiring on Metal5 that the router would otherwise route
+again below it. For that, the router may use Metal5, which obstructions
+close everywhere but within 1 um of the tapped nets' own Metal5 and Via4
+shapes, while global routing stays on Metal2 to Metal4. The changed nets'
+wiring is then spliced into the start's DEF text, so that every other net
+keeps its start entry byte for byte. A last session reads the spliced DEF,
+checks it with the router's rule check and the antenna check, and writes
+the database, netlists, parasitics and the slack at each pin of a joined
+net. The stage places, sizes, adds and removes no cell and runs no repair.
+
+The first attempt routed the tapped nets whole and changed the
+derivative's Metal5 and Via4 where three of them had run on Metal5. Keeping
+the tapped wiring as fixed shapes with a branch from the driver left one
+driver pin without an access point, and clearing the wiring over the driver
+left same-net spacing faults. Obstructions with a 0.3 um margin around the
+kept shapes still let the router tear up Metal5 at its spacing to them;
+with 1 um both blocks keep every Metal5 and Via4 shape.
+
+17.6 Masks
+----------
+
+make check-masks compares each block's GDS with release 3.1's, layer by
+layer, and fails where a base or held layer differs. The table gives the
+changed layers, with the area of the difference, from run 029. Every other
+layer is equal, Metal1 among them.
+
+==========  ==================  ======================
+Layer       lecco_prx (um2)     lecco_prx_q512 (um2)
+==========  ==================  ======================
+Metal2      28.93               42.23
+Via1        0.27                0.48
+Via2        2.21                2.44
+Metal3      179.41              284.87
+Via3        0.29                0.87
+Metal4      14.93               54.12
+==========  ==================  ======================
+
+17.7 Figures
+------------
+
+The table gives release 3.2's figures from run 029 beside release 3.1's
+from run 028. The pin slacks are the change stage's, for the worst path
+through each pin at the flow's constraints (6.430 ns in lecco_prx, which
+is the 155.52 MHz grade, and 7.348 ns in the derivative); hold does not
+depend on the grade, and the 136.08 MHz grade adds 0.918 ns to lecco_prx's
+setup.
+
+====================================  ================  ================  ================
+Figure                                lecco_prx         lecco_prx,        lecco_prx_q512
+                                      136.08 MHz        155.52 MHz
+====================================  ================  ================  ================
+setup slack, func (ns)                +1.142 (+1.142)   +0.224 (+0.224)     +1.028 (+1.028)
+hold slack (ns)                       +0.070 (+0.070)   +0.070 (+0.070)     +0.075 (+0.075)
+A_DIN[0]: setup, hold slow, hold      +4.863, +1.254,   +3.945, +1.254,   +5.255, +0.958,
+fast (ns)                             +0.466            +0.466            +0.400
+copies' D: setup, hold fast (ns)      none              none              +4.202, +0.792
+power at the workload (mW)            11.69 (11.67)     12.78 (12.74)      12.08 (12.06)
+cells added, removed, moved, resized  0, 0, 0, 0        same layout       0, 0, 0, 0
+nets rerouted                         16                same layout       19
+spare cells used                      6 of 315          same layout       7 of 420
+sign-off                              SIGNOFF PASS      SIGNOFF PASS      SIGNOFF PASS
+====================================  ================  ================  ================
+
+The worst setup and hold paths are release 3.1's, so those slacks are
+unchanged. The power moved with the testbench's workload, whose random
+headers now draw multicast destinations. Every target of release 3.1
+holds, with the frozen check applied in all three configurations.
+
+18 Open items
 =============
 
-The items below remain open for release 3.1 as signed off in run 027.
+The items below remain open for release 3.2 as signed off in run 029.
 
-- Sign-off's RTL check proves all but 21 of its compare points (23 in the
+- Sign-off's RTL check proves all but 25 of its compare points (23 in the
   derivative) and rests those CRC register bits on 20,000 random cycles, because the parity trees of
   release 2.0 are beyond its proof. make check-crc-proof proves the CRC
   update equal to release 1.1's, and sign-off's netlist equivalence check
@@ -1647,6 +1796,13 @@ The items below remain open for release 3.1 as signed off in run 027.
   that act as the commit path does (key and verdict on one edge, commits two
   or more edges apart), which the key stage asserts in every testbench run.
 - The derivative has no 155.52 MHz grade and no BIST of its macros.
+- The spare flops are clocked every cycle (0.33 mW of lecco_prx's clock
+  power), and the islands hold no delay cell, so a change that feeds an
+  SRAM input from a spare flop has no hold delay at hand (section 17.4).
+  Both belong to the next release that changes the base layers.
+- The flow from the RTL at release 3.2's RTL reaches placement in CI only,
+  and its derivative moves island i08 against the capture fence by a
+  settings entry to keep every cell within 200 um of an island.
 - The hand-off SDC names its reference registers and scan flops for this
   layout. A new layout needs make handoff-sdc-references, and a named
   register more than 4 ps from the mean fails make check-handoff-sdc.
