@@ -169,8 +169,14 @@ in lecco_prx and at copy_key0[0] and copy_key1[0] in the derivative.
 6 Not run or open
 =================
 
-The release runs (--release) and the rebuild of release 3.1 are recorded in
-the README. The flow from the RTL at release 3.2's RTL reached placement in
+On the same build, ``signoff run --release`` at 22fba3f gave SIGNOFF PASS
+for all three configurations (33 checks each, record 26 of 26, 26 of 26
+and 27 of 27), about 11 minutes each, and ``make bad-inputs`` gave BAD
+INPUTS PASS for both blocks (17 bad inputs each) with the mask list's
+three verdicts as expected. ``make release-rebuild COMMIT=5b886fc`` built
+release 3.1 in a worktree and gave SIGNOFF PASS for its three
+configurations (31 checks each; lock not applicable there) in 58 minutes,
+with the DEF and GDS digests of both blocks equal to the start's. The flow from the RTL at release 3.2's RTL reached placement in
 CI only; its derivative needed island i08 moved against the capture fence
 to keep the reach within 200 um (59d5ffb), which release 3.2's layouts do
 not use.
