@@ -59,3 +59,13 @@ foreach port [get_ports {scan_out[*]}] {
 # which leaves a third of the limit for the extracted wires. The tree
 # builder holds its aim to twice the library's own edge, 115 ps here.
 set_max_transition -clock_path 0.150 [all_clocks]
+
+# ------------------------------------------------------------------------------
+# Data edges
+# ------------------------------------------------------------------------------
+
+# The library allows 2.5 ns, and within it repair left minimum-size gates
+# driving 120 to 190 fF of wire at 1.8 ns edges: a header lane's clock-gate
+# enable and the slot count held the worst paths of both grades so. Repair
+# aims at 0.75 ns, which buffers or sizes such drivers.
+set_max_transition 0.75 [current_design]

@@ -58,9 +58,10 @@ proc at_port_reference {clock} {
 # ------------------------------------------------------------------------------
 
 # Clock pin of the scan flop that a scan port meets, the first of its chain
-# for scan_in and the last for scan_out. Between them lie the port buffer
-# and, on scan_in, the delay cells of hold repair. Antenna diodes that the
-# router's repair hangs on these nets are passed over.
+# for scan_in and the last for scan_out. Between them lie the port buffer,
+# inverter pairs of timing repair and, on scan_in, the delay cells of hold
+# repair. Antenna diodes that the router's repair hangs on these nets are
+# passed over.
 proc scan_flop_clock_pin {port} {
     set port [get_ports $port]
     set side [get_property $port direction]
@@ -72,7 +73,7 @@ proc scan_flop_clock_pin {port} {
         }
         if {[llength $pins] != 1} break
         set cell [get_cells -of_objects $pins]
-        if {![get_property $cell is_buffer]} {
+        if {![get_property $cell is_buffer] && ![get_property $cell is_inverter]} {
             set clock_pin [get_pins -quiet -of_objects $cell -filter "is_register_clock == 1"]
             if {[llength $clock_pin] == 1} { return $clock_pin }
             break
@@ -80,7 +81,7 @@ proc scan_flop_clock_pin {port} {
         set onward [expr {$side eq "input" ? "output" : "input"}]
         set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == $onward"]]
     }
-    error "[get_full_name $port] reaches no single scan flop through buffers"
+    error "[get_full_name $port] reaches no single scan flop through buffers and inverters"
 }
 
 # The words of at_mean_arrival with the reference moved to the port's scan

@@ -10,19 +10,22 @@ module lecco_clock_gate (
   output logic gated_clk
 );
 
-  logic open;
+  logic test_open;
 
   // The gate stays open while the bank is in reset. A simulation that starts
   // with the reset already low has no reset edge, so the registers behind
   // the gate would otherwise keep their start value until the first enable.
-  assign open = enable | ~rst_n;
+  // The reset term joins the test enable, not the enable: on the enable, the
+  // shared reset inverter drew each gate's OR far from its logic and its
+  // cell, and the header lanes' enables crossed the die twice.
+  assign test_open = scan_en | ~rst_n;
 
   // Latch on the low phase, so the enable must settle before the rising edge
   sg13g2_slgcp_1 u_cell (
     .GCLK (gated_clk),
-    .GATE (open),
+    .GATE (enable),
     .CLK  (clk),
-    .SCE  (scan_en)
+    .SCE  (test_open)
   );
 
 endmodule
