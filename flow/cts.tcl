@@ -33,13 +33,14 @@ report_cts -out_file $build_dir/cts.rpt
 # The key SRAMs' read data goes straight into the held key, and their access
 # time sets the worst path at 155.52 MHz. The held key's next stage, the key
 # bus, has about 2 ns to spare, so the read flops' gated clock takes one
-# buffer more below its gate. A block whose key read takes two cycles names
-# no delay cell and keeps the plain tree.
+# buffer more below its gate. Below it stand the tree's root or the gates of
+# each macro's read flops. A block whose key read takes two cycles names no
+# delay cell and keeps the plain tree.
 if {$read_clock_delay_cell ne ""} {
     set read_gate_pin [get_pins $read_clock_gate/GCLK]
     set read_tree_pins [get_pins -of_objects [get_nets -of_objects $read_gate_pin] -filter "direction == input"]
-    if {[llength $read_tree_pins] != 1} {
-        error "cts: the read flops' gate drives [llength $read_tree_pins] pins, not one tree root"
+    if {[llength $read_tree_pins] == 0} {
+        error "cts: the read flops' gate drives nothing"
     }
     insert_buffer -buffer_cell $read_clock_delay_cell -load_pins $read_tree_pins \
         -buffer_name read_clock_delay -net_name read_clock_delay

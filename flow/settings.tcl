@@ -57,7 +57,7 @@ set rx_root_mux     u_rx_clock_mux.u_mux
 
 # reference: every pin as in the abstract. rule: the abstract's layers, shapes,
 # edges and order, with each edge's group moved onto a die of another size.
-set pin_plan        reference
+set pin_plan        rule
 set pin_reference   [file normalize [file join [file dirname [info script]] .. views 1.1 lecco_prx.lef]]
 
 # ------------------------------------------------------------------------------
@@ -113,15 +113,24 @@ set tie_span        20.0
 
 # One mix an island, in three rows of about 25 um, with its own tie cells.
 # Three rows of seven islands on the band put every cell within 200 um of one.
+# A cell that global placement leaves beyond 185 um of every island gets a
+# cover island beside it, which leaves 15 um for legalization and repair.
 # The band holds a strip of SRAMs on each side, so the rows stand 0.105,
 # 0.515 and 0.95 of the way up it, about 290 um apart: where the south strip
 # blocks the lowest row, its islands move below the strip, and the middle row
 # reaches the cells above it. The top row also reaches the port buffers at
 # the head of the north channel, 137 um above the band.
+# The flops take their clock through the island's own clock gate, whose
+# enable is tied low, so they draw no clock power until a metal-only change
+# ties the enable high (the island's spare inverter serves). Each island
+# also holds a hold delay cell for a change that feeds an SRAM input.
 set spare_flop      sg13g2_sdfrbp_1
+set spare_clock_gate sg13g2_slgcp_1
 set spare_tie       sg13g2_tielo
 set spare_mix {
     sg13g2_sdfrbp_1  2
+    sg13g2_slgcp_1   1
+    sg13g2_dlygate4sd3_1 1
     sg13g2_mux2_1    1
     sg13g2_nand2_1   2
     sg13g2_nor2_1    2
@@ -134,6 +143,7 @@ set spare_mix {
     sg13g2_antennanp 1
 }
 set spare_rows      3
+set spare_cover_reach 185.0
 set spare_grid      {3 7}
 set spare_row_fractions {0.105 0.515 0.95}
 set spare_target_shift {}

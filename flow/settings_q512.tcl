@@ -69,12 +69,7 @@ set read_flops_at_pins 1
 set spare_grid      {3 8}
 set spare_row_fractions {}
 
-# The FIFO region west of the band's middle pushes i08 south of it, 135 um
-# from the west edge, and in the flow at release 3.2's RTL a west port buffer
-# north of the region stood 201.2 um from any island. Its target moves 85 um
-# west, so that it stands against the capture fence and reaches the port
-# buffers on both sides of the region.
-set spare_target_shift {i08 {-85 0}}
+set spare_target_shift {}
 set spare_channel_island 1
 set spare_reserved {
     copy0 {u_key_stage.g_two_cycle.copy_key0[0]}

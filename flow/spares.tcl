@@ -62,7 +62,8 @@ puts [format "spares: band %.2f to %.2f um, %d obstacles" [microns $band_ly] [mi
 # ------------------------------------------------------------------------------
 
 # Ungated core_clk and the core's synchronized reset are the nets that most
-# core_clk registers take straight from their source.
+# core_clk registers take straight from their source. The island's clock
+# gate takes the first.
 set clock_count [dict create]
 set reset_count [dict create]
 foreach inst [[block] getInsts] {
@@ -99,6 +100,7 @@ foreach {name count} $spare_mix {
     foreach mterm [$master getMTerms] {
         if {[$mterm getSigType] ne "SIGNAL" || [$mterm getIoType] eq "OUTPUT"} continue
         if {[$master getName] eq $spare_flop && [$mterm getName] ne "D"} continue
+        if {[$master getName] eq $spare_clock_gate && [$mterm getName] ne "GATE"} continue
         incr tied_inputs $count
     }
 }
@@ -218,9 +220,50 @@ foreach {purpose prefixes} $spare_reserved {
 # Islands
 # ------------------------------------------------------------------------------
 
+# The placed cell farthest from every island, as a cover island's target,
+# or nothing where every cell lies within spare_cover_reach of one
+proc far_target {islands count} {
+    global spare_cover_reach
+    set worst 0
+    set target ""
+    foreach inst [[block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master isFiller] || [$master getType] eq "CORE_WELLTAP"} continue
+        if {[string match spare_* [$inst getName]]} continue
+        if {[$inst getPlacementStatus] in {NONE UNPLACED}} continue
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set nearest ""
+        foreach island $islands {
+            lassign [lindex $island 1] lx ly ux uy
+            set distance [expr {hypot(max($lx - $x, 0, $x - $ux), max($ly - $y, 0, $y - $uy))}]
+            if {$nearest eq "" || $distance < $nearest} { set nearest $distance }
+        }
+        if {$nearest > $worst} {
+            set worst $nearest
+            set target [list [format c%02d $count] $x $y cover]
+        }
+    }
+    if {[microns $worst] <= $spare_cover_reach} { return "" }
+    return $target
+}
+
+# Grid, channel and reserved islands first. Then, while a placed cell lies
+# beyond spare_cover_reach of every island, the farthest gets a cover island
+# at the free place nearest to it.
 set islands {}
 set report {}
-foreach target $targets {
+set cover_count 0
+while {1} {
+    if {[llength $targets] == 0} {
+        set target [far_target $islands $cover_count]
+        if {$target eq ""} break
+        incr cover_count
+        set targets [list $target]
+    }
+    set target [lindex $targets 0]
+    set targets [lrange $targets 1 end]
     lassign $target tag target_x target_y purpose
     set blocked [concat $obstacles [lmap island $islands { lindex $island 1 }]]
     if {$purpose ne "channel" && $channel ne ""} { lappend blocked $channel }
@@ -231,6 +274,7 @@ foreach target $targets {
     set inputs {}
     set flops {}
     set gates {}
+    set clock_gate ""
     for {set row 0} {$row < $spare_rows} {incr row} {
         set y [expr {$y0 + $row * $row_height}]
         set orient MX
@@ -250,6 +294,9 @@ foreach target $targets {
             } elseif {[$master getName] eq $spare_flop} {
                 lappend flops $cell
                 lappend inputs [$cell findITerm D]
+            } elseif {[$master getName] eq $spare_clock_gate} {
+                set clock_gate $cell
+                lappend inputs [$cell findITerm GATE]
             } else {
                 lappend gates $cell
                 foreach iterm [$cell getITerms] {
@@ -273,8 +320,16 @@ foreach target $targets {
     }
     if {$index < [llength $inputs]} { error "spares: $tag has more inputs than its ties take" }
 
+    # Island clock gate
+    if {$clock_gate eq ""} { error "spares: $tag has no $spare_clock_gate" }
+    [$clock_gate findITerm CLK] connect $clock_net
+    [$clock_gate findITerm SCE] connect $scan_enable
+    set gated_clock [odb::dbNet_create [block] "spare_${tag}_clock"]
+    $gated_clock setSigType CLOCK
+    [$clock_gate findITerm GCLK] connect $gated_clock
+
     foreach flop $flops {
-        [$flop findITerm CLK] connect $clock_net
+        [$flop findITerm CLK] connect $gated_clock
         [$flop findITerm RESET_B] connect $reset_net
         [$flop findITerm SCE] connect $scan_enable
     }
@@ -291,6 +346,6 @@ foreach line $report {
     puts "spares: $line"
 }
 close $handle
-puts "spares: [llength $islands] islands"
+puts "spares: [llength $islands] islands, $cover_count of them to cover cells beyond $spare_cover_reach um"
 
 save_stage spares

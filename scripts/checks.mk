@@ -70,6 +70,8 @@ check-spares-fail:
 		$(RECURSE) check-spares CHECK_EDITS=tests/cases/spare_island_faults.tcl) || failed=1; \
 	$(call expect_failure,spare_ties,FAIL spare_ties, \
 		$(RECURSE) check-spares CHECK_EDITS=tests/cases/spare_tie_faults.tcl) || failed=1; \
+	$(call expect_failure,spare_clock,FAIL spare_clock, \
+		$(RECURSE) check-spares CHECK_EDITS=tests/cases/spare_clock_faults.tcl) || failed=1; \
 	$(spare_used_failure) \
 	exit $$failed
 
@@ -213,6 +215,8 @@ check-own-fail:
 		$(RECURSE) check-spares CHECK_EDITS=tests/cases/spare_island_faults.tcl) || failed=1; \
 	$(call expect_failure,spare_ties,FAIL spare_ties, \
 		$(RECURSE) check-spares CHECK_EDITS=tests/cases/spare_tie_faults.tcl) || failed=1; \
+	$(call expect_failure,spare_clock,FAIL spare_clock, \
+		$(RECURSE) check-spares CHECK_EDITS=tests/cases/spare_clock_faults.tcl) || failed=1; \
 	$(spare_used_failure) \
 	$(call expect_failure,scan,wrong bits at scan_out, \
 		python3 tests/cases/scan_fault.py $(SCAN_NETLIST) $(FAIL_DIR)/scan_fault.v && \

@@ -27,6 +27,8 @@ set island_plan {
 # Cells of every island, its tie cells aside
 set island_mix {
     sg13g2_sdfrbp_1   2
+    sg13g2_slgcp_1    1
+    sg13g2_dlygate4sd3_1 1
     sg13g2_mux2_1     1
     sg13g2_nand2_1    2
     sg13g2_nor2_1     2
@@ -39,6 +41,7 @@ set island_mix {
     sg13g2_antennanp  1
 }
 set flop_master    sg13g2_sdfrbp_1
+set gate_master    sg13g2_slgcp_1
 set tie_master     sg13g2_tielo
 set tie_pin        L_LO
 set tie_limit      8
@@ -218,7 +221,7 @@ if {[catch {
     foreach {name count} $island_mix {
         set master [[ord::get_db] findMaster $name]
         if {$master eq "NULL"} { error "the library has no cell $name" }
-        if {$name eq $flop_master} {
+        if {$name eq $flop_master || $name eq $gate_master} {
             incr tied_pins $count
             continue
         }
@@ -245,6 +248,7 @@ if {[catch {
     set found_grid 0
     set found_channel 0
     set found_reserved 0
+    set found_cover 0
     dict for {tag cells} $islands {
         if {[regexp {^i\d\d$} $tag]} {
             lassign [centre [dict get $island_boxes $tag]] x y
@@ -265,9 +269,12 @@ if {[catch {
         } elseif {[dict exists $plan reserved $tag]} {
             dict set purpose_of $tag reserved
             incr found_reserved
+        } elseif {[regexp {^c\d\d$} $tag]} {
+            dict set purpose_of $tag cover
+            incr found_cover
         } else {
             dict set purpose_of $tag other
-            lappend faults "island $tag is neither a grid island nor a reserved one of $top"
+            lappend faults "island $tag is neither a grid, a reserved nor a cover island of $top"
         }
     }
     foreach tag $grid_tags {
@@ -278,8 +285,8 @@ if {[catch {
     }
     set reserved_names [join [dict keys [dict get $plan reserved]] ", "]
     lappend verdicts [list [expr {[llength $faults] == 0}] spare_islands \
-        [format "%d grid (%d in the channel), %d reserved; %s needs %d grid (%d), %d reserved%s" \
-            $found_grid $found_channel $found_reserved $top $grid_count $channel_count \
+        [format "%d grid (%d in the channel), %d reserved, %d to cover; %s needs %d grid (%d), %d reserved%s" \
+            $found_grid $found_channel $found_reserved $found_cover $top $grid_count $channel_count \
             [dict size [dict get $plan reserved]] [expr {$reserved_names eq "" ? "" : " ($reserved_names)"}]] \
         $faults]
 
@@ -322,9 +329,11 @@ if {[catch {
     # Cells of each island
     # --------------------------------------------------------------------------
 
-    # Gates are all cells but the flops and ties, the antenna diode included.
+    # Gates are all cells but the flops, clock gates and ties, the antenna
+    # diode included.
     set flops {}
     set gates {}
+    set clock_gates {}
     set ties {}
     set mix_faults {}
     dict for {tag cells} $islands {
@@ -338,6 +347,8 @@ if {[catch {
                 lappend flops $cell
             } elseif {$master eq $tie_master} {
                 lappend ties $cell
+            } elseif {$master eq $gate_master} {
+                lappend clock_gates $cell
             } else {
                 lappend gates $cell
             }
@@ -370,6 +381,7 @@ if {[catch {
         lappend tied [pin_of $flop D]
         lappend outputs [pin_of $flop Q_N]
     }
+    foreach clock_gate $clock_gates { lappend tied [pin_of $clock_gate GATE] }
 
     set faults {}
     set listed_inputs 0
@@ -467,7 +479,7 @@ if {[catch {
         set cell [lindex [split $pin /] 0]
         if {![dict exists $tag_of $cell]} { lappend faults "the change list names $pin, which is no spare pin" }
     }
-    set spare_cells [expr {[llength $flops] + [llength $gates]}]
+    set spare_cells [expr {[llength $flops] + [llength $gates] + [llength $clock_gates]}]
     lappend verdicts [list [expr {[llength $faults] == 0}] spare_used \
         "[dict size $used] of $spare_cells spare cells used, each by the change list" $faults]
 
@@ -518,15 +530,22 @@ if {[catch {
     set chain_faults {}
     set chained 0
     set deepest 0
+    set gated_flops 0
     foreach flop $flops {
         set name [plain_name $flop]
+        # The flop's clock comes from its island's clock gate, through clock
+        # buffers at most.
         set net [[pin_of $flop CLK] getNet]
         if {$net eq "NULL"} {
             lappend clock_faults "$name/CLK is open"
         } else {
-            lassign [trace_up $net $clock_cells] root inversions passed
-            set deepest [expr {max($deepest, $passed)}]
-            if {[$root getName] ne $clock_root} { lappend clock_faults "$name/CLK reaches [$root getName], not $clock_root" }
+            set driver [net_driver [lindex [trace_up $net $clock_cells] 0]]
+            if {$driver eq "NULL" || [master_of [$driver getInst]] ne $gate_master \
+                    || [dict get $tag_of [plain_name [$driver getInst]]] ne [dict get $tag_of $name]} {
+                lappend clock_faults "$name/CLK does not come from the clock gate of its island"
+            } else {
+                incr gated_flops
+            }
         }
 
         set net [[pin_of $flop RESET_B] getNet]
@@ -569,10 +588,36 @@ if {[catch {
         }
     }
 
+    # Each island's clock gate: clock from the root, scan enable from the
+    # port
+    foreach clock_gate $clock_gates {
+        set name [plain_name $clock_gate]
+        set net [[pin_of $clock_gate CLK] getNet]
+        if {$net eq "NULL"} {
+            lappend clock_faults "$name/CLK is open"
+        } else {
+            lassign [trace_up $net $clock_cells] root inversions passed
+            set deepest [expr {max($deepest, $passed)}]
+            if {[$root getName] ne $clock_root} { lappend clock_faults "$name/CLK reaches [$root getName], not $clock_root" }
+        }
+        set net [[pin_of $clock_gate SCE] getNet]
+        if {$net eq "NULL"} {
+            lappend clock_faults "$name/SCE is open"
+        } else {
+            lassign [trace_up $net {sg13g2_buf_* sg13g2_inv_*}] source inversions
+            if {"scan_en" ni [lmap port [$source getBTerms] { $port getName }] || $inversions % 2} {
+                lappend clock_faults "$name/SCE does not take port scan_en"
+            }
+        }
+    }
+    if {$gated_flops != [llength $flops]} {
+        lappend clock_faults "$gated_flops of [llength $flops] spare flops take an island clock gate"
+    }
+
     set root_driver [net_driver [[block] findNet $clock_root]]
     set root_cell [expr {$root_driver eq "NULL" ? "a port" : [plain_name [$root_driver getInst]]}]
     lappend verdicts [list [expr {[llength $clock_faults] == 0}] spare_clock \
-        "[llength $flops] flops on $clock_root from $root_cell ([dict get $clock_roots $clock_root] ungated core_clk registers), [expr {$deepest ? "through up to $deepest tree cells" : "directly"}]" \
+        "[llength $flops] flops behind [llength $clock_gates] island clock gates on $clock_root from $root_cell ([dict get $clock_roots $clock_root] ungated core_clk registers), [expr {$deepest ? "through up to $deepest tree cells" : "directly"}]" \
         $clock_faults]
     lappend verdicts [list [expr {[llength $reset_faults] == 0}] spare_reset \
         [format "RESET_B from %s through %s inverters (%d core_clk registers)" [lindex $reset_source 0] \
@@ -677,7 +722,7 @@ if {[catch {
 # Report
 # ------------------------------------------------------------------------------
 
-set order {grid 0 channel 1 reserved 2 other 3}
+set order {grid 0 channel 1 reserved 2 cover 3 other 4}
 set tags [lsort -command {apply {{a b} {
     set rank_a [dict get $::order [dict get $::purpose_of $a]]
     set rank_b [dict get $::order [dict get $::purpose_of $b]]
