@@ -67,5 +67,6 @@ set_max_transition -clock_path 0.150 [all_clocks]
 # The library allows 2.5 ns, and within it repair left minimum-size gates
 # driving 120 to 190 fF of wire at 1.8 ns edges: a header lane's clock-gate
 # enable and the slot count held the worst paths of both grades so. Repair
-# aims at 0.75 ns, which buffers or sizes such drivers.
-set_max_transition 0.75 [current_design]
+# aims at 1.2 ns, which buffers or sizes such drivers. At 0.75 ns it added
+# 6,300 um2 more for no gain on the worst path.
+set_max_transition 1.2 [current_design]
