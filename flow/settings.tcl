@@ -31,9 +31,10 @@ set placed_growth   1.080
 set target_util     0.52
 set die_aspect      2.0
 
-# Release 1.1's die (um), kept by release 2.0 so that both grades and both
-# releases drop into the same place on the chip
-set die_size        {2077.92 1039.50}
+# Release 4.0's die (um): the largest 2:1 outline on whole sites and rows
+# within the die goal, 2,224,312 um2. The routed design with the self-test
+# fills 52.39% of its core (specification section 18.5).
+set die_size        {2109.12 1054.62}
 set core_margin     20.0
 set site_name       CoreSite
 
@@ -169,6 +170,7 @@ set setup_margin     0.05
 # Gate of the key read flops, whose clock comes one buffer late
 set read_clock_gate       u_key_stage.u_gate_move.u_cell
 set read_clock_delay_cell sg13g2_dlygate4sd1_1
+set verdict_clock_flops   {}
 set hold_margin      0.10
 
 # Slew and capacitance repair aims this many percent inside the limits,

@@ -22,10 +22,9 @@ set verdict_master RM_IHPSG13_2P_256x16_c2_bm_bist
 set routed_growth  1.406
 set placed_growth  1.056
 
-# Core at 52% of the 456,659 um2 of routed cells and 1,018,942 um2 of
-# macros, 2:1 inside the margins: 5,014 sites by 312 rows (2,406.72 x
-# 1,179.36 um), which leaves a 2,996,939 um2 die.
-set die_size       {2447.04 1224.72}
+# Release 4.0's die (um): 2:1 on whole sites and rows within the die goal,
+# 3,074,408 um2 (specification section 18.5).
+set die_size       {2479.68 1239.84}
 
 # Even and odd slots in a verdict SRAM each
 set verdict_macros 2
@@ -81,5 +80,11 @@ set spare_reserved {
 # Clock tree and repair
 # ------------------------------------------------------------------------------
 
-# The key read takes two cycles, so the read flops need no late clock.
+# The key read takes two cycles, so the read flops need no late clock. The
+# verdict read takes one, and its fetch flops and the self-test's verdict read
+# flops take theirs one delay cell late. Repair works on every path under
+# 1.1 ns of slack, which holds the verdict read above release 3.2's +1.028 ns.
 set read_clock_delay_cell ""
+set verdict_clock_flops {u_key_stage.g_two_cycle.passed* u_key_stage.verdict_column* u_key_stage.held_pass*}
+set verdict_clock_delay_cell sg13g2_dlygate4sd1_1
+set setup_margin 1.1

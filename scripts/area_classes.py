@@ -12,7 +12,7 @@ CLASSES = [
     ("antenna diodes", lambda name, master: master == "sg13g2_antennanp"),
     ("tie cells",      lambda name, master: master.startswith("sg13g2_tie")),
     ("flops",          lambda name, master: re.match(r"sg13g2_s?df", master) is not None),
-    ("clock tree",     lambda name, master: name.startswith(("clkbuf_", "clkload", "read_clock_delay"))),
+    ("clock tree",     lambda name, master: name.startswith(("clkbuf_", "clkload", "read_clock_delay", "verdict_clock_delay"))),
     ("rebuffer",       lambda name, master: name.startswith("rebuffer")),
     ("rebuilt logic",  lambda name, master: name.startswith(("remap", "clone", "split"))),
     ("slew and load",  lambda name, master: name.startswith(("load_slew", "max_cap", "max_length", "wire"))),

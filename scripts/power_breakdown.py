@@ -123,7 +123,7 @@ def is_gate(cell):
 
 
 def is_clock_buffer(name, cell):
-    return name.startswith("clkbuf") or name == "read_clock_delay" or name.startswith("clkload")
+    return name.startswith(("clkbuf", "clkload", "verdict_clock_delay")) or name == "read_clock_delay"
 
 
 # ------------------------------------------------------------------------------
