@@ -15,6 +15,7 @@
     "rtl/lecco_packet_out.sv",
     "rtl/lecco_sram_2p.sv",
     "rtl/lecco_key_stage.sv",
+    "rtl/lecco_mbist.sv",
     "rtl/lecco_header_lane.sv",
     "rtl/lecco_key_extract.sv",
     "rtl/lecco_header_align.sv",
@@ -84,8 +85,8 @@
       "+test=errors +seed=3",
       "+test=gaps +seed=4",
       "+test=pause +seed=5",
-      "+test=resets +seed=6",
-      "+test=registers +seed=7",
+      "+test=resets +seed=6 +mbist=resets",
+      "+test=registers +seed=7 +mbist=run",
       "+test=headers +seed=12",
       "+test=errors +seed=13",
       "+test=gaps +seed=14",

@@ -445,6 +445,11 @@ Offset  Name              Type  Reset value        Contents
 0x040   FIFO_OVERFLOWS    RO    0                  counter
 0x044   QUEUE_FULL        RO    0                  counter
 0x048   KEYS_SENT         RO    0                  counter
+0x04C   MBIST_CANCELS     RO    0                  counter (section 7.5)
+0x050   MBIST_CONTROL     RW    0x00000000         [0] START, reads 0 (section 7.5)
+0x054   MBIST_STATUS      RO    0                  self-test state and result (section 7.5)
+0x058   MBIST_FAIL        RO    0                  first failing read (section 7.5)
+0x05C   MBIST_FAIL_BITS   RO    0                  bits of the first failing read that differed
 ======  ================  ====  =================  ==============================================
 
 MRU values from 16 to 16,383 are supported, and smaller values must not be
@@ -473,6 +478,7 @@ PARITY_ERRORS       taken words with a parity error
 FIFO_OVERFLOWS      words written with an overflow mark
 QUEUE_FULL          frames cancelled because no key slot was free
 KEYS_SENT           keys whose last beat was accepted
+MBIST_CANCELS       frames admitted while the memory self-test held the key queue (section 7.5)
 ==================  ====================================================================
 
 A frame can count in several counters (CRC_ERRORS and IPV4_ERRORS, for
@@ -494,6 +500,119 @@ again. The core then holds the values that the registers read back at most
 330 ns after the later of the two resets' release, and frames that start
 after that use them.
 
+7.5 Memory self-test
+--------------------
+
+The block tests the cells of its SRAM macros with March C- on core_clk, at the
+clock's own rate, started from AHB-Lite. Nothing but these registers starts,
+observes or ends a run: there is no port, clock or mode for it. The
+specification (section 18) gives the algorithm, the test access and the
+timing.
+
+MBIST_CONTROL.START. Writing 1 to START asks for a run. START always reads
+0. The request travels to core_clk with the configuration transfer of section
+7.4: the write starts a transfer that carries START at 1, and once the core
+has acknowledged it the hclk side clears START and sends the configuration
+again with START at 0. STATUS.CONFIG_LOADED reads 0 until the second transfer
+has been taken. The core starts a run only where the START that it holds
+changes from 0 to 1, so the configuration that is sent again after hresetn or
+core_rst_n never starts one. A START that is still waiting on the hclk side
+when core_rst_n is asserted is dropped. Writing 0 to START does nothing, and
+a START written while an earlier one is still on its way is merged with it.
+
+A start. On a 0 to 1 change of START, while no run is under way, the core
+clears MBIST_STATUS (but BUSY), MBIST_FAIL and MBIST_FAIL_BITS, and holds the
+key queue: a frame admitted from then on gets no slot. Four cycles later it
+looks at the queue. If no slot is taken and no key is waiting or being sent,
+the run begins and BUSY reads 1. Otherwise the start is refused: REFUSED
+reads 1, no run takes place, and the queue is released. Frames admitted
+during those four cycles are cancelled and counted in MBIST_CANCELS whether
+the run begins or not. A START that arrives
+during a run is ignored; the run goes on and no REFUSED is set.
+
+During a run. Every frame that the line delivers goes east on the packet bus
+as usual. A frame admitted while the queue is held gets no slot and is
+cancelled on the commit bus: it counts in FRAMES_CANCELLED and in QUEUE_FULL,
+as every frame admitted without a slot does, and in MBIST_CANCELS. No key or
+verdict is written, key_valid stays 0, and sequence numbers go on counting.
+Configuration writes, counter reads and every other register access work as
+at any other time.
+
+End of a run. After the last read of the last background the core waits for
+the last compare, then sets DONE and PASS (no macro failed) and releases the
+queue, and BUSY reads 0. The queue is empty and the block receives and sends
+keys again without a reset. The SRAM contents left by the test are never
+read: a slot is read only after the frame that takes it has written both its
+key and its verdict (section 6.4).
+
+Resets. core_rst_n ends a run at once and clears MBIST_STATUS, MBIST_FAIL,
+MBIST_FAIL_BITS and MBIST_CANCELS with the rest of the core; no run follows
+the reset. hresetn does not end a run: the run goes on, the hclk side sends
+the configuration again with START at 0, and MBIST_STATUS and MBIST_FAIL read
+the run's result after the reset.
+
+Reading. MBIST_STATUS, MBIST_FAIL and MBIST_FAIL_BITS live in the core and are
+fetched into hclk as a counter is (section 7.1): wait states while the value
+is fetched, and an ERROR response while the core is in reset.
+
+=========  ==========  =====================================================================
+Register   Bits        Contents
+=========  ==========  =====================================================================
+STATUS     [0]         BUSY: a run is under way
+STATUS     [1]         DONE: the last run has ended
+STATUS     [2]         PASS: the last run ended with no failing read (with DONE)
+STATUS     [3]         REFUSED: the last start was refused, because a slot was taken
+STATUS     [15:8]      FAIL: bit 8 + m is 1 when macro m had a failing read in the last run
+FAIL       [31]        VALID: a failing read was recorded
+FAIL       [23:20]     MACRO: the macro m of the first failing read
+FAIL       [18:16]     BACKGROUND: 0 to 5, in the order of the table below
+FAIL       [14:12]     ELEMENT: 0 to 5, the March C- element of that read
+FAIL       [8:0]       ADDRESS: the word of that read (slot number, 0 to 255 or 0 to 511)
+FAIL_BITS  [31:0]      1 for each bit of that read that differed from the expected word
+                       (the verdict macros' reads in [15:0])
+=========  ==========  =====================================================================
+
+Macro m is u_key_stage.u_key_ram0 to u_key_ram5 for m = 0 to 5 and the
+verdict macro for m = 6. In lecco_prx_q512 the verdicts of even slots are
+macro 6 and those of odd slots macro 7. Where several macros fail in the same
+read, MACRO names the lowest m. FAIL_BITS is taken from the read flops of
+that macro, which keep the first failing read of a macro to the end of the
+run, and a macro's FAIL bit stays 1 for the rest of the run. The two verdict
+macros of lecco_prx_q512 share one set of read flops, so after the first
+failing verdict read no later one is recorded, and at most one of FAIL bits
+14 and 15 reads 1.
+
+==========  ===========  ============  ================
+Background  32-bit word  16-bit word   Macros
+==========  ===========  ============  ================
+0           0x00000000   0x0000        all
+1           0x55555555   0x5555        all
+2           0x33333333   0x3333        all
+3           0x0F0F0F0F   0x0F0F        all
+4           0x00FF00FF   0x00FF        all
+5           0x0000FFFF   none          key macros only
+==========  ===========  ============  ================
+
+==========  ========  ==================================
+Element     Order     Operations on each word
+==========  ========  ==================================
+0           up        write 0
+1           up        read 0, write 1
+2           up        read 1, write 0
+3           down      read 0, write 1
+4           down      read 1, write 0
+5           up        read 0
+==========  ========  ==================================
+
+Here 0 is the background and 1 its inverse. A run takes 60 x 256 = 15,360
+core_clk cycles of operations in lecco_prx (113 us at 136.08 MHz, 98.8 us at
+155.52 MHz) and 90 x 512 = 46,080 in lecco_prx_q512 (339 us), plus at most 12
+cycles for the hold, the compare pipeline and the end (specification section
+18.3). MBIST_STATUS shows the previous run's result until the START reaches
+the core, so a test program writes START, waits for STATUS.CONFIG_LOADED to
+read 1, reads MBIST_STATUS until DONE or REFUSED is 1, and then reads PASS,
+or MBIST_FAIL and MBIST_FAIL_BITS.
+
 8 Outcome where requests meet
 =============================
 
@@ -511,6 +630,12 @@ configuration write during a frame                  section 7.4: old or new valu
 AHB write while a transfer to the core is running   the core ends with the last written values
 key_ready while key_valid is 0                      ignored
 frame admitted while 256 slots are taken            cancelled and counted in QUEUE_FULL
+MBIST START while a slot is taken or a key waits    refused: REFUSED set, no run, queue released
+MBIST START during a run                            ignored: the run goes on, REFUSED stays 0
+frame admitted while a self-test holds the queue    cancelled, counted in QUEUE_FULL and MBIST_CANCELS
+core_rst_n during a self-test run                   run ended and its state cleared; no run follows
+hresetn during a self-test run                      run goes on; its result reads back after the reset
+configuration write during a self-test run          taken as at any other time (section 7.4)
 ==================================================  ============================================================
 
 9 Resets
@@ -547,7 +672,8 @@ the value fetched before the reset or with an ERROR response, and never
 waits for the reset to end. An AHB read of a
 counter gets an ERROR response, and STATUS.CORE_ACTIVE reads 0. When the
 reset ends, the hclk side sends the whole configuration again, so the core
-returns to the values that the registers read back.
+returns to the values that the registers read back. A memory self-test run
+ends with the reset, and no run follows it (section 7.5).
 
 9.3 hresetn alone
 -----------------

@@ -1754,7 +1754,126 @@ unchanged. The power moved with the testbench's workload, whose random
 headers now draw multicast destinations. Every target of release 3.1
 holds, with the frozen check applied in all three configurations.
 
-18 Open items
+18 Release 4.0: memory built-in self-test
+==========================================
+
+18.1 Algorithm
+--------------
+
+Release 4.0 adds a memory built-in self-test (BIST) of every SRAM macro to
+both blocks: the seven macros of lecco_prx at both grades and the eight of
+lecco_prx_q512. It is started and read over AHB-Lite alone (Lecco-PRX port
+and register interface, section 7.5) and runs on core_clk at the grade's
+rate. It replaces section 5.1's "Memory built-in self-test is not provided".
+
+The test is March C- (10N), run once for each data background of the word:
+
+======== ======== ===========================
+Element  Order    Operations on each word
+======== ======== ===========================
+M0       up       w0
+M1       up       r0, w1
+M2       up       r1, w0
+M3       down     r0, w1
+M4       down     r1, w0
+M5       up       r0
+======== ======== ===========================
+
+0 is the background and 1 its inverse. The 32-bit key macros take six
+backgrounds (0x00000000, 0x55555555, 0x33333333, 0x0F0F0F0F, 0x00FF00FF,
+0x0000FFFF), the 16-bit verdict macros the first five, as their low halves;
+the verdict macros stand idle during the sixth. Solid backgrounds find
+stuck-at, transition and address-decoder faults and coupling faults between
+words; the other four find coupling faults between the bits of one word.
+All macros run in step, on one address: each word is written through port A
+and read through port B, the ports and directions that operation uses. A read
+and a write of one word never share a cycle, because the macros have no
+conflict handling; a write of one word and a read of another may.
+
+Every cell is tested. The verdict macros' bits 15 to 1, which operation
+writes as 0 and never reads, are written in test with the background through
+an AND with the BIST's select, and read into 15 read flops of their own beside
+the verdict read flop (Lecco-PRX design review, finding N2).
+
+18.2 Test access
+----------------
+
+The collar is one multiplexer on each net of the key stage that drives a
+macro input of port A or port B: the write enable, write address and write
+data of the key macros and of the verdict macro, and the read enable and read
+address of each. The key macros share their enable and address nets, so the
+collar takes one multiplexer for each such net, not one for each pin. It
+stands ahead of the SRAM hold delay cells of section 5.4, which then serve
+both sources. Its select is the BIST's select register AND NOT test_mode,
+so that shift and capture modes see operation by case analysis on test_mode,
+as the clock multiplexers do. The wrapper lecco_sram_2p is unchanged, and the
+macros' own BIST ports stay tied off: they would take every input again, each
+with its hold delay, and a second clock pin per port, and the kit's Liberty
+times the read data from the functional clock pins only.
+
+Read data goes straight into flops, as in operation: the held-key flops and
+the verdict read flop, and the 15 verdict column flops. Each macro's read
+flops have a clock gate of their own below the common read gate, enabled by
+operation's load or by a BIST load, so that a macro's read flops can keep
+its first failing read. The
+compare of each macro reads its read flops' outputs against the expected
+word, which the controller decodes from a background and a polarity that it
+holds in registers, and sets that macro's sticky fail flop, which lies with
+its read flops. The derivative's verdict pair shares one set of read flops
+and one fail flop after the pair's select, and the controller tells its two
+macros apart by the parity of the failing read. The same
+mismatch stops further BIST loads of that macro, so its read flops keep the
+first failing read to the end of the run. The controller takes the fail flops'
+outputs, registered, and records the first failing read; no compare path
+crosses the die in one cycle.
+
+18.3 Control and timing
+-----------------------
+
+The controller, lecco_mbist, sits by the key stage on core_clk and core
+reset. A 0 to 1 change of the START bit carried by the configuration transfer
+(section 6.1) holds the key queue: the key stage's slot_free reads 0, so that
+any frame admitted from then on gets no slot. Four cycles later, when
+admissions sampled before the hold have reached the slot count, the
+controller looks at the queue: with no slot taken, the run begins and the
+collar's select rises; otherwise the start is refused and the queue
+released. During the run slot_free stays 0, so every admitted frame is
+cancelled and counted in MBIST_CANCELS. No key or verdict is written and
+the write and read pointers stay equal, as they were at the start, so the
+queue is empty when the run ends and the read flops and macro outputs, which
+hold test data, are never sent: a slot is read only behind both writers.
+
+In lecco_prx each operation takes one cycle: M0 and M5 one cycle a word,
+M1 to M4 two (read, then write of the same word, while the read flops load
+the read). A background takes 10 x 256 cycles and a run 60 x 256 = 15,360
+cycles of operations. A read issued on edge E loads the read flops on edge
+E+1, the compare sets the fail flop on edge E+2, and the controller registers
+it on edge E+3. After the last operation the controller waits for that
+pipeline, then sets DONE and PASS, drops the select and releases the queue.
+
+In lecco_prx_q512 a key macro read takes two cycles (section 15.3). The BIST
+raises the read enable for one edge and holds only the address for the
+second cycle, so that nothing reads the macro between the read and the
+load; the read flops load on the second edge after the read, and the write
+of the same word follows on that edge. M1 to M4 take three cycles a word, M5
+two and M0 one: 15 x 512 cycles a background and 90 x 512 = 46,080 a run.
+The verdict macros, 256 words each, hold the even and the odd slots, and
+follow the same 512 addresses through the wrapper. The key stage's
+assertions of the load rule and of reads at most every second cycle watch
+the macro pins, after the collar, so that they cover reads of both sources
+(design review, finding N1).
+
+18.4 Outcomes
+-------------
+
+The interface, sections 7.5, 8 and 9, gives every outcome: the START rule,
+a refused start, a START during a run, frames and register accesses during a
+run, the end of a run, and each reset in a run. START is cleared on the hclk
+side once the transfer that carries it is acknowledged, and the core starts
+only on a 0 to 1 change, so the configuration sent again after any reset
+never starts a run (design review, finding N4).
+
+19 Open items
 =============
 
 The items below remain open for release 3.2 as signed off in run 029.

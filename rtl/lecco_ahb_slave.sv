@@ -26,6 +26,7 @@ module lecco_ahb_slave (
   output logic [13:0] reg_mru,
   output logic [15:0] reg_mtu,
   output logic        config_written,
+  output logic        start_written,
   input  logic        config_loaded,
 
   // Counter fetch
@@ -44,7 +45,8 @@ module lecco_ahb_slave (
   localparam logic [9:0] OFFSET_MTU     = 10'h003;
   localparam logic [9:0] OFFSET_STATUS  = 10'h004;
   localparam logic [9:0] OFFSET_COUNT0  = 10'h008;
-  localparam logic [9:0] OFFSET_COUNT10 = 10'h012;
+  localparam logic [9:0] OFFSET_MBIST   = 10'h014;
+  localparam logic [9:0] OFFSET_FETCH15 = 10'h017;
 
   localparam logic [1:0] STATE_IDLE   = 2'd0;
   localparam logic [1:0] STATE_COUNT  = 2'd1;
@@ -63,9 +65,11 @@ module lecco_ahb_slave (
 
   assign offset     = haddr[11:2];
   assign accept     = hsel & hready & htrans[1];
-  assign is_counter = offset >= OFFSET_COUNT0 && offset <= OFFSET_COUNT10;
-  assign is_config  = offset == OFFSET_CONTROL || offset == OFFSET_MRU || offset == OFFSET_MTU;
-  assign mapped     = offset <= OFFSET_STATUS || is_counter;
+  // MBIST_CONTROL sits among the fetched values and is read in hclk
+  assign is_counter = offset >= OFFSET_COUNT0 && offset <= OFFSET_FETCH15 && offset != OFFSET_MBIST;
+  assign is_config  = offset == OFFSET_CONTROL || offset == OFFSET_MRU || offset == OFFSET_MTU
+                   || offset == OFFSET_MBIST;
+  assign mapped     = offset <= OFFSET_STATUS || is_counter || offset == OFFSET_MBIST;
   assign bad        = hsize != 3'b010 || haddr[1:0] != 2'b00 || !mapped || (hwrite && !is_config);
 
   // These flops take the raw reset, whose release is synchronous to hclk,
@@ -216,7 +220,9 @@ module lecco_ahb_slave (
     end
   end
 
-  assign config_written = write_done;
+  // START travels with the configuration, and writing 0 to it does nothing
+  assign config_written = write_done && (data_offset != OFFSET_MBIST[4:0] || hwdata[0]);
+  assign start_written  = write_done && data_offset == OFFSET_MBIST[4:0] && hwdata[0];
 
   // Read data, zero outside the last cycle of a read
   always_comb begin
@@ -230,7 +236,8 @@ module lecco_ahb_slave (
           OFFSET_CONTROL[4:0]: hrdata = {31'd0, reg_descramble};
           OFFSET_MRU[4:0]:     hrdata = {18'd0, reg_mru};
           OFFSET_MTU[4:0]:     hrdata = {16'd0, reg_mtu};
-          default:             hrdata = {30'd0, host_core_active, config_loaded};
+          OFFSET_STATUS[4:0]:  hrdata = {30'd0, host_core_active, config_loaded};
+          default:             hrdata = '0;
         endcase
       end
     end

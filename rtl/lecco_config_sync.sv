@@ -12,6 +12,7 @@ module lecco_config_sync (
   input  logic [13:0] reg_mru,
   input  logic [15:0] reg_mtu,
   input  logic        config_written,
+  input  logic        start_written,
   output logic        config_loaded,
 
   // core_clk side
@@ -20,18 +21,21 @@ module lecco_config_sync (
   input  logic        core_host_active,
   output logic        cfg_descramble,
   output logic [13:0] cfg_mru,
-  output logic [15:0] cfg_mtu
+  output logic [15:0] cfg_mtu,
+  output logic        cfg_start
 );
 
   logic        request;
   logic        acknowledge_host;
   logic        dirty;
   logic        start;
-  logic [30:0] snapshot;
+  logic        start_pending;
+  logic        start_taken;
+  logic [31:0] snapshot;
 
   logic        acknowledge;
   logic        request_core;
-  logic [30:0] staging;
+  logic [31:0] staging;
   logic        pending;
   logic [1:0]  stable_count;
   logic        snapshot_clk;
@@ -52,17 +56,26 @@ module lecco_config_sync (
 
   assign start = dirty & ~request & ~acknowledge_host & host_core_active;
 
-  // A reset of either side leaves the registers to be sent again
+  // Once the core has acknowledged a transfer that carries START, START is
+  // cleared and the configuration is sent again, so that the core holds it
+  // at 1 only until then and starts on its rising edge alone.
+  assign start_taken = request & acknowledge_host & snapshot[31];
+
+  // A reset of either side leaves the registers to be sent again, and a
+  // START still waiting for the core is dropped.
   always_ff @(posedge hclk or negedge hresetn_sync) begin
     if (!hresetn_sync) begin
-      dirty   <= 1'b1;
-      request <= 1'b0;
+      dirty         <= 1'b1;
+      request       <= 1'b0;
+      start_pending <= 1'b0;
     end else if (!host_core_active) begin
-      dirty   <= 1'b1;
-      request <= 1'b0;
+      dirty         <= 1'b1;
+      request       <= 1'b0;
+      start_pending <= 1'b0;
     end else begin
-      dirty   <= config_written | (dirty & ~start);
-      request <= start | (request & ~acknowledge_host);
+      dirty         <= config_written | start_taken | (dirty & ~start);
+      request       <= start | (request & ~acknowledge_host);
+      start_pending <= (start_pending | start_written) & ~start_taken;
     end
   end
 
@@ -77,9 +90,9 @@ module lecco_config_sync (
 
   always_ff @(posedge snapshot_clk or negedge hresetn_sync) begin
     if (!hresetn_sync) begin
-      snapshot <= {1'b1, 14'd1600, 16'd1500};
+      snapshot <= {1'b0, 1'b1, 14'd1600, 16'd1500};
     end else begin
-      snapshot <= {reg_descramble, reg_mru, reg_mtu};
+      snapshot <= {start_pending, reg_descramble, reg_mru, reg_mtu};
     end
   end
 
@@ -136,7 +149,7 @@ module lecco_config_sync (
 
   always_ff @(posedge staging_clk or negedge core_rst_n_sync) begin
     if (!core_rst_n_sync) begin
-      staging <= {1'b1, 14'd1600, 16'd1500};
+      staging <= {1'b0, 1'b1, 14'd1600, 16'd1500};
     end else begin
       staging <= snapshot;
     end
@@ -152,11 +165,12 @@ module lecco_config_sync (
 
   always_ff @(posedge apply_clk or negedge core_rst_n_sync) begin
     if (!core_rst_n_sync) begin
+      cfg_start      <= 1'b0;
       cfg_descramble <= 1'b1;
       cfg_mru        <= 14'd1600;
       cfg_mtu        <= 16'd1500;
     end else begin
-      {cfg_descramble, cfg_mru, cfg_mtu} <= staging;
+      {cfg_start, cfg_descramble, cfg_mru, cfg_mtu} <= staging;
     end
   end
 

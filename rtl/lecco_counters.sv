@@ -19,13 +19,19 @@ module lecco_counters (
   input  logic        ev_fifo_overflow,
   input  logic        ev_queue_full,
   input  logic        ev_key_sent,
+  input  logic        ev_mbist_cancel,
+
+  // Self-test results
+  input  logic [31:0] mbist_status,
+  input  logic [31:0] mbist_fail,
+  input  logic [31:0] mbist_fail_bits,
 
   // Read port, index 0 is FRAMES_COMMITTED at 0x020
   input  logic [3:0]  counter_select,
   output logic [31:0] counter_value
 );
 
-  localparam int COUNTERS = 11;
+  localparam int COUNTERS = 12;
 
   logic [1:0]  increment [COUNTERS];
   logic [31:0] count     [COUNTERS];
@@ -42,6 +48,7 @@ module lecco_counters (
   assign increment[8]  = {1'b0, ev_fifo_overflow};
   assign increment[9]  = {1'b0, ev_queue_full};
   assign increment[10] = {1'b0, ev_key_sent};
+  assign increment[11] = {1'b0, ev_mbist_cancel};
 
   for (genvar i = 0; i < COUNTERS; i++) begin : g_counter
     logic count_clk;
@@ -63,6 +70,7 @@ module lecco_counters (
     end
   end
 
+  // Index 12 is MBIST_CONTROL, which hclk answers itself
   always_comb begin
     counter_value = '0;
     for (int i = 0; i < COUNTERS; i++) begin
@@ -70,6 +78,12 @@ module lecco_counters (
         counter_value = count[i];
       end
     end
+    case (counter_select)
+      4'd13:   counter_value = mbist_status;
+      4'd14:   counter_value = mbist_fail;
+      4'd15:   counter_value = mbist_fail_bits;
+      default: ;
+    endcase
   end
 
 endmodule

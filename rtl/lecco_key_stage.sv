@@ -8,6 +8,7 @@ module lecco_key_stage #(
   input  logic         core_clk,
   input  logic         core_rst_n_sync,
   input  logic         scan_en,
+  input  logic         test_mode,
 
   input  logic         adm_valid,
   input  logic         adm_slotted,
@@ -23,7 +24,28 @@ module lecco_key_stage #(
   output logic [63:0]  key_data,
   output logic         key_last,
 
-  output logic         ev_key_sent
+  output logic         ev_key_sent,
+  output logic         ev_mbist_cancel,
+
+  // Memory self-test
+  input  logic         mbist_hold,
+  input  logic         mbist_select,
+  input  logic         mbist_clear,
+  input  logic         mbist_key_write,
+  input  logic         mbist_verdict_write,
+  input  logic         mbist_key_read,
+  input  logic         mbist_verdict_read,
+  input  logic [$clog2(KEY_SLOTS)-1:0] mbist_address,
+  input  logic [31:0]  mbist_data,
+  input  logic         mbist_load,
+  input  logic         mbist_verdict_load,
+  input  logic         mbist_compare,
+  input  logic         mbist_verdict_compare,
+  input  logic [31:0]  mbist_expected,
+  output logic [6:0]   mbist_fail,
+  output logic         slots_empty,
+  output logic [191:0] read_key,
+  output logic [15:0]  read_verdict
 );
 
   // Slot index and pointer widths. Above 256 slots the key macros read in
@@ -168,18 +190,49 @@ module lecco_key_stage #(
 
   logic [191:0] key_dout;
   logic         verdict_dout;
-  logic [14:0]  verdict_spare_unused;
+  logic [14:0]  verdict_column_dout;
+
+  // Test collar, one multiplexer on each net into port A or port B. Shift
+  // and capture see operation through test_mode.
+  logic                 collar;
+  logic                 key_write_en;
+  logic [SLOT_BITS-1:0] key_write_addr;
+  logic [191:0]         key_write_data;
+  logic                 key_read_en;
+  logic [SLOT_BITS-1:0] key_read_addr;
+  logic                 verdict_write_en;
+  logic [SLOT_BITS-1:0] verdict_write_addr;
+  logic [15:0]          verdict_write_data;
+  logic                 verdict_read_en;
+  logic [SLOT_BITS-1:0] verdict_read_addr;
+
+  assign collar = mbist_select && !test_mode;
+
+  assign key_write_en       = collar ? mbist_key_write : key_wr_valid;
+  assign key_write_addr     = collar ? mbist_address : key_pointer[SLOT_BITS-1:0];
+  assign key_write_data     = collar ? {6{mbist_data}} : key_wr_data;
+  assign key_read_en        = collar ? mbist_key_read : issue;
+  assign key_read_addr      = collar ? mbist_address
+                                     : (TWO_CYCLE ? two_read_slot[SLOT_BITS-1:0] : read_pointer[SLOT_BITS-1:0]);
+  assign verdict_write_en   = collar ? mbist_verdict_write : vrd_valid;
+  assign verdict_write_addr = collar ? mbist_address : verdict_pointer[SLOT_BITS-1:0];
+  assign verdict_read_en    = collar ? mbist_verdict_read : (TWO_CYCLE ? two_verdict_read : issue);
+  assign verdict_read_addr  = collar ? mbist_address
+                                     : (TWO_CYCLE ? two_verdict_slot[SLOT_BITS-1:0] : read_pointer[SLOT_BITS-1:0]);
+
+  // Operation writes the verdict columns as 0, so they take an AND
+  assign verdict_write_data = {{15{collar}} & mbist_data[15:1], collar ? mbist_data[0] : vrd_pass};
 
   lecco_sram_2p #(
     .WIDTH (32),
     .DEPTH (KEY_SLOTS)
   ) u_key_ram0 (
     .core_clk   (core_clk),
-    .write_en   (key_wr_valid),
-    .write_addr (key_pointer[SLOT_BITS-1:0]),
-    .write_data (key_wr_data[191:160]),
-    .read_en    (issue),
-    .read_addr  (TWO_CYCLE ? two_read_slot[SLOT_BITS-1:0] : read_pointer[SLOT_BITS-1:0]),
+    .write_en   (key_write_en),
+    .write_addr (key_write_addr),
+    .write_data (key_write_data[191:160]),
+    .read_en    (key_read_en),
+    .read_addr  (key_read_addr),
     .read_data  (key_dout[191:160])
   );
 
@@ -188,11 +241,11 @@ module lecco_key_stage #(
     .DEPTH (KEY_SLOTS)
   ) u_key_ram1 (
     .core_clk   (core_clk),
-    .write_en   (key_wr_valid),
-    .write_addr (key_pointer[SLOT_BITS-1:0]),
-    .write_data (key_wr_data[159:128]),
-    .read_en    (issue),
-    .read_addr  (TWO_CYCLE ? two_read_slot[SLOT_BITS-1:0] : read_pointer[SLOT_BITS-1:0]),
+    .write_en   (key_write_en),
+    .write_addr (key_write_addr),
+    .write_data (key_write_data[159:128]),
+    .read_en    (key_read_en),
+    .read_addr  (key_read_addr),
     .read_data  (key_dout[159:128])
   );
 
@@ -201,11 +254,11 @@ module lecco_key_stage #(
     .DEPTH (KEY_SLOTS)
   ) u_key_ram2 (
     .core_clk   (core_clk),
-    .write_en   (key_wr_valid),
-    .write_addr (key_pointer[SLOT_BITS-1:0]),
-    .write_data (key_wr_data[127:96]),
-    .read_en    (issue),
-    .read_addr  (TWO_CYCLE ? two_read_slot[SLOT_BITS-1:0] : read_pointer[SLOT_BITS-1:0]),
+    .write_en   (key_write_en),
+    .write_addr (key_write_addr),
+    .write_data (key_write_data[127:96]),
+    .read_en    (key_read_en),
+    .read_addr  (key_read_addr),
     .read_data  (key_dout[127:96])
   );
 
@@ -214,11 +267,11 @@ module lecco_key_stage #(
     .DEPTH (KEY_SLOTS)
   ) u_key_ram3 (
     .core_clk   (core_clk),
-    .write_en   (key_wr_valid),
-    .write_addr (key_pointer[SLOT_BITS-1:0]),
-    .write_data (key_wr_data[95:64]),
-    .read_en    (issue),
-    .read_addr  (TWO_CYCLE ? two_read_slot[SLOT_BITS-1:0] : read_pointer[SLOT_BITS-1:0]),
+    .write_en   (key_write_en),
+    .write_addr (key_write_addr),
+    .write_data (key_write_data[95:64]),
+    .read_en    (key_read_en),
+    .read_addr  (key_read_addr),
     .read_data  (key_dout[95:64])
   );
 
@@ -227,11 +280,11 @@ module lecco_key_stage #(
     .DEPTH (KEY_SLOTS)
   ) u_key_ram4 (
     .core_clk   (core_clk),
-    .write_en   (key_wr_valid),
-    .write_addr (key_pointer[SLOT_BITS-1:0]),
-    .write_data (key_wr_data[63:32]),
-    .read_en    (issue),
-    .read_addr  (TWO_CYCLE ? two_read_slot[SLOT_BITS-1:0] : read_pointer[SLOT_BITS-1:0]),
+    .write_en   (key_write_en),
+    .write_addr (key_write_addr),
+    .write_data (key_write_data[63:32]),
+    .read_en    (key_read_en),
+    .read_addr  (key_read_addr),
     .read_data  (key_dout[63:32])
   );
 
@@ -240,11 +293,11 @@ module lecco_key_stage #(
     .DEPTH (KEY_SLOTS)
   ) u_key_ram5 (
     .core_clk   (core_clk),
-    .write_en   (key_wr_valid),
-    .write_addr (key_pointer[SLOT_BITS-1:0]),
-    .write_data (key_wr_data[31:0]),
-    .read_en    (issue),
-    .read_addr  (TWO_CYCLE ? two_read_slot[SLOT_BITS-1:0] : read_pointer[SLOT_BITS-1:0]),
+    .write_en   (key_write_en),
+    .write_addr (key_write_addr),
+    .write_data (key_write_data[31:0]),
+    .read_en    (key_read_en),
+    .read_addr  (key_read_addr),
     .read_data  (key_dout[31:0])
   );
 
@@ -253,32 +306,92 @@ module lecco_key_stage #(
     .DEPTH (KEY_SLOTS)
   ) u_verdict_ram (
     .core_clk   (core_clk),
-    .write_en   (vrd_valid),
-    .write_addr (verdict_pointer[SLOT_BITS-1:0]),
-    .write_data ({15'd0, vrd_pass}),
-    .read_en    (TWO_CYCLE ? two_verdict_read : issue),
-    .read_addr  (TWO_CYCLE ? two_verdict_slot[SLOT_BITS-1:0] : read_pointer[SLOT_BITS-1:0]),
-    .read_data  ({verdict_spare_unused, verdict_dout})
+    .write_en   (verdict_write_en),
+    .write_addr (verdict_write_addr),
+    .write_data (verdict_write_data),
+    .read_en    (verdict_read_en),
+    .read_addr  (verdict_read_addr),
+    .read_data  ({verdict_column_dout, verdict_dout})
   );
 
-  // read flops, loaded straight from the macro outputs
+  // ==========================================================================
+  // Read flops and compare
+  // ==========================================================================
+
+  // Each macro's read flops have a gate of their own, so that a self-test
+  // can stop them at the macro's first failing read. The common gate keeps
+  // them on one tree, which the layout delays for the key read.
+  logic         operation_load;
+  logic [14:0]  verdict_column;
+  logic [6:0]   mismatch;
+  logic [6:0]   read_load;
+  logic [6:0]   read_clk;
+
+  assign operation_load = TWO_CYCLE ? two_load : move;
+
   lecco_clock_gate u_gate_move (
     .clk       (core_clk),
     .rst_n     (core_rst_n_sync),
-    .enable    (TWO_CYCLE ? two_load : move),
+    .enable    (operation_load || mbist_load || mbist_verdict_load),
     .scan_en   (scan_en),
     .gated_clk (move_clk)
   );
 
-  always_ff @(posedge move_clk or negedge core_rst_n_sync) begin
-    if (!core_rst_n_sync) begin
-      held_key  <= '0;
-      held_pass <= 1'b0;
-    end else begin
-      held_key  <= key_dout;
-      held_pass <= verdict_dout;
+  for (genvar m = 0; m < 6; m++) begin : g_key_read
+    assign mismatch[m]  = mbist_compare && held_key[191-32*m -: 32] != mbist_expected;
+    assign read_load[m] = operation_load || (mbist_load && !mbist_fail[m] && !mismatch[m]);
+
+    lecco_clock_gate u_gate_read (
+      .clk       (move_clk),
+      .rst_n     (core_rst_n_sync),
+      .enable    (read_load[m]),
+      .scan_en   (scan_en),
+      .gated_clk (read_clk[m])
+    );
+
+    always_ff @(posedge read_clk[m] or negedge core_rst_n_sync) begin
+      if (!core_rst_n_sync) begin
+        held_key[191-32*m -: 32] <= '0;
+      end else begin
+        held_key[191-32*m -: 32] <= key_dout[191-32*m -: 32];
+      end
     end
   end
+
+  assign mismatch[6]  = mbist_verdict_compare && {verdict_column, held_pass} != mbist_expected[15:0];
+  assign read_load[6] = operation_load || (mbist_verdict_load && !mbist_fail[6] && !mismatch[6]);
+
+  lecco_clock_gate u_gate_read_verdict (
+    .clk       (move_clk),
+    .rst_n     (core_rst_n_sync),
+    .enable    (read_load[6]),
+    .scan_en   (scan_en),
+    .gated_clk (read_clk[6])
+  );
+
+  always_ff @(posedge read_clk[6] or negedge core_rst_n_sync) begin
+    if (!core_rst_n_sync) begin
+      held_pass      <= 1'b0;
+      verdict_column <= '0;
+    end else begin
+      held_pass      <= verdict_dout;
+      verdict_column <= verdict_column_dout;
+    end
+  end
+
+  // sticky fail flops, one per macro
+  always_ff @(posedge core_clk or negedge core_rst_n_sync) begin
+    if (!core_rst_n_sync) begin
+      mbist_fail <= '0;
+    end else if (mbist_clear) begin
+      mbist_fail <= '0;
+    end else begin
+      mbist_fail <= mbist_fail | mismatch;
+    end
+  end
+
+  assign read_key     = held_key;
+  assign read_verdict = {verdict_column, held_pass};
 
   // ==========================================================================
   // Two-cycle reader
@@ -462,21 +575,32 @@ module lecco_key_stage #(
 
     // The read flops take the key macros' output on the second edge after
     // their read at the earliest, and the macros are not read in between.
-    property load_after_read(logic read_en);
+    // Both properties watch the macro pins and the flops' own load enables,
+    // so that they hold for operation and self-test alike.
+    property load_after_read(logic load_en, logic read_en);
       @(posedge core_clk) disable iff (core_rst_n_sync !== 1'b1)
-        two_load |-> !$past(read_en);
+        load_en |-> !$past(read_en);
     endproperty
 
-    key_ram0_load: assert property (load_after_read(u_key_ram0.read_en));
-    key_ram1_load: assert property (load_after_read(u_key_ram1.read_en));
-    key_ram2_load: assert property (load_after_read(u_key_ram2.read_en));
-    key_ram3_load: assert property (load_after_read(u_key_ram3.read_en));
-    key_ram4_load: assert property (load_after_read(u_key_ram4.read_en));
-    key_ram5_load: assert property (load_after_read(u_key_ram5.read_en));
+    property read_apart(logic read_en);
+      @(posedge core_clk) disable iff (core_rst_n_sync !== 1'b1)
+        read_en |=> !read_en;
+    endproperty
+
+    key_ram0_load: assert property (load_after_read(read_load[0], u_key_ram0.read_en));
+    key_ram1_load: assert property (load_after_read(read_load[1], u_key_ram1.read_en));
+    key_ram2_load: assert property (load_after_read(read_load[2], u_key_ram2.read_en));
+    key_ram3_load: assert property (load_after_read(read_load[3], u_key_ram3.read_en));
+    key_ram4_load: assert property (load_after_read(read_load[4], u_key_ram4.read_en));
+    key_ram5_load: assert property (load_after_read(read_load[5], u_key_ram5.read_en));
 
     // a key macro is read at most every second cycle
-    key_read_apart: assert property (@(posedge core_clk) disable iff (core_rst_n_sync !== 1'b1)
-                                     issue |=> !issue);
+    key_ram0_read_apart: assert property (read_apart(u_key_ram0.read_en));
+    key_ram1_read_apart: assert property (read_apart(u_key_ram1.read_en));
+    key_ram2_read_apart: assert property (read_apart(u_key_ram2.read_en));
+    key_ram3_read_apart: assert property (read_apart(u_key_ram3.read_en));
+    key_ram4_read_apart: assert property (read_apart(u_key_ram4.read_en));
+    key_ram5_read_apart: assert property (read_apart(u_key_ram5.read_en));
 
     // reads behind both writers
     logic [PW-1:0] key_lead;
@@ -610,7 +734,27 @@ module lecco_key_stage #(
       slot_free <= 1'b1;
     end else begin
       taken     <= taken_next;
-      slot_free <= !taken_next[PW-1];
+      slot_free <= !taken_next[PW-1] && !mbist_hold;
+    end
+  end
+
+  assign slots_empty = taken == '0;
+
+  // A frame admitted while the self-test holds the queue. The admission
+  // sampled slot_free one edge before adm_valid, so the hold is taken from
+  // the same edge.
+  logic slot_held;
+  logic admission_held;
+
+  always_ff @(posedge core_clk or negedge core_rst_n_sync) begin
+    if (!core_rst_n_sync) begin
+      slot_held       <= 1'b0;
+      admission_held  <= 1'b0;
+      ev_mbist_cancel <= 1'b0;
+    end else begin
+      slot_held       <= mbist_hold;
+      admission_held  <= slot_held;
+      ev_mbist_cancel <= adm_valid && !adm_slotted && admission_held;
     end
   end
 

@@ -237,6 +237,7 @@ module lecco_prx #(
   logic        cfg_descramble;
   logic [13:0] cfg_mru;
   logic [15:0] cfg_mtu;
+  logic        cfg_start;
 
   logic        desc_valid;
   logic [31:0] desc_data;
@@ -272,6 +273,7 @@ module lecco_prx #(
   logic        ev_fifo_overflow;
   logic        ev_queue_full;
   logic        ev_key_sent;
+  logic        ev_mbist_cancel;
 
   lecco_descrambler u_descrambler (
     .core_clk          (core_clk_root),
@@ -435,24 +437,102 @@ module lecco_prx #(
     .ev_queue_full   (ev_queue_full)
   );
 
+  // ==========================================================================
+  // Memory self-test
+  // ==========================================================================
+
+  localparam int SLOT_BITS = $clog2(KEY_SLOTS);
+
+  logic                 mbist_hold;
+  logic                 mbist_select;
+  logic                 mbist_clear;
+  logic                 mbist_key_write;
+  logic                 mbist_verdict_write;
+  logic                 mbist_key_read;
+  logic                 mbist_verdict_read;
+  logic [SLOT_BITS-1:0] mbist_address;
+  logic [31:0]          mbist_data;
+  logic                 mbist_load;
+  logic                 mbist_verdict_load;
+  logic                 mbist_compare;
+  logic                 mbist_verdict_compare;
+  logic [31:0]          mbist_expected;
+  logic [6:0]           mbist_fail;
+  logic                 slots_empty;
+  logic [191:0]         read_key;
+  logic [15:0]          read_verdict;
+  logic [31:0]          mbist_status;
+  logic [31:0]          mbist_fail_record;
+  logic [31:0]          mbist_fail_bits;
+
   lecco_key_stage #(
     .KEY_SLOTS (KEY_SLOTS)
   ) u_key_stage (
+    .core_clk              (core_clk_root),
+    .core_rst_n_sync       (core_rst_n_sync),
+    .scan_en               (scan_en),
+    .test_mode             (test_mode),
+    .adm_valid             (adm_valid),
+    .adm_slotted           (adm_slotted),
+    .key_wr_valid          (key_wr_valid),
+    .key_wr_data           (key_wr_data),
+    .vrd_valid             (vrd_valid),
+    .vrd_pass              (vrd_pass),
+    .slot_free             (slot_free),
+    .key_valid             (key_valid),
+    .key_ready             (key_ready),
+    .key_data              (key_data),
+    .key_last              (key_last),
+    .ev_key_sent           (ev_key_sent),
+    .ev_mbist_cancel       (ev_mbist_cancel),
+    .mbist_hold            (mbist_hold),
+    .mbist_select          (mbist_select),
+    .mbist_clear           (mbist_clear),
+    .mbist_key_write       (mbist_key_write),
+    .mbist_verdict_write   (mbist_verdict_write),
+    .mbist_key_read        (mbist_key_read),
+    .mbist_verdict_read    (mbist_verdict_read),
+    .mbist_address         (mbist_address),
+    .mbist_data            (mbist_data),
+    .mbist_load            (mbist_load),
+    .mbist_verdict_load    (mbist_verdict_load),
+    .mbist_compare         (mbist_compare),
+    .mbist_verdict_compare (mbist_verdict_compare),
+    .mbist_expected        (mbist_expected),
+    .mbist_fail            (mbist_fail),
+    .slots_empty           (slots_empty),
+    .read_key              (read_key),
+    .read_verdict          (read_verdict)
+  );
+
+  lecco_mbist #(
+    .KEY_SLOTS (KEY_SLOTS)
+  ) u_mbist (
     .core_clk        (core_clk_root),
     .core_rst_n_sync (core_rst_n_sync),
     .scan_en         (scan_en),
-    .adm_valid       (adm_valid),
-    .adm_slotted     (adm_slotted),
-    .key_wr_valid    (key_wr_valid),
-    .key_wr_data     (key_wr_data),
-    .vrd_valid       (vrd_valid),
-    .vrd_pass        (vrd_pass),
-    .slot_free       (slot_free),
-    .key_valid       (key_valid),
-    .key_ready       (key_ready),
-    .key_data        (key_data),
-    .key_last        (key_last),
-    .ev_key_sent     (ev_key_sent)
+    .cfg_start       (cfg_start),
+    .slots_empty     (slots_empty),
+    .hold            (mbist_hold),
+    .select          (mbist_select),
+    .clear           (mbist_clear),
+    .key_write       (mbist_key_write),
+    .verdict_write   (mbist_verdict_write),
+    .key_read        (mbist_key_read),
+    .verdict_read    (mbist_verdict_read),
+    .address         (mbist_address),
+    .data            (mbist_data),
+    .load            (mbist_load),
+    .verdict_load    (mbist_verdict_load),
+    .compare         (mbist_compare),
+    .verdict_compare (mbist_verdict_compare),
+    .expected        (mbist_expected),
+    .fail            (mbist_fail),
+    .read_key        (read_key),
+    .read_verdict    (read_verdict),
+    .status          (mbist_status),
+    .fail_record     (mbist_fail_record),
+    .fail_bits       (mbist_fail_bits)
   );
 
   // ==========================================================================
@@ -481,6 +561,7 @@ module lecco_prx #(
     .cfg_descramble   (cfg_descramble),
     .cfg_mru          (cfg_mru),
     .cfg_mtu          (cfg_mtu),
+    .cfg_start        (cfg_start),
     .ev_commit        (ev_commit),
     .ev_cancel        (ev_cancel),
     .ev_crc_error     (ev_crc_error),
@@ -491,7 +572,11 @@ module lecco_prx #(
     .ev_parity_error  (ev_parity_error),
     .ev_fifo_overflow (ev_fifo_overflow),
     .ev_queue_full    (ev_queue_full),
-    .ev_key_sent      (ev_key_sent)
+    .ev_key_sent      (ev_key_sent),
+    .ev_mbist_cancel  (ev_mbist_cancel),
+    .mbist_status     (mbist_status),
+    .mbist_fail       (mbist_fail_record),
+    .mbist_fail_bits  (mbist_fail_bits)
   );
 
   // Chains are stitched after placement

@@ -27,6 +27,7 @@ module lecco_registers (
   output logic        cfg_descramble,
   output logic [13:0] cfg_mru,
   output logic [15:0] cfg_mtu,
+  output logic        cfg_start,
 
   // Events
   input  logic        ev_commit,
@@ -39,13 +40,20 @@ module lecco_registers (
   input  logic        ev_parity_error,
   input  logic        ev_fifo_overflow,
   input  logic        ev_queue_full,
-  input  logic        ev_key_sent
+  input  logic        ev_key_sent,
+  input  logic        ev_mbist_cancel,
+
+  // Self-test results
+  input  logic [31:0] mbist_status,
+  input  logic [31:0] mbist_fail,
+  input  logic [31:0] mbist_fail_bits
 );
 
   logic        reg_descramble;
   logic [13:0] reg_mru;
   logic [15:0] reg_mtu;
   logic        config_written;
+  logic        start_written;
   logic        config_loaded;
   logic        count_start;
   logic [3:0]  count_index;
@@ -74,6 +82,7 @@ module lecco_registers (
     .reg_mru          (reg_mru),
     .reg_mtu          (reg_mtu),
     .config_written   (config_written),
+    .start_written    (start_written),
     .config_loaded    (config_loaded),
     .count_start      (count_start),
     .count_index      (count_index),
@@ -90,13 +99,15 @@ module lecco_registers (
     .reg_mru          (reg_mru),
     .reg_mtu          (reg_mtu),
     .config_written   (config_written),
+    .start_written    (start_written),
     .config_loaded    (config_loaded),
     .core_clk         (core_clk),
     .core_rst_n_sync  (core_rst_n_sync),
     .core_host_active (core_host_active),
     .cfg_descramble   (cfg_descramble),
     .cfg_mru          (cfg_mru),
-    .cfg_mtu          (cfg_mtu)
+    .cfg_mtu          (cfg_mtu),
+    .cfg_start        (cfg_start)
   );
 
   lecco_counter_read u_counter_read (
@@ -130,6 +141,10 @@ module lecco_registers (
     .ev_fifo_overflow (ev_fifo_overflow),
     .ev_queue_full    (ev_queue_full),
     .ev_key_sent      (ev_key_sent),
+    .ev_mbist_cancel  (ev_mbist_cancel),
+    .mbist_status     (mbist_status),
+    .mbist_fail       (mbist_fail),
+    .mbist_fail_bits  (mbist_fail_bits),
     .counter_select   (counter_select),
     .counter_value    (counter_value)
   );
