@@ -1335,3 +1335,317 @@ The following was not run for this section.
 - The flag mutant check at 155.52 MHz. It runs at the testbench's default
   core period of 7.348 ns.
 - The rule of section 11.2 on other seeds than those of the twelve runs.
+
+12 Release 4.0
+==============
+
+12.1 Runs and phases
+--------------------
+
+Release 4.0 adds the memory self-test of every SRAM macro (Lecco-PRX port
+and register interface, section 7.5, and Lecco-PRX design specification,
+section 18). The testbench checks it at the ports alone, as it checks the
+rest of the block, and the run list keeps its twelve entries. Two runs gain
+a self-test phase through the plusarg ``+mbist``, which the other ten leave
+out, and every test of release 3.2 runs in full in both. The runs
+test=headers with seed 2 and test=pause with seed 5, which planted faults
+name, are unchanged. The phases are in tb/lecco_tb_mbist.svh, which
+tb/lecco_prx_tb.sv includes.
+
+The two runs are listed below.
+
+=====================================  =====================================================================
+Run                                    Self-test phase
+=====================================  =====================================================================
++test=registers +seed=7 +mbist=run     ahead of the registers test: reset values, map and access rules, a
+                                       run on a quiet line; after it: two refused starts, a run under
+                                       traffic, the slots after a run
++test=resets +seed=6 +mbist=resets     after the resets test: core_rst_n in a run, core_rst_n behind a
+                                       START, hresetn in a run
+=====================================  =====================================================================
+
+The part of the registers run that comes ahead of the registers test sends
+no frame, because that test begins by reading every counter at zero. Its
+quiet run prints ``FIGURE mbist_cycles``.
+
+Two release 3.2 checks change with the register map. Every read of all
+counters, in every run, now includes MBIST_CANCELS as the twelfth counter.
+The registers test's list of unmapped addresses held 0x04C and 0x050, which
+release 4.0 maps, and now holds 0x060 and 0x07C in their place.
+
+12.2 Cases and checks
+---------------------
+
+Every STATUS read of a phase is held to the form of the interface: no bit
+outside BUSY, DONE, PASS, REFUSED and one FAIL bit for each macro (seven on
+lecco_prx, eight on lecco_prx_q512), BUSY alone, PASS only with DONE and
+no FAIL bit, REFUSED alone, and DONE with PASS or a FAIL bit. After a run,
+MBIST_FAIL must name a macro whose FAIL bit is set, a background that the
+macro takes, an element that reads (1 to 5) and a word of the queue, with
+nothing in its unused bits and a nonzero MBIST_FAIL_BITS, and both must be
+0 after a pass or a refused start. The cases are given in the next table.
+
+============================  ====================================================  ===================================================
+Case                          Stimulus                                              Checks
+============================  ====================================================  ===================================================
+reset values and map          reads after the reset, writes to the four read-only   MBIST_CONTROL, MBIST_STATUS, MBIST_FAIL,
+                              registers, other sizes, unaligned addresses of        MBIST_FAIL_BITS and MBIST_CANCELS read 0, every
+                              MBIST_CONTROL and MBIST_FAIL, START at 0 with random  such access gets ERROR, no run begins
+                              other bits
+quiet run                     START with random other bits, empty queue, quiet      CONFIG_LOADED 0 on the first read after the write,
+                              line                                                  then 1 on three reads; STATUS 0x00000001, then
+                                                                                    0x00000006 with MBIST_FAIL and MBIST_FAIL_BITS 0;
+                                                                                    START reads 0; the run length of section 12.4
+refused, keys waiting         1 to 5 keys held by key_ready low on a quiet line     STATUS 0x00000008, so DONE and PASS of the run
+                                                                                    before were cleared; every key leaves afterwards
+refused, in traffic           START among 60 frames of 64 to 120 bytes back to      STATUS 0x00000008; every frame against the model
+                              back, so that the frame on the line holds a slot
+run under traffic             good frames at line rate through the run and 60       frames admitted in the hold cancelled and counted;
+                              after it, random key_ready, counter reads, an MTU     key_valid 0 while the run surely goes on; STATUS
+                              write with readback, a second START in the run        0x00000001 after the second START; the run length
+                                                                                    counted from the first START; counters of section
+                                                                                    12.3
+slots after a run             KEY_SLOTS frames behind key_ready low, then one more  QUEUE_FULL rises by exactly 1, STATUS stays
+                                                                                    0x00000006
+core_rst_n in a run           traffic for 20% to 70% of a run, then core_rst_n      MBIST_CANCELS above 0 and exact before the reset;
+                                                                                    ERROR for MBIST_STATUS, MBIST_FAIL,
+                                                                                    MBIST_FAIL_BITS and MBIST_CANCELS in reset,
+                                                                                    MBIST_CONTROL 0; all four 0 after it; 40 frames
+                                                                                    commit while STATUS reads 0
+core_rst_n behind a START     core_rst_n 0 to 4 hclk cycles after the START write   STATUS 0 after the reset; 40 frames commit while
+                                                                                    STATUS reads 0
+hresetn in a run              hresetn for 4 to 8 hclk cycles at 20% to 70% of a     MBIST_CONTROL 0 and the configuration at its reset
+                              run under traffic                                     values; STATUS 0x00000001, then 0x00000006 with the
+                                                                                    run length of the first START; 40 frames commit
+                                                                                    while STATUS stays 0x00000006
+============================  ====================================================  ===================================================
+
+MBIST_STATUS, MBIST_FAIL and MBIST_FAIL_BITS are read with at most 12 wait
+states, as a counter is, and MBIST_CONTROL with none.
+
+12.3 Model of the hold
+----------------------
+
+The reference model counts MBIST_CANCELS as its twelfth counter and holds
+the key queue where the test places the hold. It takes a frame at its
+eighth byte as the line carries it, and the block admits it up to 250 ns
+later. A frame that the model admits from 270 ns and 14 core cycles after
+the START write until MBIST_OPS core cycles after it, less 250 ns, surely
+finds the queue held. It must be cancelled, and counts in FRAMES_CANCELLED,
+QUEUE_FULL and MBIST_CANCELS. A frame admitted from 250 ns before the write
+until the completion of the STATUS read that shows DONE may find the queue
+held or not, and the commit bus decides which. For a refused start that
+window ends 270 ns and 14 core cycles after the write. The frames of a run
+are good frames, so each such frame is either committed or cancelled by the
+hold, and the counts on a quiet line are exact.
+
+The run under traffic also compares the counters with the commit bus
+directly. On a quiet line after the run, FRAMES_CANCELLED, QUEUE_FULL and
+MBIST_CANCELS must each have risen by the number of cancels seen since the
+START.
+
+12.4 Run length
+---------------
+
+``FIGURE mbist_cycles`` counts core_clk cycles from the data phase of the
+START write to the completion of the first STATUS read that shows DONE. A
+run takes MBIST_OPS cycles of operations (15,360 on lecco_prx, 46,080 on
+lecco_prx_q512) and at most 12 more of its own. The START transfer adds at
+most 270 ns, and polling at most two STATUS reads of 16 hclk cycles each
+(address phase, 12 wait states, data phase and the master's turnaround).
+The figure must therefore lie within the bounds below, where T is the
+core_clk period::
+
+  MBIST_OPS <= mbist_cycles <= MBIST_OPS + 12 + ceil((270 ns + 640 ns) / T)
+
+The upper bound is MBIST_OPS + 136 at 7.348 ns and MBIST_OPS + 154 at
+6.430 ns. A run that leaves out one element of one background is at least
+256 cycles short, so it falls below the lower bound, and a run 256 cycles
+too long lies above the upper one. The run under traffic and the run across
+hresetn are held to the same bounds from their first START, so a second
+START or an hresetn that restarted the run would fail.
+
+12.5 Planted defects
+--------------------
+
+Ten memory defects are planted by patch in tests/cases/faults. The kit's models of
+the 256x32 and 256x16 macros are not changed, so those defects stand in the
+wrapper rtl/lecco_sram_2p.sv: a behavioural copy of the cells follows the
+port A writes with the defect, and its reads replace the macro's read data.
+The 512x32 defect stands in the testbench's own model of that macro. The
+defects of the wrapper's 256x32 branch lie in all six key macros, so each
+sets FAIL bits 8 to 13 and names macro 0.
+
+Each patch was applied to a private copy of the project, and its bench was
+run with ``signoff run --only design,bench``. The next table gives the
+first failing read that the self-test recorded, which is the one that each
+patch predicts, and the runs that failed.
+
+==========================  ==============  ==================================  ================================  ===================
+Patch                       Block           Defect                              First failing read: macro,        Runs failed
+                                                                                background, element, word,
+                                                                                FAIL_BITS
+==========================  ==============  ==================================  ================================  ===================
+mbist_stuck_at_0            lecco_prx       word 0x37 bit 11 stuck at 0         0, 0, 2, 55, 0x00000800           all 12
+mbist_stuck_at_1            lecco_prx       word 0xC4 bit 26 stuck at 1         0, 0, 1, 196, 0x04000000          all 12
+mbist_transition            lecco_prx       word 0x5B bit 3 cannot rise         0, 0, 2, 91, 0x00000008           all 12
+mbist_address_decoder       lecco_prx       address 0xA6 reaches word 0x26      0, 0, 1, 166, 0xFFFFFFFF          both self-test
+                                                                                                                  runs, pause
+mbist_coupling_down         lecco_prx       rising bit 6 of word 0x40 clears    0, 0, 4, 65, 0x00000040           both self-test runs
+                                            bit 6 of word 0x41
+mbist_bit_coupling          lecco_prx       bit 16 of word 0x9D takes the       0, 5, 1, 157, 0x00010000          11 of 12
+                                            value written to bit 0
+mbist_read_bit_stuck        both            port B read bit 21 stuck at 0, all  0, 0, 2, 0, 0x00200000            all 12, 10 of 12 on
+                                            32-bit key macros                                                     lecco_prx_q512
+mbist_verdict_cell          both            verdict word 0xE2 bit 9 stuck at 1  6, 0, 1, 226, 0x00000200;         both self-test runs
+                                                                                6, 0, 1, 452 on lecco_prx_q512
+mbist_q512_upper_half       lecco_prx_q512  512x32 word 0x1D3 bit 17 stuck      0, 0, 1, 467, 0x00020000          5 of 12
+                                            at 1
+mbist_q512_odd_verdict      lecco_prx_q512  odd verdict macro word 0x4D bit 12  7, 0, 2, 155, 0x00001000          both self-test runs
+                                            stuck at 0
+==========================  ==============  ==================================  ================================  ===================
+
+Why each defect escapes the elements before the one that finds it is given
+below. In every case the self-test fails in the quiet run of the registers
+run, before any frame is sent.
+
+- Stuck-at 0 and the transition fault. M1 reads the 0 that M0 wrote, and
+  its write of 1 does not take. M2 of background 0 reads 0 where it expects
+  1.
+- Stuck-at 1. M0's 0 does not take, and the first read, M1 of background
+  0, sees 1.
+- Address decoder. M0 writes 0 to word 0x26 twice, which hides the fault.
+  M1 then writes 1 at address 0x26 and reads address 0xA6, which reaches
+  the same word, against 0, so every bit differs.
+- Coupling between words. The up elements M1 and M2 write the aggressor
+  (0x40) before the victim (0x41), so the victim is written after the
+  disturbance and reads back correctly. M3 runs down, writes the victim's
+  1 first and then raises the aggressor, which clears the victim, and M4
+  reads it. M4 is the only element that sees it.
+- Coupling between bits. Bits 0 and 16 are equal in the solid background
+  and in backgrounds 1 to 4, so a bit that follows the other changes
+  nothing there. Background 5 (0x0000FFFF), which only the key macros take,
+  is the first to set them apart.
+- Port B read bit. Background 0's M1 reads 0 everywhere, which the stuck bit
+  matches, and M2's first read of 1 at word 0 fails.
+- Verdict cell. Operation writes and reads bit 0 alone, so the defect in bit
+  9 changes no key and no verdict. The self-test writes the background
+  into bits 15 to 1 as well, and M1 reads 1 there. On lecco_prx_q512 the
+  patch puts the defect in both verdict macros, at slots 452 (macro 6) and
+  453 (macro 7).
+- Upper half. The cell lies at word 467, which a test of 256 words would
+  never reach, and M1 reads it.
+- Odd verdict macro. As the verdict cell, with the stuck bit at 0, so M2 of
+  background 0 finds it at slot 155 (word 0x4D of macro 7).
+
+The coupling faults and both verdict defects fail only the two runs with a
+self-test phase, so only the self-test finds them. The address decoder fault
+also reaches the pause run, where more than 128 slots are in use. The other
+defects also change keys in operation.
+
+With mbist_verdict_cell on lecco_prx_q512 both verdict macros hold the
+defect, yet MBIST_STATUS reads 0x00004002 (FAIL bit 14 alone) at
+343,699.9 ns in test=registers with seed 7, and 0x00004002 again across
+hresetn in test=resets with seed 6. The interface says that FAIL bit 8 + m
+is 1 when macro m had a failing read in the last run, which would give
+0x0000C002. The testbench expects a pass from every run, so it fails this
+patch either way, and no run of the testbench can tell the two readings
+apart.
+
+12.6 Results
+------------
+
+All twelve runs pass on both blocks and at both grades of lecco_prx, with
+the RTL of release 4.0 (signoff/lecco_prx.toml, lecco_prx_155.toml and
+lecco_prx_q512.toml, ``--only design,bench``). The self-test figures are
+given in the next table.
+
+=============================  ============  ============  ==============
+Figure                         lecco_prx     lecco_prx     lecco_prx_q512
+                               136.08 MHz    155.52 MHz    136.08 MHz
+=============================  ============  ============  ==============
+mbist_cycles (quiet run)       15,394        15,405        46,118
+bounds of section 12.4         15,360 to     15,360 to     46,080 to
+                               15,496        15,514        46,216
+run under traffic (cycles)     15,402        15,421        46,115
+run across hresetn (cycles)    15,391        15,415        46,124
+frames cancelled by the hold   483           488           1,585
+refused start (cycles to the   51 and 48     55 and 55     51 and 51
+REFUSED read)
+=============================  ============  ============  ==============
+
+STATUS.CONFIG_LOADED read 1 on the third read after the START write,
+260 ns after it, in every configuration. The other figures of the runs
+equal those of section 11.6 for release 3.2, because the runs without a
+phase are unchanged. The twelve runs took 17.4 s together on lecco_prx,
+16.1 s at 155.52 MHz and 23.7 s on lecco_prx_q512, with four runs at a time
+on a loaded machine, against the bound of 40 s. The two runs with a phase
+take 1.3 s and 3.0 s on lecco_prx and 3.5 s and 4.0 s on lecco_prx_q512.
+
+Two changes made in a private copy show that the checks of the hold and of
+the run length fail on a wrong block. With the hold left out of the key
+stage's slot_free, both runs with a phase fail, first with ``commit of
+frame seq 105 (28 bytes, end END_FLAG), expected cancel`` and ``key_valid
+during a memory self-test run``. With MBIST_OPS raised by 256 in the
+testbench, which is how a run 256 cycles short meets the check, both fail
+with ``DONE read 15394 core cycles after START, expected 15616 to 15752``.
+The controller fault tests/cases/faults/mbist_element_skipped.patch, which
+leaves out M3, fails both runs with a phase on lecco_prx, with STATUS
+0x00007F02 and ``DONE read 12327 core cycles after START, expected 15360 to
+15496`` in the quiet run.
+
+The coverage check reaches 98.3% of the lines and 96.5% of the branches on
+lecco_prx, and 98.3% and 96.7% on lecco_prx_q512, with the main testbench
+alone. The points left in lecco_mbist.sv are the recording of a failing
+read (the first macro, the record, the choice of FAIL_BITS by macro), which
+a fault-free macro never reaches. The mutant check's default draw catches
+28 of 30 over all modules and 17 of 20 in control logic on both blocks. The
+survivors are given below.
+
+==================================  ==============  ==========================================================
+Mutant                              Block           Reason
+==================================  ==============  ==========================================================
+lecco_mbist.sv:240, ``active``      both            The verdict macro is not read in a run. Every compare of
+inverted in the verdict read                        the other macros still passes, so a run of fault-free
+                                                    macros ends with PASS as before.
+lecco_mbist.sv:291, ``load`` stuck  both            No read flop loads in a run, so no compare fails. As the
+at 0                                                verdict read, only a failing macro would show it.
+lecco_mbist.sv:291, ``compare``     both            No compare is made. As above.
+stuck at 0
+lecco_mbist.sv:308, key_loading     lecco_prx_q512  The two-cycle read loads at most every second cycle, so
+inverted as the condition of the                    the expected background and element are taken in a cycle
+expected background and element                     between loads, which holds the same ones. The expected
+                                                    word of every compare stays right.
+lecco_rx_capture.sv:19, cap_data    both            Every rx_clk edge loads the register, and the core takes
+not reset                                           it only with cap_valid, which the reset clears. This
+                                                    reading was not tried on a run.
+lecco_key_stage.sv:90,              lecco_prx       As in section 10.6.
+verdict_pointer[8] inverted
+==================================  ==============  ==========================================================
+
+The survivors in lecco_mbist.sv leave a self-test that never fails, or one
+that records a failing read wrongly.
+No run of the testbench can reach them, because the kit's models of the
+macros of lecco_prx have no defect, and the testbench may not change them.
+The planted defects of section 12.5 are the test of that logic.
+
+12.7 Not covered
+----------------
+
+The testbench does not cover the following for release 4.0.
+
+- The recording of a failing read in any run of the testbench. The
+  planted defects reach it, and the faults check runs them.
+- Two macros that fail in different reads of one run, apart from
+  mbist_verdict_cell on lecco_prx_q512 (section 12.5).
+- A START written while core_rst_n is asserted, and a START while hresetn
+  is asserted.
+- The exact time at which the hold begins and ends. Frames admitted within
+  270 ns and 14 core cycles of the START write, and from the earliest end
+  of a run to the STATUS read that shows DONE, may go either way.
+- The time to CONFIG_LOADED after a START, which the interface does not
+  bound.
+- A self-test run in test mode, and scan.
+- Gate-level simulation of the new phases, and the faults check of
+  sign-off. The ten defects were planted in private copies at 136.08 MHz
+  and on lecco_prx_q512, and not at 155.52 MHz.
