@@ -160,6 +160,7 @@ proc stitch_scan_chains {} {
     set by_domain [dict create]
     foreach inst [[block] getInsts] {
         if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
+        if {[string match spare_* [$inst getName]]} continue
         set domain [clock_domain $inst]
         if {$domain eq ""} { error "scan: [$inst getName] has no functional clock" }
         dict lappend by_domain $domain $inst

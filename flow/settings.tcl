@@ -23,11 +23,12 @@ set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dlhq* sg1
 # Floorplan
 # ------------------------------------------------------------------------------
 
-# Routed standard-cell area over synthesized and over placed area, as
-# measured on the frozen design (run 006: 417,588 um2 routed, 386,817 um2
-# placed, 298,033 um2 synthesized).
+# Routed standard-cell area over synthesized area, as measured on the frozen
+# design (run 006: 417,588 um2 routed, 298,033 um2 synthesized), and over
+# placed area, as measured on release 4.0's layout (458,822 um2 routed,
+# 438,100 um2 placed).
 set routed_growth   1.401
-set placed_growth   1.080
+set placed_growth   1.047
 set target_util     0.52
 set die_aspect      2.0
 
@@ -122,9 +123,10 @@ set tie_span        20.0
 # reaches the cells above it. The top row also reaches the port buffers at
 # the head of the north channel, 137 um above the band.
 # The flops take their clock through the island's own clock gate, whose
-# enable is tied low, so they draw no clock power until a metal-only change
-# ties the enable high (the island's spare inverter serves). Each island
-# also holds a hold delay cell for a change that feeds an SRAM input.
+# enable and test enable are tied low, so they draw no clock power and stay
+# out of the scan chains until a metal-only change ties the enable high (the
+# island's spare inverter serves). Each island also holds a hold delay cell
+# for a change that feeds an SRAM input.
 set spare_flop      sg13g2_sdfrbp_1
 set spare_clock_gate sg13g2_slgcp_1
 set spare_tie       sg13g2_tielo

@@ -49,12 +49,17 @@ proc read_constraints {{tree_built 0}} {
 
 # Unconstrained endpoints, unclocked registers and loops stop the stage.
 # Every register takes two clocks here, its own and scan_clk, so that is not
-# looked for.
+# looked for. The spare flops alone may stand unclocked, behind their
+# islands' shut clock gates.
 proc check_constraints {} {
     with_output_to_variable findings {
         check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks
     }
+    set spare_pins [regexp -all -line {^\s+spare_\S+/CLK$} $findings]
+    regsub -all -line {^\s+spare_\S+/CLK\n?} $findings {} findings
+    regsub -line "^Warning: There are $spare_pins unclocked register/latch pins\\.\n?" $findings {} findings
     puts -nonewline $findings
+    puts "constraints: $spare_pins spare flop clock pins behind shut island gates"
     if {[string trim $findings] ne ""} {
         error "constraints: check_setup is not clean"
     }

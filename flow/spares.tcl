@@ -99,8 +99,8 @@ foreach {name count} $spare_mix {
     for {set k 0} {$k < $count} {incr k} { lappend mix_cells [list $master $k] }
     foreach mterm [$master getMTerms] {
         if {[$mterm getSigType] ne "SIGNAL" || [$mterm getIoType] eq "OUTPUT"} continue
-        if {[$master getName] eq $spare_flop && [$mterm getName] ne "D"} continue
-        if {[$master getName] eq $spare_clock_gate && [$mterm getName] ne "GATE"} continue
+        if {[$master getName] eq $spare_flop && [$mterm getName] ni {D SCD SCE}} continue
+        if {[$master getName] eq $spare_clock_gate && [$mterm getName] ni {GATE SCE}} continue
         incr tied_inputs $count
     }
 }
@@ -293,10 +293,10 @@ while {1} {
                 lappend ties $cell
             } elseif {[$master getName] eq $spare_flop} {
                 lappend flops $cell
-                lappend inputs [$cell findITerm D]
+                foreach pin {D SCD SCE} { lappend inputs [$cell findITerm $pin] }
             } elseif {[$master getName] eq $spare_clock_gate} {
                 set clock_gate $cell
-                lappend inputs [$cell findITerm GATE]
+                foreach pin {GATE SCE} { lappend inputs [$cell findITerm $pin] }
             } else {
                 lappend gates $cell
                 foreach iterm [$cell getITerms] {
@@ -320,10 +320,11 @@ while {1} {
     }
     if {$index < [llength $inputs]} { error "spares: $tag has more inputs than its ties take" }
 
-    # Island clock gate
+    # Island clock gate. Its enable and test enable are both tied low, so the
+    # spare flops never clock and stay out of the scan chains: timing would
+    # otherwise see the shut gate launch unclocked data into the chains.
     if {$clock_gate eq ""} { error "spares: $tag has no $spare_clock_gate" }
     [$clock_gate findITerm CLK] connect $clock_net
-    [$clock_gate findITerm SCE] connect $scan_enable
     set gated_clock [odb::dbNet_create [block] "spare_${tag}_clock"]
     $gated_clock setSigType CLOCK
     [$clock_gate findITerm GCLK] connect $gated_clock
@@ -331,7 +332,6 @@ while {1} {
     foreach flop $flops {
         [$flop findITerm CLK] connect $gated_clock
         [$flop findITerm RESET_B] connect $reset_net
-        [$flop findITerm SCE] connect $scan_enable
     }
     foreach gate $gates { $gate setDoNotTouch 1 }
 

@@ -34,6 +34,7 @@ UNITS = [
     ("u_ipv4_check",   0x911eb4),
     ("u_packet_out",   0x9a6324),
     ("u_key_stage",    0xf032e6),
+    ("u_mbist",        0x2ad4a0),
     ("u_registers",    0x008080),
 ]
 SMALL_UNIT = re.compile(r"u_\w+_(sync|clock_mux)$")

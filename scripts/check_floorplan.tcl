@@ -388,12 +388,19 @@ for {set index 0} {$index < 8} {incr index} {
     if {[llength $members]} { incr chain_count }
 }
 
+# Spare flops stand outside the chains until a change clocks them.
 set unchained 0
+set spare_flops 0
 foreach inst [[block] getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+        incr spare_flops [string match sg13g2_sdf* [[$inst getMaster] getName]]
+        continue
+    }
     if {[string match sg13g2_sdf* [[$inst getMaster] getName]] && ![dict exists $chained [$inst getName]]} { incr unchained }
     if {[string match sg13g2_df* [[$inst getMaster] getName]]} { incr unchained }
 }
-verdict [expr {$chain_count == 8 && $unchained == 0}] scan_coverage "$chain_count chains, $unchained flops outside them"
+verdict [expr {$chain_count == 8 && $unchained == 0}] scan_coverage \
+    "$chain_count chains, $unchained flops outside them, $spare_flops spare flops left out"
 
 # ------------------------------------------------------------------------------
 # Verdict

@@ -28,11 +28,15 @@ proc sram_pins {} {
 }
 
 # Early and late arrival of the rising edge at every edge-triggered sink of
-# the clock, SRAM clock pins included, as {name early late}.
+# the clock, SRAM clock pins included, as {name early late}. The spare flops
+# are left out: their island's clock gate stays shut until a metal-only
+# change opens it.
 proc sink_arrivals {clock corner} {
     set arrivals {}
     foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
-        lappend arrivals [list [get_full_name $pin] {*}[clock_arrival $pin $clock $corner]]
+        set name [get_full_name $pin]
+        if {[string match spare_* $name]} continue
+        lappend arrivals [list $name {*}[clock_arrival $pin $clock $corner]]
     }
     return $arrivals
 }

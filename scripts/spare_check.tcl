@@ -221,8 +221,12 @@ if {[catch {
     foreach {name count} $island_mix {
         set master [[ord::get_db] findMaster $name]
         if {$master eq "NULL"} { error "the library has no cell $name" }
-        if {$name eq $flop_master || $name eq $gate_master} {
-            incr tied_pins $count
+        if {$name eq $flop_master} {
+            incr tied_pins [expr {3 * $count}]
+            continue
+        }
+        if {$name eq $gate_master} {
+            incr tied_pins [expr {2 * $count}]
             continue
         }
         foreach mterm [$master getMTerms] {
@@ -378,10 +382,12 @@ if {[catch {
         }
     }
     foreach flop $flops {
-        lappend tied [pin_of $flop D]
-        lappend outputs [pin_of $flop Q_N]
+        foreach pin {D SCD SCE} { lappend tied [pin_of $flop $pin] }
+        foreach pin {Q Q_N} { lappend outputs [pin_of $flop $pin] }
     }
-    foreach clock_gate $clock_gates { lappend tied [pin_of $clock_gate GATE] }
+    foreach clock_gate $clock_gates {
+        foreach pin {GATE SCE} { lappend tied [pin_of $clock_gate $pin] }
+    }
 
     set faults {}
     set listed_inputs 0
@@ -442,7 +448,7 @@ if {[catch {
     }
     set free_outputs [expr {[llength $outputs] - $listed_outputs}]
     lappend verdicts [list [expr {[llength $faults] == 0}] spare_outputs \
-        "[expr {$free_outputs - [llength $faults]}] of $free_outputs gate outputs and Q_N pins without loads, $listed_outputs rewired by the change list" $faults]
+        "[expr {$free_outputs - [llength $faults]}] of $free_outputs gate and flop outputs without loads, $listed_outputs rewired by the change list" $faults]
 
     # --------------------------------------------------------------------------
     # Cells used by the change list
@@ -526,9 +532,8 @@ if {[catch {
 
     set clock_faults {}
     set reset_faults {}
-    set enable_faults {}
     set chain_faults {}
-    set chained 0
+    set unchained 0
     set deepest 0
     set gated_flops 0
     foreach flop $flops {
@@ -561,35 +566,16 @@ if {[catch {
             }
         }
 
-        set net [[pin_of $flop SCE] getNet]
-        if {$net eq "NULL"} {
-            lappend enable_faults "$name/SCE is open"
+        # A spare flop stays out of the chains, its SCE and SCD on ties.
+        if {[dict exists $chain_of $name]} {
+            lappend chain_faults "$name is on scan chain [dict get $chain_of $name]"
         } else {
-            lassign [trace_up $net {sg13g2_buf_* sg13g2_inv_*}] source inversions
-            set ports [lmap port [$source getBTerms] { $port getName }]
-            if {"scan_en" ni $ports} {
-                lappend enable_faults "$name/SCE reaches [$source getName], not port scan_en"
-            } elseif {$inversions % 2} {
-                lappend enable_faults "$name/SCE takes scan_en through $inversions inverters"
-            }
-        }
-
-        # A spare flop's own links pass buffers and delay cells at most.
-        if {![dict exists $chain_of $name]} {
-            lappend chain_faults "$name is on no complete scan chain"
-            continue
-        }
-        set other [lsearch -all -inline -not -regexp [concat [dict get $links $name in] [dict get $links $name out]] \
-            {^sg13g2_(buf_|dlygate)}]
-        if {[llength $other] > 0} {
-            lappend chain_faults "$name is linked through [join [lsort -unique $other] {, }]"
-        } else {
-            incr chained
+            incr unchained
         }
     }
 
-    # Each island's clock gate: clock from the root, scan enable from the
-    # port
+    # Each island's clock gate takes its clock from the root. Its enable and
+    # test enable are judged with the ties.
     foreach clock_gate $clock_gates {
         set name [plain_name $clock_gate]
         set net [[pin_of $clock_gate CLK] getNet]
@@ -599,15 +585,6 @@ if {[catch {
             lassign [trace_up $net $clock_cells] root inversions passed
             set deepest [expr {max($deepest, $passed)}]
             if {[$root getName] ne $clock_root} { lappend clock_faults "$name/CLK reaches [$root getName], not $clock_root" }
-        }
-        set net [[pin_of $clock_gate SCE] getNet]
-        if {$net eq "NULL"} {
-            lappend clock_faults "$name/SCE is open"
-        } else {
-            lassign [trace_up $net {sg13g2_buf_* sg13g2_inv_*}] source inversions
-            if {"scan_en" ni [lmap port [$source getBTerms] { $port getName }] || $inversions % 2} {
-                lappend clock_faults "$name/SCE does not take port scan_en"
-            }
         }
     }
     if {$gated_flops != [llength $flops]} {
@@ -623,8 +600,6 @@ if {[catch {
         [format "RESET_B from %s through %s inverters (%d core_clk registers)" [lindex $reset_source 0] \
             [expr {[lindex $reset_source 1] ? "an odd count of" : "an even count of"}] [dict get $reset_sources $reset_source]] \
         $reset_faults]
-    lappend verdicts [list [expr {[llength $enable_faults] == 0}] spare_scan_enable \
-        "SCE from port scan_en through buffers and an even count of inverters" $enable_faults]
 
     set chain_lines {}
     dict for {index chain} [lsort -stride 2 -integer -index 0 $chains] {
@@ -645,8 +620,7 @@ if {[catch {
             [llength $members] $spares $inverters]
     }
     lappend verdicts [list [expr {[llength $chain_faults] == 0}] spare_chains \
-        "$chained of [llength $flops] flops on complete chains, linked through buffers at most" \
-        $chain_faults]
+        "$unchained of [llength $flops] flops outside the scan chains" $chain_faults]
 
     # --------------------------------------------------------------------------
     # Reach
