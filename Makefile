@@ -25,6 +25,7 @@ FLOW_SETTINGS   := settings.tcl
 SIGNOFF_155     := signoff/$(TOP)_155.toml
 GRADES          := 136:$(TOP):7.348 155:$(TOP)_155:6.430
 LEF_REFERENCE   ?= views/1.1/$(TOP).lef
+LEF_COMPARE     ?= --moved
 
 # The layout closes at the 155.52 MHz grade's core period; the 136.08 MHz
 # grade times the same layout at 7.348 ns. The constraints read CORE_PERIOD,
@@ -46,6 +47,7 @@ FLOW_SETTINGS   := settings_q512.tcl
 SIGNOFF_155     :=
 GRADES          := 136:$(TOP):7.348
 LEF_REFERENCE   ?= views/3.0/$(TOP).lef
+LEF_COMPARE     ?= --moved
 
 # One grade, 136.08 MHz, at which the layout closes too
 FLOW_PERIOD     := 7.348
@@ -96,17 +98,16 @@ SIGNOFF_FLAGS ?=
 .PHONY: all synth floorplan global_place spares place cts route eco finish views pictures picture equiv early check-floorplan ci ci-functional ci-change \
         ci-q512 ci-q512-place ci-flow signoff bench model clean-flow FORCE
 
-# make alone builds the released layouts of both blocks, the derivative in a
-# make call of its own: release 3.1's layouts with the metal-only change of
-# release 3.2 applied. make finish runs the flow from the RTL instead.
-all: final
+# make alone builds the released layouts of both blocks from the RTL, the
+# derivative in a make call of its own.
+all: finish
 ifeq ($(BLOCK),lecco_prx)
 all: derivative
 endif
 
 .PHONY: derivative final start
 derivative:
-	env -u CORE_PERIOD $(MAKE) --no-print-directory BLOCK=lecco_prx_q512 final
+	env -u CORE_PERIOD $(MAKE) --no-print-directory BLOCK=lecco_prx_q512 finish
 
 # ------------------------------------------------------------------------------
 # Content stamps
@@ -543,15 +544,12 @@ bench:
 # checks, the spare check and its failing runs, the equivalence proof and the
 # early sign-off of the placed design, the scan flush and four-state reset
 # simulations of that netlist, and the derivative's placement with its spare
-# check. Last, release 3.2's layouts of both blocks: the start checked
-# against release 3.1's digests, the change stage, sign-off's frozen check,
-# the spare check of the changed layout with its failing runs, and the mask
-# list with its bad inputs.
+# check.
 CI_STEPS := ci-functional $(if $(SIGNOFF_155),ci-155) $(if $(filter lecco_prx,$(BLOCK)),ci-q512) \
             check-flag-mutants check-flag-mutants-fail \
             place check-floorplan check-spares@CHECK_STAGE=place check-spares-fail@CHECK_STAGE=place \
             equiv early check-scan@SCAN_NETLIST=$(PNR_DIR)/place.v check-xstate \
-            $(if $(filter lecco_prx,$(BLOCK)),ci-q512-place) ci-change
+            $(if $(filter lecco_prx,$(BLOCK)),ci-q512-place)
 
 ci:
 	@passed=0; \
@@ -592,10 +590,10 @@ model:
 # One layout, signed off at both grades, each with the current density of its
 # own activity. Both sign-off runs follow the own checks even where one of
 # them fails, and the call fails at the end if any own check failed.
-OWN_CHECKS := check-floorplan check-lef check-crc-proof checks check-views check-handoff-sdc check-masks
+OWN_CHECKS := check-floorplan check-lef check-crc-proof checks check-views check-handoff-sdc
 
-# Views, pictures and own checks read the released layout in FINAL_DIR, which
-# no layout stage may rebuild there.
+# Release 3.2's layouts, read in FINAL_DIR, which no layout stage may rebuild
+# there
 AS_FINAL   := PNR_DIR=$(FINAL_DIR) LAYOUT_FROZEN=1 SPARE_CHANGE_LIST=$(CHANGE_LIST) MASK_START=$(FINAL_DIR)/start.gds
 
 # make signoff signs off both blocks: lecco_prx at both grades, then the
@@ -613,28 +611,37 @@ endif
 
 .PHONY: signoff-block
 signoff-block:
-	$(MAKE) final synth
-	$(MAKE) $(AS_FINAL) views picture change-picture
+	$(MAKE) finish synth
+	$(MAKE) views picture
 	@rm -f $(BUILD)/own_checks.failed
 	@for check in $(OWN_CHECKS); do \
-	    $(MAKE) --no-print-directory $(AS_FINAL) $$check || echo $$check >> $(BUILD)/own_checks.failed; \
+	    $(MAKE) --no-print-directory $$check || echo $$check >> $(BUILD)/own_checks.failed; \
 	done
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff_full
-	$(MAKE) $(AS_FINAL) check-current-density || echo check-current-density >> $(BUILD)/own_checks.failed
+	$(MAKE) check-current-density || echo check-current-density >> $(BUILD)/own_checks.failed
 ifneq ($(SIGNOFF_155),)
 	signoff run $(SIGNOFF_155) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff_155
-	$(MAKE) $(AS_FINAL) check-current-density DENSITY_RUN=$(BUILD)/signoff_155 DENSITY_REPORT=$(CHECKS_DIR)/current_density_155.rpt \
+	$(MAKE) check-current-density DENSITY_RUN=$(BUILD)/signoff_155 DENSITY_REPORT=$(CHECKS_DIR)/current_density_155.rpt \
 		|| echo check-current-density-155 >> $(BUILD)/own_checks.failed
 endif
+	$(MAKE) power-mbist || echo power-mbist >> $(BUILD)/own_checks.failed
 	@if [ -s $(BUILD)/own_checks.failed ]; then echo "own checks failed: $$(tr '\n' ' ' < $(BUILD)/own_checks.failed)"; exit 1; fi
 	@echo "own checks passed"
+
+# Power and static IR drop with the memory self-test's activity, beside the
+# workload's of the whole sign-off, at each grade
+.PHONY: power-mbist
+power-mbist:
+	signoff run $(basename $(SIGNOFF_CONFIG))_mbist.toml -j $(THREADS) --only power,ir --out $(BUILD)/signoff_mbist
+ifneq ($(SIGNOFF_155),)
+	signoff run $(basename $(SIGNOFF_155))_mbist.toml -j $(THREADS) --only power,ir --out $(BUILD)/signoff_mbist_155
+endif
 
 # The own checks' failing runs on the released layout
 .PHONY: bad-inputs
 bad-inputs:
 	@failed=0; \
-	$(MAKE) --no-print-directory $(AS_FINAL) check-own-fail || failed=1; \
-	$(MAKE) --no-print-directory $(AS_FINAL) check-masks-fail || failed=1; \
+	$(MAKE) --no-print-directory check-own-fail || failed=1; \
 	exit $$failed
 
 # ------------------------------------------------------------------------------

@@ -149,18 +149,21 @@ clock-tree-report: $(PNR_DIR)/finish.def
 	@python3 scripts/clock_tree_report.py $(PNR_DIR)/finish.def $(CELL_LIB_SLOW) $(CLOCK_TREE_REPORT)
 
 # ------------------------------------------------------------------------------
-# Outline and pins against release 1.1
+# Outline and pins against a reference release
 # ------------------------------------------------------------------------------
 
-# Either release drops into the same place on the chip, so the abstract's
-# outline, pin shapes and pin order must equal release 1.1's. The Makefile
-# holds lecco_prx_q512 to its own committed abstract instead.
+# The abstract's outline, pin shapes and pin order must equal the reference
+# release's. With LEF_COMPARE=--moved the die differs, and each edge's pins
+# must be the reference's moved as one group along and with their edge, as
+# the pin rule places them: release 4.0 holds both blocks so against
+# release 3.2's abstracts (release 1.1's and release 3.0's).
 LEF_REFERENCE ?= views/1.1/$(TOP).lef
+LEF_COMPARE   ?=
 LEF_CANDIDATE ?= $(VIEWS_DIR)/$(TOP).lef
 
 check-lef:
 	@mkdir -p $(CHECKS_DIR)
-	@python3 scripts/compare_lef.py $(LEF_REFERENCE) $(LEF_CANDIDATE) | tee $(CHECKS_DIR)/lef.rpt
+	@python3 scripts/compare_lef.py $(LEF_COMPARE) $(LEF_REFERENCE) $(LEF_CANDIDATE) | tee $(CHECKS_DIR)/lef.rpt
 
 # ------------------------------------------------------------------------------
 # CRC update against release 1.1

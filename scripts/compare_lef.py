@@ -5,8 +5,10 @@
 """Compares a block's LEF abstract with a reference release's: the size,
 origin and class of the macro, the set of pins with their direction and
 use, every pin shape (layer and rectangle), and the order of the signal pins
-along each edge. Prints PASS or FAIL lines and exits 1 on any difference or
-on a file that it cannot read."""
+along each edge. With --moved the block stands on a die of another size, and
+each edge's signal pins must be the reference's moved as one group, by one
+offset for the whole edge that keeps them on it. Prints PASS or FAIL lines
+and exits 1 on any difference or on a file that it cannot read."""
 
 import argparse
 import re
@@ -79,6 +81,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("reference")
     parser.add_argument("candidate")
+    parser.add_argument("--moved", action="store_true", help="the die differs; edges move as groups")
     arguments = parser.parse_args()
     reference = read_lef(arguments.reference)
     candidate = read_lef(arguments.candidate)
@@ -89,7 +92,7 @@ def main():
         print(f"{'PASS' if ok else 'FAIL'} {name:<12} {detail}")
         failures += 0 if ok else 1
 
-    for key in ("name", "class", "size", "origin"):
+    for key in ("name", "class", "origin") if arguments.moved else ("name", "class", "size", "origin"):
         verdict(reference[key] == candidate[key], key, f"{candidate[key]} against {reference[key]}")
 
     missing = sorted(set(reference["pins"]) - set(candidate["pins"]))
@@ -97,12 +100,43 @@ def main():
     verdict(not missing and not extra, "pin_names",
             f"{len(candidate['pins'])} pins, missing {missing[:5] or 'none'}, new {extra[:5] or 'none'}")
 
+    # On another die a pin keeps its layers and sizes. Supply straps follow
+    # the die in length and count, so only their layers and widths are kept.
+    def shape_sizes(shapes, supply):
+        if supply:
+            return sorted({(layer, round(x2 - x1, 3)) for layer, (x1, y1, x2, y2) in shapes})
+        return sorted((layer, round(x2 - x1, 3), round(y2 - y1, 3)) for layer, (x1, y1, x2, y2) in shapes)
+
+    def field_of(lef, pin, field):
+        value = lef["pins"][pin][field]
+        if field != "shapes" or not arguments.moved:
+            return value
+        return shape_sizes(value, lef["pins"][pin]["use"] in ("POWER", "GROUND"))
+
     for field in ("direction", "use", "shapes"):
         differ = [pin for pin in sorted(set(reference["pins"]) & set(candidate["pins"]))
-                  if reference["pins"][pin][field] != candidate["pins"][pin][field]]
+                  if field_of(reference, pin, field) != field_of(candidate, pin, field)]
         detail = "all equal" if not differ else f"{len(differ)} differ, first {differ[0]}: " \
-            f"{candidate['pins'][differ[0]][field]} against {reference['pins'][differ[0]][field]}"
+            f"{field_of(candidate, differ[0], field)} against {field_of(reference, differ[0], field)}"
         verdict(not differ, f"pin_{field}", detail)
+
+    # Each edge's pins move by one offset, along the edge and with it
+    if arguments.moved:
+        grow_x = candidate["size"][0] - reference["size"][0]
+        grow_y = candidate["size"][1] - reference["size"][1]
+        for edge, pins in edge_order(reference).items():
+            offsets = set()
+            for pin in pins:
+                if pin not in candidate["pins"]:
+                    continue
+                _, (x1, y1, _, _) = reference["pins"][pin]["shapes"][0]
+                _, (u1, v1, _, _) = candidate["pins"][pin]["shapes"][0]
+                offsets.add((round(u1 - x1, 3), round(v1 - y1, 3)))
+            across = {"west": (0, 0.0), "east": (0, grow_x), "south": (1, 0.0), "north": (1, grow_y)}[edge]
+            fits = len(offsets) <= 1 and all(abs(offset[across[0]] - across[1]) < 1e-3 for offset in offsets)
+            detail = f"{len(pins)} pins moved by {sorted(offsets)[0] if len(offsets) == 1 else 'none'}" \
+                if len(offsets) <= 1 else f"{len(offsets)} different offsets, first {sorted(offsets)[:2]}"
+            verdict(fits, f"move_{edge}", detail)
 
     reference_order = edge_order(reference)
     candidate_order = edge_order(candidate)

@@ -7,47 +7,12 @@
 # the core period of its modes.
 
 [vars]
-layout = "build/final/finish.def"
+layout = "build/pnr/finish.def"
 
 [files]
 synth = "build/synth/lecco_prx.v"
 def   = "$layout"
-gds   = "build/final/lecco_prx.gds"
-
-# ------------------------------------------------------------------------------
-# Metal-only change
-# ------------------------------------------------------------------------------
-
-# Release 3.2 is release 3.1's routed layout with key flag 0 wired from spare
-# cells on Metal1 to Metal4. The start is that layout as its commit builds it,
-# checked against its recorded digests.
-[frozen]
-start  = "build/final/start.def"
-keep   = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
-layers = ["Metal5", "Via4", "TopVia1", "TopMetal1"]
-reason = "a change in the metal and via masks below Metal5 alone, with every cell, pin and supply strap of release 3.1 in place"
-
-# No cell moves, changes or comes and goes, fill included, and no net is
-# routed again but the 16 of flow/changes/lecco_prx.tsv.
-[[goal]]
-figure = "cells_added"
-max    = 0
-
-[[goal]]
-figure = "cells_removed"
-max    = 0
-
-[[goal]]
-figure = "cells_moved"
-max    = 0
-
-[[goal]]
-figure = "cells_resized"
-max    = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max    = 16
+gds   = "build/pnr/lecco_prx.gds"
 
 # ------------------------------------------------------------------------------
 # Macros
@@ -118,6 +83,55 @@ fails = "bench:run/test=headers,seed=2"
 [[fault]]
 patch = "tests/cases/faults/multicast_flag7_ignored.patch"
 fails = "rtl"
+
+# Memory defects and a controller fault, each of which the self-test run
+# must report as a failing read
+
+# A key macro cell stuck at 0 (word 0x37, bit 11)
+[[fault]]
+patch = "tests/cases/faults/mbist_stuck_at_0.patch"
+fails = "bench:run/test=registers,seed=7,mbist=run"
+
+# A key macro cell stuck at 1 (word 0xC4, bit 26)
+[[fault]]
+patch = "tests/cases/faults/mbist_stuck_at_1.patch"
+fails = "bench:run/test=registers,seed=7,mbist=run"
+
+# A key macro cell that cannot rise (word 0x5B, bit 3)
+[[fault]]
+patch = "tests/cases/faults/mbist_transition.patch"
+fails = "bench:run/test=registers,seed=7,mbist=run"
+
+# Address 0xA6 also reaching key word 0x26
+[[fault]]
+patch = "tests/cases/faults/mbist_address_decoder.patch"
+fails = "bench:run/test=registers,seed=7,mbist=run"
+
+# A rising bit 6 of word 0x40 clearing bit 6 of word 0x41, which only the
+# down element M4 finds
+[[fault]]
+patch = "tests/cases/faults/mbist_coupling_down.patch"
+fails = "bench:run/test=registers,seed=7,mbist=run"
+
+# Bit 16 of word 0x9D following bit 0, which only background 0x0000FFFF finds
+[[fault]]
+patch = "tests/cases/faults/mbist_bit_coupling.patch"
+fails = "bench:run/test=registers,seed=7,mbist=run"
+
+# Port B read bit 21 of every key macro stuck at 0
+[[fault]]
+patch = "tests/cases/faults/mbist_read_bit_stuck.patch"
+fails = "bench:run/test=registers,seed=7,mbist=run"
+
+# A verdict macro cell above bit 0 stuck at 1 (word 0xE2, bit 9)
+[[fault]]
+patch = "tests/cases/faults/mbist_verdict_cell.patch"
+fails = "bench:run/test=registers,seed=7,mbist=run"
+
+# A controller that skips element M3
+[[fault]]
+patch = "tests/cases/faults/mbist_element_skipped.patch"
+fails = "bench:run/test=registers,seed=7,mbist=run"
 # ------------------------------------------------------------------------------
 # Directed testbench
 # ------------------------------------------------------------------------------

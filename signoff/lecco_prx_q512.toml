@@ -6,47 +6,12 @@ include = ["signoff/lecco_prx_q512.limits.toml", "signoff/lecco_prx.shared.toml"
 design  = "design_q512.json"
 
 [vars]
-layout = "build/q512/final/finish.def"
+layout = "build/q512/pnr/finish.def"
 
 [files]
 synth = "build/q512/synth/lecco_prx_q512.v"
 def   = "$layout"
-gds   = "build/q512/final/lecco_prx_q512.gds"
-
-# ------------------------------------------------------------------------------
-# Metal-only change
-# ------------------------------------------------------------------------------
-
-# Release 3.2 is release 3.1's routed layout with key flag 0 wired from spare
-# cells on Metal1 to Metal4. The start is that layout as its commit builds it,
-# checked against its recorded digests.
-[frozen]
-start  = "build/q512/final/start.def"
-keep   = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
-layers = ["Metal5", "Via4", "TopVia1", "TopMetal1"]
-reason = "a change in the metal and via masks below Metal5 alone, with every cell, pin and supply strap of release 3.1 in place"
-
-# No cell moves, changes or comes and goes, fill included, and no net is
-# routed again but the 19 of flow/changes/lecco_prx_q512.tsv.
-[[goal]]
-figure = "cells_added"
-max    = 0
-
-[[goal]]
-figure = "cells_removed"
-max    = 0
-
-[[goal]]
-figure = "cells_moved"
-max    = 0
-
-[[goal]]
-figure = "cells_resized"
-max    = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max    = 19
+gds   = "build/q512/pnr/lecco_prx_q512.gds"
 
 # ------------------------------------------------------------------------------
 # Modes
@@ -143,3 +108,62 @@ fails = "rtl"
 [[fault]]
 patch = "tests/cases/faults/q512_copy_bit0_zero.patch"
 fails = "bench:run/test=headers,seed=2"
+
+# Memory defects and a controller fault, each of which the self-test run
+# must report as a failing read
+
+# A 512-word key macro cell stuck at 0 (word 0x137, bit 11)
+[[fault]]
+patch = "tests/cases/faults/mbist_q512_stuck_at_0.patch"
+fails = "bench:run/test=registers,seed=7,mbist=run"
+
+# A 512-word key macro cell stuck at 1 (word 0x0C4, bit 26)
+[[fault]]
+patch = "tests/cases/faults/mbist_q512_stuck_at_1.patch"
+fails = "bench:run/test=registers,seed=7,mbist=run"
+
+# A 512-word key macro cell that cannot rise (word 0x05B, bit 3)
+[[fault]]
+patch = "tests/cases/faults/mbist_q512_transition.patch"
+fails = "bench:run/test=registers,seed=7,mbist=run"
+
+# Address 0x1A6 also reaching key word 0x0A6
+[[fault]]
+patch = "tests/cases/faults/mbist_q512_address_decoder.patch"
+fails = "bench:run/test=registers,seed=7,mbist=run"
+
+# A rising bit 6 of word 0x140 clearing bit 6 of word 0x141, which only the
+# down element M4 finds
+[[fault]]
+patch = "tests/cases/faults/mbist_q512_coupling_down.patch"
+fails = "bench:run/test=registers,seed=7,mbist=run"
+
+# Bit 16 of word 0x19D following bit 0, which only background 0x0000FFFF finds
+[[fault]]
+patch = "tests/cases/faults/mbist_q512_bit_coupling.patch"
+fails = "bench:run/test=registers,seed=7,mbist=run"
+
+# Port B read bit 21 of every key macro stuck at 0
+[[fault]]
+patch = "tests/cases/faults/mbist_read_bit_stuck.patch"
+fails = "bench:run/test=registers,seed=7,mbist=run"
+
+# A verdict macro cell above bit 0 stuck at 1 (slot 452, bit 9)
+[[fault]]
+patch = "tests/cases/faults/mbist_verdict_cell.patch"
+fails = "bench:run/test=registers,seed=7,mbist=run"
+
+# A 512-word key macro cell in the upper half stuck at 1 (word 0x1D3, bit 17)
+[[fault]]
+patch = "tests/cases/faults/mbist_q512_upper_half.patch"
+fails = "bench:run/test=registers,seed=7,mbist=run"
+
+# An odd verdict macro cell stuck at 0 (word 0x4D, bit 12)
+[[fault]]
+patch = "tests/cases/faults/mbist_q512_odd_verdict.patch"
+fails = "bench:run/test=registers,seed=7,mbist=run"
+
+# A controller that skips element M3
+[[fault]]
+patch = "tests/cases/faults/mbist_element_skipped.patch"
+fails = "bench:run/test=registers,seed=7,mbist=run"
