@@ -33,9 +33,9 @@ floorplan, keep-outs, pins and chains       every item of section 8             
 timing models of the hand-off views         every judged port within 0.020 ns       ``check-views``
 hand-off SDC                                every clock and port within 0.001 ns    ``check-handoff-sdc``
 supply grid current density                 the technology LEF's DC average limits  ``check-current-density``
-outline, pins and pin order                 equal to release 1.1's abstract         ``check-lef``
+outline, pins and pin order                 release 3.2's, each edge moved as one   ``check-lef``
 CRC update against release 1.1's            equal on every word and residue         ``check-crc-proof``
-masks changed against release 3.1           Metal1 to Metal4 and Via1 to Via3 only  ``check-masks``
+release 3.2's masks against release 3.1     Metal1 to Metal4 and Via1 to Via3 only  ``check-masks``
 mutants of key flag 0                       every one caught but those listed       ``check-flag-mutants``
 setup slack before detailed routing         at least 0.02 ns at global route        route stage
 ==========================================  ======================================  ======================
@@ -119,8 +119,9 @@ minus the earliest early arrival, so the skew includes the 5% on-chip
 variation derates. Insertion must be at most 2.7 ns on both clocks, and skew
 at most 0.5 ns on rx_clk and 0.7 ns on core_clk, at both corners. A clock
 without sinks fails, and so does an SRAM clock pin that core_clk does not
-reach. Clock gate latches are not sinks. hclk and scan_clk have no targets
-and are not checked. In run 026 the slow corner gives 1.631 ns insertion and
+reach. Clock gate latches are not sinks, and neither are the spare flops,
+whose island gates stay shut. hclk and scan_clk have no targets and are not
+checked. In run 026 the slow corner gives 1.631 ns insertion and
 0.211 ns skew on rx_clk, and 2.239 ns and 0.607 ns on core_clk, for
 lecco_prx, and 1.613 and 0.225 ns, and 2.214 and 0.426 ns, for
 lecco_prx_q512, whose 16 SRAM clock pins are among the sinks.
@@ -150,20 +151,22 @@ island. Any island, cell or pin that it cannot read fails the check.
 Item                Rule
 ==================  ==================================================================
 spare_islands       21 grid islands in lecco_prx; 25 in lecco_prx_q512, one of them
-                    in the north channel, and the reserved islands copy0, copy1 and bus
+                    in the north channel, and the reserved islands copy0, copy1 and bus;
+                    cover islands c00 and on, counted
 spare_reserved      each reserved island within 60 um of its register
                     (copy_key0[0], copy_key1[0], key_data[0]), centre to centre
-spare_mix           each island holds the mix of the specification's section 16.1
-spare_ties          every gate input, the diode and each flop's D on a tie cell of
-                    the island, at most 8 pins a tie
-spare_outputs       every gate output and each flop's Q_N without a load
-spare_clock         each spare flop on the core_clk tree, no clock gate between it
-                    and the root that most ungated core_clk registers share
+spare_mix           each island holds the mix of the specification's sections 16.1
+                    and 18.6, with its clock gate and hold delay cell
+spare_ties          every gate input, the diode, each flop's D, SCD and SCE, and the
+                    island gate's GATE and SCE on a tie cell of the island, at most 8
+                    pins a tie
+spare_outputs       every gate output and each flop's Q and Q_N without a load
+spare_clock         each spare flop clocked by its island's gate, through clock
+                    buffers at most, and each gate's CLK on the root that most
+                    ungated core_clk registers share
 spare_reset         RESET_B from the same source and with the same polarity as most
                     core_clk registers (the synchronized core reset)
-spare_scan_enable   SCE from scan_en through buffers and an even count of inverters
-spare_chains        each spare flop in a complete scan chain, linked to its
-                    neighbours through buffers and delay cells at most
+spare_chains        no spare flop on a scan chain
 spare_reach         every other standard cell's centre within 200 um of an island
 spare_held          every spare gate and tie under dont_touch, every spare cell fixed
 spare_used          on a changed layout, every pin that the change list names on the
@@ -177,8 +180,9 @@ for each island, the cells used and the count left, and the cells left by
 master.
 
 The report (build/checks/spare_check.rpt) begins with the map of islands
-and the chain table. CI runs the check and its two failing runs on the
-placed databases of both blocks, and make signoff on the routed ones. Run
+and the chain table. CI runs the check and its three failing runs (a
+missing island, an open gate input, and a spare flop clocked past its gate)
+on the placed databases of both blocks, and make signoff on the routed ones. Run
 028 gives a worst reach of 196.5 um in lecco_prx and 199.0 um in the
 derivative, with every other item passing.
 
@@ -241,7 +245,7 @@ Items                              Requirement
 =================================  ============================================================================
 outline, core_margin               2:1 die within 1%, every margin at least 20 um
 utilization_now                    placed cells and macros at most 52% of the core
-utilization_routed                 placed cell area times 1.080 plus macros within 1 point of 52%
+utilization_routed                 placed cell area times 1.047 plus macros within 1 point of 52%
 macro_count to macro_overlap       six 256x32 and one 256x16 SRAM, none turned by 90 degrees, each inside the
                                    core, on the site grid, fixed and apart from the others
 macro_south_row to macro_band      as many 256x32 SRAMs as fit flush with each long edge with their pins
@@ -259,7 +263,8 @@ pin_sides to pin_layers            line pins west, packet, commit and key groups
                                    of the west group, pins on Metal2 to Metal5
 signal_layers, supply_layers       signals on Metal2 to Metal5, grid on TopMetal1 and not on TopMetal2
 scan_chain_0 to 7, scan_coverage   each chain unbranched, in one clock domain, reaching its scan_out and not
-                                   ending on a synchronizer's first stage, and no flop outside the chains
+                                   ending on a synchronizer's first stage, and no flop outside the chains but
+                                   the spare flops, which are counted apart
 =================================  ============================================================================
 
 On the placed design of run 026 every item passes, with a band corridor of

@@ -684,3 +684,62 @@ gives the cover of each as built, from the layouts and sign-off of run 029.
      - sign-off's frozen check and goals in all three configurations, the
        mask list and its bad inputs, and check-handoff-sdc on the final
        layouts
+
+9 Review of the memory BIST plan
+================================
+
+The plan for release 4.0, a memory BIST in both blocks laid out again from
+the RTL, was read against the requirements, the specification's key queue,
+SRAM input hold, crossing, reset and test sections and the derivative's
+two-cycle read, the interface's register rules, the key stage and SRAM
+wrapper RTL, the macro's datasheet and Liberty, and runs 027 and 028. Four
+findings were rated serious, and the plan was changed for each. The table
+gives the cover of each as built, from the layouts and sign-off of run 030.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 30 35
+
+   * - Finding
+     - Failing case
+     - Fix
+     - Cover
+   * - N1
+     - In lecco_prx_q512 a BIST that holds B_MEN and B_REN for both cycles
+       of a key read reads the macro again on the second edge. The model
+       gives an unknown word a cycle after each read, and in silicon the
+       second read misses by up to 0.37 ns behind the multicycle path. The
+       load-rule and read-apart assertions watched the reader, not the pins.
+     - The BIST raises the read enable for one edge and holds the address;
+       the read flops load on the second edge. The assertions watch the
+       macro pins after the collar and the read flops' own load enables.
+     - the derivative's fault-free run (test=registers,seed=7,mbist=run) and
+       the run under traffic with the moved assertions, in the testbench and
+       on the final netlist (gatesim); the planted fault q512_early_load,
+       which fires key_ram0_load; sign-off's exceptions check
+   * - N2
+     - The collar covered only the inputs that operation drives and the
+       compare only the read flops, so a defect in 3,840 of each verdict
+       macro's 4,096 cells (bits 15 to 1) would pass.
+     - An AND with the BIST's select drives A_DIN[15:1] with the background,
+       and 15 verdict column read flops with their compare read
+       B_DOUT[15:1].
+     - the planted faults mbist_verdict_cell (both blocks) and
+       mbist_q512_odd_verdict, each failing the self-test run
+   * - N3
+     - The room below 52.5% on release 3.2's dies (about 11,400 and
+       10,500 um2) is smaller than the BIST's routed area.
+     - One collar multiplexer per driven net, the write and expected words
+       decoded after small registers, and a new 2:1 outline for each block
+       inside the die goals (specification section 18.5).
+     - make check-utilization (52.39% and 52.38%, within 51.5 to 52.5) and
+       sign-off's die goals in all three configurations
+   * - N4
+     - With START carried as configuration and reading 1, the configuration
+       sent again after a core reset would start a second run.
+     - START reads 0 and is cleared on the hclk side once carried, and the
+       core starts only on its 0-to-1 change; a START waiting when the core
+       goes into reset is dropped.
+     - test=resets,seed=6,mbist=resets: core_rst_n in a run and right behind
+       a START (operation resumes, no second run), hresetn in a run (the run
+       completes and reads back)

@@ -1168,3 +1168,117 @@ sg13g2_antennanp    20           27
 
 Islands i16 and i17 of lecco_prx keep 12 cells each, i18 of the derivative
 12 and i21 11, and every other island its 15.
+
+18 Release 4.0: memory self-test
+================================
+
+18.1 What changes
+-----------------
+
+Release 4.0 adds a memory self-test of every SRAM macro, started and read
+over AHB-Lite (Lecco-PRX port and register interface, section 7.5), with no
+new port, clock or mode. It changes the base layers, so both blocks are laid
+out again from the RTL, each on a new outline. The pins keep release 3.2's
+edges, layers, groups and order, and each edge's group moves as a whole onto
+the new edges. The abstracts (views/lecco_prx.lef and
+views/lecco_prx_q512.lef), timing models, hand-off SDCs and their reference
+registers are new for both blocks. Every other section of these notes holds
+with the figures of this section in place.
+
+18.2 Outlines and pins
+----------------------
+
+The table gives the new outlines. Margins stay at 20.16 um east and west
+and 22.68 um north and south.
+
+================  ===========================  ===========================
+Quantity          lecco_prx                    lecco_prx_q512
+================  ===========================  ===========================
+die (um)          2,109.12 x 1,054.62          2,479.68 x 1,239.84
+die area (um2)    2,224,320                    3,074,406
+core (um)         2,068.80 x 1,009.26          2,439.36 x 1,194.48
+================  ===========================  ===========================
+
+The pin groups are given below, in um from the die's south-west corner. The
+south edge holds no pin.
+
+==============  =====  =================  ==================  ==================  ==================
+Block           Edge   Ports  Layer       Span                Clocks              Resets
+==============  =====  =================  ==================  ==================  ==================
+lecco_prx       west   36, Metal3         y 512.82 to 542.22  rx_clk y 527.10     rx_rst_n y 512.82
+lecco_prx       east   124, Metal3        y 475.86 to 579.18  none                none
+lecco_prx       north  109, Metal2/4      x 727.68 to 839.04  core_clk x 727.68,  core_rst_n x 727.68,
+                                                              hclk x 744.96,      hresetn x 763.20
+                                                              scan_clk x 737.28
+lecco_prx_q512  west   36, Metal3         y 605.22 to 634.62  rx_clk y 619.50     rx_rst_n y 605.22
+lecco_prx_q512  east   124, Metal3        y 568.26 to 671.58  none                none
+lecco_prx_q512  north  109, Metal2/4      x 710.40 to 821.76  core_clk x 710.40,  core_rst_n x 710.40,
+                                                              hclk x 727.68,      hresetn x 745.92
+                                                              scan_clk x 720.00
+==============  =====  =================  ==================  ==================  ==================
+
+test_mode and scan_en stand at x 773.76 and 776.64 on lecco_prx's north
+edge and at x 756.48 and 759.36 on the derivative's. make check-lef holds
+each abstract to release 3.2's pin sides and order, with each edge moved as
+one group.
+
+18.3 Memory self-test from a test program
+-----------------------------------------
+
+A test program, on the tester or at power-up, runs the self-test with the
+register sequence below. The block must be out of both resets with its
+configuration loaded. Frames that arrive during the run are cancelled and
+counted, and no key is sent, so the lookup engine sees a pause of the
+run's length.
+
+====  ==========================================  ==========================================
+Step  Access                                      Expected
+====  ==========================================  ==========================================
+1     write MBIST_CONTROL (0x050) = 0x00000001    OKAY
+2     read STATUS (0x010) until CONFIG_LOADED     bit 0 reads 1 once both transfers of the
+                                                  START are taken
+3     read MBIST_STATUS (0x054) until bit 1       DONE after the run's time below; 0x00000006
+      (DONE) or bit 3 (REFUSED) reads 1           for a pass (DONE and PASS)
+4     on a failure, read MBIST_FAIL (0x058) and   the first failing read: macro, background,
+      MBIST_FAIL_BITS (0x05C)                     element, word and the bits that differed
+5     read MBIST_CANCELS (0x04C)                  frames cancelled by the run
+====  ==========================================  ==========================================
+
+A run takes the core_clk cycles below, plus at most 12 for the hold, the
+compare and the end, and the START's transfers. REFUSED means
+that a slot was taken when the run was asked for: the program waits for the
+lookup engine to take the keys and starts again.
+
+================  ==========  =========  =============  ============
+Block             Grade       Cycles     Time           Testbench
+================  ==========  =========  =============  ============
+lecco_prx         136.08 MHz  15,360     113 us         15,394
+lecco_prx         155.52 MHz  15,360     98.8 us        15,405
+lecco_prx_q512    136.08 MHz  46,080     339 us         46,118
+================  ==========  =========  =============  ============
+
+The testbench column is FIGURE mbist_cycles, the core_clk cycles from the
+START write to the first STATUS read that shows DONE, polling included.
+core_rst_n ends a run and no run follows it; hresetn leaves a run going,
+and its result reads back after the reset.
+
+18.4 Spare cells
+----------------
+
+The spare islands are placed again on the new placement by release 3.1's
+grid, with a cover island beside any cell beyond 185 um of every island at
+global placement, so that every standard cell lies within 200 um of one.
+Each island holds release 3.1's mix, an sg13g2_slgcp_1 clock gate and an
+sg13g2_dlygate4sd3_1 hold delay cell, with tie cells for every input. The
+gate's CLK takes ungated core_clk from the tree, and its GCLK clocks the
+island's two flops. Its GATE and SCE are tied low, so the spare flops draw
+no clock power and stand outside the scan chains, with D, SCD and SCE tied
+low and RESET_B on the core's synchronized reset.
+
+A metal-only change that uses a spare flop clocks it by moving the island
+gate's GATE from its tie net to the output of the island's spare inverter,
+whose input stays on its tie (low), so GATE reads 1. The gate's CLK pin is
+already a sink of the balanced tree, so the flops' clock arrives with the
+island's leaf, within the tree's skew. The hold delay cell serves a flop
+output that a change takes to an SRAM input (section 17.4). The change list
+names the GATE pin, the inverter's output and the flop pins it uses.

@@ -1873,6 +1873,79 @@ side once the transfer that carries it is acknowledged, and the core starts
 only on a 0 to 1 change, so the configuration sent again after any reset
 never starts a run (design review, finding N4).
 
+18.5 Area and outline
+---------------------
+
+Trial synthesis of the self-test adds 26,796 um2 of standard cells to
+lecco_prx (299,800 to 326,596 um2) and 29,037 um2 to the derivative
+(324,769 to 353,806 um2). The table splits the lecco_prx figure by part,
+from each part synthesized on its own before the write and expected words
+were decoded after their registers (which took 56 flops out of the
+controller).
+
+==============================================  =========  ======
+Part                                            Area um2   Flops
+==============================================  =========  ======
+controller (lecco_mbist)                        18,800     220
+collar, about 230 multiplexers                  3,300
+compare, exclusive ORs and reductions           3,000
+verdict column, fail and cancel flops           1,225      25
+seven read-flop clock gates                     216
+MBIST_CANCELS counter and START transfer        1,300
+==============================================  =========  ======
+
+Routed, with the islands' new clock gates and delay cells, the cover
+islands and the 1.2 ns edge aim of section 18.6, lecco_prx holds 458,8 um2
+of standard cells against 420,270 um2 for release 3.2's RTL through the same
+flow on release 3.2's die, and the room below 52.5% there is about 11,400
+um2. Each block therefore takes a new 2:1 outline. The die is the largest
+2:1 outline on whole sites (0.48 um) and rows (3.78 um) inside the limits'
+die goal, with release 3.2's 20.16 um and 22.68 um margins. The routed
+design then fills 52.4% of the core, since 52.0% would need a 2.241 mm2 die,
+above the goal's 2.23 mm2.
+
+==================  ==========================  ==========================
+Figure              lecco_prx                   lecco_prx_q512
+==================  ==========================  ==========================
+die (um)            2,109.12 x 1,054.62         2,479.68 x 1,239.84
+die area (um2)      2,224,320                   3,074,406
+die goal (um2)      2,150,000 to 2,230,000      2,990,000 to 3,090,000
+core (um)           2,068.80 x 1,009.26         2,439.36 x 1,194.48
+==================  ==========================  ==========================
+
+Pins keep release 3.2's sides and order. The pin rule moves each edge's
+group as a whole by whole track pitches: the west and east groups centred on
+the band and the north group over the north channel. make check-lef holds
+both abstracts to release 3.2's (release 1.1's and release 3.0's) with that
+rule.
+
+18.6 Layout
+-----------
+
+Both blocks are laid out from the RTL by make finish on the new outlines,
+with the macros by the data flow as in release 3.2. Three changes came from
+reading release 3.2's worst path at both grades, a header lane's clock-gate
+enable: an o21ai_1 drove 124 fF at a 1.85 ns edge. Every clock gate's OR with
+the inverted reset shared one inverter net, which drew the OR gates hundreds
+of microns from their logic and their gate cells, and a minimum-size gate
+then drove that wire inside the library's 2.5 ns edge limit. The reset term
+now joins the gate's test enable (SCE), which the cell ORs with the enable
+ahead of its latch, and the layout's repair aims at 1.2 ns edges on data
+nets. In the derivative the one-cycle verdict read through the pair's select
+sets the worst path on the larger die, so the fetch flops and the self-test's
+verdict read flops take their clock one delay cell late, and repair works on
+every path under 1.1 ns of slack.
+
+The spare stage places islands by release 3.1's grid, then puts a cover
+island beside any cell that global placement leaves beyond 185 um of every
+island, which leaves 15 um for legalization and repair, so no island is
+moved by hand. Each island holds a clock gate and a hold delay cell
+(sg13g2_dlygate4sd3_1) besides release 3.1's mix. The gate's enable and test
+enable are tied low, so the spare flops draw no clock power and stand
+outside the scan chains. A metal-only change clocks them by moving the gate's
+enable from its tie cell to the island's spare inverter, whose input is tied
+low (integration notes, section 18.3).
+
 19 Open items
 =============
 

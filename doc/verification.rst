@@ -1544,13 +1544,38 @@ also reaches the pause run, where more than 128 slots are in use. The other
 defects also change keys in operation.
 
 With mbist_verdict_cell on lecco_prx_q512 both verdict macros hold the
-defect, yet MBIST_STATUS reads 0x00004002 (FAIL bit 14 alone) at
+defect, and MBIST_STATUS reads 0x00004002 (FAIL bit 14 alone) at
 343,699.9 ns in test=registers with seed 7, and 0x00004002 again across
-hresetn in test=resets with seed 6. The interface says that FAIL bit 8 + m
-is 1 when macro m had a failing read in the last run, which would give
-0x0000C002. The testbench expects a pass from every run, so it fails this
-patch either way, and no run of the testbench can tell the two readings
-apart.
+hresetn in test=resets with seed 6. The derivative's verdict pair shares
+one set of read flops and one fail flop, and the interface (section 7.5)
+states that at most one of FAIL bits 14 and 15 reads 1.
+
+Six more defects stand in lecco_prx_q512's 512x32 model, so that the
+derivative's key macros carry each kind of defect that lecco_prx's do, and
+one patch plants a controller fault in both blocks. These were written with
+sign-off's faults check as their test, and each must fail the self-test run
+test=registers,seed=7,mbist=run there.
+
+============================  ==============  ==========================================  ============================
+Patch                         Block           Defect                                      Expected first failing read
+============================  ==============  ==========================================  ============================
+mbist_q512_stuck_at_0         lecco_prx_q512  word 0x137 bit 11 stuck at 0                0, 0, 2, 311
+mbist_q512_stuck_at_1         lecco_prx_q512  word 0x0C4 bit 26 stuck at 1                0, 0, 1, 196
+mbist_q512_transition         lecco_prx_q512  word 0x05B bit 3 cannot rise                0, 0, 2, 91
+mbist_q512_address_decoder    lecco_prx_q512  address 0x1A6 also writes word 0x0A6        0, 0, 3, 166
+mbist_q512_coupling_down      lecco_prx_q512  rising bit 6 of word 0x140 clears bit 6 of  0, 0, 4, 321
+                                              word 0x141
+mbist_q512_bit_coupling       lecco_prx_q512  bit 16 of word 0x19D follows bit 0          0, 5, 1, 413
+mbist_element_skipped         both            the controller skips element M3             0, 0, 4
+============================  ==============  ==========================================  ============================
+
+The derivative's address decoder fault differs from lecco_prx's: the upper
+address writes the lower word, so the up elements pass it by (the lower word
+already holds what the upper write brings), and M3, which runs down, writes
+the upper word first and then reads 1 at the lower one. With M3 skipped, M4
+reads the 0 that M2 left where it expects 1, and every background is one
+element short (the testbench's run-length check also fails on it, at 12,327
+cycles in lecco_prx).
 
 12.6 Results
 ------------
