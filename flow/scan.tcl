@@ -74,16 +74,20 @@ proc swap_scan_flops {} {
         incr swapped
     }
 
-    # The RTL's clock gates carry scan_en already. Any other gets it here.
+    # The RTL's clock gates carry scan_en already, ORed with their reset.
+    # A gate whose test enable is open or tied gets scan_en here.
     set gates 0
     foreach inst [[block] getInsts] {
         if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
         set test_enable [$inst findITerm SCE]
-        if {[$test_enable getNet] ne $scan_enable} {
+        set net [$test_enable getNet]
+        if {$net ne "NULL"} {
+            set driver [net_driver $net]
+            if {$net eq $scan_enable || ($driver ne "NULL" && ![string match sg13g2_tie* [[[$driver getInst] getMaster] getName]])} continue
             $test_enable disconnect
-            $test_enable connect $scan_enable
-            incr gates
         }
+        $test_enable connect $scan_enable
+        incr gates
     }
     puts "scan: $swapped flops swapped, $gates clock gates tied to scan_en"
 }
