@@ -67,6 +67,7 @@ set_max_transition -clock_path 0.150 [all_clocks]
 # The library allows 2.5 ns, and within it repair left minimum-size gates
 # driving 120 to 190 fF of wire at 1.8 ns edges: a header lane's clock-gate
 # enable and the slot count held the worst paths of both grades so. Repair
-# aims at 1.2 ns, which buffers or sizes such drivers. At 0.75 ns it added
-# 6,300 um2 more for no gain on the worst path.
-set_max_transition 1.2 [current_design]
+# aims at 1.5 ns, which buffers or sizes such drivers. At 0.75 ns it added
+# 6,300 um2 more than at 1.2 ns for no gain on the worst path, and 1.2 ns
+# left lecco_prx over 52.5% once the clock gates kept their reset term.
+set_max_transition 1.5 [current_design]

@@ -115,8 +115,9 @@ set tie_span        20.0
 
 # One mix an island, in three rows of about 25 um, with its own tie cells.
 # Three rows of seven islands on the band put every cell within 200 um of one.
-# A cell that global placement leaves beyond 185 um of every island gets a
-# cover island beside it, which leaves 15 um for legalization and repair.
+# A cell that global placement leaves beyond 190 um of every island gets a
+# cover island beside it, which leaves 10 um for legalization and repair
+# (at 185 um the worst reach after routing was 191.6 um).
 # The band holds a strip of SRAMs on each side, so the rows stand 0.105,
 # 0.515 and 0.95 of the way up it, about 290 um apart: where the south strip
 # blocks the lowest row, its islands move below the strip, and the middle row
@@ -146,7 +147,7 @@ set spare_mix {
     sg13g2_antennanp 1
 }
 set spare_rows      3
-set spare_cover_reach 185.0
+set spare_cover_reach 190.0
 set spare_grid      {3 7}
 set spare_row_fractions {0.105 0.515 0.95}
 set spare_target_shift {}
