@@ -732,7 +732,7 @@ gives the cover of each as built, from the layouts and sign-off of run 030.
      - One collar multiplexer per driven net, the write and expected words
        decoded after small registers, and a new 2:1 outline for each block
        inside the die goals (specification section 18.5).
-     - make check-utilization (52.39% and 52.38%, within 51.5 to 52.5) and
+     - make check-utilization (52.40% and 52.35%, within 51.5 to 52.5) and
        sign-off's die goals in all three configurations
    * - N4
      - With START carried as configuration and reading 1, the configuration

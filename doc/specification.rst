@@ -1895,13 +1895,14 @@ MBIST_CANCELS counter and START transfer        1,300
 ==============================================  =========  ======
 
 Routed, with the islands' new clock gates and delay cells, the cover
-islands and the 1.2 ns edge aim of section 18.6, lecco_prx holds 458,8 um2
+islands and the 1.5 ns edge aim of section 18.6, lecco_prx holds 459,067 um2
 of standard cells against 420,270 um2 for release 3.2's RTL through the same
 flow on release 3.2's die, and the room below 52.5% there is about 11,400
 um2. Each block therefore takes a new 2:1 outline. The die is the largest
 2:1 outline on whole sites (0.48 um) and rows (3.78 um) inside the limits'
 die goal, with release 3.2's 20.16 um and 22.68 um margins. The routed
-design then fills 52.4% of the core, since 52.0% would need a 2.241 mm2 die,
+design then fills 52.40% of the core (the derivative 52.35%, with 506,314
+um2 of standard cells), since 52.0% would need a 2.241 mm2 die for lecco_prx,
 above the goal's 2.23 mm2.
 
 ==================  ==========================  ==========================
@@ -1930,15 +1931,16 @@ the inverted reset shared one inverter net, which drew the OR gates hundreds
 of microns from their logic and their gate cells, and a minimum-size gate
 then drove that wire inside the library's 2.5 ns edge limit. The reset term
 now joins the gate's test enable (SCE), which the cell ORs with the enable
-ahead of its latch, and the layout's repair aims at 1.2 ns edges on data
-nets. In the derivative the one-cycle verdict read through the pair's select
+ahead of its latch, and the layout's repair aims at 1.5 ns edges on data
+nets. The scan stage keeps that test enable, and ties only a gate whose test
+enable is open or tied to scan_en. In the derivative the one-cycle verdict read through the pair's select
 sets the worst path on the larger die, so the fetch flops and the self-test's
 verdict read flops take their clock one delay cell late, and repair works on
 every path under 1.1 ns of slack.
 
 The spare stage places islands by release 3.1's grid, then puts a cover
-island beside any cell that global placement leaves beyond 185 um of every
-island, which leaves 15 um for legalization and repair, so no island is
+island beside any cell that global placement leaves beyond 190 um of every
+island, which leaves 10 um for legalization and repair, so no island is
 moved by hand. Each island holds a clock gate and a hold delay cell
 (sg13g2_dlygate4sd3_1) besides release 3.1's mix. The gate's enable and test
 enable are tied low, so the spare flops draw no clock power and stand
@@ -1946,57 +1948,76 @@ outside the scan chains. A metal-only change clocks them by moving the gate's
 enable from its tie cell to the island's spare inverter, whose input is tied
 low (integration notes, section 18.3).
 
+18.7 Figures
+------------
+
+The table gives release 4.0's figures from run 030, on the final layouts.
+
+====================================  ===============  ===============  ===============
+Figure                                lecco_prx        lecco_prx        lecco_prx_q512
+                                      136.08 MHz       155.52 MHz
+====================================  ===============  ===============  ===============
+setup slack, func (ns)                +1.484           +0.566           +1.214
+hold slack (ns)                       +0.077           +0.077           +0.016
+power at the workload (mW)            11.80            12.87            11.88
+power in the self-test run (mW)       23.85            26.81            18.49
+static IR drop, workload / test       0.148% / 0.110%  0.162% / 0.126%  0.164% / 0.168%
+FIGURE mbist_cycles                   15,394           15,405           46,118
+utilization                           52.40%           same layout      52.35%
+core_clk insertion / skew (ns)        2.372 / 0.688    same layout      2.210 / 0.569
+====================================  ===============  ===============  ===============
+
 19 Open items
 =============
 
-The items below remain open for release 3.2 as signed off in run 029.
+The items below remain open for release 4.0 as signed off in run 030.
 
-- Sign-off's RTL check proves all but 25 of its compare points (23 in the
-  derivative) and rests those CRC register bits on 20,000 random cycles, because the parity trees of
-  release 2.0 are beyond its proof. make check-crc-proof proves the CRC
-  update equal to release 1.1's, and sign-off's netlist equivalence check
-  (equiv) passes in full.
-- Static IR drop is computed with ideal supplies on the TopMetal1 straps.
-  The chip's TopMetal2 grid is not modelled, so the drop along a strap
-  between the chip's connections counts in the chip's share (Lecco-PRX
-  integration notes, section 3.3). The current density check covers the
-  grid up to TopVia1, and the straps' own current is a calculation
-  (integration notes, section 3.4).
-- DRC runs without the kit's density rules.
+- Sign-off's RTL check proves all but 24 of its compare points in lecco_prx
+  and rests those CRC register bits on 20,000 random cycles, because the
+  parity trees of release 2.0 are beyond its proof. make check-crc-proof
+  proves the CRC update equal to release 1.1's, and sign-off's netlist
+  equivalence check (equiv) passes in full.
+- make check-views fails on the hold side of hrdata[3], [4], [9] and [12]
+  in both blocks, and in the derivative also on key_ready with the hand-off
+  SDC's driving cells: the timing models give up to 0.10 ns less slack
+  than the block, against the check's 0.020 ns. The model's minimum
+  clock-to-output arc on those ports is shorter than any path that the
+  block times from hclk, so the models are pessimistic there. A model
+  written with OpenROAD instead gave 1.05 ns more slack than the block at
+  hrdata[4], so neither writer mends it. Every other port agrees within
+  0.020 ns.
+- Four mutants of the self-test controller survive the testbench, since a
+  fault-free macro never fails a compare: the read flops' load and the
+  compare enable held at 0, the verdict read's enable inverted, and in the
+  derivative the key load's wait inverted. The planted memory defects,
+  which the faults check runs, are their only test (Lecco-PRX top-level
+  verification, section 12.7).
+- Frames admitted near the start and the end of a run's hold are accepted
+  by the testbench either as kept or as cancelled, and the time from a
+  START to CONFIG_LOADED has no bound in the interface.
+- The derivative's verdict pair shares one fail flop, so at most one of its
+  two FAIL bits can be set in a run.
+- The spare flops stand outside the scan chains, so a change that uses one
+  also has to stitch it into a chain for it to be tested by scan.
 - Three mutants of the default draw survive that no test at the block's
   ports can see (the verdict pointer's lap bit inverted, a counter clock
   gate held open in reset, and the configuration request without its
   reset), as listed in sections 5 and 9 of the Lecco-PRX top-level
-  verification. The review draws' survivors are answered there in section
-  7.4. In the derivative only the counter clock gate survives (19 of 20
-  control mutants, run 026).
-- The rx_clk insertion is 1.63 ns at the slow corner, above the 1 ns that
-  the plan aimed at for the capture branch (section 7.5). The insertion and
-  skew limits are met.
-- The core_clk skew is 0.581 ns of the 0.7 ns limit in lecco_prx and
-  0.519 ns in the derivative (run 028). The spare islands follow the grid,
-  so some stand where the band holds little logic, and their flops take
-  leaf buffers of their own there (47 more clock buffers in lecco_prx).
-  The worst reach is 196.5 and 199.0 um of the 200 um rule, and
-  lecco_prx's row shares are fitted to its floorplan.
-- No core_clk register of lecco_prx lies within 2 ps of the mean clock
-  arrival at both corners, so the port budgets that count from a named
-  register are widened by 4 ps. The scan_clk register is named by hand,
-  because the one nearest the mean in the hand-off views' parasitics lies
-  33 ps from it in sign-off's extraction (run 027).
+  verification.
+- Static IR drop is computed with ideal supplies on the TopMetal1 straps.
+  The chip's TopMetal2 grid is not modelled (Lecco-PRX integration notes,
+  section 3.3). DRC runs without the kit's density rules.
+- The rx_clk insertion is 1.54 ns at the slow corner in lecco_prx, above
+  the 1 ns that the plan aimed at for the capture branch (section 7.5). The
+  insertion and skew limits are met.
+- No hclk register of lecco_prx lies within 4 ps of the mean clock arrival
+  at both corners (4.97 ps at best), so the port budgets that count from a
+  named register are widened by 6 ps. The hand-off SDC names its reference
+  registers and scan flops for this layout, and a new layout needs make
+  handoff-sdc-references.
 - The derivative's reader model checks the key interval only for writers
-  that act as the commit path does (key and verdict on one edge, commits two
-  or more edges apart), which the key stage asserts in every testbench run.
-- The derivative has no 155.52 MHz grade and no BIST of its macros.
-- The spare flops are clocked every cycle (0.33 mW of lecco_prx's clock
-  power), and the islands hold no delay cell, so a change that feeds an
-  SRAM input from a spare flop has no hold delay at hand (section 17.4).
-  Both belong to the next release that changes the base layers.
-- The flow from the RTL at release 3.2's RTL reaches placement in CI only,
-  and its derivative moves island i08 against the capture fence by a
-  settings entry to keep every cell within 200 um of an island.
-- The hand-off SDC names its reference registers and scan flops for this
-  layout. A new layout needs make handoff-sdc-references, and a named
-  register more than 4 ps from the mean fails make check-handoff-sdc.
-- The testbench's clocks can share edges (Lecco-PRX top-level verification,
-  section 6).
+  that act as the commit path does, which the key stage asserts in every
+  testbench run.
+- The derivative has no 155.52 MHz grade.
+- The testbench's clocks can share edges (Lecco-PRX top-level
+  verification, section 6).
