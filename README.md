@@ -7,182 +7,149 @@ and destuffs the PPP frames, checks their FCS-32 and IPv4 headers, and sends
 every frame east on an unstalled packet bus followed by a commit or cancel.
 For every committed frame it sends a 192-bit lookup key on a 64-bit
 valid/ready bus, with key flag 1 set for an IPv4 fragment and key flag 0
-for an IPv4 multicast destination. Keys and verdicts
-wait in two-port SRAMs, and the configuration and error counters sit behind
-AHB-Lite. The project delivers two flat hard blocks from one set of sources,
-constraints and flow scripts:
+for an IPv4 multicast destination. Keys and verdicts wait in two-port SRAMs,
+which a built-in self-test can test, and the configuration, error counters
+and self-test sit behind AHB-Lite. The project delivers two flat hard
+blocks from one set of sources, constraints and flow scripts:
 
 | Block | Key queue | Grades | Die (um) | Placed cells | SRAM macros | Sign-off configuration |
 |---|---|---|---|---|---|---|
-| `lecco_prx` | 256 slots, 20 us pause | 136.08 and 155.52 MHz | 2,077.92 x 1,039.50 | 20,598 | six 256x32, one 256x16 | `signoff/lecco_prx.toml`, `signoff/lecco_prx_155.toml` |
-| `lecco_prx_q512` | 512 slots, 40 us pause | 136.08 MHz | 2,447.04 x 1,224.72 | 22,676 | six 512x32, two 256x16 | `signoff/lecco_prx_q512.toml` |
+| `lecco_prx` | 256 slots, 20 us pause | 136.08 and 155.52 MHz | 2,109.12 x 1,054.62 | 23,302 | six 256x32, one 256x16 | `signoff/lecco_prx.toml`, `signoff/lecco_prx_155.toml` |
+| `lecco_prx_q512` | 512 slots, 40 us pause | 136.08 MHz | 2,479.68 x 1,239.84 | 25,941 | six 512x32, two 256x16 | `signoff/lecco_prx_q512.toml` |
 
-Release 3.2 sets key flag 0 when flag 7 is set and the key's IPv4
-destination lies in 224.0.0.0/4, in both blocks, as a change of the metal
-and via masks alone on release 3.1's layouts. The start of each block is
-release 3.1's routed layout as its commit 5b886fc builds it, checked
-against the recorded DEF and GDS digests. A committed change list of each
-block rewires spare cells of two islands (a nand3, a nor2 and a buf_4 near
-the SRAM that holds the destination's top bits, a nand2, an inverter and
-an antenna diode near the flag's SRAM data pin, and in the derivative a
-buf_4 that also feeds the two copies of the newest key record). The change
-stage routes only the 16 and 19 nets of the lists on Metal2 to Metal4 and
-holds every other net's wiring, so that every cell, fill cell and pin stays
-in place and only Metal2 to Metal4 and Via1 to Via3 change; Metal5, the top
-metals and the base layers are release 3.1's. The abstracts are release
-3.1's byte for byte. The flow from the RTL (`make finish`) stays for the
-next release that changes the base layers. Release 3.2 is commit 22fba3f;
+Release 4.0 adds a memory built-in self-test to both blocks. Writing START
+in MBIST_CONTROL runs March C- over every cell of every SRAM macro at
+core_clk, with six data backgrounds for the 32-bit key macros and five for
+the 16-bit verdict macros, whose unused bits 15 to 1 are written and read
+too. A collar of one multiplexer per driven net at the key stage takes the
+macro inputs, read data still goes straight into the read flops, and a
+compare with a sticky fail flop beside each macro's read flops records the
+first failing read, which MBIST_STATUS, MBIST_FAIL and MBIST_FAIL_BITS give
+back. A run takes 15,360 core cycles in `lecco_prx` (113 us at 136.08 MHz)
+and 46,080 in the derivative (339 us). Frames that arrive during a run are
+cancelled and counted in MBIST_CANCELS, a start with a slot taken is
+refused, and no reset starts a run (doc/interface.rst, section 7.5). No
+port, clock or mode is added. Both blocks are laid out again from the RTL
+on new 2:1 outlines inside the die goals, with release 3.2's pin sides and
+order, spare islands placed by rule with a hold delay cell each and spare
+flops that draw no clock, and release 3.2's worst path (a header lane's
+clock-gate enable) removed at its cause. Release 4.0 is commit 0e2f864;
 the commits after it change documents only.
 
-Release 3.1 (commit 5b886fc) put spare cells into the base layers of both
-blocks: islands of one mix (two scan flops with reset, a mux2, nand, nor,
-xor and and-or gates, a buf_4, an antenna diode and their own tie cells,
-286.7 um2 each) on a grid over the band, every standard cell within 200 um
-of one, 21 in `lecco_prx` and 25 plus three reserved in `lecco_prx_q512`,
-with the area recovered at its causes on the same dies.
+Earlier releases are named by commit, since a clone holds no tags: release
+1.0 is e7193a6, release 1.1 is 174de6b, release 2.0 is be60320, release 2.1
+is 593fbec, release 3.0 (the derivative `lecco_prx_q512`) is 8034084,
+release 3.1 (spare cells) is 5b886fc and release 3.2 (key flag 0 in metal)
+is 22fba3f. `make release-rebuild COMMIT=...` rebuilds and signs off any of
+them in a worktree of its own.
 
-Release 3.0 (commit 8034084) added `lecco_prx_q512` for a line card whose
-lookup engine pauses for up to 40 us. The derivative reads its 512-word key
-SRAMs in two cycles under a multicycle path that only its configuration
-turns on, fetches verdicts ahead from an even and an odd 256-word SRAM so
-that a cancelled slot costs one cycle, and sends a key written too recently
-for its read from a copy of the newest key record. Earlier releases are
-named by commit, since a clone holds no tags: release 1.0 is e7193a6,
-release 1.1 is 174de6b, release 2.0 is be60320, release 2.1 is 593fbec,
-release 3.0 is 8034084, release 3.1 is 5b886fc and release 3.2 is
-22fba3f, and `make release-rebuild COMMIT=...` rebuilds and signs off any
-of them in a worktree of its own.
+The figures below come from run 030 (runs/030-release-4.0.rst): the final
+layouts of both blocks, built from the RTL in a clean clone at 8 threads
+after the fixes that the run's first whole `make signoff` brought up, with
+sign-off's figures recorded on them and `signoff run --release` on each
+configuration.
 
-The figures below come from run 029 (runs/029-release-3.2.rst), a whole
-`make signoff` from an empty build folder that built release 3.1's layouts,
-checked their digests, applied the change and signed off all three
-configurations, with `lecco_prx`'s sign-off run again after one planted
-fault's patch was carried over the new RTL.
-
-![Changed nets and spare islands of lecco_prx, run 029](runs/029-change-zoom.png)
+![lecco_prx, release 4.0, cells by unit (run 030)](runs/030-units.png)
 
 ## Targets and results
 
-The table gives each target against run 029's figures for each
+The table gives each target against run 030's figures for each
 configuration. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV
 and extracted parasitics, and hold at the slow, typical and fast corners,
 in both modes. Where the derivative's target differs, the cell says so.
 Figures that a testbench goal bounds are the largest over the testbench
-runs. The rows of the metal-only change come first.
+runs. The self-test's rows come first.
 
 | Target | Specification | lecco_prx, 136.08 MHz | lecco_prx, 155.52 MHz | lecco_prx_q512, 136.08 MHz | Checked by |
 |---|---|---|---|---|---|
-| key flag 0 | flag 7 and destination [31:28] = 1110, from key_wr_data[7] and [95:92] | in the RTL and in both layouts; both values in every testbench run that sends IPv4 keys | same layout | also from the copy of the newest record | testbench, sign-off equiv and rtl, planted faults |
-| start | release 3.1's layout from 5b886fc, DEF and GDS digests as recorded | DEF 584371ca, GDS f3d8e6ea | same layout | DEF 4d5b88a2, GDS fb612b96 | make start (stops on a mismatch) |
-| cells added, removed, moved, resized, fill included | 0 | 0, 0, 0, 0 | same layout | 0, 0, 0, 0 | sign-off frozen, goals |
-| frozen check | ports, pins, pin order, outline, base layers, clock tree, Metal5, Via4, TopVia1, TopMetal1 kept | 10 of 10 items | 10 of 10 items | 10 of 10 items | sign-off frozen |
-| nets routed again | at most the change list's nets | 16 of 16 | same layout | 19 of 19 | sign-off frozen, goals |
-| masks | only Metal1 to Metal4 and Via1 to Via3 change | Metal2 to Metal4, Via1 to Via3 (Metal3 179.4 um2) | same layout | Metal2 to Metal4, Via1 to Via3 (Metal3 284.9 um2) | own check (mask list) |
-| new pins, setup and hold | A_DIN[0] of u_key_ram5, and D of copy_key0[0] and copy_key1[0] in the derivative, with no new cell | A_DIN[0]: setup +3.945 ns at 6.430 ns, hold +1.254 ns slow, +0.466 ns fast | setup at 6.430 ns as given | A_DIN[0]: setup +5.255 ns, hold +0.958 / +0.400 ns; copies' D: hold +0.792 ns fast or more | change stage's pin report, sign-off slack |
-| spare cells used | only those that the change list names | 6 of 315, islands i16 and i17 | same layout | 7 of 420, islands i18 and i21 | own check (spares) |
-| setup slack, func | at least 0 | +1.142 ns | +0.224 ns | +1.028 ns | sign-off slack |
-| hold slack, every corner | at least 0 | +0.070 ns | +0.070 ns | +0.075 ns | sign-off slack |
-| uncertainty, port budgets | 0.22 / 0.4 / 0.6 ns setup, 0.05 ns hold; rx 7.0 / 2.4 ns at the pin; east 2.9 ns; AHB 10 ns | as specified, counted from named registers and widened by 4 ps (scan ports 0.3 ns) | as specified | as specified, with the derivative's own reference registers | sign-off sdc, slack |
-| power at the workload | lecco_prx at most 13.0 and 14.4 mW; the derivative has no target | 11.69 mW | 12.78 mW | 12.08 mW | sign-off power, goals |
+| self-test algorithm | March C- for each background (six for 32-bit words, five for 16-bit), every cell of every macro, verdict bits 15 to 1 included, port A writes, port B reads | seven macros, fault-free run passes | same, at 6.430 ns | eight macros, fault-free run passes | testbench (test=registers,seed=7,mbist=run) and the bench on the final netlist |
+| test time | FIGURE mbist_cycles, about 15,400 cycles in lecco_prx | 15,394 cycles (113 us) | 15,405 cycles (99 us) | 46,118 cycles (339 us) | testbench |
+| memory defects | each planted defect fails the self-test run | 9 of 9 caught (stuck-at 0 and 1, transition, address, coupling found only by M4, bit coupling found only by background 5, port B bit, verdict bit 9, controller skipping M3) | same faults | 11 of 11 caught (those defects in the 512x32 model, upper half, odd verdict macro, controller) | sign-off faults |
+| control | START reads 0, starts only on 0-to-1, refused with a slot taken, frames cancelled and counted, queue empty after a run, core_rst_n ends a run, hresetn does not | every case of interface 7.5 in the testbench | same | same | testbench (mbist=run, mbist=resets) |
+| collar and read path | one multiplexer per driven net ahead of the hold cells, macros' own BIST ports tied off, read data straight into flops | as specified | same | one read edge per two-cycle read, load-rule and read-apart assertions at the macro pins | RTL, assertions, sign-off equiv and rtl |
+| power and IR with the self-test's activity | reported, IR at most 3% | 23.85 mW, IR 0.110% | 26.81 mW, IR 0.126% | 18.49 mW, IR 0.168% | sign-off power and ir (make power-mbist) |
+| setup slack, func | at least release 3.2's (+1.142, +0.224, +1.028 ns) | +1.484 ns | +0.566 ns | +1.214 ns | sign-off slack |
+| hold slack, every corner | at least 0 | +0.077 ns | +0.077 ns | +0.016 ns (shift, rx_data[1]) | sign-off slack |
+| release 3.2's worst path | the header lane's clock-gate enable removed at its cause | reset term on the gates' test enable, data edges aimed at 1.5 ns; worst path now the key SRAM read | same | same cause removed; worst path the verdict read | sign-off slack, spec 18.6 |
+| outline | new 2:1 outline at 52% inside the die goal, 51.5 to 52.5% with the spares | 52.40%, 2,224,320 um2 | same layout | 52.26%, 3,074,406 um2 | sign-off goals, own check (utilization) |
+| pins | release 3.2's sides and order, placed by the pin rule on the new edges | each edge moved as one group | same layout | each edge moved as one group | own check (abstract), floorplan check |
+| spare islands | placed by rule, every cell within 200 um, one hold delay cell each, spare flops without clock while unused | 21 grid and 9 cover islands, worst reach 192.4 um | same layout | 25 grid (one in the channel), 3 reserved and 3 cover islands, worst reach 198.4 um | own check (spares) |
+| power at the workload | lecco_prx at most 13.0 and 14.4 mW; the derivative reported | 11.80 mW | 12.87 mW | 11.88 mW | sign-off power, goals |
+| static IR drop at the workload | at most 3% per rail | 0.148% | 0.162% | 0.164% | sign-off ir |
 | lookup-engine pause at minimum IPv4 frames | lecco_prx 20 us; the derivative at least 40 us | 23.87 us | 23.86 us | 47.74 us | testbench, FIGURE pause_us, goal |
-| per-lane skew over 34 rx lanes | at most 0.6 ns | 0.054 ns slow, 0.024 ns fast | same layout | 0.106 ns slow, 0.042 ns fast | own check (lane skew, hand-off parasitics) |
-| rx_clk insertion and skew | at most 2.7 and 0.5 ns | 1.509 and 0.223 ns | same layout | 1.612 and 0.221 ns | own check (clock tree) |
-| core_clk insertion and skew, registers, spare flops and SRAM clock pins | at most 2.7 and 0.7 ns | 2.095 and 0.581 ns | same layout | 1.998 and 0.519 ns | own check (clock tree) |
-| commit or cancel after the last FCS byte, largest | at most 17 core cycles | 14 | 15 | 14 | testbench, bench_max_cmt_latency, goal |
-| key interval with key_ready high, largest | 3 cycles with no cancelled slot between the keys, and one more for each cancelled slot | 3 with none; 6 with cancelled slots between, each within 3 plus their number | 3; 6, likewise | 3; 5, likewise | testbench, FIGURE key_interval and key_interval_skip, goal |
-| one line word per core cycle | line rate, no stall | 279.9 frame bytes/us at full line load | 278.7 frame bytes/us | 279.9 frame bytes/us | testbench, test=workload |
-| outline | lecco_prx: release 1.1's die; the derivative: release 3.0's die; both 51.5 to 52.5% utilization with the spares counted | 51.94%, 2,159,998 um2 | same layout | 52.13%, 2,996,939 um2 (2,447.04 x 1,224.72 um) | sign-off goals, own check (utilization) |
-| spare cells | islands of one mix on a grid, every standard cell within 200 um of one | 21 islands, 6,020 um2, worst reach 196.5 um | same layout | 25 islands and 3 reserved, 8,027 um2, worst reach 199.0 um | own check (spares) |
-| pins and pin order | lecco_prx: release 1.1's; the derivative: release 3.0's | equal to release 1.1's abstract | same layout | equal to release 3.0's abstract | own check (abstract), floorplan check |
-| routing | no overflow, signals Metal2 to Metal5 | 0 router violations, 0 antenna violations | same layout | 0 router violations, 0 antenna violations | sign-off routing, antenna |
-| static IR drop | at most 3% per rail | 0.166% | 0.190% | 0.135% | sign-off ir |
-| grid current density | within the LEF's DC limits | worst wire 12.5%, worst via 5.7% | worst wire 15.0%, worst via 6.6% | worst wire 10.1%, worst via 4.5% | own check (current density) |
-| SRAM macros | lecco_prx seven, at least 635,000 um2; the derivative six 512x32 and two 256x16, at least 1,018,000 um2 | 635,120 um2 | same | 1,018,942 um2 | sign-off goals, macros |
-| cells | lecco_prx about 31,000 in the requirements, corrected to the placed count; the derivative 44,200 planned | 20,598 placed, 15,079 synthesized | same layout | 22,676 placed, 15,897 synthesized | sign-off size, placement |
-| scan | full scan, every chain shifts | 8 chains (329, 127, 576 to 577 flops), 0 wrong bits | same layout | 8 chains (329, 127, 649 flops), 0 wrong bits | own check (scan flush) |
-| control outputs after reset | never unknown | 0 unknown values | same netlist | 0 unknown values | own check (four-state) |
-| DRC and LVS | clean | 0 markers, LVS clean | 0 markers, LVS clean | 0 markers, LVS clean | sign-off drc, lvs |
-| equivalence | the final netlist against the resynthesized release 3.2 RTL, and against the RTL | equiv in full; rtl in full but 25 CRC points on random cycles | same | equiv in full; rtl but 23 CRC points | sign-off equiv, rtl |
-| hand-off views | GDS, LEF equal to release 3.1's, Liberty, netlist, SPEF, SDC, lane skew report | LEF equal byte for byte, Liberty within 0.0078 ns of the block | the 155.52 MHz hand-off SDC | LEF equal byte for byte, Liberty within 0.0094 ns of the block | make views, check-views, check-lef, sign-off rebuilt |
+| per-lane skew over 34 rx lanes | at most 0.6 ns | 0.058 ns slow, 0.026 ns fast | same layout | 0.195 ns slow, 0.071 ns fast | own check (lane skew) |
+| rx_clk insertion and skew | at most 2.7 and 0.5 ns | 1.510 and 0.234 ns | same layout | 1.661 and 0.225 ns | own check (clock tree) |
+| core_clk insertion and skew | at most 2.7 and 0.7 ns | 2.372 and 0.688 ns | same layout | 2.210 and 0.569 ns | own check (clock tree) |
+| commit or cancel after the last FCS byte, largest | at most 17 core cycles | 14 | 15 | 14 | testbench, goal |
+| key interval with key_ready high, largest | 3 cycles, one more for each cancelled slot | 3; 6 with cancelled slots, each within 3 plus their number | 3; 6, likewise | 3; 5, likewise | testbench, goal |
+| routing, DRC, LVS, antenna | clean | 0, 0, clean, 0 | same layout | 0, 0, clean, 0 | sign-off routing, drc, lvs, antenna |
+| equivalence | the final netlist against the synthesized netlist and the RTL | equiv in full; rtl but 24 CRC points on random cycles | same | equiv in full; rtl but CRC points on random cycles | sign-off equiv, rtl |
+| scan | full scan, every chain shifts | 8 chains (329, 129, 607 to 608 flops), spare flops outside | same layout | 8 chains (329, 129, 681 to 682 flops) | own check (scan flush) |
+| hand-off views | GDS, LEF, Liberty slow and fast, netlist, SPEF, SDC | committed and rebuilt equal; models within 0.020 ns but the hold sides of hrdata[3], [4], [9], [12] (open) | the 155.52 MHz hand-off SDC | committed and rebuilt equal; models within 0.020 ns but hrdata[3], [4], [9], [12] and key_ready (open) | make views, check-views, sign-off rebuilt |
 | hand-off SDC | within 0.001 ns of the project's constraints | every clock and port equal | every clock and port equal | every clock and port equal | own check (hand-off SDC) |
-| sign-off, both modes, three corners | SIGNOFF PASS, frozen applied | SIGNOFF PASS, 32 checks | SIGNOFF PASS, 32 checks | SIGNOFF PASS, 32 checks | sign-off |
-| release | nothing open in sign-off | SIGNOFF PASS, 33 checks (at 22fba3f) | SIGNOFF PASS, 33 checks (at 22fba3f) | SIGNOFF PASS, 33 checks (at 22fba3f) | sign-off --release |
-| release 3.1 | make release-rebuild COMMIT=5b886fc builds it and signs it off | SIGNOFF PASS, 31 checks (lock not applicable in the worktree), DEF 584371ca | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 31 checks, DEF 4d5b88a2 | release-rebuild (58 minutes) |
+| sign-off, both modes, three corners | SIGNOFF PASS | SIGNOFF PASS, 32 checks | SIGNOFF PASS, 32 checks | SIGNOFF PASS, 32 checks | sign-off |
+| release | nothing open in sign-off | SIGNOFF PASS --release at 0e2f864, 32 checks (25 minutes) | SIGNOFF PASS --release at 0e2f864, 32 checks (24 minutes) | SIGNOFF PASS --release at 0e2f864, 32 checks (28 minutes) | sign-off --release |
+| release 3.2 | make release-rebuild COMMIT=22fba3f builds it and signs it off | SIGNOFF PASS, 32 checks, every own check passed | SIGNOFF PASS, 32 checks | SIGNOFF PASS, 32 checks (lock and levels not applicable), every own check passing, in 63 minutes at 4 threads | release-rebuild |
 
 ## Status
 
-Closed: release 3.2. In run 029, a whole `make signoff` from a clean clone
-(46 minutes on a 15-core machine at 8 threads), the start of both blocks
-matched release 3.1's digests, the change stage applied both lists, every
-own check passed on both blocks, and lecco_prx_q512 gave SIGNOFF PASS with
-32 checks, the frozen check among them. lecco_prx's sign-off failed only
-its faults check, whose release 1.0 patch no longer applied to the new key
-extractor. With the patch carried over (8f31432, no layout input changed),
-`make signoff-block` on the same build passed every own check again and
-gave SIGNOFF PASS for lecco_prx (32 checks); lecco_prx_155's faults check
-failed there because every planted fault's testbench build stopped in the
-simulator's precompiled header on a nearly full disk, and its sign-off run
-again alone gave SIGNOFF PASS (32 checks). `signoff run --release` at
-22fba3f on that build gave SIGNOFF PASS for all three configurations (33
-checks each, the lock, frozen and record among them, about 11 minutes
-each), and `make bad-inputs` gave BAD INPUTS PASS for both blocks (17 bad
-inputs each) and the mask list's three verdicts as expected. CI at 59d5ffb
-passed its 15 steps in 16 minutes at 8 threads, and at 09789e4 in 19
-minutes at 4 threads. `make release-rebuild COMMIT=5b886fc` built release
-3.1 again in a worktree and gave SIGNOFF PASS for its three configurations
-(31 checks each) and every own check, with the DEF and GDS digests of both
-blocks equal to run 028's (58 minutes).
-Release 3.1 and the earlier releases stay closed as recorded.
+Closed: release 4.0, commit 0e2f864, in run 030. Its final layouts of both
+blocks were built from the RTL in a clean clone at 8 threads. Sign-off with
+--record of the figures' checks (design, bench, slack, electrical, clocks,
+sdc, constrained, power, ir, size, placement, routing, exceptions) passed
+in all three configurations, and `signoff run --release` at 0e2f864 gave
+SIGNOFF PASS for lecco_prx, lecco_prx_155 and lecco_prx_q512 (32 checks each, frozen and levels not applicable, 24 to 28 minutes each). Every own check of both blocks passed on the final
+layouts but check-views (below): floorplan, abstract, CRC proof, lane
+skew, clock trees, utilization, spares, scan flush, four-state reset,
+hand-off SDC, and current density (worst wire 10.1% and 11.2%, worst via 5.0% and 5.5% of the LEF limits at the two grades; the derivative 9.1% and 5.5%). The first whole `make signoff` of run 030 (before
+the fixes of runs/030-release-4.0.rst, section 3) ran lecco_prx's sign-off
+with the kit's extra DRC rules in 41 minutes of its run, 0 markers, on a
+layout that release 4.0 does not keep; the release runs leave those rules
+out, as sign-off does at a release over 10,000 cells. CI at 3129090
+passed its 14 steps in 19 minutes 44 seconds at 4 threads, on a machine also running
+sign-off. `make release-rebuild COMMIT=22fba3f` built release 3.2 again,
+its start from 5b886fc included, and gave SIGNOFF PASS for lecco_prx and lecco_prx_155 (32 checks each, every own check passing, 113 minutes at 4 threads); its derivative, stopped by mistake in that run, ran again alone: SIGNOFF PASS, 32 checks (lock and levels not applicable), every own check passing, in 63 minutes at 4 threads.
+Release 3.2 and the earlier releases stay closed as recorded; the 46
+minutes that this README gave for `make signoff` in run 029 covered a run
+that stopped after lecco_prx's faults check.
 
 Open:
-- The spare flops are clocked every cycle (0.33 mW of lecco_prx's clock
-  power), and the islands hold no delay cell, so a change that feeds an
-  SRAM input from a spare flop has no hold delay at hand. Both belong to
-  the next release that changes the base layers.
-- Sign-off's RTL check proves all but 25 compare points of lecco_prx and
-  23 of the derivative, and rests those CRC register bits on random cycles;
-  make check-crc-proof proves the CRC update equal to release 1.1's.
-- The spare islands follow the grid, so some stand where the band holds
-  little logic, and their flops take leaf buffers of their own there
-  (lecco_prx's clock tree grew by 47 buffers in release 3.1). The worst
-  reach is 196.5 and 199.0 um of 200, lecco_prx's grid rows are fitted to
-  its floorplan, and in the flow from the RTL the derivative's island i08
-  is moved by hand against the capture fence.
-- lecco_prx's core_clk skew is 0.581 ns of the 0.7 ns limit.
-- No core_clk register of lecco_prx lies within 2 ps of the mean clock
-  arrival at both corners, so the port budgets that count from a named
-  register are widened by 4 ps instead of 2. The scan_clk register is named
-  by hand, because the one nearest the mean in the hand-off views'
-  parasitics lies 33 ps from it in sign-off's extraction.
-- Mutants that no test at the ports can see: in lecco_prx the verdict
-  pointer's top bit and a counter clock gate held open in reset (18 of 20
-  control mutants caught), in the derivative the same clock gate (19 of
-  20); the configuration request without its reset is listed in
-  doc/verification.rst, sections 5 and 9. Of the flag 0 mutants, flag 7
-  stuck at 1 is not seen at the ports, since a key without IPv4 holds a
-  zero destination; sign-off's rtl check catches it as a planted fault.
-- The derivative's reader model checks the key interval only for the
-  commit path's write timing (key and verdict on one edge, commits two or
-  more edges apart), which RTL assertions check in every testbench run;
-  with other timing the next key can start 4 cycles after the one before
-  (doc/verification.rst, section 10.1).
-- The testbench tells a derivative key sent from the copy of the newest
-  record from one read from the SRAM at the ports alone, and leaves about
-  8% of keys unclassed (doc/verification.rst, section 11.2).
-- The hand-off SDC of each block names registers of its layout; a new
-  layout needs `make handoff-sdc-references` (with `BLOCK=lecco_prx_q512`
-  for the derivative).
-- The testbench's clocks can share edges (doc/verification.rst, section 6).
-- The rx_clk capture flops see 1.51 ns (lecco_prx) and 1.61 ns (the
-  derivative) of clock insertion, not the 1 ns that the plan aimed at. The
-  insertion, skew and lane targets are met.
-- IR drop was computed with ideal supplies on the TopMetal1 straps, without a
-  model of the chip's TopMetal2 grid; the current density check stops at
-  TopVia1, and the straps' own current is a calculation
-  (doc/integration.rst, section 3.4). DRC ran without the density rules,
-  and the release runs also without the kit's extra rules (over 10,000
-  cells), which run 029 ran.
-- The derivative has no 155.52 MHz grade and no BIST of its macros.
+- make check-views fails on the hold side of hrdata[3], [4], [9] and [12]
+  in both blocks, and in the derivative also key_ready with the hand-off
+  SDC's driving cells: the timing models give up to 0.10 ns less slack than
+  the block, against 0.020 ns. The model writer's minimum clock-to-output
+  arc on those ports is shorter than any path that the block times; the
+  models are pessimistic there (spec section 19). `make signoff` therefore
+  ends with "own checks failed: check-views" for both blocks.
+- Sign-off's RTL check rests 24 CRC compare points of lecco_prx on random
+  cycles; make check-crc-proof proves the CRC update equal to release
+  1.1's.
+- Four self-test controller mutants survive, since no fault-free macro
+  fails a compare; the planted defects are their test. The testbench takes
+  frames at the edges of a run's hold either way, and the derivative's
+  verdict pair has one fail flop (doc/verification.rst, section 12.7).
+- lecco_prx's core_clk skew is 0.688 ns of the 0.7 ns limit, and the
+  derivative's worst spare reach 198.4 um of 200.
+- The derivative's hold slack is +0.016 ns (shift mode, rx_data[1] into the
+  capture flops), met at every corner.
+- No hclk register of lecco_prx lies within 4 ps of the mean clock arrival,
+  so the port budgets that count from a named register are widened by 6 ps.
+  The hand-off SDC names registers of this layout; a new layout needs
+  `make handoff-sdc-references`.
+- The spare flops stand outside the scan chains; a change that uses one
+  must stitch it in to test it by scan.
+- Mutants of the default draw that no port test sees (the verdict pointer's
+  top bit, a counter clock gate held open in reset, the configuration
+  request without its reset; rx capture data without reset), listed in
+  doc/verification.rst.
+- The derivative's reader model checks the key interval only for the commit
+  path's write timing, and the testbench's clocks can share edges.
+- rx_clk insertion is 1.51 ns (lecco_prx) and 1.66 ns (the derivative), not
+  the 1 ns that the plan aimed at; the targets are met.
+- IR drop is computed with ideal supplies on the TopMetal1 straps, DRC runs
+  without the density rules, and the release runs without the kit's extra
+  rules.
+- The derivative has no 155.52 MHz grade.
 
 ## Building and testing
 
@@ -195,16 +162,16 @@ folder.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the lock, design, testbench, coverage and mutant checks of lecco_prx at 136.08 MHz, the lock, design and testbench at 155.52 MHz and of lecco_prx_q512, the mutants of key flag 0 and their bad input, then lecco_prx's flow from the RTL through placement with the floorplan and spare checks and the spare check's failing runs, the equivalence proof, the early sign-off, the scan flush and four-state simulations of the placed netlist, the derivative's placement with its spare check, and last release 3.2's layouts of both blocks with sign-off's frozen check, the spare check and its failing runs, and the mask list with its bad inputs (about 16 minutes at 8 threads on a 15-core machine, at 59d5ffb) |
-| `make`, `make signoff` | builds release 3.1's layouts of both blocks from 5b886fc in a worktree and checks their digests (`make start`), applies the change lists (`make final`), writes the hand-off views and pictures, runs each block's own checks, then the whole sign-off of lecco_prx at 136.08 and 155.52 MHz and of lecco_prx_q512, each with its current density (46 minutes in run 029 on a 15-core machine at 8 threads; `SIGNOFF_FLAGS=--record` writes runs/signoff.csv) |
-| `make finish` | the flow from the RTL to GDS in build/pnr (lecco_prx at 6.430 ns, the derivative at 7.348 ns), for a release that changes the base layers |
+| `make ci` | the test command: the lock, design, testbench, coverage and mutant checks of lecco_prx at 136.08 MHz, the lock, design and testbench at 155.52 MHz and of lecco_prx_q512, the mutants of key flag 0 and their bad input, then lecco_prx's flow from the RTL through placement with the floorplan and spare checks and the spare check's failing runs, the equivalence proof, the early sign-off, the scan flush and four-state simulations of the placed netlist, and the derivative's placement with its spare check (19 minutes 44 seconds at 4 threads at 3129090) |
+| `make`, `make signoff` | `make` builds both blocks' layouts from the RTL (`make finish`: lecco_prx at 6.430 ns in build/pnr, the derivative at 7.348 ns in build/q512/pnr, about 4 minutes each at 8 threads); `make signoff` then writes the hand-off views and pictures, runs each block's own checks, the whole sign-off of lecco_prx at 136.08 and 155.52 MHz and of lecco_prx_q512, each with its current density, and the power and IR drop of the self-test run (`make power-mbist`); `SIGNOFF_FLAGS=--record` writes runs/signoff.csv. A whole run's sign-off of one configuration took 41 minutes in run 030, most of it the kit's extra DRC rules |
+| `make start`, `make final` | release 3.2's layouts: release 3.1's from 5b886fc in a worktree with their digests checked, and the change lists applied; release 3.2 signs off at its own commit through `make release-rebuild COMMIT=22fba3f` |
 | `make BLOCK=lecco_prx_q512 ...` | any target below for the derivative, in build/q512/ |
 | `make release-rebuild COMMIT=...` | checks a release out in a worktree under build/releases/, runs its own make signoff there, and writes the digests of every block's routed DEF and GDS beside it |
 | `make views`, `make handoff-views` | the hand-off views in build/views/, and the LEF and Liberty copied into views/ after a new layout |
-| `make check-views`, `make check-handoff-sdc`, `make check-lef` | the Liberty views against the routed block, the hand-off SDC of each grade against the project's, and the abstract against release 1.1's |
-| `make checks`, `make check-own-fail`, `make bad-inputs` | the project's own checks, each of them failing on its bad input, and the failing runs on the released layout with the mask list's |
-| `make check-masks`, `make check-flag-mutants` | the changed GDS against release 3.1's, layer by layer (the mask list), and the mutants of the flag 0 expression on the simulator |
-| `make change-picture` | the changed nets and spare islands of the metal-only change |
+| `make check-views`, `make check-handoff-sdc`, `make check-lef` | the Liberty views against the routed block, the hand-off SDC of each grade against the project's, and the abstract against release 3.2's pin sides and order, each edge moved as one group |
+| `make checks`, `make check-own-fail`, `make bad-inputs` | the project's own checks, each of them failing on its bad input, and the failing runs on the released layout |
+| `make power-mbist` | sign-off's power and IR checks with the activity of the testbench's self-test run (signoff/*_mbist.toml) |
+| `make check-masks`, `make check-flag-mutants`, `make change-picture` | release 3.2's mask list against release 3.1 with `make final`, the mutants of the flag 0 expression on the simulator, and the metal-only change's picture |
 | `make check-crc-proof` | the CRC update proved equal to release 1.1's |
 | `make exception-endpoints`, `make check-current-density` | the endpoints each timing exception reaches at each grade, and the grid's current density against the LEF limits |
 | `make power-breakdown`, `make clock-tree-report` | sign-off's power table summed by class, clock rate, unit and clock gate, with each gate's enable rate; the load, wire and edge of every clock net and each gate's place |
@@ -221,7 +188,7 @@ folder.
 | doc/ | specification, port and register interface, key queue models, verification plan, own checks, design review, integration notes |
 | constraints/ | SDC by mode, shared by both blocks, with the core period of each grade and the derivative's two-cycle read, and the plain hand-off SDC of each grade and block |
 | flow/ | the layout flow in OpenROAD Tcl, one file a stage, shared by both blocks, with each block's settings, the hand-off views, and the metal-only change stage with each block's change list and the start's digests (flow/changes/) |
-| views/ | the committed LEF abstract and Liberty views of both blocks (release 3.2's, whose abstracts equal release 3.1's), release 1.1's in views/1.1/ and release 3.0's abstract of lecco_prx_q512 in views/3.0/ |
+| views/ | the committed LEF abstract and Liberty views of both blocks (release 4.0's), release 1.1's in views/1.1/ and release 3.0's abstract of lecco_prx_q512 in views/3.0/, which are release 3.2's pin references |
 | tools/ | tool command lines, the synthesis script and the tool versions |
 | scripts/ | the project's own checks, the floorplan check, the view checks, the mask list, the CRC proof, the power breakdown and the slack histogram |
 | signoff/ | the sign-off configurations of lecco_prx's two grades and of lecco_prx_q512, their shared parts, and the locked limits |
