@@ -297,7 +297,8 @@ u_key_stage.u_verdict_ram    RM_IHPSG13_2P_256x16_c2_bm_bist   256 x 16      419
 
 The seven macros take 0.635 mm2 (6 x 96,267 um2 + 57,521 um2). Each stands
 behind the one wrapper lecco_sram_2p, with A_DLY and B_DLY tied to 1 and the
-BIST ports tied off. Memory built-in self-test is not provided.
+BIST ports tied off. The project's own memory built-in self-test reaches
+every cell of every macro through a collar at the key stage (section 18).
 
 5.2 Depth
 ---------
@@ -1764,7 +1765,8 @@ Release 4.0 adds a memory built-in self-test (BIST) of every SRAM macro to
 both blocks: the seven macros of lecco_prx at both grades and the eight of
 lecco_prx_q512. It is started and read over AHB-Lite alone (Lecco-PRX port
 and register interface, section 7.5) and runs on core_clk at the grade's
-rate. It replaces section 5.1's "Memory built-in self-test is not provided".
+rate. Section 5.1 no longer says that memory built-in self-test is not
+provided.
 
 The test is March C- (10N), run once for each data background of the word:
 
