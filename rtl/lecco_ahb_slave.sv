@@ -51,6 +51,7 @@ module lecco_ahb_slave (
   localparam logic [1:0] STATE_IDLE   = 2'd0;
   localparam logic [1:0] STATE_COUNT  = 2'd1;
   localparam logic [1:0] STATE_ERROR2 = 2'd2;
+  localparam logic [1:0] STATE_START  = 2'd3;
 
   // ==========================================================================
   // Address phase
@@ -78,6 +79,7 @@ module lecco_ahb_slave (
   logic       data_write;
   logic       data_bad;
   logic       data_counter;
+  logic       data_control;
   logic [4:0] data_offset;
   logic       address_clk;
 
@@ -102,11 +104,13 @@ module lecco_ahb_slave (
       data_write   <= 1'b0;
       data_bad     <= 1'b0;
       data_counter <= 1'b0;
+      data_control <= 1'b0;
       data_offset  <= '0;
     end else begin
       data_write   <= hwrite;
       data_bad     <= bad;
       data_counter <= is_counter & ~hwrite;
+      data_control <= offset == OFFSET_MBIST & hwrite;
       data_offset  <= offset[4:0];
     end
   end
@@ -119,6 +123,8 @@ module lecco_ahb_slave (
   logic [1:0] state;
   logic       respond;
   logic       error_start;
+  logic       start_hold;
+  logic       start_bit;
   logic       write_done;
   logic       read_done;
 
@@ -132,12 +138,16 @@ module lecco_ahb_slave (
   end
 
   assign respond     = data_phase & slave_ready;
+  // A write to MBIST_CONTROL while the core is in reset waits one cycle, so
+  // that START can be answered with ERROR from a registered hwdata[0].
+  assign start_hold  = respond & state == STATE_IDLE & ~data_bad & data_control & ~host_core_active;
   // A core reset seen during a counter fetch ends it with ERROR, even in
   // the cycle that the fetched value would complete.
   assign error_start = respond & ((state == STATE_IDLE & (data_bad | (data_counter & ~host_core_active)))
-                                | (state == STATE_COUNT & ~host_core_active));
+                                | (state == STATE_COUNT & ~host_core_active)
+                                | (state == STATE_START & start_bit));
   assign count_start = respond & state == STATE_IDLE & ~data_bad & data_counter & host_core_active;
-  assign write_done  = respond & state == STATE_IDLE & ~data_bad & data_write;
+  assign write_done  = respond & state == STATE_IDLE & ~data_bad & data_write & ~start_hold;
   assign read_done   = respond & ~data_bad & ~data_write
                      & ((state == STATE_IDLE & ~data_counter) | (state == STATE_COUNT & count_done & host_core_active));
 
@@ -148,6 +158,8 @@ module lecco_ahb_slave (
       state <= STATE_ERROR2;
     end else if (count_start) begin
       state <= STATE_COUNT;
+    end else if (start_hold) begin
+      state <= STATE_START;
     end else if (hreadyout) begin
       state <= STATE_IDLE;
     end
@@ -160,7 +172,7 @@ module lecco_ahb_slave (
       hreadyout = 1'b0;
     end else if (state == STATE_ERROR2) begin
       hreadyout = 1'b1;
-    end else if (error_start || count_start) begin
+    end else if (error_start || count_start || start_hold) begin
       hreadyout = 1'b0;
     end else if (state == STATE_COUNT) begin
       hreadyout = count_done;
@@ -170,6 +182,14 @@ module lecco_ahb_slave (
   end
 
   assign hresp = respond & (error_start | state == STATE_ERROR2);
+
+  always_ff @(posedge hclk or negedge hresetn_sync) begin
+    if (!hresetn_sync) begin
+      start_bit <= 1'b0;
+    end else if (start_hold) begin
+      start_bit <= hwdata[0];
+    end
+  end
 
   assign count_index = data_offset[3:0] - OFFSET_COUNT0[3:0];
 

@@ -101,92 +101,69 @@ module lecco_prx #(
   logic rx_rst_n_sync;
   logic core_rst_n_sync;
   logic hresetn_sync;
+  logic rx_released;
+  logic core_released;
+  logic host_released;
 
   lecco_reset_sync u_rx_reset_sync (
     .clk        (rx_clk_root),
     .rst_n_raw  (rx_rst_n),
     .test_mode  (test_mode),
-    .rst_n_sync (rx_rst_n_sync)
+    .rst_n_sync (rx_rst_n_sync),
+    .released   (rx_released)
   );
 
   lecco_reset_sync u_core_reset_sync (
     .clk        (core_clk_root),
     .rst_n_raw  (core_rst_n),
     .test_mode  (test_mode),
-    .rst_n_sync (core_rst_n_sync)
+    .rst_n_sync (core_rst_n_sync),
+    .released   (core_released)
   );
 
   lecco_reset_sync u_host_reset_sync (
     .clk        (hclk_root),
     .rst_n_raw  (hresetn),
     .test_mode  (test_mode),
-    .rst_n_sync (hresetn_sync)
+    .rst_n_sync (hresetn_sync),
+    .released   (host_released)
   );
 
-  // Another domain's reset is caught asynchronously, passed through two more
-  // flops and then used only as a synchronous clear.
-  logic rx_core_rst_n;
+  // Each domain sees another's reset as that domain's own synchronized
+  // reset, passed through two flops of its own clock. A domain whose clock
+  // is stopped therefore reads as in reset, and a reset of the reading
+  // domain leaves its flag as it was. The flags take no reset, since the
+  // logic that reads them is held in reset until they have been clocked.
   logic rx_core_active;
-  logic core_line_rst_n;
   logic core_line_active;
-  logic host_core_rst_n;
   logic host_core_active;
-  logic core_host_rst_n;
   logic core_host_active;
-
-  lecco_reset_sync u_rx_core_reset_sync (
-    .clk        (rx_clk_root),
-    .rst_n_raw  (core_rst_n),
-    .test_mode  (test_mode),
-    .rst_n_sync (rx_core_rst_n)
-  );
 
   lecco_sync_bit u_rx_core_sync (
     .clk   (rx_clk_root),
-    .rst_n (rx_rst_n_sync),
-    .d     (rx_core_rst_n),
+    .rst_n (1'b1),
+    .d     (core_released),
     .q     (rx_core_active)
-  );
-
-  lecco_reset_sync u_core_line_reset_sync (
-    .clk        (core_clk_root),
-    .rst_n_raw  (rx_rst_n),
-    .test_mode  (test_mode),
-    .rst_n_sync (core_line_rst_n)
   );
 
   lecco_sync_bit u_core_line_sync (
     .clk   (core_clk_root),
-    .rst_n (core_rst_n_sync),
-    .d     (core_line_rst_n),
+    .rst_n (1'b1),
+    .d     (rx_released),
     .q     (core_line_active)
-  );
-
-  lecco_reset_sync u_host_core_reset_sync (
-    .clk        (hclk_root),
-    .rst_n_raw  (core_rst_n),
-    .test_mode  (test_mode),
-    .rst_n_sync (host_core_rst_n)
   );
 
   lecco_sync_bit u_host_core_sync (
     .clk   (hclk_root),
-    .rst_n (hresetn_sync),
-    .d     (host_core_rst_n),
+    .rst_n (1'b1),
+    .d     (core_released),
     .q     (host_core_active)
-  );
-
-  lecco_reset_sync u_core_host_reset_sync (
-    .clk        (core_clk_root),
-    .rst_n_raw  (hresetn),
-    .test_mode  (test_mode),
-    .rst_n_sync (core_host_rst_n)
   );
 
   lecco_sync_bit u_core_host_sync (
     .clk   (core_clk_root),
-    .rst_n (core_rst_n_sync),
-    .d     (core_host_rst_n),
+    .rst_n (1'b1),
+    .d     (host_released),
     .q     (core_host_active)
   );
 

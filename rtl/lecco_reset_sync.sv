@@ -6,7 +6,8 @@ module lecco_reset_sync (
   input  logic clk,
   input  logic rst_n_raw,
   input  logic test_mode,
-  output logic rst_n_sync
+  output logic rst_n_sync,
+  output logic released
 );
 
   logic stage1;
@@ -24,5 +25,8 @@ module lecco_reset_sync (
 
   // Scan shift drives the raw reset straight through
   assign rst_n_sync = test_mode ? rst_n_raw : stage2;
+
+  // Other domains synchronize the second stage itself
+  assign released = stage2;
 
 endmodule

@@ -96,7 +96,9 @@ module lecco_rx_fifo (
     end
   end
 
-  // Storage
+  // Storage. The entries take no reset: the read side goes on reading for
+  // up to three core_clk edges after rx_rst_n is asserted, before its flag
+  // of the line's reset falls, and must then find the words written before.
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     logic entry_clk;
 
@@ -108,12 +110,8 @@ module lecco_rx_fifo (
       .gated_clk (entry_clk)
     );
 
-    always_ff @(posedge entry_clk or negedge rx_rst_n_sync) begin
-      if (!rx_rst_n_sync) begin
-        entry[i] <= '0;
-      end else begin
-        entry[i] <= {cap_data, cap_parity_error, dropped};
-      end
+    always_ff @(posedge entry_clk) begin
+      entry[i] <= {cap_data, cap_parity_error, dropped};
     end
   end
 
