@@ -127,43 +127,41 @@ dict for {clock chains} $chain_clocks {
 set_input_delay {*}$hclk_port_clock -max [expr {10.0 + $port_reference_margin}] [get_ports hresetn]
 set_input_delay {*}$hclk_port_clock -min [expr {0.0 - $port_reference_margin}] [get_ports hresetn]
 
-# rx_rst_n and core_rst_n are asserted asynchronously and released through a
-# two-flop synchronizer of every domain that they reset, as is hresetn in
-# core_clk. Only a bound on the wire delay is kept, one core_clk period. The
-# bound of hresetn adds its 10 ns input delay, which its arrival counts.
+# rx_rst_n and core_rst_n are asserted asynchronously and released through the
+# two-flop synchronizer of their own domain. Only a bound on the wire delay is
+# kept, one core_clk period. Other domains see a reset only through their
+# synchronizers of its second stage, which the crossings below bound.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports {rx_rst_n core_rst_n}]
-set_max_delay [expr {10.0 + $core_period}] -ignore_clock_latency -from [get_ports hresetn] -to [get_clocks core_clk]
 # Hold is meaningless on an asynchronous assertion, and release is synchronized.
 set_false_path -hold -from [get_ports {rx_rst_n core_rst_n}]
-set_false_path -hold -from [get_ports hresetn] -to [get_clocks core_clk]
 
 # ------------------------------------------------------------------------------
 # Clock domain crossings
 # ------------------------------------------------------------------------------
 
 # rx_clk to core_clk: FIFO words held in rx flops and read under the
-# synchronized Gray write pointer, the Gray pointer itself, and reset
-# synchronizer inputs. Bound to one core_clk period so that a word is stable
+# synchronized Gray write pointer, the Gray pointer itself, and the line's
+# released reset. Bound to one core_clk period so that a word is stable
 # before its pointer arrives.
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks rx_clk] -to [get_clocks core_clk]
 # The synchronizers and the pointer protocol remove any hold relation.
 set_false_path -hold -from [get_clocks rx_clk] -to [get_clocks core_clk]
 
-# core_clk to rx_clk: the Gray read pointer and reset synchronizer inputs.
+# core_clk to rx_clk: the Gray read pointer and the core's released reset.
 # One core_clk period keeps the pointer bits within one Gray step.
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks rx_clk]
 # Synchronized pointer bits have no hold relation to rx_clk.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks rx_clk]
 
 # hclk to core_clk: quasi-static configuration under a four-phase request
-# and acknowledge, and reset synchronizer inputs. One core_clk period keeps
+# and acknowledge, and the host's released reset. One core_clk period keeps
 # the data settled before the synchronized request is seen.
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks core_clk]
 # The handshake holds the configuration still while core_clk samples it.
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks core_clk]
 
 # core_clk to hclk: counter value in a holding register under a request and
-# acknowledge, the acknowledge itself, and reset synchronizer inputs.
+# acknowledge, the acknowledge itself, and the core's released reset.
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks hclk]
 # The holding register is stable for the whole handshake.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]

@@ -58,21 +58,15 @@ reason = "in shift mode test_mode bypasses every reset synchronizer, and the res
 scheme = "reset"
 modes  = ["func"]
 from   = ["rx_rst_n", "core_rst_n"]
-reason = "outside pins, asserted asynchronously and released through a two-flop synchronizer in each domain that they reset"
-
-[[crossing]]
-scheme = "reset"
-modes  = ["func"]
-from   = ["hresetn"]
-to     = ["u_core_host_reset_sync.stage1", "u_core_host_reset_sync.stage2"]
-reason = "hresetn is an hclk input released on hclk, as AHB-Lite requires, and core_clk catches it in a reset synchronizer of its own"
+reason = "outside pins, asserted asynchronously and released through the two-flop synchronizer of their own domain"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_rx_fifo.wr_gray", "u_rx_fifo.rd_gray",
+from   = ["u_rx_reset_sync.stage2", "u_core_reset_sync.stage2", "u_host_reset_sync.stage2",
+          "u_rx_fifo.wr_gray", "u_rx_fifo.rd_gray",
           "u_registers.u_config_sync.request", "u_registers.u_config_sync.acknowledge",
           "u_registers.u_counter_read.request", "u_registers.u_counter_read.acknowledge"]
-reason = "Gray FIFO pointers change one bit a step; request and acknowledge are levels of four-phase handshakes"
+reason = "a domain's released reset is a level; Gray FIFO pointers change one bit a step; request and acknowledge are levels of four-phase handshakes"
 
 [[crossing]]
 scheme = "qualified"

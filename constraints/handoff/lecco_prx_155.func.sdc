@@ -152,39 +152,32 @@ set_max_delay 6.430 -ignore_clock_latency -from [get_ports {rx_rst_n core_rst_n}
 # synchronized.
 set_false_path -hold -from [get_ports {rx_rst_n core_rst_n}]
 
-# core_clk catches hresetn in a reset synchronizer of its own. The bound is
-# one core_clk period after the 10 ns AHB input delay, which the arrival
-# already holds.
-set_max_delay 16.430 -ignore_clock_latency -from [get_ports hresetn] -to [get_clocks core_clk]
-# The synchronizer removes any hold relation to core_clk.
-set_false_path -hold -from [get_ports hresetn] -to [get_clocks core_clk]
-
 # ------------------------------------------------------------------------------
 # Clock domain crossings
 # ------------------------------------------------------------------------------
 
-# rx_clk to core_clk: FIFO words, the Gray write pointer and reset
-# synchronizer inputs. One core_clk period keeps each word stable before its
+# rx_clk to core_clk: FIFO words, the Gray write pointer and the line's
+# released reset. One core_clk period keeps each word stable before its
 # pointer arrives.
 set_max_delay 6.430 -ignore_clock_latency -from [get_clocks rx_clk] -to [get_clocks core_clk]
 # The synchronizers and the pointer protocol remove any hold relation.
 set_false_path -hold -from [get_clocks rx_clk] -to [get_clocks core_clk]
 
-# core_clk to rx_clk: the Gray read pointer and reset synchronizer inputs.
+# core_clk to rx_clk: the Gray read pointer and the core's released reset.
 # One core_clk period keeps the pointer bits within one Gray step.
 set_max_delay 6.430 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks rx_clk]
 # Synchronized pointer bits have no hold relation to rx_clk.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks rx_clk]
 
 # hclk to core_clk: quasi-static configuration under a four-phase handshake,
-# and reset synchronizer inputs. One core_clk period settles the data before
+# and the host's released reset. One core_clk period settles the data before
 # the synchronized request is seen.
 set_max_delay 6.430 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks core_clk]
 # The handshake holds the configuration still while core_clk samples it.
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks core_clk]
 
 # core_clk to hclk: counter value in a holding register under a handshake,
-# the acknowledge and reset synchronizer inputs. One core_clk period bounds
+# the acknowledge and the core's released reset. One core_clk period bounds
 # the skew between the bits.
 set_max_delay 6.430 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks hclk]
 # The holding register is stable for the whole handshake.
