@@ -247,6 +247,11 @@ abort sequence or the frame's MRU-th byte.
 6.1 Key record
 --------------
 
+The cancel of a frame ended by rx_rst_n (section 9.1) leaves within 17
+core_clk cycles of the assertion of rx_rst_n. The core sees the reset no
+later than it would see a flag captured on the first rx_clk edge after the
+assertion, so the bound above applies.
+
 A key is 192 bits sent as three beats of 64 bits. The table gives each
 field's position. Fields that a frame does not have are zero.
 
@@ -308,8 +313,10 @@ HDR_WINDOW_BYTES bytes (the header window, 64 bytes in this release).
   are 4. Under protocol 0x0021 with a standard PPP header it starts at byte 4.
   In either case the key takes the destination (header bytes 16 to 19), source
   (12 to 15), protocol (9), DSCP (byte 1, bits [7:2]) and TTL (8), sets flag 7,
-  and sets flags 6, 5 and 4 from IHL, TTL and total length (bytes 2 and 3). The
-  window therefore sets how deep a label stack can be while the key still holds
+  and sets flags 6, 5 and 4 from IHL, TTL and total length (bytes 2 and 3).
+  Each of these three flags is 0 when a byte that it is read from lies beyond
+  the payload or the header window. The window therefore sets how deep a
+  label stack can be while the key still holds
   its IPv4 fields: (HDR_WINDOW_BYTES - 24) / 4 entries, ten for the 64-byte
   window of this release.
 - Flag 1 is set when flag 7 is set, header bytes 6 and 7 lie in the payload
@@ -490,10 +497,11 @@ example), but in exactly one of FRAMES_COMMITTED and FRAMES_CANCELLED.
 CONTROL, MRU and MTU live in the hclk domain and are copied to core_clk as a
 whole by a four-phase handshake. A write starts a transfer, and the core uses
 the new values at most 270 ns after the write's data phase.
-STATUS.CONFIG_LOADED reads 0 from the write until then. A frame in progress
-when new MRU or MTU values arrive may be judged with either the old or the new
-value. Every frame whose first byte is received after the load uses the new
-values. A new DESCRAMBLE value applies from a word boundary.
+STATUS.CONFIG_LOADED reads 0 from the write until then. A frame is cut at
+the MRU that the core holds when the frame's first byte arrives. A frame in
+progress when a new MTU value arrives may be judged with either the old or the
+new value. Every frame whose first byte is received after the load uses the
+new values. A new DESCRAMBLE value applies from a word boundary.
 
 After either hresetn or core_rst_n ends, the whole configuration is sent
 again. The core then holds the values that the registers read back at most
@@ -536,6 +544,10 @@ cancelled on the commit bus: it counts in FRAMES_CANCELLED and in QUEUE_FULL,
 as every frame admitted without a slot does, and in MBIST_CANCELS. No key or
 verdict is written, key_valid stays 0, and sequence numbers go on counting.
 Configuration writes, counter reads and every other register access work as
+A START written a few hclk cycles before hresetn is asserted either runs or
+is dropped, and either outcome is clean. STATUS.CONFIG_LOADED reads 1 at most
+550 ns after the data phase of the START write, or 350 ns after it when no
+transfer is under way at the write (specification section 6.3).
 at any other time.
 
 End of a run. After the last read of the last background the core waits for
@@ -626,7 +638,7 @@ key and verdict of one frame written in one cycle   both kept; the order of the 
 read of a slot while it is written                  never happens: a slot is read only after both writes
 counter read in the cycle an event counts           the event is in this read or the next one
 two events for one counter in one cycle             both counted
-configuration write during a frame                  section 7.4: old or new value for that frame
+configuration write during a frame                  section 7.4: MRU as held at the first byte, MTU old or new
 AHB write while a transfer to the core is running   the core ends with the last written values
 key_ready while key_valid is 0                      ignored
 frame admitted while 256 slots are taken            cancelled and counted in QUEUE_FULL
@@ -652,6 +664,7 @@ synchronizers see it.
 9.1 rx_rst_n alone
 ------------------
 
+MBIST START a few hclk cycles before hresetn        either runs or is dropped
 The capture stage and both sides of the FIFO are reset, and no rx word is taken
 until the reset has ended. The core sees the reset two to three core_clk cycles
 after its assertion. It then ends an open frame that holds at least one byte as

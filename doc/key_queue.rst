@@ -172,7 +172,7 @@ this structure is given below.
    ==================================================  =================================================
    Case                                                Timing
    ==================================================  =================================================
-   first beat of a key, queue empty                    accepted on the fourth edge after the later write
+   first beat of a key, queue empty                    accepted on the fourth edge after the cmt_valid cycle
    consecutive keys, key_ready high                    a key starts every three cycles
    cancelled slots between two keys, key_ready high    one more cycle for each
    sent key                                            slot released one cycle after its last beat

@@ -42,11 +42,14 @@ SRAMs and releases the keys of good frames in frame order on the east key
 bus. The register block below the north edge holds the configuration and the
 error counters behind an AHB-Lite slave on hclk.
 
-The block accepts one line word in every core_clk cycle. The line supplies at
-most four words in seven core_clk cycles at 136.08 MHz, and four in eight at
+A line word can arrive in any core_clk cycle, and the block takes the line's
+rate of four words in seven core_clk cycles at 136.08 MHz, and four in eight at
 155.52 MHz, which is the rx_clk word rate
-(77.76 million words a second, 2,488.32 Mbit/s), so no stage ever waits and
-the packet bus needs no ready signal. The key bus carries one 192-bit key in
+(77.76 million words a second, 2,488.32 Mbit/s). At that rate no stage ever
+waits and the packet bus needs no ready signal. A sustained word in every
+core_clk cycle is not supported, because every frame starts a new compacted
+word (section 3.2), so short frames give more compacted words than line
+words. The key bus carries one 192-bit key in
 three beats, so it can send 45.36 million keys a second. The shortest frame
 that is admitted takes 9 line bytes with its flag, so at most 34.56 million
 frames a second arrive.
@@ -185,7 +188,8 @@ checks in section 6.3. The rules below are the design's own.
   compacted word, once the CRC and IPv4 verdicts are in. pkt_eop leaves two
   cycles before cmt_valid.
 - Every frame that holds a slot writes exactly one key record and exactly
-  one verdict, both in the commit cycle. The aligner writes the key at the
+  one verdict, both on the edge that ends the cycle in which cmt_valid is 1
+  (the commit cycle). The aligner writes the key at the
   frame end in every case, because payload and FCS bytes can be told apart
   only once the frame length is known. A frame that is never admitted writes
   neither.
@@ -365,8 +369,8 @@ at the slow corner (section 7.5).
 5.6 Ordering and reader
 -----------------------
 
-Key records and verdicts are each written in frame order, both in the
-frame's commit cycle. The key writer and the verdict writer each keep a
+Key records and verdicts are each written in frame order, both on the edge
+that ends the cycle in which the frame's cmt_valid is 1. The key writer and the verdict writer each keep a
 9-bit write pointer in flops, reset by core_rst_n. The reader takes slots in
 order and issues a read of slot s on port B only when both pointers have
 passed s, which is at least one edge after the later write. It therefore
@@ -392,8 +396,8 @@ reader's timing.
 =======================================================  ==============================================
 Case                                                     Timing
 =======================================================  ==============================================
-first beat of a key, queue empty                         accepted on the fourth edge after the later of
-                                                         its key and verdict writes
+first beat of a key, queue empty                         accepted on the fourth edge after the edge that
+                                                         ends the frame's cmt_valid cycle
 consecutive keys, key_ready high                         a key starts every three cycles
 cancelled slots between two keys, key_ready high         one more cycle for each
 =======================================================  ==============================================
@@ -490,6 +494,20 @@ held before (the reset values after core_rst_n) or the new ones.
 Each crossing between the functional clocks and each reset input keeps a
 bounded delay. It is constrained with set_max_delay -ignore_clock_latency
 and set_false_path -hold. Every crossing between clocks is bounded by one
+A START takes two transfers, one with START at 1 and one with it at 0, and
+STATUS.CONFIG_LOADED reads 1 when the request of the second falls. A level
+crosses between hclk and core_clk in at most three edges of the receiving
+clock. A request is therefore acknowledged at most 4 core_clk cycles after
+it rises, and the hclk side lowers it at most 4 hclk cycles after that. The
+fall takes the same two steps back, after which the next request rises. From
+the data phase of a START written with the handshake idle, the first request
+rises one hclk cycle later, and the bound is 1 + 3 x 4 hclk cycles plus
+3 x 4 core_clk cycles: 348 ns at 136.08 MHz and 337 ns at 155.52 MHz, stated
+as 350 ns. A transfer under way at the write replaces that first hclk cycle
+with at most one round trip of 8 hclk and 8 core_clk cycles, giving 547 ns
+and 529 ns, stated as 550 ns. The testbench runs measured 260 ns with the
+handshake idle.
+
 core_clk period of the grade (7.348 ns or 6.430 ns). rx_rst_n and core_rst_n
 are bounded by one core_clk period from their pins. hresetn arrives with the
 10 ns AHB input delay, so its bound into the core_clk catch flop is the input
@@ -1995,8 +2013,7 @@ The items below remain open for release 4.0 as signed off in run 030.
   which the faults check runs, are their only test (Lecco-PRX top-level
   verification, section 12.7).
 - Frames admitted near the start and the end of a run's hold are accepted
-  by the testbench either as kept or as cancelled, and the time from a
-  START to CONFIG_LOADED has no bound in the interface.
+  by the testbench either as kept or as cancelled.
 - The derivative's verdict pair shares one fail flop, so at most one of its
   two FAIL bits can be set in a run.
 - The spare flops stand outside the scan chains, so a change that uses one
