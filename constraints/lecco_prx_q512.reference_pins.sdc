@@ -5,6 +5,6 @@
 # Written by make handoff-sdc-references (scripts/compare_views.py) from the
 # routed layout, with the registers that the hand-off SDC names.
 
-set port_reference_pin(core_clk) {u_header_align.g_lane[1].u_lane.window[416]$_DFF_PP0_/CLK}
-set port_reference_pin(hclk)     {u_registers.u_ahb_slave.reg_mru[6]$_DFF_PP1_/CLK}
-set port_reference_pin(scan_clk) {u_header_align.g_lane[1].u_lane.window[288]$_DFF_PP0_/CLK}
+set port_reference_pin(core_clk) {u_header_align.g_lane[0].u_lane.window[299]$_DFF_PP0_/CLK}
+set port_reference_pin(hclk)     {u_registers.u_ahb_slave.reg_mru[7]$_DFF_PP0_/CLK}
+set port_reference_pin(scan_clk) {u_key_stage.held_key[132]$_DFF_PP0_/CLK}
