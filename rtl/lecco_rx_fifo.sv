@@ -96,15 +96,16 @@ module lecco_rx_fifo (
     end
   end
 
-  // Storage. The entries take no reset: the read side goes on reading for
-  // up to three core_clk edges after rx_rst_n is asserted, before its flag
-  // of the line's reset falls, and must then find the words written before.
+  // Storage. The entries take no reset, and their gates are not opened by
+  // it: the read side goes on reading for up to three core_clk edges after
+  // rx_rst_n is asserted, before its flag of the line's reset falls, and
+  // must then find the words written before.
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     logic entry_clk;
 
     lecco_clock_gate u_gate_entry (
       .clk       (rx_clk),
-      .rst_n     (rx_rst_n_sync),
+      .rst_n     (1'b1),
       .enable    (write && wr_bin[2:0] == i[2:0]),
       .scan_en   (scan_en),
       .gated_clk (entry_clk)
