@@ -483,4 +483,36 @@ task automatic mbist_resets_phase();
   join
   drain();
   mbist_no_second_run("frames after a self-test run across hresetn", MBIST_DONE | MBIST_PASS);
+
+  // START in the first and in the second hclk cycle after hresetn
+  for (int cycle = 1; cycle <= 2; cycle++) mbist_start_after_hreset(cycle);
+endtask
+
+// START written with its address phase in the given hclk cycle after an
+// hresetn release, with the key queue empty. The run must begin and pass.
+task automatic mbist_start_after_hreset(int cycle);
+  AhbItem    item;
+  realtime   written;
+  bit [31:0] value;
+  string     what = $sformatf("START in hclk cycle %0d after hresetn", cycle);
+  quiet_line();
+  model.clear_hold();
+  model.hold_maybe_from  = $realtime - ADMIT_LAG_NS;
+  model.hold_maybe_until = 1.0e15;
+  item = make_item(AHB_WRITE, REG_MBIST_CONTROL, rng.next() | 32'h1);
+  hreset_then_submit(item, cycle);
+  wait_item(item, 40);
+  if (!item.done || item.resp || item.waits > 3)
+    bench_error($sformatf("%s: %s after %0d wait states, expected OKAY", what, item.resp ? "ERROR" : "OKAY",
+                          item.waits));
+  written = item.t_done;
+  model.hold_from  = written + LOAD_NS + (MBIST_END + 2) * core_period;
+  model.hold_until = written + MBIST_OPS * core_period - ADMIT_LAG_NS;
+  wait_config_loaded();
+  reg_read(REG_MBIST_STATUS, value);
+  if (value != MBIST_BUSY)
+    bench_error($sformatf("%s: MBIST_STATUS reads %08h once the configuration is loaded, expected BUSY", what, value));
+  mbist_expect_pass(what, written);
+  line_mode = LINE_DATA;
+  encoder.add_flags(8);
 endtask
