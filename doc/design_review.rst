@@ -86,7 +86,7 @@ the whole run (make signoff, see runs/).
        short frame a second time.
      - serious
      - Either domain's reset resets both FIFO sides, the foreign one through
-       a reset synchronizer of the receiving domain.
+       the receiving domain's synchronizer of the other's synchronized reset.
      - test=resets with each reset alone in mid-traffic and a line word in
        the first cycle after each reset ends
    * - R7
@@ -132,8 +132,9 @@ the whole run (make signoff, see runs/).
        flops of an open frame asynchronously while others take the edge, so
        the frame state is inconsistent.
      - serious
-     - A foreign reset is caught asynchronously in a flop of the receiving
-       domain, passed through two flops and used as a synchronous clear.
+     - A foreign reset is seen as the other domain's synchronized reset,
+       passed through two flops of the receiving domain and used as a
+       synchronous clear.
      - test=resets with rx_rst_n alone in mid-frame, sign-off crossings
        (make signoff, see runs/)
    * - S2

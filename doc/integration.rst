@@ -336,7 +336,8 @@ hresetn     hclk      at least 80 ns  synchronous to hclk, from an hclk flop  hc
 
 hresetn must be released synchronously to hclk, as AHB-Lite requires,
 because the slave's address-phase and data-phase flops take it without a
-synchronizer. The other domains catch it in synchronizers. The 80 ns
+synchronizer. The other domains see each reset only as its own domain's
+synchronized reset, through two flops of their clock. The 80 ns
 minimum (four hclk periods) lets the synchronizers of the other domains see
 each reset.
 
@@ -359,7 +360,7 @@ and register interface.
 ==========  ========================================================================  ===========================================
 Reset       At the ports                                                              Neighbours
 ==========  ========================================================================  ===========================================
-rx_rst_n    No rx word is taken until the reset ends. An open frame ends as an        The framer sends at least two words of
+rx_rst_n    No rx word is taken until the reset ends. An open frame ends as an        The framer sends at least five words of
             abort, so an admitted frame gets a cancel. Sequence numbers, counters     flags after the release.
             and the key queue are kept.
 core_rst_n  pkt_valid, cmt_valid and key_valid stay at 0, and key_ready is ignored.   The buffer manager and the lookup engine
@@ -372,8 +373,10 @@ hresetn     The slave and the configuration registers return to their reset valu
             configuration and receives the reset values after the release.
 ==========  ========================================================================  ===========================================
 
-The framer must also send at least two words of flags after core_rst_n,
-because the descrambler needs 43 bits to resynchronize.
+The framer must also send at least six words of flags after core_rst_n.
+Either count leaves two words of flags for the descrambler, which needs 43
+bits to resynchronize, after the first word that the block takes (Lecco-PRX
+port and register interface, section 4.2).
 
 7 Port timing
 =============

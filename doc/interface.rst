@@ -120,9 +120,15 @@ flag closes a frame and opens the next. Two adjacent flags enclose no frame,
 and nothing is counted for them.
 
 After a core reset, and after the line-side reset of section 9.1, the block
-hunts: every byte up to the first flag is discarded. The line is expected to
-send at least two words of flags after either reset, because the descrambler
-needs 43 bits to resynchronize.
+hunts: every byte up to the first flag is discarded. After rx_rst_n the first
+word taken is the one captured on the third rx_clk edge after the release at
+the pin, or the fourth for a release within a flop's recovery time of an
+edge. After core_rst_n the rx side takes words two rx_clk edges after the
+core's synchronized reset has ended, which takes two core_clk edges, so the
+first word taken is captured on the second to fifth rx_clk edge after the
+release. The descrambler needs 43 bits to resynchronize, so the line is
+expected to send at least two words of flags that are taken: at least five
+words of flags after the release of rx_rst_n, and six after core_rst_n.
 
 4.3 Frame bytes
 ---------------
@@ -241,16 +247,16 @@ The cancel of a frame ended by an abort sequence or an MRU cut leaves within
 the same 17 cycles, counted from the rx_clk edge that captures the 0x7E of the
 abort sequence or the frame's MRU-th byte.
 
+The cancel of a frame ended by rx_rst_n (section 9.1) leaves within 17
+core_clk cycles of the assertion of rx_rst_n. The core sees the reset no
+later than it would see a flag captured on the first rx_clk edge after the
+assertion, so the bound above applies.
+
 6 Key bus
 =========
 
 6.1 Key record
 --------------
-
-The cancel of a frame ended by rx_rst_n (section 9.1) leaves within 17
-core_clk cycles of the assertion of rx_rst_n. The core sees the reset no
-later than it would see a flag captured on the first rx_clk edge after the
-assertion, so the bound above applies.
 
 A key is 192 bits sent as three beats of 64 bits. The table gives each
 field's position. Fields that a frame does not have are zero.
@@ -416,14 +422,20 @@ takes place when hsel, hready and htrans[1] are 1 in an address phase.
 - Only word transfers (hsize = 010) at word-aligned addresses are served. Any
   other size or alignment gets an ERROR response.
 - An address that the register map does not hold, a write to a read-only
-  register, and a counter read while the core is in reset get an ERROR
-  response. Such a transfer changes nothing.
+  register, a counter read while the core is in reset and a write of 1 to
+  MBIST_CONTROL.START while the core is in reset get an ERROR response. Such a
+  transfer changes nothing. The core is in reset here while
+  STATUS.CORE_ACTIVE reads 0 (section 7.2).
 - An ERROR response takes two cycles, the first with hreadyout at 0, both with
   hresp at 1.
 - Writes and reads of the configuration and status registers complete without
   wait states, except in the first cycles after hresetn (section 9.3). A
+  write to MBIST_CONTROL while the core is in reset inserts one wait state,
+  before its ERROR response or, for a write of 0, before its OKAY. A
   counter read inserts wait states while the value is fetched from core_clk, at
-  most 12 hclk cycles.
+  most 12 hclk cycles. A counter read whose address phase is in the first
+  hclk cycle after hresetn adds the wait states of section 9.3 to these, at
+  most 15 in all.
 - hrdata is zero outside the last cycle of a read's data phase.
 - IDLE and BUSY transfers get a zero-wait OKAY response.
 
@@ -462,7 +474,11 @@ Offset  Name              Type  Reset value        Contents
 MRU values from 16 to 16,383 are supported, and smaller values must not be
 written. STATUS.CONFIG_LOADED is 1 when
 the core holds the values that CONTROL, MRU and MTU read back, and
-STATUS.CORE_ACTIVE is 1 when the core is out of reset. Both read 0 while the
+STATUS.CORE_ACTIVE is 1 when the core is out of reset. It follows the core's
+synchronized reset through two hclk flops: it rises two hclk edges after
+that reset ends (two core_clk edges after core_rst_n is released, so never
+while core_clk is stopped), falls one to two hclk edges after core_rst_n is
+asserted, and keeps its value through hresetn. Both bits read 0 while the
 core is in reset.
 
 7.3 Counters
@@ -517,16 +533,22 @@ observes or ends a run: there is no port, clock or mode for it. The
 specification (section 18) gives the algorithm, the test access and the
 timing.
 
-MBIST_CONTROL.START. Writing 1 to START asks for a run. START always reads
-0. The request travels to core_clk with the configuration transfer of section
+MBIST_CONTROL.START. Writing 1 to START asks for a run. START always reads 0.
+The request travels to core_clk with the configuration transfer of section
 7.4: the write starts a transfer that carries START at 1, and once the core
 has acknowledged it the hclk side clears START and sends the configuration
 again with START at 0. STATUS.CONFIG_LOADED reads 0 until the second transfer
 has been taken. The core starts a run only where the START that it holds
 changes from 0 to 1, so the configuration that is sent again after hresetn or
-core_rst_n never starts one. A START that is still waiting on the hclk side
-when core_rst_n is asserted is dropped. Writing 0 to START does nothing, and
-a START written while an earlier one is still on its way is merged with it.
+core_rst_n never starts one. A write of 1 to START while the core is in reset
+gets an ERROR response (section 7.1) and asks for no run. A START that is
+still waiting on the hclk side when core_rst_n is asserted is dropped. Writing
+0 to START does nothing, and a START written while an earlier one is still on
+its way is merged with it. A START written a few hclk cycles before hresetn is
+asserted either runs or is dropped, and either outcome is clean.
+STATUS.CONFIG_LOADED reads 1 at most 550 ns after the data phase of the START
+write, or 350 ns after it when no transfer is under way at the write
+(specification section 6.3).
 
 A start. On a 0 to 1 change of START, while no run is under way, the core
 clears MBIST_STATUS (but BUSY), MBIST_FAIL and MBIST_FAIL_BITS, and holds the
@@ -544,10 +566,6 @@ cancelled on the commit bus: it counts in FRAMES_CANCELLED and in QUEUE_FULL,
 as every frame admitted without a slot does, and in MBIST_CANCELS. No key or
 verdict is written, key_valid stays 0, and sequence numbers go on counting.
 Configuration writes, counter reads and every other register access work as
-A START written a few hclk cycles before hresetn is asserted either runs or
-is dropped, and either outcome is clean. STATUS.CONFIG_LOADED reads 1 at most
-550 ns after the data phase of the START write, or 350 ns after it when no
-transfer is under way at the write (specification section 6.3).
 at any other time.
 
 End of a run. After the last read of the last background the core waits for
@@ -647,6 +665,7 @@ MBIST START during a run                            ignored: the run goes on, RE
 frame admitted while a self-test holds the queue    cancelled, counted in QUEUE_FULL and MBIST_CANCELS
 core_rst_n during a self-test run                   run ended and its state cleared; no run follows
 hresetn during a self-test run                      run goes on; its result reads back after the reset
+MBIST START a few hclk cycles before hresetn        either runs or is dropped
 configuration write during a self-test run          taken as at any other time (section 7.4)
 ==================================================  ============================================================
 
@@ -664,26 +683,32 @@ synchronizers see it.
 9.1 rx_rst_n alone
 ------------------
 
-MBIST START a few hclk cycles before hresetn        either runs or is dropped
-The capture stage and both sides of the FIFO are reset, and no rx word is taken
-until the reset has ended. The core sees the reset two to three core_clk cycles
-after its assertion. It then ends an open frame that holds at least one byte as
-an abort (section 4.4) and hunts for a flag. Sequence numbers, counters and the
-key queue are kept.
+The capture stage and both sides of the FIFO are reset, and no rx word is
+taken until the reset has ended. The first word taken after it is the one
+captured on the third rx_clk edge after the release (section 4.2). The core
+sees the reset two to three core_clk cycles after its assertion. Words that it
+reads from the FIFO until then were received before the assertion and are
+processed, and the others left in the FIFO are dropped, so only received words
+enter the descrambler history. The core then ends an open frame that holds at
+least one byte as an abort (section 4.4) and hunts for a flag. Sequence
+numbers, counters and the key queue are kept.
 
 9.2 core_rst_n alone
 --------------------
 
 The whole datapath, both sides of the FIFO, the key queue, the sequence
 number, the counters and the core's copy of the configuration are reset. The
-rx side drops every word until the reset has ended in both domains. pkt_valid,
-cmt_valid and key_valid stay at 0 and key_ready is ignored. A reset in the
-middle of a frame or a key cuts it off: the packet bus gets no pkt_eop and no
-commit or cancel for that frame, and the key bus no further beats. A counter
-read whose data phase is under way when the reset is asserted ends either with
-the value fetched before the reset or with an ERROR response, and never
-waits for the reset to end. An AHB read of a
-counter gets an ERROR response, and STATUS.CORE_ACTIVE reads 0. When the
+core stays in reset until core_clk has run two edges after the release. The rx
+side drops every word until two rx_clk edges after the core's synchronized
+reset has ended (section 4.2). pkt_valid, cmt_valid and key_valid stay at 0
+and key_ready is ignored. A reset in the middle of a frame or a key cuts it
+off: the packet bus gets no pkt_eop and no commit or cancel for that frame,
+and the key bus no further beats. A counter read whose data phase is under way
+when the reset is asserted ends either with the value fetched before the reset
+or with an ERROR response, and never waits for the reset to end. From one to
+two hclk cycles after the assertion until two hclk cycles after the core's
+synchronized reset has ended, STATUS.CORE_ACTIVE reads 0, and an AHB read of a
+counter or a write of 1 to MBIST_CONTROL gets an ERROR response. When the
 reset ends, the hclk side sends the whole configuration again, so the core
 returns to the values that the registers read back. A memory self-test run
 ends with the reset, and no run follows it (section 7.5).
@@ -696,8 +721,11 @@ values. hreadyout is 1 and hresp 0 during the reset. hresetn must be released
 synchronously to hclk, as AHB-Lite requires. A transfer whose address phase
 is in the first hclk cycle after the release completes normally, and the
 slave may insert up to three wait states while its synchronized reset ends.
-The core keeps working with its configuration during the reset, and receives
-the reset values when the reset ends.
+A counter read adds its own wait states to these (section 7.1). The core
+keeps working with its configuration during the reset, and receives the
+reset values when the reset ends. STATUS.CORE_ACTIVE keeps its value, so
+counter reads and a START are served from the first transfer after the
+release.
 
 10 Test mode
 ============

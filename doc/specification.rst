@@ -116,7 +116,8 @@ the routed netlist keeps all 112 (release 2.1, run 022). Release 1.0 had
 106 gates in front of 3,356 of its 3,861 flops (run 008).
 Each gate is held open while its bank is in reset, so that a bank whose
 reset is already low when the clocks start still sees clock edges and takes
-its reset value.
+its reset value. The FIFO entries take no reset, and their gates open only
+on a write.
 
 Both modes are timed at the slow and the fast corner. Capture cycles with
 test_mode at 1 and scan_en at 0 are not a mode of this block and are not
@@ -424,7 +425,7 @@ Scheme                          Direction              What crosses
 Gray-pointer FIFO               rx_clk to core_clk     34-bit words in flops, Gray write pointer, Gray read pointer back
 four-phase handshake            hclk to core_clk       CONTROL, MRU and MTU as quasi-static data, request and acknowledge
 request and acknowledge         core_clk to hclk       one counter value in a holding register
-reset synchronizer              into every domain      each raw reset, own domain or foreign (section 6.2)
+reset synchronizer              into every domain      each raw reset in its own domain, another's released reset (section 6.2)
 ==============================  =====================  ==========================================================================
 
 The FIFO and both handshakes are reset as a whole. Every synchronizer's first
@@ -437,9 +438,13 @@ fills at the line rate.
 
 Each domain has a reset input of its own (rx_rst_n, core_rst_n, hresetn),
 asserted asynchronously and released through two flops of its own clock. A
-reset from another domain never clears running logic asynchronously. It is
-caught asynchronously in a dedicated flop of the receiving domain, passed
-through two synchronizer flops, and then used as a synchronous clear. To
+reset from another domain never clears running logic asynchronously. The
+receiving domain takes the other domain's synchronized reset, the second
+flop of its synchronizer, through two flops of its own clock and uses the
+result as a synchronous clear. A domain whose clock is stopped therefore
+reads as in reset everywhere, and a reset of the receiving domain leaves
+its view of the others unchanged. These four flops take no reset, because
+the logic that reads them stays in reset until they have been clocked. To
 avoid a partial clear, a foreign reset that falls just before an edge of the
 receiving clock is seen by all its flops on the same later edge. The table
 gives what each reset clears in each domain.
@@ -448,8 +453,8 @@ gives what each reset clears in each domain.
 Reset       Own domain (asynchronous)                                 Other domains (synchronous clear)
 ==========  ========================================================  ===========================================================================
 rx_rst_n    capture stage, FIFO write side                            core: FIFO read side, the open frame ended as an abort, hunt for a flag
-core_rst_n  datapath, FIFO read side, key queue pointers, sequence    rx: FIFO write side, which drops words until the reset has ended in both
-            number, counters, configuration copy                      domains. hclk: both handshakes' hclk sides
+core_rst_n  datapath, FIFO read side, key queue pointers, sequence    rx: FIFO write side, which drops words until the core's synchronized
+            number, counters, configuration copy                      reset has ended. hclk: both handshakes' hclk sides, START refused
 hresetn     AHB slave, configuration registers                        core: the handshake's core side. The core keeps its configuration
 ==========  ========================================================  ===========================================================================
 
@@ -460,11 +465,13 @@ hresetn is released synchronously to hclk, as AHB-Lite requires, and the
 AHB address-phase and data-phase flops take the raw hresetn. In a data phase
 hreadyout is held low until the slave's synchronized reset has ended, so the
 first access after hresetn is never lost. The testbench runs measured two
-wait states there. hresetn is timed as an hclk input for the hclk domain and
-is caught by synchronizers in the other domains.
+wait states there. hresetn is timed as an hclk input for the hclk domain,
+and the core sees only its synchronized form.
 
-Two crossings carry data that one domain's reset can clear while the other
-side samples it. The configuration handshake takes a snapshot of the
+Three crossings carry data that one domain's reset can change while the
+other side samples it. The FIFO entries take no reset, so the core, which
+sees rx_rst_n two to three cycles after its assertion, reads only words
+written before it until then. The configuration handshake takes a snapshot of the
 configuration on the request and applies it only after the request has
 stayed up for three more core_clk cycles. An hresetn during a transfer
 changes the snapshot at once but reaches the core's request two to three
@@ -488,12 +495,6 @@ reads 0 until then. A frame whose first byte is received after the load uses
 the values read back. An earlier frame can be judged with either the values
 held before (the reset values after core_rst_n) or the new ones.
 
-6.4 Timing exceptions
----------------------
-
-Each crossing between the functional clocks and each reset input keeps a
-bounded delay. It is constrained with set_max_delay -ignore_clock_latency
-and set_false_path -hold. Every crossing between clocks is bounded by one
 A START takes two transfers, one with START at 1 and one with it at 0, and
 STATUS.CONFIG_LOADED reads 1 when the request of the second falls. A level
 crosses between hclk and core_clk in at most three edges of the receiving
@@ -508,6 +509,12 @@ with at most one round trip of 8 hclk and 8 core_clk cycles, giving 547 ns
 and 529 ns, stated as 550 ns. The testbench runs measured 260 ns with the
 handshake idle.
 
+6.4 Timing exceptions
+---------------------
+
+Each crossing between the functional clocks and each reset input keeps a
+bounded delay. It is constrained with set_max_delay -ignore_clock_latency
+and set_false_path -hold. Every crossing between clocks is bounded by one
 core_clk period of the grade (7.348 ns or 6.430 ns). rx_rst_n and core_rst_n
 are bounded by one core_clk period from their pins. hresetn arrives with the
 10 ns AHB input delay, so its bound into the core_clk catch flop is the input
@@ -518,7 +525,7 @@ exclusive with the functional clocks, because each root mux passes one or
 the other. Every exception in the SDC has its reason written above it.
 
 The next table gives the timing endpoints that each exception reaches on
-release 2.0's layout (run 018) at the slow corner, as ``make
+release 4.1's layout of lecco_prx (run 031) at the slow corner, as ``make
 exception-endpoints`` counts them. Both grades reach the same endpoints, and
 only the bounds differ. An endpoint counts when a path that the exception's -from and
 -to select ends at it, with the delay limits applied and no path cut, so
@@ -529,63 +536,52 @@ switch or hold instead.
 =====  ================================  =========  ========================================  ====================================================
 Mode   Exception                         Endpoints  Kind                                      Why the count follows
 =====  ================================  =========  ========================================  ====================================================
-func   rx_rst_n and core_rst_n bound     15         10 reset pins of five reset               Each raw reset reaches the two flops of every
-                                                    synchronizers, 5 bypass mux inputs        synchronizer that it feeds, and test_mode = 0 stops
-                                                                                              it at each bypass mux.
-func   rx_rst_n and core_rst_n hold cut  15         as the bound                              It has the bound's -from. It cuts no hold check
+func   rx_rst_n and core_rst_n bound     6          2 reset pins each of u_rx_reset_sync      Each raw reset reaches only the two flops of its own
+                                                    and u_core_reset_sync, 2 bypass mux       domain's synchronizer, and test_mode = 0 stops it
+                                                    inputs                                    at the bypass mux.
+func   rx_rst_n and core_rst_n hold cut  6          as the bound                              It has the bound's -from. It cuts no hold check
                                                                                               while the ports carry no input delay.
-func   hresetn bound into core_clk       2          2 reset pins of u_core_host_reset_sync    hresetn enters core_clk only through its own
-                                                                                              synchronizer.
-func   hresetn hold cut into core_clk    2          as the bound                              It removes the removal check at both flops.
-func   rx_clk to core_clk bound          38         38 core_clk data pins in u_rx_fifo (34    One read flop per FIFO word bit and one first stage
-                                                    read data, 4 write pointer synchronizer)  per Gray pointer bit.
-func   rx_clk to core_clk hold cut       38         as the bound                              It selects the bound's paths.
-func   core_clk to rx_clk bound          4          4 rx_clk data pins in u_rx_fifo (read     One first stage per bit of the Gray read pointer.
-                                                    pointer synchronizer)
-func   core_clk to rx_clk hold cut       4          as the bound                              It selects the bound's paths.
-func   hclk to core_clk bound            67         65 core_clk data pins in u_registers (31  One flop per configuration and holding register bit
-                                                    configuration staging, 32 counter         and one first stage per request. hresetn is an hclk
-                                                    holding, 2 request synchronizer), 2       input, so its core_clk synchronizer counts too.
-                                                    reset pins of u_core_host_reset_sync
+func   rx_clk to core_clk bound          39         38 core_clk data pins in u_rx_fifo (34    One read flop per FIFO word bit, one first stage
+                                                    read data, 4 write pointer                per Gray pointer bit, and the first stage of the
+                                                    synchronizer), 1 of u_core_line_sync      core's flag of the line's reset.
+func   rx_clk to core_clk hold cut       39         as the bound                              It selects the bound's paths.
+func   core_clk to rx_clk bound          5          4 rx_clk data pins in u_rx_fifo (read     One first stage per bit of the Gray read pointer, and
+                                                    pointer synchronizer), 1 of               the first stage of the rx side's flag of the core's
+                                                    u_rx_core_sync                            reset.
+func   core_clk to rx_clk hold cut       5          as the bound                              It selects the bound's paths.
+func   hclk to core_clk bound            67         66 core_clk data pins in u_registers (32  One flop per configuration and holding register bit,
+                                                    configuration staging, 32 counter         one first stage per request, and the first stage of
+                                                    holding, 2 request synchronizer), 1 of    the core's flag of hresetn.
+                                                    u_core_host_sync
 func   hclk to core_clk hold cut         67         as the bound                              It selects the bound's paths.
-func   core_clk to hclk bound            34         34 hclk data pins in u_registers (32      One flop per holding register bit and one first
-                                                    counter read data, 2 acknowledge          stage per acknowledge.
-                                                    synchronizer)
-func   core_clk to hclk hold cut         34         as the bound                              It selects the bound's paths.
-func   test_mode = 0 (case analysis)     none       selects the functional clock at 3,889     The root muxes pass rx_clk, core_clk and hclk to
+func   core_clk to hclk bound            35         34 hclk data pins in u_registers (32      One flop per holding register bit, one first stage
+                                                    counter read data, 2 acknowledge          per acknowledge, and the first stage of the hclk
+                                                    synchronizer), 1 of u_host_core_sync      side's flag of the core's reset.
+func   core_clk to hclk hold cut         35         as the bound                              It selects the bound's paths.
+func   test_mode = 0 (case analysis)     none       selects the functional clock at 4,166     The root muxes pass rx_clk, core_clk and hclk to
                                                     clock pins                                every flop and SRAM port.
-func   scan_en = 0 (case analysis)       none       holds 3,987 enable pins                   It reaches the scan enable of every flop (3,875) and
-                                                                                              the test enable of every clock gate (112).
-shift  rx_rst_n, core_rst_n, hresetn     3,991      3,875 reset pins, 112 clock gate          The reset inputs bypass their synchronizers and
-       bound                                        enables, 4 data pins of foreign-reset     reach every flop's reset pin, and each gate is held
-                                                    synchronizers                             open in reset.
-shift  rx_rst_n, core_rst_n, hresetn     3,991      as the bound                              It has the bound's -from. It cuts no hold check
+func   scan_en = 0 (case analysis)       none       holds 4,096 enable pins                   It reaches the scan enable of every flop in a chain
+                                                                                              and the test enable of every clock gate.
+shift  rx_rst_n, core_rst_n, hresetn     3,876      3,816 reset pins, 56 reset pins of the    The reset inputs bypass their synchronizers and
+       bound                                        unclocked spare flops, 4 bypass mux       reach every reset pin.
+                                                    inputs
+shift  rx_rst_n, core_rst_n, hresetn     3,876      as the bound                              It has the bound's -from. It cuts no hold check
        hold cut                                                                               while the ports carry no input delay.
-shift  test_mode = 1 (case analysis)     none       selects scan_clk at 3,889 clock pins      The root muxes pass scan_clk to every flop and SRAM
+shift  test_mode = 1 (case analysis)     none       selects scan_clk at 4,166 clock pins      The root muxes pass scan_clk to every flop and SRAM
                                                                                               port.
-shift  scan_en = 1 (case analysis)       none       holds 3,987 enable pins                   As in func, with the other value.
+shift  scan_en = 1 (case analysis)       none       holds 4,217 enable pins                   As in func, with the other value.
 =====  ================================  =========  ========================================  ====================================================
 
-The script adds up the endpoint column to 8,302 excepted endpoints, so an
+The script adds up the endpoint column to 8,056 excepted endpoints, so an
 endpoint under a bound and its hold cut counts twice. The distinct endpoints
-are 158 in func and 3,991 in shift. Of the 24,417 timed endpoints, 12,211 are
-timed in func and 12,206 in shift, each counted once in its mode (release
-2.1, the layout of run 022). The six clock gates of release 2.1 add their
-enable checks to the timed endpoints of both modes, and their test enables
-and gate resets to the case analysis and the reset bound of shift mode. The
-14 registers more than release 1.0's 3,861 are release 1.1's ten fragment
-flag registers and the CRC checker's four last-word lane flags.
-
-On release 1.0's layout (run 008) the shift-mode rows reached 3,971
-endpoints, and sign-off counted 8,262 excepted endpoints of 24,319 timed. On
-release 1.1's layout (run 010) they were 3,981, and 8,282 of 24,381, and on
-release 2.0's (run 018) 3,985, and 8,290 of 24,405.
+are 152 in func and 3,876 in shift. Of the 25,404 timed endpoints, 12,741 are
+timed in func and 12,663 in shift, each counted once in its mode.
 
 lecco_prx_q512 adds one exception, the two-cycle key read, which its
 configuration and flow turn on with KEY_READ_CYCLES = 2 (section 15.3). Its
 reason is written above it, and the assertions key_ram0_load to
 key_ram5_load of the key stage prove the load rule that it rests on in
-every testbench run. On the derivative's layout (run 026) it reaches the
+every testbench run. On the derivative's layout (run 031) it reaches the
 192 key read flops u_key_stage.held_key and nothing else.
 
 =====  ================================  =========  ========================================  ====================================================

@@ -1674,3 +1674,79 @@ The testbench does not cover the following for release 4.0.
 - Gate-level simulation of the new phases, and the faults check of
   sign-off. The ten defects were planted in private copies at 136.08 MHz
   and on lecco_prx_q512, and not at 155.52 MHz.
+
+13 Release 4.1
+==============
+
+13.1 Cases
+----------
+
+Release 4.1 changes how each domain sees the others' resets (Lecco-PRX port
+and register interface, sections 4.2, 7.1, 7.2 and 9). The cases below run at
+the end of test=resets, in the runs with seeds 16 and 6, and the START case
+after hresetn at the end of the self-test phase of the run with seed 6. The
+run list is unchanged.
+
+====================================  ==========================================================================
+Case                                  Check
+====================================  ==========================================================================
+core_clk starts late                  hclk and rx_clk run, all three resets are released and core_clk has no
+                                      edge for 2 to 4 us while the line sends 8-byte frames. STATUS reads 0 and a
+                                      counter read gets ERROR within 12 wait states. Once core_clk runs, every
+                                      committed frame is one that the line sent after the core left reset
+                                      (three rx_clk periods of margin), in order, at most one garbage frame from
+                                      the zero history is cancelled ahead of them, FIFO_OVERFLOWS reads 0, and
+                                      STATUS reads 0x00000003.
+reads after hresetn                   a FRAMES_COMMITTED read and a STATUS read in the first and in the second
+                                      hclk cycle after an hresetn of 100 to 200 ns: the exact count within 15
+                                      wait states, and CORE_ACTIVE 1.
+START after hresetn                   a START in the first or second hclk cycle after hresetn, key queue empty:
+                                      OKAY, BUSY once CONFIG_LOADED reads 1, and the run ends with DONE and PASS.
+first word after rx_rst_n             the words on the first two rx_clk edges after the release are zero words
+                                      that the line's scrambler does not count, and a flag and a frame follow
+                                      from the third edge: the frame comes out only if the third edge's word is
+                                      the first taken and the second edge's is not.
+rx_rst_n on a paused line             no word in flight at the assertion: the frame after the release follows a
+                                      single flag and must come out exactly, with ABORTS and RUNTS unchanged.
+rx_rst_n among flags                  random point, eight flags after the release: the runts and aborts counted
+                                      ahead of the first flag match the history of some prefix of the words
+                                      received (0 to 8 of the last ones dropped).
+rx_rst_n on a line of ones            8 rounds a run: the block hunts, the line sends 0xFFFFFFFF words, and
+                                      rx_rst_n is asserted 0.5 to 1.95 core_clk periods after the first core_clk
+                                      edge that follows a word's write, which in most rounds leaves a written
+                                      word visible to the read side. Every prefix leaves a history of 43 ones,
+                                      and one flag and a 28-byte IPv4 frame scrambled with it must come out
+                                      committed, with no runt, abort or FCS error.
+START in core reset                   a write of 1 to MBIST_CONTROL about 150 ns into a core reset, after a
+                                      STATUS read that shows CORE_ACTIVE 0: ERROR after one or two wait states,
+                                      and MBIST_STATUS stays 0 after the release. A write of 0 gets OKAY with at
+                                      most one wait state.
+====================================  ==========================================================================
+
+13.2 Results
+------------
+
+Every case but the two on a paused line and among flags fails on release
+4.0's RTL (af3596a) with a message that names it. The line of ones failed 65
+of 96 rounds over 12 seeds there, each with the frame cancelled for its FCS.
+On release 4.1's RTL the twelve runs pass in both blocks. The counter read
+in the first hclk cycle after hresetn took 8 or 9 wait states and in the
+second 7, and 15 of the 16 resets on a line of ones in each block fell with
+a written word visible to the read side. The line of ones also found that
+the first repair left the FIFO entries' clock gates open during rx_rst_n, so
+that the reset capture stage's zero word was written into every entry; two
+of 16 rounds failed before the entry gates were kept closed.
+
+13.3 Not covered
+----------------
+
+- The paused-line and among-flags cases pass on release 4.0 too, so only
+  the line of ones tells the repair of the FIFO words apart. The
+  among-flags case sees a wrong history only where the wrong bits form a
+  0x7E, and asserts rx_rst_n only between frames.
+- The one-garbage-frame allowance after a late core_clk start was never
+  exercised in the runs made, since no seed produced that frame.
+- The bound on the time from a START to CONFIG_LOADED (interface section
+  7.5) is not checked against the runs.
+- The new cases ran in the RTL runs and in sign-off's gate-level and mutant
+  checks as part of their runs; they were not run alone on the netlist.
