@@ -560,7 +560,7 @@ func   core_clk to hclk bound            35         34 hclk data pins in u_regis
 func   core_clk to hclk hold cut         35         as the bound                              It selects the bound's paths.
 func   test_mode = 0 (case analysis)     none       selects the functional clock at 4,166     The root muxes pass rx_clk, core_clk and hclk to
                                                     clock pins                                every flop and SRAM port.
-func   scan_en = 0 (case analysis)       none       holds 4,096 enable pins                   It reaches the scan enable of every flop in a chain
+func   scan_en = 0 (case analysis)       none       holds 4,104 enable pins                   It reaches the scan enable of every flop in a chain
                                                                                               and the test enable of every clock gate.
 shift  rx_rst_n, core_rst_n, hresetn     3,876      3,816 reset pins, 56 reset pins of the    The reset inputs bypass their synchronizers and
        bound                                        unclocked spare flops, 4 bypass mux       reach every reset pin.
@@ -574,7 +574,7 @@ shift  scan_en = 1 (case analysis)       none       holds 4,217 enable pins     
 
 The script adds up the endpoint column to 8,056 excepted endpoints, so an
 endpoint under a bound and its hold cut counts twice. The distinct endpoints
-are 152 in func and 3,876 in shift. Of the 25,404 timed endpoints, 12,741 are
+are 152 in func and 3,876 in shift. Of the 25,396 timed endpoints, 12,733 are
 timed in func and 12,663 in shift, each counted once in its mode.
 
 lecco_prx_q512 adds one exception, the two-cycle key read, which its
