@@ -30,14 +30,14 @@ if {[port_references_used]} {
 # Clock registers
 # ------------------------------------------------------------------------------
 
-# The named register lies within 6 ps of the mean at every corner, which
+# The named register lies within 10 ps of the mean at every corner, which
 # make check-handoff-sdc requires. Budgets that count from it are widened by
-# 6 ps on both sides, so that they still cover the same budgets counted from
-# the mean, which sign-off's constraint check confirms. On release 3.1's
-# layout no core_clk register lay within 2 ps of the mean at both corners
-# (2.38 ps at best, hclk 3.41 ps), and on release 4.0's none of hclk within
-# 4 ps (4.97 ps at best).
-set port_reference_margin [expr {[port_references_used] ? 0.006 : 0.0}]
+# 10 ps on both sides, so that they still cover the same budgets counted from
+# the mean, which sign-off's constraint check confirms. On release 4.1's
+# layout of lecco_prx no scan_clk register lies within 6 ps of the mean both
+# with the hand-off views' parasitics and in sign-off's extraction (6.26 ps
+# at best), which differ by up to 17 ps for one register.
+set port_reference_margin [expr {[port_references_used] ? 0.010 : 0.0}]
 
 # The words of at_mean_arrival, with the named register as the reference
 # once the tree is built

@@ -300,7 +300,7 @@ corners, once with the project's constraints as sign-off reads them
 and hold slack of the paths captured by each clock, and the slack of every
 port, must agree within 0.001 ns. The reference register of each clock must
 be named alike in the hand-off SDC and in
-constraints/lecco_prx.reference_pins.sdc, and lie within 6 ps, the margin
+constraints/lecco_prx.reference_pins.sdc, and lie within 10 ps, the margin
 of the budgets that count from it, of the register that the project's
 procedure picks at each corner. Each scan port's flop must be the one that
 the project's constraints trace from the port. The check runs once for each

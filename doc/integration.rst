@@ -284,7 +284,7 @@ block.
 --------------------
 
 The east and AHB port budgets count from a named register of each domain,
-which lies within 6 ps of the mean clock arrival at the block's registers
+which lies within 10 ps of the mean clock arrival at the block's registers
 (section 7). The chip therefore balances the block's core_clk and hclk pins
 as sinks with the block's insertion delay, so that the chip's flops at the
 other end of those ports see the same edge. rx_clk needs no balancing,
@@ -407,14 +407,18 @@ The requirements give the east budgets as 2.9 ns and the AHB budgets as
 registers, which moves from corner to corner. A stand-alone SDC can only
 name one register, so sign-off and the hand-off SDC both count each budget
 from one named register of the domain (constraints/
-lecco_prx.reference_pins.sdc), chosen within 6 ps of the mean at both
-corners, and widen it by 6 ps on both sides. The widened budget covers the
+lecco_prx.reference_pins.sdc), chosen within 10 ps of the mean at both
+corners, and widen it by 10 ps on both sides. The widened budget covers the
 one counted from the mean at every corner, which sign-off's constraint
 check confirms. In release 3.1 (run 027) the named core_clk register lies
 2.38 ps from the mean and the hclk register 3.41 ps, and no register of
 either domain lies within 2 ps at both corners, so the margin grew from the
 2 ps of earlier releases to 4 ps. In release 4.0 no hclk register of
 lecco_prx lies within 4 ps (4.97 ps at best), so the margin grew to 6 ps.
+In release 4.1 no scan_clk register of lecco_prx lies within 6 ps of the
+mean both with the hand-off views' parasitics and in sign-off's extraction
+(6.26 ps at best, u_descrambler.history[40], which is named by hand), so
+the margin is 10 ps.
 The layout flow itself counts from the mean.
 
 Each grade has its own functional file in constraints/handoff/
@@ -475,7 +479,7 @@ In shift mode the scan ports, the held functional inputs and the idle
 functional outputs have 10 ns of input and output delay on scan_clk. The
 scan ports count from scan_clk at the flop that each meets, widened by
 0.3 ns (10.3 ns max, -0.3 ns min), as in functional mode, and the
-functional ports from the named scan_clk register, widened by 6 ps, as in
+functional ports from the named scan_clk register, widened by 10 ps, as in
 section 7.1. That budget is not a requirement and can be tightened if the
 tester needs it. The rx capture flops take scan_clk through the rx_clk
 tree, later than the mean, so the line inputs have the block's worst hold

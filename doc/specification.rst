@@ -2025,9 +2025,11 @@ The items below remain open for release 4.0 as signed off in run 030.
 - The rx_clk insertion is 1.54 ns at the slow corner in lecco_prx, above
   the 1 ns that the plan aimed at for the capture branch (section 7.5). The
   insertion and skew limits are met.
-- No hclk register of lecco_prx lies within 4 ps of the mean clock arrival
-  at both corners (4.97 ps at best), so the port budgets that count from a
-  named register are widened by 6 ps. The hand-off SDC names its reference
+- No scan_clk register of lecco_prx lies within 6 ps of the mean clock
+  arrival both with the hand-off views' parasitics and in sign-off's
+  extraction (6.26 ps at best), so the port budgets that count from a
+  named register are widened by 10 ps, and the scan_clk register is named
+  by hand. The hand-off SDC names its reference
   registers and scan flops for this layout, and a new layout needs make
   handoff-sdc-references.
 - The derivative's reader model checks the key interval only for writers

@@ -310,7 +310,7 @@ def main():
     parser.add_argument("--bounded", nargs="*", default=[])
     parser.add_argument("--update", action="store_true", help="name the nearest registers in the hand-off SDC")
     parser.add_argument("--references", type=Path, default=Path("constraints/lecco_prx.reference_pins.sdc"))
-    parser.add_argument("--margin", type=float, default=0.006)
+    parser.add_argument("--margin", type=float, default=0.010)
     arguments = parser.parse_args()
     if arguments.what == "models":
         if not arguments.checks:

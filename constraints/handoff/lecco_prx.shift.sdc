@@ -38,12 +38,10 @@ set_timing_derate -late  1.05
 
 # The tester's budgets on the functional ports count from the scan_clk
 # arrival at this register, the same that the project's constraints name for
-# sign-off. It lies within 6 ps of the mean arrival over all registers at
-# both corners, with the parasitics of the hand-off views, and each budget
-# is widened by 6 ps on both sides to cover that. It is also within 3 ps of
-# the mean in sign-off's extraction, where the rx_fifo register nearest the
-# mean in the views' parasitics lies 33 ps early.
-set scan_reference [get_pins {u_header_align.g_lane[0].u_lane.window[122]$_DFF_PP0_/CLK}]
+# sign-off. It lies within 6.1 ps of the mean arrival over all registers in
+# sign-off's extraction and 6.4 ps with the parasitics of the hand-off
+# views, and each budget is widened by 10 ps on both sides to cover that.
+set scan_reference [get_pins {u_descrambler.history[40]$_DFF_PP0_/CLK}]
 
 # Each scan port's budget counts from the scan_clk arrival at the flop that
 # the port meets, the first of the chain for scan_in and the last for
@@ -108,10 +106,10 @@ set_output_delay -clock scan_clk -reference_pin $scan_out_7_flop -min -0.3 [get_
 
 # The tester holds the functional inputs and ignores the functional outputs
 # during shift, so they take the scan ports' budget.
-set_input_delay  -clock scan_clk -reference_pin $scan_reference -max 10.006 [get_ports {rx_data[*] rx_pval rx_par key_ready hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready}]
-set_input_delay  -clock scan_clk -reference_pin $scan_reference -min -0.006 [get_ports {rx_data[*] rx_pval rx_par key_ready hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready}]
-set_output_delay -clock scan_clk -reference_pin $scan_reference -max 10.006 [get_ports {pkt_* cmt_* key_valid key_data[*] key_last hreadyout hrdata[*] hresp}]
-set_output_delay -clock scan_clk -reference_pin $scan_reference -min -0.006 [get_ports {pkt_* cmt_* key_valid key_data[*] key_last hreadyout hrdata[*] hresp}]
+set_input_delay  -clock scan_clk -reference_pin $scan_reference -max 10.010 [get_ports {rx_data[*] rx_pval rx_par key_ready hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready}]
+set_input_delay  -clock scan_clk -reference_pin $scan_reference -min -0.010 [get_ports {rx_data[*] rx_pval rx_par key_ready hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready}]
+set_output_delay -clock scan_clk -reference_pin $scan_reference -max 10.010 [get_ports {pkt_* cmt_* key_valid key_data[*] key_last hreadyout hrdata[*] hresp}]
+set_output_delay -clock scan_clk -reference_pin $scan_reference -min -0.010 [get_ports {pkt_* cmt_* key_valid key_data[*] key_last hreadyout hrdata[*] hresp}]
 
 # ------------------------------------------------------------------------------
 # Reset inputs

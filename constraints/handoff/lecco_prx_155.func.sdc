@@ -42,9 +42,9 @@ set_timing_derate -late  1.05
 
 # The east and AHB budgets count from the clock's arrival at one register of
 # its domain, the same that the project's constraints name for sign-off. Each
-# lies within 6 ps of the mean arrival over its domain's registers at both
+# lies within 10 ps of the mean arrival over its domain's registers at both
 # corners, with the parasitics of the hand-off views, and each budget is
-# widened by 6 ps on both sides to cover that.
+# widened by 10 ps on both sides to cover that.
 set core_reference [get_pins {u_header_align.g_lane[0].u_lane.window[440]$_DFF_PP0_/CLK}]
 set hclk_reference [get_pins {u_registers.u_config_sync.snapshot[18]$_DFF_PP0_/CLK}]
 
@@ -80,24 +80,24 @@ set_input_delay -clock rx_clk -min 2.4 [get_ports {rx_data[*] rx_pval rx_par}]
 # Packet, commit and key interfaces (east, core_clk)
 # ------------------------------------------------------------------------------
 
-set_input_delay  -clock core_clk -reference_pin $core_reference -max 2.906 [get_ports key_ready]
-set_input_delay  -clock core_clk -reference_pin $core_reference -min -0.006 [get_ports key_ready]
-set_output_delay -clock core_clk -reference_pin $core_reference -max 2.906 [get_ports {pkt_* cmt_* key_valid key_data[*] key_last}]
-set_output_delay -clock core_clk -reference_pin $core_reference -min -0.006 [get_ports {pkt_* cmt_* key_valid key_data[*] key_last}]
+set_input_delay  -clock core_clk -reference_pin $core_reference -max 2.910 [get_ports key_ready]
+set_input_delay  -clock core_clk -reference_pin $core_reference -min -0.010 [get_ports key_ready]
+set_output_delay -clock core_clk -reference_pin $core_reference -max 2.910 [get_ports {pkt_* cmt_* key_valid key_data[*] key_last}]
+set_output_delay -clock core_clk -reference_pin $core_reference -min -0.010 [get_ports {pkt_* cmt_* key_valid key_data[*] key_last}]
 
 # ------------------------------------------------------------------------------
 # AHB-Lite slave (north, hclk)
 # ------------------------------------------------------------------------------
 
-set_input_delay  -clock hclk -reference_pin $hclk_reference -max 10.006 [get_ports {hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready}]
-set_input_delay  -clock hclk -reference_pin $hclk_reference -min -0.006 [get_ports {hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready}]
-set_output_delay -clock hclk -reference_pin $hclk_reference -max 10.006 [get_ports {hreadyout hrdata[*] hresp}]
-set_output_delay -clock hclk -reference_pin $hclk_reference -min -0.006 [get_ports {hreadyout hrdata[*] hresp}]
+set_input_delay  -clock hclk -reference_pin $hclk_reference -max 10.010 [get_ports {hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready}]
+set_input_delay  -clock hclk -reference_pin $hclk_reference -min -0.010 [get_ports {hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready}]
+set_output_delay -clock hclk -reference_pin $hclk_reference -max 10.010 [get_ports {hreadyout hrdata[*] hresp}]
+set_output_delay -clock hclk -reference_pin $hclk_reference -min -0.010 [get_ports {hreadyout hrdata[*] hresp}]
 
 # hresetn is released synchronously to hclk, so it takes the AHB budget and
 # its recovery and removal are checked at the slave's flops.
-set_input_delay  -clock hclk -reference_pin $hclk_reference -max 10.006 [get_ports hresetn]
-set_input_delay  -clock hclk -reference_pin $hclk_reference -min -0.006 [get_ports hresetn]
+set_input_delay  -clock hclk -reference_pin $hclk_reference -max 10.010 [get_ports hresetn]
+set_input_delay  -clock hclk -reference_pin $hclk_reference -min -0.010 [get_ports hresetn]
 
 # ------------------------------------------------------------------------------
 # Scan ports

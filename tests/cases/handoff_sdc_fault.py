@@ -19,7 +19,7 @@ for sdc in source.glob("*.sdc"):
     shutil.copyfile(sdc, target / sdc.name)
 
 func = target / f"{top}.func.sdc"
-text, count = re.subn(r"^(set_input_delay\s.*-max\s+)10\.00\d(\s+\[get_ports \{hsel )", r"\g<1>9.5\g<2>",
+text, count = re.subn(r"^(set_input_delay\s.*-max\s+)10\.0\d\d(\s+\[get_ports \{hsel )", r"\g<1>9.5\g<2>",
                       func.read_text(), flags=re.MULTILINE)
 if count != 1:
     sys.exit(f"handoff_sdc_fault: {count} widened 10 ns AHB input budgets in {func}, expected one")
