@@ -24,8 +24,9 @@ module lecco_rx_fifo (
 
   localparam int DEPTH = 8;
 
-  // Entry: data, parity error, overflow mark
-  logic [33:0] entry [DEPTH];
+  // Entry: data, parity error, overflow mark. Packed, so that the entries,
+  // which take no reset, are read as flops and not as a memory.
+  logic [DEPTH-1:0][33:0] entry;
 
   logic [3:0] wr_bin;
   logic [3:0] wr_gray;
