@@ -33,10 +33,10 @@ if {[port_references_used]} {
 # The named register lies within 10 ps of the mean at every corner, which
 # make check-handoff-sdc requires. Budgets that count from it are widened by
 # 10 ps on both sides, so that they still cover the same budgets counted from
-# the mean, which sign-off's constraint check confirms. On release 4.1's
-# layout of lecco_prx no scan_clk register lies within 6 ps of the mean both
-# with the hand-off views' parasitics and in sign-off's extraction (6.26 ps
-# at best), which differ by up to 17 ps for one register.
+# the mean, which sign-off's constraint check confirms. On a trial layout
+# of lecco_prx for release 4.1 no scan_clk register lay within 6 ps of the
+# mean both with the hand-off views' parasitics and in sign-off's extraction
+# (6.26 ps at best), which differed by up to 17 ps for one register.
 set port_reference_margin [expr {[port_references_used] ? 0.010 : 0.0}]
 
 # The words of at_mean_arrival, with the named register as the reference

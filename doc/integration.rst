@@ -415,10 +415,11 @@ check confirms. In release 3.1 (run 027) the named core_clk register lies
 either domain lies within 2 ps at both corners, so the margin grew from the
 2 ps of earlier releases to 4 ps. In release 4.0 no hclk register of
 lecco_prx lies within 4 ps (4.97 ps at best), so the margin grew to 6 ps.
-In release 4.1 no scan_clk register of lecco_prx lies within 6 ps of the
-mean both with the hand-off views' parasitics and in sign-off's extraction
-(6.26 ps at best, u_descrambler.history[40], which is named by hand), so
-the margin is 10 ps.
+On a trial layout of release 4.1 no scan_clk register of lecco_prx lay
+within 6 ps of the mean both with the hand-off views' parasitics and in
+sign-off's extraction (6.26 ps at best), which differed by up to 17 ps for
+one register, so the margin is 10 ps. On the final layout the named
+registers lie within 6 ps in both.
 The layout flow itself counts from the mean.
 
 Each grade has its own functional file in constraints/handoff/

@@ -1986,17 +1986,16 @@ core_clk insertion / skew (ns)        2.372 / 0.688    same layout      2.210 / 
 19 Open items
 =============
 
-The items below remain open for release 4.0 as signed off in run 030.
+The items below remain open for release 4.1 as signed off in run 031.
 
-- Sign-off's RTL check proves all but 24 of its compare points in lecco_prx
-  and rests those CRC register bits on 20,000 random cycles, because the
+- Sign-off's RTL check proves all but some CRC compare points in both
+  blocks and rests those register bits on 20,000 random cycles, because the
   parity trees of release 2.0 are beyond its proof. make check-crc-proof
   proves the CRC update equal to release 1.1's, and sign-off's netlist
   equivalence check (equiv) passes in full.
 - make check-views fails on the hold side of hrdata[3], [4], [9] and [12]
-  in both blocks, and in the derivative also on key_ready with the hand-off
-  SDC's driving cells: the timing models give up to 0.10 ns less slack
-  than the block, against the check's 0.020 ns. The model's minimum
+  in both blocks: the timing models give up to 0.09 ns less slack than the
+  block, against the check's 0.020 ns. The model's minimum
   clock-to-output arc on those ports is shorter than any path that the
   block times from hclk, so the models are pessimistic there. A model
   written with OpenROAD instead gave 1.05 ns more slack than the block at
@@ -2010,6 +2009,9 @@ The items below remain open for release 4.0 as signed off in run 030.
   verification, section 12.7).
 - Frames admitted near the start and the end of a run's hold are accepted
   by the testbench either as kept or as cancelled.
+- Of the reset cases of release 4.1, only the line of 0xFFFFFFFF words
+  tells the FIFO repair apart from release 4.0 (Lecco-PRX top-level
+  verification, section 13.3).
 - The derivative's verdict pair shares one fail flop, so at most one of its
   two FAIL bits can be set in a run.
 - The spare flops stand outside the scan chains, so a change that uses one
@@ -2022,15 +2024,15 @@ The items below remain open for release 4.0 as signed off in run 030.
 - Static IR drop is computed with ideal supplies on the TopMetal1 straps.
   The chip's TopMetal2 grid is not modelled (Lecco-PRX integration notes,
   section 3.3). DRC runs without the kit's density rules.
-- The rx_clk insertion is 1.54 ns at the slow corner in lecco_prx, above
+- The rx_clk insertion is 1.58 ns at the slow corner in lecco_prx, above
   the 1 ns that the plan aimed at for the capture branch (section 7.5). The
   insertion and skew limits are met.
-- No scan_clk register of lecco_prx lies within 6 ps of the mean clock
-  arrival both with the hand-off views' parasitics and in sign-off's
-  extraction (6.26 ps at best), so the port budgets that count from a
-  named register are widened by 10 ps, and the scan_clk register is named
-  by hand. The hand-off SDC names its reference
-  registers and scan flops for this layout, and a new layout needs make
+- The hand-off views' parasitics and sign-off's extraction can place a
+  register's clock arrival up to 17 ps apart, so the port budgets that
+  count from a named register are widened by 10 ps, and a register picked
+  with the views' parasitics must be checked in sign-off's extraction
+  (sign-off's sdc check). The hand-off SDC names its reference registers and
+  scan flops for this layout, and a new layout needs make
   handoff-sdc-references.
 - The derivative's reader model checks the key interval only for writers
   that act as the commit path does, which the key stage asserts in every

@@ -45,27 +45,27 @@ set_timing_derate -late  1.05
 # lies within 10 ps of the mean arrival over its domain's registers at both
 # corners, with the parasitics of the hand-off views, and each budget is
 # widened by 10 ps on both sides to cover that.
-set core_reference [get_pins {u_header_align.g_lane[0].u_lane.window[440]$_DFF_PP0_/CLK}]
-set hclk_reference [get_pins {u_registers.u_config_sync.snapshot[18]$_DFF_PP0_/CLK}]
+set core_reference [get_pins {u_header_align.u_extract.record_seq[3]$_DFF_PP0_/CLK}]
+set hclk_reference [get_pins {u_registers.u_config_sync.snapshot[5]$_DFF_PP0_/CLK}]
 
 # Each scan budget counts from the clock's arrival at the flop that its port
 # meets, the first of the chain for scan_in and the last for scan_out.
-set scan_in_0_flop  [get_pins {u_rx_fifo.entry[5][0]$_DFF_P_/CLK}]
-set scan_out_0_flop [get_pins {u_rx_core_sync.q$_DFF_P_/CLK}]
+set scan_in_0_flop  [get_pins {u_rx_core_sync.stage1$_DFF_P_/CLK}]
+set scan_out_0_flop [get_pins {u_rx_fifo.wr_gray[1]$_DFF_PP0_/CLK}]
 set scan_in_1_flop  [get_pins {u_host_core_sync.stage1$_DFF_P_/CLK}]
 set scan_out_1_flop [get_pins {u_registers.u_ahb_slave.reg_mtu[2]$_DFF_PP1_/CLK}]
-set scan_in_2_flop  [get_pins {u_key_stage.held_key[160]$_DFF_PP0_/CLK}]
-set scan_out_2_flop [get_pins {u_key_stage.held_key[64]$_DFF_PP0_/CLK}]
+set scan_in_2_flop  [get_pins {u_key_stage.held_key[161]$_DFF_PP0_/CLK}]
+set scan_out_2_flop [get_pins {u_key_stage.held_key[86]$_DFF_PP0_/CLK}]
 set scan_in_3_flop  [get_pins {u_key_stage.held_key[183]$_DFF_PP0_/CLK}]
 set scan_out_3_flop [get_pins {u_key_stage.held_key[95]$_DFF_PP0_/CLK}]
 set scan_in_4_flop  [get_pins {u_key_stage.held_key[129]$_DFF_PP0_/CLK}]
-set scan_out_4_flop [get_pins {u_registers.u_counters.count[11][27]$_DFF_PP0_/CLK}]
-set scan_in_5_flop  [get_pins {u_header_align.u_extract.record_head[39]$_DFF_PP0_/CLK}]
-set scan_out_5_flop [get_pins {u_header_align.u_extract.record_destination[1]$_DFF_PP0_/CLK}]
+set scan_out_4_flop [get_pins {u_key_stage.held_key[45]$_DFF_PP0_/CLK}]
+set scan_in_5_flop  [get_pins {u_header_align.u_extract.record_head[36]$_DFF_PP0_/CLK}]
+set scan_out_5_flop [get_pins {u_key_stage.held_key[56]$_DFF_PP0_/CLK}]
 set scan_in_6_flop  [get_pins {u_key_stage.held_key[158]$_DFF_PP0_/CLK}]
-set scan_out_6_flop [get_pins {u_mbist.drain_count[0]$_DFFE_PP0P_/CLK}]
-set scan_in_7_flop  [get_pins {u_ipv4_check.g_lane[0].u_lane.header_stop[1]$_DFF_PP0_/CLK}]
-set scan_out_7_flop [get_pins {u_mbist.read_tag[7]$_DFF_PP0_/CLK}]
+set scan_out_6_flop [get_pins {u_key_stage.held_key[63]$_DFF_PP0_/CLK}]
+set scan_in_7_flop  [get_pins {u_ipv4_check.g_lane[0].u_lane.version_ihl[4]$_DFF_PP0_/CLK}]
+set scan_out_7_flop [get_pins {u_mbist.read_tag[1]$_DFF_PP0_/CLK}]
 
 # ------------------------------------------------------------------------------
 # Line interface (west, rx_clk)

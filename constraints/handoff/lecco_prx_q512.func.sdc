@@ -45,25 +45,25 @@ set_timing_derate -late  1.05
 # lies within 10 ps of the mean arrival over its domain's registers at both
 # corners, with the parasitics of the hand-off views, and each budget is
 # widened by 10 ps on both sides to cover that.
-set core_reference [get_pins {u_key_stage.key_data[1]$_DFF_PP0_/CLK}]
-set hclk_reference [get_pins {u_registers.u_ahb_slave.reg_mru[5]$_DFF_PP0_/CLK}]
+set core_reference [get_pins {u_destuffer.sa_head[8]$_DFF_PP0_/CLK}]
+set hclk_reference [get_pins {u_registers.u_config_sync.snapshot[17]$_DFF_PP0_/CLK}]
 
 # Each scan budget counts from the clock's arrival at the flop that its port
 # meets, the first of the chain for scan_in and the last for scan_out.
-set scan_in_0_flop  [get_pins {u_rx_fifo.entry[1][28]$_DFF_P_/CLK}]
+set scan_in_0_flop  [get_pins {u_rx_fifo.entry[22]$_DFF_P_/CLK}]
 set scan_out_0_flop [get_pins {u_rx_core_sync.q$_DFF_P_/CLK}]
-set scan_in_1_flop  [get_pins {u_registers.u_counter_read.count_data[4]$_DFF_PP0_/CLK}]
+set scan_in_1_flop  [get_pins {u_host_core_sync.stage1$_DFF_P_/CLK}]
 set scan_out_1_flop [get_pins {u_registers.u_ahb_slave.reg_mtu[15]$_DFF_PP0_/CLK}]
 set scan_in_2_flop  [get_pins {u_key_stage.held_key[160]$_DFF_PP0_/CLK}]
 set scan_out_2_flop [get_pins {u_key_stage.held_key[95]$_DFF_PP0_/CLK}]
 set scan_in_3_flop  [get_pins {u_key_stage.held_key[131]$_DFF_PP0_/CLK}]
 set scan_out_3_flop [get_pins {u_key_stage.held_key[47]$_DFF_PP0_/CLK}]
 set scan_in_4_flop  [get_pins {u_key_stage.held_key[145]$_DFF_PP0_/CLK}]
-set scan_out_4_flop [get_pins {u_header_align.g_lane[1].u_lane.window[392]$_DFF_PP0_/CLK}]
+set scan_out_4_flop [get_pins {u_header_align.g_lane[0].u_lane.window[363]$_DFF_PP0_/CLK}]
 set scan_in_5_flop  [get_pins {u_key_stage.held_key[159]$_DFF_PP0_/CLK}]
-set scan_out_5_flop [get_pins {u_header_align.g_lane[0].u_lane.window[400]$_DFF_PP0_/CLK}]
-set scan_in_6_flop  [get_pins {u_key_stage.held_key[110]$_DFF_PP0_/CLK}]
-set scan_out_6_flop [get_pins {u_header_align.g_lane[0].u_lane.window[466]$_DFF_PP0_/CLK}]
+set scan_out_5_flop [get_pins {u_header_align.g_lane[0].u_lane.window[304]$_DFF_PP0_/CLK}]
+set scan_in_6_flop  [get_pins {u_key_stage.held_key[109]$_DFF_PP0_/CLK}]
+set scan_out_6_flop [get_pins {u_header_align.g_lane[1].u_lane.window[466]$_DFF_PP0_/CLK}]
 set scan_in_7_flop  [get_pins {u_key_stage.held_key[119]$_DFF_PP0_/CLK}]
 set scan_out_7_flop [get_pins {u_key_stage.held_key[31]$_DFF_PP0_/CLK}]
 
