@@ -54,7 +54,9 @@ if {$read_clock_delay_cell ne ""} {
 # In the derivative the verdict SRAMs are read in one cycle through the pair's
 # select into the fetch flops, and the self-test's verdict read flops, and
 # that read sets the worst path. Their clock takes a delay cell on each leaf
-# net that feeds them, which the paths that start at them can spare.
+# net that feeds them, which the paths that start at them can spare. A delay
+# cell drives at most six of them: with 16 on one cell the clock edge took
+# 164 ps at the typical corner, over the 150 ps limit.
 if {[llength $verdict_clock_flops] > 0} {
     set by_net [dict create]
     foreach pin [get_pins -of_objects [get_cells $verdict_clock_flops] -filter "is_register_clock == 1"] {
@@ -62,9 +64,11 @@ if {[llength $verdict_clock_flops] > 0} {
     }
     set index 0
     dict for {net pins} $by_net {
-        insert_buffer -buffer_cell $verdict_clock_delay_cell -load_pins $pins \
-            -buffer_name verdict_clock_delay_$index -net_name verdict_clock_delay_$index
-        incr index
+        for {set first 0} {$first < [llength $pins]} {incr first 6} {
+            insert_buffer -buffer_cell $verdict_clock_delay_cell -load_pins [lrange $pins $first [expr {$first + 5}]] \
+                -buffer_name verdict_clock_delay_$index -net_name verdict_clock_delay_$index
+            incr index
+        }
     }
     puts "cts: [llength [get_cells $verdict_clock_flops]] verdict read flops take their clock through $index delay cells"
 }

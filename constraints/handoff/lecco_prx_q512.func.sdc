@@ -45,8 +45,8 @@ set_timing_derate -late  1.05
 # lies within 10 ps of the mean arrival over its domain's registers at both
 # corners, with the parasitics of the hand-off views, and each budget is
 # widened by 10 ps on both sides to cover that.
-set core_reference [get_pins {u_destuffer.sa_head[8]$_DFF_PP0_/CLK}]
-set hclk_reference [get_pins {u_registers.u_config_sync.snapshot[17]$_DFF_PP0_/CLK}]
+set core_reference [get_pins {u_header_align.u_extract.cut_words[19]$_DFF_PP0_/CLK}]
+set hclk_reference [get_pins {u_registers.u_ahb_slave.reg_mtu[12]$_DFF_PP0_/CLK}]
 
 # Each scan budget counts from the clock's arrival at the flop that its port
 # meets, the first of the chain for scan_in and the last for scan_out.

@@ -41,7 +41,7 @@ set_timing_derate -late  1.05
 # sign-off. It lies within 10 ps of the mean arrival over all registers at
 # both corners, with the parasitics of the hand-off views, and each budget
 # is widened by 10 ps on both sides to cover that.
-set scan_reference [get_pins {u_header_align.u_extract.cut_words[93]$_DFF_PP0_/CLK}]
+set scan_reference [get_pins {u_header_align.u_extract.cut_words[30]$_DFF_PP0_/CLK}]
 
 # Each scan port's budget counts from the scan_clk arrival at the flop that
 # the port meets, the first of the chain for scan_in and the last for
