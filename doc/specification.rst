@@ -1994,8 +1994,9 @@ The items below remain open for release 4.1 as signed off in run 031.
   proves the CRC update equal to release 1.1's, and sign-off's netlist
   equivalence check (equiv) passes in full.
 - make check-views fails on the hold side of hrdata[3], [4], [9] and [12]
-  in both blocks: the timing models give up to 0.09 ns less slack than the
-  block, against the check's 0.020 ns. The model's minimum
+  in lecco_prx and of hrdata[4], [9] and [12] in the derivative: the timing
+  models give up to 0.10 ns less slack than the block, against the check's
+  0.020 ns. The model's minimum
   clock-to-output arc on those ports is shorter than any path that the
   block times from hclk, so the models are pessimistic there. A model
   written with OpenROAD instead gave 1.05 ns more slack than the block at
@@ -2024,7 +2025,7 @@ The items below remain open for release 4.1 as signed off in run 031.
 - Static IR drop is computed with ideal supplies on the TopMetal1 straps.
   The chip's TopMetal2 grid is not modelled (Lecco-PRX integration notes,
   section 3.3). DRC runs without the kit's density rules.
-- The rx_clk insertion is 1.58 ns at the slow corner in lecco_prx, above
+- The rx_clk insertion is 1.51 ns at the slow corner in lecco_prx, above
   the 1 ns that the plan aimed at for the capture branch (section 7.5). The
   insertion and skew limits are met.
 - The hand-off views' parasitics and sign-off's extraction can place a

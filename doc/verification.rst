@@ -1735,7 +1735,11 @@ second 7, and 15 of the 16 resets on a line of ones in each block fell with
 a written word visible to the read side. The line of ones also found that
 the first repair left the FIFO entries' clock gates open during rx_rst_n, so
 that the reset capture stage's zero word was written into every entry; two
-of 16 rounds failed before the entry gates were kept closed.
+of 16 rounds failed before the entry gates were kept closed. Sign-off's
+gate-level runs at 155.52 MHz, whose reseeded starts draw other stimulus,
+found that the among-flags case compared RUNTS with the model before its
+prefix check; the case now reads the counts plainly and judges them by
+that check alone.
 
 13.3 Not covered
 ----------------

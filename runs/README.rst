@@ -10,11 +10,11 @@ Lecco-PRX run records
 ===========
 
 Each run that decided something has a record beside this file, and
-signoff.csv holds the figures that the last recorded sign-off run (030)
+signoff.csv holds the figures that the last recorded sign-off run (031)
 gave for the three configurations, lecco_prx and lecco_prx_155 (one
 layout) and lecco_prx_q512. Runs 024 to 026 are of release 3.0, runs
-027 and 028 of release 3.1, run 029 of release 3.2 and run 030 of release
-4.0; rows that name
+027 and 028 of release 3.1, run 029 of release 3.2, run 030 of release
+4.0 and run 031 of release 4.1; rows that name
 lecco_prx_q512 are the derivative's. The table
 gives the stage each reached and its main figures. Timing is at the slow
 corner (1.08 V, 125 C) with 5% OCV, hold at the fast corner. Areas are
@@ -68,6 +68,10 @@ Run  Record                          Stage reached   core WNS    core TNS    hol
                                      (19)
 030  030-release-4.0.rst,            SIGNOFF PASS    +1.214      0           +0.016      0               0      506,314     52.35   25,941
      lecco_prx_q512                  (19)
+031  031-release-4.1.rst, lecco_prx  SIGNOFF PASS    +0.376 (9)  0           +0.076      0               0      457,479     52.33   23,322
+                                     (20)
+031  031-release-4.1.rst,            SIGNOFF PASS    +1.120      0           +0.062      0               0      503,576     52.25   25,501
+     lecco_prx_q512                  (20)
 ===  ==============================  ==============  ==========  ==========  ==========  ==============  =====  ==========  ======  =======
 
 (1) before the clock tree, ideal clocks. (2) timed without wire parasitics,
@@ -102,4 +106,5 @@ electrical and clocks checks; the figures are the last trial's, whose
 layouts equal run 028's. (17) setup slack at global route in the route
 stage, lecco_prx at 6.430 ns, the derivative at 7.348 ns. (18) the global route of the changed nets alone, on the
 start's routed layout with every other net held (metal-only change stage). (19) signoff run --release on the final layouts, after
-step 1's whole make signoff and the fixes of the record's section 3.
+step 1's whole make signoff and the fixes of the record's section 3. (20) signoff run --release on the final layouts, after sign-off with
+--record of the figures' checks and the kit's extra DRC rules run alone.
