@@ -369,8 +369,9 @@ core_rst_n  pkt_valid, cmt_valid and key_valid stay at 0, and key_ready is ignor
             reads end with ERROR and STATUS.CORE_ACTIVE reads 0.
 hresetn     The slave and the configuration registers return to their reset values,   Software writes CONTROL, MRU and MTU again
             with hreadyout at 1 and hresp at 0. The first transfer after the release  where it needs other than the reset values.
-            completes, with up to three wait states. The core keeps its
-            configuration and receives the reset values after the release.
+            completes, with up to three wait states more than at other times. The
+            core keeps its configuration and receives the reset values after the
+            release.
 ==========  ========================================================================  ===========================================
 
 The framer must also send at least six words of flags after core_rst_n.
@@ -393,11 +394,11 @@ timing has 5% on-chip variation (derates of 0.95 early and 1.05 late).
 Ports                                               Direction  Clock     Max (ns)  Min (ns)  Counted from
 ==================================================  =========  ========  ========  ========  ===========================================
 rx_data[31:0], rx_pval, rx_par                      in         rx_clk    7.0       2.4       rx_clk at the block's pin
-key_ready                                           in         core_clk  2.904     -0.004    core_clk at the named core_clk register
-pkt_*, cmt_*, key_valid, key_last, key_data[63:0]   out        core_clk  2.904     -0.004    core_clk at the named core_clk register
-hsel, haddr, htrans, hwrite, hsize, hwdata, hready  in         hclk      10.004    -0.004    hclk at the named hclk register
-hreadyout, hrdata, hresp                            out        hclk      10.004    -0.004    hclk at the named hclk register
-hresetn                                             in         hclk      10.004    -0.004    hclk at the named hclk register
+key_ready                                           in         core_clk  2.910     -0.010    core_clk at the named core_clk register
+pkt_*, cmt_*, key_valid, key_last, key_data[63:0]   out        core_clk  2.910     -0.010    core_clk at the named core_clk register
+hsel, haddr, htrans, hwrite, hsize, hwdata, hready  in         hclk      10.010    -0.010    hclk at the named hclk register
+hreadyout, hrdata, hresp                            out        hclk      10.010    -0.010    hclk at the named hclk register
+hresetn                                             in         hclk      10.010    -0.010    hclk at the named hclk register
 scan_in[i], scan_out[i]                             in, out    chain's   1.3       -0.3      the chain's clock at the flop that the port
                                                                clock                         meets (first or last of chain i)
 ==================================================  =========  ========  ========  ========  ===========================================
@@ -408,19 +409,13 @@ registers, which moves from corner to corner. A stand-alone SDC can only
 name one register, so sign-off and the hand-off SDC both count each budget
 from one named register of the domain (constraints/
 lecco_prx.reference_pins.sdc), chosen within 10 ps of the mean at both
-corners, and widen it by 10 ps on both sides. The widened budget covers the
+corners, and widen it by 10 ps on both sides; the table gives the widened
+budgets. The margin is 10 ps because the register is picked with the
+hand-off views' parasitics, and these and sign-off's extraction can place a
+register's clock arrival up to 17 ps apart. The widened budget covers the
 one counted from the mean at every corner, which sign-off's constraint
-check confirms. In release 3.1 (run 027) the named core_clk register lies
-2.38 ps from the mean and the hclk register 3.41 ps, and no register of
-either domain lies within 2 ps at both corners, so the margin grew from the
-2 ps of earlier releases to 4 ps. In release 4.0 no hclk register of
-lecco_prx lies within 4 ps (4.97 ps at best), so the margin grew to 6 ps.
-On a trial layout of release 4.1 no scan_clk register of lecco_prx lay
-within 6 ps of the mean both with the hand-off views' parasitics and in
-sign-off's extraction (6.26 ps at best), which differed by up to 17 ps for
-one register, so the margin is 10 ps. On the final layout the named
-registers lie within 6 ps in both.
-The layout flow itself counts from the mean.
+check confirms in its own extraction. The layout flow itself counts from
+the mean.
 
 Each grade has its own functional file in constraints/handoff/
 (lecco_prx.func.sdc at 136.08 MHz, lecco_prx_155.func.sdc at 155.52 MHz),
